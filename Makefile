@@ -1,0 +1,46 @@
+SHELL := /bin/bash
+PROJECT := $(abspath .)
+BUILD := build
+PYTHON ?= python3
+SIGNOFF ?= signoff
+LEVELS := lro_port lro_top
+
+.PHONY: all test ci cases cases-check unit model bench early signoff checks clean
+
+all: test
+
+# the test command of every landing
+test ci: cases-check unit bench early port-place port-check
+
+# generated bench inputs
+cases:
+	$(PYTHON) model/make_cases.py --out tests/cases
+
+cases-check:
+	rm -rf $(BUILD)/cases
+	$(PYTHON) model/make_cases.py --out $(BUILD)/cases
+	diff -r -q tests/cases $(BUILD)/cases
+
+# unit benches
+unit:
+	$(MAKE) -C tests/unit BUILD=$(PROJECT)/$(BUILD)/unit
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C proto BUILD=$(PROJECT)/$(BUILD)/proto
+
+# function checks of both levels; the partition is tested where it stands
+bench:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$$level.function || exit 1; \
+	done
+
+# constraints and taps before routing
+early: port-place
+	$(SIGNOFF) run signoff/lro_port.toml --early $(FLOW_BUILD)/lro_port/3_place.odb --out $(BUILD)/signoff/lro_port.early
+	$(SIGNOFF) run signoff/lro_top.toml --early $(FLOW_BUILD)/lro_top/1_synth.v --out $(BUILD)/signoff/lro_top.early
+
+clean:
+	rm -rf $(BUILD)/*
+
+include flow/flow.mk

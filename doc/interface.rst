@@ -1,0 +1,587 @@
+Starfruit-LRO interface
+=======================
+
+This manual gives everything that can be seen at the ports of ``lro_port``
+and ``lro_top``: the port tables, the segment and bus formats, the register
+ring and its registers, the records written to host memory, and the outcome
+wherever two requests meet on one address or resource. The rules for placing
+payload are given in full, so that a testbench and a reference model can be
+written from this manual alone.
+
+Numbers are decimal unless written with ``0x``. Bit 0 is the least
+significant. A byte lane ``n`` of a bus is bits ``8n+7`` to ``8n``. Sequence
+numbers are 32-bit TCP sequence numbers and wrap modulo 2^32. ``K`` is 1,024
+bytes.
+
+Clocks and resets
+-----------------
+
+======================  =========  ===================================================
+Clock                   Period     Use
+======================  =========  ===================================================
+``port_a_clk``          888.9 ps   100GbE port clock, selectable in each partition
+``port_b_clk``          1551.5 ps  50GbE port clock, selectable in each partition
+``core_clk``            1000 ps    top logic, ``up_`` bus, AXI masters
+``ring_clk``            10 ns      register ring
+``scan_clk``            10 ns      scan shift only
+======================  =========  ===================================================
+
+All clocks are asynchronous to each other. Each partition selects
+``port_a_clk`` or ``port_b_clk`` with its own glitch-free multiplexer, and
+the result is called the port clock of that partition below. The partition
+forwards its port clock to the MAC on ``mac_clk`` (``mac<p>_clk`` at the
+top). Every MAC stream signal is driven and sampled on that forwarded clock.
+
+Every reset input is active low and may be asserted and released at any time
+with respect to every clock. Each is synchronized into the domains that it
+clears. A reset must be held low for at least 60 ns. The figure covers a
+port_b synchronizer, a clock multiplexer switch back to its default input,
+a core synchronizer and the ring synchronizer that clears the partition's
+configuration registers, which is the slowest at three ring cycles.
+
+=================  =====================================================================
+Reset              Effect when asserted alone
+=================  =====================================================================
+``port_rst_n[p]``  Clears partition ``p``: its port logic, its configuration registers
+                   (the clock select returns to ``port_a_clk``), every flow context
+                   (all flows closed), its counters, and both sides of its
+                   asynchronous FIFO. The top flushes port ``p``'s staging: payload,
+                   headers and descriptors of port ``p`` that have not been issued to a
+                   master are discarded. Bursts already issued complete normally. A
+                   segment in flight on ``mac<p>_`` is lost.
+``core_rst_n``     Clears the top (staging, lanes, masters, tags, ring producers and
+                   every top register) and the core side of every partition. Each
+                   partition then drops its current segment, clears its FIFO from both
+                   sides and closes every flow context. Partition configuration
+                   registers and counters keep their values.
+``ring_rst_n``     Clears only the ring transport state of every node and the access in
+                   flight, which is lost without a response. No configuration register,
+                   counter or flow context changes.
+=================  =====================================================================
+
+No port accepts a transfer while the logic behind it is in reset:
+``mac_tready`` is low while the partition's port logic or FIFO is in reset,
+``up_valid`` and ``up_ready`` are low while either side of the FIFO is in
+reset, the AXI masters hold ``awvalid``, ``wvalid`` and ``bready`` low during
+core reset, and a node ignores ring flits during ring reset. After release a
+port may stay not ready for a few cycles while the synchronizers settle. A
+transfer offered in the first cycle after release is taken once the port is
+ready, and is never lost.
+
+``lro_port`` ports
+------------------
+
+==================  ====  =======  ===========  ==========================================
+Port                Dir   Width    Clock        Use
+==================  ====  =======  ===========  ==========================================
+``port_a_clk``      in    1        --           100GbE rate clock
+``port_b_clk``      in    1        --           50GbE rate clock
+``core_clk``        in    1        --           core clock
+``ring_clk``        in    1        --           ring clock
+``scan_clk``        in    1        --           scan shift clock
+``port_rst_n``      in    1        async        port reset
+``core_rst_n``      in    1        async        core reset
+``ring_rst_n``      in    1        async        ring reset
+``scan_mode``       in    1        static       selects ``scan_clk`` on every tree
+``scan_en``         in    1        scan         shift enable
+``scan_in``         in    4        scan         chain inputs
+``scan_out``        out   4        scan         chain outputs
+``mac_clk``         out   1        --           forwarded port clock
+``mac_tvalid``      in    1        mac_clk      AXI4-Stream valid
+``mac_tready``      out   1        mac_clk      AXI4-Stream ready
+``mac_tdata``       in    128      mac_clk      segment bytes, byte 0 in lane 0
+``mac_tkeep``       in    16       mac_clk      byte enables
+``mac_tlast``       in    1        mac_clk      last beat of a segment
+``mac_tuser``       in    47       mac_clk      segment fields, first beat only
+``up_valid``        out   1        core_clk     partition to top word valid
+``up_ready``        in    1        core_clk     top ready
+``up_kind``         out   2        core_clk     word kind
+``up_last``         out   1        core_clk     last word of a header or a payload
+``up_data``         out   256      core_clk     word
+``ring_in_valid``   in    1        ring_clk     ring flit valid
+``ring_in_data``    in    16       ring_clk     ring flit
+``ring_out_valid``  out   1        ring_clk     ring flit valid
+``ring_out_data``   out   16       ring_clk     ring flit
+==================  ====  =======  ===========  ==========================================
+
+``scan_out`` is tied low in the RTL. The chains are stitched in the layout.
+
+``lro_top`` ports
+-----------------
+
+The top carries the MAC ports of eight partitions, three AXI4 write masters,
+the ring and the test ports. The suffixes of the MAC ports match
+``lro_port``'s.
+
+=====================================  ====  =====  ========  ============================
+Port                                   Dir   Width  Clock     Use
+=====================================  ====  =====  ========  ============================
+``port_a_clk``, ``port_b_clk``         in    1      --        port clocks, all partitions
+``core_clk``, ``ring_clk``             in    1      --        core and ring clocks
+``scan_clk``                           in    1      --        scan shift clock
+``port_rst_n``                         in    8      async     one reset per partition
+``core_rst_n``, ``ring_rst_n``         in    1      async     core and ring resets
+``scan_mode``, ``scan_en``             in    1      static    test control
+``scan_in``, ``scan_out``              in/o  36     scan      bits 0 to 3 the top's chains,
+                                                              bits 4p+4 to 4p+7 partition p
+``mac<p>_clk``                         out   1      --        forwarded port clock of p
+``mac<p>_tvalid``, ``_tready``         i/o   1      mac<p>    stream handshake
+``mac<p>_tdata``                       in    128    mac<p>    segment bytes
+``mac<p>_tkeep``                       in    16     mac<p>    byte enables
+``mac<p>_tlast``                       in    1      mac<p>    last beat
+``mac<p>_tuser``                       in    47     mac<p>    segment fields
+``pm0_*``, ``pm1_*``                   --    --     core      512-bit payload masters
+``hm_*``                               --    --     core      256-bit header and
+                                                              completion master
+``ring_in_valid``, ``ring_in_data``    in    1, 16  ring      ring from the host
+``ring_out_valid``, ``ring_out_data``  out   1, 16  ring      ring back to the host
+=====================================  ====  =====  ========  ============================
+
+Each AXI4 master has these ports (``x`` is ``pm0``, ``pm1`` or ``hm``; ``D``
+is 512 for the payload masters and 256 for ``hm``):
+
+=================  ====  =======  ============================================
+Port               Dir   Width    Value
+=================  ====  =======  ============================================
+``x_awaddr``       out   64       byte address of the first beat
+``x_awlen``        out   8        beats minus one
+``x_awsize``       out   3        6 on ``pm0`` and ``pm1``, 5 on ``hm``
+``x_awburst``      out   2        1 (INCR)
+``x_awid``         out   4        port number, 0 to 7
+``x_awvalid``      out   1
+``x_awready``      in    1
+``x_wdata``        out   D
+``x_wstrb``        out   D/8      one bit a byte
+``x_wlast``        out   1
+``x_wvalid``       out   1
+``x_wready``       in    1
+``x_bid``          in    4
+``x_bresp``        in    2        0 is OKAY; any other value is an error
+``x_bvalid``       in    1
+``x_bready``       out   1
+=================  ====  =======  ============================================
+
+Payload of ports 0, 1, 4 and 5 leaves on ``pm0`` (units 0 and 2), and of
+ports 2, 3, 6 and 7 on ``pm1`` (units 1 and 3). Write data of a burst may
+come before, with or after its address. The masters accept responses in any
+order across IDs, as AXI4 allows, and in order within one ID.
+
+Segments on the MAC stream
+--------------------------
+
+A segment is a run of beats ending with ``mac_tlast``. ``mac_tkeep`` is all
+ones on every beat but the last, where it is a run of ones from bit 0. Byte
+``n`` of beat ``k`` is segment byte ``16k + n``. The first beat's
+``mac_tuser`` carries the segment fields; later beats' ``mac_tuser`` is
+ignored.
+
+============  ===========  =====================================================
+tuser bits    Field        Meaning
+============  ===========  =====================================================
+6:0           ``flow``     flow index, 0 to 127
+38:7          ``seq``      sequence number of the first payload byte
+46:39         ``hdr_len``  header length in bytes, 0 to 255
+============  ===========  =====================================================
+
+The first ``hdr_len`` bytes are the header and the rest, ``P`` bytes, is the
+payload, whose byte ``i`` has sequence number ``seq + i``. The partition
+takes a beat in every cycle in which ``mac_tvalid`` and ``mac_tready`` are
+both high. ``mac_tready`` stays high while the FIFO has room, with no bubble
+between segments.
+
+A segment is dropped, counted and never posted when any of these holds.
+
+==========================  ====================================================
+Condition                   Reason code
+==========================  ====================================================
+flow at or above ``FLOWS``  1, out of range (checked at E0)
+more than 4,096 bytes       2, over-length; bytes past 4,096 are taken and
+                            discarded, so the port never waits for them
+the flow is not open        3, closed flow
+merge needs five holes      4, hole overflow; the sender will retransmit
+fewer bytes than hdr_len    5, malformed
+==========================  ====================================================
+
+Placing payload
+---------------
+
+Host address
+    Payload byte ``q`` of flow ``f`` on port ``p`` is written to
+    ``window_base[p] + f * 65536 + (q mod 65536)``. ``window_base`` must be a
+    multiple of 65,536.
+
+Halves and blocks
+    The window is two 32 K halves. Byte ``q`` lies in half ``q[15]`` and in
+    block ``q[31:15]``, so that consecutive blocks alternate between the
+    halves. Each half is owned by the engine or by the host (``own[h]`` is 1
+    when the engine owns half ``h``).
+
+Context
+    Each open flow has a base ``B``, the sequence number of the first byte
+    of its open aggregate, a high-water offset ``hw`` (0 to 32,768) and up to
+    four holes, each a range of offsets ``[a, b)`` relative to ``B`` with
+    ``0 <= a < b <= hw``. Holes are sorted, never overlap and never touch.
+    The aggregate is ``[B, B + hw)`` less its holes, and lies within the block
+    of ``B``. ``E = (B[31:15] + 1) * 32768`` is the end of that block and
+    ``R = E - B`` (1 to 32,768) the room left in it.
+
+The engine owns the range above the base only as far as its halves allow,
+and accepts late bytes only in released bytes that the host still holds.
+Both are contiguous:
+
+================  ======================================================================
+Bound             Value
+================  ======================================================================
+``Whi``           ``B`` if ``own[B[15]]`` is 0, else ``E`` if ``own[~B[15]]`` is 0,
+                  else ``E + 32768``
+``Llo``           ``B - (B mod 32768)``, less 32,768 if ``own[~B[15]]`` is 0, and less
+                  32,768 more if ``own[B[15]]`` is 0 as well
+================  ======================================================================
+
+Comparisons are made on differences from ``B`` taken as signed 32-bit
+numbers. A segment ``[s, s + P)`` is cut at these bounds.
+
+==================================  ===============================================
+Bytes                               Outcome
+==================================  ===============================================
+below ``Llo``                       duplicate: discarded and counted
+``[Llo, B)``                        late fill: written in place, not merged
+``[B, Whi)``                        merged into the context and written
+at or above ``Whi``                 trimmed: discarded and counted
+==================================  ===============================================
+
+The written range ``[wr_start, wr_start + wr_len)`` is therefore one run of
+bytes, and its first ``late_len`` bytes are the late fill. The sender's
+retransmission brings trimmed bytes again once the half is back, and a late
+fill lets a retransmission close a hole that was released to the host.
+
+Merging
+    Let ``[m_lo, m_hi)`` be the merged part as offsets from ``B``. If it ends
+    within the block (``m_hi <= R``), it is merged into the aggregate. When
+    ``m_lo > hw``, a new hole ``[hw, m_lo)`` is added; ``hw`` becomes the
+    larger of ``hw`` and ``m_hi``; every hole loses the bytes of
+    ``[m_lo, m_hi)``, so that a hole can shrink, vanish or split in two. If
+    the result has more than four holes, the whole segment is dropped with
+    reason 4 and nothing changes.
+
+Release at the end of the half
+    If after a merge ``hw = R`` with no hole, the aggregate is released with
+    reason 0: the record covers ``[B, E)``, ``B`` becomes ``E``, the context
+    is empty and ``own[old B[15]]`` becomes 0.
+
+Release by crossing into the next half
+    If the merged part reaches past the block (``m_hi > R``), the part below
+    ``R`` is merged as above but with no hole limit, and the aggregate is
+    released with reason 1 to the end of its half: the record covers
+    ``[B, E)`` and lists the holes, with ``[hw, R)`` as a last hole when
+    ``hw < R``. At most five holes result. Then ``own[old B[15]]`` becomes 0,
+    ``B`` becomes ``E``, and the part above ``R`` opens the next aggregate
+    with ``hw = m_hi - R`` and one hole ``[0, m_lo - R)`` when it starts above
+    the new base.
+
+Timeout and flush
+    A timeout or a flush of a flow whose aggregate is not empty (``hw > 0``)
+    releases ``[B, B + hw)`` with its holes and reason 2 (timeout) or 3
+    (flush). ``B`` becomes ``B + hw`` and the context is empty. The half
+    passes to the host only when ``B`` reaches ``E``. The engine keeps
+    merging above the new base, and the released bytes below it remain open
+    to late fills. A timeout or flush of an empty aggregate does nothing.
+
+Timeout
+    A flow's age counts whole microseconds from the merge that opened its
+    aggregate. When it reaches ``TIMEOUT`` the aggregate is released. The
+    release is seen between ``TIMEOUT`` and ``TIMEOUT + 1`` us after the
+    opening merge, plus at most 2 us of sweep and pipeline time when several
+    flows fall due at once. ``TIMEOUT`` = 0 turns timeouts off.
+
+Headers
+    Every segment that is not dropped posts its header and a SEGMENT record,
+    whatever happens to its payload, so the host's TCP sees every
+    acknowledgement. A segment with no payload, a duplicate, a late fill and
+    a trimmed segment post in the same way.
+
+Flow commands
+    A flow is opened by the ring command OPEN, which loads ``B``, empties the
+    context, loads both ``own`` bits from the command and clears the age. A closed flow drops
+    every segment (reason 3) until it is opened. Every flow is closed after
+    a port reset or a core reset, and by the command CLOSE, which discards an
+    open aggregate without a record. RETURN sets ``own[h]`` to 1 for the
+    named half. FLUSH releases as described above.
+
+The partition takes one segment end, command or timeout per port cycle, in
+order of arrival at its context pipeline. Segment ends have priority; a
+command or timeout waits for a cycle with no segment end. Each event sees
+the context left by every earlier event of its flow.
+
+Words on the ``up_`` bus
+------------------------
+
+``up_`` carries 259-bit words from the partition's asynchronous FIFO on
+``core_clk``, with a valid and ready handshake.
+
+========  ======  ===============================================================
+up_kind   Name    Content
+========  ======  ===============================================================
+0         HDR     header word: header byte ``i`` in word ``i/32``, lane ``i mod 32``
+1         PAY     payload word: payload byte ``q`` in lane ``q mod 32``
+2         SEG     segment descriptor
+3         REL     release record
+========  ======  ===============================================================
+
+For each segment the partition sends ``ceil(hdr_len / 32)`` HDR words, then
+``ceil(((seq mod 32) + P) / 32)`` PAY words (none when ``P`` is 0), then, at
+some later point, its SEG descriptor. ``up_last`` is high on the last HDR
+word and on the last PAY word of a segment, and on every SEG and REL word.
+Lanes of a word that hold no byte of the header or payload are undefined.
+An over-length segment sends the words of its first 4,096 bytes only. A
+dropped segment sends its words and a SEG with the drop bit set, so that the
+top can free them.
+
+SEG descriptors arrive in segment order, and each arrives after every word
+of its own segment. Words of later segments may come before it. A REL
+caused by a segment follows that segment's SEG directly. A REL from a
+timeout or a flush may come between any two words.
+
+SEG descriptor (``up_kind`` 2):
+
+========  ==============  =========================================================
+Bits      Field           Meaning
+========  ==============  =========================================================
+6:0       ``flow``        flow index
+7         ``drop``        1: dropped; free the words, post nothing
+11:8      ``hdr_words``   HDR words sent, 0 to 8
+19:12     ``pay_words``   PAY words sent, 0 to 129
+27:20     ``hdr_len``     header bytes
+30:28     ``reason``      drop reason, 0 when kept
+63:32     ``seq``         sequence number of the first payload byte
+79:64     ``pay_len``     payload bytes ``P``
+111:80    ``wr_start``    sequence number of the first byte to write
+127:112   ``wr_len``      bytes to write, 0 when nothing is written
+143:128   ``late_len``    leading bytes of the written range that are a late fill
+159:144   ``dup_len``     bytes below the written range (duplicates)
+175:160   ``trim_len``    bytes above the written range (trimmed)
+255:176   --              zero
+========  ==============  =========================================================
+
+When ``wr_len`` is 0, ``wr_start`` is undefined, and ``dup_len + trim_len``
+equals ``pay_len``.
+
+REL record (``up_kind`` 3). Bits 7:0 are zero, and the top fills them to
+make the RELEASE record.
+
+========  ==============  =========================================================
+Bits      Field           Meaning
+========  ==============  =========================================================
+7:0       --              zero
+14:8      ``flow``        flow index
+17:16     ``reason``      0 complete to the half end, 1 crossing into the next half,
+                          2 timeout, 3 flush
+18        ``half_end``    the release reaches the end of its half, which passes to
+                          the host
+21:19     ``holes``       number of holes, 0 to 5
+31:22     --              zero
+63:32     ``start``       sequence number of the first released byte (the old ``B``)
+79:64     ``length``      released bytes, 1 to 32,768
+95:80     --              zero
+255:96    hole ``i``      bits ``96+32i`` to ``127+32i``: offset from ``start`` in the
+                          low 16 bits, length in the high 16 bits; unused holes zero
+========  ==============  =========================================================
+
+Host memory records
+-------------------
+
+Each port has a header ring and a completion ring in host memory, set up in
+``top_regs``. A ring of ``2^n`` entries has a producer index kept by the top
+and a consumer index written by the host. The top never writes an entry
+that the host has not consumed: it waits while the producer index is
+``2^n`` ahead of the consumer index.
+
+Header ring
+    Entries of 256 bytes at ``HDR_BASE + 256 * (index mod 2^n)``. Every
+    SEGMENT record takes the next entry, and its header bytes are written at
+    the start of it with their strobes. Bytes past ``hdr_len`` are not
+    written. An entry is taken even when ``hdr_len`` is 0.
+
+Completion ring
+    Entries of 32 bytes at ``CPL_BASE + 32 * (index mod 2^n)``, one beat of
+    ``hm_`` with every strobe set.
+
+Completion record, common fields:
+
+========  ==============  =========================================================
+Bits      Field           Meaning
+========  ==============  =========================================================
+1:0       ``kind``        1 SEGMENT, 2 RELEASE
+2         ``phase``       1 on the first pass round the ring after reset, then
+                          inverted on each pass
+3         ``error``       a write of this port that is ordered after the port's
+                          previous record and before this one had a response other
+                          than OKAY
+6:4       ``port``        port number
+14:8      ``flow``        flow index
+========  ==============  =========================================================
+
+SEGMENT record (kind 1), one for each segment that is not dropped:
+
+========  ==============  =========================================================
+Bits      Field           Meaning
+========  ==============  =========================================================
+63:32     ``seq``         as in the SEG descriptor
+79:64     ``pay_len``
+95:80     ``hdr_index``   header ring index of its header (the producer index, not
+                          reduced modulo the ring size, low 16 bits)
+103:96    ``hdr_len``
+159:128   ``wr_start``
+175:160   ``wr_len``
+191:176   ``late_len``
+207:192   ``dup_len``
+223:208   ``trim_len``
+others    --              zero
+========  ==============  =========================================================
+
+RELEASE record (kind 2): the REL record with the common fields filled in.
+
+Ordering
+    A SEGMENT record is written only after every payload burst of its
+    segment and its header have had their write responses. A RELEASE record
+    is written only after every write of every earlier segment of its port
+    has had its response. Records of one port are written in the order of
+    their descriptors, and headers of one port in the same order. The order
+    between ports is free.
+
+AXI bursts
+    Payload is written in bursts of one or two 64-byte beats that never
+    cross a 128-byte boundary, with ``wstrb`` set exactly on the written
+    bytes. A burst that wraps from the end of the flow's window to its start
+    is split at that point. Header writes are bursts of one to eight 32-byte
+    beats. Every write of port ``p`` carries ID ``p``.
+
+Where requests meet
+-------------------
+
+======================================  ================================================
+Requests                                Outcome
+======================================  ================================================
+two drain lanes on one payload SRAM     cannot happen: each SRAM has one lane
+lane read and staging write, one SRAM   the read goes first; the staging write waits a
+                                        cycle and ``up_ready`` may fall
+four ports on one header SRAM           round robin over the ports with a header word
+                                        waiting, and header reads by the master after
+                                        any write in that cycle; each port's words keep
+                                        their order
+a completion against its payload        the completion waits for the responses of every
+                                        earlier write of its port (ordering above)
+a ring write to a register in use       a written configuration register is carried
+                                        to the domain that uses it and takes effect
+                                        there a few cycles after the response; a
+                                        command waits in the node until the port logic
+                                        takes it, and the response leaves only then
+CTRL.clk_sel written during traffic     the port clock stops for a few cycles and
+                                        restarts on the new input; no pulse is shorter
+                                        than 444 ps and no beat is lost
+RETURN against a segment of that flow   events are taken in order at E0: a segment ahead
+                                        of the command sees the old ownership and one
+                                        after it the new
+timeout against a segment of that flow  same: the order at E0 decides; a segment that
+                                        comes first resets nothing and is merged, then
+                                        the timeout releases it with the rest
+OPEN against a segment of that flow     same; a segment ahead of OPEN on a closed flow
+                                        is dropped with reason 3
+a consumer index written while the      the top reads the new value from the next cycle
+ring is full
+two ring requests                       the host sends one request and waits for its
+                                        response; requests that overlap are undefined
+======================================  ================================================
+
+Register ring
+-------------
+
+The ring runs from the top's ``ring_in_`` through ``top_regs`` (node 0),
+then partitions 0 to 7 (nodes 1 to 8), and back to ``ring_out_``. A frame is
+four flits on consecutive ``ring_clk`` cycles with ``valid`` high, and
+frames are separated by at least one idle cycle. Each node passes flits on
+with one cycle of delay.
+
+=====  ==========  ===================================================================
+Flit   Bits        Request
+=====  ==========  ===================================================================
+0      15          1 for a request, 0 for a response
+0      14          1 for a write, 0 for a read
+0      13:10       hops: 0 addresses this node, else decremented and passed on
+0      9:0         zero
+1      7:0         register address
+1      15:8        tag, returned in the response
+2      15:0        data bits 31:16 (writes; zero for reads)
+3      15:0        data bits 15:0
+=====  ==========  ===================================================================
+
+The addressed node replaces the request with a response of the same layout:
+bit 15 is 0, bit 14 is kept, bits 13:10 are 15, bit 0 of flit 0 is 1 when
+the address is not a register of the node, and flits 2 and 3 carry the read
+data (the written data for a write). Responses and requests for later nodes
+pass unchanged. A request whose hops run past node 8 comes back as a request.
+The response leaves the node when the access is complete, which for a
+command or a counter read takes a few port cycles.
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+Nodes 1 to 8. Configuration registers reset on the partition's port reset.
+
+=======  ===============  ======  =======  ==================================================
+Address  Name             Access  Reset    Content
+=======  ===============  ======  =======  ==================================================
+0x00     ``ID``           RO      --       0x4C52_4F50
+0x01     ``CTRL``         RW      0        bit 0 ``clk_sel``: 0 ``port_a_clk``, 1 ``port_b_clk``
+0x02     ``TIMEOUT``      RW      32       bits 7:0, microseconds; 0 turns timeouts off
+0x03     ``CMD_SEQ``      RW      0        sequence number for OPEN
+0x04     ``CMD``          WO      --       a write issues a command, below
+0x05     ``STATUS``       RO      --       bit 0 the selected input in use, bit 1 a switch
+                                           is in progress
+0x10     ``SEGMENTS``     RO      0        segments not dropped
+0x11     ``BYTES``        RO      0        payload bytes written (merged and late)
+0x12     ``DROPS``        RO      0        segments dropped, every reason
+0x13     ``TRIMMED``      RO      0        payload bytes trimmed
+0x14     ``DUPLICATES``   RO      0        payload bytes discarded as duplicates
+0x15     ``LATE``         RO      0        segments with a late fill
+0x16     ``RELEASES``     RO      0        releases, every reason
+0x17     ``TIMEOUTS``     RO      0        releases by timeout
+=======  ===============  ======  =======  ==================================================
+
+Counters are 32 bits and wrap. ``CMD`` fields:
+
+=======  =================================================================
+Bits     Content
+=======  =================================================================
+6:0      flow
+9:8      operation: 0 RETURN, 1 OPEN, 2 CLOSE, 3 FLUSH
+12       half, for RETURN
+13       ``own[0]``, for OPEN
+14       ``own[1]``, for OPEN
+=======  =================================================================
+
+Top registers
+~~~~~~~~~~~~~
+
+Node 0. Every top register resets on the core reset.
+
+==========================  ===============  ======  =====  ===========================================
+Address                     Name             Access  Reset  Content
+==========================  ===============  ======  =====  ===========================================
+0x00                        ``ID``           RO      --     0x4C52_4F54
+0x20 + 16p + 0              ``WIN_LO``       RW      0      window base bits 31:16 in bits 31:16
+0x20 + 16p + 1              ``WIN_HI``       RW      0      window base bits 63:32
+0x20 + 16p + 2              ``HDR_LO``       RW      0      header ring base bits 31:8 in bits 31:8
+0x20 + 16p + 3              ``HDR_HI``       RW      0      header ring base bits 63:32
+0x20 + 16p + 4              ``HDR_SIZE``     RW      8      ``n``, 0 to 15: ``2^n`` entries
+0x20 + 16p + 5              ``HDR_CONS``     RW      0      consumer index, bits 15:0
+0x20 + 16p + 6              ``CPL_LO``       RW      0      completion ring base bits 31:5 in bits 31:5
+0x20 + 16p + 7              ``CPL_HI``       RW      0      completion ring base bits 63:32
+0x20 + 16p + 8              ``CPL_SIZE``     RW      8      ``n``, 0 to 15: ``2^n`` entries
+0x20 + 16p + 9              ``CPL_CONS``     RW      0      consumer index, bits 15:0
+0x20 + 16p + 10             ``HDR_PROD``     RO      0      producer index, bits 15:0
+0x20 + 16p + 11             ``CPL_PROD``     RO      0      producer index, bits 15:0
+0x20 + 16p + 12             ``STATUS``       RW1C    0      bit 0: a write response other than OKAY
+==========================  ===============  ======  =====  ===========================================
+
+Unlisted addresses read as zero and set the error bit of the response.

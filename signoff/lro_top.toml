@@ -1,0 +1,44 @@
+include = "signoff/lro_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/lro_top/1_synth.v"
+odb = "build/flow/lro_top/6_final.odb"
+gds = "build/flow/lro_top/6_final.gds"
+
+[[mode]]
+name = "func_fast"
+sdc = ["constraints/lro_top.sdc", "constraints/lro_top_scan.sdc"]
+
+[[mode]]
+name = "func_slow"
+sdc = ["constraints/lro_top.sdc", "constraints/lro_top_scan.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/lro_top.sdc", "constraints/lro_top_scan.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "lro_port"
+lef = "build/flow/lro_port/lro_port.lef"
+gds = "build/flow/lro_port/6_final.gds"
+lib = { slow = "build/flow/lro_port/lro_port_SS.lib", fast = "build/flow/lro_port/lro_port_FF.lib", typical = "build/flow/lro_port/lro_port_TT.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and their chains stitched in the layout"
