@@ -1,0 +1,272 @@
+module axi_wr #(
+    parameter MASTER = 0
+) (
+    input          clk,
+    input          rst,
+    input          test_enable,
+    input  [191:0] window,
+    input          near_ready,
+    input          near_ready_next,
+    input  [32:0]  near_control,
+    input  [255:0] near_lower,
+    input  [255:0] near_upper,
+    output         near_pop,
+    input          far_ready,
+    input          far_ready_next,
+    input  [32:0]  far_control,
+    input  [255:0] far_lower,
+    input  [255:0] far_upper,
+    output         far_pop,
+    output [63:0]  awaddr,
+    output [7:0]   awlen,
+    output [2:0]   awsize,
+    output [1:0]   awburst,
+    output [3:0]   awid,
+    output         awvalid,
+    input          awready,
+    output [511:0] wdata,
+    output [63:0]  wstrb,
+    output         wlast,
+    output         wvalid,
+    input          wready,
+    input  [3:0]   bid,
+    input  [1:0]   bresp,
+    input          bvalid,
+    output         bready,
+    output         response_valid,
+    output [2:0]   response_port,
+    output         response_error
+);
+
+localparam ADDRESS_DEPTH = 4;
+
+// write data engine
+reg          active;
+reg          source;
+reg          prefer;
+reg          wvalid_q;
+reg  [511:0] wdata_q;
+reg  [63:0]  wstrb_q;
+reg          wlast_q;
+
+// address path: queue, sum stage, output
+wire [20*ADDRESS_DEPTH-1:0] queue;
+reg  [1:0]   queue_head;
+reg  [1:0]   queue_tail;
+reg  [2:0]   queue_count;
+reg          sum_valid;
+wire [40:0]  sum_high;
+wire [6:0]   sum_low;
+wire         sum_carry;
+wire [9:0]   sum_block;
+wire         sum_length;
+wire [1:0]   sum_port;
+reg          awvalid_q;
+wire [63:0]  awaddr_q;
+wire         awlen_q;
+wire [3:0]   awid_q;
+
+// responses
+reg          bready_q;
+reg          response_valid_q;
+reg  [2:0]   response_port_q;
+reg          response_error_q;
+
+wire [32:0] head = source ? far_control : near_control;
+wire        head_half = head[1];
+wire [6:0]  head_flow = head[8:2];
+wire [15:0] head_start = head[24:9];
+wire [6:0]  head_stop = head[31:25];
+wire        head_port = head[32];
+wire        head_first = (head_half == head_start[6]);
+wire        head_last = (head_half == head_stop[6]);
+
+wire load = ~wvalid_q | wready;
+wire beat = active & load;
+wire finish = beat & head_last;
+wire near_left = (finish & ~source) ? near_ready_next : near_ready;
+wire far_left = (finish & source) ? far_ready_next : far_ready;
+wire address_room = (queue_count < ADDRESS_DEPTH - 1);
+wire choose = (~active | finish) & address_room & (near_left | far_left);
+wire choice = far_left & (prefer | ~near_left);
+
+// byte strobes of the beat
+wire [5:0] low_byte = (head_start[6] == head_half) ? head_start[5:0] : 6'd0;
+wire [5:0] high_byte = (head_stop[6] == head_half) ? head_stop[5:0] : 6'd63;
+reg  [63:0] strobe;
+integer j;
+always @(*) begin
+    for (j = 0; j < 64; j = j + 1) begin
+        strobe[j] = (j >= low_byte) & (j <= high_byte);
+    end
+end
+
+always @(posedge clk) begin
+    if (rst) begin
+        active <= 1'b0;
+    end else if (choose) begin
+        active <= 1'b1;
+    end else if (finish) begin
+        active <= 1'b0;
+    end
+end
+
+always @(posedge clk) begin
+    if (rst) begin
+        source <= 1'b0;
+        prefer <= 1'b0;
+    end else if (choose) begin
+        source <= choice;
+        prefer <= ~choice;
+    end
+end
+
+always @(posedge clk) begin
+    if (rst) begin
+        wvalid_q <= 1'b0;
+    end else if (load) begin
+        wvalid_q <= active;
+    end
+end
+
+wire beat_clock;
+
+clk_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat),
+    .test_enable (test_enable),
+    .clk_out     (beat_clock)
+);
+
+always @(posedge beat_clock) begin
+    wdata_q <= source ? {far_upper, far_lower} : {near_upper, near_lower};
+    wstrb_q <= strobe;
+    wlast_q <= head_last;
+end
+
+// address queue, written at the first beat so that addresses keep the data order
+wire push = beat & head_first;
+wire pull = (queue_count != 3'd0) & (~sum_valid | ~awvalid_q | awready);
+
+genvar q;
+generate
+    for (q = 0; q < ADDRESS_DEPTH; q = q + 1) begin : address_entry
+        hold_reg #(
+            .WIDTH (20)
+        ) u_entry (
+            .clk         (clk),
+            .test_enable (test_enable),
+            .load        (push & (queue_tail == q)),
+            .data        ({source, head_port, head_flow, head_start[15:6], head_stop[6] ^ head_start[6]}),
+            .value       (queue[20 * q +: 20])
+        );
+    end
+endgenerate
+
+always @(posedge clk) begin
+    if (rst) begin
+        queue_head <= 2'd0;
+        queue_tail <= 2'd0;
+        queue_count <= 3'd0;
+    end else begin
+        queue_tail <= queue_tail + {1'b0, push};
+        queue_head <= queue_head + {1'b0, pull};
+        queue_count <= queue_count + {2'd0, push} - {2'd0, pull};
+    end
+end
+
+// window base plus flow
+reg  [19:0] queue_entry;
+integer a;
+always @(*) begin
+    queue_entry = 20'd0;
+    for (a = 0; a < ADDRESS_DEPTH; a = a + 1) begin
+        queue_entry = queue_entry | (queue[20 * a +: 20] & {20{queue_head == a[1:0]}});
+    end
+end
+wire [1:0]  entry_port = queue_entry[19:18];
+reg  [47:0] entry_window;
+integer w;
+always @(*) begin
+    entry_window = 48'd0;
+    for (w = 0; w < 4; w = w + 1) begin
+        entry_window = entry_window | (window[48 * w +: 48] & {48{entry_port == w[1:0]}});
+    end
+end
+
+always @(posedge clk) begin
+    if (rst) begin
+        sum_valid <= 1'b0;
+    end else if (pull) begin
+        sum_valid <= 1'b1;
+    end else if (~awvalid_q | awready) begin
+        sum_valid <= 1'b0;
+    end
+end
+
+// The flow is added to the window base in two steps: the low seven bits and
+// their carry here, the carry into the upper bits as the address is loaded.
+wire [7:0] low_sum = {1'b0, entry_window[6:0]} + {1'b0, queue_entry[17:11]};
+
+hold_reg #(
+    .WIDTH (62)
+) u_sum (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .load        (pull),
+    .data        ({entry_window[47:7], low_sum[6:0], low_sum[7], queue_entry[10:1], queue_entry[0], entry_port}),
+    .value       ({sum_high, sum_low, sum_carry, sum_block, sum_length, sum_port})
+);
+
+always @(posedge clk) begin
+    if (rst) begin
+        awvalid_q <= 1'b0;
+    end else if (~awvalid_q | awready) begin
+        awvalid_q <= sum_valid;
+    end
+end
+
+hold_reg #(
+    .WIDTH (69)
+) u_address (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .load        (sum_valid & (~awvalid_q | awready)),
+    .data        ({sum_high + {40'd0, sum_carry}, sum_low, sum_block, 6'd0, sum_length, 1'b0, sum_port[1], MASTER[0], sum_port[0]}),
+    .value       ({awaddr_q, awlen_q, awid_q})
+);
+
+// write responses
+always @(posedge clk) begin
+    if (rst) begin
+        bready_q <= 1'b0;
+        response_valid_q <= 1'b0;
+    end else begin
+        bready_q <= 1'b1;
+        response_valid_q <= bvalid & bready_q;
+    end
+end
+
+always @(posedge clk) begin
+    response_port_q <= bid[2:0];
+    response_error_q <= (bresp != 2'd0);
+end
+
+assign near_pop = beat & ~source;
+assign far_pop = beat & source;
+assign awaddr = awaddr_q;
+assign awlen = {7'd0, awlen_q};
+assign awsize = 3'd6;
+assign awburst = 2'd1;
+assign awid = awid_q;
+assign awvalid = awvalid_q;
+assign wdata = wdata_q;
+assign wstrb = wstrb_q;
+assign wlast = wlast_q;
+assign wvalid = wvalid_q;
+assign bready = bready_q;
+assign response_valid = response_valid_q;
+assign response_port = response_port_q;
+assign response_error = response_error_q;
+
+endmodule

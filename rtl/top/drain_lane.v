@@ -1,0 +1,649 @@
+module drain_lane #(
+    parameter UNIT = 0,
+    parameter STAGES = 0,
+    parameter LOWER_SLOTS = 6,
+    parameter UPPER_SLOTS = 6
+) (
+    input          clk,
+    input          rst,
+    input          test_enable,
+    input  [1:0]   flush,
+    output [1:0]   read_next,
+    output [1:0]   read_enable,
+    output [15:0]  read_address,
+    input  [511:0] read_data,
+    input  [9:0]   header_write,
+    output [9:0]   header_read,
+    input  [9:0]   desc_write,
+    output [9:0]   desc_free,
+    output [1:0]   payload_release,
+    output [15:0]  payload_count,
+    output         entry_valid,
+    output [1:0]   entry_kind,
+    output         entry_port,
+    output [34:0]  entry_control,
+    output [255:0] entry_data,
+    output         mark_valid,
+    output         mark_port,
+    output [1:0]   mark_kind,
+    output [3:0]   mark_words,
+    output [7:0]   mark_length,
+    output [5:0]   mark_target,
+    input          lower_credit,
+    input          upper_credit,
+    input  [11:0]  slot_read,
+    input  [7:0]   mark_head,
+    input  [11:0]  retired,
+    input  [1:0]   record_request
+);
+
+localparam ENTRY_HDR = 2'd0;
+localparam ENTRY_PAY = 2'd1;
+localparam ENTRY_REC = 2'd2;
+
+localparam MARK_SEG = 2'd0;
+localparam MARK_DROP = 2'd1;
+localparam MARK_REL = 2'd2;
+
+localparam IDLE = 3'd0;
+localparam FETCH = 3'd1;
+localparam LOAD = 3'd2;
+localparam CALC = 3'd3;
+localparam READY = 3'd4;
+localparam MARK = 3'd5;
+
+localparam [7:0] PAYLOAD_ROWS = 8'd224;
+localparam [1:0] HEADER_PHASE = (UNIT - 3 - STAGES) & 3;
+
+// per-port descriptor state
+reg  [2:0]  state [0:1];
+wire        desc_rel [0:1];
+wire        desc_drop [0:1];
+wire [6:0]  desc_flow [0:1];
+wire [3:0]  desc_header_words [0:1];
+wire [7:0]  desc_payload_words [0:1];
+wire [7:0]  desc_header_length [0:1];
+wire [7:0]  desc_seq [0:1];
+wire [15:0] next_byte [0:1];
+wire [12:0] remaining [0:1];
+wire [7:0]  next_row [0:1];
+reg  [7:0]  payload_base [0:1];
+
+// next burst of each port
+wire [6:0]  burst_end [0:1];
+wire [7:0]  burst_bytes [0:1];
+wire        burst_two_beats [0:1];
+wire [1:0]  burst_words [0:1];
+wire [1:0]  burst_uppers [0:1];
+
+// per-port pointers and counts
+reg  [4:0]  header_pointer [0:1];
+reg  [4:0]  desc_pointer [0:1];
+reg  [4:0]  record_pointer [0:1];
+reg  [5:0]  slot_pointer [0:1];
+reg  [7:0]  header_sent [0:1];
+reg  [7:0]  header_needed [0:1];
+reg  [3:0]  marks_sent [0:1];
+reg  [5:0]  bursts_started [0:1];
+reg         record_pending [0:1];
+reg  [15:0] dropped [0:1];
+
+// lane state
+reg  [1:0]  phase;
+reg         prefer;
+reg         prefer_mark;
+reg  [3:0]  lower_credits;
+reg  [3:0]  upper_credits;
+reg         burst_active;
+wire        burst_port;
+wire [7:0]  burst_row;
+wire [1:0]  burst_position;
+wire [1:0]  burst_last;
+wire [6:0]  burst_flow;
+wire [15:0] burst_start;
+wire [6:0]  burst_stop;
+
+// pipeline toward the SRAM and the arm
+reg  [1:0]  stage1_read;
+reg  [15:0] stage1_address;
+reg         stage1_valid;
+reg  [1:0]  stage1_kind;
+reg         stage1_port;
+reg  [34:0] stage1_control;
+reg         stage1_desc;
+reg         stage1_desc_port;
+reg         stage1_mark;
+reg         stage1_mark_port;
+reg  [1:0]  stage1_mark_kind;
+reg  [3:0]  stage1_mark_words;
+reg  [7:0]  stage1_mark_length;
+reg  [5:0]  stage1_mark_target;
+reg         stage2_valid;
+reg  [1:0]  stage2_kind;
+reg         stage2_port;
+reg  [34:0] stage2_control;
+reg         stage2_desc;
+reg         stage2_desc_port;
+reg         stage2_mark;
+reg         stage2_mark_port;
+reg  [1:0]  stage2_mark_kind;
+reg  [3:0]  stage2_mark_words;
+reg  [7:0]  stage2_mark_length;
+reg  [5:0]  stage2_mark_target;
+reg         out_valid;
+reg  [1:0]  out_kind;
+reg         out_port;
+reg  [34:0] out_control;
+reg  [255:0] out_data;
+reg         out_mark;
+reg         out_mark_port;
+reg  [1:0]  out_mark_kind;
+reg  [3:0]  out_mark_words;
+reg  [7:0]  out_mark_length;
+reg  [5:0]  out_mark_target;
+
+// candidates of each port
+wire [1:0] burst_take;
+wire [1:0] can_header;
+wire [1:0] can_record;
+wire [1:0] can_burst;
+wire [1:0] can_desc;
+wire [1:0] can_mark;
+
+// Candidates of the main operation are registered a cycle ahead to keep the
+// scheduler shallow, all but the credit check. Burst candidates come from the
+// next state; a record taken in the last cycle is masked, since its state has
+// not moved yet. Header words keep four cycles apart through the TDM slot.
+reg        header_slot;
+reg  [1:0] ready_header;
+reg  [1:0] ready_record;
+reg  [1:0] ready_burst;
+reg  [1:0] took_record;
+wire [1:0] want_header;
+wire [1:0] want_record;
+wire [1:0] want_burst;
+wire [1:0] want_desc;
+wire [1:0] want_mark;
+
+genvar i;
+generate
+    for (i = 0; i < 2; i = i + 1) begin : port_check
+        wire [5:0] slots_used = slot_pointer[i] - slot_read[6 * i +: 6];
+        wire [5:0] bursts_open = bursts_started[i] - retired[6 * i +: 6];
+        wire [3:0] marks_open = marks_sent[i] - mark_head[4 * i +: 4];
+        wire [7:0] header_lead = header_sent[i] - header_needed[i];
+        wire lower_fits = lower_credits >= (burst_two_beats[i] ? 4'd2 : 4'd1);
+        wire upper_fits = upper_credits >= {2'd0, burst_uppers[i]};
+        wire own_burst = burst_active & (burst_port == i);
+
+        assign want_header[i] = (header_pointer[i] != header_write[5 * i +: 5]) & ~slots_used[5];
+        assign want_record[i] = record_pending[i] & ~dropped[i][record_pointer[i][3:0]];
+        wire ready_next = (state[i] == CALC) | ((state[i] == READY) & ~burst_take[i]);
+        wire [5:0] bursts_open_next = bursts_open + {5'd0, burst_take[i]};
+        assign want_burst[i] = ready_next & ~bursts_open_next[5];
+        assign want_desc[i] = (state[i] == IDLE) & (desc_pointer[i] != desc_write[5 * i +: 5]);
+        assign want_mark[i] = (state[i] == MARK) & ~own_burst & ~marks_open[3] & ~header_lead[7];
+
+        assign can_header[i] = ~flush[i] & header_slot & ready_header[i];
+        assign can_record[i] = ~flush[i] & ready_record[i] & ~took_record[i];
+        assign can_burst[i] = ~flush[i] & ready_burst[i] & lower_fits & upper_fits;
+        assign can_desc[i] = ~flush[i] & want_desc[i];
+        assign can_mark[i] = ~flush[i] & want_mark[i];
+    end
+endgenerate
+
+always @(posedge clk) begin
+    if (rst) begin
+        header_slot <= 1'b0;
+        ready_header <= 2'b00;
+        ready_record <= 2'b00;
+        ready_burst <= 2'b00;
+    end else begin
+        header_slot <= (phase == HEADER_PHASE - 2'd1);
+        ready_header <= want_header;
+        ready_record <= want_record;
+        ready_burst <= want_burst;
+    end
+end
+
+// main operation: a header word in its TDM slot, else a burst in progress, a
+// record or a new burst. A header word may come between the words of a burst,
+// since the lane buffer waits for a whole burst anyway.
+wire pick_header = |can_header;
+wire burst_next = burst_active & ~pick_header;
+wire pick_record = ~burst_active & ~pick_header & (|can_record);
+wire pick_burst = ~burst_active & ~pick_header & ~pick_record & (|can_burst);
+
+reg main_port;
+always @(*) begin
+    if (pick_header) begin
+        main_port = can_header[1] & (prefer | ~can_header[0]);
+    end else if (burst_active) begin
+        main_port = burst_port;
+    end else if (pick_record) begin
+        main_port = can_record[1] & (prefer | ~can_record[0]);
+    end else begin
+        main_port = can_burst[1] & (prefer | ~can_burst[0]);
+    end
+end
+
+wire main_read = burst_next | pick_header | pick_record | pick_burst;
+wire word_issue = burst_next | pick_burst;
+
+// side operation: a descriptor fetch on an SRAM the main operation leaves free
+wire [1:0] desc_allowed = can_desc & ~({main_port, ~main_port} & {2{main_read}});
+wire desc_issue = |desc_allowed;
+wire desc_port = desc_allowed[1] & (~prefer | ~desc_allowed[0]);
+
+wire mark_issue = |can_mark;
+wire mark_port_pick = can_mark[1] & (prefer_mark | ~can_mark[0]);
+
+// word of the burst
+wire [1:0] word_position = burst_active ? burst_position : next_byte[main_port][6:5];
+wire [1:0] word_last = burst_active ? burst_last : burst_end[main_port][6:5];
+wire       word_first = ~burst_active;
+wire       word_final = (word_position == word_last);
+wire [7:0] word_row = burst_active ? burst_row : next_row[main_port];
+wire [6:0] word_flow = burst_active ? burst_flow : desc_flow[main_port];
+wire [15:0] word_start = burst_active ? burst_start : next_byte[main_port];
+wire [6:0] word_stop = burst_active ? burst_stop : burst_end[main_port];
+wire       word_has_upper = ~word_position[0] & ~word_final;
+wire [7:0] row_after = (word_row == PAYLOAD_ROWS - 8'd1) ? 8'd0 : word_row + 8'd1;
+
+reg  [1:0]  main_kind;
+reg  [7:0]  main_row;
+reg  [34:0] main_control;
+always @(*) begin
+    main_control = 35'd0;
+    if (word_issue) begin
+        main_kind = ENTRY_PAY;
+        main_row = word_row;
+        main_control = {word_stop, word_start, word_flow, word_position[1], word_final, word_first, word_has_upper, word_position[0]};
+    end else if (pick_header) begin
+        main_kind = ENTRY_HDR;
+        main_row = {4'b1110, header_pointer[main_port][3:0]};
+        main_control[4:0] = slot_pointer[main_port][4:0];
+    end else begin
+        main_kind = ENTRY_REC;
+        main_row = {4'b1111, record_pointer[main_port][3:0]};
+    end
+end
+
+wire [7:0] desc_row = {4'b1111, desc_pointer[desc_port][3:0]};
+wire [1:0] read_request = ({main_port, ~main_port} & {2{main_read}}) | ({desc_port, ~desc_port} & {2{desc_issue}});
+
+// TDM phase for header words at the header SRAMs
+always @(posedge clk) begin
+    if (rst) begin
+        phase <= 2'd0;
+    end else begin
+        phase <= phase + 2'd1;
+    end
+end
+
+always @(posedge clk) begin
+    if (rst) begin
+        took_record <= 2'b00;
+    end else begin
+        took_record <= {pick_record & main_port, pick_record & ~main_port};
+    end
+end
+
+// round robin
+always @(posedge clk) begin
+    if (rst) begin
+        prefer <= 1'b0;
+    end else if (pick_header | pick_record | pick_burst) begin
+        prefer <= ~main_port;
+    end
+end
+
+always @(posedge clk) begin
+    if (rst) begin
+        prefer_mark <= 1'b0;
+    end else if (mark_issue) begin
+        prefer_mark <= ~mark_port_pick;
+    end
+end
+
+// credits of the lane buffer
+// credits use the per-port takes, away from the wide fanout of the port select
+assign burst_take = {pick_burst & can_burst[1] & (prefer | ~can_burst[0]), pick_burst & can_burst[0] & (~prefer | ~can_burst[1])};
+wire [3:0] lower_taken = ({4{burst_take[0]}} & (burst_two_beats[0] ? 4'd2 : 4'd1)) | ({4{burst_take[1]}} & (burst_two_beats[1] ? 4'd2 : 4'd1));
+wire [3:0] upper_taken = ({4{burst_take[0]}} & {2'd0, burst_uppers[0]}) | ({4{burst_take[1]}} & {2'd0, burst_uppers[1]});
+
+always @(posedge clk) begin
+    if (rst) begin
+        lower_credits <= LOWER_SLOTS;
+        upper_credits <= UPPER_SLOTS;
+    end else begin
+        lower_credits <= lower_credits - lower_taken + {3'd0, lower_credit};
+        upper_credits <= upper_credits - upper_taken + {3'd0, upper_credit};
+    end
+end
+
+// burst in progress
+always @(posedge clk) begin
+    if (rst) begin
+        burst_active <= 1'b0;
+    end else if (word_issue) begin
+        burst_active <= ~word_final;
+    end
+end
+
+hold_reg #(
+    .WIDTH (43)
+) u_burst (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .load        (word_issue),
+    .data        ({main_port, row_after, word_position + 2'd1, word_last, word_flow, word_start, word_stop}),
+    .value       ({burst_port, burst_row, burst_position, burst_last, burst_flow, burst_start, burst_stop})
+);
+
+// per-port descriptor processing
+generate
+    for (i = 0; i < 2; i = i + 1) begin : port_flow
+        wire taken_burst = burst_take[i];
+        wire taken_header = pick_header & (main_port == i);
+        wire taken_record = pick_record & (main_port == i);
+        wire taken_desc = desc_issue & (desc_port == i);
+        wire taken_mark = mark_issue & (mark_port_pick == i);
+        wire captured = stage2_desc & (stage2_desc_port == i);
+        wire [255:0] word = read_data[256 * i +: 256];
+        wire [12:0] offset = next_byte[i][12:0] - {desc_seq[i], 5'd0};
+        wire [8:0] first_row = {1'b0, payload_base[i]} + {1'b0, offset[12:5]};
+        wire [7:0] words_freed = desc_rel[i] ? 8'd0 : desc_payload_words[i];
+        wire [8:0] base_after = {1'b0, payload_base[i]} + {1'b0, words_freed};
+        wire [7:0] room = 8'd128 - {1'b0, next_byte[i][6:0]};
+        wire [7:0] bytes = (remaining[i] < {5'd0, room}) ? remaining[i][7:0] : room;
+        wire [6:0] stop = next_byte[i][6:0] + bytes[6:0] - 7'd1;
+        wire [1:0] first_word = next_byte[i][6:5];
+        wire [1:0] last_word = stop[6:5];
+        wire [1:0] words = last_word - first_word;
+        wire [8:0] row_sum = {1'b0, next_row[i]} + {6'd0, burst_words[i]} + 9'd1;
+
+        always @(posedge clk) begin
+            if (rst | flush[i]) begin
+                state[i] <= IDLE;
+            end else begin
+                case (state[i])
+                    IDLE: begin
+                        if (taken_desc) begin
+                            state[i] <= FETCH;
+                        end
+                    end
+                    FETCH: begin
+                        if (captured) begin
+                            state[i] <= LOAD;
+                        end
+                    end
+                    LOAD: begin
+                        if (desc_rel[i] | desc_drop[i] | (remaining[i] == 13'd0)) begin
+                            state[i] <= MARK;
+                        end else begin
+                            state[i] <= CALC;
+                        end
+                    end
+                    CALC: begin
+                        state[i] <= READY;
+                    end
+                    READY: begin
+                        if (taken_burst) begin
+                            state[i] <= (remaining[i] == {5'd0, burst_bytes[i]}) ? MARK : CALC;
+                        end
+                    end
+                    MARK: begin
+                        if (taken_mark) begin
+                            state[i] <= IDLE;
+                        end
+                    end
+                    default: begin
+                        state[i] <= IDLE;
+                    end
+                endcase
+            end
+        end
+
+        // descriptor fields
+        hold_reg #(
+            .WIDTH (37)
+        ) u_fields (
+            .clk         (clk),
+            .test_enable (test_enable),
+            .load        (captured),
+            .data        ({word[31], word[7], word[6:0], word[11:8], word[19:12], word[27:20], word[44:37]}),
+            .value       ({desc_rel[i], desc_drop[i], desc_flow[i], desc_header_words[i], desc_payload_words[i],
+                           desc_header_length[i], desc_seq[i]})
+        );
+
+        // position in the written range
+        wire [15:0] byte_in = captured ? word[95:80] : next_byte[i] + {8'd0, burst_bytes[i]};
+        wire [12:0] remaining_in = captured ? (word[31] ? 13'd0 : word[124:112]) : remaining[i] - {5'd0, burst_bytes[i]};
+        wire [8:0]  row_in = (state[i] == LOAD) ? first_row : row_sum;
+
+        hold_reg #(
+            .WIDTH (29)
+        ) u_position (
+            .clk         (clk),
+            .test_enable (test_enable),
+            .load        (captured | taken_burst),
+            .data        ({byte_in, remaining_in}),
+            .value       ({next_byte[i], remaining[i]})
+        );
+
+        hold_reg #(
+            .WIDTH (8)
+        ) u_row (
+            .clk         (clk),
+            .test_enable (test_enable),
+            .load        ((state[i] == LOAD) | taken_burst),
+            .data        ((row_in >= {1'b0, PAYLOAD_ROWS}) ? row_in[7:0] - PAYLOAD_ROWS : row_in[7:0]),
+            .value       (next_row[i])
+        );
+
+        // next burst
+        hold_reg #(
+            .WIDTH (20)
+        ) u_next (
+            .clk         (clk),
+            .test_enable (test_enable),
+            .load        (state[i] == CALC),
+            .data        ({words, stop, bytes, stop[6] ^ next_byte[i][6],
+                           {1'b0, (first_word <= 2'd1) & (last_word >= 2'd1)} + {1'b0, last_word == 2'd3}}),
+            .value       ({burst_words[i], burst_end[i], burst_bytes[i], burst_two_beats[i], burst_uppers[i]})
+        );
+
+        // payload ring base
+        always @(posedge clk) begin
+            if (rst | flush[i]) begin
+                payload_base[i] <= 8'd0;
+            end else if (taken_mark) begin
+                payload_base[i] <= (base_after >= {1'b0, PAYLOAD_ROWS}) ? base_after[7:0] - PAYLOAD_ROWS : base_after[7:0];
+            end
+        end
+
+        // pointers
+        always @(posedge clk) begin
+            if (rst | flush[i]) begin
+                header_pointer[i] <= 5'd0;
+                slot_pointer[i] <= 6'd0;
+                header_sent[i] <= 8'd0;
+            end else if (taken_header) begin
+                header_pointer[i] <= header_pointer[i] + 5'd1;
+                slot_pointer[i] <= slot_pointer[i] + 6'd1;
+                header_sent[i] <= header_sent[i] + 8'd1;
+            end
+        end
+
+        always @(posedge clk) begin
+            if (rst | flush[i]) begin
+                header_needed[i] <= 8'd0;
+            end else if ((state[i] == LOAD) & ~desc_rel[i]) begin
+                header_needed[i] <= header_needed[i] + {4'd0, desc_header_words[i]};
+            end
+        end
+
+        always @(posedge clk) begin
+            if (rst | flush[i]) begin
+                desc_pointer[i] <= 5'd0;
+            end else if (taken_mark) begin
+                desc_pointer[i] <= desc_pointer[i] + 5'd1;
+            end
+        end
+
+        // Dropped segments post no record, so the record pointer steps over
+        // their descriptor slots on its own.
+        wire skip = dropped[i][record_pointer[i][3:0]];
+
+        always @(posedge clk) begin
+            if (rst | flush[i]) begin
+                record_pointer[i] <= 5'd0;
+            end else if (taken_record | skip) begin
+                record_pointer[i] <= record_pointer[i] + 5'd1;
+            end
+        end
+
+        always @(posedge clk) begin
+            if (rst | flush[i]) begin
+                dropped[i] <= 16'd0;
+            end else begin
+                if (skip) begin
+                    dropped[i][record_pointer[i][3:0]] <= 1'b0;
+                end
+                if (taken_mark & desc_drop[i] & ~desc_rel[i]) begin
+                    dropped[i][desc_pointer[i][3:0]] <= 1'b1;
+                end
+            end
+        end
+
+        always @(posedge clk) begin
+            if (rst | flush[i]) begin
+                record_pending[i] <= 1'b0;
+            end else if (record_request[i]) begin
+                record_pending[i] <= 1'b1;
+            end else if (taken_record) begin
+                record_pending[i] <= 1'b0;
+            end
+        end
+
+        always @(posedge clk) begin
+            if (rst | flush[i]) begin
+                marks_sent[i] <= 4'd0;
+            end else if (taken_mark) begin
+                marks_sent[i] <= marks_sent[i] + 4'd1;
+            end
+        end
+
+        // bursts in flight count across a port reset, so their responses still retire
+        always @(posedge clk) begin
+            if (rst) begin
+                bursts_started[i] <= 6'd0;
+            end else if (taken_burst) begin
+                bursts_started[i] <= bursts_started[i] + 6'd1;
+            end
+        end
+
+        assign header_read[5 * i +: 5] = header_pointer[i];
+        assign desc_free[5 * i +: 5] = record_pointer[i];
+        assign payload_release[i] = taken_mark;
+        assign payload_count[8 * i +: 8] = words_freed;
+    end
+endgenerate
+
+// mark fields of the chosen port
+wire [1:0] pick_mark_kind = desc_rel[mark_port_pick] ? MARK_REL : (desc_drop[mark_port_pick] ? MARK_DROP : MARK_SEG);
+
+// stage 1: SRAM request
+always @(posedge clk) begin
+    if (rst) begin
+        stage1_read <= 2'b00;
+        stage1_valid <= 1'b0;
+        stage1_desc <= 1'b0;
+        stage1_mark <= 1'b0;
+    end else begin
+        stage1_read <= read_request;
+        stage1_valid <= main_read;
+        stage1_desc <= desc_issue;
+        stage1_mark <= mark_issue;
+    end
+end
+
+always @(posedge clk) begin
+    stage1_address[7:0] <= (main_read & ~main_port) ? main_row : desc_row;
+    stage1_address[15:8] <= (main_read & main_port) ? main_row : desc_row;
+    stage1_kind <= main_kind;
+    stage1_port <= main_port;
+    stage1_control <= main_control;
+    stage1_desc_port <= desc_port;
+    stage1_mark_port <= mark_port_pick;
+    stage1_mark_kind <= pick_mark_kind;
+    stage1_mark_words <= desc_header_words[mark_port_pick];
+    stage1_mark_length <= desc_header_length[mark_port_pick];
+    stage1_mark_target <= bursts_started[mark_port_pick];
+end
+
+// stage 2: SRAM access
+always @(posedge clk) begin
+    if (rst) begin
+        stage2_valid <= 1'b0;
+        stage2_desc <= 1'b0;
+        stage2_mark <= 1'b0;
+    end else begin
+        stage2_valid <= stage1_valid;
+        stage2_desc <= stage1_desc;
+        stage2_mark <= stage1_mark;
+    end
+end
+
+always @(posedge clk) begin
+    stage2_kind <= stage1_kind;
+    stage2_port <= stage1_port;
+    stage2_control <= stage1_control;
+    stage2_desc_port <= stage1_desc_port;
+    stage2_mark_port <= stage1_mark_port;
+    stage2_mark_kind <= stage1_mark_kind;
+    stage2_mark_words <= stage1_mark_words;
+    stage2_mark_length <= stage1_mark_length;
+    stage2_mark_target <= stage1_mark_target;
+end
+
+// lane output register
+always @(posedge clk) begin
+    if (rst) begin
+        out_valid <= 1'b0;
+        out_mark <= 1'b0;
+    end else begin
+        out_valid <= stage2_valid;
+        out_mark <= stage2_mark;
+    end
+end
+
+always @(posedge clk) begin
+    out_kind <= stage2_kind;
+    out_port <= stage2_port;
+    out_control <= stage2_control;
+    out_data <= stage2_port ? read_data[511:256] : read_data[255:0];
+    out_mark_port <= stage2_mark_port;
+    out_mark_kind <= stage2_mark_kind;
+    out_mark_words <= stage2_mark_words;
+    out_mark_length <= stage2_mark_length;
+    out_mark_target <= stage2_mark_target;
+end
+
+assign read_next = read_request;
+assign read_enable = stage1_read;
+assign read_address = stage1_address;
+assign entry_valid = out_valid;
+assign entry_kind = out_kind;
+assign entry_port = out_port;
+assign entry_control = out_control;
+assign entry_data = out_data;
+assign mark_valid = out_mark;
+assign mark_port = out_mark_port;
+assign mark_kind = out_mark_kind;
+assign mark_words = out_mark_words;
+assign mark_length = out_mark_length;
+assign mark_target = out_mark_target;
+
+endmodule

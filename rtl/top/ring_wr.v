@@ -1,0 +1,876 @@
+module ring_wr (
+    input           clk,
+    input           rst,
+    input           test_enable,
+    input  [7:0]    flush,
+    input  [3:0]    entry_valid,
+    input  [7:0]    entry_kind,
+    input  [3:0]    entry_port,
+    input  [19:0]   entry_slot,
+    input  [1023:0] entry_data,
+    input  [3:0]    mark_valid,
+    input  [3:0]    mark_port,
+    input  [7:0]    mark_kind,
+    input  [15:0]   mark_words,
+    input  [31:0]   mark_length,
+    input  [23:0]   mark_target,
+    output [47:0]   slot_read,
+    output [31:0]   mark_head,
+    output [47:0]   retired,
+    output [7:0]    record_request,
+    input           payload0_valid,
+    input  [2:0]    payload0_port,
+    input           payload0_error,
+    input           payload1_valid,
+    input  [2:0]    payload1_port,
+    input           payload1_error,
+    input  [447:0]  header_base,
+    input  [31:0]   header_size,
+    input  [127:0]  header_consumed,
+    input  [471:0]  completion_base,
+    input  [31:0]   completion_size,
+    input  [127:0]  completion_consumed,
+    output [127:0]  header_produced,
+    output [127:0]  completion_produced,
+    output [7:0]    error_event,
+    output [63:0]   hm_awaddr,
+    output [7:0]    hm_awlen,
+    output [2:0]    hm_awsize,
+    output [1:0]    hm_awburst,
+    output [3:0]    hm_awid,
+    output          hm_awvalid,
+    input           hm_awready,
+    output [255:0]  hm_wdata,
+    output [31:0]   hm_wstrb,
+    output          hm_wlast,
+    output          hm_wvalid,
+    input           hm_wready,
+    input  [3:0]    hm_bid,
+    input  [1:0]    hm_bresp,
+    input           hm_bvalid,
+    output          hm_bready
+);
+
+localparam ENTRY_HDR = 2'd0;
+localparam ENTRY_REC = 2'd2;
+localparam MARK_SEG = 2'd0;
+localparam MARK_DROP = 2'd1;
+localparam MARK_REL = 2'd2;
+localparam DATA_DEPTH = 3;
+
+// marker queues
+reg  [3:0]   queue_write [0:7];
+reg  [3:0]   queue_header [0:7];
+reg  [3:0]   queue_read [0:7];
+
+// per-port producers and scoreboard
+reg  [15:0]  header_index [0:7];
+reg  [15:0]  completion_index [0:7];
+reg  [15:0]  record_index [0:7];
+reg  [15:0]  header_after [0:7];
+reg  [15:0]  completion_after [0:7];
+reg  [15:0]  record_after [0:7];
+reg          header_room [0:7];
+reg          completion_room [0:7];
+reg          header_moved [0:7];
+reg          completion_moved [0:7];
+reg  [5:0]   slot_pointer [0:7];
+reg  [5:0]   payload_answered [0:7];
+reg  [5:0]   payload_retired [0:7];
+reg  [31:0]  payload_errors [0:7];
+reg  [4:0]   master_issued [0:7];
+reg  [4:0]   master_answered [0:7];
+reg  [4:0]   master_retired [0:7];
+reg  [15:0]  master_errors [0:7];
+reg          error_pending [0:7];
+reg          error_event_q [0:7];
+
+// record registers, one per lane
+reg  [3:0]   record_valid;
+reg  [3:0]   record_fetch;
+reg  [3:0]   record_port;
+wire [1023:0] record_data;
+reg  [7:0]   request_q;
+
+// write engine
+reg          engine_busy;
+wire         engine_record;
+wire [2:0]   engine_port;
+wire [1:0]   engine_lane;
+reg  [3:0]   engine_rows;
+reg  [4:0]   engine_slot;
+wire [3:0]   engine_words;
+wire [7:0]   engine_length;
+wire [15:0]  engine_index;
+wire [1:0]   engine_kind;
+wire         engine_phase;
+wire         engine_error;
+wire [15:0]  engine_record_index;
+reg          engine_cancel;
+reg          engine_address;
+reg          engine_push;
+reg  [2:0]   prefer_header;
+reg  [1:0]   prefer_record;
+
+// header reads in flight and the write data queue
+reg          read_valid;
+reg          read_last;
+reg  [5:0]   read_bytes;
+wire [256*DATA_DEPTH-1:0] data_queue;
+wire [7*DATA_DEPTH-1:0]   data_meta;
+reg  [1:0]   data_head;
+reg  [1:0]   data_tail;
+reg  [1:0]   data_count;
+
+// AXI outputs
+reg          awvalid_q;
+reg          split_valid;
+wire         split_record;
+wire [42:0]  split_high;
+wire [15:0]  split_low;
+wire         split_carry;
+wire [3:0]   split_length;
+wire [2:0]   split_port;
+wire [63:0]  awaddr_q;
+wire [3:0]   awlen_q;
+wire [2:0]   awid_q;
+reg          wvalid_q;
+reg  [255:0] wdata_q;
+reg  [31:0]  wstrb_q;
+reg          wlast_q;
+reg          bready_q;
+
+// header words from the lanes, one lane a cycle by the lanes' TDM phases
+wire [3:0] header_entry;
+genvar k;
+generate
+    for (k = 0; k < 4; k = k + 1) begin : lane_entry
+        assign header_entry[k] = entry_valid[k] & (entry_kind[2 * k +: 2] == ENTRY_HDR);
+    end
+endgenerate
+
+wire header_arrive = |header_entry;
+wire [1:0] header_lane = {header_entry[3] | header_entry[2], header_entry[3] | header_entry[1]};
+reg  [5:0]   header_place;
+reg  [255:0] header_word;
+integer h;
+always @(*) begin
+    header_place = 6'd0;
+    header_word = 256'd0;
+    for (h = 0; h < 4; h = h + 1) begin
+        header_place = header_place | ({entry_port[h], entry_slot[5 * h +: 5]} & {6{header_entry[h]}});
+        header_word = header_word | (entry_data[256 * h +: 256] & {256{header_entry[h]}});
+    end
+end
+
+// Header words are registered at the arm before the write, so that the read
+// decision depends on a local register only. A marker reaches its queue no
+// earlier than its last header word, so the write still leads the read.
+reg          header_write;
+reg  [7:0]   header_row;
+reg  [255:0] header_data;
+
+always @(posedge clk) begin
+    if (rst) begin
+        header_write <= 1'b0;
+    end else begin
+        header_write <= header_arrive;
+    end
+end
+
+always @(posedge clk) begin
+    header_row <= {header_lane, header_place};
+    header_data <= header_word;
+end
+
+// header SRAM pair: low and high halves of each header word
+wire engine_reading = engine_busy & ~engine_record & (engine_rows != 4'd0);
+wire data_space = ({1'b0, data_count} + {2'b0, read_valid} + {2'b0, engine_push}) < DATA_DEPTH;
+wire read_issue = engine_reading & ~header_write & data_space;
+wire [7:0] read_row = {engine_port, engine_slot};
+wire [127:0] low_out;
+wire [127:0] high_out;
+
+sram_256x128 u_header_low (
+    .clk        (clk),
+    .enable     (header_write | read_issue),
+    .write      (header_write),
+    .address    (header_write ? header_row : read_row),
+    .write_data (header_data[127:0]),
+    .read_data  (low_out)
+);
+
+sram_256x128 u_header_high (
+    .clk        (clk),
+    .enable     (header_write | read_issue),
+    .write      (header_write),
+    .address    (header_write ? header_row : read_row),
+    .write_data (header_data[255:128]),
+    .read_data  (high_out)
+);
+
+// engine arbitration: records first, then headers
+wire [7:0] header_request;
+wire [7:0] window_open;
+wire [199:0] header_markers;
+wire [199:0] head_markers;
+wire [3:0] record_ready;
+wire [7:0] fetch_want;
+reg  [7:0] header_busy;
+reg        request_ready [0:7];
+reg        granted_last [0:7];
+wire engine_finish = engine_record ? engine_push : (read_issue & (engine_rows == 4'd1));
+wire address_clear = ~engine_address | address_take;
+wire engine_free = (~engine_busy | engine_finish) & address_clear;
+
+genvar m;
+generate
+    for (m = 0; m < 4; m = m + 1) begin : lane_record
+        assign record_ready[m] = record_valid[m] & window_open[{m[1:0], record_port[m]}];
+    end
+endgenerate
+
+reg        grant_record;
+reg        grant_header;
+reg  [1:0] grant_lane;
+reg  [2:0] grant_port;
+reg  [1:0] lane_try;
+integer    n;
+always @(*) begin
+    grant_record = 1'b0;
+    grant_lane = prefer_record;
+    for (n = 3; n >= 0; n = n - 1) begin
+        lane_try = prefer_record + n[1:0];
+        if (record_ready[lane_try]) begin
+            grant_record = engine_free & data_space & ~engine_reading;
+            grant_lane = lane_try;
+        end
+    end
+end
+
+// round robin over the ports: rotate, take the first request, rotate back
+wire [15:0] header_doubled = {header_request, header_request} >> prefer_header;
+wire [7:0]  header_rotated = header_doubled[7:0];
+reg  [2:0]  header_offset;
+always @(*) begin
+    header_offset = 3'd0;
+    for (n = 7; n >= 0; n = n - 1) begin
+        if (header_rotated[n]) begin
+            header_offset = n[2:0];
+        end
+    end
+end
+
+always @(*) begin
+    grant_header = engine_free & ~grant_record & (|header_request);
+    grant_port = prefer_header + header_offset;
+end
+
+wire [2:0] record_grant_port = {grant_lane, record_port[grant_lane]};
+
+// per-port state
+genvar p;
+genvar e;
+generate
+    for (p = 0; p < 8; p = p + 1) begin : port_state
+        localparam integer LANE = p / 2;
+        localparam integer LANE_BIT = p % 2;
+        wire        mark_in = mark_valid[LANE] & (mark_port[LANE] == LANE_BIT[0]) & ~flush[p];
+        wire [159:0] marks;
+        wire [39:0]  targets;
+        wire [19:0]  mark_entry = {mark_kind[2 * LANE +: 2], mark_words[4 * LANE +: 4], mark_length[8 * LANE +: 8], mark_target[6 * LANE +: 6]};
+        reg  [24:0]  header_marker;
+        reg  [24:0]  head_marker;
+        integer      r;
+        always @(*) begin
+            header_marker = 25'd0;
+            head_marker = 25'd0;
+            for (r = 0; r < 8; r = r + 1) begin
+                header_marker = header_marker | ({marks[20 * r +: 20], targets[5 * r +: 5]} & {25{queue_header[p][2:0] == r[2:0]}});
+                head_marker = head_marker | ({marks[20 * r +: 20], targets[5 * r +: 5]} & {25{queue_read[p][2:0] == r[2:0]}});
+            end
+        end
+        wire [1:0]  header_kind = header_marker[24:23];
+        wire [3:0]  header_words = header_marker[22:19];
+        wire [1:0]  head_kind = head_marker[24:23];
+        wire [5:0]  head_burst = head_marker[10:5];
+        wire [4:0]  head_master = head_marker[4:0];
+        wire        header_pending = (queue_header[p] != queue_write[p]) & ~flush[p];
+        wire        head_pending = (queue_read[p] != queue_write[p]) & ~flush[p];
+        wire        head_done = (queue_read[p] != queue_header[p]) & ~flush[p];
+        wire        engine_here = header_busy[p];
+        wire [4:0]  master_open = master_issued[p] - master_retired[p];
+        wire        header_grant = grant_header & (grant_port == p);
+        wire        record_grant = grant_record & (record_grant_port == p);
+        wire        seg_ready = (header_kind == MARK_SEG) & header_room[p] & ~header_moved[p];
+        wire        step_drop = header_pending & (header_kind == MARK_DROP) & ~engine_here;
+        wire        step_rel = header_pending & (header_kind == MARK_REL);
+        wire        step_empty = header_pending & seg_ready & (header_words == 4'd0);
+        wire        header_step = step_drop | step_rel | step_empty | header_grant;
+        wire        pop_drop = head_done & (head_kind == MARK_DROP);
+        wire        head_retired = (payload_retired[p] == head_burst) & (master_retired[p] == head_master);
+        wire        lane_busy = record_valid[LANE] | record_fetch[LANE] | request_q[2 * LANE] | request_q[2 * LANE + 1];
+        wire        fetch_ready = head_done & (head_kind != MARK_DROP) & head_retired & completion_room[p]
+                                  & ~completion_moved[p] & ~lane_busy;
+        wire        payload_in = (payload0_valid & (payload0_port == p)) | (payload1_valid & (payload1_port == p));
+        wire        payload_bad = (payload0_valid & (payload0_port == p) & payload0_error)
+                                  | (payload1_valid & (payload1_port == p) & payload1_error);
+        wire        master_in = hm_bvalid & bready_q & (hm_bid[2:0] == p);
+        wire        master_bad = master_in & (hm_bresp != 2'd0);
+        wire        step_payload = (payload_retired[p] != payload_answered[p]) & ~(head_pending & (payload_retired[p] == head_burst));
+        wire        step_master = (master_retired[p] != master_answered[p]) & ~(head_done & (master_retired[p] == head_master));
+        wire        step_error = (step_payload & payload_errors[p][payload_retired[p][4:0]])
+                                 | (step_master & master_errors[p][master_retired[p][3:0]]);
+        wire [15:0] header_fill = header_index[p] - header_consumed[16 * p +: 16];
+        wire [15:0] completion_fill = completion_index[p] - completion_consumed[16 * p +: 16];
+        wire [15:0] header_limit = 16'hffff << header_size[4 * p +: 4];
+        wire [15:0] completion_limit = 16'hffff << completion_size[4 * p +: 4];
+
+        // The header request is registered; a port granted in the last cycle
+        // is masked while its state moves.
+        wire header_want = header_pending & seg_ready & (header_words != 4'd0) & ~master_open[4] & (master_open != 5'd15);
+
+        always @(posedge clk) begin
+            if (rst) begin
+                request_ready[p] <= 1'b0;
+                granted_last[p] <= 1'b0;
+            end else begin
+                request_ready[p] <= header_want;
+                granted_last[p] <= header_grant | record_grant;
+            end
+        end
+
+        assign header_request[p] = request_ready[p] & ~granted_last[p] & ~flush[p] & ~engine_here;
+        assign fetch_want[p] = fetch_ready;
+        assign window_open[p] = ~master_open[4] & (master_open != 5'd15);
+
+        // marker queue; the write target is set as the header step passes
+        wire [4:0] target_in = master_issued[p] + {4'd0, header_grant | record_grant};
+
+        for (e = 0; e < 8; e = e + 1) begin : entry
+            hold_reg #(
+                .WIDTH (20)
+            ) u_mark (
+                .clk         (clk),
+                .test_enable (test_enable),
+                .load        (mark_in & (queue_write[p][2:0] == e)),
+                .data        (mark_entry),
+                .value       (marks[20 * e +: 20])
+            );
+
+            hold_reg #(
+                .WIDTH (5)
+            ) u_target (
+                .clk         (clk),
+                .test_enable (test_enable),
+                .load        (header_step & (queue_header[p][2:0] == e)),
+                .data        (target_in),
+                .value       (targets[5 * e +: 5])
+            );
+        end
+
+        always @(posedge clk) begin
+            if (rst | flush[p]) begin
+                queue_write[p] <= 4'd0;
+                queue_header[p] <= 4'd0;
+                queue_read[p] <= 4'd0;
+            end else begin
+                queue_write[p] <= queue_write[p] + {3'd0, mark_in};
+                queue_header[p] <= queue_header[p] + {3'd0, header_step};
+                queue_read[p] <= queue_read[p] + {3'd0, pop_drop | record_grant};
+            end
+        end
+
+        // Producer indexes step at most every other cycle, so each keeps its
+        // next value ready in a register, out of the grant path.
+        always @(posedge clk) begin
+            header_after[p] <= header_index[p] + 16'd1;
+            completion_after[p] <= completion_index[p] + 16'd1;
+            record_after[p] <= record_index[p] + 16'd1;
+        end
+
+        // header ring producer
+        always @(posedge clk) begin
+            if (rst) begin
+                header_index[p] <= 16'd0;
+                header_moved[p] <= 1'b0;
+            end else begin
+                if (step_empty | header_grant) begin
+                    header_index[p] <= header_after[p];
+                end
+                header_moved[p] <= step_empty | header_grant;
+            end
+        end
+
+        always @(posedge clk) begin
+            if (rst) begin
+                header_room[p] <= 1'b0;
+                completion_room[p] <= 1'b0;
+            end else begin
+                header_room[p] <= ((header_fill & header_limit) == 16'd0);
+                completion_room[p] <= ((completion_fill & completion_limit) == 16'd0);
+            end
+        end
+
+        // header slots freed by drops and by the engine's last read
+        always @(posedge clk) begin
+            if (rst | flush[p]) begin
+                slot_pointer[p] <= 6'd0;
+            end else if (step_drop) begin
+                slot_pointer[p] <= slot_pointer[p] + {2'd0, header_words};
+            end else if (read_issue & (engine_rows == 4'd1) & (engine_port == p) & ~engine_cancel) begin
+                slot_pointer[p] <= slot_pointer[p] + {2'd0, engine_words};
+            end
+        end
+
+        // completion ring producer
+        always @(posedge clk) begin
+            if (rst) begin
+                completion_index[p] <= 16'd0;
+                completion_moved[p] <= 1'b0;
+            end else begin
+                if (record_grant) begin
+                    completion_index[p] <= completion_after[p];
+                end
+                completion_moved[p] <= record_grant;
+            end
+        end
+
+        // A port reset discards records whose headers were already written, so
+        // the record index restarts from the header producer.
+        always @(posedge clk) begin
+            if (rst) begin
+                record_index[p] <= 16'd0;
+            end else if (flush[p]) begin
+                record_index[p] <= header_index[p];
+            end else if (record_grant & (head_kind == MARK_SEG)) begin
+                record_index[p] <= record_after[p];
+            end
+        end
+
+        // one fetch a lane; the even port goes first
+        wire fetch_first = (LANE_BIT == 0) | ~fetch_want[p - LANE_BIT];
+
+        always @(posedge clk) begin
+            if (rst) begin
+                request_q[p] <= 1'b0;
+            end else begin
+                request_q[p] <= fetch_ready & fetch_first;
+            end
+        end
+
+        // payload bursts, retired in order
+        always @(posedge clk) begin
+            if (rst) begin
+                payload_answered[p] <= 6'd0;
+                payload_retired[p] <= 6'd0;
+            end else begin
+                payload_answered[p] <= payload_answered[p] + {5'd0, payload_in};
+                payload_retired[p] <= payload_retired[p] + {5'd0, step_payload};
+            end
+        end
+
+        // error flags by position, cleared as the retire pointer passes
+        wire [31:0] payload_set = {31'd0, payload_in & payload_bad} << payload_answered[p][4:0];
+        wire [31:0] payload_clear = {31'd0, step_payload} << payload_retired[p][4:0];
+
+        always @(posedge clk) begin
+            if (rst) begin
+                payload_errors[p] <= 32'd0;
+            end else begin
+                payload_errors[p] <= (payload_errors[p] & ~payload_clear) | payload_set;
+            end
+        end
+
+        // header and completion writes, retired in order
+        always @(posedge clk) begin
+            if (rst) begin
+                master_issued[p] <= 5'd0;
+                master_answered[p] <= 5'd0;
+                master_retired[p] <= 5'd0;
+            end else begin
+                master_issued[p] <= master_issued[p] + {4'd0, header_grant | record_grant};
+                master_answered[p] <= master_answered[p] + {4'd0, master_in};
+                master_retired[p] <= master_retired[p] + {4'd0, step_master};
+            end
+        end
+
+        wire [15:0] master_set = {15'd0, master_bad} << master_answered[p][3:0];
+        wire [15:0] master_clear = {15'd0, step_master} << master_retired[p][3:0];
+
+        always @(posedge clk) begin
+            if (rst) begin
+                master_errors[p] <= 16'd0;
+            end else begin
+                master_errors[p] <= (master_errors[p] & ~master_clear) | master_set;
+            end
+        end
+
+        always @(posedge clk) begin
+            if (rst) begin
+                error_pending[p] <= 1'b0;
+            end else begin
+                error_pending[p] <= (error_pending[p] & ~record_grant) | step_error;
+            end
+        end
+
+        always @(posedge clk) begin
+            if (rst) begin
+                error_event_q[p] <= 1'b0;
+            end else begin
+                error_event_q[p] <= payload_bad | master_bad;
+            end
+        end
+
+        assign header_markers[25 * p +: 25] = header_marker;
+        assign head_markers[25 * p +: 25] = head_marker;
+        assign slot_read[6 * p +: 6] = slot_pointer[p];
+        assign mark_head[4 * p +: 4] = queue_read[p];
+        assign retired[6 * p +: 6] = payload_retired[p];
+        assign record_request[p] = request_q[p];
+        assign header_produced[16 * p +: 16] = header_index[p];
+        assign completion_produced[16 * p +: 16] = completion_index[p];
+        assign error_event[p] = error_event_q[p];
+    end
+endgenerate
+
+// record registers of the lanes
+generate
+    for (k = 0; k < 4; k = k + 1) begin : lane_hold
+        wire arrive = entry_valid[k] & (entry_kind[2 * k +: 2] == ENTRY_REC);
+        wire [2:0] arrive_port = {k[1:0], entry_port[k]};
+        wire [2:0] fetch_port = {k[1:0], record_port[k]};
+        wire request = request_q[2 * k] | request_q[2 * k + 1];
+
+        always @(posedge clk) begin
+            if (rst) begin
+                record_fetch[k] <= 1'b0;
+            end else if (request) begin
+                record_fetch[k] <= 1'b1;
+            end else if (arrive | flush[fetch_port]) begin
+                record_fetch[k] <= 1'b0;
+            end
+        end
+
+        always @(posedge clk) begin
+            if (rst) begin
+                record_valid[k] <= 1'b0;
+            end else if (arrive & ~flush[arrive_port]) begin
+                record_valid[k] <= 1'b1;
+            end else if ((grant_record & (grant_lane == k)) | flush[fetch_port]) begin
+                record_valid[k] <= 1'b0;
+            end
+        end
+
+        always @(posedge clk) begin
+            if (request) begin
+                record_port[k] <= request_q[2 * k + 1];
+            end
+        end
+
+        wire record_clock;
+        reg  [255:0] record_q;
+
+        clk_gate u_record_gate (
+            .clk         (clk),
+            .enable      (arrive),
+            .test_enable (test_enable),
+            .clk_out     (record_clock)
+        );
+
+        always @(posedge record_clock) begin
+            record_q <= entry_data[256 * k +: 256];
+        end
+
+        assign record_data[256 * k +: 256] = record_q;
+    end
+endgenerate
+
+// engine
+reg  [24:0] granted_marker;
+reg  [24:0] record_marker;
+always @(*) begin
+    granted_marker = 25'd0;
+    record_marker = 25'd0;
+    for (h = 0; h < 8; h = h + 1) begin
+        granted_marker = granted_marker | (header_markers[25 * h +: 25] & {25{grant_port == h[2:0]}});
+        record_marker = record_marker | (head_markers[25 * h +: 25] & {25{record_grant_port == h[2:0]}});
+    end
+end
+wire [3:0]  completion_shift = completion_size[4 * record_grant_port +: 4];
+wire [15:0] completion_mask = ~(16'hffff << completion_shift);
+wire [15:0] header_mask = ~(16'hffff << header_size[4 * grant_port +: 4]);
+wire [15:0] granted_completion = completion_index[record_grant_port];
+
+// registered copy of the engine reading a header of each port
+always @(posedge clk) begin
+    if (rst) begin
+        header_busy <= 8'd0;
+    end else if (grant_header) begin
+        header_busy <= 8'd1 << grant_port;
+    end else if (grant_record | engine_finish) begin
+        header_busy <= 8'd0;
+    end
+end
+
+always @(posedge clk) begin
+    if (rst) begin
+        engine_busy <= 1'b0;
+    end else if (grant_record | grant_header) begin
+        engine_busy <= 1'b1;
+    end else if (engine_finish) begin
+        engine_busy <= 1'b0;
+    end
+end
+
+wire [53:0] engine_in = grant_record ? {1'b1, record_grant_port, granted_completion & completion_mask, grant_lane, record_marker[24:23],
+                                          ~granted_completion[completion_shift], error_pending[record_grant_port],
+                                          record_index[record_grant_port], 12'd0}
+                                        : {1'b0, grant_port, header_index[grant_port] & header_mask, 2'd0, 2'd0, 1'b0, 1'b0, 16'd0,
+                                           granted_marker[22:19], granted_marker[18:11]};
+
+hold_reg #(
+    .WIDTH (54)
+) u_engine (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .load        (grant_record | grant_header),
+    .data        (engine_in),
+    .value       ({engine_record, engine_port, engine_index, engine_lane, engine_kind, engine_phase, engine_error,
+                   engine_record_index, engine_words, engine_length})
+);
+
+always @(posedge clk) begin
+    if (grant_header) begin
+        engine_slot <= slot_pointer[grant_port][4:0];
+    end else if (read_issue) begin
+        engine_slot <= engine_slot + 5'd1;
+    end
+end
+
+always @(posedge clk) begin
+    if (rst) begin
+        engine_rows <= 4'd0;
+    end else if (grant_header) begin
+        engine_rows <= granted_marker[22:19];
+    end else if (read_issue) begin
+        engine_rows <= engine_rows - 4'd1;
+    end
+end
+
+always @(posedge clk) begin
+    if (rst) begin
+        engine_address <= 1'b0;
+        engine_push <= 1'b0;
+    end else begin
+        engine_address <= (grant_record | grant_header) | (engine_address & ~address_take);
+        engine_push <= grant_record;
+    end
+end
+
+always @(posedge clk) begin
+    if (grant_header) begin
+        engine_cancel <= 1'b0;
+    end else if (flush[engine_port]) begin
+        engine_cancel <= 1'b1;
+    end
+end
+
+always @(posedge clk) begin
+    if (rst) begin
+        prefer_header <= 3'd0;
+        prefer_record <= 2'd0;
+    end else begin
+        if (grant_header) begin
+            prefer_header <= grant_port + 3'd1;
+        end
+        if (grant_record) begin
+            prefer_record <= grant_lane + 2'd1;
+        end
+    end
+end
+
+// write address
+reg  [55:0] base_header;
+reg  [58:0] base_completion;
+always @(*) begin
+    base_header = 56'd0;
+    base_completion = 59'd0;
+    for (h = 0; h < 8; h = h + 1) begin
+        base_header = base_header | (header_base[56 * h +: 56] & {56{engine_port == h[2:0]}});
+        base_completion = base_completion | (completion_base[59 * h +: 59] & {59{engine_port == h[2:0]}});
+    end
+end
+// The base plus ring index is added in two steps: the low 16 bits and their
+// carry first, then the carry into the upper bits as the address is loaded.
+wire [58:0] base = engine_record ? base_completion : {3'd0, base_header};
+wire [16:0] low_sum = {1'b0, base[15:0]} + {1'b0, engine_index};
+wire        address_load = split_valid & (~awvalid_q | hm_awready);
+wire        address_take = engine_address & (~split_valid | address_load);
+wire [58:0] split_sum = {split_high + {42'd0, split_carry}, split_low};
+
+always @(posedge clk) begin
+    if (rst) begin
+        split_valid <= 1'b0;
+    end else if (address_take) begin
+        split_valid <= 1'b1;
+    end else if (address_load) begin
+        split_valid <= 1'b0;
+    end
+end
+
+hold_reg #(
+    .WIDTH (68)
+) u_split (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .load        (address_take),
+    .data        ({engine_record, base[58:16], low_sum[15:0], low_sum[16], engine_record ? 4'd0 : engine_words - 4'd1, engine_port}),
+    .value       ({split_record, split_high, split_low, split_carry, split_length, split_port})
+);
+
+always @(posedge clk) begin
+    if (rst) begin
+        awvalid_q <= 1'b0;
+    end else if (~awvalid_q | hm_awready) begin
+        awvalid_q <= split_valid;
+    end
+end
+
+hold_reg #(
+    .WIDTH (71)
+) u_address (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .load        (address_load),
+    .data        ({split_record ? {split_sum, 5'd0} : {split_sum[55:0], 8'd0}, split_length, split_port}),
+    .value       ({awaddr_q, awlen_q, awid_q})
+);
+
+// record word
+reg  [255:0] raw;
+always @(*) begin
+    raw = 256'd0;
+    for (h = 0; h < 4; h = h + 1) begin
+        raw = raw | (record_data[256 * h +: 256] & {256{engine_lane == h[1:0]}});
+    end
+end
+wire [255:0] segment_record = {32'd0, raw[175:80], 24'd0, raw[27:20], engine_record_index, raw[79:32], 17'd0, raw[6:0],
+                               1'b0, engine_port, engine_error, engine_phase, 2'b01};
+wire [255:0] release_record = {raw[255:32], 1'b0, raw[30:8], 1'b0, engine_port, engine_error, engine_phase, 2'b10};
+
+// header reads land one cycle after the read
+always @(posedge clk) begin
+    if (rst) begin
+        read_valid <= 1'b0;
+    end else begin
+        read_valid <= read_issue;
+    end
+end
+
+always @(posedge clk) begin
+    if (read_issue) begin
+        read_last <= (engine_rows == 4'd1);
+        read_bytes <= ((engine_rows == 4'd1) & (engine_length[4:0] != 5'd0)) ? {1'b0, engine_length[4:0]} : 6'd32;
+    end
+end
+
+// write data queue
+wire data_push = read_valid | engine_push;
+wire data_pull = (data_count != 2'd0) & (~wvalid_q | hm_wready);
+
+wire [255:0] data_in = read_valid ? {high_out, low_out} : (engine_kind == MARK_REL ? release_record : segment_record);
+wire [6:0] meta_in = read_valid ? {read_last, read_bytes} : {1'b1, 6'd32};
+
+genvar d;
+generate
+    for (d = 0; d < DATA_DEPTH; d = d + 1) begin : data_entry
+        wire entry_clock;
+        reg  [255:0] data_q;
+        reg  [6:0]   meta_q;
+
+        clk_gate u_gate (
+            .clk         (clk),
+            .enable      (data_push & (data_tail == d)),
+            .test_enable (test_enable),
+            .clk_out     (entry_clock)
+        );
+
+        always @(posedge entry_clock) begin
+            data_q <= data_in;
+            meta_q <= meta_in;
+        end
+
+        assign data_queue[256 * d +: 256] = data_q;
+        assign data_meta[7 * d +: 7] = meta_q;
+    end
+endgenerate
+
+always @(posedge clk) begin
+    if (rst) begin
+        data_head <= 2'd0;
+        data_tail <= 2'd0;
+        data_count <= 2'd0;
+    end else begin
+        data_tail <= (data_push & (data_tail == DATA_DEPTH - 1)) ? 2'd0 : data_tail + {1'b0, data_push};
+        data_head <= (data_pull & (data_head == DATA_DEPTH - 1)) ? 2'd0 : data_head + {1'b0, data_pull};
+        data_count <= data_count + {1'b0, data_push} - {1'b0, data_pull};
+    end
+end
+
+reg  [6:0]   head_meta;
+reg  [255:0] head_data;
+always @(*) begin
+    head_meta = 7'd0;
+    head_data = 256'd0;
+    for (h = 0; h < DATA_DEPTH; h = h + 1) begin
+        head_meta = head_meta | (data_meta[7 * h +: 7] & {7{data_head == h[1:0]}});
+        head_data = head_data | (data_queue[256 * h +: 256] & {256{data_head == h[1:0]}});
+    end
+end
+wire [31:0] strobe = (head_meta[5:0] == 6'd32) ? 32'hffffffff : ~(32'hffffffff << head_meta[4:0]);
+
+always @(posedge clk) begin
+    if (rst) begin
+        wvalid_q <= 1'b0;
+    end else if (~wvalid_q | hm_wready) begin
+        wvalid_q <= (data_count != 2'd0);
+    end
+end
+
+wire beat_clock;
+
+clk_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (data_pull),
+    .test_enable (test_enable),
+    .clk_out     (beat_clock)
+);
+
+always @(posedge beat_clock) begin
+    wdata_q <= head_data;
+    wstrb_q <= strobe;
+    wlast_q <= head_meta[6];
+end
+
+always @(posedge clk) begin
+    if (rst) begin
+        bready_q <= 1'b0;
+    end else begin
+        bready_q <= 1'b1;
+    end
+end
+
+assign hm_awaddr = awaddr_q;
+assign hm_awlen = {4'd0, awlen_q};
+assign hm_awsize = 3'd5;
+assign hm_awburst = 2'd1;
+assign hm_awid = {1'b0, awid_q};
+assign hm_awvalid = awvalid_q;
+assign hm_wdata = wdata_q;
+assign hm_wstrb = wstrb_q;
+assign hm_wlast = wlast_q;
+assign hm_wvalid = wvalid_q;
+assign hm_bready = bready_q;
+
+endmodule
