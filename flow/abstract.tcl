@@ -1,0 +1,105 @@
+source $::env(PROJECT)/flow/common.tcl
+source $project/flow/lro_port/settings.tcl
+set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
+
+# design
+# One corner a session: with several loaded, a view takes the slow corner's
+# clock-to-output at the fast corner too.
+read_kit $corner $macro_lefs $macro_libs
+read_db $::env(STAGE_DIR)/3_place.odb
+if {$corner eq "SS" && $mode eq "func_fast"} {
+    write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/lro_port.lef
+}
+set ::env(TIMING_VIEW) 1
+read_constraints $mode $constraints
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# Before the tree is built the registers see ideal clocks, but the path to
+# mac_clk would carry the delay of the unbuffered tree net. In this session
+# alone, each tree root's register loads move behind one buffer, which
+# stands in for the tree, so that the forwarded clock sees the clock
+# select and its own inverters.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+    set index 0
+    foreach root [get_pins u_clk_sel.u_*_scan.u_out.u_cell/Y] {
+        set net [$block findNet [get_full_name [get_nets -of_objects $root]]]
+        set tree [odb::dbNet_create $block view_tree_$index]
+        set buffer [odb::dbInst_create $block $buffer_master view_tree_buffer_$index]
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal] && ![string match u_clk_sel.u_mac_fwd* [[$term getInst] getName]]} {
+                $term disconnect
+                $term connect $tree
+            }
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $tree
+        $buffer setLocation {*}[[[lindex [$net getITerms] 0] getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+    estimate_parasitics -placement
+}
+
+# views
+write_timing_model -library_name lro_port_${mode}_$corner -cell_name lro_port \
+    $::env(STAGE_DIR)/lro_port_${mode}_$corner.lib
+
+# forwarded clock arc
+# The model writer gives the path from a port clock pin to mac_clk as two
+# clock-to-output arcs, one for each edge. The top generates its forwarded
+# clock through the partition and traces it over combinational arcs only,
+# so each pair becomes one positive-unate arc: the rise from the rising
+# edge's arc and the fall from the falling edge's.
+proc group_text {text start} {
+    set depth 0
+    for {set i [string first "\{" $text $start]} {$i < [string length $text]} {incr i} {
+        switch -- [string index $text $i] {
+            "\{" { incr depth }
+            "\}" { if {[incr depth -1] == 0} { return $i } }
+        }
+    }
+    error "unbalanced group"
+}
+
+proc table {group name} {
+    set start [string first "$name\(" $group]
+    return [string range $group $start [group_text $group $start]]
+}
+
+set file $::env(STAGE_DIR)/lro_port_${mode}_$corner.lib
+set channel [open $file]
+set text [read $channel]
+close $channel
+set pin_start [string first {pin("mac_clk")} $text]
+set pin_end [group_text $text $pin_start]
+set pin [string range $text $pin_start $pin_end]
+set arcs {}
+set position 0
+while {[set start [string first "timing()" $pin $position]] >= 0} {
+    set end [group_text $pin $start]
+    set group [string range $pin $start $end]
+    regexp {related_pin : "([^"]+)"} $group -> related
+    regexp {timing_type : (\w+)} $group -> edge
+    dict set arcs $related $edge $group
+    set position $end
+}
+set new "pin(\"mac_clk\") \{\n      direction : output;\n      capacitance : 0.0000;\n"
+dict for {related edges} $arcs {
+    if {![dict exists $edges rising_edge] || ![dict exists $edges falling_edge]} {
+        error "mac_clk has no arc pair from $related"
+    }
+    set rising [dict get $edges rising_edge]
+    set falling [dict get $edges falling_edge]
+    append new "      timing() \{\n        related_pin : \"$related\";\n        timing_sense : positive_unate;\n"
+    append new "        timing_type : combinational;\n"
+    append new "        [table $rising cell_rise]\n        [table $rising rise_transition]\n"
+    append new "        [table $falling cell_fall]\n        [table $falling fall_transition]\n      \}\n"
+}
+append new "    \}"
+set channel [open $file w]
+puts -nonewline $channel [string replace $text $pin_start $pin_end $new]
+close $channel

@@ -1,0 +1,168 @@
+# physical flow of lro_port and lro_top
+#
+# port-synth     ORFS synthesis of lro_port
+# port-floorplan outline, pins, register files, taps, grid, scan flop swap
+# port-place     global placement, timing repair, legal placement, reports
+# port-check     floorplan and scan checks on the placed partition
+# port-abstract  LEF and timing views of the placed partition
+# top-synth      ORFS synthesis of lro_top with lro_port as a macro
+# top-floorplan  L outline, partitions, SRAM row, pins, grid
+# top-place      global placement and reports of lro_top
+#
+# A stage reruns only when the content of its inputs changes: each stage
+# keeps a hash of its input files and settings, rewritten only when it
+# differs.
+
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_BUILD ?= $(PROJECT)/build/flow
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+FLOW_THREADS ?= 8
+
+PORT_VERILOG_FILES ?= $(sort $(wildcard $(PROJECT)/rtl/port/*.v $(PROJECT)/rtl/common/*.v $(PROJECT)/rtl/mem/*.v))
+TOP_VERILOG_FILES ?= $(sort $(wildcard $(PROJECT)/rtl/top/*.v $(PROJECT)/rtl/common/*.v $(PROJECT)/rtl/mem/*.v))
+
+# the platform overwrites DONT_USE_CELLS, so it goes on make's command line
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+PORT_DIR = $(FLOW_BUILD)/lro_port
+TOP_DIR = $(FLOW_BUILD)/lro_top
+PORT_ORFS_RESULTS = $(PORT_DIR)/orfs/results/asap7/lro_port/base
+TOP_ORFS_RESULTS = $(TOP_DIR)/orfs/results/asap7/lro_top/base
+
+FLOW_COMMON = $(PROJECT)/flow/flow.mk $(PROJECT)/flow/common.tcl
+PORT_SDC = $(PROJECT)/constraints/lro_port.sdc $(PROJECT)/constraints/lro_port_scan.sdc
+TOP_SDC = $(PROJECT)/constraints/lro_top.sdc $(PROJECT)/constraints/lro_top_scan.sdc
+
+# content hash of files and settings: $(call flow_hash,target,files,settings)
+define flow_hash
+	@mkdir -p $(dir $(1))
+	@{ cat $(2) /dev/null | sha256sum; echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
+endef
+
+.DELETE_ON_ERROR:
+
+.PHONY: FORCE port-synth port-floorplan port-place port-check port-abstract top-synth top-floorplan top-place
+FORCE:
+
+# lro_port synthesis
+$(PORT_DIR)/synth.hash: FORCE
+	$(call flow_hash,$@,$(PORT_VERILOG_FILES) $(PROJECT)/flow/lro_port/config.mk $(PORT_SDC),$(PORT_VERILOG_FILES) $(FLOW_DONT_USE))
+
+$(PORT_DIR)/1_synth.v: $(PORT_DIR)/synth.hash
+	rm -rf $(PORT_DIR)/orfs
+	SIGNOFF_MODE=func_fast PROJECT=$(PROJECT) $(MAKE) -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(PROJECT)/flow/lro_port/config.mk WORK_HOME=$(PORT_DIR)/orfs \
+	  PORT_VERILOG_FILES="$(PORT_VERILOG_FILES)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	  NUM_CORES=$(FLOW_THREADS) synth
+	cp $(PORT_ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(PORT_DIR)/orfs/reports/asap7/lro_port/base/synth_stat.txt $(PORT_DIR)/synth_stat.txt
+
+port-synth: $(PORT_DIR)/1_synth.v
+
+# own stages run openroad with these settings in the environment
+FLOW_ENV = PROJECT=$(PROJECT) FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS)
+define flow_stage
+	cd $(dir $@) && STAGE_DIR=$(dir $@) $(FLOW_ENV) $(3) $(OPENROAD) -no_init -no_splash -exit $(1) > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; exit 1; }
+	@grep -E '^(floorplan|scan|placement|timing):' $(dir $@)$(2).log || true
+endef
+
+# lro_port floorplan
+PORT_FLOORPLAN_INPUTS = $(PORT_DIR)/1_synth.v $(PROJECT)/flow/lro_port/settings.tcl $(PROJECT)/flow/lro_port/floorplan.tcl $(PROJECT)/flow/lro_port/pdn.tcl \
+  $(PROJECT)/flow/scan_swap.tcl $(PROJECT)/flow/common.tcl $(PORT_SDC)
+
+$(PORT_DIR)/floorplan.hash: $(PORT_DIR)/1_synth.v FORCE
+	$(call flow_hash,$@,$(PORT_FLOORPLAN_INPUTS),)
+
+$(PORT_DIR)/2_floorplan.odb: $(PORT_DIR)/floorplan.hash
+	$(call flow_stage,$(PROJECT)/flow/lro_port/floorplan.tcl,floorplan)
+
+port-floorplan: $(PORT_DIR)/2_floorplan.odb
+
+# lro_port placement
+PLACE_SCRIPTS = $(PROJECT)/flow/place.tcl $(PROJECT)/flow/report_timing.tcl $(PROJECT)/flow/path_units.py $(PROJECT)/flow/common.tcl
+PORT_PLACE_INPUTS = $(PORT_DIR)/2_floorplan.odb $(PROJECT)/flow/lro_port/settings.tcl $(PLACE_SCRIPTS) $(PORT_SDC)
+
+$(PORT_DIR)/place.hash: $(PORT_DIR)/2_floorplan.odb FORCE
+	$(call flow_hash,$@,$(PORT_PLACE_INPUTS),)
+
+$(PORT_DIR)/3_place.odb: $(PORT_DIR)/place.hash
+	$(call flow_stage,$(PROJECT)/flow/place.tcl,place,LEVEL=lro_port)
+	python3 $(PROJECT)/flow/path_units.py $(PORT_DIR)/timing_place_*.json > $(PORT_DIR)/paths_place.txt
+
+port-place: $(PORT_DIR)/3_place.odb
+
+# lro_port floorplan and scan check
+port-check: $(PORT_DIR)/3_place.odb
+	cd $(PORT_DIR) && LEVEL=lro_port FLOORPLAN=$(PORT_DIR)/2_floorplan.odb PLACED=$(PORT_DIR)/3_place.odb \
+	  SETTINGS=$(PROJECT)/flow/lro_port/settings.tcl $(FLOW_ENV) \
+	  $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/scripts/check_floorplan.tcl > check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan)|Error' check_floorplan.log; exit $$status
+
+# lro_port views for the top, one corner and mode a session
+PORT_VIEW_MODES = func_fast func_slow scan_shift
+PORT_VIEW_CORNERS = SS FF
+PORT_VIEWS = $(foreach mode,$(PORT_VIEW_MODES),$(foreach corner,$(PORT_VIEW_CORNERS),$(PORT_DIR)/lro_port_$(mode)_$(corner).lib))
+
+$(PORT_DIR)/abstract.hash: $(PORT_DIR)/3_place.odb FORCE
+	$(call flow_hash,$@,$(PORT_DIR)/3_place.odb $(PROJECT)/flow/abstract.tcl $(PROJECT)/flow/lro_port/settings.tcl $(PORT_SDC),$(PORT_VIEW_MODES) $(PORT_VIEW_CORNERS))
+
+$(PORT_DIR)/lro_port.lef: $(PORT_DIR)/abstract.hash
+	for mode in $(PORT_VIEW_MODES); do for corner in $(PORT_VIEW_CORNERS); do \
+	  ( cd $(PORT_DIR) && STAGE_DIR=$(PORT_DIR)/ VIEW_MODE=$$mode VIEW_CORNER=$$corner $(FLOW_ENV) \
+	    $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/flow/abstract.tcl > abstract_$${mode}_$${corner}.log 2>&1 ) \
+	  || { tail -20 $(PORT_DIR)/abstract_$${mode}_$${corner}.log; rm -f $@; exit 1; }; done; done
+
+$(PORT_VIEWS): $(PORT_DIR)/lro_port.lef
+
+port-abstract: $(PORT_DIR)/lro_port.lef
+
+# lro_top synthesis, with the placed partition as a macro
+TOP_PORT_VIEWS = $(PORT_DIR)/lro_port.lef $(PORT_DIR)/lro_port_func_fast_SS.lib
+
+$(TOP_DIR)/synth.hash: $(TOP_PORT_VIEWS) FORCE
+	$(call flow_hash,$@,$(TOP_VERILOG_FILES) $(PROJECT)/flow/lro_top/config.mk $(TOP_SDC) $(TOP_PORT_VIEWS),$(TOP_VERILOG_FILES) $(FLOW_DONT_USE))
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.hash
+	rm -rf $(TOP_DIR)/orfs
+	SIGNOFF_MODE=func_fast PROJECT=$(PROJECT) $(MAKE) -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(PROJECT)/flow/lro_top/config.mk WORK_HOME=$(TOP_DIR)/orfs \
+	  TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" PORT_VIEWS=$(PORT_DIR) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	  NUM_CORES=$(FLOW_THREADS) synth
+	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(TOP_DIR)/orfs/reports/asap7/lro_top/base/synth_stat.txt $(TOP_DIR)/synth_stat.txt
+
+top-synth: $(TOP_DIR)/1_synth.v
+
+# lro_top floorplan
+TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/1_synth.v $(PROJECT)/flow/lro_top/settings.tcl $(PROJECT)/flow/lro_top/floorplan.tcl \
+  $(PROJECT)/flow/lro_top/pdn.tcl $(PROJECT)/flow/scan_swap.tcl $(PROJECT)/flow/common.tcl $(TOP_SDC) $(TOP_PORT_VIEWS)
+
+$(TOP_DIR)/floorplan.hash: $(TOP_DIR)/1_synth.v FORCE
+	$(call flow_hash,$@,$(TOP_FLOORPLAN_INPUTS),)
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.hash
+	$(call flow_stage,$(PROJECT)/flow/lro_top/floorplan.tcl,floorplan,PORT_VIEWS=$(PORT_DIR))
+
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+
+# lro_top placement
+TOP_PLACE_INPUTS = $(TOP_DIR)/2_floorplan.odb $(PROJECT)/flow/lro_top/settings.tcl $(PLACE_SCRIPTS) $(TOP_SDC) $(TOP_PORT_VIEWS)
+
+$(TOP_DIR)/place.hash: $(TOP_DIR)/2_floorplan.odb FORCE
+	$(call flow_hash,$@,$(TOP_PLACE_INPUTS),)
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.hash
+	$(call flow_stage,$(PROJECT)/flow/place.tcl,place,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR))
+	python3 $(PROJECT)/flow/path_units.py $(TOP_DIR)/timing_place_*.json > $(TOP_DIR)/paths_place.txt
+
+top-place: $(TOP_DIR)/3_place.odb
+
+# lro_top floorplan check
+top-check: $(TOP_DIR)/3_place.odb
+	cd $(TOP_DIR) && LEVEL=lro_top FLOORPLAN=$(TOP_DIR)/2_floorplan.odb PLACED=$(TOP_DIR)/3_place.odb \
+	  SETTINGS=$(PROJECT)/flow/lro_top/settings.tcl PORT_VIEWS=$(PORT_DIR) $(FLOW_ENV) \
+	  $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/scripts/check_floorplan.tcl > check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan)|Error' check_floorplan.log; exit $$status

@@ -1,0 +1,190 @@
+source $::env(PROJECT)/flow/common.tcl
+source $::env(PROJECT)/flow/scan_swap.tcl
+
+# design
+source $project/flow/lro_port/settings.tcl
+read_kit SS $macro_lefs $macro_libs
+read_verilog $::env(STAGE_DIR)/1_synth.v
+link_design lro_port
+read_constraints func_fast $constraints
+
+# scan flops
+# The swap comes before the outline is sized, since the scan flops are wider.
+puts "scan: [swap_scan_registers] flops swapped"
+
+# first stitch by name, one run of registers per chain
+stitch_chains [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [scan_registers]]
+
+# outline
+# The width stays at 800 sites, the partition pitch of the top's row. The
+# height holds the counted cells, scan flops and register files at 52%, in
+# whole units of eight rows (2.16 um, the common grid of rows and M4
+# tracks), plus one free row height at the top and at the bottom, because
+# follow-pin rails on the die edge lose their vias. Each row also carries
+# two end taps and about one tap at the 25 um distance.
+set block [ord::get_db_block]
+set site_width 0.054
+set row_height 0.27
+set sites 800
+set width [expr {$sites * $site_width}]
+set content_area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set content_area [expr {$content_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set tap_area_per_row [expr {3 * 0.108 * $row_height}]
+set row_capacity [expr {$utilization_target * $width * $row_height - $tap_area_per_row}]
+set rows [expr {8 * int(ceil($content_area / $row_capacity / 8.0))}]
+set height [expr {($rows + 2) * $row_height}]
+puts [format "floorplan: content %.1f um2 at %.0f%% needs %d rows, outline %.2f x %.2f um" \
+    $content_area [expr {100 * $utilization_target}] $rows $width $height]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
+    -core_area [list 0 $row_height $width [expr {$height - $row_height}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# register files
+# Stacked at mid-height against the east edge, pins (all on the west side
+# of the macro) facing the context pipeline. The origin pitch of 28.08 um
+# keeps every pin on an M4 track and the stack on the row grid.
+set files {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+        lappend files $inst
+    }
+}
+set files [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $files]
+if {[llength $files] != 3} {
+    error "expected three register files, found [llength $files]"
+}
+set file_width [ord::dbu_to_microns [[[lindex $files 0] getMaster] getWidth]]
+set pitch 28.08
+set stack_base [expr {2.16 * round(($height - 3 * $pitch) / 2 / 2.16)}]
+set index 0
+foreach inst $files {
+    set x [expr {$width - $file_width}]
+    set y [expr {$stack_base + $index * $pitch}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+    incr index
+}
+set stack_top [expr {$stack_base + 2 * $pitch + 28.0}]
+check_macros
+
+# pins
+# Data flows north: MAC and port clocks south, up_ and core north, the ring
+# in on the west and out on the east above the register files.
+proc bus {name low high} {
+    set bits {}
+    for {set bit $low} {$bit <= $high} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+
+proc place_row {pins edge layer first step} {
+    global width height
+    set position $first
+    foreach pin $pins {
+        switch $edge {
+            south { set location [list $position 0] }
+            north { set location [list $position $height] }
+            west { set location [list 0 $position] }
+            east { set location [list $width $position] }
+        }
+        set size [expr {$edge in {south north} ? {0.024 0.096} : {0.096 0.024}}]
+        place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
+        set position [expr {$position + $step}]
+    }
+}
+
+set south [concat [bus mac_tuser 0 46] mac_tlast mac_tvalid mac_tready [bus mac_tkeep 0 15] \
+    [bus mac_tdata 0 63] port_rst_n port_a_clk mac_clk port_b_clk [bus mac_tdata 64 127]]
+set north [concat [bus up_data 0 127] up_valid up_ready [bus up_kind 0 1] up_last core_clk core_rst_n \
+    [bus up_data 128 255]]
+set west [concat ring_clk ring_rst_n ring_in_valid [bus ring_in_data 0 15] scan_clk scan_mode scan_en \
+    [bus scan_in 0 3]]
+set east [concat ring_out_valid [bus ring_out_data 0 15] [bus scan_out 0 3]]
+
+set south_step 0.192
+set north_step 0.144
+set side_step 0.384
+place_row $south south M5 [expr {0.012 + 0.048 * round(($width - [llength $south] * $south_step) / 2 / 0.048)}] $south_step
+place_row $north north M5 [expr {0.012 + 0.048 * round(($width - [llength $north] * $north_step) / 2 / 0.048)}] $north_step
+set side_base [expr {0.012 + 0.048 * round(($stack_top + ($height - $stack_top) / 2) / 0.048)}]
+place_row $west west M4 $side_base $side_step
+place_row $east east M4 $side_base $side_step
+
+# clock select
+# The pin inverters, side gates, enable registers and the port mux are held
+# in a small fence beside the port clock pins, so that each enable register
+# sits at its gate and the nets ahead of the mux stay short. The clock tree
+# is later built only from the scan mux outputs, so these nets get no tree
+# and take no part in its balancing.
+proc select_cone {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach port {port_a_clk port_b_clk} {
+        lappend nets [[$block findBTerm $port] getNet]
+    }
+    set cone {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {$inst in $cone} continue
+            lappend cone $inst
+            if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || [string match *u_port_mux* [$inst getName]]} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend nets [$out getNet]
+                }
+            }
+        }
+    }
+    return $cone
+}
+
+set cone [select_cone]
+set pin_x [ord::dbu_to_microns [[[lindex [[$block findBTerm mac_clk] getBPins] 0] getBBox] xMin]]
+set fence_x [expr {$site_width * round(($pin_x - 3.24) / $site_width)}]
+set region [odb::dbRegion_create $block clock_select]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [ord::microns_to_dbu $fence_x] [ord::microns_to_dbu $row_height] \
+    [ord::microns_to_dbu [expr {$fence_x + 6.48}]] [ord::microns_to_dbu [expr {11 * $row_height}]]
+set group [odb::dbGroup_create $region clock_select]
+foreach inst $cone {
+    $group addInst $inst
+}
+puts "floorplan: [llength $cone] clock select cells fenced at x [format %.2f $fence_x] um"
+
+# taps
+# No row segment beside the register files is left under 14 um, so every
+# row gets end taps within the distance.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 2 -halo_width_y 2
+
+# power grid
+source $project/flow/lro_port/pdn.tcl
+check_supplies
+
+# utilization
+set cell_area 0
+set macro_area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts [format "floorplan: %.1f x %.1f um, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+    $width $height $cell_area $macro_area $utilization]
+
+write_stage 2_floorplan

@@ -1,0 +1,20 @@
+export DESIGN_NAME = lro_top
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(TOP_VERILOG_FILES)
+export SDC_FILE = $(PROJECT)/constraints/lro_top.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL ?= 0
+
+# SRAMs of the kit, and the placed partition's abstract
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $(PORT_VIEWS)/lro_port.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  $(PORT_VIEWS)/lro_port_func_fast_SS.lib
+export GDS_ALLOW_EMPTY = fake.* lro_port

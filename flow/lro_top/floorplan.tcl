@@ -1,0 +1,269 @@
+source $::env(PROJECT)/flow/common.tcl
+source $::env(PROJECT)/flow/scan_swap.tcl
+
+# design
+source $project/flow/lro_top/settings.tcl
+read_kit SS $macro_lefs $macro_libs
+read_verilog $::env(STAGE_DIR)/1_synth.v
+link_design lro_top
+read_constraints func_fast $constraints
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# scan flops of the top
+puts "scan: [swap_scan_registers] flops swapped"
+stitch_chains [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [scan_registers]]
+
+# macros by kind, found by master
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc index_in_name {inst pattern} {
+    if {![regexp $pattern [$inst getName] -> index]} {
+        error "no index in [$inst getName]"
+    }
+    return $index
+}
+
+set partitions [lsort -command {apply {{a b} {expr {[index_in_name $a {u_port(\d)}] - [index_in_name $b {u_port(\d)}]}}}} \
+    [instances_of lro_port]]
+set payload [lsort -command {apply {{a b} {expr {[index_in_name $a {port_stage\\?\[(\d)\\?\]}] - [index_in_name $b {port_stage\\?\[(\d)\\?\]}]}}}} \
+    [instances_of fakeram7_256x256]]
+set headers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [instances_of fakeram_256x128]]
+if {[llength $partitions] != 8 || [llength $payload] != 8 || [llength $headers] != 2} {
+    error "expected 8 partitions, 8 payload and 2 header SRAMs"
+}
+
+proc size_of {inst} {
+    set master [$inst getMaster]
+    return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+lassign [size_of [lindex $partitions 0]] partition_width partition_height
+lassign [size_of [lindex $payload 0]] sram_width sram_height
+lassign [size_of [lindex $headers 0]] header_width header_height
+
+# outline
+# The width is the SRAM row's four 108 um units, and the partitions stand
+# at half a unit's pitch. The digest engine takes the northeast 55% of the
+# width over the upper 45% of the height, so the L holds 75.25% of the
+# bounding box. The height gives the counted cells, scan flops, SRAMs and
+# partitions 52% of the L, and at least holds the lower band: the strip of
+# MAC port buffers, the partitions, a 10.8 um channel, the SRAM row and a
+# 2.16 um channel under the digest engine. Sizes are kept on the 2.16 um
+# grid of rows and M4 tracks, and x offsets on the 0.048 um M5 track pitch.
+set grid 2.16
+set unit 108.0
+set width [expr {4 * $unit}]
+set pitch [expr {$unit / 2}]
+set strip 5.376
+set channel 10.8
+set digest_channel 2.16
+set content_area 0
+foreach inst [$block getInsts] {
+    lassign [size_of $inst] x y
+    set content_area [expr {$content_area + $x * $y}]
+}
+set l_fraction [expr {1 - 0.55 * 0.45}]
+set height_area [expr {$content_area / $utilization_target / $l_fraction / $width}]
+set band_minimum [expr {$strip + $partition_height + $channel + $sram_height + $digest_channel}]
+set height_band [expr {$band_minimum / 0.55}]
+set height [expr {$grid * ceil(max($height_area, $height_band) / $grid)}]
+set digest_x [expr {$grid * round(0.45 * $width / $grid)}]
+set digest_y [expr {$grid * ceil(0.55 * $height / $grid)}]
+set sram_y [expr {$grid * floor(($digest_y - $digest_channel - $sram_height) / $grid)}]
+set logic_band [expr {$sram_y - $strip - $partition_height}]
+set l_area [expr {$width * $height - ($width - $digest_x) * ($height - $digest_y)}]
+puts [format "floorplan: content %.0f um2, outline %.1f x %.1f um, digest engine above x %.1f and y %.1f, L %.0f um2" \
+    $content_area $width $height $digest_x $digest_y $l_area]
+puts [format "floorplan: band between partitions and SRAM row %.2f um%s" $logic_band \
+    [expr {$logic_band > 12.0 ? ", a logic region" : ", a channel"}]]
+
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
+    -core_area [list 0 0.27 $width [expr {$height - 0.27}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# digest engine
+# A hard obstruction on every layer, and no rows under it. The row that
+# touches its south edge is cut too, since its rail would lose its vias.
+set tech [ord::get_db_tech]
+set x0 [ord::microns_to_dbu $digest_x]
+set y0 [ord::microns_to_dbu $digest_y]
+set x1 [ord::microns_to_dbu $width]
+set y1 [ord::microns_to_dbu $height]
+foreach layer [$tech getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+        odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+    }
+}
+odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 - [[$row getSite] getHeight] || [$box xMax] <= $x0} continue
+    set site [$row getSite]
+    set sites [expr {($x0 - [$box xMin]) / [$site getWidth]}]
+    set name [$row getName]
+    set origin [$row getOrigin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+}
+
+# partitions
+# Eight at the 54 um pitch over the strip of MAC port buffers, port p from
+# the west.
+set index 0
+foreach inst $partitions {
+    set x [expr {$strip + $index * $pitch}]
+    place_macro -macro_name [$inst getName] -location [list $x $strip] -orientation R0
+    incr index
+}
+
+# payload SRAM row
+# Unit k holds SRAM 2k mirrored with pins east and SRAM 2k+1 with pins west,
+# both facing the logic region over the channel between partitions 2k and
+# 2k+1. SRAMs of neighbouring units stand back to back and the outer ones
+# are flush with the die edge.
+for {set k 0} {$k < 4} {incr k} {
+    place_macro -macro_name [[lindex $payload [expr {2 * $k}]] getName] \
+        -location [list [expr {$k * $unit}] $sram_y] -orientation MY
+    place_macro -macro_name [[lindex $payload [expr {2 * $k + 1}]] getName] \
+        -location [list [expr {($k + 1) * $unit - $sram_width}] $sram_y] -orientation R0
+}
+
+# header SRAMs
+# Stacked in the arm against the digest engine, pins west toward ring_wr,
+# one channel above the SRAM row.
+set header_x [expr {$digest_x - $header_width}]
+set header_y [expr {$digest_y + $grid}]
+foreach inst $headers {
+    place_macro -macro_name [$inst getName] -location [list $header_x $header_y] -orientation R0
+    set header_y [expr {$header_y + $grid * ceil($header_height / $grid)}]
+}
+check_macros
+
+# pins
+proc place_pin_at {pin edge layer position} {
+    global width height
+    switch $edge {
+        south { set location [list $position 0] }
+        west { set location [list 0 $position] }
+    }
+    set size [dict get {M4 {0.096 0.024} M5 {0.024 0.096} M6 {0.128 0.032}} $layer]
+    place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
+}
+
+# MAC pins of port p under partition p, each straight below the partition
+# pin that it feeds
+set index 0
+foreach inst $partitions {
+    set x_origin [expr {$strip + $index * $pitch}]
+    foreach term [[$inst getMaster] getMTerms] {
+        set name [$term getName]
+        if {![regexp {^(mac_\w+|port_rst_n)(\[\d+\])?$} $name -> base bit]} continue
+        set box [[lindex [$term getMPins] 0] getBBox]
+        set x [expr {$x_origin + [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+        if {$base eq "port_rst_n"} {
+            set top_name "port_rst_n\[$index\]"
+        } else {
+            set top_name "mac${index}[string range $base 3 end]$bit"
+        }
+        place_pin_at $top_name south M5 $x
+    }
+    incr index
+}
+
+# port clocks in the channel between partitions 3 and 4
+set clock_x [expr {$strip + 4 * $pitch - ($pitch - $partition_width) / 2}]
+place_pin_at port_a_clk south M5 [expr {$clock_x - 0.576}]
+place_pin_at port_b_clk south M5 [expr {$clock_x + 0.576}]
+
+# masters, core clock, ring, resets and test on the arm's west edge, in
+# this order from the south, alternating between M4 and M6
+proc bus_of {pattern} {
+    set names {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$term getName]]} {
+            lappend names [$term getName]
+        }
+    }
+    return [lsort -dictionary $names]
+}
+set west {}
+foreach master {pm0 pm1 hm} {
+    lappend west {*}[bus_of ${master}_*]
+}
+lappend west core_clk core_rst_n ring_clk ring_rst_n {*}[bus_of ring_in_*] {*}[bus_of ring_out_*] \
+    scan_clk scan_mode scan_en {*}[bus_of scan_in*] {*}[bus_of scan_out*]
+set west_step [expr {0.096 * floor(($height - $digest_y - 2 * $grid) / [llength $west] / 0.096)}]
+set position [expr {$digest_y + $grid + 0.012}]
+set layer_index 0
+foreach pin $west {
+    place_pin_at $pin west [lindex {M4 M6} [expr {$layer_index % 2}]] $position
+    set position [expr {$position + $west_step}]
+    incr layer_index
+}
+puts [format "floorplan: %d pins on the arm's west edge at %.3f um" [llength $west] $west_step]
+
+# MAC port buffers
+# One buffer at each MAC port and port reset, held in the strip under the
+# partitions.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+set region [odb::dbRegion_create $block mac_strip]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region 0 [ord::microns_to_dbu 0.27] [ord::microns_to_dbu $width] [ord::microns_to_dbu $strip]
+set group [odb::dbGroup_create $region mac_strip]
+# The port buffers are left for global placement to place.
+set strip_buffers 0
+foreach port [$block getBTerms] {
+    if {[$port getNet] eq "NULL"} continue
+    foreach term [[$port getNet] getITerms] {
+        set inst [$term getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        $inst setPlacementStatus NONE
+        if {[regexp {^(mac\d_\w+|port_rst_n)} [$port getName]]} {
+            $group addInst $inst
+            incr strip_buffers
+        }
+    }
+}
+puts "floorplan: $strip_buffers MAC port buffers in the strip"
+
+# rows
+# The partition band holds only partitions and their channels, so it has
+# no rows; rows between partitions would be shorter than the tap distance
+# allows.
+set band_low [ord::microns_to_dbu $strip]
+set band_high [ord::microns_to_dbu [expr {$strip + $partition_height}]]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > $band_low && [$box yMin] < $band_high} {
+        odb::dbRow_destroy $row
+    }
+}
+
+# taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 2 -halo_width_y 2
+
+# power grid
+source $project/flow/lro_top/pdn.tcl
+check_supplies
+
+# utilization over the L
+set cell_area 0
+foreach inst [$block getInsts] {
+    lassign [size_of $inst] x y
+    set cell_area [expr {$cell_area + $x * $y}]
+}
+puts [format "floorplan: %.1f x %.1f um, content %.0f um2, utilization %.1f%% of the L" \
+    $width $height $cell_area [expr {100.0 * $cell_area / $l_area}]]
+
+write_stage 2_floorplan

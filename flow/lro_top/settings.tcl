@@ -1,0 +1,17 @@
+# kit views of the SRAMs and views of the placed partition
+set port_views $::env(PORT_VIEWS)
+set macro_lefs [list $platform/lef/fakeram7_256x256.lef $platform/lef/fakeram_256x128.lef $port_views/lro_port.lef]
+set macro_libs [list $platform/lib/NLDM/fakeram7_256x256.lib $platform/lib/NLDM/fakeram_256x128.lib \
+    $port_views/lro_port_func_fast_SS.lib]
+
+# constraints
+set constraints [list $project/constraints/lro_top.sdc $project/constraints/lro_top_scan.sdc]
+
+# floorplan
+set utilization_target 0.52
+set min_routing_layer M2
+set max_routing_layer M7
+
+# placement
+set place_density 0.62
+set report_clocks {core ring scan mac0_clk mac3_clk mac7_clk port_a}

@@ -1,0 +1,35 @@
+source $::env(PROJECT)/flow/common.tcl
+set level $::env(LEVEL)
+source $project/flow/$level/settings.tcl
+
+# design
+read_kit SS $macro_lefs $macro_libs
+read_db $::env(STAGE_DIR)/2_floorplan.odb
+read_constraints func_fast $constraints
+source $platform/setRC.tcl
+check_constraints $::env(STAGE_DIR)/check_setup.rpt
+check_macros
+
+# global placement
+# Timing-driven, at the density that the floorplan's utilization leaves
+# room for.
+set_dont_use $dont_use
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# electrical repair
+# Slew, capacitance and fanout, with buffers on long wires.
+repair_design
+global_connect
+
+# legal placement
+detailed_placement
+check_placement -verbose
+check_macros
+check_supplies
+estimate_parasitics -placement
+write_stage 3_place
+
+# timing
+source $project/flow/report_timing.tcl
+report_clocks_slack $::env(STAGE_DIR)/timing_place.rpt $report_clocks

@@ -1,0 +1,974 @@
+"""Writes tests/cases/*.hex for the testbench, one file per bench run."""
+
+import argparse
+import os
+import sys
+
+from lro_case import (Case, FIGURE_LINE_RATE, FIGURE_LINE_RATE_SLOW, LINE_CORE, LINE_RING,
+                      RING_EITHER, RING_ERROR, RING_RAW_HOPS, SEG_GAPS, SEG_PACED, START,
+                      write_case)
+from lro_model import (CLOSE, FLOWS, FLUSH, HALF, LOST, MAIN, MASK32, OPEN, PORTS, RETURN,
+                       UNCERTAIN, Partition, WINDOW, top_address)
+
+HDR = 54
+PORT_A_NS = 0.8889
+PORT_B_NS = 1.5515
+CPL_BASE = 0x01000000
+MAX_PAYLOAD = 4096 - HDR
+
+REG_CTRL, REG_TIMEOUT, REG_CMD_SEQ, REG_CMD, REG_STATUS = 1, 2, 3, 4, 5
+
+
+def slot_millicycles(wire_bytes, gbps, period_ns):
+    return round(wire_bytes * 8 / gbps / period_ns * 1000)
+
+
+def done_flag(port):
+    return 16 + port
+
+
+def begin(case, port):
+    case.flag_wait(port, START)
+
+
+def finish(case, port):
+    case.flag_set(port, done_flag(port))
+
+
+def configure(case, ports=range(PORTS)):
+    for port in ports:
+        case.top_wr(MAIN, port, "CPL_LO", CPL_BASE)
+
+
+def block_start(seq):
+    return seq - seq % HALF
+
+
+# line rate runs
+
+def line_rate(name, slow, segments):
+    period = PORT_B_NS if slow else PORT_A_NS
+    slot = slot_millicycles(536, 50 if slow else 100, period)
+    case = Case(name, 11 if slow else 7, 80,
+                FIGURE_LINE_RATE_SLOW if slow else FIGURE_LINE_RATE)
+    configure(case)
+    if slow:
+        for port in range(PORTS):
+            case.wr(MAIN, port + 1, REG_CTRL, 1)
+        case.wait_ns(MAIN, 200)
+    case.flag_set(MAIN, START)
+    ready = [case.flag() for _ in range(PORTS)]
+    for flag in ready:
+        case.flag_wait(MAIN, flag)
+    case.wait_ns(MAIN, 500)
+    register_reads(case, int(slow))
+    for port in range(PORTS):
+        begin(case, port)
+        if slow:
+            case.op(port, "clk_check", 1)
+        flows = [(port * 5) % FLOWS, (port * 5 + 1) % FLOWS]
+        starts = [0, 0x80000000 + HALF * (port + 3) - 9000 + 97 * port]
+        case.open_flow(port, port, flows[0])
+        case.open_flow(port, port, flows[1], starts[1])
+        case.flag_set(port, ready[port])
+        for flag in ready:
+            case.flag_wait(port, flag)
+        case.op(port, "pace", slot)
+        sent = [[], []]
+        position = [0, 0]
+        order = []
+        for index in range(segments):
+            order.append(index % 2)
+        plan = []
+        for index, which in enumerate(order):
+            seq = starts[which] + position[which]
+            position[which] += 512 - HDR
+            plan.append((which, seq))
+        # swaps and duplicates mixed in
+        index = 3
+        while index + 2 < len(plan):
+            plan[index], plan[index + 2] = plan[index + 2], plan[index]
+            index += 9 + (port % 3)
+        for index, (which, seq) in enumerate(plan):
+            if index % 13 == 12 and sent[which]:
+                seq = sent[which][-4 if len(sent[which]) >= 4 else 0]
+            else:
+                sent[which].append(seq)
+            case.seg(port, flows[which], seq, 512 - HDR, flags=SEG_PACED)
+        case.op(port, "pace", 0)
+        case.idle(port)
+        if port == 0:
+            case.counters(port, port, ["SEGMENTS", "BYTES", "DROPS", "TRIMMED", "DUPLICATES",
+                                       "LATE", "RELEASES", "TIMEOUTS"])
+        finish(case, port)
+    return case
+
+
+# scenarios of the review findings, one port each
+
+def late_fill(case, port):
+    """R1, and a late fill into the older released half after both halves passed to the host."""
+    node = port + 1
+    flow = 3
+    base = 0x12340000 + 100
+    case.open_flow(port, port, flow, base)
+    case.seg(port, flow, base, 1000)
+    case.seg(port, flow, base + 2000, 1000)
+    case.idle(port)
+    case.command(port, port, FLUSH, flow)
+    case.idle(port)
+    case.seg(port, flow, base + 1000, 1000)
+    case.idle(port)
+
+    flow = 4
+    start = 0x00017448
+    end_0 = block_start(start) + HALF
+    case.open_flow(port, port, flow, start)
+    case.seg(port, flow, start, 1000)
+    case.seg(port, flow, start + 2000, 1000)
+    position = end_0
+    while position < end_0 + HALF:
+        size = min(MAX_PAYLOAD, end_0 + HALF - position)
+        case.seg(port, flow, position, size)
+        position += size
+    case.idle(port)
+    end_1 = end_0 + HALF
+    case.seg(port, flow, start + 1000, 1000)
+    case.seg(port, flow, end_1, 1000)
+    case.idle(port)
+    case.command(port, port, RETURN, flow, half=0)
+    case.seg(port, flow, start + 1500, 200)
+    case.seg(port, flow, end_1, 1000)
+    case.seg(port, flow, end_1 + (start % HALF), 1000)
+    case.idle(port)
+    case.command(port, port, FLUSH, flow)
+    case.idle(port)
+    case.counters(port, port, ["LATE", "DUPLICATES"])
+    del node
+
+
+def straddle(case, port):
+    """A lost segment straddles the half end; its retransmission is split, then R7."""
+    flow = 9
+    start = 0x7FFF0000 + HALF - 2000
+    end = (start - start % HALF + HALF) & MASK32
+    case.open_flow(port, port, flow, start)
+    case.seg(port, flow, start, 1000)
+    case.seg(port, flow, start + 3000, 1000)
+    case.idle(port)
+    case.seg(port, flow, start + 1000, 2000)
+    case.idle(port)
+    case.seg(port, flow, end + HALF - 700, 1000, hdr=17)
+    case.seg(port, flow, end - 300, 900, hdr=33)
+    case.idle(port)
+    case.command(port, port, FLUSH, flow)
+    case.idle(port)
+
+
+def timeouts(case, port):
+    """Timeout releases only the released bytes, every header is posted, TIMEOUT 0 is off."""
+    node = port + 1
+    flow = 20
+    start = 0x00A00000 + 5000
+    case.wr(port, node, REG_TIMEOUT, 1)
+    case.open_flow(port, port, flow, start)
+    case.op(port, "mark")
+    case.seg(port, flow, start, 500)
+    case.seg(port, flow, start + 700, 300)
+    case.seg(port, flow, start + 1200, 300)
+    case.op(port, "timeout", 1000, 5000)
+    case.op(port, "mark")
+    case.seg(port, flow, start + 1500, 800)
+    case.seg(port, flow, start + 500, 200)
+    case.op(port, "timeout", 1000, 5000)
+
+    end = block_start(start) + HALF
+    case.op(port, "mark")
+    case.seg(port, flow, end - 1000, 300)
+    case.seg(port, flow, end - 300, 300)
+    case.op(port, "timeout", 1000, 5000)
+    case.wr(port, node, REG_TIMEOUT, 0)
+    case.seg(port, flow, end + 100, 400)
+    case.command(port, port, FLUSH, flow)
+    case.command(port, port, FLUSH, flow)
+    case.command(port, port, FLUSH, flow + 1)
+    case.idle(port)
+
+    case.seg(port, flow, end + 500, 400)
+    case.wait_ns(port, 3500)
+    case.command(port, port, FLUSH, flow)
+    case.idle(port)
+    case.counters(port, port, ["TIMEOUTS"])
+
+
+def reuse(case, port):
+    """OPEN of a reused flow at a new sequence, drops on a closed flow, five holes, own bits."""
+    flow = 7
+    first = 0x40000000 + 100
+    case.open_flow(port, port, flow, first)
+    case.seg(port, flow, first, 1000)
+    case.seg(port, flow, first + 1000, 1000)
+    case.idle(port)
+    case.command(port, port, CLOSE, flow)
+    case.seg(port, flow, first + 2000, 500)
+    second = 0x40000000 + 200 + 3 * WINDOW
+    case.open_flow(port, port, flow, second)
+    case.seg(port, flow, second, 1000)
+    case.seg(port, flow, second + 1000, 500)
+    case.idle(port)
+    case.command(port, port, FLUSH, flow)
+
+    flow = 8
+    base = 0x5000 + 7
+    case.open_flow(port, port, flow, base)
+    for offset in (100, 300, 500, 700, 900):
+        case.seg(port, flow, base + offset, 100, hdr=40)
+    for offset in (0, 200, 400, 600, 800):
+        case.seg(port, flow, base + offset, 100, hdr=40)
+    case.idle(port)
+    case.command(port, port, FLUSH, flow)
+    case.idle(port)
+    case.counters(port, port, ["DROPS"])
+
+    flow = 10
+    base = 5 * WINDOW + HALF - 500
+    case.open_flow(port, port, flow, base, own=(1, 0))
+    case.seg(port, flow, base, 1000)
+    case.idle(port)
+    case.command(port, port, RETURN, flow, half=1)
+    case.seg(port, flow, base + 500, 500)
+    case.idle(port)
+    case.command(port, port, FLUSH, flow)
+    case.idle(port)
+
+
+def acks(case, port):
+    """Pure ACKs inside an aggregate and duplicates, each posted with its header."""
+    flow = 11
+    start = 0x21000000 + 3000
+    case.open_flow(port, port, flow, start)
+    case.seg(port, flow, start, 1000)
+    case.seg(port, flow, start + 1000, 0)
+    case.seg(port, flow, start + 1000, 1000)
+    case.seg(port, flow, start + 2000, 0, hdr=20)
+    case.seg(port, flow, start, 1000)
+    case.seg(port, flow, start + 2000, 0, hdr=255)
+    case.idle(port)
+    case.command(port, port, FLUSH, flow)
+    case.seg(port, flow, block_start(start) - 3000, 1000)
+    case.seg(port, flow, block_start(start) - 500, 1000)
+    case.seg(port, flow, start + 500, 300)
+    case.seg(port, flow, start + 2000, 0)
+    case.idle(port)
+    case.counters(port, port, ["DUPLICATES"])
+    case.command(port, port, FLUSH, flow)
+
+
+def short_burst(case, port):
+    """Back-to-back short segments of one flow at one beat per cycle, with and without holes."""
+    flow = 12
+    start = 0x00300000 + 16 * 7
+    case.open_flow(port, port, flow, start)
+    case.open_flow(port, port, flow + 1, start + 0x100000)
+    position = start
+    for _ in range(40):
+        case.seg(port, flow, position, 16, hdr=0)
+        position += 16
+    order = [0, 2, 1, 3, 5, 4, 6, 7, 9, 8, 11, 10, 12, 14, 13, 15]
+    base = position
+    for index in order:
+        case.seg(port, flow, base + 44 * index, 44, hdr=20)
+    position = base + 44 * 16
+    other = start + 0x100000
+    for index in range(24):
+        case.seg(port, flow, position, 16, hdr=0)
+        case.seg(port, flow + 1, other, 13, hdr=3)
+        position += 16
+        other += 13
+    case.idle(port)
+    case.command(port, port, FLUSH, flow)
+    case.command(port, port, FLUSH, flow + 1)
+    case.idle(port)
+
+    # releases followed at once by the next segment of the flow
+    for flow, room in ((14, 40), (15, 48)):
+        base = 0x00400000 + (flow - 14) * WINDOW + HALF - room
+        case.open_flow(port, port, flow, base)
+        for index in range(8):
+            case.seg(port, flow, base + 16 * index, 16, hdr=0)
+    case.idle(port)
+    case.command(port, port, FLUSH, 14)
+    case.command(port, port, FLUSH, 15)
+    case.idle(port)
+
+
+def commands_in_stream(case, port, streaming, commands_done):
+    """Commands of the host land between segments of their flow; the outcome is the same anywhere."""
+    flow = 30
+    start = 0x00700000 + 4000
+    case.open_flow(port, port, flow, start)
+    case.seg(port, flow, start, 500)
+    case.idle(port)
+    case.command(port, port, FLUSH, flow)
+    case.idle(port)
+    case.flag_set(port, streaming)
+    for index in range(240):
+        case.seg(port, flow, start - 3000 + 64 * (index % 50), 64, hdr=0)
+    case.flag_wait(port, commands_done)
+    case.idle(port)
+
+
+def host_commands(case, port, streaming, commands_done):
+    case.flag_wait(MAIN, streaming)
+    case.wr(MAIN, port + 1, REG_CMD_SEQ, 0x00700000 + 4500)
+    for index in range(3):
+        case.command(MAIN, port, OPEN, 30)
+        case.command(MAIN, port, RETURN, 30, half=index & 1)
+    case.flag_set(MAIN, commands_done)
+
+
+def limits(case, port):
+    """Out-of-range flows, over-length and malformed segments between normal ones."""
+    flow = 36
+    start = 0x00C00000 + 1
+    case.open_flow(port, port, flow, start)
+    case.seg(port, flow, start, 500)
+    case.seg(port, 100, start + 500, 500)
+    case.seg(port, flow, start + 500, 500)
+    case.seg(port, flow, start + 1000, 0, length=5000)
+    case.seg(port, flow, start + 1000, 4096 - HDR)
+    case.seg(port, flow, start + 1000 + 4096 - HDR, 0, length=4097)
+    case.seg(port, flow, start + 1000 + 4096 - HDR, 0, length=9000)
+    case.seg(port, flow, start + 5042, 0, hdr=54, length=40)
+    case.seg(port, 127, start + 5042, 200)
+    case.seg(port, 64, start + 5042, 200)
+    case.seg(port, flow, start + 1000 + 4096 - HDR, 300)
+    case.idle(port)
+    case.counters(port, port, ["DROPS", "BYTES"])
+    case.command(port, port, FLUSH, flow)
+    case.idle(port)
+
+
+def halves(case, port):
+    """R2: halves returned late; nothing is written twice before its half is returned."""
+    flow = 15
+    base = 0x33330000
+    end_0 = base + HALF
+    end_1 = end_0 + HALF
+    case.open_flow(port, port, flow, base)
+    case.seg(port, flow, base, MAX_PAYLOAD)
+    case.seg(port, flow, base + 32000, 1000)
+    case.seg(port, flow, end_0 + 232, 1000)
+    case.seg(port, flow, end_1 - 500, 1000)
+    case.idle(port)
+    case.command(port, port, FLUSH, flow)
+    case.seg(port, flow, end_1, MAX_PAYLOAD)
+    case.idle(port)
+    case.wait_ns(port, 500)
+    case.command(port, port, RETURN, flow, half=0)
+    case.seg(port, flow, end_1, MAX_PAYLOAD)
+    case.seg(port, flow, end_1 - 500, 500)
+    case.idle(port)
+    case.command(port, port, RETURN, flow, half=1)
+    case.seg(port, flow, end_1 + 32000, 1000)
+    case.seg(port, flow, end_1 + HALF + 100, 400)
+    case.idle(port)
+    case.command(port, port, FLUSH, flow)
+    case.idle(port)
+    case.command(port, port, RETURN, flow, half=0)
+    end_2 = end_1 + HALF
+    case.seg(port, flow, end_2 + HALF - 300, 600)
+    case.idle(port)
+    case.command(port, port, FLUSH, flow)
+    case.idle(port)
+    case.counters(port, port, ["TRIMMED"])
+
+
+def wrap(case, port):
+    """Sequence numbers wrapping at 2^32 and a written burst wrapping at the window end."""
+    flow = 17
+    start = 0xFFFFFFFF - 999
+    case.open_flow(port, port, flow, start)
+    case.seg(port, flow, start, 1000)
+    case.seg(port, flow, 0, 2000)
+    case.seg(port, flow, 0xFFFFFF00, 256)
+    case.idle(port)
+    case.command(port, port, RETURN, flow, half=1)
+    case.seg(port, flow, 0x7C00, 0x800)
+    case.idle(port)
+    case.seg(port, flow, 0xFFFF - 300, 600)
+    case.idle(port)
+    case.command(port, port, FLUSH, flow)
+    case.idle(port)
+
+
+def ring_full(case, port):
+    """Header and completion rings of four entries, consumed late by the host."""
+    flow = 16
+    start = 0x00050000
+    case.open_flow(port, port, flow, start)
+    for index in range(10):
+        case.seg(port, flow, start + 100 * index, 100, hdr=33 + index)
+    for count in (4, 8, 10):
+        case.op(port, "wait_records", port, count)
+        case.wait_ns(port, 300)
+        case.top_wr(port, port, "HDR_CONS", count)
+        case.top_wr(port, port, "CPL_CONS", count)
+    case.top_rd(port, port, "HDR_PROD")
+    case.top_rd(port, port, "CPL_PROD")
+    case.command(port, port, FLUSH, flow)
+    case.idle(port)
+
+
+def error_responses(case, port, master_error):
+    """R12: a payload or header write answered with an error marks its record and STATUS."""
+    flow = 19
+    start = 0x00060000 + 40
+    case.open_flow(port, port, flow, start)
+    case.seg(port, flow, start, 1000)
+    case.seg(port, flow, start + 1000, 1000)
+    case.seg(port, flow, start + 2000, 1000)
+    if master_error == "payload":
+        case.errors.append((port, "payload", flow, start + 1500, 2))
+    else:
+        case.errors.append((port, "header", 2, 3))
+    case.idle(port)
+    case.top_rd(port, port, "STATUS")
+    case.top_wr(port, port, "STATUS", 1)
+    case.top_rd(port, port, "STATUS")
+    case.command(port, port, FLUSH, flow)
+    case.idle(port)
+
+
+def registers(case):
+    """Full configuration with bit patterns, read-back, IDs, unlisted addresses, raw hops."""
+    for port in range(PORTS):
+        case.top_wr(MAIN, port, "WIN_LO", (0x5A5A0000 ^ (port << 16)) & 0xFFFF0000)
+        case.top_wr(MAIN, port, "HDR_LO", 0x12345600 ^ (port << 20))
+        case.top_wr(MAIN, port, "CPL_LO", 0x8765A320 ^ (port << 20))
+        if port in (0, 3, 7):
+            case.top_wr(MAIN, port, "WIN_HI", 0xA5 ^ port)
+            case.top_wr(MAIN, port, "HDR_HI", 0x3C ^ port)
+            case.top_wr(MAIN, port, "CPL_HI", 0xC3 ^ port)
+    case.top_wr(MAIN, 3, "HDR_SIZE", 9)
+    case.top_wr(MAIN, 4, "CPL_SIZE", 10)
+    for port in (7,):
+        for name in ("WIN_LO", "WIN_HI", "HDR_LO", "HDR_HI", "HDR_SIZE", "HDR_CONS", "CPL_LO",
+                     "CPL_HI", "CPL_SIZE", "CPL_CONS", "HDR_PROD", "CPL_PROD", "STATUS"):
+            case.top_rd(MAIN, port, name)
+    case.top_rd(MAIN, 3, "HDR_SIZE")
+    case.top_rd(MAIN, 4, "CPL_SIZE")
+
+
+def register_reads(case, part):
+    """Reads that change nothing, made while the line rate traffic runs."""
+    if part == 0:
+        case.rd(MAIN, 0, 0)
+        for address in (0x01, 0x1F, 0x2D, 0x9F, 0xA0, 0xFF):
+            case.rd(MAIN, 0, address)
+        case.rd(MAIN, 1, 0)
+        for address in (0, 1, 2, 3, 5, 0x06, 0x0F, 0x18, 0xFF):
+            case.rd(MAIN, 8, address)
+    else:
+        case.wr(MAIN, 5, REG_CMD_SEQ, 0x89ABCDEF)
+        case.rd(MAIN, 5, REG_CMD_SEQ)
+        case.op(MAIN, "rd_exp", 9, 0x02, 0, 0, MASK32, RING_RAW_HOPS)
+        case.op(MAIN, "wr", 15, 0x03, 0x13572468, RING_RAW_HOPS)
+        case.wr(MAIN, 4, REG_TIMEOUT, 0xC5)
+        case.rd(MAIN, 4, REG_TIMEOUT)
+        case.wr(MAIN, 4, REG_TIMEOUT, 32)
+        case.rd(MAIN, 2, REG_STATUS)
+
+
+def review(name, seed, assignment, slaves, full_registers=False, extra=None, host=None):
+    case = Case(name, seed, 120)
+    case.slaves = slaves
+    if full_registers:
+        registers(case)
+    else:
+        configure(case)
+    if extra:
+        extra(case)
+    case.flag_set(MAIN, START)
+    if host:
+        host(case)
+    for port, scenarios in assignment.items():
+        begin(case, port)
+        for scenario in scenarios:
+            scenario(case, port)
+        finish(case, port)
+    for port in range(PORTS):
+        if port not in assignment:
+            begin(case, port)
+            finish(case, port)
+    return case
+
+
+# resets
+
+def reset_run():
+    case = Case("resets", 23, 200, initial_reset_ns=60)
+    configure(case)
+    case.flag_set(MAIN, START)
+
+    # port reset alone, with a beat in the first cycle after it
+    port = 2
+    node = port + 1
+    begin(case, port)
+    case.wr(port, node, REG_TIMEOUT, 77)
+    case.wr(port, node, REG_CMD_SEQ, 0x1111)
+    case.wr(port, node, REG_CTRL, 1)
+    case.wait_ns(port, 300)
+    case.op(port, "clk_check", 1)
+    case.open_flow(port, port, 2, 0x2000)
+    case.seg(port, 2, 0x2000, 700)
+    case.idle(port)
+    for index in range(6):
+        case.seg(port, 2, 0x2000 + 700 + 300 * index, 300, uncertain=UNCERTAIN)
+    case.reset(port, 1 << port)
+    case.seg(port, 2, 0x2000 + 2500, 300)
+    case.wait_ns(port, 300)
+    case.op(port, "clk_check", 0)
+    for address in (REG_CTRL, REG_TIMEOUT, REG_CMD_SEQ, 0x10, 0x12):
+        case.rd(port, node, address)
+    case.top_rd(port, port, "CPL_LO")
+    case.open_flow(port, port, 2, 0x9000)
+    case.seg(port, 2, 0x9000, 500)
+    case.seg(port, 2, 0x9000 + 500, 500)
+    case.idle(port)
+    case.command(port, port, FLUSH, 2)
+    case.idle(port)
+    finish(case, port)
+
+    # a neighbour keeps running through the port reset
+    port = 3
+    begin(case, port)
+    case.open_flow(port, port, 5, 0x7000)
+    for index in range(30):
+        case.seg(port, 5, 0x7000 + 200 * index, 200, flags=SEG_GAPS)
+    case.idle(port)
+    case.command(port, port, FLUSH, 5)
+    case.idle(port)
+    finish(case, port)
+
+    # core reset alone, from port 4's clock, with traffic on ports 4 and 5
+    core_go = case.flag()
+    sent = case.flag()
+    core_done = case.flag()
+    configured = case.flag()
+    case.flag_wait(MAIN, done_flag(1))
+    case.flag_wait(MAIN, done_flag(2))
+    case.flag_wait(MAIN, done_flag(3))
+    case.flag_set(MAIN, core_go)
+    port = 5
+    begin(case, port)
+    case.wr(port, port + 1, REG_TIMEOUT, 50)
+    case.open_flow(port, port, 6, 0x6000)
+    case.seg(port, 6, 0x6000, 400)
+    case.idle(port)
+    case.flag_wait(port, core_go)
+    for index in range(5):
+        case.seg(port, 6, 0x6000 + 400 + 400 * index, 400, uncertain=UNCERTAIN)
+    case.flag_set(port, sent)
+    for index in range(5, 10):
+        case.seg(port, 6, 0x6000 + 400 + 400 * index, 400, uncertain=UNCERTAIN)
+    case.flag_wait(port, core_done)
+    case.flag_wait(port, configured)
+    case.seg(port, 6, 0x6000 + 5000, 400)
+    case.rd(port, port + 1, REG_TIMEOUT)
+    case.rd(port, port + 1, 0x12)
+    case.open_flow(port, port, 6, 0xE000)
+    case.seg(port, 6, 0xE000, 400)
+    case.idle(port)
+    case.command(port, port, FLUSH, 6)
+    case.idle(port)
+    finish(case, port)
+
+    port = 4
+    begin(case, port)
+    case.wr(port, port + 1, REG_CTRL, 1)
+    case.open_flow(port, port, 1, 0x4000)
+    case.seg(port, 1, 0x4000, 600)
+    case.idle(port)
+    case.flag_wait(port, core_go)
+    case.flag_wait(port, sent)
+    for index in range(4):
+        case.seg(port, 1, 0x4000 + 600 + 300 * index, 300, uncertain=UNCERTAIN)
+    case.reset(port, 1 << LINE_CORE)
+    case.seg(port, 1, 0x4000 + 2000, 300)
+    case.flag_set(port, core_done)
+    case.flag_wait(port, configured)
+    case.op(port, "clk_check", 1)
+    case.rd(port, port + 1, REG_CTRL)
+    case.open_flow(port, port, 1, 0xC000)
+    case.seg(port, 1, 0xC000, 600)
+    case.idle(port)
+    case.wr(port, port + 1, REG_CTRL, 0)
+    case.command(port, port, FLUSH, 1)
+    case.idle(port)
+    finish(case, port)
+
+    case.flag_wait(MAIN, core_done)
+    case.top_rd(MAIN, 5, "CPL_LO")
+    case.top_rd(MAIN, 5, "HDR_SIZE")
+    configure(case)
+    case.flag_set(MAIN, configured)
+    case.flag_wait(MAIN, done_flag(4))
+    case.flag_wait(MAIN, done_flag(5))
+
+    # ring reset alone with traffic on ports 6 and 7, and the access in flight lost
+    ring_go = case.flag()
+    for port in (6, 7):
+        begin(case, port)
+        case.wr(port, port + 1, REG_TIMEOUT, 99)
+        case.open_flow(port, port, 9, 0x30000 + 77 * port)
+        case.flag_wait(port, ring_go)
+        for index in range(25):
+            case.seg(port, 9, 0x30000 + 77 * port + 250 * index, 250, flags=SEG_GAPS)
+        case.idle(port)
+        case.command(port, port, FLUSH, 9)
+        case.idle(port)
+        finish(case, port)
+    case.flag_set(MAIN, ring_go)
+    case.wait_ns(MAIN, 500)
+    case.reset(MAIN, 1 << LINE_RING)
+    case.rd(MAIN, 7, REG_TIMEOUT)
+    case.top_rd(MAIN, 6, "CPL_LO")
+    case.wr(MAIN, 8, REG_CMD_SEQ, 0x1234)
+    case.op(MAIN, "ring_reset_wr", 8, REG_CMD_SEQ, 0x5555, 2, 60000)
+    case.rd_exp(MAIN, 8, REG_CMD_SEQ, 0x1234, 0x5555, flags=RING_EITHER)
+    case.wr(MAIN, 8, REG_CMD_SEQ, 0)
+    case.flag_wait(MAIN, done_flag(6))
+    case.flag_wait(MAIN, done_flag(7))
+
+    # a port reset in the middle of a clock switch
+    port = 1
+    begin(case, port)
+    for delay in (40, 90, 140, 190):
+        case.reset(port, 1 << port, sync=False, delay_ps=delay * 1000)
+        case.wr(port, port + 1, REG_CTRL, 1)
+        case.wait_ns(port, 400)
+        case.rd_exp(port, port + 1, REG_CTRL, 0, 1, flags=RING_EITHER)
+        case.wr(port, port + 1, REG_CTRL, 0)
+        case.wait_ns(port, 200)
+        case.op(port, "clk_check", 0)
+    case.open_flow(port, port, 3, 0x1000)
+    case.seg(port, 3, 0x1000, 300)
+    case.idle(port)
+    case.command(port, port, FLUSH, 3)
+    case.idle(port)
+    finish(case, port)
+
+    # core reset alone with a ring access in the first cycle after it
+    case.reset(MAIN, 1 << LINE_CORE)
+    case.top_rd(MAIN, 0, "CPL_LO")
+    case.rd(MAIN, 1, REG_TIMEOUT)
+    configure(case)
+
+    # all resets together in mid-traffic, then a ring access in the first cycle after
+    together = case.flag()
+    after = case.flag()
+    sent = {}
+    for port in (0, 6, 7):
+        sent[port] = case.flag()
+        if port == 0:
+            begin(case, port)
+        case.flag_wait(port, together)
+        case.open_flow(port, port, 12, 0x50000)
+        for index in range(4):
+            case.seg(port, 12, 0x50000 + 300 * index, 300, uncertain=UNCERTAIN)
+        case.flag_set(port, sent[port])
+        for index in range(4, 12):
+            case.seg(port, 12, 0x50000 + 300 * index, 300, uncertain=UNCERTAIN)
+        case.flag_wait(port, after)
+        case.open_flow(port, port, 12, 0x58000)
+        case.seg(port, 12, 0x58000, 300)
+        case.seg(port, 12, 0x58000 + 300, 300)
+        case.idle(port)
+        case.command(port, port, FLUSH, 12)
+        case.idle(port)
+        case.counters(port, port, ["SEGMENTS"])
+        if port == 0:
+            finish(case, port)
+    case.flag_set(MAIN, together)
+    for port in (0, 6, 7):
+        case.flag_wait(MAIN, sent[port])
+    case.reset(MAIN, 0x3FF)
+    case.top_rd(MAIN, 0, "CPL_LO")
+    case.rd(MAIN, 1, REG_TIMEOUT)
+    configure(case)
+    case.flag_set(MAIN, after)
+    return case
+
+
+def reset_sweep():
+    case = Case("reset_sweep", 29, 200, initial_reset_ns=60)
+    configure(case)
+    case.flag_set(MAIN, START)
+    port = 3
+    node = port + 1
+    begin(case, port)
+    case.open_flow(port, port, 4)
+    seq = 0
+    # port reset started in each nanosecond of a FIFO crossing
+    for delay in range(0, 25, 3):
+        case.seg(port, 4, seq, 300, uncertain=UNCERTAIN)
+        case.reset(port, 1 << port, sync=False, delay_ps=delay * 1000)
+        case.wait_ns(port, 140)
+        case.open_flow(port, port, 4)
+        seq = 1000
+        case.seg(port, 4, seq, 200)
+        case.idle(port)
+        seq = 0
+    # core reset likewise
+    for delay in range(0, 25, 3):
+        case.seg(port, 4, 1200 + 10 * delay, 300, uncertain=UNCERTAIN)
+        case.reset(port, 1 << LINE_CORE, sync=False, delay_ps=delay * 1000)
+        case.wait_ns(port, 140)
+        case.top_wr(port, port, "CPL_LO", CPL_BASE)
+        case.open_flow(port, port, 4)
+        case.seg(port, 4, 1000, 200)
+        case.idle(port)
+    # ring reset in each ring cycle of a command's handshake
+    for delay in range(2, 20):
+        case.op(port, "ring_reset_wr", node, REG_CMD, OPEN << 8 | 5, delay, 60000)
+        case.rd(port, node, REG_TIMEOUT)
+        case.command(port, port, OPEN, 5)
+        case.seg(port, 5, 3000 + delay, 100)
+        case.idle(port)
+    case.command(port, port, FLUSH, 4)
+    case.command(port, port, FLUSH, 5)
+    case.idle(port)
+    finish(case, port)
+    for other in range(PORTS):
+        if other != port:
+            begin(case, other)
+            finish(case, other)
+    return case
+
+
+def rate_switch():
+    case = Case("rate_switch", 31, 200)
+    configure(case)
+    case.flag_set(MAIN, START)
+    stop = case.flag()
+    rng = case.random
+    for port in range(PORTS):
+        begin(case, port)
+        flow = 40 + port
+        start = 0x01000000 * port + 5
+        case.open_flow(port, port, flow, start)
+        position = start
+        for index in range(80):
+            size = rng.choice((16, 100, 458, 700, 1200))
+            case.seg(port, flow, position, size, hdr=rng.choice((0, 20, 54)), flags=SEG_GAPS)
+            position += size
+            if (position - start) > 20000:
+                case.command(port, port, FLUSH, flow)
+                start = position
+            case.wait(port, rng.randrange(30, 120))
+        case.idle(port)
+        case.command(port, port, FLUSH, flow)
+        case.idle(port)
+        case.flag_wait(port, stop)
+        case.op(port, "clk_check", 0)
+        finish(case, port)
+    for turn in range(10):
+        for port in range(PORTS):
+            case.wr(MAIN, port + 1, REG_CTRL, (turn + 1) % 2)
+    case.flag_set(MAIN, stop)
+    for port in range(PORTS):
+        case.rd(MAIN, port + 1, REG_STATUS)
+    return case
+
+
+def random_run(name, seed, rounds):
+    """Random segments, holes, duplicates, ACKs, flushes and returns on every port."""
+    case = Case(name, seed, 200)
+    case.slaves = [(20, 25, 0, 30), (25, 20, 0, 40), (15, 30, 1, 25)]
+    configure(case)
+    for port in range(PORTS):
+        case.wr(MAIN, port + 1, REG_TIMEOUT, 0)
+    case.flag_set(MAIN, START)
+    rng = case.random
+    for port in range(PORTS):
+        begin(case, port)
+        shadow = Partition(port)
+        flows = [rng.randrange(FLOWS) for _ in range(3)]
+        flows = sorted(set(flows))
+        front = {}
+        for flow in flows:
+            start = rng.randrange(1 << 32)
+            if rng.random() < 0.3:
+                start = block_start(start) + HALF - rng.randrange(1, 3000)
+            case.open_flow(port, port, flow, start & MASK32)
+            shadow.cmd_seq = start & MASK32
+            shadow.command(OPEN, flow)
+            front[flow] = start
+        for _ in range(rounds):
+            flow = rng.choice(flows)
+            context = shadow.flows[flow]
+            action = rng.random()
+            size = rng.choice((1, 15, 64, 300, 458, 1000, 1460, 4042))
+            hdr = rng.choice((0, 20, 54, 54, 54, 66))
+            if action < 0.45:
+                seq = front[flow]
+                front[flow] += size
+            elif action < 0.6:
+                seq = front[flow] + rng.randrange(1, 3000)
+                front[flow] = seq + size
+            elif action < 0.75:
+                seq = context.base + rng.randrange(-6000, max(1, context.hw + 1))
+            elif action < 0.8:
+                seq, size = front[flow], 0
+            elif action < 0.85:
+                case.idle(port)
+                case.command(port, port, FLUSH, flow)
+                shadow.command(FLUSH, flow)
+                continue
+            elif action < 0.92:
+                held = [half for half in (0, 1) if not context.own[half]]
+                if not held:
+                    continue
+                case.idle(port)
+                case.command(port, port, RETURN, flow, half=held[0])
+                shadow.command(RETURN, flow, held[0])
+                continue
+            else:
+                seq = front[flow] - rng.randrange(0, 2000)
+            if hdr + size == 0:
+                hdr = 20
+            seq &= MASK32
+            shadow.segment(flow, seq, hdr, hdr + size)
+            case.seg(port, flow, seq, size, hdr=hdr, flags=SEG_GAPS if rng.random() < 0.3 else 0)
+        case.idle(port)
+        if port in (2, 5):
+            case.counters(port, port, ["SEGMENTS", "BYTES", "DROPS", "TRIMMED", "DUPLICATES",
+                                       "LATE", "RELEASES"])
+        finish(case, port)
+    return case
+
+
+def all_flows(case, port):
+    """Every flow of a port opens an aggregate in each half and times out with the others."""
+    node = port + 1
+    end = 0x00900000 + HALF
+    case.top_wr(port, port, "HDR_SIZE", 10)
+    case.top_wr(port, port, "CPL_SIZE", 10)
+    case.wr(port, node, REG_TIMEOUT, 4)
+    case.wr(port, node, REG_CMD_SEQ, end - 30)
+    for flow in range(FLOWS):
+        case.command(port, port, OPEN, flow)
+    for flow in range(FLOWS):
+        case.seg(port, flow, end - 30, 20, hdr=20)
+    case.op(port, "mark")
+    for flow in range(FLOWS):
+        case.seg(port, flow, end - 10, 40, hdr=20)
+    case.op(port, "timeout_all", 4000, 9000)
+    case.op(port, "mark")
+    for flow in range(FLOWS):
+        case.seg(port, flow, end + HALF - 10, 20, hdr=20)
+    case.op(port, "timeout_all", 4000, 9000)
+    case.counters(port, port, ["TIMEOUTS", "RELEASES"])
+
+
+def stress(case, port, rounds):
+    """Back-to-back short segments of two flows near their half ends: holes, fills, overlaps."""
+    rng = case.random
+    shadow = Partition(port)
+    case.wr(port, port + 1, REG_TIMEOUT, 0)
+    flows = [port * 7 % FLOWS, (port * 7 + 3) % FLOWS]
+    front = {}
+    for flow in flows:
+        start = block_start(rng.randrange(1 << 32)) + HALF - rng.randrange(200, 3000)
+        start &= MASK32
+        case.open_flow(port, port, flow, start)
+        shadow.cmd_seq = start
+        shadow.command(OPEN, flow)
+        front[flow] = start
+    for _ in range(rounds):
+        flow = rng.choice(flows)
+        context = shadow.flows[flow]
+        action = rng.random()
+        size = rng.randrange(1, 97)
+        if action < 0.4:
+            seq = front[flow]
+            front[flow] += size
+        elif action < 0.55:
+            seq = front[flow] + rng.randrange(1, 120)
+            front[flow] = seq + size
+        elif action < 0.75 and context.holes:
+            low, high = rng.choice(context.holes)
+            seq = context.base + low + rng.randrange(0, high - low)
+            size = rng.randrange(1, high - low + 1)
+        elif action < 0.85:
+            seq = front[flow] - rng.randrange(1, 200)
+        elif action < 0.93:
+            seq = context.base - rng.randrange(1, 300)
+        else:
+            held = [half for half in (0, 1) if not context.own[half]]
+            if held:
+                case.command(port, port, RETURN, flow, half=held[0])
+                shadow.command(RETURN, flow, held[0])
+            continue
+        hdr = rng.choice((0, 0, 20, 54))
+        seq &= MASK32
+        shadow.segment(flow, seq, hdr, hdr + size)
+        case.seg(port, flow, seq, size, hdr=hdr)
+    case.idle(port)
+
+
+def build_cases():
+    light = [(5, 5, 2, 12)] * 3
+    heavy = [(35, 30, 0, 60), (30, 35, 0, 50), (30, 30, 0, 70)]
+    return [
+        line_rate("workload", False, 96),
+        line_rate("slow", True, 48),
+        review("review_a", 41, {0: [late_fill], 1: [straddle], 2: [timeouts], 3: [reuse],
+                                4: [acks], 5: [short_burst], 6: [limits], 7: [halves]},
+               light, full_registers=True),
+        review("review_b", 43,
+               {0: [lambda c, p: error_responses(c, p, "payload"), wrap],
+                1: [ring_full],
+                2: [straddle],
+                3: [lambda c, p: error_responses(c, p, "header"), limits],
+                4: [short_burst, lambda c, p: commands_in_stream(c, p, 250, 251)],
+                5: [acks],
+                6: [reuse],
+                7: [wrap]},
+               heavy,
+               extra=lambda c: (c.top_wr(MAIN, 1, "HDR_SIZE", 2),
+                                c.top_wr(MAIN, 1, "CPL_SIZE", 2),
+                                c.top_wr(MAIN, 4, "HDR_SIZE", 10),
+                                c.top_wr(MAIN, 4, "CPL_SIZE", 10)),
+               host=lambda c: host_commands(c, 4, 250, 251)),
+        reset_run(),
+        reset_sweep(),
+        rate_switch(),
+        random_run("random", 57, 40),
+        review("flows", 61, dict([(0, [all_flows])] +
+                                 [(port, [lambda c, p: stress(c, p, 150)]) for port in range(1, PORTS)]),
+               [(15, 15, 0, 20), (15, 15, 0, 20), (10, 10, 0, 15)]),
+    ]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests",
+                                                      "cases"))
+    parser.add_argument("--only", nargs="*")
+    arguments = parser.parse_args()
+    for case in build_cases():
+        if arguments.only and case.name not in arguments.only:
+            continue
+        expected = case.run_model()
+        path = os.path.join(arguments.out, case.name + ".hex")
+        write_case(case, expected, path, "model/make_cases.py")
+        records = sum(len(r) for r in expected.records)
+        print("%-12s %6d records %6d writes %s" % (
+            case.name, records, sum(len(r) for r in expected.ranges), path))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
