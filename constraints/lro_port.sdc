@@ -186,7 +186,8 @@ set_false_path -hold -from [get_ports {port_rst_n core_rst_n ring_rst_n}]
 
 # crossings
 # The five clocks are asynchronous. Each crossing is bounded by the faster
-# of its two periods and has no hold check.
+# of its two periods and has no hold check. The partition has no crossing
+# between core and ring, and its scan chains end on port registers.
 if {$mode ne "scan_shift"} {
 
     # port_a and port_b
@@ -239,16 +240,6 @@ if {$mode ne "scan_shift"} {
     # Asynchronous, no hold relation from ring to port_b.
     set_false_path -hold -from [get_clocks ring] -to [get_clocks port_b*]
 
-    # core and ring
-    # Asynchronous, configuration and status pass handshakes.
-    set_max_delay -ignore_clock_latency 1000 -from [get_clocks core] -to [get_clocks ring]
-    # Asynchronous, no hold relation from core to ring.
-    set_false_path -hold -from [get_clocks core] -to [get_clocks ring]
-    # Asynchronous, configuration and status pass handshakes.
-    set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring] -to [get_clocks core]
-    # Asynchronous, no hold relation from ring to core.
-    set_false_path -hold -from [get_clocks ring] -to [get_clocks core]
-
     # port_a and scan
     # Asynchronous, scan ports and scan_en are static in functional modes.
     set_max_delay -ignore_clock_latency 888.9 -from [get_clocks port_a*] -to [get_clocks scan]
@@ -269,21 +260,13 @@ if {$mode ne "scan_shift"} {
     # Asynchronous, no hold relation from scan to port_b.
     set_false_path -hold -from [get_clocks scan] -to [get_clocks port_b*]
 
-    # core and scan
-    # Asynchronous, scan ports and scan_en are static in functional modes.
-    set_max_delay -ignore_clock_latency 1000 -from [get_clocks core] -to [get_clocks scan]
-    # Asynchronous, no hold relation from core to scan.
-    set_false_path -hold -from [get_clocks core] -to [get_clocks scan]
+    # scan to core
     # Asynchronous, scan ports and scan_en are static in functional modes.
     set_max_delay -ignore_clock_latency 1000 -from [get_clocks scan] -to [get_clocks core]
     # Asynchronous, no hold relation from scan to core.
     set_false_path -hold -from [get_clocks scan] -to [get_clocks core]
 
-    # ring and scan
-    # Asynchronous, scan ports and scan_en are static in functional modes.
-    set_max_delay -ignore_clock_latency 10000 -from [get_clocks ring] -to [get_clocks scan]
-    # Asynchronous, no hold relation from ring to scan.
-    set_false_path -hold -from [get_clocks ring] -to [get_clocks scan]
+    # scan to ring
     # Asynchronous, scan ports and scan_en are static in functional modes.
     set_max_delay -ignore_clock_latency 10000 -from [get_clocks scan] -to [get_clocks ring]
     # Asynchronous, no hold relation from scan to ring.

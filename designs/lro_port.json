@@ -94,12 +94,13 @@
     "plusargs": [
       "+case=workload",
       "+case=slow",
-      "+case=resets",
+      "+case=resets +verilator+rand+reset+2 +verilator+seed+5",
       "+case=reset_sweep",
       "+case=rate_switch",
       "+case=review_a",
       "+case=review_b",
-      "+case=random"
+      "+case=random",
+      "+case=flows"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_port0"

@@ -55,7 +55,8 @@ Reset              Effect when asserted alone
                    sides and closes every flow context. Partition configuration
                    registers and counters keep their values.
 ``ring_rst_n``     Clears only the ring transport state of every node and the access in
-                   flight, which is lost without a response. No configuration register,
+                   flight, which is lost without a response; a write in flight may or
+                   may not take effect. No configuration register,
                    counter or flow context changes.
 =================  =====================================================================
 
@@ -66,7 +67,10 @@ reset, the AXI masters hold ``awvalid``, ``wvalid`` and ``bready`` low during
 core reset, and a node ignores ring flits during ring reset. After release a
 port may stay not ready for a few cycles while the synchronizers settle. A
 transfer offered in the first cycle after release is taken once the port is
-ready, and is never lost.
+ready, and is never lost. Outputs are idle from at most the eighth port
+cycle (``mac_tready``), the sixteenth core cycle (masters, ``up_valid``)
+and the second ring cycle (``ring_out_valid``) after the reset input falls.
+``mac_tready`` never depends on ``mac_tvalid`` in the same cycle.
 
 ``lro_port`` ports
 ------------------
@@ -238,8 +242,9 @@ Bound             Value
                   32,768 more if ``own[B[15]]`` is 0 as well
 ================  ======================================================================
 
-Comparisons are made on differences from ``B`` taken as signed 32-bit
-numbers. A segment ``[s, s + P)`` is cut at these bounds.
+Comparisons are made on differences from ``B``: the start difference
+``s - B`` is taken as a signed 32-bit number, and the end difference is that
+plus ``P``. A segment ``[s, s + P)`` is cut at these bounds.
 
 ==================================  ===============================================
 Bytes                               Outcome
@@ -277,7 +282,9 @@ Release by crossing into the next half
     ``hw < R``. At most five holes result. Then ``own[old B[15]]`` becomes 0,
     ``B`` becomes ``E``, and the part above ``R`` opens the next aggregate
     with ``hw = m_hi - R`` and one hole ``[0, m_lo - R)`` when it starts above
-    the new base.
+    the new base. When the merged part lies wholly in the next block, the
+    release lists ``[hw, R)`` as its last hole, which is the whole range when
+    ``hw`` is 0. Holes are listed in ascending offset.
 
 Timeout and flush
     A timeout or a flush of a flow whose aggregate is not empty (``hw > 0``)
@@ -285,7 +292,10 @@ Timeout and flush
     (flush). ``B`` becomes ``B + hw`` and the context is empty. The half
     passes to the host only when ``B`` reaches ``E``. The engine keeps
     merging above the new base, and the released bytes below it remain open
-    to late fills. A timeout or flush of an empty aggregate does nothing.
+    to late fills. A timeout or flush of an empty aggregate does nothing. A
+    timeout releases the aggregate only if its age has reached ``TIMEOUT``
+    when the timeout event is taken: when an earlier event released the
+    aggregate and opened a new one, the timeout does nothing.
 
 Timeout
     A flow's age counts whole microseconds from the merge that opened its
@@ -306,7 +316,15 @@ Flow commands
     every segment (reason 3) until it is opened. Every flow is closed after
     a port reset or a core reset, and by the command CLOSE, which discards an
     open aggregate without a record. RETURN sets ``own[h]`` to 1 for the
-    named half. FLUSH releases as described above.
+    named half, also on a closed flow. FLUSH releases as described above,
+    and does nothing on a closed flow, as does a timeout. A command for a
+    flow at or above ``FLOWS`` does nothing.
+
+Returning halves
+    The host returns a flow's halves in the order in which they were passed
+    to it, and only once it holds every byte of the half, late fills
+    included. A half returned out of order makes the older half's missing
+    bytes duplicates, so its holes can never be filled and the flow hangs.
 
 The partition takes one segment end, command or timeout per port cycle, in
 order of arrival at its context pipeline. Segment ends have priority; a
@@ -333,9 +351,12 @@ For each segment the partition sends ``ceil(hdr_len / 32)`` HDR words, then
 some later point, its SEG descriptor. ``up_last`` is high on the last HDR
 word and on the last PAY word of a segment, and on every SEG and REL word.
 Lanes of a word that hold no byte of the header or payload are undefined.
-An over-length segment sends the words of its first 4,096 bytes only. A
-dropped segment sends its words and a SEG with the drop bit set, so that the
-top can free them.
+Words of one segment are never interleaved with words of another. An
+over-length segment sends the words of its first 4,096 bytes only, and its
+SEG gives ``pay_len`` and ``pay_words`` of those bytes. A malformed segment
+of ``n`` bytes sends ``ceil(n/32)`` HDR words, no PAY word, and ``pay_len``
+0. A dropped segment sends its words and a SEG with the drop bit set, so
+that the top can free them.
 
 SEG descriptors arrive in segment order, and each arrives after every word
 of its own segment. Words of later segments may come before it. A REL
@@ -363,8 +384,11 @@ Bits      Field           Meaning
 255:176   --              zero
 ========  ==============  =========================================================
 
-When ``wr_len`` is 0, ``wr_start`` is undefined, and ``dup_len + trim_len``
-equals ``pay_len``.
+When ``wr_len`` is 0 in a kept segment, ``wr_start`` is undefined, and
+``dup_len + trim_len`` equals ``pay_len``. In a dropped SEG, ``wr_start``,
+``wr_len``, ``late_len``, ``dup_len`` and ``trim_len`` are zero. When several
+drop reasons apply, the reason given is 1, then the segment's own 2 or 5,
+then 3, then 4. A dropped segment counts only in ``DROPS``.
 
 REL record (``up_kind`` 3). Bits 7:0 are zero, and the top fills them to
 make the RELEASE record.
@@ -400,7 +424,10 @@ Header ring
     Entries of 256 bytes at ``HDR_BASE + 256 * (index mod 2^n)``. Every
     SEGMENT record takes the next entry, and its header bytes are written at
     the start of it with their strobes. Bytes past ``hdr_len`` are not
-    written. An entry is taken even when ``hdr_len`` is 0.
+    written. An entry is taken even when ``hdr_len`` is 0, and it waits for
+    ring room in the same way. Header ring entries taken before a port reset
+    may have no SEGMENT record, so after a port reset the host sets
+    ``HDR_CONS`` to ``HDR_PROD``.
 
 Completion ring
     Entries of 32 bytes at ``CPL_BASE + 32 * (index mod 2^n)``, one beat of
@@ -444,8 +471,9 @@ RELEASE record (kind 2): the REL record with the common fields filled in.
 Ordering
     A SEGMENT record is written only after every payload burst of its
     segment and its header have had their write responses. A RELEASE record
-    is written only after every write of every earlier segment of its port
-    has had its response. Records of one port are written in the order of
+    is written only after every earlier write of its port, records included,
+    has had its response. Records are writes of their port, so a record's
+    own error response is reported in the port's next record. Records of one port are written in the order of
     their descriptors, and headers of one port in the same order. The order
     between ports is free.
 
@@ -465,10 +493,10 @@ Requests                                Outcome
 two drain lanes on one payload SRAM     cannot happen: each SRAM has one lane
 lane read and staging write, one SRAM   the read goes first; the staging write waits a
                                         cycle and ``up_ready`` may fall
-four ports on one header SRAM           round robin over the ports with a header word
-                                        waiting, and header reads by the master after
-                                        any write in that cycle; each port's words keep
-                                        their order
+header words of eight ports on the      the lanes write in a fixed rotation, one lane a
+header SRAM pair                        cycle; header reads by the master take cycles
+                                        with no write; each port's words keep their
+                                        order
 a completion against its payload        the completion waits for the responses of every
                                         earlier write of its port (ordering above)
 a ring write to a register in use       a written configuration register is carried
@@ -521,7 +549,15 @@ the address is not a register of the node, and flits 2 and 3 carry the read
 data (the written data for a write). Responses and requests for later nodes
 pass unchanged. A request whose hops run past node 8 comes back as a request.
 The response leaves the node when the access is complete, which for a
-command or a counter read takes a few port cycles.
+command or a counter read takes a few port cycles. A read of ``CMD`` returns
+0, and a write to a read-only register is ignored and answered without the
+error bit. A ring reset empties the ring in its first two ring cycles, so that no
+part of a lost access leaves it. For the rest of the reset a node passes
+flits for other nodes and drops requests addressed to it without a
+response. A command that a ring reset cuts may or may not take effect in
+the port logic, and its response never leaves the ring. A command not yet taken when a
+port reset starts is answered and discarded, and one written during the port
+reset waits for its end.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -536,8 +572,9 @@ Address  Name             Access  Reset    Content
 0x02     ``TIMEOUT``      RW      32       bits 7:0, microseconds; 0 turns timeouts off
 0x03     ``CMD_SEQ``      RW      0        sequence number for OPEN
 0x04     ``CMD``          WO      --       a write issues a command, below
-0x05     ``STATUS``       RO      --       bit 0 the selected input in use, bit 1 a switch
-                                           is in progress
+0x05     ``STATUS``       RO      --       bit 0 is 1 while ``port_b_clk`` drives the port
+                                           clock, bit 1 is 1 while the input in use differs
+                                           from ``clk_sel``
 0x10     ``SEGMENTS``     RO      0        segments not dropped
 0x11     ``BYTES``        RO      0        payload bytes written (merged and late)
 0x12     ``DROPS``        RO      0        segments dropped, every reason

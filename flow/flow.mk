@@ -1,18 +1,3 @@
-# physical flow of lro_port and lro_top
-#
-# port-synth     ORFS synthesis of lro_port
-# port-floorplan outline, pins, register files, taps, grid, scan flop swap
-# port-place     global placement, timing repair, legal placement, reports
-# port-check     floorplan and scan checks on the placed partition
-# port-abstract  LEF and timing views of the placed partition
-# top-synth      ORFS synthesis of lro_top with lro_port as a macro
-# top-floorplan  L outline, partitions, SRAM row, pins, grid
-# top-place      global placement and reports of lro_top
-#
-# A stage reruns only when the content of its inputs changes: each stage
-# keeps a hash of its input files and settings, rewritten only when it
-# differs.
-
 PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_BUILD ?= $(PROJECT)/build/flow
 FLOW_HOME ?= /opt/orfs/flow
@@ -30,11 +15,11 @@ TOP_DIR = $(FLOW_BUILD)/lro_top
 PORT_ORFS_RESULTS = $(PORT_DIR)/orfs/results/asap7/lro_port/base
 TOP_ORFS_RESULTS = $(TOP_DIR)/orfs/results/asap7/lro_top/base
 
-FLOW_COMMON = $(PROJECT)/flow/flow.mk $(PROJECT)/flow/common.tcl
 PORT_SDC = $(PROJECT)/constraints/lro_port.sdc $(PROJECT)/constraints/lro_port_scan.sdc
 TOP_SDC = $(PROJECT)/constraints/lro_top.sdc $(PROJECT)/constraints/lro_top_scan.sdc
 
-# content hash of files and settings: $(call flow_hash,target,files,settings)
+# A stage reruns only when the content of its inputs changes: its hash of
+# input files and settings is rewritten only when it differs.
 define flow_hash
 	@mkdir -p $(dir $(1))
 	@{ cat $(2) /dev/null | sha256sum; echo '$(3)'; } > $(1).new
@@ -43,7 +28,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: FORCE port-synth port-floorplan port-place port-check port-abstract top-synth top-floorplan top-place
+.PHONY: FORCE port-synth port-floorplan port-place port-check port-abstract port-gating top-synth top-floorplan top-place top-check
 FORCE:
 
 # lro_port synthesis
@@ -166,3 +151,12 @@ top-check: $(TOP_DIR)/3_place.odb
 	  SETTINGS=$(PROJECT)/flow/lro_top/settings.tcl PORT_VIEWS=$(PORT_DIR) $(FLOW_ENV) \
 	  $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/scripts/check_floorplan.tcl > check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan)|Error' check_floorplan.log; exit $$status
+
+# lro_port clock-mux enable run: no case analysis on the port mux, gating
+# checks on both side gates, at SS and at FF
+port-gating: $(PORT_DIR)/3_place.odb
+	cd $(PORT_DIR) && for corner in SS FF; do \
+	  STAGE_DIR=$(PORT_DIR)/ CORNER=$$corner PLACED=$(PORT_DIR)/3_place.odb $(FLOW_ENV) \
+	    $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/scripts/check_clock_gating.tcl > clock_gating_$$corner.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|check_clock_gating)|Error' clock_gating_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; done

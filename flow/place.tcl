@@ -23,7 +23,7 @@ repair_design
 global_connect
 
 # legal placement
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 check_macros
 check_supplies

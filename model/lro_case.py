@@ -1,15 +1,14 @@
-"""Cases for the testbench: scripts, their encoding and the case file writer."""
-
 import random
 
-from lro_model import (COUNTER_ADDRESS, MAIN, MASK32, PORTS, OPEN, Model, top_address)
+from lro_model import COUNTER_ADDRESS, MASK32, OPEN, PORTS, Model, top_address
 
 OPCODES = {"end": 0, "seg": 1, "wait": 2, "wait_ns": 3, "wait_cpl": 4, "flag_set": 5,
            "flag_wait": 6, "wr": 7, "rd": 8, "reset": 9, "pace": 10, "mark": 11,
-           "clk_check": 12, "ring_reset_wr": 13}
+           "clk_check": 12, "ring_reset_wr": 13, "burst_check": 14}
 
 SEG_PACED = 1
 SEG_GAPS = 2
+SEG_BURST = 4
 RING_ERROR = 1
 RING_EITHER = 2
 RING_RAW_HOPS = 4
@@ -110,7 +109,7 @@ def encode(op):
     if name == "seg":
         _, flow, seq, hdr_len, length, flags, uid = op
         return code | flow << 112 | hdr_len << 104 | length << 88 | flags << 80 | seq << 32 | uid
-    if name in ("wait", "wait_ns", "pace"):
+    if name in ("wait", "wait_ns", "pace", "burst_check"):
         return code | op[1]
     if name == "wait_cpl":
         _, port, count, minimum, maximum = op

@@ -1,13 +1,3 @@
-"""Reference model of Starfruit-LRO as seen at the ports of lro_top.
-
-The model follows the Starfruit-LRO interface manual: the merge rules of
-"Placing payload", the records of "Host memory records" and the registers of
-"Register ring". It runs a case, which is a set of scripts (one per MAC port
-and one for the host), and gives what the testbench must see: the payload
-writes of every port in descriptor order, the completion records with their
-header ring entries, and the values of register reads.
-"""
-
 FLOWS = 64
 HALF = 1 << 15
 WINDOW = 1 << 16
@@ -506,6 +496,7 @@ class Model:
             self.emit(script, "seg", flow, seq & MASK32, hdr_len, length, flags, uid)
         elif name == "idle":
             target = op[1] if len(op) > 1 else port
+            self.check_rings(target)
             self.emit(script, "wait_cpl", target, len(self.expected.records[target]), 0, 0)
         elif name == "timeout_all":
             _, minimum_ns, maximum_ns = op
@@ -548,6 +539,17 @@ class Model:
             self.emit(script, *op)
         else:
             self.emit(script, *op)
+
+    def check_rings(self, port):
+        """A wait for every record must not need more ring entries than the host has freed."""
+        top = self.tops[port]
+        if not top.index_known:
+            return
+        registers = top.registers
+        assert top.cpl_prod - registers["CPL_CONS"] <= 1 << registers["CPL_SIZE"], \
+            "port %d waits on a full completion ring" % port
+        assert top.hdr_prod - registers["HDR_CONS"] <= 1 << registers["HDR_SIZE"], \
+            "port %d waits on a full header ring" % port
 
     def apply_reset(self, mask):
         for port in range(PORTS):

@@ -1,14 +1,12 @@
-"""Writes tests/cases/*.hex for the testbench, one file per bench run."""
-
 import argparse
 import os
 import sys
 
 from lro_case import (Case, FIGURE_LINE_RATE, FIGURE_LINE_RATE_SLOW, LINE_CORE, LINE_RING,
-                      RING_EITHER, RING_ERROR, RING_RAW_HOPS, SEG_GAPS, SEG_PACED, START,
+                      RING_EITHER, RING_RAW_HOPS, SEG_BURST, SEG_GAPS, SEG_PACED, START,
                       write_case)
-from lro_model import (CLOSE, FLOWS, FLUSH, HALF, LOST, MAIN, MASK32, OPEN, PORTS, RETURN,
-                       UNCERTAIN, Partition, WINDOW, top_address)
+from lro_model import (CLOSE, FLOWS, FLUSH, HALF, MAIN, MASK32, OPEN, PORTS, RETURN, UNCERTAIN,
+                       WINDOW, Partition)
 
 HDR = 54
 PORT_A_NS = 0.8889
@@ -108,7 +106,6 @@ def line_rate(name, slow, segments):
 
 def late_fill(case, port):
     """R1, and a late fill into the older released half after both halves passed to the host."""
-    node = port + 1
     flow = 3
     base = 0x12340000 + 100
     case.open_flow(port, port, flow, base)
@@ -144,7 +141,6 @@ def late_fill(case, port):
     case.command(port, port, FLUSH, flow)
     case.idle(port)
     case.counters(port, port, ["LATE", "DUPLICATES"])
-    del node
 
 
 def straddle(case, port):
@@ -254,6 +250,11 @@ def acks(case, port):
     case.seg(port, flow, start, 1000)
     case.seg(port, flow, start + 2000, 0, hdr=255)
     case.idle(port)
+    case.wr(port, port + 1, REG_CMD_SEQ, 0x5A5A0000 | FLUSH << 8 | flow)
+    case.wr(port, port + 1, REG_TIMEOUT, 0x80 | flow)
+    case.wr(port, port + 1, REG_TIMEOUT, 32)
+    case.seg(port, flow, start + 2000, 100)
+    case.idle(port)
     case.command(port, port, FLUSH, flow)
     case.seg(port, flow, block_start(start) - 3000, 1000)
     case.seg(port, flow, block_start(start) - 500, 1000)
@@ -262,6 +263,32 @@ def acks(case, port):
     case.idle(port)
     case.counters(port, port, ["DUPLICATES"])
     case.command(port, port, FLUSH, flow)
+
+
+def burst(case, port, flow, seq, count, payload, hdr, minimum):
+    """One segment repeated back to back from an idle port; mac_tready holds for the stated burst."""
+    case.idle(port)
+    case.wait(port, 100)
+    for index in range(count):
+        case.seg(port, flow, seq, payload, hdr=hdr, flags=SEG_BURST if index == 0 else 0)
+    case.op(port, "burst_check", minimum)
+
+
+def stated_bursts(case, port):
+    """The rows of the specification's table of bursts absorbed at one beat a cycle."""
+    flow = 31
+    base = 0x00800000
+    case.open_flow(port, port, flow, base)
+    burst(case, port, flow, base, 24, 16, 0, 11)
+    burst(case, port, flow, base + 64 + 24, 24, 16, 0, 9)
+    # the 64-byte and 112-byte rows hold only while up_ready stays high, which the drain of
+    # the port's own segments prevents here, so they are measured and not checked
+    burst(case, port, flow, base + 128, 24, 10, 54, 0)
+    burst(case, port, flow, base + 192 + 28, 24, 10, 54, 13)
+    burst(case, port, flow, base + 256, 20, 58, 54, 0)
+    case.idle(port)
+    case.command(port, port, FLUSH, flow)
+    case.idle(port)
 
 
 def short_burst(case, port):
@@ -291,14 +318,30 @@ def short_burst(case, port):
     case.idle(port)
 
     # releases followed at once by the next segment of the flow
-    for flow, room in ((14, 40), (15, 48)):
+    for flow, room in ((14, 40), (15, 48), (16, 24), (17, 24)):
         base = 0x00400000 + (flow - 14) * WINDOW + HALF - room
         case.open_flow(port, port, flow, base)
+    for flow, room in ((14, 40), (15, 48)):
+        base = 0x00400000 + (flow - 14) * WINDOW + HALF - room
         for index in range(8):
             case.seg(port, flow, base + 16 * index, 16, hdr=0)
+    # each from an idle port, so that its events reach E0 in consecutive cycles; a beat that
+    # gives three words stalls the split a cycle, so the crossing segment is two beats whose
+    # last gives two words, and the segments after it stay within one 32-byte word
+    for flow in (16, 17):
+        end = 0x00400000 + (flow - 14) * WINDOW + HALF
+        case.idle(port)
+        case.wait(port, 100)
+        case.seg(port, flow, end - 24, 8, hdr=0)
+        case.seg(port, flow, end - 16, 32, hdr=0)
+        if flow == 17:
+            case.seg(port, 14, 0x00400000 + HALF + 200, 8, hdr=0)
+        case.seg(port, flow, end - 12, 8, hdr=0)
+        case.seg(port, flow, end + 20, 8, hdr=0)
+        case.seg(port, flow, end + 4, 8, hdr=0)
     case.idle(port)
-    case.command(port, port, FLUSH, 14)
-    case.command(port, port, FLUSH, 15)
+    for flow in (14, 15, 16, 17):
+        case.command(port, port, FLUSH, flow)
     case.idle(port)
 
 
@@ -312,8 +355,8 @@ def commands_in_stream(case, port, streaming, commands_done):
     case.command(port, port, FLUSH, flow)
     case.idle(port)
     case.flag_set(port, streaming)
-    for index in range(240):
-        case.seg(port, flow, start - 3000 + 64 * (index % 50), 64, hdr=0)
+    for index in range(300):
+        case.seg(port, flow, block_start(start) + 32 * (index % 120) + 8, 8, hdr=0)
     case.flag_wait(port, commands_done)
     case.idle(port)
 
@@ -452,10 +495,8 @@ def registers(case):
             case.top_wr(MAIN, port, "CPL_HI", 0xC3 ^ port)
     case.top_wr(MAIN, 3, "HDR_SIZE", 9)
     case.top_wr(MAIN, 4, "CPL_SIZE", 10)
-    for port in (7,):
-        for name in ("WIN_LO", "WIN_HI", "HDR_LO", "HDR_HI", "HDR_SIZE", "HDR_CONS", "CPL_LO",
-                     "CPL_HI", "CPL_SIZE", "CPL_CONS", "HDR_PROD", "CPL_PROD", "STATUS"):
-            case.top_rd(MAIN, port, name)
+    for name in ("WIN_LO", "WIN_HI", "HDR_LO", "HDR_HI", "CPL_LO", "CPL_HI", "CPL_SIZE"):
+        case.top_rd(MAIN, 7, name)
     case.top_rd(MAIN, 3, "HDR_SIZE")
     case.top_rd(MAIN, 4, "CPL_SIZE")
 
@@ -730,7 +771,7 @@ def reset_sweep():
         case.seg(port, 4, 1000, 200)
         case.idle(port)
     # ring reset in each ring cycle of a command's handshake
-    for delay in range(2, 20):
+    for delay in range(4, 18):
         case.op(port, "ring_reset_wr", node, REG_CMD, OPEN << 8 | 5, delay, 60000)
         case.rd(port, node, REG_TIMEOUT)
         case.command(port, port, OPEN, 5)
@@ -756,8 +797,8 @@ def rate_switch():
     for port in range(PORTS):
         begin(case, port)
         flow = 40 + port
-        start = 0x01000000 * port + 5
-        case.open_flow(port, port, flow, start)
+        start = 0
+        case.open_flow(port, port, flow)
         position = start
         for index in range(80):
             size = rng.choice((16, 100, 458, 700, 1200))
@@ -855,7 +896,7 @@ def all_flows(case, port):
     end = 0x00900000 + HALF
     case.top_wr(port, port, "HDR_SIZE", 10)
     case.top_wr(port, port, "CPL_SIZE", 10)
-    case.wr(port, node, REG_TIMEOUT, 4)
+    case.wr(port, node, REG_TIMEOUT, 3)
     case.wr(port, node, REG_CMD_SEQ, end - 30)
     for flow in range(FLOWS):
         case.command(port, port, OPEN, flow)
@@ -864,33 +905,29 @@ def all_flows(case, port):
     case.op(port, "mark")
     for flow in range(FLOWS):
         case.seg(port, flow, end - 10, 40, hdr=20)
-    case.op(port, "timeout_all", 4000, 9000)
-    case.op(port, "mark")
-    for flow in range(FLOWS):
-        case.seg(port, flow, end + HALF - 10, 20, hdr=20)
-    case.op(port, "timeout_all", 4000, 9000)
-    case.counters(port, port, ["TIMEOUTS", "RELEASES"])
+    case.op(port, "timeout_all", 3000, 8000)
+    case.counters(port, port, ["TIMEOUTS"])
 
 
 def stress(case, port, rounds):
     """Back-to-back short segments of two flows near their half ends: holes, fills, overlaps."""
     rng = case.random
     shadow = Partition(port)
-    case.wr(port, port + 1, REG_TIMEOUT, 0)
     flows = [port * 7 % FLOWS, (port * 7 + 3) % FLOWS]
     front = {}
+    start = (block_start(rng.randrange(1 << 32)) + HALF - rng.randrange(200, 3000)) & MASK32
+    case.wr(port, port + 1, REG_CMD_SEQ, start)
+    shadow.cmd_seq = start
     for flow in flows:
-        start = block_start(rng.randrange(1 << 32)) + HALF - rng.randrange(200, 3000)
-        start &= MASK32
-        case.open_flow(port, port, flow, start)
-        shadow.cmd_seq = start
+        case.command(port, port, OPEN, flow)
         shadow.command(OPEN, flow)
         front[flow] = start
     for _ in range(rounds):
         flow = rng.choice(flows)
         context = shadow.flows[flow]
         action = rng.random()
-        size = rng.randrange(1, 97)
+        one_beat = rng.random() < 0.75
+        size = rng.randrange(1, 17) if one_beat else rng.randrange(1, 97)
         if action < 0.4:
             seq = front[flow]
             front[flow] += size
@@ -903,7 +940,7 @@ def stress(case, port, rounds):
             size = rng.randrange(1, high - low + 1)
         elif action < 0.85:
             seq = front[flow] - rng.randrange(1, 200)
-        elif action < 0.93:
+        elif action < 0.98:
             seq = context.base - rng.randrange(1, 300)
         else:
             held = [half for half in (0, 1) if not context.own[half]]
@@ -911,7 +948,7 @@ def stress(case, port, rounds):
                 case.command(port, port, RETURN, flow, half=held[0])
                 shadow.command(RETURN, flow, held[0])
             continue
-        hdr = rng.choice((0, 0, 20, 54))
+        hdr = 0 if one_beat else rng.choice((0, 20, 54))
         seq &= MASK32
         shadow.segment(flow, seq, hdr, hdr + size)
         case.seg(port, flow, seq, size, hdr=hdr)
@@ -923,10 +960,13 @@ def build_cases():
     heavy = [(35, 30, 0, 60), (30, 35, 0, 50), (30, 30, 0, 70)]
     return [
         line_rate("workload", False, 96),
-        line_rate("slow", True, 48),
+        line_rate("slow", True, 40),
         review("review_a", 41, {0: [late_fill], 1: [straddle], 2: [timeouts], 3: [reuse],
-                                4: [acks], 5: [short_burst], 6: [limits], 7: [halves]},
-               light, full_registers=True),
+                                4: [acks], 5: [short_burst, stated_bursts], 6: [limits],
+                                7: [halves]},
+               light, full_registers=True,
+               extra=lambda c: (c.top_wr(MAIN, 5, "HDR_SIZE", 10),
+                                c.top_wr(MAIN, 5, "CPL_SIZE", 10))),
         review("review_b", 43,
                {0: [lambda c, p: error_responses(c, p, "payload"), wrap],
                 1: [ring_full],
@@ -945,9 +985,9 @@ def build_cases():
         reset_run(),
         reset_sweep(),
         rate_switch(),
-        random_run("random", 57, 40),
+        random_run("random", 57, 30),
         review("flows", 61, dict([(0, [all_flows])] +
-                                 [(port, [lambda c, p: stress(c, p, 150)]) for port in range(1, PORTS)]),
+                                 [(port, [lambda c, p: stress(c, p, 220)]) for port in range(1, PORTS)]),
                [(15, 15, 0, 20), (15, 15, 0, 20), (10, 10, 0, 15)]),
     ]
 

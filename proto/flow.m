@@ -1,21 +1,16 @@
--- one flow of one port, scaled: a half is 4 bytes (32 K), the window 8 bytes,
--- sequence numbers wrap at 32, a segment carries 1 or 2 payload bytes and the
--- context keeps 1 hole (4), so a release lists at most 2 (5)
-
--- neither the network nor the sender keeps state: any range of bytes below the
--- host's next byte plus the window may arrive at any time within the lifetime,
--- any number of times, so loss, duplication, reordering, retransmission and
--- old duplicates are all covered
-
 const
-  HALF : 4;
-  WINDOW : 8;
-  SEQ : 32;
-  HOLES : 1;
-  SEGMAX : 2;
+  -- sizes scaled from the design's, which are given in the comments
+  HALF : 4;             -- 32 K
+  WINDOW : 8;           -- 64 K
+  SEQ : 32;             -- 2^32
+  HOLES : 1;            -- 4
+  SEGMAX : 2;           -- 4,096
   RING : 2;
   CMDS : 2;
   LIFETIME : 12;
+
+  -- false lets the host return a half it has copied out before its next
+  -- byte reaches it, which the interface allows
   IN_ORDER_RETURN : true;
 
 type
@@ -525,6 +520,11 @@ ruleset isn : 0..0 do
 end;
 
 -- arrivals, acknowledged at once up to rcv
+
+-- neither the network nor the sender keeps state: any range of bytes below the
+-- host's next byte plus the window may arrive at any time within the lifetime,
+-- any number of times, so loss, duplication, reordering, retransmission and
+-- old duplicates are all covered
 
 ruleset start : seq_t; length : length_t do
   rule "segment arrives"

@@ -1,20 +1,15 @@
--- the context pipeline E0 to E4 of one port, cycle by cycle, with two flows,
--- scaled: a half is 2 bytes (32 K), sequence numbers wrap at 8, a segment
--- carries 1 or 2 payload bytes and the context keeps 1 hole (4)
-
--- an event's payload is first used in E2, so it is chosen when the event
--- leaves E2 and E0 and E1 hold only the flow; a segment is placed relative to
--- the base that the event must see, from one byte below it to three above,
--- which covers every outcome of the placing rules at this size
-
 const
-  HALF : 2;
-  WINDOW : 4;
-  SEQ : 8;
-  HOLES : 1;
-  SEGMAX : 2;
-  FLOWS : 2;
+  -- sizes scaled from the design's, which are given in the comments
+  HALF : 2;             -- 32 K
+  WINDOW : 4;           -- 64 K
+  SEQ : 8;              -- 2^32
+  HOLES : 1;            -- 4
+  SEGMAX : 2;           -- 4,096
+  FLOWS : 2;            -- 64
   PAYLOADS : 16;
+
+  -- true corrects a segment's offsets only by the released length of the
+  -- event it takes bypass from, instead of using the bypassed base
   CARRY_RELEASED_LENGTH : false;
 
 type
@@ -171,7 +166,6 @@ function Merge(c : context_t; d : diff_t; length : length_t) : result_t;
 var r : result_t;
     room : offset_t;
     whi : 0..WINDOW;
-    lo : -WINDOW..0;
     merge_lo : -4..3;
     merge_hi : -4..5;
     recv : recv_t;
@@ -263,6 +257,11 @@ begin
   return r;
 end;
 
+-- an event's payload is first used in E2, so it is chosen when the event
+-- leaves E2 and E0 and E1 hold only the flow; a segment is placed relative to
+-- the base that the event must see, from one byte below it to three above,
+-- which covers every outcome of the placing rules at this size
+
 -- payload of the event leaving E2; a flush is handled as a timeout, and OPEN
 -- loads a base at the start or in the middle of half 0, since moving every
 -- base by one half with the ownership bits swapped gives the same pipeline
@@ -304,6 +303,7 @@ procedure Clock(incoming : slot_t; payload : 0..PAYLOADS-1; collide_new : boolea
 var r3 : result_t;
     expected : result_t;
     d : diff_t;
+    golden_d : diff_t;
     next3 : merge_t;
     next2 : read_t;
     seen : context_t;
@@ -318,12 +318,14 @@ begin
       else
         d := Diff(e3.event.start, e3.context.base);
       end;
-      assert d = Diff(e3.event.start, golden[e3.flow].base) "E3 works on offsets from a stale base";
+      golden_d := Diff(e3.event.start, golden[e3.flow].base);
+      assert d = golden_d "E3 works on offsets from a stale base";
     else
       d := 0;
+      golden_d := 0;
     end;
     r3 := Step(e3.context, e3.event, d);
-    expected := Step(golden[e3.flow], e3.event, d);
+    expected := Step(golden[e3.flow], e3.event, golden_d);
     golden[e3.flow] := expected.context;
   end;
 

@@ -35,7 +35,7 @@ model = ["models/fakeram_256x128.v"]
 name = "lro_port"
 lef = "build/flow/lro_port/lro_port.lef"
 gds = "build/flow/lro_port/6_final.gds"
-lib = { slow = "build/flow/lro_port/lro_port_SS.lib", fast = "build/flow/lro_port/lro_port_FF.lib", typical = "build/flow/lro_port/lro_port_TT.lib" }
+lib = { slow = "build/flow/lro_port/lro_port_func_fast_SS.lib", fast = "build/flow/lro_port/lro_port_func_fast_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -28,6 +28,8 @@ module lro_mac #(
 
   int run = 0;
   int longest_run = 0;
+  bit burst_counting = 0;
+  int burst_beats = 0;
 
   realtime last_edge = 0;
   realtime last_rise = 0;
@@ -51,6 +53,10 @@ module lro_mac #(
     @(negedge clk);
     cycle++;
     accepted = tvalid && ready_seen;
+    if (burst_counting) begin
+      if (accepted) burst_beats++;
+      else if (tvalid) burst_counting = 0;
+    end
     if (accepted) run++;
     else run = 0;
     if (run > longest_run) longest_run = run;
@@ -87,6 +93,10 @@ module lro_mac #(
     uid = op[31:0];
     beats = (length + 15) / 16;
 
+    if (options & SEG_BURST) begin
+      burst_counting = 1;
+      burst_beats = 0;
+    end
     if (options & SEG_PACED) begin
       if (pace_count == 0) pace_origin = cycle;
       while ((cycle - pace_origin) * 1000 < longint'(pace_count) * pace_slot) idle_cycle();
@@ -201,6 +211,14 @@ module lro_mac #(
         OP_PACE: begin
           if (op[31:0] == 0) finish_pace();
           pace_slot = op[31:0];
+        end
+        OP_BURST_CHECK: begin
+          burst_counting = 0;
+          $display("port %0d took %0d beats back to back before mac%0d_tready fell", PORT,
+                   burst_beats, PORT);
+          if (burst_beats < int'(op[31:0]))
+            fail($sformatf("port %0d took %0d beats back to back, expected at least %0d", PORT,
+                           burst_beats, op[31:0]));
         end
         OP_MARK: begin
           mark_time[PORT] = $realtime;

@@ -28,10 +28,12 @@ package lro_tb_pkg;
   localparam int OP_MARK = 11;
   localparam int OP_CLK_CHECK = 12;
   localparam int OP_RING_RESET_WR = 13;
+  localparam int OP_BURST_CHECK = 14;
 
   // segment flags
   localparam int SEG_PACED = 1;
   localparam int SEG_GAPS = 2;
+  localparam int SEG_BURST = 4;
 
   // ring access flags
   localparam int RING_ERROR = 1;

@@ -12,4 +12,5 @@ set max_routing_layer M6
 
 # placement
 set place_density 0.66
+set max_displacement {500 100}
 set report_clocks {port_a port_b core ring scan mac_clk}

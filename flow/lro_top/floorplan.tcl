@@ -60,6 +60,7 @@ lassign [size_of [lindex $headers 0]] header_width header_height
 # grid of rows and M4 tracks, and x offsets on the 0.048 um M5 track pitch.
 set grid 2.16
 set unit 108.0
+set site_width 0.054
 set width [expr {4 * $unit}]
 set pitch [expr {$unit / 2}]
 set strip 5.376
@@ -213,15 +214,13 @@ foreach pin $west {
 puts [format "floorplan: %d pins on the arm's west edge at %.3f um" [llength $west] $west_step]
 
 # MAC port buffers
-# One buffer at each MAC port and port reset, held in the strip under the
-# partitions.
+# One buffer at each MAC port and port reset, in the strip under the
+# partitions: each stands straight below its pin, in one of the four rows
+# under the partitions' 2 um keep-out, by the pin's order. They are placed
+# after the taps and step east past any tap. The other port buffers are
+# left to global placement.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
-set region [odb::dbRegion_create $block mac_strip]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region 0 [ord::microns_to_dbu 0.27] [ord::microns_to_dbu $width] [ord::microns_to_dbu $strip]
-set group [odb::dbGroup_create $region mac_strip]
-# The port buffers are left for global placement to place.
-set strip_buffers 0
+set strip_buffers {}
 foreach port [$block getBTerms] {
     if {[$port getNet] eq "NULL"} continue
     foreach term [[$port getNet] getITerms] {
@@ -229,12 +228,11 @@ foreach port [$block getBTerms] {
         if {![string match BUF* [[$inst getMaster] getName]]} continue
         $inst setPlacementStatus NONE
         if {[regexp {^(mac\d_\w+|port_rst_n)} [$port getName]]} {
-            $group addInst $inst
-            incr strip_buffers
+            set pin_box [[lindex [$port getBPins] 0] getBBox]
+            lappend strip_buffers [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $inst]
         }
     }
 }
-puts "floorplan: $strip_buffers MAC port buffers in the strip"
 
 # rows
 # The partition band holds only partitions and their channels, so it has
@@ -252,6 +250,40 @@ foreach row [$block getRows] {
 # taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 2 -halo_width_y 2
+
+set site [ord::microns_to_dbu $site_width]
+set row_dbu [ord::microns_to_dbu 0.27]
+set occupied {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] <= [ord::microns_to_dbu 3.24]} {
+        lappend occupied [list [$box xMin] [$box yMin] [$box xMax]]
+    }
+}
+set index 0
+foreach entry [lsort -integer -index 0 $strip_buffers] {
+    lassign $entry pin_x inst
+    set width_dbu [[$inst getMaster] getWidth]
+    set y [expr {$row_dbu * (8 + $index % 4)}]
+    set x [expr {$site * round(($pin_x - $width_dbu / 2) / double($site))}]
+    foreach cell $occupied {
+        lassign $cell x0 y0 x1
+        if {$y0 == $y && $x < $x1 && $x + $width_dbu > $x0} {
+            set x $x1
+        }
+    }
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == $y} {
+            $inst setOrient [$row getOrient]
+        }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend occupied [list $x $y [expr {$x + $width_dbu}]]
+    incr index
+}
+puts "floorplan: [llength $strip_buffers] MAC port buffers in the strip"
 
 # power grid
 source $project/flow/lro_top/pdn.tcl

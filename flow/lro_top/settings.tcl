@@ -14,4 +14,7 @@ set max_routing_layer M7
 
 # placement
 set place_density 0.62
+# Repair buffers on the nets that cross the partition band may land in its
+# channels, which hold no rows, up to half the band's 1,218 rows away.
+set max_displacement {500 1300}
 set report_clocks {core ring scan mac0_clk mac3_clk mac7_clk port_a}

@@ -141,9 +141,29 @@ always @(*) begin
     end
 end
 
+// a ring reset empties the ring in its first two cycles, so that no part of a
+// lost access leaves it; later in the reset, frames pass again, because the
+// host may send in the first cycle after ring_rst_n rises, while the
+// synchronized reset is still high
+reg [1:0] reset_age;
+
+always @(posedge clk) begin
+    if (rst) begin
+        reset_age <= {reset_age[0], 1'b1};
+    end else begin
+        reset_age <= 2'b00;
+    end
+end
+
+wire flush = rst & ~reset_age[1];
+
 // output register; a response is sent only into an idle ring
 always @(posedge clk) begin
-    out_valid_q <= pass_valid | emit_start | (emitting & (emit_count != 3'd4));
+    if (flush) begin
+        out_valid_q <= 1'b0;
+    end else begin
+        out_valid_q <= pass_valid | emit_start | (emitting & (emit_count != 3'd4));
+    end
 end
 
 always @(posedge clk) begin

@@ -880,6 +880,7 @@ module ctx_pipe #(
     wire         sweep_open;
     wire         sweep_pending;
     wire [7:0]   sweep_age;
+    wire [5:0]   step_flow;
     wire         sweep_age_inc;
 
     ctx_store #(
@@ -904,6 +905,7 @@ module ctx_pipe #(
         .sweep_open    (sweep_open),
         .sweep_pending (sweep_pending),
         .sweep_age     (sweep_age),
+        .step_flow     (step_flow),
         .sweep_age_inc (sweep_age_inc)
     );
 
@@ -918,6 +920,7 @@ module ctx_pipe #(
         .sweep_open    (sweep_open),
         .sweep_pending (sweep_pending),
         .sweep_age     (sweep_age),
+        .step_flow     (step_flow),
         .sweep_age_inc (sweep_age_inc),
         .req_valid     (timer_req),
         .req_flow      (timer_flow),

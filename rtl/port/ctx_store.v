@@ -23,6 +23,7 @@ module ctx_store #(
     output         sweep_open,
     output         sweep_pending,
     output [7:0]   sweep_age,
+    input  [5:0]   step_flow,
     input          sweep_age_inc
 );
 
@@ -56,7 +57,7 @@ module ctx_store #(
             reg       pending;
             reg [7:0] age;
             wire      write = wr_en & (wr_flow == f);
-            wire      step = sweep_age_inc & (sweep_flow == f);
+            wire      step = sweep_age_inc & (step_flow == f);
 
             always @(posedge clk) begin
                 if (rst)

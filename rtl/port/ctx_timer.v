@@ -10,6 +10,7 @@ module ctx_timer #(
     input        sweep_open,
     input        sweep_pending,
     input  [7:0] sweep_age,
+    output [5:0] step_flow,
     output       sweep_age_inc,
 
     output       req_valid,
@@ -24,23 +25,46 @@ module ctx_timer #(
     reg [5:0] index;
     reg       request;
 
-    // one flow a cycle; a flow that falls due holds the sweep until its timeout is taken
-    wire live = sweep_open & sweep_pending & (timeout_us != 8'd0);
-    wire due = live & (sweep_age >= timeout_us);
-    wire visit = active & ~request;
-    wire advance = (visit & ~due) | (request & req_taken);
+    // flow read in the last cycle
+    reg       sample_valid;
+    reg [5:0] sample_flow;
+    reg       sample_live;
+    reg [7:0] sample_age;
+
+    // A flow is read in one cycle and stepped or requested in the next, from
+    // the registered age. A clear by the pipeline between the two makes the
+    // step count from zero, as a visit one cycle later would, and a request
+    // on a stale age is undone by the pipeline's own age check at E0.
+    wire due = sample_valid & sample_live & (sample_age >= timeout_us);
+    wire visit = active & ~request & ~due;
     wire last = index == LAST;
-    wire done = advance & last;
+    wire done = visit & last;
 
     assign sweep_flow = index;
-    assign sweep_age_inc = visit & live & ~due;
+    assign step_flow = sample_flow;
+    assign sweep_age_inc = sample_valid & sample_live & ~due;
     assign req_valid = request;
-    assign req_flow = index;
+    assign req_flow = sample_flow;
+
+    always @(posedge clk) begin
+        if (rst)
+            sample_valid <= 1'b0;
+        else
+            sample_valid <= visit;
+    end
+
+    always @(posedge clk) begin
+        if (visit) begin
+            sample_flow <= index;
+            sample_live <= sweep_open & sweep_pending & (timeout_us != 8'd0);
+            sample_age <= sweep_age;
+        end
+    end
 
     always @(posedge clk) begin
         if (rst)
             request <= 1'b0;
-        else if (visit & due)
+        else if (due)
             request <= 1'b1;
         else if (req_taken)
             request <= 1'b0;
@@ -51,7 +75,7 @@ module ctx_timer #(
             index <= 6'd0;
         else if (done)
             index <= 6'd0;
-        else if (advance)
+        else if (visit)
             index <= index + 6'd1;
     end
 

@@ -231,24 +231,52 @@ wire [258:0]     bank0 = forced ? forced_bank0 : words_bank0;
 wire [258:0]     bank1 = forced ? forced_bank1 : words_bank1;
 wire [259*DEPTH-1:0] memory;
 
+// The words of a cycle are registered and written to their entries one cycle
+// later, so the sixteen entries load from flip-flops. The published pointer
+// covers an entry no earlier than that write, because it moves one step a
+// cycle behind the write pointer.
+reg  [258:0]     write_bank0;
+reg  [258:0]     write_bank1;
+wire             bank_clk;
+
+clk_gate u_bank_gate (
+    .clk(clk),
+    .enable(port0_valid | port1_valid),
+    .test_enable(test_enable),
+    .clk_out(bank_clk)
+);
+
+always @(posedge bank_clk) begin
+    write_bank0 <= bank0;
+    write_bank1 <= bank1;
+end
+
 genvar entry;
 
 generate
     for (entry = 0; entry < DEPTH; entry = entry + 1) begin : entries
         localparam [ABITS-1:0] INDEX = entry;
         wire        write_here = (port0_valid & (slot0 == INDEX)) | (port1_valid & (slot1 == INDEX));
+        reg         write_now;
         wire        entry_clk;
         reg [258:0] value;
 
+        always @(posedge clk) begin
+            if (logic_reset_q)
+                write_now <= 1'b0;
+            else
+                write_now <= write_here;
+        end
+
         clk_gate u_gate (
             .clk(clk),
-            .enable(write_here),
+            .enable(write_now),
             .test_enable(test_enable),
             .clk_out(entry_clk)
         );
 
         always @(posedge entry_clk) begin
-            value <= INDEX[0] ? bank1 : bank0;
+            value <= INDEX[0] ? write_bank1 : write_bank0;
         end
 
         assign memory[259*entry +: 259] = value;

@@ -56,6 +56,7 @@ reg  [1:0]   queue_tail;
 reg  [2:0]   queue_count;
 reg          sum_valid;
 wire [40:0]  sum_high;
+wire [5:0]   sum_below;
 wire [6:0]   sum_low;
 wire         sum_carry;
 wire [9:0]   sum_block;
@@ -90,16 +91,21 @@ wire address_room = (queue_count < ADDRESS_DEPTH - 1);
 wire choose = (~active | finish) & address_room & (near_left | far_left);
 wire choice = far_left & (prefer | ~near_left);
 
-// byte strobes of the beat
-wire [5:0] low_byte = (head_start[6] == head_half) ? head_start[5:0] : 6'd0;
-wire [5:0] high_byte = (head_stop[6] == head_half) ? head_stop[5:0] : 6'd63;
-reg  [63:0] strobe;
-integer j;
-always @(*) begin
-    for (j = 0; j < 64; j = j + 1) begin
-        strobe[j] = (j >= low_byte) & (j <= high_byte);
-    end
-end
+// byte strobes of the head beat of each buffer, chosen after they are formed
+wire [63:0] near_strobe;
+wire [63:0] far_strobe;
+
+beat_strobe u_near_strobe (
+    .control (near_control),
+    .strobe  (near_strobe)
+);
+
+beat_strobe u_far_strobe (
+    .control (far_control),
+    .strobe  (far_strobe)
+);
+
+wire [63:0] strobe = source ? far_strobe : near_strobe;
 
 always @(posedge clk) begin
     if (rst) begin
@@ -205,17 +211,37 @@ always @(posedge clk) begin
 end
 
 // The flow is added to the window base in two steps: the low seven bits and
-// their carry here, the carry into the upper bits as the address is loaded.
+// their carry here, with the flags of the upper chunks, and the carry into
+// the upper bits by chunks as the address is loaded.
 wire [7:0] low_sum = {1'b0, entry_window[6:0]} + {1'b0, queue_entry[17:11]};
+wire [5:0] high_below;
+
+chunk_flags #(
+    .WIDTH (41)
+) u_high_flags (
+    .value (entry_window[47:7]),
+    .below (high_below)
+);
 
 hold_reg #(
-    .WIDTH (62)
+    .WIDTH (68)
 ) u_sum (
     .clk         (clk),
     .test_enable (test_enable),
     .load        (pull),
-    .data        ({entry_window[47:7], low_sum[6:0], low_sum[7], queue_entry[10:1], queue_entry[0], entry_port}),
-    .value       ({sum_high, sum_low, sum_carry, sum_block, sum_length, sum_port})
+    .data        ({entry_window[47:7], high_below, low_sum[6:0], low_sum[7], queue_entry[10:1], queue_entry[0], entry_port}),
+    .value       ({sum_high, sum_below, sum_low, sum_carry, sum_block, sum_length, sum_port})
+);
+
+wire [40:0] high_sum;
+
+chunk_increment #(
+    .WIDTH (41)
+) u_high (
+    .value (sum_high),
+    .below (sum_below),
+    .carry (sum_carry),
+    .sum   (high_sum)
 );
 
 always @(posedge clk) begin
@@ -232,7 +258,7 @@ hold_reg #(
     .clk         (clk),
     .test_enable (test_enable),
     .load        (sum_valid & (~awvalid_q | awready)),
-    .data        ({sum_high + {40'd0, sum_carry}, sum_low, sum_block, 6'd0, sum_length, 1'b0, sum_port[1], MASTER[0], sum_port[0]}),
+    .data        ({high_sum, sum_low, sum_block, 6'd0, sum_length, 1'b0, sum_port[1], MASTER[0], sum_port[0]}),
     .value       ({awaddr_q, awlen_q, awid_q})
 );
 

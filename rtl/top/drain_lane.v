@@ -143,27 +143,31 @@ reg  [7:0]  out_mark_length;
 reg  [5:0]  out_mark_target;
 
 // candidates of each port
-wire [1:0] burst_take;
 wire [1:0] can_header;
 wire [1:0] can_record;
 wire [1:0] can_burst;
 wire [1:0] can_desc;
 wire [1:0] can_mark;
+wire [1:0] desc_take;
+wire [1:0] mark_take;
 
-// Candidates of the main operation are registered a cycle ahead to keep the
-// scheduler shallow, all but the credit check. Burst candidates come from the
+// Candidates are registered a cycle ahead to keep the scheduler shallow, all
+// but the credit check and a mark's own burst. Burst candidates come from the
 // next state; a record taken in the last cycle is masked, since its state has
 // not moved yet. Header words keep four cycles apart through the TDM slot.
 reg        header_slot;
 reg  [1:0] ready_header;
 reg  [1:0] ready_record;
 reg  [1:0] ready_burst;
+reg  [1:0] ready_desc;
+reg  [1:0] ready_mark;
 reg  [1:0] took_record;
 wire [1:0] want_header;
 wire [1:0] want_record;
 wire [1:0] want_burst;
 wire [1:0] want_desc;
 wire [1:0] want_mark;
+wire [1:0] burst_take;
 
 genvar i;
 generate
@@ -182,13 +186,13 @@ generate
         wire [5:0] bursts_open_next = bursts_open + {5'd0, burst_take[i]};
         assign want_burst[i] = ready_next & ~bursts_open_next[5];
         assign want_desc[i] = (state[i] == IDLE) & (desc_pointer[i] != desc_write[5 * i +: 5]);
-        assign want_mark[i] = (state[i] == MARK) & ~own_burst & ~marks_open[3] & ~header_lead[7];
+        assign want_mark[i] = (state[i] == MARK) & ~marks_open[3] & ~header_lead[7];
 
         assign can_header[i] = ~flush[i] & header_slot & ready_header[i];
         assign can_record[i] = ~flush[i] & ready_record[i] & ~took_record[i];
         assign can_burst[i] = ~flush[i] & ready_burst[i] & lower_fits & upper_fits;
-        assign can_desc[i] = ~flush[i] & want_desc[i];
-        assign can_mark[i] = ~flush[i] & want_mark[i];
+        assign can_desc[i] = ~flush[i] & ready_desc[i];
+        assign can_mark[i] = ~flush[i] & ready_mark[i] & ~own_burst;
     end
 endgenerate
 
@@ -198,79 +202,98 @@ always @(posedge clk) begin
         ready_header <= 2'b00;
         ready_record <= 2'b00;
         ready_burst <= 2'b00;
+        ready_desc <= 2'b00;
+        ready_mark <= 2'b00;
     end else begin
         header_slot <= (phase == HEADER_PHASE - 2'd1);
         ready_header <= want_header;
         ready_record <= want_record;
         ready_burst <= want_burst;
+        ready_desc <= want_desc & ~desc_take;
+        ready_mark <= want_mark & ~mark_take;
     end
 end
 
-// main operation: a header word in its TDM slot, else a burst in progress, a
-// record or a new burst. A header word may come between the words of a burst,
-// since the lane buffer waits for a whole burst anyway.
-wire pick_header = |can_header;
-wire burst_next = burst_active & ~pick_header;
-wire pick_record = ~burst_active & ~pick_header & (|can_record);
-wire pick_burst = ~burst_active & ~pick_header & ~pick_record & (|can_burst);
+// A descriptor fetch goes first on its SRAM. The main operation takes the
+// other: a header word in its TDM slot, else a burst in progress, a record or
+// a new burst. A header word or a descriptor fetch may come between the words
+// of a burst, since the lane buffer waits for a whole burst anyway. Every
+// choice is a one-hot select per port, so that no port number is decoded on
+// the way to the SRAM.
+assign desc_take[0] = can_desc[0] & (prefer | ~can_desc[1]);
+assign desc_take[1] = can_desc[1] & (~prefer | ~can_desc[0]);
+wire [1:0] free = ~desc_take;
 
-reg main_port;
-always @(*) begin
-    if (pick_header) begin
-        main_port = can_header[1] & (prefer | ~can_header[0]);
-    end else if (burst_active) begin
-        main_port = burst_port;
-    end else if (pick_record) begin
-        main_port = can_record[1] & (prefer | ~can_record[0]);
-    end else begin
-        main_port = can_burst[1] & (prefer | ~can_burst[0]);
-    end
-end
-
-wire main_read = burst_next | pick_header | pick_record | pick_burst;
+wire [1:0] header_ok = can_header & free;
+wire [1:0] header_sel = {header_ok[1] & (prefer | ~header_ok[0]), header_ok[0] & (~prefer | ~header_ok[1])};
+wire pick_header = |header_ok;
+wire burst_free = burst_port ? free[1] : free[0];
+wire burst_next = burst_active & burst_free & ~pick_header;
+wire [1:0] next_sel = {burst_next & burst_port, burst_next & ~burst_port};
+wire main_idle = ~burst_active & ~pick_header;
+wire [1:0] record_ok = can_record & free;
+wire [1:0] record_sel = {record_ok[1] & (prefer | ~record_ok[0]), record_ok[0] & (~prefer | ~record_ok[1])} & {2{main_idle}};
+wire pick_record = main_idle & (|record_ok);
+wire [1:0] burst_ok = can_burst & free;
+wire [1:0] burst_sel = {burst_ok[1] & (prefer | ~burst_ok[0]), burst_ok[0] & (~prefer | ~burst_ok[1])}
+                       & {2{main_idle & ~(|record_ok)}};
+wire pick_burst = |burst_sel;
+wire [1:0] main_sel = header_sel | next_sel | record_sel | burst_sel;
+wire main_read = |main_sel;
+wire main_port = main_sel[1];
 wire word_issue = burst_next | pick_burst;
+assign burst_take = burst_sel;
 
-// side operation: a descriptor fetch on an SRAM the main operation leaves free
-wire [1:0] desc_allowed = can_desc & ~({main_port, ~main_port} & {2{main_read}});
-wire desc_issue = |desc_allowed;
-wire desc_port = desc_allowed[1] & (~prefer | ~desc_allowed[0]);
+wire desc_issue = |desc_take;
+wire desc_port = desc_take[1];
 
-wire mark_issue = |can_mark;
-wire mark_port_pick = can_mark[1] & (prefer_mark | ~can_mark[0]);
+assign mark_take[0] = can_mark[0] & (~prefer_mark | ~can_mark[1]);
+assign mark_take[1] = can_mark[1] & (prefer_mark | ~can_mark[0]);
+wire mark_issue = |mark_take;
+wire mark_port_pick = mark_take[1];
 
-// word of the burst
-wire [1:0] word_position = burst_active ? burst_position : next_byte[main_port][6:5];
-wire [1:0] word_last = burst_active ? burst_last : burst_end[main_port][6:5];
-wire       word_first = ~burst_active;
-wire       word_final = (word_position == word_last);
-wire [7:0] word_row = burst_active ? burst_row : next_row[main_port];
-wire [6:0] word_flow = burst_active ? burst_flow : desc_flow[main_port];
-wire [15:0] word_start = burst_active ? burst_start : next_byte[main_port];
-wire [6:0] word_stop = burst_active ? burst_stop : burst_end[main_port];
-wire       word_has_upper = ~word_position[0] & ~word_final;
-wire [7:0] row_after = (word_row == PAYLOAD_ROWS - 8'd1) ? 8'd0 : word_row + 8'd1;
-
-reg  [1:0]  main_kind;
-reg  [7:0]  main_row;
+// words and rows of each choice, formed from registers in parallel
+wire        next_final = (burst_position == burst_last);
+wire [7:0]  next_row_after = (burst_row == PAYLOAD_ROWS - 8'd1) ? 8'd0 : burst_row + 8'd1;
+wire [34:0] next_control = {burst_stop, burst_start, burst_flow, burst_position[1], next_final, 1'b0,
+                            ~burst_position[0] & ~next_final, burst_position[0]};
+reg  [7:0]  main_row [0:1];
 reg  [34:0] main_control;
+reg  [7:0]  row_after;
+reg  [1:0]  position_after;
+reg         word_final;
+reg  [34:0] first_control [0:1];
+reg  [7:0]  first_row_after [0:1];
+reg         first_final [0:1];
+integer w;
 always @(*) begin
-    main_control = 35'd0;
-    if (word_issue) begin
-        main_kind = ENTRY_PAY;
-        main_row = word_row;
-        main_control = {word_stop, word_start, word_flow, word_position[1], word_final, word_first, word_has_upper, word_position[0]};
-    end else if (pick_header) begin
-        main_kind = ENTRY_HDR;
-        main_row = {4'b1110, header_pointer[main_port][3:0]};
-        main_control[4:0] = slot_pointer[main_port][4:0];
-    end else begin
-        main_kind = ENTRY_REC;
-        main_row = {4'b1111, record_pointer[main_port][3:0]};
+    for (w = 0; w < 2; w = w + 1) begin
+        first_final[w] = (next_byte[w][6:5] == burst_end[w][6:5]);
+        first_row_after[w] = (next_row[w] == PAYLOAD_ROWS - 8'd1) ? 8'd0 : next_row[w] + 8'd1;
+        first_control[w] = {burst_end[w], next_byte[w], desc_flow[w], next_byte[w][6], first_final[w], 1'b1,
+                            ~next_byte[w][5] & ~first_final[w], next_byte[w][5]};
+        main_row[w] = ({8{header_sel[w]}} & {4'b1110, header_pointer[w][3:0]})
+                      | ({8{record_sel[w]}} & {4'b1111, record_pointer[w][3:0]})
+                      | ({8{burst_sel[w]}} & next_row[w])
+                      | ({8{next_sel[w]}} & burst_row)
+                      | ({8{~main_sel[w]}} & {4'b1111, desc_pointer[w][3:0]});
     end
+    main_control = ({35{burst_next}} & next_control)
+                   | ({35{burst_sel[0]}} & first_control[0])
+                   | ({35{burst_sel[1]}} & first_control[1])
+                   | ({35{header_sel[0]}} & {30'd0, slot_pointer[0][4:0]})
+                   | ({35{header_sel[1]}} & {30'd0, slot_pointer[1][4:0]});
+    row_after = ({8{burst_next}} & next_row_after)
+                | ({8{burst_sel[0]}} & first_row_after[0])
+                | ({8{burst_sel[1]}} & first_row_after[1]);
+    position_after = ({2{burst_next}} & (burst_position + 2'd1))
+                     | ({2{burst_sel[0]}} & (next_byte[0][6:5] + 2'd1))
+                     | ({2{burst_sel[1]}} & (next_byte[1][6:5] + 2'd1));
+    word_final = (burst_next & next_final) | (burst_sel[0] & first_final[0]) | (burst_sel[1] & first_final[1]);
 end
 
-wire [7:0] desc_row = {4'b1111, desc_pointer[desc_port][3:0]};
-wire [1:0] read_request = ({main_port, ~main_port} & {2{main_read}}) | ({desc_port, ~desc_port} & {2{desc_issue}});
+wire [1:0] main_kind = word_issue ? ENTRY_PAY : (pick_header ? ENTRY_HDR : ENTRY_REC);
+wire [1:0] read_request = main_sel | desc_take;
 
 // TDM phase for header words at the header SRAMs
 always @(posedge clk) begin
@@ -285,7 +308,7 @@ always @(posedge clk) begin
     if (rst) begin
         took_record <= 2'b00;
     end else begin
-        took_record <= {pick_record & main_port, pick_record & ~main_port};
+        took_record <= record_sel;
     end
 end
 
@@ -294,7 +317,7 @@ always @(posedge clk) begin
     if (rst) begin
         prefer <= 1'b0;
     end else if (pick_header | pick_record | pick_burst) begin
-        prefer <= ~main_port;
+        prefer <= header_sel[0] | record_sel[0] | burst_sel[0];
     end
 end
 
@@ -306,9 +329,7 @@ always @(posedge clk) begin
     end
 end
 
-// credits of the lane buffer
-// credits use the per-port takes, away from the wide fanout of the port select
-assign burst_take = {pick_burst & can_burst[1] & (prefer | ~can_burst[0]), pick_burst & can_burst[0] & (~prefer | ~can_burst[1])};
+// Lane buffer credits follow the per-port takes.
 wire [3:0] lower_taken = ({4{burst_take[0]}} & (burst_two_beats[0] ? 4'd2 : 4'd1)) | ({4{burst_take[1]}} & (burst_two_beats[1] ? 4'd2 : 4'd1));
 wire [3:0] upper_taken = ({4{burst_take[0]}} & {2'd0, burst_uppers[0]}) | ({4{burst_take[1]}} & {2'd0, burst_uppers[1]});
 
@@ -322,7 +343,8 @@ always @(posedge clk) begin
     end
 end
 
-// burst in progress
+// burst in progress: the row and word move every word, the rest is set as
+// the burst starts
 always @(posedge clk) begin
     if (rst) begin
         burst_active <= 1'b0;
@@ -332,23 +354,34 @@ always @(posedge clk) begin
 end
 
 hold_reg #(
-    .WIDTH (43)
-) u_burst (
+    .WIDTH (10)
+) u_burst_word (
     .clk         (clk),
     .test_enable (test_enable),
     .load        (word_issue),
-    .data        ({main_port, row_after, word_position + 2'd1, word_last, word_flow, word_start, word_stop}),
-    .value       ({burst_port, burst_row, burst_position, burst_last, burst_flow, burst_start, burst_stop})
+    .data        ({row_after, position_after}),
+    .value       ({burst_row, burst_position})
+);
+
+hold_reg #(
+    .WIDTH (33)
+) u_burst (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .load        (pick_burst),
+    .data        (burst_sel[1] ? {1'b1, burst_end[1][6:5], desc_flow[1], next_byte[1], burst_end[1]}
+                               : {1'b0, burst_end[0][6:5], desc_flow[0], next_byte[0], burst_end[0]}),
+    .value       ({burst_port, burst_last, burst_flow, burst_start, burst_stop})
 );
 
 // per-port descriptor processing
 generate
     for (i = 0; i < 2; i = i + 1) begin : port_flow
         wire taken_burst = burst_take[i];
-        wire taken_header = pick_header & (main_port == i);
-        wire taken_record = pick_record & (main_port == i);
-        wire taken_desc = desc_issue & (desc_port == i);
-        wire taken_mark = mark_issue & (mark_port_pick == i);
+        wire taken_header = header_sel[i];
+        wire taken_record = record_sel[i];
+        wire taken_desc = desc_take[i];
+        wire taken_mark = mark_take[i];
         wire captured = stage2_desc & (stage2_desc_port == i);
         wire [255:0] word = read_data[256 * i +: 256];
         wire [12:0] offset = next_byte[i][12:0] - {desc_seq[i], 5'd0};
@@ -570,8 +603,8 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    stage1_address[7:0] <= (main_read & ~main_port) ? main_row : desc_row;
-    stage1_address[15:8] <= (main_read & main_port) ? main_row : desc_row;
+    stage1_address[7:0] <= main_row[0];
+    stage1_address[15:8] <= main_row[1];
     stage1_kind <= main_kind;
     stage1_port <= main_port;
     stage1_control <= main_control;

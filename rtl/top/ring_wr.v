@@ -57,6 +57,7 @@ localparam MARK_SEG = 2'd0;
 localparam MARK_DROP = 2'd1;
 localparam MARK_REL = 2'd2;
 localparam DATA_DEPTH = 3;
+localparam ADDRESS_DEPTH = 3;
 
 // marker queues
 reg  [3:0]   queue_write [0:7];
@@ -67,13 +68,13 @@ reg  [3:0]   queue_read [0:7];
 reg  [15:0]  header_index [0:7];
 reg  [15:0]  completion_index [0:7];
 reg  [15:0]  record_index [0:7];
-reg  [15:0]  header_after [0:7];
-reg  [15:0]  completion_after [0:7];
-reg  [15:0]  record_after [0:7];
 reg          header_room [0:7];
 reg          completion_room [0:7];
-reg          header_moved [0:7];
-reg          completion_moved [0:7];
+reg          header_step_q [0:7];
+reg          header_moved_q [0:7];
+reg          completion_step_q [0:7];
+reg          completion_moved_q [0:7];
+reg          header_taken [0:7];
 reg  [5:0]   slot_pointer [0:7];
 reg  [5:0]   payload_answered [0:7];
 reg  [5:0]   payload_retired [0:7];
@@ -84,6 +85,8 @@ reg  [4:0]   master_retired [0:7];
 reg  [15:0]  master_errors [0:7];
 reg          error_pending [0:7];
 reg          error_event_q [0:7];
+reg          request_ready [0:7];
+reg          window_open [0:7];
 
 // record registers, one per lane
 reg  [3:0]   record_valid;
@@ -91,6 +94,17 @@ reg  [3:0]   record_fetch;
 reg  [3:0]   record_port;
 wire [1023:0] record_data;
 reg  [7:0]   request_q;
+reg  [3:0]   fetch_turn;
+
+// grant, chosen a cycle ahead and held until the engine takes it
+reg          grant_valid;
+reg          grant_record;
+reg  [7:0]   grant_port;
+reg  [3:0]   grant_lane;
+reg  [7:0]   taken_last;
+reg  [7:0]   header_turn;
+reg  [3:0]   record_turn;
+reg          last_record;
 
 // write engine
 reg          engine_busy;
@@ -100,17 +114,13 @@ wire [1:0]   engine_lane;
 reg  [3:0]   engine_rows;
 reg  [4:0]   engine_slot;
 wire [3:0]   engine_words;
-wire [7:0]   engine_length;
-wire [15:0]  engine_index;
+wire [4:0]   engine_length;
 wire [1:0]   engine_kind;
 wire         engine_phase;
 wire         engine_error;
 wire [15:0]  engine_record_index;
 reg          engine_cancel;
-reg          engine_address;
-reg          engine_push;
-reg  [2:0]   prefer_header;
-reg  [1:0]   prefer_record;
+reg  [7:0]   header_busy;
 
 // header reads in flight and the write data queue
 reg          read_valid;
@@ -122,15 +132,11 @@ reg  [1:0]   data_head;
 reg  [1:0]   data_tail;
 reg  [1:0]   data_count;
 
+// write addresses
+reg  [1:0]   address_count;
+
 // AXI outputs
 reg          awvalid_q;
-reg          split_valid;
-wire         split_record;
-wire [42:0]  split_high;
-wire [15:0]  split_low;
-wire         split_carry;
-wire [3:0]   split_length;
-wire [2:0]   split_port;
 wire [63:0]  awaddr_q;
 wire [3:0]   awlen_q;
 wire [2:0]   awid_q;
@@ -139,7 +145,6 @@ reg  [255:0] wdata_q;
 reg  [31:0]  wstrb_q;
 reg          wlast_q;
 reg          bready_q;
-
 // header words from the lanes, one lane a cycle by the lanes' TDM phases
 wire [3:0] header_entry;
 genvar k;
@@ -184,9 +189,12 @@ always @(posedge clk) begin
 end
 
 // header SRAM pair: low and high halves of each header word
-wire engine_reading = engine_busy & ~engine_record & (engine_rows != 4'd0);
-wire data_space = ({1'b0, data_count} + {2'b0, read_valid} + {2'b0, engine_push}) < DATA_DEPTH;
-wire read_issue = engine_reading & ~header_write & data_space;
+// The engine reads a header a row a cycle, or writes a record in one cycle,
+// while the write data queue has room.
+wire data_room = ({1'b0, data_count} + {2'b0, read_valid}) < DATA_DEPTH;
+wire read_issue = engine_busy & ~engine_record & ~header_write & data_room;
+wire read_final = read_issue & (engine_rows == 4'd1);
+wire record_push = engine_busy & engine_record & ~read_valid & data_room;
 wire [7:0] read_row = {engine_port, engine_slot};
 wire [127:0] low_out;
 wire [127:0] high_out;
@@ -209,66 +217,114 @@ sram_256x128 u_header_high (
     .read_data  (high_out)
 );
 
-// engine arbitration: records first, then headers
-wire [7:0] header_request;
-wire [7:0] window_open;
-wire [199:0] header_markers;
-wire [199:0] head_markers;
-wire [3:0] record_ready;
+// The engine takes the held grant as it comes free. Its address goes to the
+// address queue, so the engine never waits for the address channel.
+wire engine_finish = read_final | record_push;
+wire engine_free = ~engine_busy | engine_finish;
+wire address_space = (address_count != ADDRESS_DEPTH);
+reg  granted_flush;
+integer f;
+always @(*) begin
+    granted_flush = 1'b0;
+    for (f = 0; f < 8; f = f + 1) begin
+        granted_flush = granted_flush | (flush[f] & grant_port[f]);
+    end
+end
+wire grant_drop = grant_valid & granted_flush;
+wire take = grant_valid & ~granted_flush & engine_free & address_space;
+wire take_header = take & ~grant_record;
+wire take_record = take & grant_record;
+
+// Arbitration by round robin within records and within headers, from
+// registered requests. The winner is held until the engine takes it. Jobs
+// follow the kind of the last job taken while there are both, so that a
+// record does not wait behind the last header row. The port held and the
+// port taken in the last cycle are left out while their state moves.
+wire [7:0] header_candidate;
+wire [3:0] record_candidate;
 wire [7:0] fetch_want;
-reg  [7:0] header_busy;
-reg        request_ready [0:7];
-reg        granted_last [0:7];
-wire engine_finish = engine_record ? engine_push : (read_issue & (engine_rows == 4'd1));
-wire address_clear = ~engine_address | address_take;
-wire engine_free = (~engine_busy | engine_finish) & address_clear;
+wire [7:0] blocked = ({8{grant_valid}} & grant_port) | taken_last;
+wire [7:0] header_choice;
+wire [3:0] lane_choice;
+reg  [7:0] header_passed;
+reg  [3:0] lane_passed;
+reg  [7:0] record_choice;
 
-genvar m;
-generate
-    for (m = 0; m < 4; m = m + 1) begin : lane_record
-        assign record_ready[m] = record_valid[m] & window_open[{m[1:0], record_port[m]}];
-    end
-endgenerate
+round_robin #(
+    .WIDTH (8)
+) u_header_turn (
+    .request (header_candidate),
+    .prefer  (header_turn),
+    .grant   (header_choice)
+);
 
-reg        grant_record;
-reg        grant_header;
-reg  [1:0] grant_lane;
-reg  [2:0] grant_port;
-reg  [1:0] lane_try;
-integer    n;
+round_robin #(
+    .WIDTH (4)
+) u_record_turn (
+    .request (record_candidate),
+    .prefer  (record_turn),
+    .grant   (lane_choice)
+);
+
+integer c;
 always @(*) begin
-    grant_record = 1'b0;
-    grant_lane = prefer_record;
-    for (n = 3; n >= 0; n = n - 1) begin
-        lane_try = prefer_record + n[1:0];
-        if (record_ready[lane_try]) begin
-            grant_record = engine_free & data_space & ~engine_reading;
-            grant_lane = lane_try;
+    for (c = 0; c < 4; c = c + 1) begin
+        record_choice[2 * c] = lane_choice[c] & ~record_port[c];
+        record_choice[2 * c + 1] = lane_choice[c] & record_port[c];
+    end
+end
+
+// turns after the held grant: the positions above it
+always @(*) begin
+    header_passed[0] = 1'b0;
+    for (c = 1; c < 8; c = c + 1) begin
+        header_passed[c] = header_passed[c - 1] | grant_port[c - 1];
+    end
+    lane_passed[0] = 1'b0;
+    for (c = 1; c < 4; c = c + 1) begin
+        lane_passed[c] = lane_passed[c - 1] | grant_lane[c - 1];
+    end
+end
+
+wire any_record = |record_candidate;
+wire any_header = |header_candidate;
+wire choose = ~grant_valid | take | granted_flush;
+wire follow_record = take ? grant_record : last_record;
+wire pick_record = any_record & (follow_record | ~any_header);
+
+always @(posedge clk) begin
+    if (rst) begin
+        grant_valid <= 1'b0;
+        last_record <= 1'b0;
+        taken_last <= 8'd0;
+        header_turn <= 8'd0;
+        record_turn <= 4'd0;
+    end else begin
+        taken_last <= {8{take}} & grant_port;
+        if (choose) begin
+            grant_valid <= any_record | any_header;
+        end
+        if (take) begin
+            last_record <= grant_record;
+        end
+        if (take_header) begin
+            header_turn <= header_passed;
+        end
+        if (take_record) begin
+            record_turn <= lane_passed;
         end
     end
 end
 
-// round robin over the ports: rotate, take the first request, rotate back
-wire [15:0] header_doubled = {header_request, header_request} >> prefer_header;
-wire [7:0]  header_rotated = header_doubled[7:0];
-reg  [2:0]  header_offset;
-always @(*) begin
-    header_offset = 3'd0;
-    for (n = 7; n >= 0; n = n - 1) begin
-        if (header_rotated[n]) begin
-            header_offset = n[2:0];
-        end
+always @(posedge clk) begin
+    if (choose) begin
+        grant_record <= pick_record;
+        grant_port <= pick_record ? record_choice : header_choice;
+        grant_lane <= lane_choice;
     end
 end
-
-always @(*) begin
-    grant_header = engine_free & ~grant_record & (|header_request);
-    grant_port = prefer_header + header_offset;
-end
-
-wire [2:0] record_grant_port = {grant_lane, record_port[grant_lane]};
-
 // per-port state
+wire [65:0] port_job [0:7];
 genvar p;
 genvar e;
 generate
@@ -292,7 +348,7 @@ generate
         end
         wire [1:0]  header_kind = header_marker[24:23];
         wire [3:0]  header_words = header_marker[22:19];
-        wire [1:0]  head_kind = head_marker[24:23];
+        wire [1:0]  head_kind_here = head_marker[24:23];
         wire [5:0]  head_burst = head_marker[10:5];
         wire [4:0]  head_master = head_marker[4:0];
         wire        header_pending = (queue_header[p] != queue_write[p]) & ~flush[p];
@@ -300,18 +356,20 @@ generate
         wire        head_done = (queue_read[p] != queue_header[p]) & ~flush[p];
         wire        engine_here = header_busy[p];
         wire [4:0]  master_open = master_issued[p] - master_retired[p];
-        wire        header_grant = grant_header & (grant_port == p);
-        wire        record_grant = grant_record & (record_grant_port == p);
-        wire        seg_ready = (header_kind == MARK_SEG) & header_room[p] & ~header_moved[p];
+        wire        header_grant = take_header & grant_port[p];
+        wire        record_grant = take_record & grant_port[p];
+        wire        header_moved = header_step_q[p] | header_moved_q[p];
+        wire        completion_moved = completion_step_q[p] | completion_moved_q[p];
+        wire        seg_ready = (header_kind == MARK_SEG) & header_room[p] & ~header_moved;
         wire        step_drop = header_pending & (header_kind == MARK_DROP) & ~engine_here;
         wire        step_rel = header_pending & (header_kind == MARK_REL);
         wire        step_empty = header_pending & seg_ready & (header_words == 4'd0);
-        wire        header_step = step_drop | step_rel | step_empty | header_grant;
-        wire        pop_drop = head_done & (head_kind == MARK_DROP);
+        wire        header_step = step_drop | step_rel | step_empty | header_taken[p];
+        wire        pop_drop = head_done & (head_kind_here == MARK_DROP);
         wire        head_retired = (payload_retired[p] == head_burst) & (master_retired[p] == head_master);
         wire        lane_busy = record_valid[LANE] | record_fetch[LANE] | request_q[2 * LANE] | request_q[2 * LANE + 1];
-        wire        fetch_ready = head_done & (head_kind != MARK_DROP) & head_retired & completion_room[p]
-                                  & ~completion_moved[p] & ~lane_busy;
+        wire        fetch_ready = head_done & (head_kind_here != MARK_DROP) & head_retired & completion_room[p]
+                                  & ~completion_moved & ~lane_busy;
         wire        payload_in = (payload0_valid & (payload0_port == p)) | (payload1_valid & (payload1_port == p));
         wire        payload_bad = (payload0_valid & (payload0_port == p) & payload0_error)
                                   | (payload1_valid & (payload1_port == p) & payload1_error);
@@ -325,27 +383,34 @@ generate
         wire [15:0] completion_fill = completion_index[p] - completion_consumed[16 * p +: 16];
         wire [15:0] header_limit = 16'hffff << header_size[4 * p +: 4];
         wire [15:0] completion_limit = 16'hffff << completion_size[4 * p +: 4];
+        wire        open = ~master_open[4] & (master_open != 5'd15);
 
-        // The header request is registered; a port granted in the last cycle
-        // is masked while its state moves.
-        wire header_want = header_pending & seg_ready & (header_words != 4'd0) & ~master_open[4] & (master_open != 5'd15);
+        // requests and the write window are registered for the arbitration
+        wire header_want = header_pending & seg_ready & (header_words != 4'd0) & open;
 
         always @(posedge clk) begin
             if (rst) begin
                 request_ready[p] <= 1'b0;
-                granted_last[p] <= 1'b0;
+                window_open[p] <= 1'b0;
             end else begin
                 request_ready[p] <= header_want;
-                granted_last[p] <= header_grant | record_grant;
+                window_open[p] <= open;
             end
         end
 
-        assign header_request[p] = request_ready[p] & ~granted_last[p] & ~flush[p] & ~engine_here;
-        assign fetch_want[p] = fetch_ready;
-        assign window_open[p] = ~master_open[4] & (master_open != 5'd15);
+        assign header_candidate[p] = request_ready[p] & ~blocked[p] & ~flush[p] & ~engine_here;
+
+        // fields of a job of this port
+        wire [3:0]  completion_shift = completion_size[4 * p +: 4];
+        wire [15:0] header_masked = header_index[p] & ~header_limit;
+        wire [15:0] completion_masked = completion_index[p] & ~completion_limit;
+        wire        phase = ~completion_index[p][completion_shift];
+
+        assign port_job[p] = {head_kind_here, phase, error_pending[p], record_index[p], header_words, header_marker[15:11],
+                              slot_pointer[p][4:0], header_masked, completion_masked};
 
         // marker queue; the write target is set as the header step passes
-        wire [4:0] target_in = master_issued[p] + {4'd0, header_grant | record_grant};
+        wire [4:0] target_in = master_issued[p] + {4'd0, header_taken[p] | completion_step_q[p]};
 
         for (e = 0; e < 8; e = e + 1) begin : entry
             hold_reg #(
@@ -377,28 +442,35 @@ generate
             end else begin
                 queue_write[p] <= queue_write[p] + {3'd0, mark_in};
                 queue_header[p] <= queue_header[p] + {3'd0, header_step};
-                queue_read[p] <= queue_read[p] + {3'd0, pop_drop | record_grant};
+                queue_read[p] <= queue_read[p] + {3'd0, pop_drop | completion_step_q[p]};
             end
         end
 
-        // Producer indexes step at most every other cycle, so each keeps its
-        // next value ready in a register, out of the grant path.
+        // The engine takes a job in one cycle and the port's state moves in the
+        // next, from registered steps. The ring rooms are stale for the two
+        // cycles after a step, so the port waits them out.
         always @(posedge clk) begin
-            header_after[p] <= header_index[p] + 16'd1;
-            completion_after[p] <= completion_index[p] + 16'd1;
-            record_after[p] <= record_index[p] + 16'd1;
+            if (rst) begin
+                header_taken[p] <= 1'b0;
+                header_step_q[p] <= 1'b0;
+                header_moved_q[p] <= 1'b0;
+                completion_step_q[p] <= 1'b0;
+                completion_moved_q[p] <= 1'b0;
+            end else begin
+                header_taken[p] <= header_grant;
+                header_step_q[p] <= step_empty | header_grant;
+                header_moved_q[p] <= header_step_q[p];
+                completion_step_q[p] <= record_grant;
+                completion_moved_q[p] <= completion_step_q[p];
+            end
         end
 
         // header ring producer
         always @(posedge clk) begin
             if (rst) begin
                 header_index[p] <= 16'd0;
-                header_moved[p] <= 1'b0;
-            end else begin
-                if (step_empty | header_grant) begin
-                    header_index[p] <= header_after[p];
-                end
-                header_moved[p] <= step_empty | header_grant;
+            end else if (header_step_q[p]) begin
+                header_index[p] <= header_index[p] + 16'd1;
             end
         end
 
@@ -418,7 +490,7 @@ generate
                 slot_pointer[p] <= 6'd0;
             end else if (step_drop) begin
                 slot_pointer[p] <= slot_pointer[p] + {2'd0, header_words};
-            end else if (read_issue & (engine_rows == 4'd1) & (engine_port == p) & ~engine_cancel) begin
+            end else if (read_final & (engine_port == p) & ~engine_cancel) begin
                 slot_pointer[p] <= slot_pointer[p] + {2'd0, engine_words};
             end
         end
@@ -427,12 +499,8 @@ generate
         always @(posedge clk) begin
             if (rst) begin
                 completion_index[p] <= 16'd0;
-                completion_moved[p] <= 1'b0;
-            end else begin
-                if (record_grant) begin
-                    completion_index[p] <= completion_after[p];
-                end
-                completion_moved[p] <= record_grant;
+            end else if (completion_step_q[p]) begin
+                completion_index[p] <= completion_index[p] + 16'd1;
             end
         end
 
@@ -443,13 +511,13 @@ generate
                 record_index[p] <= 16'd0;
             end else if (flush[p]) begin
                 record_index[p] <= header_index[p];
-            end else if (record_grant & (head_kind == MARK_SEG)) begin
-                record_index[p] <= record_after[p];
+            end else if (completion_step_q[p] & (head_kind_here == MARK_SEG)) begin
+                record_index[p] <= record_index[p] + 16'd1;
             end
         end
 
-        // one fetch a lane; the even port goes first
-        wire fetch_first = (LANE_BIT == 0) | ~fetch_want[p - LANE_BIT];
+        // one fetch a lane, the two ports in turn
+        wire fetch_first = ~fetch_want[p ^ 1] | (fetch_turn[LANE] == LANE_BIT[0]);
 
         always @(posedge clk) begin
             if (rst) begin
@@ -489,7 +557,7 @@ generate
                 master_answered[p] <= 5'd0;
                 master_retired[p] <= 5'd0;
             end else begin
-                master_issued[p] <= master_issued[p] + {4'd0, header_grant | record_grant};
+                master_issued[p] <= master_issued[p] + {4'd0, header_taken[p] | completion_step_q[p]};
                 master_answered[p] <= master_answered[p] + {4'd0, master_in};
                 master_retired[p] <= master_retired[p] + {4'd0, step_master};
             end
@@ -522,11 +590,10 @@ generate
             end
         end
 
-        assign header_markers[25 * p +: 25] = header_marker;
-        assign head_markers[25 * p +: 25] = head_marker;
         assign slot_read[6 * p +: 6] = slot_pointer[p];
         assign mark_head[4 * p +: 4] = queue_read[p];
         assign retired[6 * p +: 6] = payload_retired[p];
+        assign fetch_want[p] = fetch_ready;
         assign record_request[p] = request_q[p];
         assign header_produced[16 * p +: 16] = header_index[p];
         assign completion_produced[16 * p +: 16] = completion_index[p];
@@ -557,7 +624,7 @@ generate
                 record_valid[k] <= 1'b0;
             end else if (arrive & ~flush[arrive_port]) begin
                 record_valid[k] <= 1'b1;
-            end else if ((grant_record & (grant_lane == k)) | flush[fetch_port]) begin
+            end else if ((take_record & grant_lane[k]) | flush[fetch_port]) begin
                 record_valid[k] <= 1'b0;
             end
         end
@@ -567,6 +634,16 @@ generate
                 record_port[k] <= request_q[2 * k + 1];
             end
         end
+
+        always @(posedge clk) begin
+            if (rst) begin
+                fetch_turn[k] <= 1'b0;
+            end else if (request) begin
+                fetch_turn[k] <= request_q[2 * k];
+            end
+        end
+
+        assign record_candidate[k] = record_valid[k] & window_open[fetch_port] & ~blocked[fetch_port];
 
         wire record_clock;
         reg  [255:0] record_q;
@@ -586,63 +663,45 @@ generate
     end
 endgenerate
 
-// engine
-reg  [24:0] granted_marker;
-reg  [24:0] record_marker;
+// fields of the granted job
+reg  [65:0] granted;
+reg  [2:0]  granted_port;
+integer g;
 always @(*) begin
-    granted_marker = 25'd0;
-    record_marker = 25'd0;
-    for (h = 0; h < 8; h = h + 1) begin
-        granted_marker = granted_marker | (header_markers[25 * h +: 25] & {25{grant_port == h[2:0]}});
-        record_marker = record_marker | (head_markers[25 * h +: 25] & {25{record_grant_port == h[2:0]}});
-    end
-end
-wire [3:0]  completion_shift = completion_size[4 * record_grant_port +: 4];
-wire [15:0] completion_mask = ~(16'hffff << completion_shift);
-wire [15:0] header_mask = ~(16'hffff << header_size[4 * grant_port +: 4]);
-wire [15:0] granted_completion = completion_index[record_grant_port];
-
-// registered copy of the engine reading a header of each port
-always @(posedge clk) begin
-    if (rst) begin
-        header_busy <= 8'd0;
-    end else if (grant_header) begin
-        header_busy <= 8'd1 << grant_port;
-    end else if (grant_record | engine_finish) begin
-        header_busy <= 8'd0;
+    granted = 66'd0;
+    granted_port = 3'd0;
+    for (g = 0; g < 8; g = g + 1) begin
+        granted = granted | (port_job[g] & {66{grant_port[g]}});
+        granted_port = granted_port | (g[2:0] & {3{grant_port[g]}});
     end
 end
 
-always @(posedge clk) begin
-    if (rst) begin
-        engine_busy <= 1'b0;
-    end else if (grant_record | grant_header) begin
-        engine_busy <= 1'b1;
-    end else if (engine_finish) begin
-        engine_busy <= 1'b0;
-    end
-end
+wire [1:0]  granted_lane = {grant_lane[3] | grant_lane[2], grant_lane[3] | grant_lane[1]};
+wire [1:0]  granted_kind = granted[65:64];
+wire        granted_phase = granted[63];
+wire        granted_error = granted[62];
+wire [15:0] granted_record_index = granted[61:46];
+wire [3:0]  granted_words = granted[45:42];
+wire [4:0]  granted_length = granted[41:37];
+wire [4:0]  granted_slot = granted[36:32];
+wire [15:0] granted_index = grant_record ? granted[15:0] : granted[31:16];
 
-wire [53:0] engine_in = grant_record ? {1'b1, record_grant_port, granted_completion & completion_mask, grant_lane, record_marker[24:23],
-                                          ~granted_completion[completion_shift], error_pending[record_grant_port],
-                                          record_index[record_grant_port], 12'd0}
-                                        : {1'b0, grant_port, header_index[grant_port] & header_mask, 2'd0, 2'd0, 1'b0, 1'b0, 16'd0,
-                                           granted_marker[22:19], granted_marker[18:11]};
-
+// engine
 hold_reg #(
-    .WIDTH (54)
+    .WIDTH (35)
 ) u_engine (
     .clk         (clk),
     .test_enable (test_enable),
-    .load        (grant_record | grant_header),
-    .data        (engine_in),
-    .value       ({engine_record, engine_port, engine_index, engine_lane, engine_kind, engine_phase, engine_error,
+    .load        (take),
+    .data        ({grant_record, granted_port, granted_lane, granted_kind, granted_phase, granted_error,
+                   granted_record_index, granted_words, granted_length}),
+    .value       ({engine_record, engine_port, engine_lane, engine_kind, engine_phase, engine_error,
                    engine_record_index, engine_words, engine_length})
 );
 
 always @(posedge clk) begin
-    if (grant_header) begin
-        engine_slot <= slot_pointer[grant_port][4:0];
+    if (take_header) begin
+        engine_slot <= granted_slot;
     end else if (read_issue) begin
         engine_slot <= engine_slot + 5'd1;
     end
@@ -651,8 +710,8 @@ end
 always @(posedge clk) begin
     if (rst) begin
         engine_rows <= 4'd0;
-    end else if (grant_header) begin
-        engine_rows <= granted_marker[22:19];
+    end else if (take_header) begin
+        engine_rows <= granted_words;
     end else if (read_issue) begin
         engine_rows <= engine_rows - 4'd1;
     end
@@ -660,80 +719,166 @@ end
 
 always @(posedge clk) begin
     if (rst) begin
-        engine_address <= 1'b0;
-        engine_push <= 1'b0;
+        engine_busy <= 1'b0;
     end else begin
-        engine_address <= (grant_record | grant_header) | (engine_address & ~address_take);
-        engine_push <= grant_record;
+        engine_busy <= take | (engine_busy & ~engine_finish);
+    end
+end
+
+// registered copy of the engine reading a header of each port
+always @(posedge clk) begin
+    if (rst) begin
+        header_busy <= 8'd0;
+    end else if (take_header) begin
+        header_busy <= grant_port;
+    end else if (take_record | engine_finish) begin
+        header_busy <= 8'd0;
     end
 end
 
 always @(posedge clk) begin
-    if (grant_header) begin
+    if (take_header) begin
         engine_cancel <= 1'b0;
     end else if (flush[engine_port]) begin
         engine_cancel <= 1'b1;
     end
 end
 
+// write address queue, shifting toward its head
+wire        address_pull;
+wire [1:0]  address_fill = address_count - {1'b0, address_pull};
+wire [23:0] address_new = {grant_record, granted_port, granted_index, grant_record ? 4'd0 : granted_words - 4'd1};
+reg  [23:0] address_slot [0:ADDRESS_DEPTH-1];
+
+generate
+    for (k = 0; k < ADDRESS_DEPTH; k = k + 1) begin : address_entry
+        wire [23:0] behind;
+
+        if (k < ADDRESS_DEPTH - 1) begin : shift
+            assign behind = address_slot[k + 1];
+        end else begin : last
+            assign behind = address_slot[k];
+        end
+
+        always @(posedge clk) begin
+            if (take & (address_fill == k)) begin
+                address_slot[k] <= address_new;
+            end else if (address_pull) begin
+                address_slot[k] <= behind;
+            end
+        end
+    end
+endgenerate
+
 always @(posedge clk) begin
     if (rst) begin
-        prefer_header <= 3'd0;
-        prefer_record <= 2'd0;
+        address_count <= 2'd0;
     end else begin
-        if (grant_header) begin
-            prefer_header <= grant_port + 3'd1;
-        end
-        if (grant_record) begin
-            prefer_record <= grant_lane + 2'd1;
-        end
+        address_count <= address_count + {1'b0, take} - {1'b0, address_pull};
     end
 end
 
-// write address
+wire        next_record = address_slot[0][23];
+wire [2:0]  next_port = address_slot[0][22:20];
+wire [15:0] next_index = address_slot[0][19:4];
+wire [3:0]  next_length = address_slot[0][3:0];
+
+// ring base of the port
 reg  [55:0] base_header;
 reg  [58:0] base_completion;
 always @(*) begin
     base_header = 56'd0;
     base_completion = 59'd0;
     for (h = 0; h < 8; h = h + 1) begin
-        base_header = base_header | (header_base[56 * h +: 56] & {56{engine_port == h[2:0]}});
-        base_completion = base_completion | (completion_base[59 * h +: 59] & {59{engine_port == h[2:0]}});
+        base_header = base_header | (header_base[56 * h +: 56] & {56{next_port == h[2:0]}});
+        base_completion = base_completion | (completion_base[59 * h +: 59] & {59{next_port == h[2:0]}});
     end
 end
-// The base plus ring index is added in two steps: the low 16 bits and their
-// carry first, then the carry into the upper bits as the address is loaded.
-wire [58:0] base = engine_record ? base_completion : {3'd0, base_header};
-wire [16:0] low_sum = {1'b0, base[15:0]} + {1'b0, engine_index};
-wire        address_load = split_valid & (~awvalid_q | hm_awready);
-wire        address_take = engine_address & (~split_valid | address_load);
-wire [58:0] split_sum = {split_high + {42'd0, split_carry}, split_low};
+
+// The base plus ring index is added a byte a stage, and the last carry goes
+// into the upper bits by chunks whose flags were registered with the second
+// byte.
+wire [58:0] base = next_record ? base_completion : {3'd0, base_header};
+wire [8:0]  first_sum = {1'b0, base[7:0]} + {1'b0, next_index[7:0]};
+reg         first_valid;
+wire        first_record;
+wire [2:0]  first_port;
+wire [3:0]  first_length;
+wire [50:0] first_base;
+wire [7:0]  first_index;
+wire [7:0]  first_low;
+wire        first_carry;
+reg         second_valid;
+wire        second_record;
+wire [2:0]  second_port;
+wire [3:0]  second_length;
+wire [42:0] second_high;
+wire [15:0] second_low;
+wire        second_carry;
+wire [5:0]  second_below;
+
+wire address_load = second_valid & (~awvalid_q | hm_awready);
+wire second_load = first_valid & (~second_valid | address_load);
+assign address_pull = (address_count != 2'd0) & (~first_valid | second_load);
 
 always @(posedge clk) begin
     if (rst) begin
-        split_valid <= 1'b0;
-    end else if (address_take) begin
-        split_valid <= 1'b1;
-    end else if (address_load) begin
-        split_valid <= 1'b0;
+        first_valid <= 1'b0;
+        second_valid <= 1'b0;
+    end else begin
+        first_valid <= address_pull | (first_valid & ~second_load);
+        second_valid <= second_load | (second_valid & ~address_load);
     end
 end
 
 hold_reg #(
-    .WIDTH (68)
-) u_split (
+    .WIDTH (76)
+) u_first (
     .clk         (clk),
     .test_enable (test_enable),
-    .load        (address_take),
-    .data        ({engine_record, base[58:16], low_sum[15:0], low_sum[16], engine_record ? 4'd0 : engine_words - 4'd1, engine_port}),
-    .value       ({split_record, split_high, split_low, split_carry, split_length, split_port})
+    .load        (address_pull),
+    .data        ({next_record, next_port, next_length, base[58:8], next_index[15:8], first_sum[7:0], first_sum[8]}),
+    .value       ({first_record, first_port, first_length, first_base, first_index, first_low, first_carry})
 );
+
+wire [8:0] second_sum = {1'b0, first_base[7:0]} + {1'b0, first_index} + {8'd0, first_carry};
+wire [5:0] high_below;
+
+chunk_flags #(
+    .WIDTH (43)
+) u_high_flags (
+    .value (first_base[50:8]),
+    .below (high_below)
+);
+
+hold_reg #(
+    .WIDTH (74)
+) u_second (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .load        (second_load),
+    .data        ({first_record, first_port, first_length, first_base[50:8], second_sum[7:0], first_low, second_sum[8], high_below}),
+    .value       ({second_record, second_port, second_length, second_high, second_low, second_carry, second_below})
+);
+
+wire [42:0] high_sum;
+
+chunk_increment #(
+    .WIDTH (43)
+) u_high (
+    .value (second_high),
+    .below (second_below),
+    .carry (second_carry),
+    .sum   (high_sum)
+);
+
+wire [58:0] address_sum = {high_sum, second_low};
 
 always @(posedge clk) begin
     if (rst) begin
         awvalid_q <= 1'b0;
     end else if (~awvalid_q | hm_awready) begin
-        awvalid_q <= split_valid;
+        awvalid_q <= second_valid;
     end
 end
 
@@ -743,7 +888,7 @@ hold_reg #(
     .clk         (clk),
     .test_enable (test_enable),
     .load        (address_load),
-    .data        ({split_record ? {split_sum, 5'd0} : {split_sum[55:0], 8'd0}, split_length, split_port}),
+    .data        ({second_record ? {address_sum, 5'd0} : {address_sum[55:0], 8'd0}, second_length, second_port}),
     .value       ({awaddr_q, awlen_q, awid_q})
 );
 
@@ -771,12 +916,12 @@ end
 always @(posedge clk) begin
     if (read_issue) begin
         read_last <= (engine_rows == 4'd1);
-        read_bytes <= ((engine_rows == 4'd1) & (engine_length[4:0] != 5'd0)) ? {1'b0, engine_length[4:0]} : 6'd32;
+        read_bytes <= ((engine_rows == 4'd1) & (engine_length != 5'd0)) ? {1'b0, engine_length} : 6'd32;
     end
 end
 
 // write data queue
-wire data_push = read_valid | engine_push;
+wire data_push = read_valid | record_push;
 wire data_pull = (data_count != 2'd0) & (~wvalid_q | hm_wready);
 
 wire [255:0] data_in = read_valid ? {high_out, low_out} : (engine_kind == MARK_REL ? release_record : segment_record);
