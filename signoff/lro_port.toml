@@ -36,3 +36,51 @@ model = ["models/fakeram7_256x256.v"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
+
+[[timing.clock]]
+name = "mac_clk"
+modes = ["func_fast"]
+uncertainty_ns = [0.008, 0.0267]
+
+[[timing.clock]]
+name = "mac_clk"
+modes = ["func_slow"]
+uncertainty_ns = [0.008, 0.0466]
+
+[[timing.clock]]
+name = "mac_clk"
+modes = ["scan_shift"]
+uncertainty_ns = [0.008, 0.300]
+
+# partition budgets, derived from the top's in the specification, Budgets
+[[timing.port]]
+name = "mac_t*"
+modes = ["func_fast"]
+input_ns = [0.0, 0.4056]
+output_ns = [0.0, 0.3806]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "mac_t*"
+modes = ["func_slow"]
+input_ns = [0.0, 0.6706]
+output_ns = [0.0, 0.6456]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "up_*"
+modes = ["func_fast", "func_slow"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func_fast", "func_slow"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3

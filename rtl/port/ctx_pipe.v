@@ -29,6 +29,7 @@ module ctx_pipe #(
     output [255:0] seg_data,
     output         rel_valid,
     output [255:0] rel_data,
+    output         record_valid,
 
     output         st_segment,
     output         st_drop,
@@ -751,6 +752,7 @@ module ctx_pipe #(
     // E4: records, write-back
 
     reg          e4_seg;
+    reg          e4_record;
     reg          e4_drop;
     reg [2:0]    e4_reason;
     reg [31:0]   e4_wr_start;
@@ -780,10 +782,12 @@ module ctx_pipe #(
         if (rst) begin
             e4_live <= 1'b0;
             e4_seg <= 1'b0;
+            e4_record <= 1'b0;
             e4_rel <= 1'b0;
         end else begin
             e4_live <= e3_live;
             e4_seg <= seg3;
+            e4_record <= seg3 | rel_high;
             e4_rel <= rel;
         end
     end
@@ -864,6 +868,10 @@ module ctx_pipe #(
 
     assign rel_valid = e4_rel;
     assign rel_data = {rel_holes, 16'd0, rel_length, e4_rel_start, 10'd0, rel_count, e4_half_end, e4_rel_reason, 1'b0, flow4, 8'd0};
+
+    // either record, from a flip-flop of its own for the FIFO's write select;
+    // a release by a segment always comes with that segment's SEG
+    assign record_valid = e4_record;
 
     assign st_segment = kept4;
     assign st_drop = e4_seg & e4_drop;

@@ -209,6 +209,7 @@ wire         record_hold;
 wire         seg_valid;
 wire [255:0] seg_data;
 wire         rel_valid;
+wire         record_valid;
 wire [255:0] rel_data;
 wire         st_segment;
 wire         st_drop;
@@ -246,6 +247,7 @@ ctx_pipe #(
     .seg_data(seg_data),
     .rel_valid(rel_valid),
     .rel_data(rel_data),
+    .record_valid(record_valid),
     .st_segment(st_segment),
     .st_drop(st_drop),
     .st_bytes(st_bytes),
@@ -274,6 +276,7 @@ up_pack u_up_pack (
     .seg_data(seg_data),
     .rel_valid(rel_valid),
     .rel_data(rel_data),
+    .record_valid(record_valid),
     .record_hold(record_hold),
     .tick(tick),
     .up_valid(up_valid),

@@ -124,7 +124,6 @@ reg          s2_hdr_keep;
 reg          s2_odd;
 reg          s2_pc;
 reg          s2_pf;
-reg  [1:0]   s2_count;
 reg          s2_triple;
 reg          s2_first;
 reg          s2_last;
@@ -230,7 +229,6 @@ always @(posedge advance_clk) begin
     s2_odd <= s1_odd;
     s2_pc <= s1_pc;
     s2_pf <= s1_pf;
-    s2_count <= s1_count;
     s2_triple <= s1_triple;
     s2_first <= s1_first;
     s2_last <= s1_last;
@@ -258,10 +256,40 @@ wire [258:0] hdr_entry = {KIND_HDR, s2_hdr_last, header_word};
 wire [258:0] complete_entry = {KIND_PAY, s2_last & ~s2_pf, complete_word};
 wire [258:0] flush_entry = {KIND_PAY, 1'b1, flush_word};
 
-assign word0 = s2_second ? flush_entry : (s2_hdr ? hdr_entry : (s2_pc ? complete_entry : flush_entry));
-assign word1 = (s2_hdr & s2_pc) ? complete_entry : flush_entry;
-assign word_count = ~s2_valid ? 2'd0 : (s2_second ? 2'd1 : s2_count);
-assign word_ends_segment = s2_valid & s2_last & (s2_second | ~s2_triple);
+// The offer to the FIFO is kept in its own registers, set as stage 2 loads or
+// moves to its second cycle, so that the wide word selects start at a flip-flop.
+reg       offer_header;
+reg       offer_complete;
+reg       offer_pair;
+reg [1:0] offer_count;
+reg       offer_ends;
+
+always @(posedge clk) begin
+    if (rst) begin
+        offer_header <= 1'b0;
+        offer_complete <= 1'b0;
+        offer_pair <= 1'b0;
+        offer_count <= 2'd0;
+        offer_ends <= 1'b0;
+    end else if (s2_done) begin
+        offer_header <= s1_valid & s1_hdr;
+        offer_complete <= s1_valid & ~s1_hdr & s1_pc;
+        offer_pair <= s1_valid & s1_hdr & s1_pc;
+        offer_count <= s1_valid ? s1_count : 2'd0;
+        offer_ends <= s1_valid & s1_last & ~s1_triple;
+    end else if (words_taken) begin
+        offer_header <= 1'b0;
+        offer_complete <= 1'b0;
+        offer_pair <= 1'b0;
+        offer_count <= 2'd1;
+        offer_ends <= s2_last;
+    end
+end
+
+assign word0 = offer_header ? hdr_entry : (offer_complete ? complete_entry : flush_entry);
+assign word1 = offer_pair ? complete_entry : flush_entry;
+assign word_count = offer_count;
+assign word_ends_segment = offer_ends;
 
 // beat retired
 wire       retire = s2_valid & s2_done;

@@ -18,6 +18,7 @@ module up_pack #(
     input  [255:0] seg_data,
     input          rel_valid,
     input  [255:0] rel_data,
+    input          record_valid,
     output         record_hold,
     output         tick,
     output         up_valid,
@@ -126,7 +127,7 @@ reg  [255:0] queue_seg;
 reg  [255:0] queue_rel;
 
 wire [1:0] queue_count = {1'b0, queue_valid0} + {1'b0, queue_valid1};
-wire       arriving = seg_valid | rel_valid;
+wire       arriving = record_valid;
 wire       forced = queue_valid0 & arriving;
 
 // credits: entries neither written nor kept for records. Each segment end keeps two
