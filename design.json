@@ -1,35 +1,41 @@
 {
   "top": "lro_top",
   "files": [
-    "rtl/common/sync_bit.v",
-    "rtl/common/sync_gray.v",
+    "rtl/common/clk_gate.v",
     "rtl/common/clk_inv.v",
     "rtl/common/clk_inv_pair.v",
     "rtl/common/clk_nand2.v",
     "rtl/common/clk_scan_mux.v",
-    "rtl/common/clk_gate.v",
     "rtl/common/ring_stop.v",
+    "rtl/common/sync_bit.v",
+    "rtl/common/sync_gray.v",
     "rtl/mem/rf_64x64.v",
     "rtl/mem/sram_256x256.v",
     "rtl/mem/sram_256x128.v",
     "rtl/port/clk_sel.v",
+    "rtl/port/ctx_pipe.v",
+    "rtl/port/ctx_store.v",
+    "rtl/port/ctx_timer.v",
+    "rtl/port/lro_port.v",
     "rtl/port/port_ingress.v",
     "rtl/port/port_split.v",
-    "rtl/port/ctx_timer.v",
-    "rtl/port/ctx_store.v",
-    "rtl/port/ctx_pipe.v",
-    "rtl/port/up_pack.v",
     "rtl/port/port_stats.v",
     "rtl/port/ring_node.v",
-    "rtl/port/lro_port.v",
-    "rtl/top/stage_wr.v",
-    "rtl/top/lane_stage.v",
-    "rtl/top/drain_lane.v",
-    "rtl/top/drain_buf.v",
+    "rtl/port/up_pack.v",
     "rtl/top/axi_wr.v",
+    "rtl/top/beat_strobe.v",
+    "rtl/top/chunk_flags.v",
+    "rtl/top/chunk_increment.v",
+    "rtl/top/config_field.v",
+    "rtl/top/drain_buf.v",
+    "rtl/top/drain_lane.v",
+    "rtl/top/hold_reg.v",
+    "rtl/top/lane_stage.v",
+    "rtl/top/lro_top.v",
     "rtl/top/ring_wr.v",
-    "rtl/top/top_regs.v",
-    "rtl/top/lro_top.v"
+    "rtl/top/round_robin.v",
+    "rtl/top/stage_wr.v",
+    "rtl/top/top_regs.v"
   ],
   "inc": [],
   "clocks": [

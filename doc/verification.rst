@@ -95,6 +95,9 @@ The scoreboard makes these checks as the writes happen.
   rising edge of ``mac<p>_clk`` falls on a rising edge of ``port_a_clk`` or
   ``port_b_clk`` (cells have no delay in these simulations), and a script can
   check the period of its forwarded clock.
+* When a run is over, ``scan_mode`` is raised while ``scan_clk`` is low, and
+  every ``mac<p>_clk`` must then rise with each of the next four rising
+  edges of ``scan_clk`` and at no other time.
 
 At the end of a run every expected record and range has been seen, every
 injected error response was used, and the final host memory holds the last
@@ -140,27 +143,35 @@ Run                What it covers                                            Fin
                    then 0), a reused flow opened at a new sequence number
                    with drops on the closed flow, five holes, OPEN with
                    one half held, R5 pure ACKs and duplicates, R6
-                   back-to-back one-beat segments of one flow and the
-                   stated bursts from an idle port, R4
+                   back-to-back one-beat segments of one flow, R4
                    over-length and R11 out-of-range flows, R2 halves
                    returned late with a written burst that wraps the
                    window. Full configuration with bit patterns in every
-                   window and ring base.
-``review_b``       heavy stalls and response latency on all three masters,    R3, R12
+                   window and ring base, and window bases on ports 0 and 3
+                   that make the flow index carry through the masters'
+                   address adders.
+``review_b``       heavy stalls and response latency on all three masters,    R3, R6, R12
                    an error response on a payload write and on a header
                    write with the STATUS register read and cleared, header
                    and completion rings of four entries consumed late,
                    sequence numbers wrapping at 2^32, OPEN and RETURN
-                   commands of the host landing between segments of their
-                   flow, and several review scenarios again on other ports
-                   and masters
+                   commands of the host landing between two-beat segments
+                   of their flow, one-beat segments from an idle port that
+                   each meet the merge of the segment one ahead (growth, a
+                   new hole, a hole filled in two parts, holes that move
+                   down), an over-length segment between segments of an
+                   open flow, R6 stated bursts from an idle port under
+                   heavy stalls, and several review scenarios again on
+                   other ports and masters
 ``random``         random segments, holes, duplicates, ACKs, flushes and      all of the above
-                   returns on every port, with stalls
-``flows``          all 64 flows of one port opened and timed out together,    R1, R2, timeouts
-                   their releases taken in any order but none before its
-                   TIMEOUT, and back-to-back random segments near the half
-                   ends of two flows on each other port, so that releases,
-                   holes and late fills meet the merge bypass
+                   returns on every port, with stalls, then segments that
+                   cover holes in part with a flush after each round
+``flows``          all 64 flows of one port on ``port_b_clk`` opened and      R1, R2, timeouts
+                   timed out together with ``TIMEOUT`` 4, their releases
+                   taken in any order but none before ``TIMEOUT`` and all
+                   within 8 us, and back-to-back random segments near the
+                   half ends of two flows on each other port, so that
+                   releases, holes and late fills meet the merge bypass
 =================  ========================================================  ====================
 
 Every run also starts from all resets together, and every run checks all

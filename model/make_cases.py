@@ -143,13 +143,15 @@ def late_fill(case, port):
     case.counters(port, port, ["LATE", "DUPLICATES"])
 
 
-def straddle(case, port):
+def straddle(case, port, cut=False):
     """A lost segment straddles the half end; its retransmission is split, then R7."""
     flow = 9
     start = 0x7FFF0000 + HALF - 2000
     end = (start - start % HALF + HALF) & MASK32
     case.open_flow(port, port, flow, start)
     case.seg(port, flow, start, 1000)
+    if cut:
+        case.seg(port, flow, start + 1000, 0, length=4500)
     case.seg(port, flow, start + 3000, 1000)
     case.idle(port)
     case.seg(port, flow, start + 1000, 2000)
@@ -191,7 +193,7 @@ def timeouts(case, port):
     case.idle(port)
 
     case.seg(port, flow, end + 500, 400)
-    case.wait_ns(port, 3500)
+    case.wait_ns(port, 2500)
     case.command(port, port, FLUSH, flow)
     case.idle(port)
     case.counters(port, port, ["TIMEOUTS"])
@@ -354,20 +356,71 @@ def commands_in_stream(case, port, streaming, commands_done):
     case.idle(port)
     case.command(port, port, FLUSH, flow)
     case.idle(port)
+    case.wr(port, port + 1, REG_CMD_SEQ, 0x00700000 + 4500)
     case.flag_set(port, streaming)
     for index in range(300):
-        case.seg(port, flow, block_start(start) + 32 * (index % 120) + 8, 8, hdr=0)
+        case.seg(port, flow, block_start(start) + 32 * (index % 120) + 8, 24, hdr=0)
     case.flag_wait(port, commands_done)
     case.idle(port)
 
 
 def host_commands(case, port, streaming, commands_done):
     case.flag_wait(MAIN, streaming)
-    case.wr(MAIN, port + 1, REG_CMD_SEQ, 0x00700000 + 4500)
     for index in range(3):
         case.command(MAIN, port, OPEN, 30)
         case.command(MAIN, port, RETURN, 30, half=index & 1)
     case.flag_set(MAIN, commands_done)
+
+
+def hole_parts(case, port, flow=22):
+    """Segments that cover holes in part, each round flushed so that its release lists the holes."""
+    shadow = Partition(port)
+    base = 0x00E00000 + 64
+    case.open_flow(port, port, flow, base)
+    shadow.cmd_seq = base
+    shadow.command(OPEN, flow)
+    rounds = [
+        [(100, 450), (720, 30)],
+        [(250, 100), (150, 400)],
+    ]
+    for fills in rounds:
+        base = shadow.flows[flow].base
+        for offset, size in [(0, 100), (200, 100), (400, 100), (600, 100), (800, 100)] + fills:
+            shadow.segment(flow, base + offset, 20, 20 + size)
+            case.seg(port, flow, base + offset, size, hdr=20)
+        case.idle(port)
+        case.command(port, port, FLUSH, flow)
+        shadow.command(FLUSH, flow)
+    case.idle(port)
+
+
+def ahead_growth(case, port):
+    """One-beat segments from an idle port, so that each meets the merge of the one ahead of it."""
+    flow = 23
+    shadow = Partition(port)
+    base = 0x00F00000 + 32
+    case.open_flow(port, port, flow, base)
+    shadow.cmd_seq = base
+    shadow.command(OPEN, flow)
+    rounds = [
+        [(72, 8), (80, 8), (40, 4), (44, 4)],
+        [(8, 2), (10, 3), (24, 4), (26, 4), (72, 16), (90, 6)],
+        [(8, 8), (24, 2)],
+    ]
+    for fills in rounds:
+        base = shadow.flows[flow].base
+        for offset in (0, 16, 32, 48, 64):
+            shadow.segment(flow, base + offset, 0, 8)
+            case.seg(port, flow, base + offset, 8, hdr=0)
+        case.idle(port)
+        case.wait(port, 100)
+        for offset, size in fills:
+            shadow.segment(flow, base + offset, 0, size)
+            case.seg(port, flow, base + offset, size, hdr=0)
+        case.idle(port)
+        case.command(port, port, FLUSH, flow)
+        shadow.command(FLUSH, flow)
+    case.idle(port)
 
 
 def limits(case, port):
@@ -485,12 +538,16 @@ def error_responses(case, port, master_error):
 
 def registers(case):
     """Full configuration with bit patterns, read-back, IDs, unlisted addresses, raw hops."""
+    # the flow index carries through every lower address chunk of the masters' adders,
+    # up to a chunk that is all ones but for one bit
+    carried = {0: (0xFFFF0000, 0x005FFFFF), 3: (0xFFFF0000, 0x00000077)}
     for port in range(PORTS):
-        case.top_wr(MAIN, port, "WIN_LO", (0x5A5A0000 ^ (port << 16)) & 0xFFFF0000)
+        window = carried.get(port, ((0x5A5A0000 ^ (port << 16)) & 0xFFFF0000, 0xA5 ^ port))
+        case.top_wr(MAIN, port, "WIN_LO", window[0])
         case.top_wr(MAIN, port, "HDR_LO", 0x12345600 ^ (port << 20))
         case.top_wr(MAIN, port, "CPL_LO", 0x8765A320 ^ (port << 20))
         if port in (0, 3, 7):
-            case.top_wr(MAIN, port, "WIN_HI", 0xA5 ^ port)
+            case.top_wr(MAIN, port, "WIN_HI", window[1])
             case.top_wr(MAIN, port, "HDR_HI", 0x3C ^ port)
             case.top_wr(MAIN, port, "CPL_HI", 0xC3 ^ port)
     case.top_wr(MAIN, 3, "HDR_SIZE", 9)
@@ -883,6 +940,8 @@ def random_run(name, seed, rounds):
             shadow.segment(flow, seq, hdr, hdr + size)
             case.seg(port, flow, seq, size, hdr=hdr, flags=SEG_GAPS if rng.random() < 0.3 else 0)
         case.idle(port)
+        if port == 3:
+            hole_parts(case, port, min(set(range(FLOWS)) - set(flows)))
         if port in (2, 5):
             case.counters(port, port, ["SEGMENTS", "BYTES", "DROPS", "TRIMMED", "DUPLICATES",
                                        "LATE", "RELEASES"])
@@ -891,12 +950,13 @@ def random_run(name, seed, rounds):
 
 
 def all_flows(case, port):
-    """Every flow of a port opens an aggregate in each half and times out with the others."""
+    """All flows of a port on port_b_clk open an aggregate in each half and time out together."""
     node = port + 1
     end = 0x00900000 + HALF
+    case.wr(port, node, REG_CTRL, 1)
     case.top_wr(port, port, "HDR_SIZE", 10)
     case.top_wr(port, port, "CPL_SIZE", 10)
-    case.wr(port, node, REG_TIMEOUT, 3)
+    case.wr(port, node, REG_TIMEOUT, 4)
     case.wr(port, node, REG_CMD_SEQ, end - 30)
     for flow in range(FLOWS):
         case.command(port, port, OPEN, flow)
@@ -905,7 +965,7 @@ def all_flows(case, port):
     case.op(port, "mark")
     for flow in range(FLOWS):
         case.seg(port, flow, end - 10, 40, hdr=20)
-    case.op(port, "timeout_all", 3000, 8000)
+    case.op(port, "timeout_all", 4000, 8000)
     case.counters(port, port, ["TIMEOUTS"])
 
 
@@ -962,18 +1022,18 @@ def build_cases():
         line_rate("workload", False, 96),
         line_rate("slow", True, 40),
         review("review_a", 41, {0: [late_fill], 1: [straddle], 2: [timeouts], 3: [reuse],
-                                4: [acks], 5: [short_burst, stated_bursts], 6: [limits],
+                                4: [acks], 5: [short_burst], 6: [limits],
                                 7: [halves]},
                light, full_registers=True,
                extra=lambda c: (c.top_wr(MAIN, 5, "HDR_SIZE", 10),
                                 c.top_wr(MAIN, 5, "CPL_SIZE", 10))),
         review("review_b", 43,
-               {0: [lambda c, p: error_responses(c, p, "payload"), wrap],
+               {0: [lambda c, p: error_responses(c, p, "payload"), wrap, ahead_growth],
                 1: [ring_full],
-                2: [straddle],
+                2: [lambda c, p: straddle(c, p, cut=True)],
                 3: [lambda c, p: error_responses(c, p, "header"), limits],
                 4: [short_burst, lambda c, p: commands_in_stream(c, p, 250, 251)],
-                5: [acks],
+                5: [acks, stated_bursts],
                 6: [reuse],
                 7: [wrap]},
                heavy,
@@ -986,8 +1046,9 @@ def build_cases():
         reset_sweep(),
         rate_switch(),
         random_run("random", 57, 30),
-        review("flows", 61, dict([(0, [all_flows])] +
-                                 [(port, [lambda c, p: stress(c, p, 220)]) for port in range(1, PORTS)]),
+        review("flows", 61,
+               dict([(port, [lambda c, p: stress(c, p, 220)]) for port in range(PORTS - 1)]
+                    + [(PORTS - 1, [all_flows])]),
                [(15, 15, 0, 20), (15, 15, 0, 20), (10, 10, 0, 15)]),
     ]
 
@@ -998,6 +1059,7 @@ def main():
                                                       "cases"))
     parser.add_argument("--only", nargs="*")
     arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
     for case in build_cases():
         if arguments.only and case.name not in arguments.only:
             continue

@@ -249,7 +249,7 @@ module lro_mac #(
 
   // clock pulses and outputs that must hold during reset
   always @(clk) begin
-    if (started && $realtime - last_edge < 0.4435)
+    if (started && !scan_phase && $realtime - last_edge < 0.4435)
       fail($sformatf("mac%0d_clk pulse of %0.3f ns", PORT, $realtime - last_edge));
     if (clk) begin
       period = $realtime - last_rise;
@@ -263,7 +263,7 @@ module lro_mac #(
   always @(posedge port_b_clk) source_b_rise = $realtime;
 
   always @(negedge clk) begin
-    if (started && last_rise != source_a_rise && last_rise != source_b_rise)
+    if (started && !scan_phase && last_rise != source_a_rise && last_rise != source_b_rise)
       fail($sformatf("mac%0d_clk rose at %0.3f ns with neither port clock", PORT, last_rise));
     port_reset_cycles = in_reset(PORT) ? port_reset_cycles + 1 : 0;
     core_reset_cycles = in_reset(LINE_CORE) ? core_reset_cycles + 1 : 0;

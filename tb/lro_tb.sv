@@ -354,6 +354,30 @@ module lro_tb;
     started = 1;
   end
 
+  // in scan mode every port tree runs on scan_clk
+  int scan_rises [PORTS] = '{default: 0};
+
+  for (genvar port = 0; port < PORTS; port++) begin : scan_follow
+    always @(posedge mac_clk[port])
+      if (scan_phase) begin
+        scan_rises[port]++;
+        if (scan_clk !== 1'b1)
+          fail($sformatf("mac%0d_clk rose without scan_clk in scan mode", port));
+      end
+  end
+
+  // scan_mode is static, so it is raised only once the run is over, while scan_clk is low
+  task automatic scan_check();
+    @(negedge scan_clk);
+    scan_phase = 1;
+    scan_mode = 1;
+    repeat (4) @(negedge scan_clk);
+    for (int port = 0; port < PORTS; port++)
+      if (scan_rises[port] != 4)
+        fail($sformatf("mac%0d_clk rose %0d times in four scan_clk cycles of scan mode", port,
+                       scan_rises[port]));
+  endtask
+
   // watchdog
   initial begin
     #1;
@@ -391,6 +415,7 @@ module lro_tb;
     end
     $display("case %s: %0d payload writes and records, %0d ring accesses from ports, %0.1f us",
              case_name, board.writes, host.served, $realtime / 1000.0);
+    scan_check();
     if (!failed) $display("BENCH PASS");
     $finish;
   end

@@ -57,6 +57,7 @@ package lro_tb_pkg;
   bit loaded = 0;
   bit started = 0;
   bit failed = 0;
+  bit scan_phase = 0;
 
   // reset requests from scripts, counted so that pulses may overlap
   int reset_hold [LINES] = '{default: 1};
