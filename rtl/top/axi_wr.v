@@ -55,13 +55,12 @@ reg  [1:0]   queue_head;
 reg  [1:0]   queue_tail;
 reg  [2:0]   queue_count;
 reg          sum_valid;
-wire [40:0]  sum_high;
+wire [3:0]   sum_select;
 wire [5:0]   sum_below;
 wire [6:0]   sum_low;
 wire         sum_carry;
 wire [9:0]   sum_block;
 wire         sum_length;
-wire [1:0]   sum_port;
 reg          awvalid_q;
 wire [63:0]  awaddr_q;
 wire         awlen_q;
@@ -85,11 +84,18 @@ wire        head_last = (head_half == head_stop[6]);
 wire load = ~wvalid_q | wready;
 wire beat = active & load;
 wire finish = beat & head_last;
-wire near_left = (finish & ~source) ? near_ready_next : near_ready;
-wire far_left = (finish & source) ? far_ready_next : far_ready;
 wire address_room = (queue_count < ADDRESS_DEPTH - 1);
-wire choose = (~active | finish) & address_room & (near_left | far_left);
-wire choice = far_left & (prefer | ~near_left);
+
+// next burst, worked out for a burst finishing in this cycle and for none,
+// so that wready only selects between them
+wire near_after = source ? near_ready : near_ready_next;
+wire far_after = source ? far_ready_next : far_ready;
+wire choose_idle = ~active & address_room & (near_ready | far_ready);
+wire choice_idle = far_ready & (prefer | ~near_ready);
+wire choose_done = address_room & (near_after | far_after);
+wire choice_done = far_after & (prefer | ~near_after);
+wire choose = finish ? choose_done : choose_idle;
+wire choice = finish ? choice_done : choice_idle;
 
 // byte strobes of the head beat of each buffer, chosen after they are formed
 wire [63:0] near_strobe;
@@ -152,7 +158,7 @@ end
 
 // address queue, written at the first beat so that addresses keep the data order
 wire push = beat & head_first;
-wire pull = (queue_count != 3'd0) & (~sum_valid | ~awvalid_q | awready);
+wire pull;
 
 genvar q;
 generate
@@ -181,7 +187,7 @@ always @(posedge clk) begin
     end
 end
 
-// window base plus flow
+// head of the queue, registered with its port as a one-hot code
 reg  [19:0] queue_entry;
 integer a;
 always @(*) begin
@@ -190,48 +196,87 @@ always @(*) begin
         queue_entry = queue_entry | (queue[20 * a +: 20] & {20{queue_head == a[1:0]}});
     end
 end
-wire [1:0]  entry_port = queue_entry[19:18];
-reg  [47:0] entry_window;
-integer w;
-always @(*) begin
-    entry_window = 48'd0;
-    for (w = 0; w < 4; w = w + 1) begin
-        entry_window = entry_window | (window[48 * w +: 48] & {48{entry_port == w[1:0]}});
-    end
-end
+
+reg          next_valid;
+wire [3:0]   next_select;
+wire [17:0]  next_entry;
+wire         address_load = sum_valid & (~awvalid_q | awready);
+wire         sum_load = next_valid & (~sum_valid | address_load);
+assign pull = (queue_count != 3'd0) & (~next_valid | sum_load);
 
 always @(posedge clk) begin
     if (rst) begin
+        next_valid <= 1'b0;
         sum_valid <= 1'b0;
-    end else if (pull) begin
-        sum_valid <= 1'b1;
-    end else if (~awvalid_q | awready) begin
-        sum_valid <= 1'b0;
+    end else begin
+        next_valid <= pull | (next_valid & ~sum_load);
+        sum_valid <= sum_load | (sum_valid & ~address_load);
     end
 end
 
-// The flow is added to the window base in two steps: the low seven bits and
-// their carry here, with the flags of the upper chunks, and the carry into
-// the upper bits by chunks as the address is loaded.
-wire [7:0] low_sum = {1'b0, entry_window[6:0]} + {1'b0, queue_entry[17:11]};
-wire [5:0] high_below;
-
-chunk_flags #(
-    .WIDTH (41)
-) u_high_flags (
-    .value (entry_window[47:7]),
-    .below (high_below)
-);
-
 hold_reg #(
-    .WIDTH (68)
-) u_sum (
+    .WIDTH (22)
+) u_next (
     .clk         (clk),
     .test_enable (test_enable),
     .load        (pull),
-    .data        ({entry_window[47:7], high_below, low_sum[6:0], low_sum[7], queue_entry[10:1], queue_entry[0], entry_port}),
-    .value       ({sum_high, sum_below, sum_low, sum_carry, sum_block, sum_length, sum_port})
+    .data        ({queue_entry[19:18] == 2'd3, queue_entry[19:18] == 2'd2, queue_entry[19:18] == 2'd1,
+                   queue_entry[19:18] == 2'd0, queue_entry[17:0]}),
+    .value       ({next_select, next_entry})
 );
+
+// Window base of the port. The flags of the upper chunks of each port's
+// window are formed from the window registers and only selected here.
+wire [23:0] window_below;
+
+genvar c;
+generate
+    for (c = 0; c < 4; c = c + 1) begin : window_chunks
+        chunk_flags #(
+            .WIDTH (41)
+        ) u_flags (
+            .value (window[48 * c + 7 +: 41]),
+            .below (window_below[6 * c +: 6])
+        );
+    end
+endgenerate
+
+reg  [47:0] entry_window;
+reg  [5:0]  entry_below;
+integer w;
+always @(*) begin
+    entry_window = 48'd0;
+    entry_below = 6'd0;
+    for (w = 0; w < 4; w = w + 1) begin
+        entry_window = entry_window | (window[48 * w +: 48] & {48{next_select[w]}});
+        entry_below = entry_below | (window_below[6 * w +: 6] & {6{next_select[w]}});
+    end
+end
+// The flow is added to the window base in two steps: the low seven bits and
+// their carry here, and the carry into the upper bits by chunks as the
+// address is loaded, where the upper bits are selected again from the
+// window registers.
+wire [7:0] low_sum = {1'b0, entry_window[6:0]} + {1'b0, next_entry[17:11]};
+
+hold_reg #(
+    .WIDTH (29)
+) u_sum (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .load        (sum_load),
+    .data        ({next_select, entry_below, low_sum[6:0], low_sum[7], next_entry[10:1], next_entry[0]}),
+    .value       ({sum_select, sum_below, sum_low, sum_carry, sum_block, sum_length})
+);
+
+reg  [40:0] sum_high;
+integer u;
+always @(*) begin
+    sum_high = 41'd0;
+    for (u = 0; u < 4; u = u + 1) begin
+        sum_high = sum_high | (window[48 * u + 7 +: 41] & {41{sum_select[u]}});
+    end
+end
+wire [1:0] sum_port = {sum_select[3] | sum_select[2], sum_select[3] | sum_select[1]};
 
 wire [40:0] high_sum;
 
@@ -257,7 +302,7 @@ hold_reg #(
 ) u_address (
     .clk         (clk),
     .test_enable (test_enable),
-    .load        (sum_valid & (~awvalid_q | awready)),
+    .load        (address_load),
     .data        ({high_sum, sum_low, sum_block, 6'd0, sum_length, 1'b0, sum_port[1], MASTER[0], sum_port[0]}),
     .value       ({awaddr_q, awlen_q, awid_q})
 );

@@ -3,11 +3,9 @@ module beat_strobe (
     output [63:0] strobe
 );
 
-wire       half = control[1];
-wire [6:0] start = control[15:9];
-wire [6:0] stop = control[31:25];
-wire [5:0] low_byte = (start[6] == half) ? start[5:0] : 6'd0;
-wire [5:0] high_byte = (stop[6] == half) ? stop[5:0] : 6'd63;
+// first and last written byte of the beat, resolved by the lane buffer
+wire [5:0] low_byte = control[14:9];
+wire [5:0] high_byte = control[30:25];
 
 genvar j;
 generate

@@ -22,7 +22,8 @@ module drain_buf #(
 
 localparam ENTRY_PAY = 2'd1;
 
-// lower entry: port, burst end, burst start, flow, half, upper present
+// lower entry: port, burst end with the last byte of the beat, burst start
+// with its first byte, flow, half, upper present
 wire [33*LOWER_SLOTS-1:0]  lower_control;
 wire [256*LOWER_SLOTS-1:0] lower_data;
 wire [256*UPPER_SLOTS-1:0] upper_data;
@@ -41,7 +42,16 @@ wire first_word = entry_control[2];
 wire final_word = entry_control[3];
 wire write_lower = payload & (~is_upper | first_word);
 wire write_upper = payload & is_upper;
-wire [32:0] control_in = {entry_port, entry_control[34:4], is_upper | has_upper};
+// The byte range of a beat is resolved as its word is written, so that the
+// master only compares lanes against it: the low bytes of start and stop
+// are kept as the first and last written byte of the beat.
+wire       half = entry_control[4];
+wire [6:0] start_low = entry_control[18:12];
+wire [6:0] stop_low = entry_control[34:28];
+wire [5:0] low_byte = (start_low[6] == half) ? start_low[5:0] : 6'd0;
+wire [5:0] high_byte = (stop_low[6] == half) ? stop_low[5:0] : 6'd63;
+wire [32:0] control_in = {entry_port, stop_low[6], high_byte, entry_control[27:19], start_low[6], low_byte,
+                          entry_control[11:4], is_upper | has_upper};
 
 // head of each bank, as an AND-OR over the slots
 reg  [32:0]  head;
@@ -65,7 +75,6 @@ always @(*) begin
 end
 
 wire head_upper_present = head[0];
-wire pop_last = pop & (head[1] == head[31]);
 
 // lower words, and placeholders for beats that hold only an upper word;
 // each slot has its own clock gate
@@ -144,11 +153,16 @@ always @(posedge clk) begin
 end
 
 // bursts whose every word is in the buffer
+wire [3:0] complete_in = complete + {3'd0, payload & final_word};
+wire [3:0] complete_out = complete_in - {3'd0, head[1] == head[31]};
+
 always @(posedge clk) begin
     if (rst) begin
         complete <= 4'd0;
+    end else if (pop) begin
+        complete <= complete_out;
     end else begin
-        complete <= complete + {3'd0, payload & final_word} - {3'd0, pop_last};
+        complete <= complete_in;
     end
 end
 

@@ -65,13 +65,13 @@ wire [7:0]  desc_payload_words [0:1];
 wire [7:0]  desc_header_length [0:1];
 wire [7:0]  desc_seq [0:1];
 wire [15:0] next_byte [0:1];
-wire [12:0] remaining [0:1];
+wire [12:0] count [0:1];
 wire [7:0]  next_row [0:1];
 reg  [7:0]  payload_base [0:1];
 
 // next burst of each port
 wire [6:0]  burst_end [0:1];
-wire [7:0]  burst_bytes [0:1];
+wire        burst_ends [0:1];
 wire        burst_two_beats [0:1];
 wire [1:0]  burst_words [0:1];
 wire [1:0]  burst_uppers [0:1];
@@ -114,10 +114,6 @@ reg         stage1_desc;
 reg         stage1_desc_port;
 reg         stage1_mark;
 reg         stage1_mark_port;
-reg  [1:0]  stage1_mark_kind;
-reg  [3:0]  stage1_mark_words;
-reg  [7:0]  stage1_mark_length;
-reg  [5:0]  stage1_mark_target;
 reg         stage2_valid;
 reg  [1:0]  stage2_kind;
 reg         stage2_port;
@@ -126,10 +122,6 @@ reg         stage2_desc;
 reg         stage2_desc_port;
 reg         stage2_mark;
 reg         stage2_mark_port;
-reg  [1:0]  stage2_mark_kind;
-reg  [3:0]  stage2_mark_words;
-reg  [7:0]  stage2_mark_length;
-reg  [5:0]  stage2_mark_target;
 reg         out_valid;
 reg  [1:0]  out_kind;
 reg         out_port;
@@ -155,6 +147,9 @@ wire [1:0] mark_take;
 // but the credit check and a mark's own burst. Burst candidates come from the
 // next state; a record taken in the last cycle is masked, since its state has
 // not moved yet. Header words keep four cycles apart through the TDM slot.
+// The port reset masks the candidates from its second cycle on; an
+// operation issued in its first cycle finds the port's pointers cleared
+// behind it and is harmless, like one issued just before.
 reg        header_slot;
 reg  [1:0] ready_header;
 reg  [1:0] ready_record;
@@ -183,16 +178,15 @@ generate
         assign want_header[i] = (header_pointer[i] != header_write[5 * i +: 5]) & ~slots_used[5];
         assign want_record[i] = record_pending[i] & ~dropped[i][record_pointer[i][3:0]];
         wire ready_next = (state[i] == CALC) | ((state[i] == READY) & ~burst_take[i]);
-        wire [5:0] bursts_open_next = bursts_open + {5'd0, burst_take[i]};
-        assign want_burst[i] = ready_next & ~bursts_open_next[5];
+        assign want_burst[i] = ready_next & ~bursts_open[5] & (bursts_open != 6'd31);
         assign want_desc[i] = (state[i] == IDLE) & (desc_pointer[i] != desc_write[5 * i +: 5]);
         assign want_mark[i] = (state[i] == MARK) & ~marks_open[3] & ~header_lead[7];
 
-        assign can_header[i] = ~flush[i] & header_slot & ready_header[i];
-        assign can_record[i] = ~flush[i] & ready_record[i] & ~took_record[i];
-        assign can_burst[i] = ~flush[i] & ready_burst[i] & lower_fits & upper_fits;
-        assign can_desc[i] = ~flush[i] & ready_desc[i];
-        assign can_mark[i] = ~flush[i] & ready_mark[i] & ~own_burst;
+        assign can_header[i] = header_slot & ready_header[i];
+        assign can_record[i] = ready_record[i] & ~took_record[i];
+        assign can_burst[i] = ready_burst[i] & lower_fits & upper_fits;
+        assign can_desc[i] = ready_desc[i];
+        assign can_mark[i] = ready_mark[i] & ~own_burst;
     end
 endgenerate
 
@@ -206,18 +200,18 @@ always @(posedge clk) begin
         ready_mark <= 2'b00;
     end else begin
         header_slot <= (phase == HEADER_PHASE - 2'd1);
-        ready_header <= want_header;
-        ready_record <= want_record;
-        ready_burst <= want_burst;
-        ready_desc <= want_desc & ~desc_take;
-        ready_mark <= want_mark & ~mark_take;
+        ready_header <= want_header & ~flush;
+        ready_record <= want_record & ~flush;
+        ready_burst <= want_burst & ~flush;
+        ready_desc <= want_desc & ~desc_take & ~flush;
+        ready_mark <= want_mark & ~mark_take & ~flush;
     end
 end
 
 // A descriptor fetch goes first on its SRAM. The main operation takes the
-// other: a header word in its TDM slot, else a burst in progress, a record or
-// a new burst. A header word or a descriptor fetch may come between the words
-// of a burst, since the lane buffer waits for a whole burst anyway. Every
+// other: a header word in its TDM slot, else a record, a burst in progress or
+// a new burst. A header word, a record or a descriptor fetch may come between
+// the words of a burst, since the lane buffer waits for a whole burst anyway. Every
 // choice is a one-hot select per port, so that no port number is decoded on
 // the way to the SRAM.
 assign desc_take[0] = can_desc[0] & (prefer | ~can_desc[1]);
@@ -227,16 +221,15 @@ wire [1:0] free = ~desc_take;
 wire [1:0] header_ok = can_header & free;
 wire [1:0] header_sel = {header_ok[1] & (prefer | ~header_ok[0]), header_ok[0] & (~prefer | ~header_ok[1])};
 wire pick_header = |header_ok;
-wire burst_free = burst_port ? free[1] : free[0];
-wire burst_next = burst_active & burst_free & ~pick_header;
-wire [1:0] next_sel = {burst_next & burst_port, burst_next & ~burst_port};
-wire main_idle = ~burst_active & ~pick_header;
 wire [1:0] record_ok = can_record & free;
-wire [1:0] record_sel = {record_ok[1] & (prefer | ~record_ok[0]), record_ok[0] & (~prefer | ~record_ok[1])} & {2{main_idle}};
-wire pick_record = main_idle & (|record_ok);
+wire [1:0] record_sel = {record_ok[1] & (prefer | ~record_ok[0]), record_ok[0] & (~prefer | ~record_ok[1])} & {2{~pick_header}};
+wire pick_record = ~pick_header & (|record_ok);
+wire burst_free = burst_port ? free[1] : free[0];
+wire burst_next = burst_active & burst_free & ~pick_header & ~pick_record;
+wire [1:0] next_sel = {burst_next & burst_port, burst_next & ~burst_port};
 wire [1:0] burst_ok = can_burst & free;
 wire [1:0] burst_sel = {burst_ok[1] & (prefer | ~burst_ok[0]), burst_ok[0] & (~prefer | ~burst_ok[1])}
-                       & {2{main_idle & ~(|record_ok)}};
+                       & {2{~burst_active & ~pick_header & ~(|record_ok)}};
 wire pick_burst = |burst_sel;
 wire [1:0] main_sel = header_sel | next_sel | record_sel | burst_sel;
 wire main_read = |main_sel;
@@ -329,17 +322,33 @@ always @(posedge clk) begin
     end
 end
 
-// Lane buffer credits follow the per-port takes.
-wire [3:0] lower_taken = ({4{burst_take[0]}} & (burst_two_beats[0] ? 4'd2 : 4'd1)) | ({4{burst_take[1]}} & (burst_two_beats[1] ? 4'd2 : 4'd1));
-wire [3:0] upper_taken = ({4{burst_take[0]}} & {2'd0, burst_uppers[0]}) | ({4{burst_take[1]}} & {2'd0, burst_uppers[1]});
+// Lane buffer credits: the count after a take of either port is worked out
+// ahead, and the take selects it.
+wire [3:0] lower_back = lower_credits + {3'd0, lower_credit};
+wire [3:0] upper_back = upper_credits + {3'd0, upper_credit};
+reg  [3:0] lower_left [0:1];
+reg  [3:0] upper_left [0:1];
+integer t;
+always @(*) begin
+    for (t = 0; t < 2; t = t + 1) begin
+        lower_left[t] = lower_back - (burst_two_beats[t] ? 4'd2 : 4'd1);
+        upper_left[t] = upper_back - {2'd0, burst_uppers[t]};
+    end
+end
 
 always @(posedge clk) begin
     if (rst) begin
         lower_credits <= LOWER_SLOTS;
         upper_credits <= UPPER_SLOTS;
+    end else if (burst_take[0]) begin
+        lower_credits <= lower_left[0];
+        upper_credits <= upper_left[0];
+    end else if (burst_take[1]) begin
+        lower_credits <= lower_left[1];
+        upper_credits <= upper_left[1];
     end else begin
-        lower_credits <= lower_credits - lower_taken + {3'd0, lower_credit};
-        upper_credits <= upper_credits - upper_taken + {3'd0, upper_credit};
+        lower_credits <= lower_back;
+        upper_credits <= upper_back;
     end
 end
 
@@ -388,9 +397,13 @@ generate
         wire [8:0] first_row = {1'b0, payload_base[i]} + {1'b0, offset[12:5]};
         wire [7:0] words_freed = desc_rel[i] ? 8'd0 : desc_payload_words[i];
         wire [8:0] base_after = {1'b0, payload_base[i]} + {1'b0, words_freed};
-        wire [7:0] room = 8'd128 - {1'b0, next_byte[i][6:0]};
-        wire [7:0] bytes = (remaining[i] < {5'd0, room}) ? remaining[i][7:0] : room;
-        wire [6:0] stop = next_byte[i][6:0] + bytes[6:0] - 7'd1;
+        // From LOAD on, the count holds the bytes left less one, so that the
+        // last byte of a burst is a plain sum with the start. A burst that
+        // does not end the segment runs to the 128-byte boundary.
+        wire [7:0] reach = {1'b0, next_byte[i][6:0]} + {1'b0, count[i][6:0]};
+        wire       ends = (count[i][12:7] == 6'd0) & ~reach[7];
+        wire [6:0] stop = ends ? reach[6:0] : 7'd127;
+        wire [5:0] count_high = reach[7] ? count[i][12:7] : count[i][12:7] - 6'd1;
         wire [1:0] first_word = next_byte[i][6:5];
         wire [1:0] last_word = stop[6:5];
         wire [1:0] words = last_word - first_word;
@@ -412,7 +425,7 @@ generate
                         end
                     end
                     LOAD: begin
-                        if (desc_rel[i] | desc_drop[i] | (remaining[i] == 13'd0)) begin
+                        if (desc_rel[i] | desc_drop[i] | (count[i] == 13'd0)) begin
                             state[i] <= MARK;
                         end else begin
                             state[i] <= CALC;
@@ -423,7 +436,7 @@ generate
                     end
                     READY: begin
                         if (taken_burst) begin
-                            state[i] <= (remaining[i] == {5'd0, burst_bytes[i]}) ? MARK : CALC;
+                            state[i] <= burst_ends[i] ? MARK : CALC;
                         end
                     end
                     MARK: begin
@@ -451,8 +464,16 @@ generate
         );
 
         // position in the written range
-        wire [15:0] byte_in = captured ? word[95:80] : next_byte[i] + {8'd0, burst_bytes[i]};
-        wire [12:0] remaining_in = captured ? (word[31] ? 13'd0 : word[124:112]) : remaining[i] - {5'd0, burst_bytes[i]};
+        reg  [28:0] position_in;
+        always @(*) begin
+            if (captured) begin
+                position_in = {word[95:80], word[31] ? 13'd0 : word[124:112]};
+            end else if (state[i] == LOAD) begin
+                position_in = {next_byte[i], count[i] - 13'd1};
+            end else begin
+                position_in = {next_byte[i][15:7] + 9'd1, 7'd0, count_high, reach[6:0]};
+            end
+        end
         wire [8:0]  row_in = (state[i] == LOAD) ? first_row : row_sum;
 
         hold_reg #(
@@ -460,9 +481,9 @@ generate
         ) u_position (
             .clk         (clk),
             .test_enable (test_enable),
-            .load        (captured | taken_burst),
-            .data        ({byte_in, remaining_in}),
-            .value       ({next_byte[i], remaining[i]})
+            .load        (captured | (state[i] == LOAD) | taken_burst),
+            .data        (position_in),
+            .value       ({next_byte[i], count[i]})
         );
 
         hold_reg #(
@@ -477,14 +498,14 @@ generate
 
         // next burst
         hold_reg #(
-            .WIDTH (20)
+            .WIDTH (13)
         ) u_next (
             .clk         (clk),
             .test_enable (test_enable),
             .load        (state[i] == CALC),
-            .data        ({words, stop, bytes, stop[6] ^ next_byte[i][6],
+            .data        ({words, stop, ends, stop[6] ^ next_byte[i][6],
                            {1'b0, (first_word <= 2'd1) & (last_word >= 2'd1)} + {1'b0, last_word == 2'd3}}),
-            .value       ({burst_words[i], burst_end[i], burst_bytes[i], burst_two_beats[i], burst_uppers[i]})
+            .value       ({burst_words[i], burst_end[i], burst_ends[i], burst_two_beats[i], burst_uppers[i]})
         );
 
         // payload ring base
@@ -585,7 +606,11 @@ generate
 endgenerate
 
 // mark fields of the chosen port
-wire [1:0] pick_mark_kind = desc_rel[mark_port_pick] ? MARK_REL : (desc_drop[mark_port_pick] ? MARK_DROP : MARK_SEG);
+// The fields of a mark are read from its port as it leaves the lane: the
+// port's descriptor and burst count stay put until its next descriptor is
+// captured, at least two cycles later.
+wire       out_port_pick = stage2_mark_port;
+wire [1:0] out_kind_pick = desc_rel[out_port_pick] ? MARK_REL : (desc_drop[out_port_pick] ? MARK_DROP : MARK_SEG);
 
 // stage 1: SRAM request
 always @(posedge clk) begin
@@ -610,10 +635,6 @@ always @(posedge clk) begin
     stage1_control <= main_control;
     stage1_desc_port <= desc_port;
     stage1_mark_port <= mark_port_pick;
-    stage1_mark_kind <= pick_mark_kind;
-    stage1_mark_words <= desc_header_words[mark_port_pick];
-    stage1_mark_length <= desc_header_length[mark_port_pick];
-    stage1_mark_target <= bursts_started[mark_port_pick];
 end
 
 // stage 2: SRAM access
@@ -635,10 +656,6 @@ always @(posedge clk) begin
     stage2_control <= stage1_control;
     stage2_desc_port <= stage1_desc_port;
     stage2_mark_port <= stage1_mark_port;
-    stage2_mark_kind <= stage1_mark_kind;
-    stage2_mark_words <= stage1_mark_words;
-    stage2_mark_length <= stage1_mark_length;
-    stage2_mark_target <= stage1_mark_target;
 end
 
 // lane output register
@@ -658,10 +675,10 @@ always @(posedge clk) begin
     out_control <= stage2_control;
     out_data <= stage2_port ? read_data[511:256] : read_data[255:0];
     out_mark_port <= stage2_mark_port;
-    out_mark_kind <= stage2_mark_kind;
-    out_mark_words <= stage2_mark_words;
-    out_mark_length <= stage2_mark_length;
-    out_mark_target <= stage2_mark_target;
+    out_mark_kind <= out_kind_pick;
+    out_mark_words <= desc_header_words[out_port_pick];
+    out_mark_length <= desc_header_length[out_port_pick];
+    out_mark_target <= bursts_started[out_port_pick];
 end
 
 assign read_next = read_request;

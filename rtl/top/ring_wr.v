@@ -70,6 +70,8 @@ reg  [15:0]  completion_index [0:7];
 reg  [15:0]  record_index [0:7];
 reg          header_room [0:7];
 reg          completion_room [0:7];
+reg          header_spare [0:7];
+reg          completion_spare [0:7];
 reg          header_step_q [0:7];
 reg          header_moved_q [0:7];
 reg          completion_step_q [0:7];
@@ -105,9 +107,12 @@ reg  [7:0]   taken_last;
 reg  [7:0]   header_turn;
 reg  [3:0]   record_turn;
 reg          last_record;
+reg  [1:0]   header_count;
 
 // write engine
-reg          engine_busy;
+reg          engine_reading;
+reg          engine_pushing;
+reg          engine_last;
 wire         engine_record;
 wire [2:0]   engine_port;
 wire [1:0]   engine_lane;
@@ -124,6 +129,7 @@ reg  [7:0]   header_busy;
 
 // header reads in flight and the write data queue
 reg          read_valid;
+reg          read_landing;
 reg          read_last;
 reg  [5:0]   read_bytes;
 wire [256*DATA_DEPTH-1:0] data_queue;
@@ -134,6 +140,7 @@ reg  [1:0]   data_count;
 
 // write addresses
 reg  [1:0]   address_count;
+reg          address_staged;
 
 // AXI outputs
 reg          awvalid_q;
@@ -145,6 +152,9 @@ reg  [255:0] wdata_q;
 reg  [31:0]  wstrb_q;
 reg          wlast_q;
 reg          bready_q;
+reg          answer_valid;
+reg  [2:0]   answer_port;
+reg          answer_error;
 // header words from the lanes, one lane a cycle by the lanes' TDM phases
 wire [3:0] header_entry;
 genvar k;
@@ -191,10 +201,13 @@ end
 // header SRAM pair: low and high halves of each header word
 // The engine reads a header a row a cycle, or writes a record in one cycle,
 // while the write data queue has room.
-wire data_room = ({1'b0, data_count} + {2'b0, read_valid}) < DATA_DEPTH;
-wire read_issue = engine_busy & ~engine_record & ~header_write & data_room;
-wire read_final = read_issue & (engine_rows == 4'd1);
-wire record_push = engine_busy & engine_record & ~read_valid & data_room;
+// The engine's control runs on its own small registers: a copy of the read
+// landing flag, the last-row flag and the kind of the job in progress, away
+// from the wide loads of the data path.
+wire data_room = (data_count == 2'd0) | (data_count == 2'd1) | ((data_count == 2'd2) & ~read_landing);
+wire read_issue = engine_reading & ~header_write & data_room;
+wire read_final = read_issue & engine_last;
+wire record_push = engine_pushing & ~read_landing & data_room;
 wire [7:0] read_row = {engine_port, engine_slot};
 wire [127:0] low_out;
 wire [127:0] high_out;
@@ -220,8 +233,8 @@ sram_256x128 u_header_high (
 // The engine takes the held grant as it comes free. Its address goes to the
 // address queue, so the engine never waits for the address channel.
 wire engine_finish = read_final | record_push;
-wire engine_free = ~engine_busy | engine_finish;
-wire address_space = (address_count != ADDRESS_DEPTH);
+wire engine_free = (~engine_reading & ~engine_pushing) | engine_finish;
+wire address_space = ({1'b0, address_count} + {2'b0, address_staged}) < ADDRESS_DEPTH;
 reg  granted_flush;
 integer f;
 always @(*) begin
@@ -236,10 +249,11 @@ wire take_header = take & ~grant_record;
 wire take_record = take & grant_record;
 
 // Arbitration by round robin within records and within headers, from
-// registered requests. The winner is held until the engine takes it. Jobs
-// follow the kind of the last job taken while there are both, so that a
-// record does not wait behind the last header row. The port held and the
-// port taken in the last cycle are left out while their state moves.
+// registered requests. The winner is held until the engine takes it. While
+// both kinds wait, jobs follow the kind of the last job taken, so that a
+// record does not wait behind the last header row, but a record goes next
+// after three headers in a row. The port held and the port taken in the last
+// cycle are left out while their state moves.
 wire [7:0] header_candidate;
 wire [3:0] record_candidate;
 wire [7:0] fetch_want;
@@ -288,14 +302,19 @@ end
 
 wire any_record = |record_candidate;
 wire any_header = |header_candidate;
+
+// The next grant follows the kind of the held one, which is taken before it,
+// so that only the load depends on the take.
+wire follow_record = grant_valid ? grant_record : last_record;
+wire header_long = grant_valid ? (~grant_record & header_count[1]) : (header_count == 2'd3);
+wire pick_record = any_record & (follow_record | header_long | ~any_header);
 wire choose = ~grant_valid | take | granted_flush;
-wire follow_record = take ? grant_record : last_record;
-wire pick_record = any_record & (follow_record | ~any_header);
 
 always @(posedge clk) begin
     if (rst) begin
         grant_valid <= 1'b0;
         last_record <= 1'b0;
+        header_count <= 2'd0;
         taken_last <= 8'd0;
         header_turn <= 8'd0;
         record_turn <= 4'd0;
@@ -306,6 +325,11 @@ always @(posedge clk) begin
         end
         if (take) begin
             last_record <= grant_record;
+            if (grant_record) begin
+                header_count <= 2'd0;
+            end else if (header_count != 2'd3) begin
+                header_count <= header_count + 2'd1;
+            end
         end
         if (take_header) begin
             header_turn <= header_passed;
@@ -323,6 +347,7 @@ always @(posedge clk) begin
         grant_lane <= lane_choice;
     end
 end
+
 // per-port state
 wire [65:0] port_job [0:7];
 genvar p;
@@ -358,9 +383,10 @@ generate
         wire [4:0]  master_open = master_issued[p] - master_retired[p];
         wire        header_grant = take_header & grant_port[p];
         wire        record_grant = take_record & grant_port[p];
-        wire        header_moved = header_step_q[p] | header_moved_q[p];
-        wire        completion_moved = completion_step_q[p] | completion_moved_q[p];
-        wire        seg_ready = (header_kind == MARK_SEG) & header_room[p] & ~header_moved;
+        wire        header_space = (~header_step_q[p] & ~header_moved_q[p] & header_room[p])
+                                   | ((header_step_q[p] ^ header_moved_q[p]) & header_spare[p]);
+        wire        completion_space = ~completion_step_q[p] & (completion_moved_q[p] ? completion_spare[p] : completion_room[p]);
+        wire        seg_ready = (header_kind == MARK_SEG) & ~header_taken[p] & header_space;
         wire        step_drop = header_pending & (header_kind == MARK_DROP) & ~engine_here;
         wire        step_rel = header_pending & (header_kind == MARK_REL);
         wire        step_empty = header_pending & seg_ready & (header_words == 4'd0);
@@ -368,13 +394,12 @@ generate
         wire        pop_drop = head_done & (head_kind_here == MARK_DROP);
         wire        head_retired = (payload_retired[p] == head_burst) & (master_retired[p] == head_master);
         wire        lane_busy = record_valid[LANE] | record_fetch[LANE] | request_q[2 * LANE] | request_q[2 * LANE + 1];
-        wire        fetch_ready = head_done & (head_kind_here != MARK_DROP) & head_retired & completion_room[p]
-                                  & ~completion_moved & ~lane_busy;
+        wire        fetch_ready = head_done & (head_kind_here != MARK_DROP) & head_retired & completion_space & ~lane_busy;
         wire        payload_in = (payload0_valid & (payload0_port == p)) | (payload1_valid & (payload1_port == p));
         wire        payload_bad = (payload0_valid & (payload0_port == p) & payload0_error)
                                   | (payload1_valid & (payload1_port == p) & payload1_error);
-        wire        master_in = hm_bvalid & bready_q & (hm_bid[2:0] == p);
-        wire        master_bad = master_in & (hm_bresp != 2'd0);
+        wire        master_in = answer_valid & (answer_port == p);
+        wire        master_bad = master_in & answer_error;
         wire        step_payload = (payload_retired[p] != payload_answered[p]) & ~(head_pending & (payload_retired[p] == head_burst));
         wire        step_master = (master_retired[p] != master_answered[p]) & ~(head_done & (master_retired[p] == head_master));
         wire        step_error = (step_payload & payload_errors[p][payload_retired[p][4:0]])
@@ -447,8 +472,9 @@ generate
         end
 
         // The engine takes a job in one cycle and the port's state moves in the
-        // next, from registered steps. The ring rooms are stale for the two
-        // cycles after a step, so the port waits them out.
+        // next, from registered steps. A ring room is registered from the
+        // producer index, so it misses the steps of the last two cycles: after
+        // one such step the port needs a spare entry, after two it waits.
         always @(posedge clk) begin
             if (rst) begin
                 header_taken[p] <= 1'b0;
@@ -478,9 +504,13 @@ generate
             if (rst) begin
                 header_room[p] <= 1'b0;
                 completion_room[p] <= 1'b0;
+                header_spare[p] <= 1'b0;
+                completion_spare[p] <= 1'b0;
             end else begin
                 header_room[p] <= ((header_fill & header_limit) == 16'd0);
                 completion_room[p] <= ((completion_fill & completion_limit) == 16'd0);
+                header_spare[p] <= ((header_fill & header_limit) == 16'd0) & ((header_fill | header_limit) != 16'hffff);
+                completion_spare[p] <= ((completion_fill & completion_limit) == 16'd0) & ((completion_fill | completion_limit) != 16'hffff);
             end
         end
 
@@ -719,9 +749,19 @@ end
 
 always @(posedge clk) begin
     if (rst) begin
-        engine_busy <= 1'b0;
+        engine_reading <= 1'b0;
+        engine_pushing <= 1'b0;
     end else begin
-        engine_busy <= take | (engine_busy & ~engine_finish);
+        engine_reading <= take_header | (engine_reading & ~read_final);
+        engine_pushing <= take_record | (engine_pushing & ~record_push);
+    end
+end
+
+always @(posedge clk) begin
+    if (take_header) begin
+        engine_last <= (granted_words == 4'd1);
+    end else if (read_issue) begin
+        engine_last <= (engine_rows == 4'd2);
     end
 end
 
@@ -747,12 +787,41 @@ end
 // write address queue, shifting toward its head
 wire        address_pull;
 wire [1:0]  address_fill = address_count - {1'b0, address_pull};
-wire [23:0] address_new = {grant_record, granted_port, granted_index, grant_record ? 4'd0 : granted_words - 4'd1};
-reg  [23:0] address_slot [0:ADDRESS_DEPTH-1];
+reg  [7:0]  granted_base;
+integer b;
+always @(*) begin
+    granted_base = 8'd0;
+    for (b = 0; b < 8; b = b + 1) begin
+        granted_base = granted_base | ((grant_record ? completion_base[59 * b +: 8] : header_base[56 * b +: 8]) & {8{grant_port[b]}});
+    end
+end
+wire [36:0] address_new = {grant_record, grant_port, granted_base, granted_index, grant_record ? 4'd0 : granted_words - 4'd1};
+wire [36:0] address_held;
+reg  [36:0] address_slot [0:ADDRESS_DEPTH-1];
+
+// The address of a job is held for a cycle at the take, so that the take
+// reaches no further than a clock gate, and enters the queue in the next.
+hold_reg #(
+    .WIDTH (37)
+) u_address_held (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .load        (take),
+    .data        (address_new),
+    .value       (address_held)
+);
+
+always @(posedge clk) begin
+    if (rst) begin
+        address_staged <= 1'b0;
+    end else begin
+        address_staged <= take;
+    end
+end
 
 generate
     for (k = 0; k < ADDRESS_DEPTH; k = k + 1) begin : address_entry
-        wire [23:0] behind;
+        wire [36:0] behind;
 
         if (k < ADDRESS_DEPTH - 1) begin : shift
             assign behind = address_slot[k + 1];
@@ -761,8 +830,8 @@ generate
         end
 
         always @(posedge clk) begin
-            if (take & (address_fill == k)) begin
-                address_slot[k] <= address_new;
+            if (address_staged & (address_fill == k)) begin
+                address_slot[k] <= address_held;
             end else if (address_pull) begin
                 address_slot[k] <= behind;
             end
@@ -774,24 +843,28 @@ always @(posedge clk) begin
     if (rst) begin
         address_count <= 2'd0;
     end else begin
-        address_count <= address_count + {1'b0, take} - {1'b0, address_pull};
+        address_count <= address_count + {1'b0, address_staged} - {1'b0, address_pull};
     end
 end
 
-wire        next_record = address_slot[0][23];
-wire [2:0]  next_port = address_slot[0][22:20];
+wire        next_record = address_slot[0][36];
+wire [7:0]  next_select = address_slot[0][35:28];
+wire [7:0]  next_base = address_slot[0][27:20];
 wire [15:0] next_index = address_slot[0][19:4];
 wire [3:0]  next_length = address_slot[0][3:0];
 
-// ring base of the port
+// ring base of the port, selected by its one-hot code
 reg  [55:0] base_header;
 reg  [58:0] base_completion;
+reg  [2:0]  next_port;
 always @(*) begin
     base_header = 56'd0;
     base_completion = 59'd0;
+    next_port = 3'd0;
     for (h = 0; h < 8; h = h + 1) begin
-        base_header = base_header | (header_base[56 * h +: 56] & {56{next_port == h[2:0]}});
-        base_completion = base_completion | (completion_base[59 * h +: 59] & {59{next_port == h[2:0]}});
+        base_header = base_header | (header_base[56 * h +: 56] & {56{next_select[h]}});
+        base_completion = base_completion | (completion_base[59 * h +: 59] & {59{next_select[h]}});
+        next_port = next_port | (h[2:0] & {3{next_select[h]}});
     end
 end
 
@@ -799,7 +872,7 @@ end
 // into the upper bits by chunks whose flags were registered with the second
 // byte.
 wire [58:0] base = next_record ? base_completion : {3'd0, base_header};
-wire [8:0]  first_sum = {1'b0, base[7:0]} + {1'b0, next_index[7:0]};
+wire [8:0]  first_sum = {1'b0, next_base} + {1'b0, next_index[7:0]};
 reg         first_valid;
 wire        first_record;
 wire [2:0]  first_port;
@@ -817,9 +890,11 @@ wire [15:0] second_low;
 wire        second_carry;
 wire [5:0]  second_below;
 
+// The queue moves only into a stage that is already empty, so that
+// hm_awready reaches no further than the two last stages.
 wire address_load = second_valid & (~awvalid_q | hm_awready);
 wire second_load = first_valid & (~second_valid | address_load);
-assign address_pull = (address_count != 2'd0) & (~first_valid | second_load);
+assign address_pull = (address_count != 2'd0) & (~first_valid | ~second_valid);
 
 always @(posedge clk) begin
     if (rst) begin
@@ -902,14 +977,21 @@ always @(*) begin
 end
 wire [255:0] segment_record = {32'd0, raw[175:80], 24'd0, raw[27:20], engine_record_index, raw[79:32], 17'd0, raw[6:0],
                                1'b0, engine_port, engine_error, engine_phase, 2'b01};
-wire [255:0] release_record = {raw[255:32], 1'b0, raw[30:8], 1'b0, engine_port, engine_error, engine_phase, 2'b10};
+// REL bits 15 and 31:22 are zero, so they are not kept in the record registers
+wire [255:0] release_record = {raw[255:32], 4'd0, raw[27:16], 1'b0, raw[14:8], 1'b0, engine_port, engine_error, engine_phase, 2'b10};
 
 // header reads land one cycle after the read
+// read_valid selects the data path only and needs no reset; read_landing is
+// the control copy
+always @(posedge clk) begin
+    read_valid <= read_issue;
+end
+
 always @(posedge clk) begin
     if (rst) begin
-        read_valid <= 1'b0;
+        read_landing <= 1'b0;
     end else begin
-        read_valid <= read_issue;
+        read_landing <= read_issue;
     end
 end
 
@@ -921,7 +1003,7 @@ always @(posedge clk) begin
 end
 
 // write data queue
-wire data_push = read_valid | record_push;
+wire data_push = read_landing | record_push;
 wire data_pull = (data_count != 2'd0) & (~wvalid_q | hm_wready);
 
 wire [255:0] data_in = read_valid ? {high_out, low_out} : (engine_kind == MARK_REL ? release_record : segment_record);
@@ -1004,6 +1086,20 @@ always @(posedge clk) begin
     end else begin
         bready_q <= 1'b1;
     end
+end
+
+// write responses are registered before they are counted
+always @(posedge clk) begin
+    if (rst) begin
+        answer_valid <= 1'b0;
+    end else begin
+        answer_valid <= hm_bvalid & bready_q;
+    end
+end
+
+always @(posedge clk) begin
+    answer_port <= hm_bid[2:0];
+    answer_error <= (hm_bresp != 2'd0);
 end
 
 assign hm_awaddr = awaddr_q;

@@ -62,11 +62,17 @@ always @(posedge clk) begin
     end
 end
 
+// both sums are formed ahead of the late release select
+wire [7:0] payload_left = payload_used - payload_count + {7'd0, write_payload};
+wire [7:0] payload_kept = payload_used + {7'd0, write_payload};
+
 always @(posedge clk) begin
     if (rst | flush) begin
         payload_used <= 8'd0;
+    end else if (payload_release) begin
+        payload_used <= payload_left;
     end else begin
-        payload_used <= payload_used + {7'd0, write_payload} - (payload_release ? payload_count : 8'd0);
+        payload_used <= payload_kept;
     end
 end
 
