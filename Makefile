@@ -10,7 +10,7 @@ LEVELS := lro_port lro_top
 all: test
 
 # the test command of every landing
-test ci: cases-check unit bench early port-place port-check
+test ci: cases-check unit bench port-place port-check early
 
 # generated bench inputs
 cases:
@@ -36,7 +36,7 @@ bench:
 	done
 
 # constraints and taps before routing
-early: port-place
+early: port-place top-synth
 	$(SIGNOFF) run signoff/lro_port.toml --early $(FLOW_BUILD)/lro_port/3_place.odb --out $(BUILD)/signoff/lro_port.early
 	$(SIGNOFF) run signoff/lro_top.toml --early $(FLOW_BUILD)/lro_top/1_synth.v --out $(BUILD)/signoff/lro_top.early
 

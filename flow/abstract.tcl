@@ -16,31 +16,16 @@ read_constraints $mode $constraints
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-# Before the tree is built the registers see ideal clocks, but the path to
-# mac_clk would carry the delay of the unbuffered tree net. In this session
-# alone, each tree root's register loads move behind one buffer, which
-# stands in for the tree, so that the forwarded clock sees the clock
-# select and its own inverters.
+# tree
+# The registers' clock latencies and the forwarded clock need a tree, which
+# the partition does not have yet at placement. In this session alone a
+# tree is built on the placed design, so that the view carries estimated
+# latencies rather than those of unbuffered 10,000-sink nets.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-    set block [ord::get_db_block]
-    set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
-    set index 0
-    foreach root [get_pins u_clk_sel.u_*_scan.u_out.u_cell/Y] {
-        set net [$block findNet [get_full_name [get_nets -of_objects $root]]]
-        set tree [odb::dbNet_create $block view_tree_$index]
-        set buffer [odb::dbInst_create $block $buffer_master view_tree_buffer_$index]
-        foreach term [$net getITerms] {
-            if {[$term isInputSignal] && ![string match u_clk_sel.u_mac_fwd* [[$term getInst] getName]]} {
-                $term disconnect
-                $term connect $tree
-            }
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $tree
-        $buffer setLocation {*}[[[lindex [$net getITerms] 0] getInst] getLocation]
-        $buffer setPlacementStatus PLACED
-        incr index
-    }
+    set_wire_rc -clock -layer M5
+    clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+        -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable
+    set_propagated_clock [all_clocks]
     estimate_parasitics -placement
 }
 

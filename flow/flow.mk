@@ -88,7 +88,7 @@ port-check: $(PORT_DIR)/3_place.odb
 
 # lro_port views for the top, one corner and mode a session
 PORT_VIEW_MODES = func_fast func_slow scan_shift
-PORT_VIEW_CORNERS = SS FF
+PORT_VIEW_CORNERS = SS TT FF
 PORT_VIEWS = $(foreach mode,$(PORT_VIEW_MODES),$(foreach corner,$(PORT_VIEW_CORNERS),$(PORT_DIR)/lro_port_$(mode)_$(corner).lib))
 
 $(PORT_DIR)/abstract.hash: $(PORT_DIR)/3_place.odb FORCE

@@ -1,4 +1,3 @@
-"""Summarise the worst paths of each clock by RTL unit and logic depth."""
 import json
 import re
 import sys

@@ -1,4 +1,3 @@
-# usage: CORNER=SS|FF PLACED=...odb openroad -exit check_clock_gating.tcl
 source $::env(PROJECT)/flow/common.tcl
 source $project/flow/lro_port/settings.tcl
 set corner $::env(CORNER)

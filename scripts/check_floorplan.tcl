@@ -1,4 +1,3 @@
-# usage: LEVEL=lro_port FLOORPLAN=...odb PLACED=...odb SETTINGS=...tcl openroad -exit check_floorplan.tcl
 set level $::env(LEVEL)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set project $::env(PROJECT)

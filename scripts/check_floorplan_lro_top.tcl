@@ -84,8 +84,8 @@ foreach inst $headers {
 verdict srams $faults
 
 # channels
-# Every gap between hard objects, or between one and the die edge, that
-# holds no rows is at most 12 um wide.
+# Every gap between hard objects that is not a logic region is at most
+# 12 um wide.
 set faults {}
 set objects {}
 foreach inst [macros $block] {
@@ -95,14 +95,18 @@ if {$digest ne ""} {
     lappend objects [list digest_engine [$digest getBBox]]
 }
 set limit [ord::microns_to_dbu 12.0]
+# A gap is a logic region when rows cover at least half of it.
 proc holds_rows {x0 y0 x1 y1} {
+    set covered 0.0
     foreach row [[ord::get_db_block] getRows] {
         set box [$row getBBox]
-        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-            return 1
+        set dx [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+        set dy [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+        if {$dx > 0 && $dy > 0} {
+            set covered [expr {$covered + double($dx) * $dy}]
         }
     }
-    return 0
+    return [expr {$covered >= 0.5 * double($x1 - $x0) * ($y1 - $y0)}]
 }
 foreach first $objects {
     lassign $first name_a a

@@ -53,6 +53,12 @@ modes = ["scan_shift"]
 uncertainty_ns = [0.008, 0.300]
 
 # partition budgets, derived from the top's in the specification, Budgets
+# every port: the drive and load of the specification's integration
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
 [[timing.port]]
 name = "mac_t*"
 modes = ["func_fast"]
@@ -84,3 +90,26 @@ input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
+
+[[timing.port]]
+name = "mac_t*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.55]
+output_ns = [0.0, 4.525]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "up_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]

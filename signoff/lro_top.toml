@@ -2,10 +2,13 @@ include = "signoff/lro_top.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/lro_top/1_synth.v"
-odb = "build/flow/lro_top/6_final.odb"
-gds = "build/flow/lro_top/6_final.gds"
+synth = "$flow/lro_top/1_synth.v"
+odb = "$flow/lro_top/6_final.odb"
+gds = "$flow/lro_top/6_final.gds"
 
 [[mode]]
 name = "func_fast"
@@ -33,9 +36,9 @@ model = ["models/fakeram_256x128.v"]
 
 [[macro]]
 name = "lro_port"
-lef = "build/flow/lro_port/lro_port.lef"
-gds = "build/flow/lro_port/6_final.gds"
-lib = { slow = "build/flow/lro_port/lro_port_func_fast_SS.lib", fast = "build/flow/lro_port/lro_port_func_fast_FF.lib" }
+lef = "$flow/lro_port/lro_port.lef"
+gds = "$flow/lro_port/6_final.gds"
+lib = { slow = "$flow/lro_port/lro_port_func_fast_SS.lib", typical = "$flow/lro_port/lro_port_func_fast_TT.lib", fast = "$flow/lro_port/lro_port_func_fast_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

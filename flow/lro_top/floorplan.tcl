@@ -251,6 +251,36 @@ foreach row [$block getRows] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 2 -halo_width_y 2
 
+# Row pieces under 14 um that the macro halos leave in the channels get no
+# taps in between, so they are removed with their end taps.
+set taps {}
+foreach inst [$block getInsts] {
+    if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+        lappend taps $inst
+    }
+}
+set short_rows {}
+set short_taps {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[ord::dbu_to_microns [$box dx]] >= 14.0} continue
+    foreach inst $taps {
+        set cell [$inst getBBox]
+        if {[$cell yMin] == [$box yMin] && [$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax]} {
+            lappend short_taps $inst
+        }
+    }
+    lappend short_rows $row
+}
+foreach inst [lsort -unique $short_taps] {
+    odb::dbInst_destroy $inst
+}
+foreach row $short_rows {
+    odb::dbRow_destroy $row
+}
+puts "floorplan: [llength $short_rows] row pieces under 14 um removed"
+
+# MAC port buffers into the strip
 set site [ord::microns_to_dbu $site_width]
 set row_dbu [ord::microns_to_dbu 0.27]
 set occupied {}

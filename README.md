@@ -1,0 +1,54 @@
+# Starfruit-LRO
+
+Starfruit-LRO is the large receive offload engine of a storage-target DPU, in ASAP7. It takes TCP segments from the classifier on eight 100GbE/50GbE ports, splits each header from its payload, places the payload in the flow's 64 KB host window, tracks the holes that out-of-order arrival leaves, and releases an aggregate to the host when its holes close and it reaches the end of its window half, or on timeout. Every header and a record of each segment and release are posted to per-port host rings. The design has two levels: the port partition `lro_port` (three 64x64 register files), hardened once and placed eight times, and the L-shaped top `lro_top` (eight 256x256 payload staging SRAMs, two 256x128 header SRAMs, two 512-bit payload masters and a 256-bit header and completion master).
+
+![lro_port after global placement, coloured by unit; the three register files are the dark block at mid-height on the east edge](runs/pictures/lro_port_place.png)
+
+The design is **not signed off**. It stands at the trial netlist: full RTL, bench, constraints, floorplans and global placement of both levels. Clock trees, routing, GDS and the whole `signoff run` are the next stage.
+
+## Targets and results
+
+Figures are from the runs named, on the commit that this README lands with unless another is named. Figures that rest on the typical-only SRAM and register-file models are estimates.
+
+| Target (specification) | Result | Run |
+|---|---|---|
+| Line rate, 100GbE, 512-byte segments, all eight ports | 100.0% (lowest port) | bench `+case=workload`, `FIGURE line_rate_pct` |
+| Line rate, 50GbE on port_b | 100.0% | bench `+case=slow`, `FIGURE line_rate_slow_pct` |
+| Every bench run passes, under 40 s together | 9 of 9 pass | `signoff run ... --only design,bench` (runs/README.rst) |
+| Mutants: 26 of 30, 14 of 20 in control logic | see runs/README.rst | `signoff run ... --only mutants` |
+| Coverage 90% lines and branches | see runs/README.rst | `signoff run ... --only coverage` |
+| Partition cells (planned 26,000) | 41,357 synthesized (estimate corrected in the specification) | `make port-synth` |
+| Top cells (planned 18,000, plan 35,000) | see runs/README.rst | `make top-synth` |
+| port_a WNS at placement, SS, at least -44 ps | +50.1 ps in `lro_port` | `make port-place`, runs/port_place.rst |
+| port_b WNS at placement, at least -78 ps | +617 ps in `lro_port` | `make port-place` |
+| core WNS at placement, at least -50 ps | +197 ps in `lro_port`; top: see runs/README.rst | `make port-place`, `make top-place` |
+| Utilization 52%, channels at most 12 um | partition 51.9% at floorplan; top 52.2%, widest channel 10.8 um | `make port-floorplan top-floorplan` |
+| Insertion delay 595 ps, skew 80/100 ps | not built yet (no clock tree) | |
+| Static IR drop 0.5% partition, 2.0% top | not run yet | |
+| SLVT at most 28% per level | see runs/README.rst | `make port-synth` |
+| Rate switch in netlist simulation, no pulse under 444 ps | RTL only: ten switches per port pass | bench `+case=rate_switch` |
+
+## Using it
+
+The checks of every landing are one command, which CI runs:
+
+    make test
+
+It regenerates the bench's cases and compares them with tests/cases, runs the context pipeline's unit bench, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, places `lro_port` through global placement, holds the placed partition to its floorplan and scan targets (scripts/check_floorplan.tcl), and runs `signoff run --early` on both levels. Other targets:
+
+| Target | Does |
+|---|---|
+| `make model` | the Murphi protocol models (proto/), outside CI |
+| `make port-synth port-floorplan port-place port-check port-abstract` | the partition's flow stages |
+| `make top-synth top-floorplan top-place top-check` | the top's flow stages, with the partition as a macro |
+| `make cases` | rewrites tests/cases from the reference model |
+
+A stage reruns only when the content of its inputs changes. `build/` holds every result and can be removed.
+
+## Tools
+
+The project needs these installed tools: `signoff` (the sign-off command; only its SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys, Verilator, Icarus Verilog, KLayout, Python 3, and rumur for `make model` (Debian package `rumur`).
+
+## Documents
+
+doc/specification.rst (the specification: floorplan, clocking, sizes and margins), doc/interface.rst (ports, formats, merge rules, registers), doc/design_review.rst (review findings and what covers each), doc/verification.rst (test plan), doc/protocol_models.rst, doc/integration.rst. runs/ keeps the run table and the records of runs that decided something. Open items stand in signoff/pending.
