@@ -70,6 +70,9 @@ switch $mode {
         set_case_analysis 1 [get_ports scan_en]
         # Shift mode: the port clocks are held.
         set_case_analysis 0 [get_ports {port_a_clk port_b_clk}]
+        # Shift mode: core and ring clocks are held too; the partitions' views
+        # show these pins as clocks, whose scan muxes lie inside the views.
+        set_case_analysis 0 [get_ports {core_clk ring_clk}]
         set mac_master scan
         set mac_source scan_clk
         set mac_uncertainty 300
@@ -172,20 +175,13 @@ if {$mode ne "scan_shift"} {
     set_false_path -hold -from [get_clocks ring] -to [get_clocks core]
 
     # core and scan
-    # Asynchronous, scan ports and scan_en are static in functional modes.
-    set_max_delay -ignore_clock_latency 1000 -from [get_clocks core] -to [get_clocks scan]
-    # Asynchronous, no hold relation from core to scan.
-    set_false_path -hold -from [get_clocks core] -to [get_clocks scan]
+    # Every top chain ends on a scan port register, so core reaches scan by no path.
     # Asynchronous, scan ports and scan_en are static in functional modes.
     set_max_delay -ignore_clock_latency 1000 -from [get_clocks scan] -to [get_clocks core]
     # Asynchronous, no hold relation from scan to core.
     set_false_path -hold -from [get_clocks scan] -to [get_clocks core]
 
     # ring and scan
-    # Asynchronous, scan ports and scan_en are static in functional modes.
-    set_max_delay -ignore_clock_latency 10000 -from [get_clocks ring] -to [get_clocks scan]
-    # Asynchronous, no hold relation from ring to scan.
-    set_false_path -hold -from [get_clocks ring] -to [get_clocks scan]
     # Asynchronous, scan ports and scan_en are static in functional modes.
     set_max_delay -ignore_clock_latency 10000 -from [get_clocks scan] -to [get_clocks ring]
     # Asynchronous, no hold relation from scan to ring.

@@ -88,10 +88,12 @@ Ordinary operation
      - One beat a cycle while the FIFO has credits. The burst that a port
        absorbs is stated in the specification, and line rate holds from
        512-byte segments up.
-     - ``+case=review_a`` scenario short_burst on port 5: data and records of
-       back-to-back one-beat segments. A check that ``mac_tready`` stays high
-       for the stated burst is planned in the same scenario.
-     - open
+     - ``+case=review_a`` scenario short_burst: data and records of
+       back-to-back one-beat segments. ``+case=review_b`` scenario
+       stated_bursts on port 5: ``mac_tready`` holds for the stated burst of
+       one-beat segments; the 64-byte and 112-byte rows are measured only,
+       since the port's own drain keeps ``up_ready`` from staying high.
+     - in place
    * - R7
      - The FIFO entry has no first and last marks, so the top counts the
        wrong number of staging words for a trimmed retransmission.
@@ -193,8 +195,10 @@ Budgets
      - The top is estimated near 35,000 cells, counted at the first
        synthesis, and its outline is re-derived from the count.
      - The counted-cell table of the specification's floorplan, the sign-off
-       size check, and utilization of the placed top (``make top-place``).
-     - open
+       size check, and utilization of the placed top (``make top-place``,
+       52.2% of the L). The top counts 62,369 cells, over 1.5 times the
+       locked 36,000, so the size check is listed as open.
+     - partly
    * - R14
      - Four 256-bit lanes with control and header words need about 1,150 of
        the 1,084 free M6 tracks over SRAM 3.
@@ -231,9 +235,10 @@ Budgets
        most 12 um.
      - The partition's floorplan script sizes its height from the counted
        cells, and ``make port-check`` holds it to 52%. The top's floorplan
-       script (``make top-floorplan``) and a check of its channels in the
-       project's floorplan check are planned.
-     - open
+       script (``make top-floorplan``) leaves 2.16 um between the SRAM row
+       and the digest engine, and ``make top-check`` holds every channel to
+       12 um.
+     - in place
 
 Second review
 -------------
@@ -305,8 +310,10 @@ Second review
        both side gates, and the project's clock-gating check on the placed
        partition at SS and FF, which fails when a gate lacks its setup or hold
        check or misses it. The clock select fence of the partition's
-       floorplan. The check is not yet called by ``make``.
-     - in place
+       floorplan. ``make port-gating`` runs it; on the placed partition it
+       passed at SS and FF with ideal clocks (hold slack 101 ps at SS, 47 ps
+       at FF). It must run again once the clock tree is built.
+     - partly
    * - S6
      - A timeout release carries only the opening header, so the newest
        acknowledgement, in a segment that merged without completing, never

@@ -673,21 +673,34 @@ Floorplan
 ---------
 
 Outlines are re-derived from the counted cells at 52% before the floorplan is
-frozen, with every channel at most 12 um. The outlines given below are the
-planned ones, and this table takes the counted figures from the first
-synthesis.
+frozen, with every channel at most 12 um. The counted figures below come from
+the flow's synthesis and floorplan runs recorded in runs/ (partition run P3,
+top run T2), and they correct the estimates of the implementation
+specification (26,000 and 18,000 cells) and of the plan (35,000 for the top).
+Each is an estimate until the layout is routed.
 
 =========================================  ==========================================
 Item                                       Value
 =========================================  ==========================================
-``lro_port`` cells, counted                to be set from the first synthesis
-``lro_port`` cell and macro area           to be set from the first synthesis
-``lro_port`` rows at 52%, outline          to be set from the first synthesis
-``lro_top`` cells, counted                 to be set from the first synthesis
-``lro_top`` cell and macro area            to be set from the first synthesis
-``lro_top`` outline, L area, utilization   to be set from the first synthesis
-strip under the digest engine              to be set from the first synthesis
+``lro_port`` cells, counted                41,357 (``FLOWS`` = 64)
+``lro_port`` cell and macro area           6,946 um2 of cells after the scan swap,
+                                           702 um2 of register files
+``lro_port`` rows at 52%, outline          43.2 um by 341.8 um, 51.9% at floorplan
+``lro_top`` cells, counted                 62,369 (Yosys, lro_port as a black box)
+``lro_top`` cell and macro area            about 15,190 um2 of cells, 25,153 um2 of
+                                           SRAMs, 113,654 um2 of partitions
+``lro_top`` outline, L area, utilization   432.0 um by 911.5 um, L of 296,779 um2,
+                                           52.2% at floorplan
+strip under the digest engine              2.16 um
 =========================================  ==========================================
+
+The partition count is 1.6 times the estimate. ``FLOWS`` stays at its planned
+64, since a smaller value would cut function and saves few cells: the FIFO,
+the record queue and the pipeline registers dominate. The partition keeps the
+43.2 um width of the top's row, so it is 7.9 times as tall as wide rather than
+the specification's four; this stands as an open item. The top count is over
+the planned 36,000 because line rate needs six lower and six upper words of
+buffer in each lane and the measured queue depths in ``ring_wr``.
 
 Partition
 ~~~~~~~~~
@@ -745,24 +758,17 @@ outline is re-derived from the counted cells.
 Protocol models
 ---------------
 
-The placing rules, ownership of the halves and the release and replay rules
-are model-checked in Murphi. The model of one flow's messages scales the window
-to a half of 4 bytes, sequence numbers modulo 32, segments of one or two bytes
-and one hole in the context (so a release lists up to two). A network of two
-slots loses, duplicates and reorders segments, a sender retransmits anything
-below its next byte, and the host reads completions, copies data and returns
-halves. It checks that no merged byte is written into a half the host holds,
-that a late fill lands only in released bytes that the host still holds, that
-no needed byte is discarded, trimmed from an owned half or released before it
-is written, that no listed hole is written, that no half passes to the host
-twice, that no write replaces a byte the host has not read, and that the flow
-never hangs. The model opens the flow with both halves owned, lets a timeout
-fire at any time while the aggregate is not empty, has the host return halves
-in order, and takes segments more than twelve bytes below the base to have
-left the network.
-
-The model of the context pipeline, cycle by cycle with its register files and
-bypasses, is not written yet, and no run of either model is recorded yet.
+The placing, release and replay rules and the context pipeline are
+model-checked in Murphi before they are relied on. The models, their sizes,
+what they leave out and their results are given in the Starfruit-LRO protocol
+models manual. They found two faults, both now fixed in the rules. A host that
+returned the newer half first made the older half's missing bytes
+duplicates, so the flow hung; the host now returns halves in the order in
+which they were passed to it, and only when it holds every byte
+(interface manual, Placing payload). Correcting a later segment's offsets by
+the released length alone was wrong after an OPEN or after a release two
+events ahead; the context pipeline takes the bypassed base itself, and the
+unit bench and the pipeline model cover every bypass distance.
 
 Verification
 ------------

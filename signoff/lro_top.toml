@@ -45,3 +45,32 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and their chains stitched in the layout"
+
+[[timing.clock]]
+name = "mac*_clk"
+modes = ["func_fast"]
+uncertainty_ns = [0.008, 0.0267]
+
+[[timing.clock]]
+name = "mac*_clk"
+modes = ["func_slow"]
+uncertainty_ns = [0.008, 0.0466]
+
+[[timing.clock]]
+name = "mac*_clk"
+modes = ["scan_shift"]
+uncertainty_ns = [0.008, 0.300]
+
+# every port: the drive and load of the integration; in scan shift every
+# interface is held to the scan clock at 45% of its period
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+optional = true

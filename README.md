@@ -14,18 +14,18 @@ Figures are from the runs named, on the commit that this README lands with unles
 |---|---|---|
 | Line rate, 100GbE, 512-byte segments, all eight ports | 100.0% (lowest port) | bench `+case=workload`, `FIGURE line_rate_pct` |
 | Line rate, 50GbE on port_b | 100.0% | bench `+case=slow`, `FIGURE line_rate_slow_pct` |
-| Every bench run passes, under 40 s together | 9 of 9 pass | `signoff run ... --only design,bench` (runs/README.rst) |
-| Mutants: 26 of 30, 14 of 20 in control logic | see runs/README.rst | `signoff run ... --only mutants` |
-| Coverage 90% lines and branches | see runs/README.rst | `signoff run ... --only coverage` |
-| Partition cells (planned 26,000) | 41,357 synthesized (estimate corrected in the specification) | `make port-synth` |
-| Top cells (planned 18,000, plan 35,000) | see runs/README.rst | `make top-synth` |
+| Every bench run passes, under 40 s together | 9 of 9 pass; 30.6 s (lro_port) and 38.8 s (lro_top) under load | `signoff run ... --only design,bench`, runs/function.rst |
+| Mutants: 26 of 30, 14 of 20 in control logic | lro_port 26/30 and 18/20; lro_top 27/30 and 14/20 | `signoff run ... --only mutants`, runs/function.rst |
+| Coverage 90% lines and branches | lro_port 99.9% and 98.2%; lro_top 99.9% and 99.0% | `signoff run ... --only coverage`, runs/function.rst |
+| Partition cells (specification 26,000; locked 52,000) | 41,357 (estimate corrected in the specification) | `make port-synth`, run P3 |
+| Top cells (specification 18,000; locked 36,000, at most 54,000) | 62,369 in Yosys: over, listed open | runs/top_place.rst |
 | port_a WNS at placement, SS, at least -44 ps | +50.1 ps in `lro_port` | `make port-place`, runs/port_place.rst |
 | port_b WNS at placement, at least -78 ps | +617 ps in `lro_port` | `make port-place` |
 | core WNS at placement, at least -50 ps | +197 ps in `lro_port`; top: see runs/README.rst | `make port-place`, `make top-place` |
 | Utilization 52%, channels at most 12 um | partition 51.9% at floorplan; top 52.2%, widest channel 10.8 um | `make port-floorplan top-floorplan` |
 | Insertion delay 595 ps, skew 80/100 ps | not built yet (no clock tree) | |
 | Static IR drop 0.5% partition, 2.0% top | not run yet | |
-| SLVT at most 28% per level | see runs/README.rst | `make port-synth` |
+| SLVT at most 28% per level | 13.4% of the partition's and 8.5% of the top's synthesized cells | `make port-synth top-synth` |
 | Rate switch in netlist simulation, no pulse under 444 ps | RTL only: ten switches per port pass | bench `+case=rate_switch` |
 
 ## Using it
