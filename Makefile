@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 LEVELS := lro_port lro_top
 
-.PHONY: all test ci cases cases-check unit model bench early signoff checks clean
+.PHONY: all test ci cases cases-check unit model bench early pictures clean
 
 all: test
 
@@ -39,6 +39,11 @@ bench:
 early: port-place top-synth
 	$(SIGNOFF) run signoff/lro_port.toml --early $(FLOW_BUILD)/lro_port/3_place.odb --out $(BUILD)/signoff/lro_port.early
 	$(SIGNOFF) run signoff/lro_top.toml --early $(FLOW_BUILD)/lro_top/1_synth.v --out $(BUILD)/signoff/lro_top.early
+
+# layout pictures of the placed levels for runs/
+pictures: port-place top-place
+	openroad -python -exit scripts/layout_picture.py $(FLOW_BUILD)/lro_port/3_place.odb runs/pictures/lro_port_place.png 120
+	openroad -python -exit scripts/layout_picture.py $(FLOW_BUILD)/lro_top/3_place.odb runs/pictures/lro_top_place.png 300
 
 clean:
 	rm -rf $(BUILD)/*

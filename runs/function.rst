@@ -32,12 +32,12 @@ straddle case. design.json names every file.
 Result
 ------
 
-=========  ================  =================  ==========  ==========  ===========
-Level      Mutants, all      Mutants, control   Lines       Branches    Runs
-=========  ================  =================  ==========  ==========  ===========
-lro_port   26 of 30 (bar 26) 18 of 20 (bar 14)  99.87%      98.17%      9 pass
-lro_top    27 of 30 (bar 26) 14 of 20 (bar 14)  99.94%      99.00%      9 pass
-=========  ================  =================  ==========  ==========  ===========
+=========  ==================  ==================  ==========  ==========  ===========
+Level      Mutants, all        Mutants, control    Lines       Branches    Runs
+=========  ==================  ==================  ==========  ==========  ===========
+lro_port   26 of 30 (bar 26)   18 of 20 (bar 14)   99.87%      98.17%      9 pass
+lro_top    27 of 30 (bar 26)   14 of 20 (bar 14)   99.94%      99.00%      9 pass
+=========  ==================  ==================  ==========  ==========  ===========
 
 ``FIGURE line_rate_pct`` and ``line_rate_slow_pct`` printed 100 in every
 run. The lro_top figures come from a configuration equal to

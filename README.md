@@ -2,9 +2,11 @@
 
 Starfruit-LRO is the large receive offload engine of a storage-target DPU, in ASAP7. It takes TCP segments from the classifier on eight 100GbE/50GbE ports, splits each header from its payload, places the payload in the flow's 64 KB host window, tracks the holes that out-of-order arrival leaves, and releases an aggregate to the host when its holes close and it reaches the end of its window half, or on timeout. Every header and a record of each segment and release are posted to per-port host rings. The design has two levels: the port partition `lro_port` (three 64x64 register files), hardened once and placed eight times, and the L-shaped top `lro_top` (eight 256x256 payload staging SRAMs, two 256x128 header SRAMs, two 512-bit payload masters and a 256-bit header and completion master).
 
-![lro_port after global placement, coloured by unit; the three register files are the dark block at mid-height on the east edge](runs/pictures/lro_port_place.png)
+![lro_top after global placement (run T3): eight partitions along the south edge, the payload SRAM row above them, the arm to the west of the digest engine (grey); cells coloured by unit](runs/pictures/lro_top_place.png)
 
-The design is **not signed off**. It stands at the trial netlist: full RTL, bench, constraints, floorplans and global placement of both levels. Clock trees, routing, GDS and the whole `signoff run` are the next stage.
+The partition's placement is in runs/pictures/lro_port_place.png.
+
+The design is **not signed off**. It stands at the trial netlist: full RTL, bench, constraints, floorplans and global placement of both levels. The partition meets every clock at placement; the top misses core by 245 ps on its payload masters' `wready` inputs alone, which need a register slice. Clock trees, routing, GDS and the whole `signoff run` are the next stage. Every open item stands in signoff/pending.
 
 ## Targets and results
 
@@ -21,7 +23,7 @@ Figures are from the runs named, on the commit that this README lands with unles
 | Top cells (specification 18,000; locked 36,000, at most 54,000) | 62,369 in Yosys: over, listed open | runs/top_place.rst |
 | port_a WNS at placement, SS, at least -44 ps | +50.1 ps in `lro_port` | `make port-place`, runs/port_place.rst |
 | port_b WNS at placement, at least -78 ps | +617 ps in `lro_port` | `make port-place` |
-| core WNS at placement, at least -50 ps | +197 ps in `lro_port`; top: see runs/README.rst | `make port-place`, `make top-place` |
+| core WNS at placement, at least -50 ps | +197 ps in `lro_port`; -244.6 ps in `lro_top` (55 endpoints, all from `pm*_wready`): missed | runs P3 and T3 (runs/top_place.rst) |
 | Utilization 52%, channels at most 12 um | partition 51.9% at floorplan; top 52.2%, widest channel 10.8 um | `make port-floorplan top-floorplan` |
 | Insertion delay 595 ps, skew 80/100 ps | not built yet (no clock tree) | |
 | Static IR drop 0.5% partition, 2.0% top | not run yet | |
