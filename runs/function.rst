@@ -3,9 +3,9 @@ Bench, coverage and mutants
 
 Both levels run the same self-checking testbench (``tb/``, nine runs); the
 partition is tested where it stands, as ``dut.u_port0`` and its seven
-copies. The runs below are ``signoff run ... --only
-design,bench,coverage,mutants`` on the RTL of commit b5c48c5 with the top's
-timing changes of dd905b5 in the working tree, which passed every run again.
+copies. The result below is ``signoff run ... --only
+lock,design,bench,coverage,mutants`` at both levels on commit 9f24999, the
+command that CI runs.
 
 First measure
 -------------
@@ -35,16 +35,15 @@ Result
 =========  ==================  ==================  ==========  ==========  ===========
 Level      Mutants, all        Mutants, control    Lines       Branches    Runs
 =========  ==================  ==================  ==========  ==========  ===========
-lro_port   26 of 30 (bar 26)   18 of 20 (bar 14)   99.87%      98.17%      9 pass
-lro_top    27 of 30 (bar 26)   14 of 20 (bar 14)   99.94%      99.00%      9 pass
+lro_port   26 of 30 (bar 26)   18 of 20 (bar 14)   99.87%      99.32%      9 pass
+lro_top    27 of 30 (bar 26)   15 of 20 (bar 14)   99.94%      99.63%      9 pass
 =========  ==================  ==================  ==========  ==========  ===========
 
 ``FIGURE line_rate_pct`` and ``line_rate_slow_pct`` printed 100 in every
-run. The lro_top figures come from a configuration equal to
-``signoff/lro_top.toml`` with the six files added, which is what design.json
-now holds. The simulated time of the nine runs is about 220 us, and signoff
-reported 30.6 s (lro_port) and 38.8 s (lro_top) of RTL simulation under load,
-close to the 40 s that the tool aims at.
+run. The simulated time of the nine runs is about 220 us, and signoff
+reported 38.8 s (lro_port) and 42.0 s (lro_top) of RTL simulation on a
+machine loaded with two placement runs, against the 40 s that the tool aims
+at; it notes the excess and does not fail on it.
 
 Survivors left
 --------------
@@ -54,7 +53,7 @@ Survivors left
   not use, so no top port shows it.
 - A clock gate's clock inverted on one ingress slot writes the slot half a
   cycle early in zero-delay simulation, before it is read.
-- The top's control draw sits exactly on its bar; its survivors need a
+- The top's control draw is one above its bar; its survivors need a
   timeout of 64 us or more, overlapping ring requests (undefined by the
   interface manual), or lane credits that run out on port 6.
 

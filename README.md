@@ -16,9 +16,9 @@ Figures are from the runs named, on the commit that this README lands with unles
 |---|---|---|
 | Line rate, 100GbE, 512-byte segments, all eight ports | 100.0% (lowest port) | bench `+case=workload`, `FIGURE line_rate_pct` |
 | Line rate, 50GbE on port_b | 100.0% | bench `+case=slow`, `FIGURE line_rate_slow_pct` |
-| Every bench run passes, under 40 s together | 9 of 9 pass; 30.6 s (lro_port) and 38.8 s (lro_top) under load | `signoff run ... --only design,bench`, runs/function.rst |
-| Mutants: 26 of 30, 14 of 20 in control logic | lro_port 26/30 and 18/20; lro_top 27/30 and 14/20 | `signoff run ... --only mutants`, runs/function.rst |
-| Coverage 90% lines and branches | lro_port 99.9% and 98.2%; lro_top 99.9% and 99.0% | `signoff run ... --only coverage`, runs/function.rst |
+| Every bench run passes, under 40 s together | 9 of 9 pass; 38.8 s and 42.0 s of simulation on a loaded machine (over 40 s at the top) | `signoff run ... --only design,bench`, runs/function.rst |
+| Mutants: 26 of 30, 14 of 20 in control logic | lro_port 26/30 and 18/20; lro_top 27/30 and 15/20 | `signoff run ... --only mutants`, runs/function.rst |
+| Coverage 90% lines and branches | lro_port 99.9% and 99.3%; lro_top 99.9% and 99.6% | `signoff run ... --only coverage`, runs/function.rst |
 | Partition cells (specification 26,000; locked 52,000) | 41,357 (estimate corrected in the specification) | `make port-synth`, run P3 |
 | Top cells (specification 18,000; locked 36,000, at most 54,000) | 62,369 in Yosys: over, listed open | runs/top_place.rst |
 | port_a WNS at placement, SS, at least -44 ps | +50.1 ps in `lro_port` | `make port-place`, runs/port_place.rst |
