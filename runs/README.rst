@@ -19,6 +19,7 @@ P3     lro_port    global placement   +50.1 pa      0           --    --        
 T1     lro_top     global placement   -607.3 core   -522,946    --    --        --   see record    e740ddd
 T2     lro_top     global placement   -503.6 core   -414,695    --    --        --   see record    62349d5
 T3     lro_top     global placement   -244.6 core   -4,456      --    --        --   see record    dd905b5
+T4     lro_top     global placement   -246.7 core   -5,612      --    --        --   see record    d0d6ff6
 =====  ==========  =================  ============  ==========  ====  ========  ===  ============  ===================
 
 ``pa`` is port_a and ``core`` the core clock; the other clocks of these runs
@@ -33,7 +34,7 @@ Records
 - ``port_place.rst``: the partition's placement runs P1 to P3, from a
   timer sweep and FIFO write path 86 ps short to port_a met with 50 ps to
   spare.
-- ``top_place.rst``: the top's placement runs T1 to T3, limited first by
+- ``top_place.rst``: the top's placement runs T1 to T4, limited first by
   the ring writer and lane scheduler and then only by the masters' ready
   inputs.
 - ``function.rst``: the bench, coverage and mutant runs of both levels.

@@ -80,3 +80,18 @@ payload master, so that ``wready`` meets one register, with the same on AW
 and B; it is not made yet, so the top misses the placement target of -50 ps by
 about 195 ps, on these inputs alone. No global route was run, so the
 congestion over the SRAM row (review finding R14) is not measured.
+
+T4 repeated T3 on commit d0d6ff6, whose partition views include TT and
+whose top constraints drop the core-to-scan and ring-to-scan bounds that
+matched no path on the synthesized netlist::
+
+    timing: core WNS -246.7 ps TNS -5612.1 ps, 56 failing endpoints
+    timing: scan WNS -4457.9 ps TNS -16951.5 ps, 4 failing endpoints
+
+Core is unchanged within placement noise. The four scan endpoints are the
+top's ``scan_out`` ports: once the floorplan stitches the top's chains, the
+last flop of each chain is a core register, and without the dropped bound
+its path to the port is timed against the scan clock. The bound is needed
+after stitching and matches nothing before it, so the early check that CI
+runs on the synthesized top must move to the placed top, or the chains must
+end on scan-clocked registers; this is listed open.
