@@ -687,11 +687,11 @@ Item                                       Value
                                            702 um2 of register files
 ``lro_port`` rows at 52%, outline          43.2 um by 341.8 um, 51.9% at floorplan
 ``lro_top`` cells, counted                 62,369 (Yosys, lro_port as a black box)
-``lro_top`` cell and macro area            about 15,190 um2 of cells, 25,153 um2 of
+``lro_top`` cell and macro area            about 15,390 um2 of cells, 25,153 um2 of
                                            SRAMs, 113,654 um2 of partitions
-``lro_top`` outline, L area, utilization   432.0 um by 911.5 um, L of 296,779 um2,
-                                           52.2% at floorplan
-strip under the digest engine              2.16 um
+``lro_top`` outline, L area, utilization   432.0 um by 939.6 um, L of 305,830 um2,
+                                           52.1% at floorplan
+strip under the digest engine              2.40 um
 =========================================  ==========================================
 
 The partition count is 1.6 times the estimate. ``FLOWS`` stays at its planned

@@ -13,10 +13,10 @@ Floorplan
 ---------
 
 The counted content (eight partitions of 43.2 by 341.8 um, ten SRAMs and
-about 15,190 um2 of top cells) gives an outline of 432.0 by 911.5 um at
-52%, with the digest engine above x = 194.4 um and y = 503.3 um and an L of
-296,779 um2. The strip between the SRAM row and the digest engine is
-2.16 um, which closes review finding R17. The first floorplan left 135 row
+about 15,390 um2 of top cells) gives an outline of 432.0 by 939.6 um at
+52.1%, with the digest engine above x = 194.4 um and y = 518.4 um and an L of
+305,830 um2 (floorplan of run T4). The strip between the SRAM row and the
+digest engine is 2.40 um, which closes review finding R17. The first floorplan left 135 row
 pieces of 3.3 um in the channels between partitions, which the floorplan
 check reported as keep-out faults; the floorplan script now removes them.
 
