@@ -22,6 +22,7 @@
     "rtl/port/port_stats.v",
     "rtl/port/ring_node.v",
     "rtl/port/up_pack.v",
+    "rtl/top/axi_slice.v",
     "rtl/top/axi_wr.v",
     "rtl/top/beat_strobe.v",
     "rtl/top/chunk_flags.v",

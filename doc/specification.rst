@@ -341,6 +341,18 @@ keep the order of the data. The address is the window base plus the flow's
 number. ``bready`` is held high, and each response is passed to the ring
 writer with its port and error flag.
 
+The write data and the address leave each master through a register slice
+(``axi_slice``) of two entries. The output entry drives the AXI outputs, and
+the skid entry takes the beat offered while the output is stalled. The slice's
+ready is the inverse of its skid entry's valid bit. ``awready`` and ``wready``
+therefore reach only the slice's own registers, and the master still sends a
+beat in every cycle. The output entry is the master's only output register, and
+the slice adds no cycle of latency. The B channel has no slice because the
+response inputs meet a register after one gate and ``bready`` is a register
+held high. A word leaves the lane buffer in the cycle in which the slice takes
+it. The slice thus lies outside the lane's credit loop, whose length and
+six-plus-six credits are unchanged.
+
 Ring writer
 ~~~~~~~~~~~
 
@@ -363,10 +375,11 @@ than OKAY sets the error bit of the port's next record and the port's
 
 One engine writes headers and records on ``hm_``, records first. A header burst
 is one to eight 32-byte beats at the header ring's next entry, and a record is
-one beat at the completion ring's. The engine waits while a ring is full. A
-port reset discards the port's marks, frees its header slots and restarts its
-record index from the header producer. Payload bursts already issued complete,
-and their responses still retire.
+one beat at the completion ring's. The address and write data of ``hm_`` leave
+through the same register slices as on the payload masters. The engine waits
+while a ring is full. A port reset discards the port's marks, frees its header
+slots and restarts its record index from the header producer. Payload bursts
+already issued complete, and their responses still retire.
 
 Registers
 ~~~~~~~~~
@@ -700,7 +713,8 @@ the record queue and the pipeline registers dominate. The partition keeps the
 43.2 um width of the top's row, so it is 7.9 times as tall as wide rather than
 the specification's four; this stands as an open item. The top count is over
 the planned 36,000 because line rate needs six lower and six upper words of
-buffer in each lane and the measured queue depths in ``ring_wr``.
+buffer in each lane and the measured queue depths in ``ring_wr``. The skid
+entries of the masters' register slices add about 1,600 flip-flops.
 
 Partition
 ~~~~~~~~~

@@ -44,10 +44,7 @@ localparam ADDRESS_DEPTH = 4;
 reg          active;
 reg          source;
 reg          prefer;
-reg          wvalid_q;
-reg  [511:0] wdata_q;
-reg  [63:0]  wstrb_q;
-reg          wlast_q;
+wire         data_ready;
 
 // address path: queue, sum stage, output
 wire [20*ADDRESS_DEPTH-1:0] queue;
@@ -61,10 +58,7 @@ wire [6:0]   sum_low;
 wire         sum_carry;
 wire [9:0]   sum_block;
 wire         sum_length;
-reg          awvalid_q;
-wire [63:0]  awaddr_q;
-wire         awlen_q;
-wire [3:0]   awid_q;
+wire         address_ready;
 
 // responses
 reg          bready_q;
@@ -81,13 +75,12 @@ wire        head_port = head[32];
 wire        head_first = (head_half == head_start[6]);
 wire        head_last = (head_half == head_stop[6]);
 
-wire load = ~wvalid_q | wready;
-wire beat = active & load;
+wire beat = active & data_ready;
 wire finish = beat & head_last;
 wire address_room = (queue_count < ADDRESS_DEPTH - 1);
 
 // next burst, worked out for a burst finishing in this cycle and for none,
-// so that wready only selects between them
+// so that the slice's ready only selects between them
 wire near_after = source ? near_ready : near_ready_next;
 wire far_after = source ? far_ready_next : far_ready;
 wire choose_idle = ~active & address_room & (near_ready | far_ready);
@@ -133,28 +126,20 @@ always @(posedge clk) begin
     end
 end
 
-always @(posedge clk) begin
-    if (rst) begin
-        wvalid_q <= 1'b0;
-    end else if (load) begin
-        wvalid_q <= active;
-    end
-end
-
-wire beat_clock;
-
-clk_gate u_beat_gate (
+// write data slice: wready meets only the slice's registers
+axi_slice #(
+    .WIDTH (577)
+) u_data_slice (
     .clk         (clk),
-    .enable      (beat),
+    .rst         (rst),
     .test_enable (test_enable),
-    .clk_out     (beat_clock)
+    .in_valid    (active),
+    .in_ready    (data_ready),
+    .in_data     ({head_last, strobe, source ? {far_upper, far_lower} : {near_upper, near_lower}}),
+    .out_valid   (wvalid),
+    .out_ready   (wready),
+    .out_data    ({wlast, wstrb, wdata})
 );
-
-always @(posedge beat_clock) begin
-    wdata_q <= source ? {far_upper, far_lower} : {near_upper, near_lower};
-    wstrb_q <= strobe;
-    wlast_q <= head_last;
-end
 
 // address queue, written at the first beat so that addresses keep the data order
 wire push = beat & head_first;
@@ -200,7 +185,7 @@ end
 reg          next_valid;
 wire [3:0]   next_select;
 wire [17:0]  next_entry;
-wire         address_load = sum_valid & (~awvalid_q | awready);
+wire         address_load = sum_valid & address_ready;
 wire         sum_load = next_valid & (~sum_valid | address_load);
 assign pull = (queue_count != 3'd0) & (~next_valid | sum_load);
 
@@ -289,22 +274,23 @@ chunk_increment #(
     .sum   (high_sum)
 );
 
-always @(posedge clk) begin
-    if (rst) begin
-        awvalid_q <= 1'b0;
-    end else if (~awvalid_q | awready) begin
-        awvalid_q <= sum_valid;
-    end
-end
+// address slice: awready meets only the slice's registers
+wire [57:0] address_block;
+wire        address_length;
+wire [1:0]  address_port;
 
-hold_reg #(
-    .WIDTH (69)
-) u_address (
+axi_slice #(
+    .WIDTH (61)
+) u_address_slice (
     .clk         (clk),
+    .rst         (rst),
     .test_enable (test_enable),
-    .load        (address_load),
-    .data        ({high_sum, sum_low, sum_block, 6'd0, sum_length, 1'b0, sum_port[1], MASTER[0], sum_port[0]}),
-    .value       ({awaddr_q, awlen_q, awid_q})
+    .in_valid    (sum_valid),
+    .in_ready    (address_ready),
+    .in_data     ({high_sum, sum_low, sum_block, sum_length, sum_port}),
+    .out_valid   (awvalid),
+    .out_ready   (awready),
+    .out_data    ({address_block, address_length, address_port})
 );
 
 // write responses
@@ -325,16 +311,11 @@ end
 
 assign near_pop = beat & ~source;
 assign far_pop = beat & source;
-assign awaddr = awaddr_q;
-assign awlen = {7'd0, awlen_q};
+assign awaddr = {address_block, 6'd0};
+assign awlen = {7'd0, address_length};
 assign awsize = 3'd6;
 assign awburst = 2'd1;
-assign awid = awid_q;
-assign awvalid = awvalid_q;
-assign wdata = wdata_q;
-assign wstrb = wstrb_q;
-assign wlast = wlast_q;
-assign wvalid = wvalid_q;
+assign awid = {1'b0, address_port[1], MASTER[0], address_port[0]};
 assign bready = bready_q;
 assign response_valid = response_valid_q;
 assign response_port = response_port_q;

@@ -143,14 +143,11 @@ reg  [1:0]   address_count;
 reg          address_staged;
 
 // AXI outputs
-reg          awvalid_q;
-wire [63:0]  awaddr_q;
-wire [3:0]   awlen_q;
-wire [2:0]   awid_q;
-reg          wvalid_q;
-reg  [255:0] wdata_q;
-reg  [31:0]  wstrb_q;
-reg          wlast_q;
+wire         address_ready;
+wire [58:0]  address_block;
+wire [3:0]   address_length;
+wire [2:0]   address_port;
+wire         data_ready;
 reg          bready_q;
 reg          answer_valid;
 reg  [2:0]   answer_port;
@@ -891,8 +888,8 @@ wire        second_carry;
 wire [5:0]  second_below;
 
 // The queue moves only into a stage that is already empty, so that
-// hm_awready reaches no further than the two last stages.
-wire address_load = second_valid & (~awvalid_q | hm_awready);
+// the address slice's ready reaches no further than the two last stages.
+wire address_load = second_valid & address_ready;
 wire second_load = first_valid & (~second_valid | address_load);
 assign address_pull = (address_count != 2'd0) & (~first_valid | ~second_valid);
 
@@ -949,22 +946,19 @@ chunk_increment #(
 
 wire [58:0] address_sum = {high_sum, second_low};
 
-always @(posedge clk) begin
-    if (rst) begin
-        awvalid_q <= 1'b0;
-    end else if (~awvalid_q | hm_awready) begin
-        awvalid_q <= second_valid;
-    end
-end
-
-hold_reg #(
-    .WIDTH (71)
-) u_address (
+// address slice: hm_awready meets only the slice's registers
+axi_slice #(
+    .WIDTH (66)
+) u_address_slice (
     .clk         (clk),
+    .rst         (rst),
     .test_enable (test_enable),
-    .load        (address_load),
-    .data        ({second_record ? {address_sum, 5'd0} : {address_sum[55:0], 8'd0}, second_length, second_port}),
-    .value       ({awaddr_q, awlen_q, awid_q})
+    .in_valid    (second_valid),
+    .in_ready    (address_ready),
+    .in_data     ({second_record ? address_sum : {address_sum[55:0], 3'd0}, second_length, second_port}),
+    .out_valid   (hm_awvalid),
+    .out_ready   (hm_awready),
+    .out_data    ({address_block, address_length, address_port})
 );
 
 // record word
@@ -1004,7 +998,7 @@ end
 
 // write data queue
 wire data_push = read_landing | record_push;
-wire data_pull = (data_count != 2'd0) & (~wvalid_q | hm_wready);
+wire data_pull = (data_count != 2'd0) & data_ready;
 
 wire [255:0] data_in = read_valid ? {high_out, low_out} : (engine_kind == MARK_REL ? release_record : segment_record);
 wire [6:0] meta_in = read_valid ? {read_last, read_bytes} : {1'b1, 6'd32};
@@ -1057,28 +1051,20 @@ always @(*) begin
 end
 wire [31:0] strobe = (head_meta[5:0] == 6'd32) ? 32'hffffffff : ~(32'hffffffff << head_meta[4:0]);
 
-always @(posedge clk) begin
-    if (rst) begin
-        wvalid_q <= 1'b0;
-    end else if (~wvalid_q | hm_wready) begin
-        wvalid_q <= (data_count != 2'd0);
-    end
-end
-
-wire beat_clock;
-
-clk_gate u_beat_gate (
+// write data slice: hm_wready meets only the slice's registers
+axi_slice #(
+    .WIDTH (289)
+) u_data_slice (
     .clk         (clk),
-    .enable      (data_pull),
+    .rst         (rst),
     .test_enable (test_enable),
-    .clk_out     (beat_clock)
+    .in_valid    (data_count != 2'd0),
+    .in_ready    (data_ready),
+    .in_data     ({head_meta[6], strobe, head_data}),
+    .out_valid   (hm_wvalid),
+    .out_ready   (hm_wready),
+    .out_data    ({hm_wlast, hm_wstrb, hm_wdata})
 );
-
-always @(posedge beat_clock) begin
-    wdata_q <= head_data;
-    wstrb_q <= strobe;
-    wlast_q <= head_meta[6];
-end
 
 always @(posedge clk) begin
     if (rst) begin
@@ -1102,16 +1088,11 @@ always @(posedge clk) begin
     answer_error <= (hm_bresp != 2'd0);
 end
 
-assign hm_awaddr = awaddr_q;
-assign hm_awlen = {4'd0, awlen_q};
+assign hm_awaddr = {address_block, 5'd0};
+assign hm_awlen = {4'd0, address_length};
 assign hm_awsize = 3'd5;
 assign hm_awburst = 2'd1;
-assign hm_awid = {1'b0, awid_q};
-assign hm_awvalid = awvalid_q;
-assign hm_wdata = wdata_q;
-assign hm_wstrb = wstrb_q;
-assign hm_wlast = wlast_q;
-assign hm_wvalid = wvalid_q;
+assign hm_awid = {1'b0, address_port};
 assign hm_bready = bready_q;
 
 endmodule
