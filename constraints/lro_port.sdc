@@ -106,8 +106,14 @@ switch $mode {
 # The MAC samples and drives its stream on mac_clk, the selected port clock
 # that leaves the partition. A timing view instead times mac_clk as data of
 # the port clock, so that the view carries the arc from the clock pin to
-# mac_clk and the top can generate its forwarded clock through it.
-if {[info exists ::env(TIMING_VIEW)] && $::env(TIMING_VIEW)} {
+# mac_clk and the top can generate its forwarded clock through it. The
+# flow's repair sessions, which load SS and FF together, do the same: there
+# a generated clock would take the slow corner's latency at the fast corner
+# too. mac_clk leaves from the leaf of the MAC input registers, so the mean
+# arrival of the port clock stands for it there.
+set forwarded_as_data [expr {([info exists ::env(TIMING_VIEW)] && $::env(TIMING_VIEW)) ||
+    ([info exists ::env(FORWARDED_AS_DATA)] && $::env(FORWARDED_AS_DATA))}]
+if {$forwarded_as_data} {
     set mac_clock $mac_master
 } else {
     create_generated_clock -name mac_clk -source [get_ports $mac_source] -master_clock $mac_master \
@@ -186,7 +192,8 @@ set_false_path -hold -from [get_ports {port_rst_n core_rst_n ring_rst_n}]
 
 # crossings
 # The five clocks are asynchronous. Each crossing is bounded by the faster
-# of its two periods and has no hold check. The partition has no crossing
+# of its two periods, or by the scan period where the scan ports take part,
+# and has no hold check. The partition has no crossing
 # between core and ring, and its scan chains end on port registers.
 if {$mode ne "scan_shift"} {
 
@@ -241,33 +248,33 @@ if {$mode ne "scan_shift"} {
     set_false_path -hold -from [get_clocks ring] -to [get_clocks port_b*]
 
     # port_a and scan
-    # Asynchronous, scan ports and scan_en are static in functional modes.
-    set_max_delay -ignore_clock_latency 888.9 -from [get_clocks port_a*] -to [get_clocks scan]
+    # Asynchronous, scan ports and scan_en are static in functional modes and keep the scan clock's 4.5 ns delays, so the bound is the scan period.
+    set_max_delay -ignore_clock_latency 10000 -from [get_clocks port_a*] -to [get_clocks scan]
     # Asynchronous, no hold relation from port_a to scan.
     set_false_path -hold -from [get_clocks port_a*] -to [get_clocks scan]
-    # Asynchronous, scan ports and scan_en are static in functional modes.
-    set_max_delay -ignore_clock_latency 888.9 -from [get_clocks scan] -to [get_clocks port_a*]
+    # Asynchronous, scan ports and scan_en are static in functional modes and keep the scan clock's 4.5 ns delays, so the bound is the scan period.
+    set_max_delay -ignore_clock_latency 10000 -from [get_clocks scan] -to [get_clocks port_a*]
     # Asynchronous, no hold relation from scan to port_a.
     set_false_path -hold -from [get_clocks scan] -to [get_clocks port_a*]
 
     # port_b and scan
-    # Asynchronous, scan ports and scan_en are static in functional modes.
-    set_max_delay -ignore_clock_latency 1551.5 -from [get_clocks port_b*] -to [get_clocks scan]
+    # Asynchronous, scan ports and scan_en are static in functional modes and keep the scan clock's 4.5 ns delays, so the bound is the scan period.
+    set_max_delay -ignore_clock_latency 10000 -from [get_clocks port_b*] -to [get_clocks scan]
     # Asynchronous, no hold relation from port_b to scan.
     set_false_path -hold -from [get_clocks port_b*] -to [get_clocks scan]
-    # Asynchronous, scan ports and scan_en are static in functional modes.
-    set_max_delay -ignore_clock_latency 1551.5 -from [get_clocks scan] -to [get_clocks port_b*]
+    # Asynchronous, scan ports and scan_en are static in functional modes and keep the scan clock's 4.5 ns delays, so the bound is the scan period.
+    set_max_delay -ignore_clock_latency 10000 -from [get_clocks scan] -to [get_clocks port_b*]
     # Asynchronous, no hold relation from scan to port_b.
     set_false_path -hold -from [get_clocks scan] -to [get_clocks port_b*]
 
     # scan to core
-    # Asynchronous, scan ports and scan_en are static in functional modes.
-    set_max_delay -ignore_clock_latency 1000 -from [get_clocks scan] -to [get_clocks core]
+    # Asynchronous, scan ports and scan_en are static in functional modes and keep the scan clock's 4.5 ns delays, so the bound is the scan period.
+    set_max_delay -ignore_clock_latency 10000 -from [get_clocks scan] -to [get_clocks core]
     # Asynchronous, no hold relation from scan to core.
     set_false_path -hold -from [get_clocks scan] -to [get_clocks core]
 
     # scan to ring
-    # Asynchronous, scan ports and scan_en are static in functional modes.
+    # Asynchronous, scan ports and scan_en are static in functional modes and keep the scan clock's 4.5 ns delays, so the bound is the scan period.
     set_max_delay -ignore_clock_latency 10000 -from [get_clocks scan] -to [get_clocks ring]
     # Asynchronous, no hold relation from scan to ring.
     set_false_path -hold -from [get_clocks scan] -to [get_clocks ring]

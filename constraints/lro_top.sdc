@@ -90,6 +90,15 @@ foreach p $ports {
     set_clock_uncertainty -hold 8 [get_clocks mac${p}_clk]
 }
 
+# The flow's repair sessions load SS and FF together, where a forwarded
+# clock takes the slow corner's latency at the fast corner too. The MAC
+# streams' hold is then not real there, and is judged one corner at a time
+# at sign-off.
+if {[info exists ::env(FORWARDED_AS_DATA)] && $::env(FORWARDED_AS_DATA)} {
+    set_false_path -hold -from [get_clocks mac*_clk]
+    set_false_path -hold -to [get_clocks mac*_clk]
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -162,7 +171,8 @@ set_false_path -hold -from [get_ports {port_rst_n* core_rst_n ring_rst_n}]
 
 # crossings
 # The five clocks are asynchronous. Each crossing is bounded by the faster
-# of its two periods and has no hold check.
+# of its two periods, or by the scan period where the scan ports take part,
+# and has no hold check.
 if {$mode ne "scan_shift"} {
     # core and ring
     # Asynchronous, configuration and status pass handshakes in top_regs and the partitions.
@@ -175,25 +185,28 @@ if {$mode ne "scan_shift"} {
     set_false_path -hold -from [get_clocks ring] -to [get_clocks core]
 
     # core and scan
-    # Every top chain ends on a scan port register, so core reaches scan by no path.
-    # Asynchronous, scan ports and scan_en are static in functional modes.
-    set_max_delay -ignore_clock_latency 1000 -from [get_clocks scan] -to [get_clocks core]
+    # Asynchronous, scan ports and scan_en are static in functional modes and keep the scan clock's 4.5 ns delays, so the bound is the scan period.
+    set_max_delay -ignore_clock_latency 10000 -from [get_clocks scan] -to [get_clocks core]
     # Asynchronous, no hold relation from scan to core.
     set_false_path -hold -from [get_clocks scan] -to [get_clocks core]
+    # Asynchronous, scan ports and scan_en are static in functional modes and keep the scan clock's 4.5 ns delays, so the bound is the scan period.
+    set_max_delay -ignore_clock_latency 10000 -from [get_clocks core] -to [get_clocks scan]
+    # Asynchronous, no hold relation from core to scan.
+    set_false_path -hold -from [get_clocks core] -to [get_clocks scan]
 
     # ring and scan
-    # Asynchronous, scan ports and scan_en are static in functional modes.
+    # Asynchronous, scan ports and scan_en are static in functional modes and keep the scan clock's 4.5 ns delays, so the bound is the scan period.
     set_max_delay -ignore_clock_latency 10000 -from [get_clocks scan] -to [get_clocks ring]
     # Asynchronous, no hold relation from scan to ring.
     set_false_path -hold -from [get_clocks scan] -to [get_clocks ring]
 
     # port clocks and scan
-    # Asynchronous, scan ports and scan_en of the partitions are static in functional modes.
-    set_max_delay -ignore_clock_latency 888.9 -from [get_clocks {port_a port_b}] -to [get_clocks scan]
+    # Asynchronous, scan ports and scan_en are static in functional modes and keep the scan clock's 4.5 ns delays, so the bound is the scan period.
+    set_max_delay -ignore_clock_latency 10000 -from [get_clocks {port_a port_b}] -to [get_clocks scan]
     # Asynchronous, no hold relation from the port clocks to scan.
     set_false_path -hold -from [get_clocks {port_a port_b}] -to [get_clocks scan]
-    # Asynchronous, scan ports and scan_en of the partitions are static in functional modes.
-    set_max_delay -ignore_clock_latency 888.9 -from [get_clocks scan] -to [get_clocks {port_a port_b}]
+    # Asynchronous, scan ports and scan_en are static in functional modes and keep the scan clock's 4.5 ns delays, so the bound is the scan period.
+    set_max_delay -ignore_clock_latency 10000 -from [get_clocks scan] -to [get_clocks {port_a port_b}]
     # Asynchronous, no hold relation from scan to the port clocks.
     set_false_path -hold -from [get_clocks scan] -to [get_clocks {port_a port_b}]
 }

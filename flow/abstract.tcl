@@ -7,24 +7,29 @@ set mode $::env(VIEW_MODE)
 # One corner a session: with several loaded, a view takes the slow corner's
 # clock-to-output at the fast corner too.
 read_kit $corner $macro_lefs $macro_libs
-read_db $::env(STAGE_DIR)/3_place.odb
+set stage $::env(VIEW_STAGE)
+read_db $::env(STAGE_DIR)/$stage.odb
 if {$corner eq "SS" && $mode eq "func_fast"} {
     write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/lro_port.lef
 }
 set ::env(TIMING_VIEW) 1
-read_constraints $mode $constraints
-source $platform/setRC.tcl
-estimate_parasitics -placement
 
-# tree
-# The registers' clock latencies and the forwarded clock need a tree, which
-# the partition does not have yet at placement. In this session alone a
-# tree is built on the placed design, so that the view carries estimated
-# latencies rather than those of unbuffered 10,000-sink nets.
-if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+# parasitics and tree
+# The final database has its tree and extracted parasitics. A placed one
+# has neither: in this session alone a tree is built on it, so that a view
+# for early work on the top carries estimated latencies rather than those
+# of unbuffered 10,000-sink nets.
+if {$stage eq "6_final"} {
+    set ::clock_tree_built 1
+    read_constraints $mode $constraints
+    set_propagated_clock [all_clocks]
+    read_spef $::env(STAGE_DIR)/6_final.spef
+} else {
+    read_constraints $mode $constraints
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
     set_wire_rc -clock -layer M5
-    clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-        -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable
+    clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] -sink_clustering_enable
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
 }

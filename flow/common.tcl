@@ -3,8 +3,18 @@ set project $::env(PROJECT)
 set vts {L R SL}
 set_thread_count $::env(FLOW_THREADS)
 
-proc read_kit {corner macro_lefs macro_libs} {
+# The kit and the macros at one corner, or at several for repair: setup at
+# SS, hold at SS and FF. A macro view named for SS is read under each
+# corner's name, and a view with one corner only (the typical-only SRAMs)
+# serves every corner. With several corners the forwarded clock is timed as
+# data (see the partition's SDC).
+proc read_kit {corners macro_lefs macro_libs} {
     global platform vts
+    set several [expr {[llength $corners] > 1}]
+    if {$several} {
+        set ::env(FORWARDED_AS_DATA) 1
+        define_corners {*}$corners
+    }
     source $platform/liberty_suppressions.tcl
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt $vts {
@@ -13,14 +23,34 @@ proc read_kit {corner macro_lefs macro_libs} {
     foreach lef $macro_lefs {
         read_lef $lef
     }
-    foreach vt $vts {
-        foreach {group suffix} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
-            read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$suffix
+    foreach corner $corners {
+        set files {}
+        foreach vt $vts {
+            foreach {group suffix} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+                lappend files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$suffix
+            }
+        }
+        foreach lib $macro_libs {
+            lappend files [regsub {_SS\.lib$} $lib _$corner.lib]
+        }
+        foreach file $files {
+            if {$several} {
+                read_liberty -corner $corner $file
+            } else {
+                read_liberty $file
+            }
         }
     }
-    foreach lib $macro_libs {
-        read_liberty $lib
-    }
+}
+
+# A stage after the clock tree, with both corners and propagated clocks.
+proc open_built {stage} {
+    global macro_lefs macro_libs constraints
+    read_kit {SS FF} $macro_lefs $macro_libs
+    read_db $::env(STAGE_DIR)/$stage.odb
+    set ::clock_tree_built 1
+    read_constraints func_fast $constraints
+    set_propagated_clock [all_clocks]
 }
 
 # Read the constraints of one mode. A name that matches nothing is an error,

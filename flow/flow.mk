@@ -28,7 +28,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: FORCE port-synth port-floorplan port-place port-check port-abstract port-gating top-synth top-floorplan top-place top-check
+.PHONY: FORCE port-synth port-floorplan port-place port-check port-abstract port-gating port-cts port-route port-final top-synth top-floorplan top-place top-check top-cts top-route top-final
 FORCE:
 
 # lro_port synthesis
@@ -67,7 +67,8 @@ $(PORT_DIR)/2_floorplan.odb: $(PORT_DIR)/floorplan.hash
 port-floorplan: $(PORT_DIR)/2_floorplan.odb
 
 # lro_port placement
-PLACE_SCRIPTS = $(PROJECT)/flow/place.tcl $(PROJECT)/flow/report_timing.tcl $(PROJECT)/flow/path_units.py $(PROJECT)/flow/common.tcl
+PLACE_SCRIPTS = $(PROJECT)/flow/place.tcl $(PROJECT)/flow/report_timing.tcl $(PROJECT)/flow/path_units.py $(PROJECT)/flow/common.tcl \
+  $(PROJECT)/flow/scan_swap.tcl
 PORT_PLACE_INPUTS = $(PORT_DIR)/2_floorplan.odb $(PROJECT)/flow/lro_port/settings.tcl $(PLACE_SCRIPTS) $(PORT_SDC)
 
 $(PORT_DIR)/place.hash: $(PORT_DIR)/2_floorplan.odb FORCE
@@ -86,17 +87,57 @@ port-check: $(PORT_DIR)/3_place.odb
 	  $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/scripts/check_floorplan.tcl > check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan)|Error' check_floorplan.log; exit $$status
 
+# clock trees, routing and the final database of each level
+BACKEND_SCRIPTS = $(PROJECT)/flow/common.tcl $(PROJECT)/flow/scan_swap.tcl $(PROJECT)/flow/report_timing.tcl
+
+$(PORT_DIR)/cts.hash: $(PORT_DIR)/3_place.odb FORCE
+	$(call flow_hash,$@,$(PORT_DIR)/3_place.odb $(PROJECT)/flow/cts.tcl $(PROJECT)/flow/lro_port/settings.tcl $(BACKEND_SCRIPTS) $(PORT_SDC),)
+
+$(PORT_DIR)/4_cts.odb: $(PORT_DIR)/cts.hash
+	$(call flow_stage,$(PROJECT)/flow/cts.tcl,cts,LEVEL=lro_port)
+
+$(PORT_DIR)/route.hash: $(PORT_DIR)/4_cts.odb FORCE
+	$(call flow_hash,$@,$(PORT_DIR)/4_cts.odb $(PROJECT)/flow/route.tcl $(PROJECT)/flow/lro_port/settings.tcl $(BACKEND_SCRIPTS) $(PORT_SDC),)
+
+$(PORT_DIR)/5_route.odb: $(PORT_DIR)/route.hash
+	$(call flow_stage,$(PROJECT)/flow/route.tcl,route,LEVEL=lro_port)
+
+$(PORT_DIR)/final.hash: $(PORT_DIR)/5_route.odb FORCE
+	$(call flow_hash,$@,$(PORT_DIR)/5_route.odb $(PROJECT)/flow/finish.tcl $(PROJECT)/flow/lro_port/settings.tcl $(BACKEND_SCRIPTS) $(PORT_SDC),)
+
+$(PORT_DIR)/6_final.odb: $(PORT_DIR)/final.hash
+	$(call flow_stage,$(PROJECT)/flow/finish.tcl,final,LEVEL=lro_port)
+
+# The kit's layer map and cell GDS are merged by the stock flow's stream
+# step, from the final DEF placed where it looks for it.
+$(PORT_DIR)/6_final.gds: $(PORT_DIR)/6_final.odb
+	mkdir -p $(PORT_ORFS_RESULTS)
+	cp $(PORT_DIR)/6_final.def $(PORT_ORFS_RESULTS)/6_final.def
+	PROJECT=$(PROJECT) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/lro_port/config.mk WORK_HOME=$(PORT_DIR)/orfs \
+	  PORT_VERILOG_FILES="$(PORT_VERILOG_FILES)" do-gds > $(PORT_DIR)/gds.log 2>&1 || { tail -20 $(PORT_DIR)/gds.log; exit 1; }
+	cp $(PORT_ORFS_RESULTS)/6_final.gds $@
+
+port-cts: $(PORT_DIR)/4_cts.odb
+port-route: $(PORT_DIR)/5_route.odb
+port-final: $(PORT_DIR)/6_final.gds
+
 # lro_port views for the top, one corner and mode a session
 PORT_VIEW_MODES = func_fast func_slow scan_shift
 PORT_VIEW_CORNERS = SS TT FF
 PORT_VIEWS = $(foreach mode,$(PORT_VIEW_MODES),$(foreach corner,$(PORT_VIEW_CORNERS),$(PORT_DIR)/lro_port_$(mode)_$(corner).lib))
 
-$(PORT_DIR)/abstract.hash: $(PORT_DIR)/3_place.odb FORCE
-	$(call flow_hash,$@,$(PORT_DIR)/3_place.odb $(PROJECT)/flow/abstract.tcl $(PROJECT)/flow/lro_port/settings.tcl $(PORT_SDC),$(PORT_VIEW_MODES) $(PORT_VIEW_CORNERS))
+# The views come from the final partition. VIEW_STAGE = 3_place gives
+# early views of the placed one, for a quick pass of the top.
+VIEW_STAGE ?= 6_final
+VIEW_INPUTS_6_final = $(PORT_DIR)/6_final.gds
+VIEW_INPUTS_3_place = $(PORT_DIR)/3_place.odb
+
+$(PORT_DIR)/abstract.hash: $(VIEW_INPUTS_$(VIEW_STAGE)) FORCE
+	$(call flow_hash,$@,$(PORT_DIR)/$(VIEW_STAGE).odb $(wildcard $(PORT_DIR)/$(VIEW_STAGE).spef) $(PROJECT)/flow/abstract.tcl $(PROJECT)/flow/lro_port/settings.tcl $(PORT_SDC),$(PORT_VIEW_MODES) $(PORT_VIEW_CORNERS))
 
 $(PORT_DIR)/lro_port.lef: $(PORT_DIR)/abstract.hash
 	for mode in $(PORT_VIEW_MODES); do for corner in $(PORT_VIEW_CORNERS); do \
-	  ( cd $(PORT_DIR) && STAGE_DIR=$(PORT_DIR)/ VIEW_MODE=$$mode VIEW_CORNER=$$corner $(FLOW_ENV) \
+	  ( cd $(PORT_DIR) && STAGE_DIR=$(PORT_DIR)/ VIEW_STAGE=$(VIEW_STAGE) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(FLOW_ENV) \
 	    $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/flow/abstract.tcl > abstract_$${mode}_$${corner}.log 2>&1 ) \
 	  || { tail -20 $(PORT_DIR)/abstract_$${mode}_$${corner}.log; rm -f $@; exit 1; }; done; done
 
@@ -104,11 +145,15 @@ $(PORT_VIEWS): $(PORT_DIR)/lro_port.lef
 
 port-abstract: $(PORT_DIR)/lro_port.lef
 
-# lro_top synthesis, with the placed partition as a macro
-TOP_PORT_VIEWS = $(PORT_DIR)/lro_port.lef $(PORT_DIR)/lro_port_func_fast_SS.lib
+# lro_top synthesis, with the partition as a macro
+# Synthesis, floorplan and placement depend on the partition's LEF alone,
+# its outline and pins; they take its timing from the view at hand. The
+# clock tree stage and all after it rerun whenever the views change.
+TOP_PORT_LEF = $(PORT_DIR)/lro_port.lef
+TOP_PORT_VIEWS = $(PORT_DIR)/lro_port.lef $(PORT_DIR)/lro_port_func_fast_SS.lib $(PORT_DIR)/lro_port_func_fast_FF.lib
 
 $(TOP_DIR)/synth.hash: $(TOP_PORT_VIEWS) FORCE
-	$(call flow_hash,$@,$(TOP_VERILOG_FILES) $(PROJECT)/flow/lro_top/config.mk $(TOP_SDC) $(TOP_PORT_VIEWS),$(TOP_VERILOG_FILES) $(FLOW_DONT_USE))
+	$(call flow_hash,$@,$(TOP_VERILOG_FILES) $(PROJECT)/flow/lro_top/config.mk $(TOP_SDC) $(TOP_PORT_LEF),$(TOP_VERILOG_FILES) $(FLOW_DONT_USE))
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.hash
 	rm -rf $(TOP_DIR)/orfs
@@ -123,7 +168,7 @@ top-synth: $(TOP_DIR)/1_synth.v
 
 # lro_top floorplan
 TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/1_synth.v $(PROJECT)/flow/lro_top/settings.tcl $(PROJECT)/flow/lro_top/floorplan.tcl \
-  $(PROJECT)/flow/lro_top/pdn.tcl $(PROJECT)/flow/scan_swap.tcl $(PROJECT)/flow/common.tcl $(TOP_SDC) $(TOP_PORT_VIEWS)
+  $(PROJECT)/flow/lro_top/pdn.tcl $(PROJECT)/flow/scan_swap.tcl $(PROJECT)/flow/common.tcl $(TOP_SDC) $(TOP_PORT_LEF)
 
 $(TOP_DIR)/floorplan.hash: $(TOP_DIR)/1_synth.v FORCE
 	$(call flow_hash,$@,$(TOP_FLOORPLAN_INPUTS),)
@@ -134,7 +179,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.hash
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 
 # lro_top placement
-TOP_PLACE_INPUTS = $(TOP_DIR)/2_floorplan.odb $(PROJECT)/flow/lro_top/settings.tcl $(PLACE_SCRIPTS) $(TOP_SDC) $(TOP_PORT_VIEWS)
+TOP_PLACE_INPUTS = $(TOP_DIR)/2_floorplan.odb $(PROJECT)/flow/lro_top/settings.tcl $(PLACE_SCRIPTS) $(TOP_SDC) $(TOP_PORT_LEF)
 
 $(TOP_DIR)/place.hash: $(TOP_DIR)/2_floorplan.odb FORCE
 	$(call flow_hash,$@,$(TOP_PLACE_INPUTS),)
@@ -144,6 +189,36 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.hash
 	python3 $(PROJECT)/flow/path_units.py $(TOP_DIR)/timing_place_*.json > $(TOP_DIR)/paths_place.txt
 
 top-place: $(TOP_DIR)/3_place.odb
+
+# lro_top clock trees, routing and final database
+$(TOP_DIR)/cts.hash: $(TOP_DIR)/3_place.odb FORCE
+	$(call flow_hash,$@,$(TOP_DIR)/3_place.odb $(PROJECT)/flow/cts.tcl $(PROJECT)/flow/lro_top/settings.tcl $(BACKEND_SCRIPTS) $(TOP_SDC) $(TOP_PORT_VIEWS),)
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.hash
+	$(call flow_stage,$(PROJECT)/flow/cts.tcl,cts,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR))
+
+$(TOP_DIR)/route.hash: $(TOP_DIR)/4_cts.odb FORCE
+	$(call flow_hash,$@,$(TOP_DIR)/4_cts.odb $(PROJECT)/flow/route.tcl $(PROJECT)/flow/lro_top/settings.tcl $(BACKEND_SCRIPTS) $(TOP_SDC),)
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.hash
+	$(call flow_stage,$(PROJECT)/flow/route.tcl,route,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR))
+
+$(TOP_DIR)/final.hash: $(TOP_DIR)/5_route.odb FORCE
+	$(call flow_hash,$@,$(TOP_DIR)/5_route.odb $(PROJECT)/flow/finish.tcl $(PROJECT)/flow/lro_top/settings.tcl $(BACKEND_SCRIPTS) $(TOP_SDC),)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.hash
+	$(call flow_stage,$(PROJECT)/flow/finish.tcl,final,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR))
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(PORT_DIR)/6_final.gds
+	mkdir -p $(TOP_ORFS_RESULTS)
+	cp $(TOP_DIR)/6_final.def $(TOP_ORFS_RESULTS)/6_final.def
+	PROJECT=$(PROJECT) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/lro_top/config.mk WORK_HOME=$(TOP_DIR)/orfs \
+	  TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" PORT_VIEWS=$(PORT_DIR) do-gds > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
+	cp $(TOP_ORFS_RESULTS)/6_final.gds $@
+
+top-cts: $(TOP_DIR)/4_cts.odb
+top-route: $(TOP_DIR)/5_route.odb
+top-final: $(TOP_DIR)/6_final.gds
 
 # lro_top floorplan check
 top-check: $(TOP_DIR)/3_place.odb

@@ -1,4 +1,5 @@
 source $::env(PROJECT)/flow/common.tcl
+source $::env(PROJECT)/flow/scan_swap.tcl
 set level $::env(LEVEL)
 source $project/flow/$level/settings.tcl
 
@@ -15,6 +16,10 @@ check_macros
 # room for.
 set_dont_use $dont_use
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# scan chains by location
+lassign [stitch_by_location $scan_root_order] flops lockups lengths
+puts "scan: $flops flops in chains of [join $lengths {, }], $lockups lockup latches"
 estimate_parasitics -placement
 
 # electrical repair
@@ -29,6 +34,7 @@ check_macros
 check_supplies
 estimate_parasitics -placement
 write_stage 3_place
+write_scan_chains $::env(STAGE_DIR)/scan_chains.txt
 
 # timing
 source $project/flow/report_timing.tcl

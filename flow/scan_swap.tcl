@@ -74,35 +74,265 @@ proc swap_scan_registers {} {
     return $swapped
 }
 
-# Join the scan flops into the four chains of scan_in[3:0] and scan_out[3:0], in the
-# given order, cut into runs of equal length. The chains invert at every
-# stage, since the scan flops have only QN. The tie that holds a scan
-# output low in the RTL is removed.
-proc stitch_chains {registers} {
+# The scan mux output that a register's clock comes from, found by walking
+# back through the tree's buffers, inverters and clock gates.
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 100} {incr depth} {
+        set term [$net getFirstOutput]
+        if {$term eq "NULL"} {
+            error "clock of [$inst getName] has no driver on [$net getName]"
+        }
+        set driver [$term getInst]
+        if {[string match *_scan.u_out.u_cell [$driver getName]]} {
+            return [$driver getName]
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            error "clock of [$inst getName] stops at [$driver getName]"
+        }
+        set net [$input getNet]
+    }
+    error "clock of [$inst getName] has no root within 100 stages"
+}
+
+# The tie, and any buffer after it, that held a scan output low in the
+# RTL, once the output has left its net.
+proc remove_dead_cone {net} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[llength [$net getBTerms]]} continue
+        set loads 0
+        set drivers {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                lappend drivers [$term getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads || [llength [lmap inst $drivers {expr {[regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]] ? [continue] : 1}}]]} continue
+        foreach inst $drivers {
+            foreach term [$inst getITerms] {
+                if {[$term isInputSignal] && [$term getNet] ne "NULL" && ![$term isSpecial]} {
+                    lappend nets [$term getNet]
+                }
+            }
+            odb::dbInst_destroy $inst
+        }
+        odb::dbNet_destroy $net
+    }
+}
+
+# The gate or scan mux that drives a register's clock, through any tree
+# buffers.
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {1} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# Registers in a snake through bands of four rows, west to east in even
+# bands and back in odd ones. Before placement, in name order, which keeps
+# a unit's registers together.
+proc snake_order {registers} {
+    if {![[lindex $registers 0] isPlaced]} {
+        return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers]
+    }
+    set band [ord::microns_to_dbu 1.08]
+    set keyed {}
+    foreach inst $registers {
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $band}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $key $inst]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+    return $ordered
+}
+
+# Join the scan flops into the four chains of scan_in[3:0] and
+# scan_out[3:0], at the floorplan in netlist order and again by location
+# once the cells are placed. The registers of each tree follow one another,
+# those behind one clock gate together in a snake, trees in the given order
+# of their roots, and the sequence is
+# cut into four runs of equal length. The chains invert at every stage,
+# since the scan flops have only QN. Where a run passes from one tree to the next, a lockup latch on
+# the launching register's clock holds the data for the half period that
+# the two trees may differ by in shift. A run that would end on the first
+# stage of a synchronizer ends one register earlier.
+proc stitch_by_location {root_order} {
     set block [ord::get_db_block]
-    set chains 4
-    set length [expr {int(ceil([llength $registers] / double($chains)))}]
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
-        foreach inst [lrange $registers [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]] {
-            set term [$inst findITerm SI]
-            if {[$term getNet] ne "NULL"} {
-                $term disconnect
-            }
-            $term connect $source
-            set source [[$inst findITerm QN] getNet]
-        }
-        set output [$block findBTerm "scan_out\[$chain\]"]
-        set tied [$output getNet]
-        $output disconnect
-        $output connect $source
-        foreach term [$tied getITerms] {
-            if {[$term isOutputSignal] && [llength [$tied getITerms]] == 1} {
-                odb::dbInst_destroy [$term getInst]
-            }
-        }
-        if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-            odb::dbNet_destroy $tied
+    set db [ord::get_db]
+    set groups [dict create]
+    set root_of [dict create]
+    foreach inst [scan_registers] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set root [clock_root $inst]
+        dict lappend groups $root $inst
+        dict set root_of $inst $root
+    }
+    set sequence {}
+    foreach root [dict keys $groups] {
+        if {![llength [lmap pattern $root_order {expr {[string match $pattern $root] ? 1 : [continue]}}]]} {
+            error "scan registers on an unexpected tree root $root"
         }
     }
+    foreach pattern $root_order {
+        foreach root [dict keys $groups] {
+            if {[string match $pattern $root]} {
+                set gated [dict create]
+                foreach inst [dict get $groups $root] {
+                    dict lappend gated [clock_gate $inst] $inst
+                }
+                foreach gate [lsort [dict keys $gated]] {
+                    lappend sequence {*}[snake_order [dict get $gated $gate]]
+                }
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match scan_lockup_* [$inst getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    foreach net [$block getNets] {
+        if {[string match scan_lockup_* [$net getName]]} {
+            odb::dbNet_destroy $net
+        }
+    }
+    set chains 4
+    set length [expr {int(ceil([llength $sequence] / double($chains)))}]
+    set runs {}
+    set start 0
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set end [expr {min($start + $length, [llength $sequence]) - 1}]
+        if {$chain < $chains - 1} {
+            while {[string match *sync*.first* [[lindex $sequence $end] getName]]} {
+                incr end -1
+            }
+        }
+        lappend runs [lrange $sequence $start $end]
+        set start [expr {$end + 1}]
+    }
+    foreach inst $sequence {
+        set term [$inst findITerm SI]
+        if {[$term getNet] ne "NULL"} {
+            $term disconnect
+        }
+    }
+    set lockups 0
+    set chain 0
+    foreach run $runs {
+        if {[string match *sync*.first* [[lindex $run end] getName]]} {
+            error "chain $chain ends on the synchronizer stage [[lindex $run end] getName]"
+        }
+        set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set previous ""
+        foreach inst $run {
+            if {$previous ne "" && [dict get $root_of $previous] ne [dict get $root_of $inst]} {
+                regexp {_ASAP7_75t_(\w+)$} [[$previous getMaster] getName] -> vt
+                set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_$vt] scan_lockup_$lockups]
+                set output [odb::dbNet_create $block scan_lockup_${lockups}_q]
+                [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+                [$latch findITerm D] connect $source
+                [$latch findITerm Q] connect $output
+                if {[$previous isPlaced]} {
+                    $latch setLocation {*}[$previous getLocation]
+                    $latch setPlacementStatus PLACED
+                }
+                set source $output
+                incr lockups
+            }
+            [$inst findITerm SI] connect $source
+            set source [[$inst findITerm QN] getNet]
+            set previous $inst
+        }
+        set output [$block findBTerm "scan_out\[$chain\]"]
+        set old [$output getNet]
+        $output disconnect
+        $output connect $source
+        if {$old ne "NULL"} {
+            remove_dead_cone $old
+        }
+        incr chain
+    }
+    return [list [llength $sequence] $lockups [lmap run $runs {llength $run}]]
+}
+
+# The chains as the netlist has them, traced from each scan_in through
+# scan flops, lockup latches and any buffers that repair put between them,
+# one line a chain.
+proc next_scan_stage {net chain} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach term [$net getBTerms] {
+            if {[$term getName] eq "scan_out\[$chain\]"} {
+                return [list port [$term getName]]
+            }
+        }
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set pin [[$term getMTerm] getName]
+            set master [[$term getInst] getMaster]
+            if {[string match SDF* [$master getName]] && $pin eq "SI"} {
+                return [list [$term getInst] QN]
+            }
+            if {[string match DLL* [$master getName]] && $pin eq "D" && [string match scan_lockup* [[$term getInst] getName]]} {
+                return [list [$term getInst] Q]
+            }
+            if {[regexp {^(BUF|HB)} [$master getName]]} {
+                set output [[$term getInst] findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return {}
+}
+
+proc write_scan_chains {file} {
+    set block [ord::get_db_block]
+    set channel [open $file w]
+    for {set chain 0} {$chain < 4} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set cells {}
+        set out ""
+        while {1} {
+            set next [next_scan_stage $net $chain]
+            if {![llength $next]} {
+                close $channel
+                error "chain $chain from scan_in\[$chain\] reaches no scan_out after [llength $cells] cells"
+            }
+            lassign $next inst pin
+            if {$inst eq "port"} {
+                set out $pin
+                break
+            }
+            if {[llength $cells] > 100000} {
+                close $channel
+                error "chain $chain does not end"
+            }
+            lappend cells [$inst getName]
+            set net [[$inst findITerm $pin] getNet]
+        }
+        puts $channel "chain $chain in scan_in\[$chain\] out $out length [llength $cells] : [join $cells { }]"
+    }
+    close $channel
 }

@@ -183,6 +183,10 @@ proc scan_loads {net} {
         set inst [$term getInst]
         if {[[$term getMTerm] getName] eq "SI"} {
             lappend found $inst
+        } elseif {[[$term getMTerm] getName] eq "D" && [string match scan_lockup_* [$inst getName]]} {
+            foreach load [scan_loads [[$inst findITerm Q] getNet]] {
+                lappend found [list $load lockup]
+            }
         } elseif {[$term isInputSignal] && [is_buffer $inst]} {
             lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
         }
@@ -207,7 +211,15 @@ proc chain_end {net} {
 
 set faults {}
 set enable [[$block findBTerm scan_en] getNet]
-set registers [scan_registers]
+set registers {}
+set lockups 0
+foreach inst [scan_registers] {
+    if {[string match scan_lockup_* [$inst getName]]} {
+        incr lockups
+    } else {
+        lappend registers $inst
+    }
+}
 foreach inst $registers {
     set name [[$inst getMaster] getName]
     if {![string match SDF* $name]} {
@@ -221,14 +233,23 @@ foreach chain {0 1 2 3} {
     set term [$block findBTerm "scan_in\[$chain\]"]
     set net [$term getNet]
     set length 0
+    set previous ""
     while {$length <= [llength $registers]} {
         set next [scan_loads $net]
         if {[llength $next] > 1} {
             lappend faults "[$net getName] feeds [llength $next] scan inputs"
         }
         if {![llength $next]} break
+        lassign [lindex $next 0] next latched
+        if {$previous ne "" && [clock_root $previous] ne [clock_root $next] && $latched ne "lockup"} {
+            lappend faults "the chain from [$term getName] passes from [clock_root $previous] to [clock_root $next] without a lockup latch"
+        }
         incr length
+        set previous $next
         set net [[$next findITerm QN] getNet]
+    }
+    if {$previous ne "" && [string match *sync*.first* [$previous getName]]} {
+        lappend faults "the chain from [$term getName] ends on the synchronizer stage [$previous getName]"
     }
     set out [chain_end $net]
     if {$out eq "" || ![string match scan_out* [$out getName]]} {
@@ -239,7 +260,7 @@ foreach chain {0 1 2 3} {
 if {$chained != [llength $registers]} {
     lappend faults "$chained flops chained of [llength $registers] scan flops"
 }
-verdict scan $faults "([llength $registers] flops, $chained chained)"
+verdict scan $faults "([llength $registers] flops, $chained chained, $lockups lockup latches)"
 
 if {$failures} {
     puts "check_floorplan: $failures checks failed"

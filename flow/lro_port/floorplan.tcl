@@ -12,8 +12,9 @@ read_constraints func_fast $constraints
 # The swap comes before the outline is sized, since the scan flops are wider.
 puts "scan: [swap_scan_registers] flops swapped"
 
-# first stitch by name, one run of registers per chain
-stitch_chains [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [scan_registers]]
+# first stitch in netlist order, trees apart
+lassign [stitch_by_location $scan_root_order] flops lockups lengths
+puts "scan: $flops flops in chains of [join $lengths {, }], $lockups lockup latches"
 
 # outline
 # The width stays at 800 sites, the partition pitch of the top's row. The
@@ -115,9 +116,10 @@ place_row $west west M4 $side_base $side_step
 place_row $east east M4 $side_base $side_step
 
 # clock select
-# The pin inverters, side gates, enable registers and the port mux are held
-# in a small fence beside the port clock pins, so that each enable register
-# sits at its gate and the nets ahead of the mux stay short. The clock tree
+# The pin inverters, side gates, enable registers, the port mux and the
+# port tree's scan mux are held in a small fence beside the port clock pins,
+# so that each enable register sits at its gate and the nets ahead of the
+# tree stay short. The clock tree
 # is later built only from the scan mux outputs, so these nets get no tree
 # and take no part in its balancing.
 proc select_cone {} {
@@ -147,12 +149,17 @@ proc select_cone {} {
 }
 
 set cone [select_cone]
+foreach inst [$block getInsts] {
+    if {[string match u_clk_sel.u_port_scan.* [$inst getName]] && $inst ni $cone} {
+        lappend cone $inst
+    }
+}
 set pin_x [ord::dbu_to_microns [[[lindex [[$block findBTerm mac_clk] getBPins] 0] getBBox] xMin]]
-set fence_x [expr {$site_width * round(($pin_x - 3.24) / $site_width)}]
+set fence_x [expr {$site_width * round(($pin_x - 4.32) / $site_width)}]
 set region [odb::dbRegion_create $block clock_select]
 $region setRegionType EXCLUSIVE
 odb::dbBox_create $region [ord::microns_to_dbu $fence_x] [ord::microns_to_dbu $row_height] \
-    [ord::microns_to_dbu [expr {$fence_x + 6.48}]] [ord::microns_to_dbu [expr {11 * $row_height}]]
+    [ord::microns_to_dbu [expr {$fence_x + 8.64}]] [ord::microns_to_dbu [expr {15 * $row_height}]]
 set group [odb::dbGroup_create $region clock_select]
 foreach inst $cone {
     $group addInst $inst

@@ -14,3 +14,14 @@ set max_routing_layer M6
 set place_density 0.66
 set max_displacement {500 100}
 set report_clocks {port_a port_b core ring scan mac_clk}
+
+# scan chains, each ending on port registers
+set scan_root_order {*u_ring_scan* *u_core_scan* *u_port_scan*}
+
+# clock tree and repair
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set root_driver BUFx24_ASAP7_75t_L
+set hold_margin 10
+
+# routing
+set layer_adjustment 0.25

@@ -18,3 +18,6 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
   $(PORT_VIEWS)/lro_port_func_fast_SS.lib
 export GDS_ALLOW_EMPTY = fake.* lro_port
+
+# the final partition's layout, merged into the top's stream
+export ADDITIONAL_GDS = $(PORT_VIEWS)/6_final.gds

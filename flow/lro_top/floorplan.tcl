@@ -12,7 +12,10 @@ set db [ord::get_db]
 
 # scan flops of the top
 puts "scan: [swap_scan_registers] flops swapped"
-stitch_chains [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [scan_registers]]
+
+# first stitch in netlist order, trees apart
+lassign [stitch_by_location $scan_root_order] flops lockups lengths
+puts "scan: $flops flops in chains of [join $lengths {, }], $lockups lockup latches"
 
 # macros by kind, found by master
 proc instances_of {master_name} {

@@ -18,3 +18,14 @@ set place_density 0.62
 # channels, which hold no rows, up to half the band's 1,218 rows away.
 set max_displacement {500 1300}
 set report_clocks {core ring scan mac0_clk mac3_clk mac7_clk port_a}
+
+# scan chains, each ending on core registers
+set scan_root_order {*u_ring_scan* *u_core_scan*}
+
+# clock tree and repair
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set root_driver BUFx24_ASAP7_75t_L
+set hold_margin 10
+
+# routing
+set layer_adjustment 0.25

@@ -1,0 +1,173 @@
+source $::env(PROJECT)/flow/common.tcl
+source $::env(PROJECT)/flow/scan_swap.tcl
+set level $::env(LEVEL)
+source $project/flow/$level/settings.tcl
+
+# design
+read_kit {SS FF} $macro_lefs $macro_libs
+read_db $::env(STAGE_DIR)/3_place.odb
+read_constraints func_fast $constraints
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# tree roots and clock gates
+# Each scan mux output drives its trunk through a strong buffer beside it:
+# the NAND alone gave the trunk a 200 ps slew at SS. The clock gates are
+# sized up from the wrapper's smallest one for the same reason.
+set roots {}
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match *_scan.u_out.u_cell [$inst getName]]} {
+        lappend roots $inst
+    } elseif {[string match ICGx1_* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+foreach inst $roots {
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $root_driver] [$inst getName]_root]
+    set feed [odb::dbNet_create $block [$net getName]_feed]
+    $output disconnect
+    $output connect $feed
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+}
+foreach inst $gates {
+    $inst swapMaster [[ord::get_db] findMaster [regsub ICGx1 [[$inst getMaster] getName] ICGx3]]
+}
+puts "cts: [llength $roots] root drivers, [llength $gates] clock gates sized up"
+
+# macro clock pins
+# The tree builder would put the SRAMs and register files on a macro tree
+# of their own, clocked well ahead of the registers that they talk to. Their
+# clock pins are taken off while the tree is built and hung on the nearest
+# leaf of the register tree afterwards.
+proc gate_of {net} {
+    while {1} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "lro_port"} continue
+    foreach term [$inst getITerms] {
+        if {![regexp {^(clk|rclk|wclk)$} [[$term getMTerm] getName]] || [$term getNet] eq "NULL"} continue
+        lappend macro_clocks [list $term [gate_of [$term getNet]]]
+        $term disconnect
+    }
+}
+puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
+
+# clock trees
+# On M5 wires and LVT buffers, with the branches behind clock gates
+# balanced against the free ones.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
+    -sink_clustering_enable -balance_levels -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# macro clock pins on the register tree
+# Each pin joins the leaf of the nearest register behind the same gate or
+# scan mux as before.
+set sinks_of [dict create]
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    dict lappend sinks_of [gate_of [$clock getNet]] $inst
+}
+foreach item $macro_clocks {
+    lassign $item term root
+    if {![dict exists $sinks_of $root]} {
+        error "no register behind $root for [[$term getInst] getName]"
+    }
+    set box [$term getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    set best ""
+    set distance 0
+    foreach inst [dict get $sinks_of $root] {
+        lassign [$inst getLocation] sx sy
+        set d [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "" || $d < $distance} {
+            set best $inst
+            set distance $d
+        }
+    }
+    if {$best eq ""} {
+        error "no register of tree $root for [[$term getInst] getName]"
+    }
+    $term connect [[$best findITerm CLK] getNet]
+}
+
+# forwarded clock
+# mac_clk leaves from the leaf that clocks the MAC input register, so that
+# the forwarded clock and the registers that take the MAC's stream are
+# balanced.
+if {[$block findBTerm mac_clk] ne "NULL"} {
+    set forward [$block findInst u_clk_sel.u_mac_fwd.u_inv0.u_cell]
+    set nets [list [[$block findBTerm mac_tvalid] getNet]]
+    set leaf ""
+    for {set depth 0} {$depth < 6 && $leaf eq ""} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} continue
+                set inst [$term getInst]
+                if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+                    set leaf [[$inst findITerm CLK] getNet]
+                    break
+                }
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend next [$out getNet]
+                    }
+                }
+            }
+            if {$leaf ne ""} break
+        }
+        set nets $next
+    }
+    if {$forward eq "NULL" || $leaf eq ""} {
+        error "forwarded clock or MAC input register not found"
+    }
+    [$forward findITerm A] disconnect
+    [$forward findITerm A] connect $leaf
+    puts "cts: mac_clk forwarded from [$leaf getName]"
+}
+
+# legal placement
+estimate_parasitics -placement
+detailed_placement -max_displacement $max_displacement
+global_connect
+write_stage 4_1_tree
+
+# timing repair
+# The port budgets follow the tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints func_fast $constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
+global_connect
+check_supplies
+estimate_parasitics -placement
+write_stage 4_cts
+
+# timing
+source $project/flow/report_timing.tcl
+report_clocks_slack $::env(STAGE_DIR)/timing_cts.rpt $report_clocks
+report_hold_slack $::env(STAGE_DIR)/hold_cts.rpt $report_clocks

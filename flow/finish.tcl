@@ -1,0 +1,37 @@
+source $::env(PROJECT)/flow/common.tcl
+source $::env(PROJECT)/flow/scan_swap.tcl
+set level $::env(LEVEL)
+source $project/flow/$level/settings.tcl
+
+# design
+open_built 5_route
+
+# fill
+# Decaps first, then fillers in the gaps that remain.
+set fill_cells {}
+foreach vt {R} {
+    foreach name {DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${name}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+# parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(STAGE_DIR)/6_final.spef
+read_spef $::env(STAGE_DIR)/6_final.spef
+
+# results
+write_stage 6_final
+write_def $::env(STAGE_DIR)/6_final.def
+write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_L] $::env(STAGE_DIR)/6_final.v
+write_scan_chains $::env(STAGE_DIR)/scan_chains.txt
+
+# timing
+source $project/flow/report_timing.tcl
+report_clocks_slack $::env(STAGE_DIR)/timing_final.rpt $report_clocks
+report_hold_slack $::env(STAGE_DIR)/hold_final.rpt $report_clocks
