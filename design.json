@@ -33,6 +33,7 @@
     "rtl/top/hold_reg.v",
     "rtl/top/lane_stage.v",
     "rtl/top/lro_top.v",
+    "rtl/top/reset_copy.v",
     "rtl/top/ring_wr.v",
     "rtl/top/round_robin.v",
     "rtl/top/stage_wr.v",

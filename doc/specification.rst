@@ -504,6 +504,17 @@ Every reset pin is active low and asynchronous. Each enters a two-stage
 synchronizer in every domain that it clears, and the logic uses synchronous
 resets only, because no ASAP7 scan flip-flop has an asynchronous reset.
 
+In the top, the output of the core synchronizer is registered once more into a
+copy beside each unit that it clears: each ``stage_wr``, ``drain_lane`` and
+``drain_buf``, the corner stages of units 2 and 3, both payload masters,
+``ring_wr`` and ``top_regs``. No single register then drives the reset of the
+whole top. Every unit takes exactly one copy, so the top enters and leaves
+reset as one, three core cycles after the pin changes (two synchronizer stages
+and the copy), which is also the delay of a port reset's flush. The copies
+carry a keep attribute, because synthesis would otherwise merge them back into
+one register. The ring reset has a single consumer in the top, the ring stop
+and handshake of ``top_regs`` on the 10 ns ring clock, so it has no copies.
+
 =============  ==============================================================================
 Reset alone    Effect, as built
 =============  ==============================================================================
@@ -551,7 +562,8 @@ terms, as built:
        1551.5 ps)
      - 4.7 ns
    * - core synchronizer
-     - two stages and the FIFO request or flush register (3 core cycles)
+     - two stages and the FIFO request, flush or reset copy register (3 core
+       cycles)
      - 3.0 ns
    * - sum
      -
@@ -559,6 +571,8 @@ terms, as built:
 
 Added in series, which bounds every order in which they can run, the terms come
 to 45.0 ns, and 60 ns keeps 15 ns for clock jitter and synchronizer resolution.
+The reset copies delay the core reset by a cycle but never shorten it, and
+the core term already counts three core cycles, so the minimum is unchanged.
 A core reset alone needs only the core and port synchronizers, and a ring reset
 alone 3 ring cycles, but one minimum serves all three. The testbench applies
 every reset at 60 ns.

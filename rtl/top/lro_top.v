@@ -145,6 +145,9 @@ wire       ring_run;
 wire [7:0] port_run;
 reg  [7:0] flush;
 
+// The synchronized core reset is registered once more in a reset_copy beside
+// each unit below, so that no register drives the whole top. Every unit takes
+// exactly one copy, so all of them leave reset in the same cycle.
 sync_bit u_core_reset (
     .clk (clk_core),
     .d   (core_rst_n),
@@ -157,7 +160,6 @@ sync_bit u_ring_reset (
     .q   (ring_run)
 );
 
-wire core_rst = ~core_run;
 wire ring_rst = ~ring_run;
 
 genvar p;
@@ -195,11 +197,19 @@ wire [127:0]  header_produced;
 wire [127:0]  completion_produced;
 wire [7:0]    error_event;
 
+wire regs_rst;
+
+reset_copy u_regs_reset (
+    .clk (clk_core),
+    .run (core_run),
+    .rst (regs_rst)
+);
+
 top_regs u_regs (
     .ring_clk            (clk_ring),
     .ring_rst            (ring_rst),
     .core_clk            (clk_core),
-    .core_rst            (core_rst),
+    .core_rst            (regs_rst),
     .test_enable         (scan_en),
     .ring_in_valid       (ring_in_valid),
     .ring_in_data        (ring_in_data),
@@ -484,9 +494,17 @@ wire [7:0]    stage_ready;
 
 generate
     for (p = 0; p < 8; p = p + 1) begin : port_stage
+        wire stage_rst;
+
+        reset_copy u_stage_reset (
+            .clk (clk_core),
+            .run (core_run),
+            .rst (stage_rst)
+        );
+
         stage_wr u_stage (
             .clk             (clk_core),
-            .rst             (core_rst),
+            .rst             (stage_rst),
             .flush           (flush[p]),
             .up_valid        (up_valid[p]),
             .up_ready        (stage_ready[p]),
@@ -548,6 +566,20 @@ generate
         wire [35:0]  returned = lane_return[36 * k +: 36];
         wire         lower_credit;
         wire         upper_credit;
+        wire         lane_rst;
+        wire         buf_rst;
+
+        reset_copy u_lane_reset (
+            .clk (clk_core),
+            .run (core_run),
+            .rst (lane_rst)
+        );
+
+        reset_copy u_buf_reset (
+            .clk (clk_core),
+            .run (core_run),
+            .rst (buf_rst)
+        );
 
         drain_lane #(
             .UNIT        (k),
@@ -556,7 +588,7 @@ generate
             .UPPER_SLOTS (UPPER_SLOTS)
         ) u_lane (
             .clk             (clk_core),
-            .rst             (core_rst),
+            .rst             (lane_rst),
             .test_enable     (scan_en),
             .flush           (flush[2 * k +: 2]),
             .read_next       (read_next[2 * k +: 2]),
@@ -592,12 +624,20 @@ generate
             assign lane_in[317 * k +: 317] = forward;
             assign lane_return[36 * k +: 36] = back;
         end else begin : staged
+            wire corner_rst;
+
+            reset_copy u_corner_reset (
+                .clk (clk_core),
+                .run (core_run),
+                .rst (corner_rst)
+            );
+
             lane_stage #(
                 .WIDTH   (317),
                 .CONTROL (2)
             ) u_forward (
                 .clk (clk_core),
-                .rst (core_rst),
+                .rst (corner_rst),
                 .d   (forward),
                 .q   (lane_in[317 * k +: 317])
             );
@@ -607,7 +647,7 @@ generate
                 .CONTROL (4)
             ) u_back (
                 .clk (clk_core),
-                .rst (core_rst),
+                .rst (corner_rst),
                 .d   (back),
                 .q   (lane_return[36 * k +: 36])
             );
@@ -618,7 +658,7 @@ generate
             .UPPER_SLOTS (UPPER_SLOTS)
         ) u_buf (
             .clk              (clk_core),
-            .rst              (core_rst),
+            .rst              (buf_rst),
             .test_enable      (scan_en),
             .entry_valid      (arrive[0]),
             .entry_kind       (arrive[24:23]),
@@ -665,11 +705,19 @@ wire       hm_awvalid_q;
 wire       hm_wvalid_q;
 wire       hm_bready_q;
 
+wire pm0_rst;
+
+reset_copy u_pm0_reset (
+    .clk (clk_core),
+    .run (core_run),
+    .rst (pm0_rst)
+);
+
 axi_wr #(
     .MASTER (0)
 ) u_pm0 (
     .clk             (clk_core),
-    .rst             (core_rst),
+    .rst             (pm0_rst),
     .test_enable     (scan_en),
     .window          ({window[287:192], window[95:0]}),
     .near_ready      (burst_ready[0]),
@@ -705,11 +753,19 @@ axi_wr #(
     .response_error  (response_error[0])
 );
 
+wire pm1_rst;
+
+reset_copy u_pm1_reset (
+    .clk (clk_core),
+    .run (core_run),
+    .rst (pm1_rst)
+);
+
 axi_wr #(
     .MASTER (1)
 ) u_pm1 (
     .clk             (clk_core),
-    .rst             (core_rst),
+    .rst             (pm1_rst),
     .test_enable     (scan_en),
     .window          ({window[383:288], window[191:96]}),
     .near_ready      (burst_ready[1]),
@@ -746,9 +802,17 @@ axi_wr #(
 );
 
 // header and completion master
+wire ring_wr_rst;
+
+reset_copy u_ring_wr_reset (
+    .clk (clk_core),
+    .run (core_run),
+    .rst (ring_wr_rst)
+);
+
 ring_wr u_ring (
     .clk                 (clk_core),
-    .rst                 (core_rst),
+    .rst                 (ring_wr_rst),
     .test_enable         (scan_en),
     .flush               (flush),
     .entry_valid         (entry_valid),
