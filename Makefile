@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 LEVELS := lro_port lro_top
 
-.PHONY: all test ci cases cases-check unit model bench early pictures clean
+.PHONY: all test ci cases cases-check unit model bench early pictures clean signoff
 
 all: test
 
@@ -35,17 +35,31 @@ bench:
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$$level.function || exit 1; \
 	done
 
-# constraints and taps before routing
-early: port-place top-synth
+# constraints and taps before routing; the top's floorplan, on early views
+# of the placed partition, has its chains stitched
+EARLY_VIEWS = VIEW_STAGE=3_place PORT_VIEW_MODES=func_fast PORT_VIEW_CORNERS="SS FF"
+
+early:
+	$(MAKE) $(EARLY_VIEWS) port-place top-floorplan
 	$(SIGNOFF) run signoff/lro_port.toml --early $(FLOW_BUILD)/lro_port/3_place.odb --out $(BUILD)/signoff/lro_port.early
-	$(SIGNOFF) run signoff/lro_top.toml --early $(FLOW_BUILD)/lro_top/1_synth.v --out $(BUILD)/signoff/lro_top.early
+	$(SIGNOFF) run signoff/lro_top.toml --early $(FLOW_BUILD)/lro_top/2_floorplan.odb --out $(BUILD)/signoff/lro_top.early
 
 # layout pictures of the placed levels for runs/
 pictures: port-place top-place
 	openroad -python -exit scripts/layout_picture.py $(FLOW_BUILD)/lro_port/3_place.odb runs/pictures/lro_port_place.png 120
 	openroad -python -exit scripts/layout_picture.py $(FLOW_BUILD)/lro_top/3_place.odb runs/pictures/lro_top_place.png 300
 
+# Every level from the committed files to GDS, the whole sign-off of the
+# partition and then of the top, and the project's own checks. Outside CI.
+signoff: port-final port-abstract top-final
+	$(SIGNOFF) run signoff/lro_port.toml
+	$(SIGNOFF) run signoff/lro_top.toml
+	$(MAKE) -k own-checks scan-sim four-state rate-switch-netlist
+
 clean:
 	rm -rf $(BUILD)/*
 
 include flow/flow.mk
+include scripts/own_checks.mk
+include scripts/netlist_sims.mk
+include scripts/rate_switch.mk

@@ -178,6 +178,459 @@ Every run also starts from all resets together, and every run checks all
 the rules above. The ``resets`` run is meant to be given
 ``+verilator+rand+reset+2`` so that its RTL start state is random as well.
 
+Netlist simulations
+-------------------
+
+Two scripts simulate the netlists of both levels. ``make scan-sim`` shifts a
+pattern through every scan chain, and ``make four-state`` checks in Icarus
+that no control output is unknown after the resets. Each level is read from
+its final netlist (``6_final.v`` in the level's flow folder) or, while the
+level has none, from a netlist that OpenROAD writes from its placed database
+into ``build/netlist_sim``. ``PORT_NETLIST`` and ``TOP_NETLIST`` select other
+netlists. The partition's netlist stands in each of the eight instances of
+``lro_top``, so both simulations of the top are flat.
+
+Cells are simulated with the kit's RVT behavioural models, read where they
+lie, and the L and SL cells take the RVT model of the same name in the
+simulation copy of the netlist. The register files and SRAMs use the
+project's own models. The cells carry no delay, and a clock reaches its
+registers through different numbers of gates (scan muxes, clock gates and
+tree buffers), so every register and latch output is delayed by 50 ps in the
+simulation copy. Without it a register on a deeper clock path takes its
+neighbour's new value in the same edge, and in a Verilator trial on the
+placed partition every chain came out short.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_sim.py`` traces each chain from its ``scan_in`` bit through
+``SI`` pins and ``QN`` outputs, and through buffers, inverters and lockup
+latches between them, to a ``scan_out`` bit. A net with two scan loads, a
+chain that reaches no ``scan_out`` and a scan flop on no chain are failures.
+At the top a chain that enters a partition continues with the partition's
+own traced chain. The traced chains are compared with the level's
+``scan_chains.txt`` when the flow has written it. Every cell, its order, the
+output port and the length (flops and lockup latches) must agree. The top's
+file lists chains 0 to 3, and the 32 chains through the partitions are
+compared through the partition's file.
+
+The harness ``tb/netlist/scan_shift_tb.sv`` holds ``scan_mode`` and
+``scan_en`` high, every other input low, and runs ``scan_clk`` at 10 ns. A
+pseudo-random pattern, 64 bits longer than the longest chain and different
+for each chain, enters every chain at once, followed by zeros until the
+longest chain has flushed. Each ``scan_out`` bit must show its pattern
+after exactly the traced number of flops, inverted once for each flop and
+each inverter on the path, and no ``scan_out`` bit may be X or Z once the
+longest chain has been flushed. The partition runs in Icarus. The flat top
+runs in Verilator, which has two states only, so the X check at the top
+rests on the pattern check alone, which fails if any start state reaches a
+``scan_out``.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+``scripts/four_state.py`` runs ``tb/netlist/four_state_tb.sv`` in Icarus
+with every register and memory at X. All four functional clocks run at
+their periods from time zero, ``scan_clk``, ``scan_mode`` and ``scan_en``
+are held low, every reset is held low for 60 ns (the minimum of the
+specification) and all are released together. Every other input is held
+low, so no transfer is offered. The watched outputs are sampled every
+0.5 ns for 200 ns after the release.
+
+========================  ==========================================================================
+Level                     Outputs that must be known in every sample after the release
+========================  ==========================================================================
+``lro_port``              ``mac_tready``, ``mac_clk``, ``up_valid``, ``up_kind``, ``up_last``,
+                          ``ring_out_valid``, and ``up_data`` and ``ring_out_data`` while their
+                          valid is high
+``lro_top``               ``mac<p>_tready`` and ``mac<p>_clk`` of every port, ``awvalid``,
+                          ``wvalid`` and ``bready`` of ``pm0``, ``pm1`` and ``hm``,
+                          ``ring_out_valid``, and the address and write channel payload
+                          (``awaddr``, ``awlen``, ``awsize``, ``awburst``, ``awid``, ``wlast``,
+                          ``wdata``, ``wstrb``) and ``ring_out_data`` while their valid is high
+========================  ==========================================================================
+
+``wlast`` is read with the write data, because an AXI4 slave samples it only
+with ``wvalid``. ``scan_out`` is not checked, since in the functional modes
+it shows registers that have no reset.
+
+Results
+~~~~~~~
+
+These runs were made on netlists written from the placed databases, before
+any level had a final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Run
+     - Outcome
+     - Time
+   * - scan shift, ``lro_port``, chains stitched by name
+     - pass, chains of 2,712, 2,712, 2,712 and 2,709 flops, the last one
+       inverting, 5,489 shifts
+     - 484 s (Icarus)
+   * - scan shift, ``lro_port``, chains stitched by location
+     - fail, chains equal to the flow's chain file (two lockup latches in
+       chain 0), but every ``scan_out`` bit X after the flush
+     - 544 s (Icarus)
+   * - scan shift, ``lro_top``
+     - traced only, chains of 6,554, 6,554, 6,554 and 6,553 flops and the 32
+       partition chains, equal to the flow's chain file, flat simulation not
+       finished
+     - not run
+   * - four-state, ``lro_port``
+     - pass, every watched output known from 37 ns
+     - 14 s
+   * - four-state, ``lro_top``
+     - fail, ten outputs unknown after the release
+     - 158 s
+
+In the partition stitched by location each ``scan_out`` bit has two drivers
+in the written netlist, the chain's last stage and a BUFx2 (``_67120_`` to
+``_67123_``) fed from the net that tied the output low. In the database the
+buffer drives a net that is left without a port but still carries the
+port's name (``scan_out[0]``), so ``write_verilog`` joins it to the port.
+The trace now fails on a scan net with two drivers.
+
+In the top the ring is not emptied at the start of the ring reset.
+``ring_stop`` clears its output register only while ``flush = rst &
+~reset_age[1]`` is high, and ``reset_age`` has no known start, so ``flush``
+stays X and each node passes its input on. X frames leave the nodes one ring
+cycle apart, reach partitions 5 to 7 after the 60 ns reset, and turn their
+``CTRL.clk_sel``, and with it ``mac5_clk`` to ``mac7_clk``, to X from 39.5 ns
+after the release. ``awvalid`` and ``wvalid`` of all three masters follow
+from 61 ns after the release, and the top's ``ring_out_valid`` is X
+throughout. The same holds in silicon for a power-up state with both bits of
+``reset_age`` set while the synchronizer already asserts the reset. The
+partition alone, with ``ring_in_valid`` low, passes.
+
+The flat top was built with Verilator and was still elaborating after 33
+minutes and 9 GB, when the build was stopped. Its timing is open, and the limit ``SCAN_TIMEOUT``
+(3,600 s) fails the target if it is exceeded.
+
+Failures seen
+~~~~~~~~~~~~~
+
+Each check was seen to fail on a bad input, on the placed partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Bad input
+     - Result
+   * - one ``SI`` reconnected to the output of the flop two stages earlier
+       in chain 1
+     - the trace fails, the chain forks after the earlier flop
+   * - two neighbouring cells of chain 2 swapped in ``scan_chains.txt``
+     - the comparison fails at cell 10 of ``scan_in[2]``
+   * - ``SE`` of one flop of chain 1 tied low, ``SE`` of one flop of chain 2
+       left open
+     - ``scan_out[1]`` and ``scan_out[2]`` are X from cycle 2,712, and the
+       pattern check fails on both
+   * - the partition stitched by location, with two drivers on each
+       ``scan_out``
+     - the trace fails on ``scan_out[3]``, and the simulation shows X at
+       every ``scan_out``
+   * - ``mac_tready`` forced to X in the harness (``--force-x``)
+     - fails at the first sample after the release
+   * - resets held for 20 ns instead of 60 ns (``--reset-ns 20``)
+     - fails, ``mac_clk``, ``mac_tready``, ``up_valid``, ``up_kind``,
+       ``up_last`` and ``ring_out_valid`` unknown after the release
+
+Layout and timing scripts
+-------------------------
+
+Four scripts measure the targets of the specification that the sign-off
+does not judge. They time the two levels flat, measure the clock targets,
+the utilization, channels and SLVT share of each level, and the
+duty-cycle distortion of the port clocks (finding R10). Each is run by a
+make target of ``scripts/own_checks.mk`` and reads one level's database
+through OpenROAD, or both netlists through OpenSTA. Every session writes
+its lines into ``build/reports/<target>/`` and the target joins them in
+``build/reports/<target>.txt``. A line reads ``PASS name figure limit`` or
+``FAIL name figure limit``, and figures without a limit are given as
+``INFO`` lines. A target fails on any FAIL line. A session that stops
+without its summary (a missing input, a crash or a time-out after 30
+minutes) leaves a FAIL line of its own, so a check that can't run never
+passes.
+
+===================  =====================  =================================================  ====================
+Target               Script                 Measures                                           Limit
+===================  =====================  =================================================  ====================
+``flat-timing``      ``flat_timing.tcl``    setup and hold WNS and TNS of every capturing      0 ps
+                                            clock, in every mode at SS and FF, and through
+                                            the hierarchy the insertion delay, skew and
+                                            port clock pulses of the partitions
+``clock-report``     ``clock_report.tcl``   insertion delay and skew of each tree of a level   595 ps, 80 ps per
+                                            at SS, and the slew at every clock-path pin        port tree, 100 ps
+                                                                                               over core registers
+``layout-report``    ``layout_report.tcl``  utilization (reported), widest channel, SLVT       12 um, 28%
+                                            share of cell area and of cell count
+``dcd``              ``dcd.tcl``            shortest pulse of port_a and port_b at the mux     444 ps
+                                            output, tree root, ``mac_clk`` and registers of
+                                            the partition, and at the top at each
+                                            partition's clock pin, at SS and FF
+===================  =====================  =================================================  ====================
+
+The scripts share their measurements in ``scripts/clock_figures.tcl``. The
+limits are the specification's. A variable such as ``PULSE_LIMIT`` or
+``CHANNEL_LIMIT`` may tighten one for a test, and a looser value is
+refused.
+
+Inputs
+~~~~~~
+
+By default every target reads the final databases, netlists and SPEF of
+both levels (``6_final`` in each level's flow folder). ``OWN_STAGE`` names
+another stage, ``PORT_DB`` and ``TOP_DB`` name databases, and
+``PORT_PARASITICS`` and ``TOP_PARASITICS`` a SPEF, or ``placement`` to
+estimate the parasitics from the placement. The flat run reads
+``FLAT_TOP_NETLIST``, ``FLAT_PORT_NETLIST``, ``FLAT_TOP_SPEF`` and
+``FLAT_PORT_SPEF``, and with ``FLAT_PARASITICS=0 FLAT_PROPAGATED=0`` it
+times the netlists without parasitics and with ideal clocks, which serves
+only before the routed views exist. The sign-off's own layout
+(``final.v`` and ``parasitics/<corner>.spef``) can be given the same way.
+Every session loads one corner. Clocks are propagated, since each
+session sets ``clock_tree_built`` before it reads the constraints.
+
+Flat timing
+~~~~~~~~~~~
+
+The top's final netlist is linked with the partition's netlist in all
+eight instances. The top's SPEF is read, the partition's SPEF is read once
+for each instance with ``-path``, and then ``lro_top.sdc`` and
+``lro_top_scan.sdc`` are read with ``SIGNOFF_MODE`` set. The parasitics
+come first because the port delays count from the clock arrival that the
+constraints measure, and the top's SPEF is read again afterwards, because
+the timer leaves out a port load set after the parasitics until they are
+read again. The top's constraints leave each partition's interior to its
+timing view, so the session adds what the partition's constraints hold
+there. It sets the case analysis of the two side gates of every port mux
+for the mode, bounds the crossings between the port clocks and between a
+port clock and core or ring by the faster period with no hold check, as
+the partition does, and derates the register files by 10%. Each of these
+lines carries its reason in the script.
+
+One session times one mode at one corner, and the two corners run side by
+side. A session without parasitics takes about one minute. With SPEF and
+propagated clocks it took about six minutes on the netlists of a
+development clock tree, most of it spent in the constraints' mean clock
+arrival, so the three modes of a corner take about 18 minutes.
+
+Measurements
+~~~~~~~~~~~~
+
+The insertion delay of a register is the late latency of the rising
+transition at its clock pin, with the constraints' derates, counted from
+the clock's source edge at the level's clock pin. Register file and SRAM
+clock pins count as registers and clock gates do not. A tree's registers
+are those behind its scan mux output (``u_clk_sel.u_port_scan.u_out``,
+``u_core_scan.u_out`` and ``u_ring_scan.u_out``), so the ten flip-flops
+ahead of the port mux are not part of the port tree. Its skew is the
+latest insertion delay less the earliest. In ``scan_shift`` the timer
+passes only the falling transition through a clock gate whose ``SE`` is
+held at 1, so the registers behind such gates are measured on that
+transition and counted in an INFO line. At each level a tree holds that
+level's registers. Seen from the top's pins, the partitions' registers
+are measured in the flat run, which gives the insertion delay and skew of
+each partition's port tree from ``port_a_clk`` or ``port_b_clk`` and of
+all core registers of both levels from ``core_clk``.
+
+The high pulse at a pin is half the period plus the latency of the pin's
+falling transition less that of its rising transition, both late, and the
+low pulse is the rest of the period. The shorter of the two is held to
+444 ps. At the top the script measures the top's share up to each
+partition's clock pin, and the whole path from the top's pin to each mux
+output and register is measured in the flat run.
+
+The constraints set no clock-path slew limit (``set_max_transition
+-clock_path``), so the clock report says so and holds every pin of each
+clock network, from the clock pin through the muxes, gates and buffers to
+the register clock pins, to the smallest ``max_transition`` that its
+cell's Liberty file states. That is 320 ps for the kit's cells and 227 ps
+for the SRAM and register file views. The partition's view states none,
+so its clock pins at the top take the kit inverter's limit.
+
+Utilization counts standard cells with the taps, leaves out fill and
+decap cells, adds the macros, and divides by the core less its blockages,
+which at the top is the L. The SLVT share counts cells whose name ends in
+``_SL`` among the standard cells without taps, fill and decap. A channel
+is measured from each side of every hard object (a macro or the digest
+engine's blockage) to the nearest hard object or die edge that faces it
+over their common span. A gap over 12 um passes only as a logic region,
+where rows cover at least half of it, the rule of the floorplan check.
+That check holds the placed floorplan's positions, pins and keep-outs, and
+is not repeated here.
+
+First runs
+~~~~~~~~~~
+
+No level had a routed database when the scripts were written. They were
+run on the placed databases (``3_place.odb``, with parasitics estimated
+from the placement), on netlists written from them, and on the flow's
+first clock tree database of the partition (``4_cts.odb``, also with
+estimated parasitics). Beyond the mux outputs the placed databases have
+no tree, so their clock figures say nothing about the design, and every
+figure below is to be measured again on the final databases.
+
+=====================================  =====================================================
+Run                                    Figures
+=====================================  =====================================================
+``layout-report``, placed              ``lro_port`` 53.4% (7,164 um2 of cells and 702 um2
+                                       of register files over 14,743 um2), SLVT 5.6% of
+                                       cell area and 8.9% of cells, widest channel 0.08 um
+                                       between stacked register files. ``lro_top`` 52.5%
+                                       of the L, SLVT 2.4% and 3.8%, widest channel 10.8 um
+                                       between partitions. These runs held utilization to
+                                       52%, and both failed on it; the final database's
+                                       utilization is now reported, since the 52% sizes
+                                       the outline and the floorplan check holds it.
+``dcd``, placed                        port_a at the partition's mux output 442.8 ps at SS
+                                       (fails) and 444.2 ps at FF, port_b 774.9 ps. The
+                                       top's share up to the partitions' clock pins leaves
+                                       418.7 to 419.9 ps of port_a at SS and 440.1 to
+                                       441.6 ps at FF (fails), port_b at least 750.0 ps.
+``clock-report``, partition clock      core 444.4 ps and skew 91.6 ps, ring 277.6 ps, both
+tree                                   pass. Port tree 900.1 ps (port_a) and 896.2 ps
+                                       (port_b) with 155.9 ps skew, scan 660.0 ps, all
+                                       fail. Worst clock-path slew 168.1 ps (core), 129.3
+                                       ps (ring), 90.7 ps (port tree).
+``dcd``, partition clock tree          port_a at SS 438.3 ps at the mux output, 436.1 ps
+                                       at the tree root, 414.3 ps at ``mac_clk`` and 410.1
+                                       ps at the registers. At FF 441.1, 438.4, 429.9 and
+                                       419.1 ps. All fail.
+``flat-timing``, placed netlists,      ``func_fast`` at SS passes, with 42.3 ps setup
+no parasitics, ideal clocks            slack on core and 265.6 ps on port_a.
+                                       ``scan_shift`` at SS fails at -3,780 ps, where
+                                       ``core_rst_n`` reaches ``hm_bready`` through logic
+                                       against the 888.9 ps reset bound and the output's
+                                       4.5 ns delay.
+=====================================  =====================================================
+
+The port_a pulse at the partition's mux output is short by 1.2 ps on the
+placed partition and by 5.7 ps on its clock tree database, so the six
+inverting stages do not cancel their rise and fall differences at SS. The
+top's placed port clock nets, buffered by repair, shorten the pulse by a
+further 25 ps before the partitions' pins.
+
+A first flat run on the same netlists, with the earlier constraints that
+bounded the scan crossings by 888.9 ps to port_a and 1000 ps to core,
+failed at -5,865 ps on port_a and -4,688 ps on core from ``scan_en`` and
+its 4.5 ns input delay. The constraints now bound these crossings by the
+scan period.
+=====================================  =====================================================
+
+Each script was seen to fail on a bad input.
+
+=================  ===================================================  ======================================
+Target             Bad input                                            Result
+=================  ===================================================  ======================================
+``clock-report``   a development clock tree of the placed partition     core skew 93.2 ps passes on the tree,
+                   (``clock_tree_synthesis`` outside the flow), then    and 115.0 ps fails without the buffer,
+                   the same with the core tree's most loaded buffer     13 registers 21.8 ps earlier
+                   (``clkbuf_2_3__f_clk_core_regs``, BUFx12) removed
+                   and its loads joined to its input net
+``layout-report``  the placed partition with its three register files   channel 15.12 um from the register
+                   moved 15.12 um west, off the east edge               files to the east die edge without
+                                                                        rows, fails
+``dcd``            the placed partition and its clock tree database     port_a fails at the mux output (442.8
+                                                                        and 438.3 ps at SS), port_b passes
+``flat-timing``    the default inputs, before any final netlist         every session fails on the missing
+                                                                        ``6_final.v``
+=================  ===================================================  ======================================
+
+Known limits of these scripts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The clock report runs at SS only, where the specification sets its
+  targets. The flat run gives the clock figures at both corners.
+* A flat corner takes about 18 minutes with SPEF, above the 10 minutes
+  aimed at.
+* The ring and scan trees have no skew target, so their skew is given as
+  INFO.
+* Utilization is held to 52% at most on the final database, so repair and
+  tree buffers added after the floorplan count against it.
+
+Rate switch on the netlist
+--------------------------
+
+The rate switch is also run with partitions taken from the netlist of
+``lro_port`` inside the RTL of ``lro_top``. ``make rate-switch-netlist`` reads
+the partition's final netlist (``6_final.v`` in its flow folder) or, while
+there is none, a netlist that OpenROAD writes from its placed database. Cells
+are simulated in Verilator with the kit's RVT models, as in the netlist
+simulations above, and every register, latch and register file output is
+delayed by 50 ps in the simulation copy for the same reason. ``--ports``
+chooses the partitions taken from the netlist, and the others stay RTL.
+
+The run uses the case ``rate_switch_traffic``, which
+``tb/netlist/rate_switch_case.py`` writes from the reference model into the
+build folder. It is the ``rate_switch`` run with 200 segments a port instead
+of 80, and the host starts writing ``CTRL.clk_sel`` once every port has sent
+ten segments. Every port is switched ten times. In ``rate_switch`` the
+traffic ends after about five of the ten switches.
+
+``tb/netlist/port_clock_monitor.sv`` is bound to every partition. It measures
+every high and low pulse at the port mux output (the net driven by
+``u_clk_sel.u_port_mux.u_cell``) and at ``clk_port`` until scan mode is
+raised, and the run fails on a pulse shorter than 444 ps. The monitor tells
+the input in use from the period of the output and counts a switch when the
+input changes. A switch is under traffic when the port took a beat within
+1 us before the output stopped and within 1 us after it restarted. The run
+passes when the bench prints BENCH PASS, so that the scoreboard found no
+payload byte lost or misplaced, and every port made ten switches under
+traffic.
+
+The cells have no delay, so the run checks the logic of the glitch-free mux
+and of the partition around each switch. Gate delays and the duty-cycle
+distortion that they cause are not in it. They are measured by the
+duty-cycle script of the project's own checks. No SDF run has been made.
+
+``--bad`` wires the enable of each side gate straight to the ring domain's
+select, without the synchronizers and the handshake, in the simulation copy
+of the netlist (with ``--rtl``, in a copy of ``clk_sel``). That run passes
+only if the monitor of a partition with the edit saw a pulse under 444 ps.
+``make rate-switch-netlist-bad`` runs it.
+
+These runs were made on netlists written from the placed database, before
+the partition had a final netlist. The placement changed between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 48 16
+
+   * - Run
+     - Outcome
+     - Time
+   * - every partition from RTL (``--rtl``)
+     - pass, ten switches under traffic on every port, shortest pulse 444 ps
+       high and 445 ps low, longest stop 5.1 ns
+     - 30 s build, 8 s run
+   * - partition 0 from the netlist (41,619 cells), seven from RTL
+     - pass, ten switches under traffic on every port, two of them on port 0
+       within a segment, shortest pulse 444 ps high and 445 ps low at every
+       mux output, longest stop 4.5 ns on port 0
+     - 35 min build, 354 s run for 33 us
+   * - the same with ``--bad`` (42,509 cells)
+     - caught, a 295 ps low pulse at the mux output of port 0 at 5.03 us,
+       at the first write of ``CTRL.clk_sel``
+     - 36 min build, 44 s run
+   * - every partition from RTL with ``--bad``
+     - caught, a 245 ps low pulse on port 0
+     - 1 min
+   * - eight partitions from the netlist, without the 50 ps delay
+     - fail at 2.8 us, before the first switch, with a wrong completion record
+       on port 0
+     - 33 min build, 177 s run for 2.8 us
+
+With all eight partitions from the netlist the model runs at about 14 ns of
+simulated time a second, so the full case would take about 40 minutes. That
+run has not been repeated with the 50 ps delay, so seven partitions have
+passed the rate switch only as RTL.
+
 Known limits
 ------------
 

@@ -1,0 +1,322 @@
+import argparse
+import os
+import random
+import re
+import subprocess
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist
+from netlist import NetlistError, clean, kit_cell
+
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
+LATCH = re.compile(r"^(DLL|DHL)")
+
+
+class Chain:
+    def __init__(self, start):
+        self.start = start
+        self.end = None
+        self.cells = []
+        self.flops = 0
+        self.inversions = 0
+        self.partitions = []
+
+    @property
+    def parity(self):
+        return (self.flops + self.inversions) % 2
+
+
+# scan loads reached from a net through buffers and inverters
+def next_stage(nets, net, partitions):
+    found = []
+    pending = [(net, 0)]
+    seen = {net}
+    while pending:
+        net, inversions = pending.pop()
+        drivers = nets.drivers.get(net, [])
+        if len(drivers) > 1:
+            names = ", ".join(f"{clean(name) if name else 'port'}/{pin}" for name, _, pin in drivers)
+            raise NetlistError(f"scan net {clean(net)} has {len(drivers)} drivers: {names}")
+        for inst, cell, pin in nets.loads.get(net, []):
+            master = kit_cell(cell)
+            if cell == "port":
+                if pin.startswith("scan_out["):
+                    found.append(("port", pin, None, inversions))
+            elif master.startswith("SDF") and pin == "SI":
+                found.append(("flop", inst, "QN", inversions))
+            elif LATCH.match(master) and pin == "D":
+                found.append(("latch", inst, "Q", inversions))
+            elif cell in partitions and pin.startswith("scan_in["):
+                found.append(("partition", inst, pin, inversions))
+            elif PASS_THROUGH.match(master) and pin == "A":
+                output = nets.pins[inst][1].get("Y")
+                if output is not None and output not in seen:
+                    seen.add(output)
+                    pending.append((output, inversions + (master.startswith("INV"))))
+    return found
+
+
+def trace(nets, start, partitions, limit):
+    chain = Chain(start)
+    net = nets.find(start)
+    while True:
+        found = next_stage(nets, net, partitions)
+        where = chain.cells[-1] if chain.cells else start
+        if not found:
+            raise NetlistError(f"chain from {start} stops after {clean(where)}: no scan load on its net")
+        if len(found) > 1:
+            names = ", ".join(clean(item[1]) for item in found[:4])
+            raise NetlistError(f"chain from {start} forks after {clean(where)} into {names}")
+        kind, name, pin, inversions = found[0]
+        chain.inversions += inversions
+        if kind == "port":
+            chain.end = name
+            return chain
+        if kind == "partition":
+            inner = partitions[nets.pins[name][0]][f"scan_in[{pin[8:-1]}]"]
+            chain.cells.extend(f"{clean(name)}/{cell}" for cell in inner.cells)
+            chain.flops += inner.flops
+            chain.inversions += inner.inversions
+            chain.partitions.append(f"{clean(name)}:{inner.start}>{inner.end}")
+            net = nets.pins[name][1][inner.end]
+        else:
+            chain.cells.append(clean(name))
+            if kind == "flop":
+                chain.flops += 1
+            net = nets.pins[name][1].get(pin)
+            if net is None:
+                raise NetlistError(f"{clean(name)} has no {pin} net")
+        if len(chain.cells) > limit:
+            raise NetlistError(f"chain from {start} does not end within {limit} cells")
+
+
+def trace_level(module, pins, partitions):
+    nets = netlist.Nets(module, pins)
+    limit = len(module.instances) + sum(len(chain.cells) for chains in partitions.values() for chain in chains.values()) * 64
+    chains = {}
+    for bit in module.port_bits("input"):
+        if bit.startswith("scan_in["):
+            chains[bit] = trace(nets, bit, partitions, limit)
+    if not chains:
+        raise NetlistError(f"{module.name} has no scan_in port")
+    ends = [chain.end for chain in chains.values()]
+    if len(set(ends)) != len(ends):
+        raise NetlistError("two chains end at one scan_out")
+    scan_flops = {clean(name) for cell, name, _ in module.instances if kit_cell(cell).startswith("SDF")}
+    chained = {cell for chain in chains.values() for cell in chain.cells if "/" not in cell}
+    missing = scan_flops - chained
+    if missing:
+        raise NetlistError(f"{len(missing)} scan flops are on no chain, first {sorted(missing)[:3]}")
+    return chains
+
+
+def compare_file(path, chains):
+    faults = []
+    listed = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip():
+                continue
+            match = re.fullmatch(r"chain (\d+) in (\S+) out (\S+) length (\d+) :(.*)", line.strip())
+            if not match:
+                raise NetlistError(f"{path}:{number}: unread line {line.strip()[:60]!r}")
+            _, start, end, length, cells = match.groups()
+            start = clean(start)
+            listed[start] = (clean(end), int(length), [clean(cell) for cell in cells.split()])
+    for start, chain in chains.items():
+        if chain.partitions:
+            continue
+        if start not in listed:
+            faults.append(f"{start} is not in {path}")
+            continue
+        end, length, cells = listed.pop(start)
+        if end != chain.end:
+            faults.append(f"{start} ends at {chain.end}, the file says {end}")
+        if length != len(chain.cells) or length != len(cells):
+            faults.append(f"{start} has {len(chain.cells)} cells, the file says length {length} and lists {len(cells)}")
+        for index, (traced, written) in enumerate(zip(chain.cells, cells)):
+            if traced != written:
+                faults.append(f"{start} cell {index} is {traced}, the file says {written}")
+                break
+    for start in listed:
+        faults.append(f"{path} lists {start}, which the netlist has not as a chain of its own")
+    return faults
+
+
+def write_dut(path, module):
+    connections = []
+    for port in module.port_order:
+        if port in ("scan_clk", "scan_mode", "scan_en", "scan_in", "scan_out"):
+            connections.append(f".{port}({port})")
+        elif module.directions[port] == "input":
+            width = len(module.bits_of(port))
+            connections.append(f".{port}({width}'d0)")
+        else:
+            connections.append(f".{port}()")
+    with open(path, "w") as handle:
+        handle.write(f"// written by scripts/scan_sim.py from the {module.name} netlist\n")
+        handle.write(f"{module.name} dut (\n    " + ",\n    ".join(connections) + ");\n")
+
+
+def simulate(args, module, partition, chains, folder):
+    longest = max(chain.flops for chain in chains.values())
+    width = len(module.bits_of("scan_in"))
+    length = longest + 64
+    cycles = length + longest + 1
+    generator = random.Random(args.seed)
+    patterns = [[generator.randrange(2) for _ in range(width)] for _ in range(length)]
+    patterns += [[0] * width for _ in range(cycles - length)]
+    pattern_file = os.path.join(folder, "patterns.txt")
+    with open(pattern_file, "w") as handle:
+        for row in patterns:
+            handle.write("".join(str(bit) for bit in reversed(row)) + "\n")
+
+    pins = set()
+    if partition:
+        pins.add(partition.name)
+    simulation = os.path.join(folder, "netlist_sim.v")
+    with open(simulation, "w") as handle:
+        handle.write("`timescale 1ns/1ps\n")
+        for each in [module] + ([partition] if partition else []):
+            netlist.write_simulation_copy(each, set(netlist.model_pins(netlist.project_models(args.project))) | pins,
+                                          handle, args.delay)
+    write_dut(os.path.join(folder, "scan_dut.vh"), module)
+    harness = os.path.join(args.project, "tb", "netlist", "scan_shift_tb.sv")
+    sources = [harness, simulation] + netlist.project_models(args.project) + netlist.kit_models(args.flow_home)
+    depth = 1 << max(10, (cycles - 1).bit_length())
+    log = os.path.join(folder, "sim.log")
+    started = time.time()
+    if args.simulator == "icarus":
+        binary = os.path.join(folder, "scan.vvp")
+        build = ["iverilog", "-g2012", "-o", binary, "-s", "scan_shift_tb", "-I", folder,
+                 f"-Pscan_shift_tb.CHAINS={width}", f"-Pscan_shift_tb.DEPTH={depth}"] + sources
+        run = ["vvp", "-n", binary, f"+patterns={pattern_file}", f"+cycles={cycles}"]
+    else:
+        objects = os.path.join(folder, "obj")
+        build = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique",
+                 "--top-module", "scan_shift_tb", "-I" + folder, f"-GCHAINS={width}", f"-GDEPTH={depth}", "--Mdir", objects,
+                 "-j", str(args.threads), "--build-jobs", str(args.threads), "-O1",
+                 "-CFLAGS", "-O1"] + sources
+        run = [os.path.join(objects, "Vscan_shift_tb"), f"+patterns={pattern_file}", f"+cycles={cycles}",
+               "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"]
+    with open(log, "w") as handle:
+        for command in (build, run):
+            handle.write(" ".join(command) + "\n")
+            handle.flush()
+            remaining = args.timeout - (time.time() - started)
+            try:
+                result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=max(remaining, 1))
+            except subprocess.TimeoutExpired:
+                raise NetlistError(f"{command[0]} timed out after {args.timeout} s, see {log}")
+            except FileNotFoundError:
+                raise NetlistError(f"{command[0]} is not installed")
+            if result.returncode:
+                raise NetlistError(f"{command[0]} exited with {result.returncode}, see {log}")
+    seconds = time.time() - started
+
+    samples = {}
+    with open(log) as handle:
+        for line in handle:
+            match = re.match(r"S (\d+) ([01xzXZ]+)$", line.strip())
+            if match:
+                samples[int(match.group(1))] = match.group(2).lower()[::-1]
+    if len(samples) != cycles:
+        raise NetlistError(f"the simulation gave {len(samples)} of {cycles} samples, see {log}")
+
+    faults = []
+    for start, chain in sorted(chains.items(), key=lambda item: int(item[0][8:-1])):
+        source = int(start[8:-1])
+        sink = int(chain.end[9:-1])
+        for cycle in range(longest, cycles):
+            value = samples[cycle][sink]
+            if value in "xz":
+                faults.append(f"{chain.end} is {value} in cycle {cycle}, after the first flush")
+                break
+        for cycle in range(chain.flops, chain.flops + length):
+            expected = patterns[cycle - chain.flops][source] ^ chain.parity
+            if samples[cycle][sink] != str(expected):
+                faults.append(f"{chain.end} shows {samples[cycle][sink]} in cycle {cycle}, expected {expected} "
+                              f"(bit {cycle - chain.flops} of {start} after {chain.flops} flops)")
+                break
+    return faults, seconds, cycles
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--partition-netlist")
+    parser.add_argument("--chains")
+    parser.add_argument("--partition-chains")
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--simulator", choices=("icarus", "verilator"), default="icarus")
+    parser.add_argument("--project", default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+    parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    parser.add_argument("--timeout", type=float, default=1800)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--delay", type=float, default=0.05)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--trace-only", action="store_true")
+    args = parser.parse_args()
+
+    print(f"{args.level}: netlist {args.netlist}" + (f", partitions from {args.partition_netlist}" if args.partition_netlist else ""))
+    try:
+        for path in [args.netlist] + ([args.partition_netlist] if args.partition_netlist else []):
+            if not os.path.isfile(path):
+                raise NetlistError(f"no netlist {path}")
+        module = netlist.read_modules(args.netlist).get(args.level)
+        if module is None:
+            raise NetlistError(f"{args.netlist} has no module {args.level}")
+        partition = None
+        partitions = {}
+        if args.partition_netlist:
+            partition_modules = netlist.read_modules(args.partition_netlist)
+            partition = list(partition_modules.values())[0]
+            pins = netlist.all_pins(args.flow_home, args.project, [partition])
+            partitions[partition.name] = trace_level(partition, pins, {})
+            print(f"{partition.name}: " + ", ".join(f"{c.start} {c.flops}" for c in partitions[partition.name].values()))
+            if args.partition_chains and os.path.isfile(args.partition_chains):
+                faults = compare_file(args.partition_chains, partitions[partition.name])
+                if faults:
+                    for fault in faults[:20]:
+                        print(f"  {fault}")
+                    raise NetlistError(f"{len(faults)} differences from {args.partition_chains}")
+                print(f"{partition.name}: compared with {args.partition_chains}")
+        pins = netlist.all_pins(args.flow_home, args.project, [partition] if partition else [])
+        chains = trace_level(module, pins, partitions)
+        for start, chain in sorted(chains.items(), key=lambda item: int(item[0][8:-1])):
+            latches = len(chain.cells) - chain.flops
+            print(f"{args.level} {start} -> {chain.end}: {chain.flops} flops, {latches} latches, "
+                  f"{chain.inversions} inverters, {'inverting' if chain.parity else 'not inverting'}"
+                  + (f", through {' '.join(chain.partitions)}" if chain.partitions else ""))
+        faults = []
+        if args.chains and os.path.isfile(args.chains):
+            faults += compare_file(args.chains, chains)
+            print(f"{args.level}: compared with {args.chains}")
+        else:
+            print(f"{args.level}: no chain file {args.chains or 'given'}, traced chains only")
+        if faults:
+            for fault in faults[:20]:
+                print(f"  {fault}")
+            raise NetlistError(f"{len(faults)} differences from {args.chains}")
+        if args.trace_only:
+            print(f"TRACED scan-sim {args.level}: {len(chains)} chains, not simulated")
+            return
+        os.makedirs(args.build, exist_ok=True)
+        faults, seconds, cycles = simulate(args, module, partition, chains, args.build)
+    except NetlistError as error:
+        print(f"FAIL scan-sim {args.level}: {error}")
+        sys.exit(1)
+    if faults:
+        for fault in faults[:40]:
+            print(f"  {fault}")
+        print(f"FAIL scan-sim {args.level}: {len(faults)} chains wrong, {cycles} shifts in {seconds:.0f} s")
+        sys.exit(1)
+    print(f"PASS scan-sim {args.level}: {len(chains)} chains, longest {max(c.flops for c in chains.values())} flops, "
+          f"{cycles} shifts with {args.simulator} in {seconds:.0f} s")
+
+
+if __name__ == "__main__":
+    main()
