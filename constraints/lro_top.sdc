@@ -164,8 +164,15 @@ set_output_delay {*}$outside -min 0 $ring_outputs
 
 # resets
 # Every reset is asynchronous and enters a synchronizer, so it is bounded
-# by the fastest period that it meets.
-set_max_delay -ignore_clock_latency 888.9 -from [get_ports {port_rst_n* core_rst_n ring_rst_n}]
+# by the fastest period that it meets. core_rst_n also drops the masters'
+# valid and ready outputs through logic, and in scan shift those outputs
+# keep the scan clock's 4.5 ns delay, so there the bound is the scan period.
+if {$mode eq "scan_shift"} {
+    set reset_bound 10000
+} else {
+    set reset_bound 888.9
+}
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {port_rst_n* core_rst_n ring_rst_n}]
 # Asynchronous resets have no hold relation to any clock.
 set_false_path -hold -from [get_ports {port_rst_n* core_rst_n ring_rst_n}]
 

@@ -577,6 +577,15 @@ A core reset alone needs only the core and port synchronizers, and a ring reset
 alone 3 ring cycles, but one minimum serves all three. The testbench applies
 every reset at 60 ns.
 
+At power-up the ring stops hold whatever frames their registers came up
+with. A ring reset empties the ring in its first two cycles only when it
+starts from a running ring, because each stop counts those cycles from the
+reset's rise, and a counter that comes up saturated skips the flush. The first
+ring reset after power-up must therefore last at least 120 ns (twelve ring
+cycles) with ``ring_in_valid`` low, so that every frame left in a stop passes
+out of the last of the nine nodes while the stops still ignore it. The
+four-state simulation of the netlists applies this length.
+
 FIFO reset handshake
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -12,11 +12,15 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # tree roots and clock gates
-# Each scan mux output drives its trunk through a strong buffer beside it:
-# the NAND alone gave the trunk a 200 ps slew at SS. The clock gates are
+# A scan mux whose clock comes straight from a pin moves to that pin and is
+# held off the tree built for the pin's other loads (the partitions at the
+# top), so that its own tree starts at the pin. Each scan
+# mux output drives its trunk through a strong buffer beside it: the NAND
+# alone gave the trunk a 200 ps slew at SS. The clock gates are
 # sized up from the wrapper's smallest one for the same reason.
 set roots {}
 set gates {}
+set pin_fed {}
 foreach inst [$block getInsts] {
     if {[string match *_scan.u_out.u_cell [$inst getName]]} {
         lappend roots $inst
@@ -26,6 +30,23 @@ foreach inst [$block getInsts] {
 }
 foreach inst $roots {
     set output [$inst findITerm Y]
+    set mux [string range [$inst getName] 0 end-[string length .u_out.u_cell]]
+    set gate [$block findInst $mux.u_func_gate.u_cell]
+    set port [lindex [[[$gate findITerm A] getNet] getBTerms] 0]
+    if {$port ne ""} {
+        set box [[lindex [$port getBPins] 0] getBBox]
+        set core [$block getCoreArea]
+        set inset [ord::microns_to_dbu 2.0]
+        set x [expr {min(max([$box xCenter], [$core xMin] + $inset), [$core xMax] - 2 * $inset)}]
+        set y [expr {min(max([$box yCenter], [$core yMin] + $inset), [$core yMax] - $inset)}]
+        foreach cell [$block getInsts] {
+            if {[string match $mux.* [$cell getName]]} {
+                $cell setLocation $x $y
+            }
+        }
+        lappend pin_fed [list [$gate findITerm A] [$port getNet]]
+        [$gate findITerm A] disconnect
+    }
     set net [$output getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $root_driver] [$inst getName]_root]
     set feed [odb::dbNet_create $block [$net getName]_feed]
@@ -75,9 +96,17 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] 
     -sink_clustering_enable -balance_levels -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# A pin-fed scan mux takes its clock at the pin, ahead of the tree that the
+# builder made for the pin's other loads.
+foreach item $pin_fed {
+    lassign $item term net
+    $term connect $net
+}
+
 # macro clock pins on the register tree
 # Each pin joins the leaf of the nearest register behind the same gate or
-# scan mux as before.
+# scan mux as before, through a buffer of its own beside the pin, since a
+# macro's clock pin loads a leaf like a dozen registers.
 set sinks_of [dict create]
 foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
@@ -106,7 +135,14 @@ foreach item $macro_clocks {
     if {$best eq ""} {
         error "no register of tree $root for [[$term getInst] getName]"
     }
-    $term connect [[$best findITerm CLK] getNet]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cts_buffers end]] \
+        [[$term getInst] getName]_[[$term getMTerm] getName]_driver]
+    set net [odb::dbNet_create $block [$driver getName]_y]
+    [$driver findITerm A] connect [[$best findITerm CLK] getNet]
+    [$driver findITerm Y] connect $net
+    $term connect $net
+    $driver setLocation [expr {[$box xMin] - [ord::microns_to_dbu 1.0]}] $y
+    $driver setPlacementStatus PLACED
 }
 
 # forwarded clock

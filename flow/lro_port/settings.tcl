@@ -24,4 +24,7 @@ set root_driver BUFx24_ASAP7_75t_L
 set hold_margin 10
 
 # routing
-set layer_adjustment 0.25
+# The partition is eight times as tall as wide, so its wiring runs mostly
+# north and south: the vertical layers keep more of their tracks for global
+# routing, which overflowed M3 and M5 beside the register files at 0.25.
+set layer_adjustments {M2 0.25 M3 0.1 M4 0.25 M5 0.1 M6 0.25}

@@ -28,4 +28,4 @@ set root_driver BUFx24_ASAP7_75t_L
 set hold_margin 10
 
 # routing
-set layer_adjustment 0.25
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
