@@ -99,8 +99,14 @@ $(PORT_DIR)/4_cts.odb: $(PORT_DIR)/cts.hash
 $(PORT_DIR)/route.hash: $(PORT_DIR)/4_cts.odb FORCE
 	$(call flow_hash,$@,$(PORT_DIR)/4_cts.odb $(PROJECT)/flow/route.tcl $(PROJECT)/flow/lro_port/settings.tcl $(BACKEND_SCRIPTS) $(PORT_SDC),)
 
-$(PORT_DIR)/5_route.odb: $(PORT_DIR)/route.hash
+$(PORT_DIR)/5_1_grt.odb: $(PORT_DIR)/route.hash
 	$(call flow_stage,$(PROJECT)/flow/route.tcl,route,LEVEL=lro_port)
+
+$(PORT_DIR)/detail.hash: $(PORT_DIR)/5_1_grt.odb FORCE
+	$(call flow_hash,$@,$(PORT_DIR)/5_1_grt.odb $(PROJECT)/flow/detail.tcl $(PROJECT)/flow/lro_port/settings.tcl $(BACKEND_SCRIPTS) $(PORT_SDC),)
+
+$(PORT_DIR)/5_route.odb: $(PORT_DIR)/detail.hash
+	$(call flow_stage,$(PROJECT)/flow/detail.tcl,detail,LEVEL=lro_port)
 
 $(PORT_DIR)/final.hash: $(PORT_DIR)/5_route.odb FORCE
 	$(call flow_hash,$@,$(PORT_DIR)/5_route.odb $(PROJECT)/flow/finish.tcl $(PROJECT)/flow/lro_port/settings.tcl $(BACKEND_SCRIPTS) $(PORT_SDC),)
@@ -200,8 +206,14 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.hash
 $(TOP_DIR)/route.hash: $(TOP_DIR)/4_cts.odb FORCE
 	$(call flow_hash,$@,$(TOP_DIR)/4_cts.odb $(PROJECT)/flow/route.tcl $(PROJECT)/flow/lro_top/settings.tcl $(BACKEND_SCRIPTS) $(TOP_SDC),)
 
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.hash
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/route.hash
 	$(call flow_stage,$(PROJECT)/flow/route.tcl,route,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR))
+
+$(TOP_DIR)/detail.hash: $(TOP_DIR)/5_1_grt.odb FORCE
+	$(call flow_hash,$@,$(TOP_DIR)/5_1_grt.odb $(PROJECT)/flow/detail.tcl $(PROJECT)/flow/lro_top/settings.tcl $(BACKEND_SCRIPTS) $(TOP_SDC),)
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/detail.hash
+	$(call flow_stage,$(PROJECT)/flow/detail.tcl,detail,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR))
 
 $(TOP_DIR)/final.hash: $(TOP_DIR)/5_route.odb FORCE
 	$(call flow_hash,$@,$(TOP_DIR)/5_route.odb $(PROJECT)/flow/finish.tcl $(PROJECT)/flow/lro_top/settings.tcl $(BACKEND_SCRIPTS) $(TOP_SDC),)

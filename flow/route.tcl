@@ -16,14 +16,16 @@ global_route -congestion_iterations 100 -congestion_report_file $::env(STAGE_DIR
 estimate_parasitics -global_routing
 
 # repair on global routes
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement -max_displacement $max_displacement
-global_connect
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
-estimate_parasitics -global_routing
+if {$global_route_repair} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -repair_tns 100 -setup_margin 0
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement -max_displacement $max_displacement
+    global_connect
+    global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
+    estimate_parasitics -global_routing
+}
 
 check_placement -verbose
 write_stage 5_1_grt
@@ -33,11 +35,3 @@ source $project/flow/report_timing.tcl
 report_clocks_slack $::env(STAGE_DIR)/timing_grt.rpt $report_clocks
 report_hold_slack $::env(STAGE_DIR)/hold_grt.rpt $report_clocks
 
-# detailed route
-detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -save_guide_updates -verbose 1
-# antennas
-# The kit's LEFs carry no antenna rules and no diode cell, so the check
-# runs on the routed wires and the repair has nothing to insert.
-check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
-write_stage 5_route

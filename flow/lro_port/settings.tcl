@@ -28,3 +28,4 @@ set hold_margin 10
 # north and south: the vertical layers keep more of their tracks for global
 # routing, which overflowed M3 and M5 beside the register files at 0.25.
 set layer_adjustments {M2 0.25 M3 0.1 M4 0.25 M5 0.1 M6 0.25}
+set global_route_repair 1

@@ -29,3 +29,7 @@ set hold_margin 10
 
 # routing
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# The incremental global router stopped with GRT-0228 (an edge usage of
+# 65535) while repairing the top, so the top keeps the repair of the tree
+# stage and routes without another.
+set global_route_repair 0

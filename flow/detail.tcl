@@ -1,0 +1,24 @@
+source $::env(PROJECT)/flow/common.tcl
+set level $::env(LEVEL)
+source $project/flow/$level/settings.tcl
+
+# design
+open_built 5_1_grt
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# guides
+# The repaired placement is routed globally once more in this session, for
+# the detailed router's guides.
+global_route -congestion_iterations 100 -congestion_report_file $::env(STAGE_DIR)/congestion_detail.rpt -verbose
+
+# detailed route
+detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -save_guide_updates -verbose 1
+# antennas
+# The kit's LEFs carry no antenna rules and no diode cell, so the check
+# runs on the routed wires and the repair has nothing to insert.
+check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
+write_stage 5_route
