@@ -30,6 +30,7 @@
     "rtl/top/config_field.v",
     "rtl/top/drain_buf.v",
     "rtl/top/drain_lane.v",
+    "rtl/top/head_select.v",
     "rtl/top/hold_reg.v",
     "rtl/top/lane_stage.v",
     "rtl/top/lro_top.v",

@@ -28,9 +28,7 @@ wire [33*LOWER_SLOTS-1:0]  lower_control;
 wire [256*LOWER_SLOTS-1:0] lower_data;
 wire [256*UPPER_SLOTS-1:0] upper_data;
 reg  [2:0]   lower_tail;
-reg  [2:0]   lower_head;
 reg  [2:0]   upper_tail;
-reg  [2:0]   upper_head;
 reg  [3:0]   complete;
 reg          lower_credit_q;
 reg          upper_credit_q;
@@ -53,24 +51,34 @@ wire [5:0] high_byte = (stop_low[6] == half) ? stop_low[5:0] : 6'd63;
 wire [32:0] control_in = {entry_port, stop_low[6], high_byte, entry_control[27:19], start_low[6], low_byte,
                           entry_control[11:4], is_upper | has_upper};
 
-// head of each bank, as an AND-OR over the slots
+// head of each bank, as an AND-OR over the slots; each bank's one-hot head
+// is kept in one copy for every 64-bit slice of its word, and the lower bank
+// in one more for the control word
+localparam SLICES = 4;
+wire [LOWER_SLOTS-1:0] lower_select [0:SLICES];
+wire [UPPER_SLOTS-1:0] upper_select [0:SLICES-1];
 reg  [32:0]  head;
 reg  [255:0] lower_out;
 reg  [255:0] upper_out;
 integer n;
+integer s;
 always @(*) begin
     head = 33'd0;
     lower_out = 256'd0;
     for (n = 0; n < LOWER_SLOTS; n = n + 1) begin
-        head = head | (lower_control[33 * n +: 33] & {33{lower_head == n[2:0]}});
-        lower_out = lower_out | (lower_data[256 * n +: 256] & {256{lower_head == n[2:0]}});
+        head = head | (lower_control[33 * n +: 33] & {33{lower_select[SLICES][n]}});
+        for (s = 0; s < SLICES; s = s + 1) begin
+            lower_out[64 * s +: 64] = lower_out[64 * s +: 64] | (lower_data[256 * n + 64 * s +: 64] & {64{lower_select[s][n]}});
+        end
     end
 end
 
 always @(*) begin
     upper_out = 256'd0;
     for (n = 0; n < UPPER_SLOTS; n = n + 1) begin
-        upper_out = upper_out | (upper_data[256 * n +: 256] & {256{upper_head == n[2:0]}});
+        for (s = 0; s < SLICES; s = s + 1) begin
+            upper_out[64 * s +: 64] = upper_out[64 * s +: 64] | (upper_data[256 * n + 64 * s +: 64] & {64{upper_select[s][n]}});
+        end
     end
 end
 
@@ -136,21 +144,30 @@ always @(posedge clk) begin
     end
 end
 
-always @(posedge clk) begin
-    if (rst) begin
-        lower_head <= 3'd0;
-    end else if (pop) begin
-        lower_head <= (lower_head == LOWER_SLOTS - 1) ? 3'd0 : lower_head + 3'd1;
+genvar k;
+generate
+    for (k = 0; k <= SLICES; k = k + 1) begin : lower_head
+        head_select #(
+            .SLOTS (LOWER_SLOTS)
+        ) u_select (
+            .clk     (clk),
+            .rst     (rst),
+            .advance (pop),
+            .select  (lower_select[k])
+        );
     end
-end
 
-always @(posedge clk) begin
-    if (rst) begin
-        upper_head <= 3'd0;
-    end else if (pop & head_upper_present) begin
-        upper_head <= (upper_head == UPPER_SLOTS - 1) ? 3'd0 : upper_head + 3'd1;
+    for (k = 0; k < SLICES; k = k + 1) begin : upper_head
+        head_select #(
+            .SLOTS (UPPER_SLOTS)
+        ) u_select (
+            .clk     (clk),
+            .rst     (rst),
+            .advance (pop & head_upper_present),
+            .select  (upper_select[k])
+        );
     end
-end
+endgenerate
 
 // bursts whose every word is in the buffer
 wire [3:0] complete_in = complete + {3'd0, payload & final_word};
