@@ -23,7 +23,11 @@ check_supplies
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(STAGE_DIR)/6_final.spef
-read_spef $::env(STAGE_DIR)/6_final.spef
+# The session has both corners; the parasitics go to each by name, since one
+# read_spef without a corner leaves the fast corner's hold off.
+foreach corner {SS FF} {
+    read_spef -corner $corner $::env(STAGE_DIR)/6_final.spef
+}
 
 # results
 write_stage 6_final
