@@ -134,7 +134,6 @@ reg          read_last;
 reg  [5:0]   read_bytes;
 wire [256*DATA_DEPTH-1:0] data_queue;
 wire [7*DATA_DEPTH-1:0]   data_meta;
-reg  [1:0]   data_head;
 reg  [1:0]   data_tail;
 reg  [1:0]   data_count;
 
@@ -1029,24 +1028,41 @@ endgenerate
 
 always @(posedge clk) begin
     if (rst) begin
-        data_head <= 2'd0;
         data_tail <= 2'd0;
         data_count <= 2'd0;
     end else begin
         data_tail <= (data_push & (data_tail == DATA_DEPTH - 1)) ? 2'd0 : data_tail + {1'b0, data_push};
-        data_head <= (data_pull & (data_head == DATA_DEPTH - 1)) ? 2'd0 : data_head + {1'b0, data_pull};
         data_count <= data_count + {1'b0, data_push} - {1'b0, data_pull};
     end
 end
 
+// head of the queue, one-hot, in one copy for each 64-bit slice of the data
+// and one for its flags
+wire [DATA_DEPTH-1:0] data_select [0:4];
+generate
+    for (d = 0; d <= 4; d = d + 1) begin : data_head
+        head_select #(
+            .SLOTS (DATA_DEPTH)
+        ) u_select (
+            .clk     (clk),
+            .rst     (rst),
+            .advance (data_pull),
+            .select  (data_select[d])
+        );
+    end
+endgenerate
+
 reg  [6:0]   head_meta;
 reg  [255:0] head_data;
+integer s;
 always @(*) begin
     head_meta = 7'd0;
     head_data = 256'd0;
     for (h = 0; h < DATA_DEPTH; h = h + 1) begin
-        head_meta = head_meta | (data_meta[7 * h +: 7] & {7{data_head == h[1:0]}});
-        head_data = head_data | (data_queue[256 * h +: 256] & {256{data_head == h[1:0]}});
+        head_meta = head_meta | (data_meta[7 * h +: 7] & {7{data_select[4][h]}});
+        for (s = 0; s < 4; s = s + 1) begin
+            head_data[64 * s +: 64] = head_data[64 * s +: 64] | (data_queue[256 * h + 64 * s +: 64] & {64{data_select[s][h]}});
+        end
     end
 end
 wire [31:0] strobe = (head_meta[5:0] == 6'd32) ? 32'hffffffff : ~(32'hffffffff << head_meta[4:0]);
