@@ -39,7 +39,8 @@ fixed, so the files only change when the generator or the model changes.
 A script is a list of operations. A MAC sends a segment, waits a number of
 its cycles or nanoseconds, waits until the scoreboard has seen a given
 number of records of its port, sets or waits for a flag, asks the host for a
-ring access, or pulses a reset. A reset may be released on a falling edge of
+ring access, pulses a reset, or holds a master's ``awready`` and ``wready``
+low for a time. A reset may be released on a falling edge of
 the script's own clock so that the next operation presents its transfer in
 the first cycle after the release. Payload byte ``q`` of flow ``f`` on port
 ``p`` and header byte ``i`` of the ``k``-th segment of a port are fixed
@@ -85,8 +86,10 @@ The scoreboard makes these checks as the writes happen.
   not consumed.
 * Addresses and write data hold while they wait for ``awready`` and
   ``wready``. During core reset ``awvalid``, ``wvalid`` and ``bready`` are
-  low, during port or core reset ``mac_tready`` is low, and during ring reset
-  ``ring_out_valid`` is low, each after a settling time of a few cycles.
+  low from the second core cycle on, because the masters drop them with the
+  pin itself (Starfruit-LRO specification, Resets). During port or core reset
+  ``mac_tready`` is low, and during ring reset ``ring_out_valid`` is low, each
+  after a settling time of a few cycles.
 * ``ring_out`` carries only the four-flit responses of the host's requests.
   Each response keeps the tag and address, has bit 14 of the request, hops
   15, the expected error bit and the expected data. A request whose hops run
@@ -135,21 +138,21 @@ Run                What it covers                                            Fin
 ``rate_switch``    ten switches of ``CTRL.clk_sel`` on every port under       R10, rate switch
                    traffic, with no beat lost or misplaced and no short
                    clock pulse
-``review_a``       one finding a port: R1 late fill and a late fill into      R1 to R7, R11,
-                   the older half after both halves passed to the host,       second review 1 to 4
-                   a lost segment straddling the half end with its split      and 6
-                   retransmission and R7, timeouts that release only the
-                   released bytes and post every header (TIMEOUT 1 us,
+``review_a``       one finding a port: R1 late fill, then a flush of the     R1 to R7, R11,
+                   emptied aggregate that releases nothing, and a late fill  second review 1 to 4
+                   into the older half after both halves passed to the       and 6
+                   host, a lost segment straddling the half end with its
+                   split retransmission and R7, timeouts that release only
+                   the released bytes and post every header (TIMEOUT 1 us,
                    then 0), a reused flow opened at a new sequence number
-                   with drops on the closed flow, five holes, OPEN with
-                   one half held, R5 pure ACKs and duplicates, R6
-                   back-to-back one-beat segments of one flow, R4
-                   over-length and R11 out-of-range flows, R2 halves
-                   returned late with a written burst that wraps the
-                   window. Full configuration with bit patterns in every
-                   window and ring base, and window bases on ports 0 and 3
-                   that make the flow index carry through the masters'
-                   address adders.
+                   with drops on the closed flow, five holes, OPEN with one
+                   half held, R5 pure ACKs and duplicates, R6 back-to-back
+                   one-beat segments of one flow, R4 over-length and R11
+                   out-of-range flows, R2 halves returned late with a
+                   written burst that wraps the window. Full configuration
+                   with bit patterns in every window and ring base, and
+                   window bases on ports 0 and 3 that make the flow index
+                   carry through the masters' address adders.
 ``review_b``       heavy stalls and response latency on all three masters,    R3, R6, R12
                    an error response on a payload write and on a header
                    write with the STATUS register read and cleared, header
@@ -166,12 +169,20 @@ Run                What it covers                                            Fin
 ``random``         random segments, holes, duplicates, ACKs, flushes and      all of the above
                    returns on every port, with stalls, then segments that
                    cover holes in part with a flush after each round
-``flows``          all 64 flows of one port on ``port_b_clk`` opened and      R1, R2, timeouts
-                   timed out together with ``TIMEOUT`` 4, their releases
-                   taken in any order but none before ``TIMEOUT`` and all
+``flows``          all 64 flows of one port on ``port_b_clk`` opened and     R1, R2, timeouts,
+                   timed out together with ``TIMEOUT`` 4, their releases     commands under
+                   taken in any order but none before ``TIMEOUT`` and all    backpressure
                    within 8 us, and back-to-back random segments near the
                    half ends of two flows on each other port, so that
-                   releases, holes and late fills meet the merge bypass
+                   releases, holes and late fills meet the merge bypass.
+                   Then ``pm1`` takes nothing for 3 us while a segment of
+                   port 3 and the dropped one-beat segments behind it fill
+                   the port's staging and FIFO. A timeout falls due and an
+                   OPEN from the host reaches the node during the stall,
+                   where it must wait until the FIFO drains. The OPEN must
+                   take effect (the next segment of its flow is posted),
+                   and the release must come within 1 us of the stall's
+                   end.
 =================  ========================================================  ====================
 
 Every run also starts from all resets together, and every run checks all
@@ -656,3 +667,13 @@ Known limits
   are stated with ``up_ready`` held high, which the drain of the port's own
   segments prevents at the ports of ``lro_top``, so the run prints them and
   does not check them.
+* A timeout request is held until the context pipeline takes it. No run
+  makes the request meet a segment end or a FIFO short of credits in its
+  first cycle, so a request dropped after one cycle, and raised again one
+  microsecond later, passes. Ticks wait while the FIFO is short of credits,
+  and the sweep reaches a flow at a cycle that the ports do not show, so a
+  case cannot place the request on a busy cycle.
+* The timeouts that are checked are at most 4 us, and no run lasts 64 us,
+  so a fault in bit 6 or 7 of a flow's age, which shows only once the age
+  passes 63, is not seen. A run that reaches it needs 64 us of simulated
+  time, about 15 s of simulation.

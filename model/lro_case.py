@@ -4,7 +4,7 @@ from lro_model import COUNTER_ADDRESS, MASK32, OPEN, PORTS, Model, top_address
 
 OPCODES = {"end": 0, "seg": 1, "wait": 2, "wait_ns": 3, "wait_cpl": 4, "flag_set": 5,
            "flag_wait": 6, "wr": 7, "rd": 8, "reset": 9, "pace": 10, "mark": 11,
-           "clk_check": 12, "ring_reset_wr": 13, "burst_check": 14}
+           "clk_check": 12, "ring_reset_wr": 13, "burst_check": 14, "stall": 15}
 
 SEG_PACED = 1
 SEG_GAPS = 2
@@ -93,6 +93,11 @@ class Case:
     def reset(self, script, mask, length_ns=60, sync=True, delay_ps=0):
         self.op(script, "reset", mask, int(length_ns * 1000), int(sync), delay_ps)
 
+    def stall(self, port, masters, length_ns, flag=0, lead_ns=0):
+        """Hold the masters not ready for length_ns; the flag is set lead_ns before the end."""
+        mask = sum(1 << master for master in masters)
+        self.op(port, "stall", mask, flag, lead_ns, length_ns)
+
     def flag_set(self, script, flag):
         self.op(script, "flag_set", flag)
 
@@ -128,6 +133,9 @@ def encode(op):
     if name == "ring_reset_wr":
         _, node, address, data, delay, length_ps = op
         return code | node << 112 | address << 104 | data << 64 | delay << 32 | length_ps
+    if name == "stall":
+        _, mask, flag, lead_ns, length_ns = op
+        return code | mask << 112 | flag << 104 | lead_ns << 64 | length_ns << 32
     if name in ("mark", "end"):
         return code
     raise ValueError("unknown operation %r" % (op,))

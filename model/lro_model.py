@@ -537,6 +537,10 @@ class Model:
         elif name == "flag_set":
             self.flags.add(op[1])
             self.emit(script, *op)
+        elif name == "stall":
+            if op[2]:
+                self.flags.add(op[2])
+            self.emit(script, *op)
         else:
             self.emit(script, *op)
 

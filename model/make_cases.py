@@ -116,6 +116,9 @@ def late_fill(case, port):
     case.idle(port)
     case.seg(port, flow, base + 1000, 1000)
     case.idle(port)
+    # the late fill leaves the aggregate empty, so this flush releases nothing
+    case.command(port, port, FLUSH, flow)
+    case.idle(port)
 
     flow = 4
     start = 0x00017448
@@ -578,8 +581,9 @@ def register_reads(case, part):
         case.rd(MAIN, 2, REG_STATUS)
 
 
-def review(name, seed, assignment, slaves, full_registers=False, extra=None, host=None):
-    case = Case(name, seed, 120)
+def review(name, seed, assignment, slaves, full_registers=False, extra=None, host=None, case=None):
+    if case is None:
+        case = Case(name, seed, 120)
     case.slaves = slaves
     if full_registers:
         registers(case)
@@ -949,7 +953,7 @@ def random_run(name, seed, rounds):
     return case
 
 
-def all_flows(case, port):
+def all_flows(case, port, quiet=None):
     """All flows of a port on port_b_clk open an aggregate in each half and time out together."""
     node = port + 1
     end = 0x00900000 + HALF
@@ -960,6 +964,9 @@ def all_flows(case, port):
     case.wr(port, node, REG_CMD_SEQ, end - 30)
     for flow in range(FLOWS):
         case.command(port, port, OPEN, flow)
+    # the releases are timed, so no master may be held from here on
+    if quiet is not None:
+        case.flag_wait(port, quiet)
     for flow in range(FLOWS):
         case.seg(port, flow, end - 30, 20, hdr=20)
     case.op(port, "mark")
@@ -967,6 +974,66 @@ def all_flows(case, port):
         case.seg(port, flow, end - 10, 40, hdr=20)
     case.op(port, "timeout_all", 4000, 8000)
     case.counters(port, port, ["TIMEOUTS"])
+
+
+def master_of(port):
+    return 0 if port % 4 < 2 else 1
+
+
+class HeldMasters:
+    """A payload master held not ready for microseconds while a port fills its FIFO. The
+    port's timeout comes due, and a command sent near the end of the stall waits in its node
+    until the FIFO drains."""
+
+    STALL_NS = 3000
+    LEAD_NS = 600
+    TIMEOUT_FLOW = 9
+    FILLER_FLOW = 51
+    OPENED_FLOW = 52
+    FILLERS = 40
+
+    def __init__(self, case, port):
+        self.port_number = port
+        self.ready = case.flag()
+        self.go = case.flag()
+        self.near_end = case.flag()
+        self.opened = case.flag()
+        self.done = case.flag()
+        self.quiet = case.flag()
+
+    def host(self, case):
+        case.flag_wait(MAIN, self.ready)
+        case.flag_set(MAIN, self.go)
+        # by now the FIFO is short of credits, from the filling or from the timeout's
+        # release, so the command waits
+        case.flag_wait(MAIN, self.near_end)
+        case.command(MAIN, self.port_number, OPEN, self.OPENED_FLOW)
+        case.flag_set(MAIN, self.opened)
+        case.flag_wait(MAIN, self.done)
+        case.flag_set(MAIN, self.quiet)
+
+    def port(self, case, port):
+        node = port + 1
+        base = 0x00A00000 + 0x10000 * port
+        case.op(port, "mark")
+        case.wr(port, node, REG_TIMEOUT, 1)
+        case.op(port, "timeout_all", 0, 4000)
+        case.wr(port, node, REG_CMD_SEQ, base)
+        case.command(port, port, OPEN, self.TIMEOUT_FLOW)
+        case.flag_set(port, self.ready)
+        case.flag_wait(port, self.go)
+        case.stall(port, [master_of(port)], self.STALL_NS, flag=self.near_end,
+                   lead_ns=self.LEAD_NS)
+        # more payload than the lane buffer holds, so the lane waits on this segment and the
+        # dropped one-beat segments behind it fill staging and then the FIFO
+        case.seg(port, self.TIMEOUT_FLOW, base, 800)
+        for index in range(self.FILLERS):
+            case.seg(port, self.FILLER_FLOW, 64 * index, 8, hdr=0)
+        case.op(port, "timeout", 0, 1000)
+        case.flag_wait(port, self.opened)
+        case.seg(port, self.OPENED_FLOW, 0x00B00000, 0, hdr=20)
+        case.idle(port)
+        case.flag_set(port, self.done)
 
 
 def stress(case, port, rounds):
@@ -1046,11 +1113,18 @@ def build_cases():
         reset_sweep(),
         rate_switch(),
         random_run("random", 57, 30),
-        review("flows", 61,
-               dict([(port, [lambda c, p: stress(c, p, 220)]) for port in range(PORTS - 1)]
-                    + [(PORTS - 1, [all_flows])]),
-               [(15, 15, 0, 20), (15, 15, 0, 20), (10, 10, 0, 15)]),
+        flows_run(),
     ]
+
+
+def flows_run():
+    case = Case("flows", 61, 120)
+    held = HeldMasters(case, 3)
+    assignment = dict((port, [lambda c, p: stress(c, p, 220)]) for port in range(PORTS - 1))
+    assignment[PORTS - 1] = [lambda c, p: all_flows(c, p, held.quiet)]
+    assignment[held.port_number].append(held.port)
+    return review("flows", 61, assignment, [(15, 15, 0, 20), (15, 15, 0, 20), (10, 10, 0, 15)],
+                  case=case, host=held.host)
 
 
 def main():

@@ -3,9 +3,10 @@ Bench, coverage and mutants
 
 Both levels run the same self-checking testbench (``tb/``, nine runs); the
 partition is tested where it stands, as ``dut.u_port0`` and its seven
-copies. The result below is ``signoff run ... --only
-lock,design,bench,coverage,mutants`` at both levels on commit 9f24999, the
-command that CI runs.
+copies. The result below comes from ``signoff run ... --only
+lock,design,bench,coverage`` at the top and ``--only
+lock,design,bench,mutants`` at both levels, on the RTL of commit
+b2ec204 with the bench changes below, which land with this record.
 
 First measure
 -------------
@@ -29,35 +30,119 @@ event ahead; the 64-flow timeout runs on ``port_b_clk``; window bases carry
 through the address adder; an over-length segment stands inside the
 straddle case. design.json names every file.
 
+Survivors on b2ec204
+--------------------
+
+The mutant run of the top on b2ec204 (``signoff run signoff/lro_top.toml
+--only lock,design,bench,mutants``) caught 27 of 30 and 15 of 20 and left
+eight survivors. Three of them now fail a run, with the RTL unchanged.
+
+- Mutant 24 takes ``core_rst_n`` out of the gate on ``pm0_bready``, so
+  ``bready`` stays high until the reset copy clears its register three
+  cycles later. The specification (Resets) has the masters drop their
+  valid and ready outputs with the pin itself, and the AXI slaves of the
+  bench allowed 16 core cycles. They now fail from the second core cycle of
+  a core reset: ``pm0 valid or bready high in core cycle 2 of a core
+  reset`` in ``resets`` and ``reset_sweep``.
+- Mutant 98 counts a segment below the base as merged (``end_over_base``
+  stuck at 1), which leaves an empty aggregate marked busy. ``review_a``
+  now flushes flow 3 of port 0 after its late fill, and the flush must
+  release nothing. The mutant posts a RELEASE of length 0: ``port 0 record
+  4: ...12340c1c00030306, expected ...``.
+- Mutant 9 answers a command one ring cycle after the node hands it over,
+  whether or not the port has taken it (``finish`` of port 3's ring node
+  without its acknowledge). A new script operation holds a master's
+  ``awready`` and ``wready`` low. In ``flows``, ``pm1`` takes nothing for
+  3 us while a segment of port 3 and 40 dropped one-beat segments behind it
+  fill the port's staging and FIFO, and the host sends an OPEN 600 ns
+  before the stall ends. The OPEN must wait in the node, since commands are
+  held while the FIFO is short of credits, and its flow's next segment must
+  be posted. The mutant loses the OPEN, the segment is dropped as closed, and
+  port 3 never sees its record (the run fails at 38 us on a record of port
+  0 that comes after the expected end).
+
+The stall adds 1.7 us to ``flows`` (33.9 us), because the ring accesses of
+port 3 delay the 64 OPEN commands of port 7. All nine runs now simulate
+222 us.
+
 Result
 ------
 
-=========  ==================  ==================  ==========  ==========  ===========
-Level      Mutants, all        Mutants, control    Lines       Branches    Runs
-=========  ==================  ==================  ==========  ==========  ===========
-lro_port   26 of 30 (bar 26)   18 of 20 (bar 14)   99.87%      99.32%      9 pass
-lro_top    27 of 30 (bar 26)   15 of 20 (bar 14)   99.94%      99.63%      9 pass
-=========  ==================  ==================  ==========  ==========  ===========
+=========  ====================  ==================  ==================  ==========  ==========  ==========
+Level      Bench                 Mutants, all        Mutants, control    Lines       Branches    Runs
+=========  ====================  ==================  ==================  ==========  ==========  ==========
+lro_top    b2ec204               27 of 30 (bar 26)   15 of 20 (bar 14)   99.81%      99.36%      9 pass
+lro_top    b2ec204, new bench    29 of 30 (bar 26)   16 of 20 (bar 14)   99.81%      99.36%      9 pass
+lro_port   b2ec204, new bench    26 of 30 (bar 26)   18 of 20 (bar 14)   --          --          9 pass
+=========  ====================  ==================  ==================  ==========  ==========  ==========
 
 ``FIGURE line_rate_pct`` and ``line_rate_slow_pct`` printed 100 in every
-run. The simulated time of the nine runs is about 220 us, and signoff
-reported 38.8 s (lro_port) and 42.0 s (lro_top) of RTL simulation on a
-machine loaded with two placement runs, against the 40 s that the tool aims
-at; it notes the excess and does not fail on it.
+run. The nine runs took 30.4 s of RTL simulation in the coverage run, 41.3 s
+in the top's mutant run and 27.8 s in the partition's, all on a machine
+that carried two flow runs (load average about 10 on 15 cores). On b2ec204
+they took 29.9 s and 33.7 s. Over 40 s, signoff notes that gatesim and
+mutants slow down, and does not fail. Coverage was run at the top only
+(``tb_work.fn``), where it counts the partition's RTL as well. The
+partition's own coverage was not run again.
 
 Survivors left
 --------------
 
+At the top (``tb_work.top``, ``mutants/mutants.csv``):
+
+- Mutant 3, ``upper_fits`` of port 0 in the lane of unit 3 stuck at 1, is
+  redundant. Every beat in the lane buffer takes one lower slot (a
+  placeholder when it has no lower word) and at most one upper slot, and
+  both come back with the same pop, so the upper credits never fall below
+  the lower ones. A burst that fits the lower slots therefore fits the
+  upper ones, and no input shows the mutant. signoff's proof did not finish
+  within its minute.
+- Mutant 92 clears ``offer_pair`` of port 1's split while the FIFO holds an
+  offer back. The pair is a segment's last header word and first payload
+  word, and the mutant sends the flush word in place of the completed one.
+  The two differ only in ``up_last``, which ``lro_top`` leaves unconnected,
+  and in the lanes below the segment's first payload byte, which hold no
+  byte of the segment and are never strobed, so no port of ``lro_top``
+  shows it.
+- Mutant 97, bit 6 of flow 61's age on port 0 stuck at 0, shows only with a
+  ``TIMEOUT`` of 64 us or more, which needs 64 us of simulated time, about
+  15 s against the 40 s of all nine runs.
+- Mutant 106 keeps port 5's timeout request for one cycle only, so a
+  request that the pipeline does not take at once waits for the next
+  microsecond tick. No run makes the request meet a segment end or a FIFO
+  short of credits in that cycle. A tick starts the sweep only in a cycle
+  in which the FIFO has two credits, and in the ``flows`` stall the FIFO
+  stopped at two, so the timeout came due and was taken at once. The sweep
+  reaches a flow at a cycle that the ports do not show, and a test would
+  need the FIFO to fill within a few cycles of a tick.
+- Mutant 108 lets port 7's ring stop take a request addressed to it while
+  its previous access is still open. The host sends one request and waits
+  for its response, and overlapping requests are undefined (Starfruit-LRO
+  interface, Where requests meet). The busy bit clears one ring cycle after
+  the response's last flit leaves the node, before the host has it, and a
+  ring reset clears it, so no defined request meets it.
+
+At the partition (``tb_work.port``), six survive, as many as on 9f24999.
+The partition's RTL has not changed since, so its draw is the same.
+
 - A carry into bit 16 of the segment counter needs 65,536 segments.
-- ``port_split`` ``s1_hdr_last`` drives only ``up_last``, which the top does
-  not use, so no top port shows it.
+- ``port_split`` ``s1_hdr_last`` drives only ``up_last``, which the top
+  does not use, so no top port shows it.
 - A clock gate's clock inverted on one ingress slot writes the slot half a
   cycle early in zero-delay simulation, before it is read.
-- The top's control draw is one above its bar; its survivors need a
-  timeout of 64 us or more, overlapping ring requests (undefined by the
-  interface manual), or lane credits that run out on port 6.
+- Three were not analysed in this round. They force bit 3 of hole 0's
+  start to 1 where ``ctx_pipe`` carries the hole into the merged list,
+  force ``sweep_age_inc`` on for flow 2's age, and force ``request_seen``
+  on in the ring node's counter read.
 
 Coverage leaves the default branch of ``dist_below`` in ``ctx_pipe``
-unreached (it is called with bounds -2 to 2 only), and two timing-dependent
+unreached (it is called with bounds -2 to 2 only), two timing-dependent
 bypass paths (OPEN one event ahead, half-end release one event ahead) that
-the unit bench reaches but the full-chip runs did not.
+the unit bench reaches but the full-chip runs did not, and the default arm
+of the lane's per-port state in ``drain_lane`` (lines 447 and 448). That
+state is three bits with six named codes. Reset and the port's flush load
+IDLE and every arm loads a named code, so codes 6 and 7 exist only as a
+power-up value before the lane's reset copy acts. The ``resets`` run draws
+such values with ``+verilator+rand+reset+2``, and whether a lane comes up
+in code 6 or 7 with its reset still low depends on that draw, so the arm is
+not reachable from reset.

@@ -155,8 +155,10 @@ module lro_axi_slave #(
       bvalid = 0;
       seen_awvalid = 0;
       seen_wvalid = 0;
-      if (started && reset_cycles > 16 && (awvalid || wvalid || bready))
-        fail($sformatf("%s valid or bready high during core reset", name()));
+      // the handshakes fall with the pin itself; the first sample may share the pin's edge
+      if (started && reset_cycles > 1 && (awvalid || wvalid || bready))
+        fail($sformatf("%s valid or bready high in core cycle %0d of a core reset", name(),
+                       reset_cycles));
     end
     else begin
       reset_cycles = 0;
@@ -214,6 +216,10 @@ module lro_axi_slave #(
       // next handshake values
       awready = int'($urandom % 100) >= aw_stall;
       wready = int'($urandom % 100) >= w_stall;
+      if ($realtime < stall_until[MASTER]) begin
+        awready = 0;
+        wready = 0;
+      end
       if (answering == null) begin
         int choices [$];
         choices.delete();

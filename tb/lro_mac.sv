@@ -173,6 +173,27 @@ module lro_mac #(
     hold_lines(mask, 0);
   endtask
 
+  // The masters in the mask take no address and no data for the given time, and the end of
+  // the stall becomes the port's mark. A flag may be set a lead time before the end, for an
+  // access that must meet the stall.
+  task automatic stall(logic [127:0] op);
+    realtime stop;
+    stop = $realtime + real'(op[63:32]);
+    for (int master = 0; master < 3; master++)
+      if (op[112 + master] && stall_until[master] < stop) stall_until[master] = stop;
+    mark_time[PORT] = stop;
+    if (op[111:104] != 0)
+      fork
+        begin
+          #(stop - real'(op[79:64]) - $realtime);
+          flags[op[111:104]] = 1;
+        end
+      join_none
+    if ($test$plusargs("trace"))
+      $display("%0.3f ns port %0d stalls masters %b until %0.3f ns", $realtime, PORT, op[114:112],
+               stop);
+  endtask
+
   task automatic run_script();
     int line;
     logic [127:0] op;
@@ -220,6 +241,7 @@ module lro_mac #(
             fail($sformatf("port %0d took %0d beats back to back, expected at least %0d", PORT,
                            burst_beats, op[31:0]));
         end
+        OP_STALL: stall(op);
         OP_MARK: begin
           mark_time[PORT] = $realtime;
           if ($test$plusargs("trace")) $display("%0.3f ns port %0d mark", $realtime, PORT);

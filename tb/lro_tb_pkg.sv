@@ -29,6 +29,7 @@ package lro_tb_pkg;
   localparam int OP_CLK_CHECK = 12;
   localparam int OP_RING_RESET_WR = 13;
   localparam int OP_BURST_CHECK = 14;
+  localparam int OP_STALL = 15;
 
   // segment flags
   localparam int SEG_PACED = 1;
@@ -62,6 +63,9 @@ package lro_tb_pkg;
   // reset requests from scripts, counted so that pulses may overlap
   int reset_hold [LINES] = '{default: 1};
   realtime reset_edge [LINES] = '{default: 0};
+
+  // payload and header masters held not ready until these times
+  realtime stall_until [3] = '{default: 0};
 
   // measured line rate in thousandths of a percent, -1 when not measured
   int line_rate [PORTS] = '{default: -1};
