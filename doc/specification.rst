@@ -710,34 +710,36 @@ Floorplan
 
 Outlines are re-derived from the counted cells at 52% before the floorplan is
 frozen, with every channel at most 12 um. The counted figures below come from
-the flow's synthesis and floorplan runs recorded in runs/ (partition run P3,
-top run T2), and they correct the estimates of the implementation
+the flow's synthesis and floorplan runs recorded in runs/ (partition run P4,
+top run T6), and they correct the estimates of the implementation
 specification (26,000 and 18,000 cells) and of the plan (35,000 for the top).
-Each is an estimate until the layout is routed.
 
 =========================================  ==========================================
 Item                                       Value
 =========================================  ==========================================
 ``lro_port`` cells, counted                41,357 (``FLOWS`` = 64)
-``lro_port`` cell and macro area           6,946 um2 of cells after the scan swap,
-                                           702 um2 of register files
-``lro_port`` rows at 52%, outline          43.2 um by 341.8 um, 51.9% at floorplan
-``lro_top`` cells, counted                 62,369 (Yosys, lro_port as a black box)
-``lro_top`` cell and macro area            about 15,390 um2 of cells, 25,153 um2 of
-                                           SRAMs, 113,654 um2 of partitions
-``lro_top`` outline, L area, utilization   432.0 um by 939.6 um, L of 305,830 um2,
-                                           52.1% at floorplan
+``lro_port`` cell and macro area           6,946.9 um2 of cells after the scan swap,
+                                           702.2 um2 of register files
+``lro_port`` outline at 52%                43.2 um by 344.0 um (1,272 rows),
+                                           14,861 um2, 51.6% at floorplan
+``lro_top`` cells, counted                 84,226 (flow synthesis, lro_port as a
+                                           black box)
+``lro_top`` content                        159,838 um2 of cells, SRAMs and
+                                           partitions at 52%
+``lro_top`` outline at 52%                 432.0 um by 946.1 um, 408,715 um2 of
+                                           bounding box, L of 307,603 um2
 strip under the digest engine              2.40 um
 =========================================  ==========================================
 
 The partition count is 1.6 times the estimate. ``FLOWS`` stays at its planned
 64, since a smaller value would cut function and saves few cells: the FIFO,
 the record queue and the pipeline registers dominate. The partition keeps the
-43.2 um width of the top's row, so it is 7.9 times as tall as wide rather than
+43.2 um width of the top's row, so it is 8.0 times as tall as wide rather than
 the specification's four; this stands as an open item. The top count is over
 the planned 36,000 because line rate needs six lower and six upper words of
 buffer in each lane and the measured queue depths in ``ring_wr``. The skid
-entries of the masters' register slices add about 1,600 flip-flops.
+entries of the masters' register slices add about 1,600 flip-flops, and the
+lane buffers' head copies (one for each 64-bit slice) about 200.
 
 Partition
 ~~~~~~~~~
