@@ -25,7 +25,9 @@ set hold_margin 10
 
 # routing
 # The partition is eight times as tall as wide, so its wiring runs mostly
-# north and south: the vertical layers keep more of their tracks for global
-# routing, which overflowed M3 and M5 beside the register files at 0.25.
-set layer_adjustments {M2 0.25 M3 0.1 M4 0.25 M5 0.1 M6 0.25}
+# north and south, and every wire between the two halves passes the register
+# file stack at mid-height. The vertical layers keep all their tracks for
+# global routing: at 0.1 it left 1,198 overflows on M3 and M5 in the band
+# y 120 to 180 um, one track over in each crowded gcell, and none at 0.
+set layer_adjustments {M2 0.25 M3 0.0 M4 0.25 M5 0.0 M6 0.25}
 set global_route_repair 1
