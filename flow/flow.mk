@@ -141,11 +141,16 @@ VIEW_INPUTS_3_place = $(PORT_DIR)/3_place.odb
 $(PORT_DIR)/abstract.hash: $(VIEW_INPUTS_$(VIEW_STAGE)) FORCE
 	$(call flow_hash,$@,$(PORT_DIR)/$(VIEW_STAGE).odb $(wildcard $(PORT_DIR)/$(VIEW_STAGE).spef) $(PROJECT)/flow/abstract.tcl $(PROJECT)/flow/lro_port/settings.tcl $(PORT_SDC),$(PORT_VIEW_MODES) $(PORT_VIEW_CORNERS))
 
+# The sessions run side by side, a thread each.
 $(PORT_DIR)/lro_port.lef: $(PORT_DIR)/abstract.hash
+	rm -f $(PORT_DIR)/abstract_*.failed
 	for mode in $(PORT_VIEW_MODES); do for corner in $(PORT_VIEW_CORNERS); do \
-	  ( cd $(PORT_DIR) && STAGE_DIR=$(PORT_DIR)/ VIEW_STAGE=$(VIEW_STAGE) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(FLOW_ENV) \
-	    $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/flow/abstract.tcl > abstract_$${mode}_$${corner}.log 2>&1 ) \
-	  || { tail -20 $(PORT_DIR)/abstract_$${mode}_$${corner}.log; rm -f $@; exit 1; }; done; done
+	  ( cd $(PORT_DIR) && STAGE_DIR=$(PORT_DIR)/ VIEW_STAGE=$(VIEW_STAGE) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(FLOW_ENV) FLOW_THREADS=1 \
+	    $(OPENROAD) -threads 1 -no_init -no_splash -exit $(PROJECT)/flow/abstract.tcl > abstract_$${mode}_$${corner}.log 2>&1 \
+	    || touch abstract_$${mode}_$${corner}.failed ) & \
+	done; done; wait
+	@for failed in $$(ls $(PORT_DIR)/abstract_*.failed 2>/dev/null); do \
+	  tail -20 $${failed%.failed}.log; rm -f $@; exit 1; done
 
 $(PORT_VIEWS): $(PORT_DIR)/lro_port.lef
 
