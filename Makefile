@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 LEVELS := lro_port lro_top
 
-.PHONY: all test ci cases cases-check unit model bench early pictures clean signoff
+.PHONY: all test ci cases cases-check unit model bench early pictures final-pictures clean signoff
 
 all: test
 
@@ -48,6 +48,12 @@ early:
 pictures: port-place top-place
 	openroad -python -exit scripts/layout_picture.py $(FLOW_BUILD)/lro_port/3_place.odb runs/pictures/lro_port_place.png 120
 	openroad -python -exit scripts/layout_picture.py $(FLOW_BUILD)/lro_top/3_place.odb runs/pictures/lro_top_place.png 300
+
+# pictures of the final layouts, drawn from the GDS with the platform's colours
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+final-pictures: port-final top-final
+	$(KLAYOUT_PYTHON) scripts/gds_picture.py $(FLOW_BUILD)/lro_port/6_final.gds runs/pictures/lro_port_final.png 240
+	$(KLAYOUT_PYTHON) scripts/gds_picture.py $(FLOW_BUILD)/lro_top/6_final.gds runs/pictures/lro_top_final.png 640
 
 # Every level from the committed files to GDS, the whole sign-off of the
 # partition and then of the top, and the project's own checks. Outside CI.
