@@ -205,9 +205,10 @@ Budgets
      - serious
      - One lane per 108 um unit, so only units 2 and 3 cross the inner
        corner, about 540 wires.
-     - Global-route congestion of the top at its first placement
-       (``make top-place``).
-     - open
+     - Global route of the top (``make top-route``, run T7 in the run
+       records): no overflow on any layer, M6 at 11% of its tracks over the
+       whole top.
+     - in place
    * - R15
      - A lane that holds one burst has a loop of 4 to 10 cycles, so four
        lanes reach at most 80% of the 2.85 words a core cycle needed at
@@ -224,8 +225,8 @@ Budgets
      - serious
      - The 2.5% is split 0.5% to the partition and 2.0% to the top, with a
        dense upper mesh over the SRAM row.
-     - Sign-off ``ir`` at both levels against 0.5% and 2.0%, from the first
-       routed layouts. The top's grid script is not written yet.
+     - Sign-off ``ir`` at both levels against 0.5% and 2.0%, on the final
+       layouts; the figures stand in the run records.
      - open
    * - R17
      - 5.4 + 172.8 + 10.8 + 84.0 = 273.0 um leaves a 12.12 um strip under

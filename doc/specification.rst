@@ -794,6 +794,25 @@ As planned, 5.4 + 172.8 + 10.8 + 84.0 = 273.0 um of lower band leaves a
 12.12 um strip under the digest engine, above the 12 um channel limit, so the
 outline is re-derived from the counted cells.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 3f0b617. The last changes before it came from
+placement reports of the top: the lane buffers' and the ring writer's queue
+heads were made one-hot, with a copy for each 64-bit slice of the word. The
+outlines that 52% gives on the frozen RTL are:
+
+============  ==========  ===========  ===========================================
+Level         Width       Height       Area
+============  ==========  ===========  ===========================================
+``lro_port``  43.2 um     344.0 um     14,861 um2
+``lro_top``   432.0 um    946.1 um     408,715 um2 of bounding box, L of
+                                       307,603 um2
+============  ==========  ===========  ===========================================
+
+A later RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit.
+
 Protocol models
 ---------------
 

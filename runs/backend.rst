@@ -1,0 +1,85 @@
+Clock trees, routing and final databases
+========================================
+
+These runs take both levels from placement to GDS with the stages of
+``flow/`` (``cts.tcl``, ``route.tcl``, ``detail.tcl``, ``finish.tcl``). Every
+stage after placement loads SS and FF together, repairs at both, and reports
+at SS for setup and at FF for hold with propagated clocks. Slack figures at
+the clock tree and global route rest on estimated parasitics, and every
+slack on a path through a register file or SRAM is an estimate, since those
+macros have typical views only.
+
+Partition, run P4
+-----------------
+
+P4 places the partition of commit 150fba3 (the RTL is unchanged since) and
+builds its tree, routing and final database with the scripts of the commits
+named in the run table::
+
+    scan: 10845 flops in chains of 2712, 2712, 2712, 2709, 2 lockup latches
+    timing: port_a WNS 44.4 ps TNS 0.0 ps, 0 failing endpoints     (placement)
+    timing: core WNS 205.9 ps TNS 0.0 ps, 0 failing endpoints
+    cts: 3 root drivers, 28 clock gates sized up
+    cts: 6 macro clock pins held off the tree
+    cts: mac_clk forwarded from clknet_leaf_285_clk_port_regs
+    timing: port_a WNS 13.7 ps TNS 0.0 ps, 0 failing endpoints     (clock tree)
+    timing: core WNS 65.7 ps TNS 0.0 ps, 0 failing endpoints
+    timing: port_a hold WHS 5.0 ps, 0 failing endpoints
+    [INFO RSZ-0032] Inserted 2759 hold buffers.
+
+The first global route of this tree, with the layer adjustments of 0.1 on M3
+and M5 that had routed an earlier tree, did not converge: after 100 extra
+iterations it dropped the non-default rule of one clock net after another
+and started again. A separate run with 30 iterations and congestion allowed
+gave the map::
+
+    M3              575303        426143           74.07%             0 /  2 / 514
+    M5              418028        222024           53.11%             0 /  2 / 681
+    Total          1914809        955477           49.90%             0 /  6 / 1198
+
+Every overflow lay between y = 120 and 180 um, across the whole width, where
+the three register files stand against the east edge and every wire between
+the partition's south and north halves passes them. Most gcells were one
+track over (capacity 24, usage 25). Dropping the clock nets' non-default
+rules or letting the clock use M3 changed nothing, so clocks were not the
+cause. With no adjustment on M3 and M5, the same database routed with no
+overflow after four extra iterations (M3 65.7%, M5 43.8%), and the flow now
+uses that setting. The routing layers M2, M4 and M6 keep 0.25.
+
+After repair on the global routes::
+
+    timing: port_a WNS -6.9 ps TNS -10.5 ps, 2 failing endpoints
+    timing: core WNS 57.5 ps TNS 0.0 ps, 0 failing endpoints
+    timing: port_a hold WHS -14.6 ps, 1 failing endpoints
+
+The hold miss is the flow's own check of the forwarded clock: in sessions
+with both corners, ``mac_clk`` is timed as data of the port clock against
+the mean arrival at the registers, and at FF it leaves 6.5 ps ahead of that
+mean, inside the 8 ps hold uncertainty. Sign-off times ``mac_clk`` as a
+generated clock, one corner at a time, and judges the MAC interface at the
+top.
+
+Top, runs T6 and T7
+-------------------
+
+T6 placed the top of commit b2ec204, whose lane buffers keep their heads
+one-hot in a copy for each 64-bit slice. The lane buffers' paths, the worst
+of run T5 at -193.3 ps, left the list, and the ring writer's data queue, built
+the same way, took their place::
+
+    timing: core WNS -178.6 ps TNS -19739.6 ps, 267 failing endpoints
+    -178.6 ps    8 levels  u_ring.data_head[1]$_SDFF_PP0_/QN -> u_ring.u_data_slice.u_main.value_q[27]$_DFF_P_/D
+
+Commit 3f0b617 gives that queue the same one-hot head copies. T7 placed it::
+
+    timing: core WNS 20.7 ps TNS 0.0 ps, 0 failing endpoints
+    timing: ring WNS 3862.5 ps TNS 0.0 ps, 0 failing endpoints
+    timing: port_a WNS 430.0 ps TNS 0.0 ps, 0 failing endpoints
+    timing: mac0_clk WNS 294.4 ps TNS 0.0 ps, 0 failing endpoints
+     20.7 ps    2 levels  u_ring.u_data_slice.u_main.value_q[248]$_DFF_P_/QN -> hm_wdata[248]
+     21.2 ps   14 levels  unit[3].u_buf.lower_head[4].u_select.select_q[0]$_SDFFE_PP1P_/QN -> u_pm1.u_data_slice.u_main.value_q[575]$_DFF_P_/D
+
+The top meets every clock at placement, against the target of -50 ps on
+core, with the partition's views from its own placement. The floorplan of
+T7 is 432.0 um by 946.1 um (L of 307,603 um2, 52.2%), with chains of 7,021,
+7,021, 7,021 and 7,018 flops and one lockup latch.
