@@ -13,9 +13,18 @@ check_macros
 
 # global placement
 # Timing-driven, at the density that the floorplan's utilization leaves
-# room for.
+# room for. A level that asks for it is placed routability-driven too, on
+# the layer adjustments of its global route.
 set_dont_use $dont_use
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+if {[info exists place_routability] && $place_routability} {
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+} else {
+    global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+}
 
 # scan chains by location
 lassign [stitch_by_location $scan_root_order] flops lockups lengths

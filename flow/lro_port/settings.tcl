@@ -25,9 +25,14 @@ set hold_margin 10
 
 # routing
 # The partition is eight times as tall as wide, so its wiring runs mostly
-# north and south, and every wire between the two halves passes the register
-# file stack at mid-height. The vertical layers keep all their tracks for
-# global routing: at 0.1 it left 1,198 overflows on M3 and M5 in the band
-# y 120 to 180 um, one track over in each crowded gcell, and none at 0.
-set layer_adjustments {M2 0.25 M3 0.0 M4 0.25 M5 0.0 M6 0.25}
+# north and south: the vertical layers keep more of their tracks for global
+# routing.
+set layer_adjustments {M2 0.25 M3 0.1 M4 0.25 M5 0.1 M6 0.25}
 set global_route_repair 1
+
+# Every wire between the south and north halves passes the register file
+# stack, beside the context pipeline's register file wiring. Global route
+# overflowed M3 and M5 there, and detailed routing left 14,182 violations
+# after two passes with those layers at full capacity, so placement spreads
+# the cells where its own global route sees congestion.
+set place_routability 1
