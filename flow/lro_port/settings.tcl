@@ -26,8 +26,9 @@ set hold_margin 10
 # routing
 # The partition is eight times as tall as wide, so its wiring runs mostly
 # north and south: the vertical layers keep more of their tracks for global
-# routing.
-set layer_adjustments {M2 0.25 M3 0.1 M4 0.25 M5 0.1 M6 0.25}
+# routing. On the routability-driven placement, 0.1 did not converge after
+# 60 extra iterations, and 0.05 routed with no overflow (M3 73%, M5 54%).
+set layer_adjustments {M2 0.25 M3 0.05 M4 0.25 M5 0.05 M6 0.25}
 set global_route_repair 1
 
 # Every wire between the south and north halves passes the register file
