@@ -2,31 +2,45 @@ Runs
 ====
 
 Every run below was made on this machine from the commits named. Timing is
-at the SS corner in ``func_fast`` with scan flops, 5% derates, the
-specification's uncertainty and estimated placement parasitics, with ideal
-clocks (no tree is built yet). Figures that rest on the typical-only
+at the SS corner in ``func_fast`` for setup and at FF for hold, with scan
+flops, 5% derates, the specification's uncertainty, ideal clocks before the
+tree and propagated clocks after it, and parasitics estimated from the
+placement or the global routes. Figures that rest on the typical-only
 register-file and SRAM models are estimates.
 
 Run table
 ---------
 
-=====  ==========  =================  ============  ==========  ====  ========  ===  ============  ===================
-Run    Level       Stage reached      WNS (ps)      TNS (ps)    Hold  Overflow  DRC  Area (um2)    Commit
-=====  ==========  =================  ============  ==========  ====  ========  ===  ============  ===================
-P1     lro_port    global placement   -54.3 pa      --          --    --        --   6,642 um2     e740ddd
-P2     lro_port    global placement   -85.9 pa      -23,950     --    --        --   6,520 um2     2e501cd
-P3     lro_port    global placement   +50.1 pa      0           --    --        --   6,751 um2     8fe87e7
-T1     lro_top     global placement   -607.3 core   -522,946    --    --        --   see record    e740ddd
-T2     lro_top     global placement   -503.6 core   -414,695    --    --        --   see record    62349d5
-T3     lro_top     global placement   -244.6 core   -4,456      --    --        --   see record    dd905b5
-T4     lro_top     global placement   -246.7 core   -5,612      --    --        --   see record    d0d6ff6
-=====  ==========  =================  ============  ==========  ====  ========  ===  ============  ===================
+=====  ==========  =================  ============  ==========  ========  ========  ======  ============  =======
+Run    Level       Stage reached      WNS (ps)      TNS (ps)    Hold      Overflow  DRC     Area (um2)    Commit
+=====  ==========  =================  ============  ==========  ========  ========  ======  ============  =======
+P1     lro_port    global placement   -54.3 pa      --          --        --        --      6,642         e740ddd
+P2     lro_port    global placement   -85.9 pa      -23,950     --        --        --      6,520         2e501cd
+P3     lro_port    global placement   +50.1 pa      0           --        --        --      6,751         8fe87e7
+P4     lro_port    global placement   +44.4 pa      0           --        --        --      6,751         150fba3
+P4     lro_port    clock tree         +13.7 pa      0           +5.0      --        --      see record    150fba3
+P4     lro_port    global route       -6.9 pa       -10.5       -14.6     0         --      see record    e2bcdfd
+P4     lro_port    detailed route     stopped       --          --        0         14,182  see record    e2bcdfd
+P5     lro_port    global placement   -66.5 pa      -598.4      --        --        --      6,751         8964726
+P5     lro_port    clock tree         +2.8 pa       0           +9.0      --        --      see record    8964726
+T1     lro_top     global placement   -607.3 core   -522,946    --        --        --      see record    e740ddd
+T2     lro_top     global placement   -503.6 core   -414,695    --        --        --      see record    62349d5
+T3     lro_top     global placement   -244.6 core   -4,456      --        --        --      see record    dd905b5
+T4     lro_top     global placement   -246.7 core   -5,612      --        --        --      see record    d0d6ff6
+T5     lro_top     global placement   -193.3 core   --          --        --        --      see record    1378e10
+T6     lro_top     global placement   -178.6 core   -19,740     --        --        --      see record    b2ec204
+T7     lro_top     global placement   +20.7 core    0           --        --        --      see record    3f0b617
+T7     lro_top     clock tree         -83.0 core    -325.1      +7.9      --        --      see record    3f0b617
+T7     lro_top     global route       -227.0 core   -1,894.8    -179.2    0         --      see record    3f0b617
+=====  ==========  =================  ============  ==========  ========  ========  ======  ============  =======
 
 ``pa`` is port_a and ``core`` the core clock; the other clocks of these runs
-are in their records. Hold, global-route overflow and DRC are not measured
-before the clock tree and routing, so their columns are empty. Area is the
-synthesized standard-cell area; the register files (702 um2 for three) and
-the SRAMs come on top.
+are in their records. Hold is the worst hold slack over all clocks. Overflow
+is the global route's total, and DRC the detailed router's violation count.
+Area is the synthesized standard-cell area; the register files (702 um2 for
+three) and the SRAMs come on top. A run's later stages keep its number when
+they start from its saved database; the commit is that of the scripts that
+made the stage.
 
 Records
 -------
@@ -38,11 +52,13 @@ Records
   the ring writer and lane scheduler and then only by the masters' ready
   inputs.
 - ``function.rst``: the bench, coverage and mutant runs of both levels.
+- ``backend.rst``: clock trees, routing and final databases, runs P4, T6
+  and T7 and later.
 
 Pictures
 --------
 
 ``pictures/lro_port_place.png`` (run P3) and ``pictures/lro_top_place.png``
-(run T3) are made by ``make pictures``, which runs
+(run T7) are made by ``make pictures``, which runs
 ``scripts/layout_picture.py`` on the placed databases. Cells are coloured by
 the first level of their instance name, macros are dark and blockages grey.

@@ -59,6 +59,35 @@ mean, inside the 8 ps hold uncertainty. Sign-off times ``mac_clk`` as a
 generated clock, one corner at a time, and judges the MAC interface at the
 top.
 
+Detailed routing of P4 did not converge. The first pass left 35,469
+violations, the second 14,182, and the third stood at 13,635 when it was
+stopped, 60 minutes in, at 60% of its work. The band's cells fill only 48%
+of the free rows beside the register files (1,526 um2 of 3,159 um2,
+including 837 of the 3,400 hold buffers), so the crowding is wiring, not
+cells: the wires between the halves and the register files' pins.
+
+Partition, run P5
+-----------------
+
+P5 places the partition routability-driven (commit 8964726), with 0.1 on
+M3 and M5 for the placer's own global routes. A partial placement blockage
+over the band (40% at most) was tried first and stopped the placer at its
+first step (GPL-0304, the density of the clock select fence computed as
+zero). The placer's congestion estimate stayed high, and it kept its least
+crowded iteration::
+
+    [INFO GPL-0047] Routability iteration weighted routing congestion: 1.9918
+    [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+    timing: port_a WNS -66.5 ps TNS -598.4 ps, 15 failing endpoints     (placement)
+    timing: port_a WNS 2.8 ps TNS 0.0 ps, 0 failing endpoints          (clock tree)
+    timing: core WNS 48.8 ps TNS 0.0 ps, 0 failing endpoints
+    timing: port_a hold WHS 9.0 ps, 0 failing endpoints
+
+Global route of its tree did not converge at 0.1 in 60 extra iterations.
+Two side runs on the same database routed with no overflow at 0.0 (M3
+68.7%, four extra iterations) and at 0.05 (M3 73.2%, M5 54.0%, ten), so the
+flow takes 0.05 (commit 38e0426), the largest reserve that converges.
+
 Top, runs T6 and T7
 -------------------
 

@@ -2,33 +2,35 @@
 
 Starfruit-LRO is the large receive offload engine of a storage-target DPU, in ASAP7. It takes TCP segments from the classifier on eight 100GbE/50GbE ports, splits each header from its payload, places the payload in the flow's 64 KB host window, tracks the holes that out-of-order arrival leaves, and releases an aggregate to the host when its holes close and it reaches the end of its window half, or on timeout. Every header and a record of each segment and release are posted to per-port host rings. The design has two levels: the port partition `lro_port` (three 64x64 register files), hardened once and placed eight times, and the L-shaped top `lro_top` (eight 256x256 payload staging SRAMs, two 256x128 header SRAMs, two 512-bit payload masters and a 256-bit header and completion master).
 
-![lro_top after global placement (run T3): eight partitions along the south edge, the payload SRAM row above them, the arm to the west of the digest engine (grey); cells coloured by unit](runs/pictures/lro_top_place.png)
+![lro_top after global placement (run T7): eight partitions along the south edge, the payload SRAM row above them, the arm to the west of the digest engine (grey); cells coloured by unit](runs/pictures/lro_top_place.png)
 
 The partition's placement is in runs/pictures/lro_port_place.png.
 
-The design is **not signed off**. It stands at the trial netlist: full RTL, bench, constraints, floorplans and global placement of both levels. The partition meets every clock at placement; the top misses core by 245 ps on its payload masters' `wready` inputs alone, which need a register slice. Clock trees, routing, GDS and the whole `signoff run` are the next stage. Every open item stands in signoff/pending.
+The design is **not signed off**. The RTL is frozen at commit 3f0b617 (see the specification, RTL freeze), with outlines of 43.2 um by 344.0 um for the partition and 432.0 um by 946.1 um for the top (L of 307,603 um2). Both levels are placed, with every clock met at placement, and have their clock trees and global routes. The state of detailed routing, GDS and the whole `signoff run` of each level is given in the table below and in runs/backend.rst. Every open item stands in signoff/pending.
 
 ## Targets and results
 
-Figures are from the runs named, on the commit that this README lands with unless another is named. Figures that rest on the typical-only SRAM and register-file models are estimates.
+Figures are from the runs named, on the commits named in runs/. Figures that rest on the typical-only SRAM and register-file models are estimates.
 
 | Target (specification) | Result | Run |
 |---|---|---|
 | Line rate, 100GbE, 512-byte segments, all eight ports | 100.0% (lowest port) | bench `+case=workload`, `FIGURE line_rate_pct` |
 | Line rate, 50GbE on port_b | 100.0% | bench `+case=slow`, `FIGURE line_rate_slow_pct` |
-| Every bench run passes, under 40 s together | 9 of 9 pass; 38.8 s and 42.0 s of simulation on a loaded machine (over 40 s at the top) | `signoff run ... --only design,bench`, runs/function.rst |
-| Mutants: 26 of 30, 14 of 20 in control logic | lro_port 26/30 and 18/20; lro_top 27/30 and 15/20 | `signoff run ... --only mutants`, runs/function.rst |
-| Coverage 90% lines and branches | lro_port 99.9% and 99.3%; lro_top 99.9% and 99.6% | `signoff run ... --only coverage`, runs/function.rst |
-| Partition cells (specification 26,000; locked 52,000) | 41,357 (estimate corrected in the specification) | `make port-synth`, run P3 |
-| Top cells (specification 18,000; locked 36,000, at most 54,000) | 62,369 in Yosys: over, listed open | runs/top_place.rst |
-| port_a WNS at placement, SS, at least -44 ps | +50.1 ps in `lro_port` | `make port-place`, runs/port_place.rst |
-| port_b WNS at placement, at least -78 ps | +617 ps in `lro_port` | `make port-place` |
-| core WNS at placement, at least -50 ps | +197 ps in `lro_port`; -244.6 ps in `lro_top` (55 endpoints, all from `pm*_wready`): missed | runs P3 and T3 (runs/top_place.rst) |
-| Utilization 52%, channels at most 12 um | partition 51.9% at floorplan; top 52.2%, widest channel 10.8 um | `make port-floorplan top-floorplan` |
-| Insertion delay 595 ps, skew 80/100 ps | not built yet (no clock tree) | |
-| Static IR drop 0.5% partition, 2.0% top | not run yet | |
-| SLVT at most 28% per level | 13.4% of the partition's and 8.5% of the top's synthesized cells | `make port-synth top-synth` |
-| Rate switch in netlist simulation, no pulse under 444 ps | RTL only: ten switches per port pass | bench `+case=rate_switch` |
+| Every bench run passes, under 40 s together | 9 of 9 pass; 30.4 s of simulation at the top, 41.3 s on a loaded machine | runs/function.rst |
+| Mutants: 26 of 30, 14 of 20 in control logic | lro_top 29/30 and 16/20; lro_port 26/30 and 18/20 | runs/function.rst |
+| Coverage 90% lines and branches | lro_top 99.8% and 99.4% | runs/function.rst |
+| Partition cells (specification 26,000; locked 52,000) | 41,357 (estimate corrected in the specification) | `make port-synth`, run P4 |
+| Top cells (specification 18,000; locked 36,000, at most 54,000) | 84,226 in the flow's synthesis: over, listed open | `make top-synth`, run T7 |
+| port_a WNS at placement, SS, at least -44 ps | +44.4 ps in `lro_port` | run P4 |
+| port_b WNS at placement, at least -78 ps | +618.8 ps in `lro_port` | run P4 |
+| core WNS at placement, at least -50 ps | +205.9 ps in `lro_port`; +20.7 ps in `lro_top` | runs P4 and T7 |
+| Utilization 52%, channels at most 12 um | partition 51.6% at floorplan; top 52.2% of the L | runs P4 and T7 |
+| Insertion delay at most 595 ps | partition core 327.7 ps, ring 212.8 ps; port_a 717.4 ps, port_b 714.8 ps, scan 930.5 ps: missed | clock report on P4's global route database, placement parasitics |
+| Skew at most 80 ps per port tree, 100 ps over core | port tree 161.7 ps, core 120.0 ps: missed | same run |
+| Shortest port_a pulse at least 444 ps (finding R10) | 438.5 ps at the mux output at SS, 401.9 ps at the registers: missed | dcd on P4's global route database |
+| Static IR drop 0.5% partition, 2.0% top | not measured: no whole sign-off run yet | |
+| SLVT at most 28% per level | not measured on final databases | |
+| Rate switch in netlist simulation, no pulse under 444 ps | RTL: ten switches per port pass; partition 0 netlist of the placed partition: ten switches pass at zero delay | bench `+case=rate_switch`, doc/verification.rst |
 
 ## Using it
 
@@ -40,17 +42,20 @@ It regenerates the bench's cases and compares them with tests/cases, runs the co
 
 | Target | Does |
 |---|---|
+| `make signoff` | every level from the committed files to GDS, then `signoff run` on `lro_port` and on `lro_top`, then the project's own checks; outside CI |
+| `make own-checks scan-sim four-state rate-switch-netlist` | flat timing, clock targets, layout figures, duty-cycle distortion, and the netlist simulations (doc/verification.rst) |
+| `make port-synth port-floorplan port-place port-cts port-route port-final port-abstract` | the partition's flow stages, each saving its database |
+| `make top-synth top-floorplan top-place top-cts top-route top-final` | the top's flow stages, with the partition as a macro |
+| `make pictures final-pictures` | layout pictures for runs/ |
 | `make model` | the Murphi protocol models (proto/), outside CI |
-| `make port-synth port-floorplan port-place port-check port-abstract` | the partition's flow stages |
-| `make top-synth top-floorplan top-place top-check` | the top's flow stages, with the partition as a macro |
 | `make cases` | rewrites tests/cases from the reference model |
 
 A stage reruns only when the content of its inputs changes. `build/` holds every result and can be removed.
 
 ## Tools
 
-The project needs these installed tools: `signoff` (the sign-off command; only its SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys, Verilator, Icarus Verilog, KLayout, Python 3, and rumur for `make model` (Debian package `rumur`).
+The project needs these installed tools: `signoff` (the sign-off command; only its SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys, Verilator, Icarus Verilog, KLayout with its Python module, Python 3, and rumur for `make model` (Debian package `rumur`).
 
 ## Documents
 
-doc/specification.rst (the specification: floorplan, clocking, sizes and margins), doc/interface.rst (ports, formats, merge rules, registers), doc/design_review.rst (review findings and what covers each), doc/verification.rst (test plan), doc/protocol_models.rst, doc/integration.rst. runs/ keeps the run table and the records of runs that decided something. Open items stand in signoff/pending.
+doc/specification.rst (the specification: floorplan, clocking, sizes and margins, RTL freeze), doc/interface.rst (ports, formats, merge rules, registers), doc/design_review.rst (review findings and what covers each), doc/verification.rst (test plan and the project's own checks), doc/protocol_models.rst, doc/integration.rst. runs/ keeps the run table and the records of runs that decided something. Open items stand in signoff/pending.
