@@ -521,6 +521,26 @@ no parasitics, ideal clocks            slack on core and 265.6 ps on port_a.
                                        4.5 ns delay.
 =====================================  =====================================================
 
+The clock report and the duty-cycle script were run again on the
+partition's global route database of run P4 (``PORT_DB`` set to
+``5_1_grt.odb``, parasitics from the placement), whose tree has the pin-fed
+scan muxes at their pins and the register files on leaf buffers of their
+own:
+
+=====================================  =====================================================
+Run                                    Figures
+=====================================  =====================================================
+``clock-report``, P4 global route      core 327.7 ps with 120.0 ps skew (skew fails), ring
+                                       212.8 ps, port_a 717.4 ps and port_b 714.8 ps with
+                                       161.7 ps skew (fail), scan 930.5 ps (fails). Worst
+                                       clock-path slew 204.0 ps, under the 320 ps limit.
+``dcd``, P4 global route               port_a at SS 438.5 ps at the mux output, 442.1 ps at
+                                       the tree root, 406.7 ps at ``mac_clk`` and 401.9 ps
+                                       at the registers; at FF 444.3, 442.1, 427.0 and
+                                       415.6 ps. Only the FF mux output passes. port_b
+                                       passes everywhere, at 730.2 ps or more.
+=====================================  =====================================================
+
 The port_a pulse at the partition's mux output is short by 1.2 ps on the
 placed partition and by 5.7 ps on its clock tree database, so the six
 inverting stages do not cancel their rise and fall differences at SS. The
