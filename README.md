@@ -6,7 +6,7 @@ Starfruit-LRO is the large receive offload engine of a storage-target DPU, in AS
 
 The partition's placement is in runs/pictures/lro_port_place.png.
 
-The design is **not signed off**. The RTL is frozen at commit 3f0b617 (see the specification, RTL freeze), with outlines of 43.2 um by 344.0 um for the partition and 432.0 um by 946.1 um for the top (L of 307,603 um2). Both levels are placed, with every clock met at placement, and have their clock trees and global routes. The state of detailed routing, GDS and the whole `signoff run` of each level is given in the table below and in runs/backend.rst. Every open item stands in signoff/pending.
+The design is **not signed off**. The RTL is frozen at commit 3f0b617 (see the specification, RTL freeze), with outlines of 43.2 um by 344.0 um for the partition and 432.0 um by 946.1 um for the top (L of 307,603 um2). Both levels are placed and have their clock trees and global routes without overflow. The top meets every clock at placement (run T7); the partition met them at placement in run P4, whose detailed route did not converge, and is placed routability-driven since (run P5), at the cost of port_a. The state of detailed routing, GDS and the whole `signoff run` of each level is given in the table below and in runs/backend.rst. Every open item stands in signoff/pending.
 
 ## Targets and results
 
@@ -21,7 +21,7 @@ Figures are from the runs named, on the commits named in runs/. Figures that res
 | Coverage 90% lines and branches | lro_top 99.8% and 99.4% | runs/function.rst |
 | Partition cells (specification 26,000; locked 52,000) | 41,357 (estimate corrected in the specification) | `make port-synth`, run P4 |
 | Top cells (specification 18,000; locked 36,000, at most 54,000) | 84,226 in the flow's synthesis: over, listed open | `make top-synth`, run T7 |
-| port_a WNS at placement, SS, at least -44 ps | +44.4 ps in `lro_port` | run P4 |
+| port_a WNS at placement, SS, at least -44 ps | +44.4 ps in `lro_port` (run P4); -66.5 ps in run P5, placed routability-driven for the detailed route, +2.8 ps after its tree and -71.6 ps at its global route | runs P4 and P5 |
 | port_b WNS at placement, at least -78 ps | +618.8 ps in `lro_port` | run P4 |
 | core WNS at placement, at least -50 ps | +205.9 ps in `lro_port`; +20.7 ps in `lro_top` | runs P4 and T7 |
 | Utilization 52%, channels at most 12 um | partition 51.6% at floorplan; top 52.2% of the L | runs P4 and T7 |
