@@ -24,6 +24,7 @@ P4     lro_port    detailed route     stopped       --          --        0     
 P5     lro_port    global placement   -66.5 pa      -598.4      --        --        --      6,751         8964726
 P5     lro_port    clock tree         +2.8 pa       0           +9.0      --        --      see record    8964726
 P5     lro_port    global route       -71.6 pa      -1,059.4    -6.4      0         --      see record    38e0426
+P5     lro_port    detailed route     running       --          --        0         --      see record    38e0426
 T1     lro_top     global placement   -607.3 core   -522,946    --        --        --      see record    e740ddd
 T2     lro_top     global placement   -503.6 core   -414,695    --        --        --      see record    62349d5
 T3     lro_top     global placement   -244.6 core   -4,456      --        --        --      see record    dd905b5
@@ -33,6 +34,7 @@ T6     lro_top     global placement   -178.6 core   -19,740     --        --    
 T7     lro_top     global placement   +20.7 core    0           --        --        --      see record    3f0b617
 T7     lro_top     clock tree         -83.0 core    -325.1      +7.9      --        --      see record    3f0b617
 T7     lro_top     global route       -227.0 core   -1,894.8    -179.2    0         --      see record    3f0b617
+T7     lro_top     detailed route     running       --          --        0         --      see record    3f0b617
 =====  ==========  =================  ============  ==========  ========  ========  ======  ============  =======
 
 ``pa`` is port_a and ``core`` the core clock; the other clocks of these runs

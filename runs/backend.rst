@@ -112,3 +112,32 @@ The top meets every clock at placement, against the target of -50 ps on
 core, with the partition's views from its own placement. The floorplan of
 T7 is 432.0 um by 946.1 um (L of 307,603 um2, 52.2%), with chains of 7,021,
 7,021, 7,021 and 7,018 flops and one lockup latch.
+
+T7 went on from its tree without repair on the global routes (repair there
+once stopped in the incremental global router, GRT-0228)::
+
+    timing: core WNS -83.0 ps TNS -325.1 ps, 15 failing endpoints      (clock tree)
+    timing: mac0_clk WNS -61.6 ps TNS -61.6 ps, 1 failing endpoints
+    timing: core hold WHS 7.9 ps, 0 failing endpoints
+    M7             2708870        104861            3.87%             0 /  0 /  0
+    Total         24705474       3630589           14.70%             0 /  0 /  0
+    timing: core WNS -227.0 ps TNS -1894.8 ps, 51 failing endpoints    (global route)
+    timing: core hold WHS -33.8 ps, 371 failing endpoints
+    timing: ring hold WHS -179.2 ps, 18 failing endpoints
+
+The global route has no overflow, with M6 at 11% and M7 at 4% over the
+top, so review finding R14 (the lanes over the SRAM row) holds. Its worst
+core path runs from a partition's ``up_kind`` output through a string of
+hold buffers to an SRAM's address pin, the last of them a BUFx2 driving
+40 fF at 331 ps of slew; repair after global route would resize it, and
+the hold misses need the same repair or an ECO stage on the routed top,
+which is not written yet. The MAC outputs miss by about 60 ps on the
+partition's early views, whose clock-to-output comes from a tree built on
+the placed partition.
+
+Detailed routing of T7 was stopped once, 35 minutes in, with the partition's
+run, and restarted from its saved global route. The second start stood at
+26,142 violations at 50% of its first pass, 85 minutes in, when this
+record was written. It is left running, and its result is not part of this
+record. No final database, GDS or whole sign-off run of either level is
+made yet.

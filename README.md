@@ -28,6 +28,8 @@ Figures are from the runs named, on the commits named in runs/. Figures that res
 | Insertion delay at most 595 ps | partition core 327.7 ps, ring 212.8 ps; port_a 717.4 ps, port_b 714.8 ps, scan 930.5 ps: missed | clock report on P4's global route database, placement parasitics |
 | Skew at most 80 ps per port tree, 100 ps over core | port tree 161.7 ps, core 120.0 ps: missed | same run |
 | Shortest port_a pulse at least 444 ps (finding R10) | 438.5 ps at the mux output at SS, 401.9 ps at the registers: missed | dcd on P4's global route database |
+| Global route without overflow | partition 0 (run P5, 0.05 on M3 and M5); top 0, M6 at 11% (run T7) | runs/backend.rst |
+| Detailed route, GDS and a whole `signoff run` on each level | not reached: the partition's detailed route of P4 stopped at 14,182 violations, P5 and the top's T7 still in their first pass | runs/backend.rst |
 | Static IR drop 0.5% partition, 2.0% top | not measured: no whole sign-off run yet | |
 | SLVT at most 28% per level | not measured on final databases | |
 | Rate switch in netlist simulation, no pulse under 444 ps | RTL: ten switches per port pass; partition 0 netlist of the placed partition: ten switches pass at zero delay | bench `+case=rate_switch`, doc/verification.rst |
