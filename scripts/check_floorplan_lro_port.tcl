@@ -25,8 +25,9 @@ foreach term [$block getBTerms] {
 verdict pin_sides $faults
 
 # register files
-# Three, stacked at mid-height against the east edge, pins (west side of the
-# macro in R0) facing the context pipeline.
+# Three, stacked against the east edge at mid-height or at the north end, as
+# the settings place them, pins (west side of the macro) facing the context
+# pipeline.
 set faults {}
 set files [macros $block]
 if {[llength $files] != 3} {
@@ -49,9 +50,16 @@ foreach inst $files {
     set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
 }
 if {[llength $files]} {
-    set centre [microns [expr {($low + $high) / 2 - ([$core yMin] + [$core yMax]) / 2}]]
-    if {abs($centre) > 2.16} {
-        lappend faults "the stack centre is $centre um from mid-height"
+    if {$file_stack eq "north"} {
+        set gap [microns [expr {[$core yMax] - $high}]]
+        if {$gap < 2.0 || $gap > 2.0 + 2.16} {
+            lappend faults "the stack ends $gap um below the north edge, 2.0 to 4.16 um wanted"
+        }
+    } else {
+        set centre [microns [expr {($low + $high) / 2 - ([$core yMin] + [$core yMax]) / 2}]]
+        if {abs($centre) > 2.16} {
+            lappend faults "the stack centre is $centre um from mid-height"
+        }
     }
     if {[microns [expr {$high - $low}]] > 3 * 28.0 + 1.0} {
         lappend faults "the register files are not stacked"

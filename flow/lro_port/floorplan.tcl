@@ -45,8 +45,8 @@ source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # register files
-# Stacked at mid-height against the east edge, pins (all on the west side
-# of the macro) facing the context pipeline. The origin pitch of 28.08 um
+# Stacked against the east edge, at mid-height or at the north end, pins
+# (all on the west side of the macro) facing the context pipeline. The origin pitch of 28.08 um
 # keeps every pin on an M4 track and the stack on the row grid.
 set files {}
 foreach inst [$block getInsts] {
@@ -60,7 +60,11 @@ if {[llength $files] != 3} {
 }
 set file_width [ord::dbu_to_microns [[[lindex $files 0] getMaster] getWidth]]
 set pitch 28.08
-set stack_base [expr {2.16 * round(($height - 3 * $pitch) / 2 / 2.16)}]
+if {$file_stack eq "north"} {
+    set stack_base [expr {2.16 * floor(($height - $row_height - 2.0 - 2 * $pitch - 28.0) / 2.16)}]
+} else {
+    set stack_base [expr {2.16 * round(($height - 3 * $pitch) / 2 / 2.16)}]
+}
 set index 0
 foreach inst $files {
     set x [expr {$width - $file_width}]
@@ -73,7 +77,7 @@ check_macros
 
 # pins
 # Data flows north: MAC and port clocks south, up_ and core north, the ring
-# in on the west and out on the east above the register files.
+# in on the west and out on the east, clear of the register files.
 proc bus {name low high} {
     set bits {}
     for {set bit $low} {$bit <= $high} {incr bit} {
@@ -111,7 +115,11 @@ set north_step 0.144
 set side_step 0.384
 place_row $south south M5 [expr {0.012 + 0.048 * round(($width - [llength $south] * $south_step) / 2 / 0.048)}] $south_step
 place_row $north north M5 [expr {0.012 + 0.048 * round(($width - [llength $north] * $north_step) / 2 / 0.048)}] $north_step
-set side_base [expr {0.012 + 0.048 * round(($stack_top + ($height - $stack_top) / 2) / 0.048)}]
+if {$file_stack eq "north"} {
+    set side_base [expr {0.012 + 0.048 * round($stack_base / 2 / 0.048)}]
+} else {
+    set side_base [expr {0.012 + 0.048 * round(($stack_top + ($height - $stack_top) / 2) / 0.048)}]
+}
 place_row $west west M4 $side_base $side_step
 place_row $east east M4 $side_base $side_step
 

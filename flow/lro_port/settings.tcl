@@ -37,3 +37,8 @@ set global_route_repair 1
 # after two passes with those layers at full capacity, so placement spreads
 # the cells where its own global route sees congestion.
 set place_routability 1
+
+# The register file stack stood at mid-height (runs P1 to P5), where every
+# north-south wire passes it; run P6 puts it at the north end, beside the
+# record queue, so that no wire between the halves runs through its band.
+set file_stack north
