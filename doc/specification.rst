@@ -755,10 +755,14 @@ Data flows north. The MAC stream, ``port_rst_n`` and the port clock pins are on
 the south edge on M5, with the clock pins in the middle. The ``up_`` bus,
 ``core_clk`` and ``core_rst_n`` are on the north edge on M5. ``ring_in_``, the
 ring clock and reset and the scan inputs are on the west edge, and
-``ring_out_`` and the scan outputs on the east edge, both on M4 above the
-register files. The three register files are stacked at mid-height against the
-east edge at a pitch of 28.08 um, which keeps every pin on an M4 track and the
-stack on the row grid, with their pins facing west to the context pipeline.
+``ring_out_`` and the scan outputs on the east edge, both on M4 at a quarter
+of the height, clear of the register files. The three register files are
+stacked at the north end of the east edge, 2 um below the last row, at a
+pitch of 28.08 um, which keeps every pin on an M4 track and the stack on the
+row grid, with their pins facing west to the context pipeline. The stack
+first stood at mid-height, where every wire between the partition's halves
+passed it and detailed routing did not converge; at the north end it stands
+beside the record queue, where the data flow ends.
 No cell stands within 2 um of a register file, and no row segment beside them
 is shorter than 14 um, so every row has its taps. The clock select cells stand
 in their fence beside the port clock pins.

@@ -24,7 +24,11 @@ P4     lro_port    detailed route     stopped       --          --        0     
 P5     lro_port    global placement   -66.5 pa      -598.4      --        --        --      6,751         8964726
 P5     lro_port    clock tree         +2.8 pa       0           +9.0      --        --      see record    8964726
 P5     lro_port    global route       -71.6 pa      -1,059.4    -6.4      0         --      see record    38e0426
-P5     lro_port    detailed route     running       --          --        0         --      see record    38e0426
+P5     lro_port    detailed route     stopped       --          --        0         36,519  see record    38e0426
+P6     lro_port    global placement   -7.2 pa       -7.2        --        --        --      6,751         b326fb7
+P6     lro_port    clock tree         +4.6 pa       0           --        --        --      see record    b326fb7
+P6     lro_port    global route       +0.1 core     0           -82.8     0         --      see record    b326fb7
+P6     lro_port    detailed route     running       --          --        0         --      see record    b326fb7
 T1     lro_top     global placement   -607.3 core   -522,946    --        --        --      see record    e740ddd
 T2     lro_top     global placement   -503.6 core   -414,695    --        --        --      see record    62349d5
 T3     lro_top     global placement   -244.6 core   -4,456      --        --        --      see record    dd905b5

@@ -87,6 +87,45 @@ Global route of its tree did not converge at 0.1 in 60 extra iterations.
 Two side runs on the same database routed with no overflow at 0.0 (M3
 68.7%, four extra iterations) and at 0.05 (M3 73.2%, M5 54.0%, ten), so the
 flow takes 0.05 (commit 38e0426), the largest reserve that converges.
+After repair on those global routes::
+
+    timing: port_a WNS -71.6 ps TNS -1059.4 ps, 62 failing endpoints
+    timing: core WNS 46.2 ps TNS 0.0 ps, 0 failing endpoints
+    timing: port_a hold WHS -6.4 ps, 3 failing endpoints
+
+The spread placement costs port_a about 65 ps against P4 at global route,
+on the context pipeline's E0 to E1 paths (``u_ctx_pipe.e0_ev[2]`` to
+``u_ctx_pipe.e1_age[1]``). Its detailed route ended the first pass with
+36,519 violations, as many as P4's, and was stopped: spreading the cells
+does not take wires out of the band.
+
+Partition, run P6
+-----------------
+
+P6 (commit b326fb7) moves the register file stack to the north end of the
+east edge, beside the record queue, where the data flow ends, and the side
+pins to a quarter of the height. The routability-driven placement and the
+0.05 adjustments stay::
+
+    timing: port_a WNS -7.2 ps TNS -7.2 ps, 1 failing endpoints        (placement)
+    timing: core WNS 149.1 ps TNS 0.0 ps, 0 failing endpoints
+    timing: port_a WNS 4.6 ps TNS 0.0 ps, 0 failing endpoints          (clock tree)
+    timing: core WNS 5.5 ps TNS 0.0 ps, 0 failing endpoints
+    M3              615525        423390           68.79%             0 /  0 /  0   (global route, 0.05)
+    Total          1991296        869868           43.68%             0 /  0 /  0
+    timing: port_a WNS 3.8 ps TNS 0.0 ps, 0 failing endpoints          (after repair)
+    timing: core WNS 0.1 ps TNS 0.0 ps, 0 failing endpoints
+    timing: port_a hold WHS -82.8 ps, 3 failing endpoints
+
+Global routing needs 10% less wire than P5 (869,868 against 961,570 gcell
+edges), and a side run at 0.1 on M3 and M5, which overflowed on P4 and did
+not converge on P5, routed with no overflow after 14 extra iterations (M3
+72.4%). Setup meets every clock at global route. The hold miss is the
+flow's two-corner check of the forwarded clock (``mac_clk`` against the
+mean arrival of the port tree, which now has its context pipeline at the
+far end); a side session on the same database also shows 5.7 ps of hold
+missed between two record queue entries at FF. Detailed routing of P6
+started at 20:19 and was not finished when this record was written.
 
 Top, runs T6 and T7
 -------------------

@@ -6,7 +6,7 @@ Starfruit-LRO is the large receive offload engine of a storage-target DPU, in AS
 
 The partition's placement is in runs/pictures/lro_port_place.png.
 
-The design is **not signed off**. The RTL is frozen at commit 3f0b617 (see the specification, RTL freeze), with outlines of 43.2 um by 344.0 um for the partition and 432.0 um by 946.1 um for the top (L of 307,603 um2). Both levels are placed and have their clock trees and global routes without overflow. The top meets every clock at placement (run T7); the partition met them at placement in run P4, whose detailed route did not converge, and is placed routability-driven since (run P5), at the cost of port_a. The state of detailed routing, GDS and the whole `signoff run` of each level is given in the table below and in runs/backend.rst. Every open item stands in signoff/pending.
+The design is **not signed off**. The RTL is frozen at commit 3f0b617 (see the specification, RTL freeze), with outlines of 43.2 um by 344.0 um for the partition and 432.0 um by 946.1 um for the top (L of 307,603 um2). Both levels are placed and have their clock trees and global routes without overflow. The top meets every clock at placement (run T7). The partition's detailed route did not converge with its register files at mid-height (runs P4 and P5); with the stack at the north end (run P6) it meets every clock at placement, after its tree and at global route, without overflow, and its detailed route was running at this landing. The state of detailed routing, GDS and the whole `signoff run` of each level is given in the table below and in runs/backend.rst. Every open item stands in signoff/pending.
 
 ## Targets and results
 
@@ -21,15 +21,15 @@ Figures are from the runs named, on the commits named in runs/. Figures that res
 | Coverage 90% lines and branches | lro_top 99.8% and 99.4% | runs/function.rst |
 | Partition cells (specification 26,000; locked 52,000) | 41,357 (estimate corrected in the specification) | `make port-synth`, run P4 |
 | Top cells (specification 18,000; locked 36,000, at most 54,000) | 84,226 in the flow's synthesis: over, listed open | `make top-synth`, run T7 |
-| port_a WNS at placement, SS, at least -44 ps | +44.4 ps in `lro_port` (run P4); -66.5 ps in run P5, placed routability-driven for the detailed route, +2.8 ps after its tree and -71.6 ps at its global route | runs P4 and P5 |
-| port_b WNS at placement, at least -78 ps | +618.8 ps in `lro_port` | run P4 |
-| core WNS at placement, at least -50 ps | +205.9 ps in `lro_port`; +20.7 ps in `lro_top` | runs P4 and T7 |
+| port_a WNS at placement, SS, at least -44 ps | -7.2 ps in `lro_port` (run P6; +44.4 ps in P4, -66.5 ps in P5) | runs P4 to P6 |
+| port_b WNS at placement, at least -78 ps | +617.8 ps in `lro_port` | run P6 |
+| core WNS at placement, at least -50 ps | +149.1 ps in `lro_port`; +20.7 ps in `lro_top` | runs P6 and T7 |
 | Utilization 52%, channels at most 12 um | partition 51.6% at floorplan; top 52.2% of the L | runs P4 and T7 |
 | Insertion delay at most 595 ps | partition core 327.7 ps, ring 212.8 ps; port_a 717.4 ps, port_b 714.8 ps, scan 930.5 ps: missed | clock report on P4's global route database, placement parasitics |
 | Skew at most 80 ps per port tree, 100 ps over core | port tree 161.7 ps, core 120.0 ps: missed | same run |
 | Shortest port_a pulse at least 444 ps (finding R10) | 438.5 ps at the mux output at SS, 401.9 ps at the registers: missed | dcd on P4's global route database |
-| Global route without overflow | partition 0 (run P5, 0.05 on M3 and M5); top 0, M6 at 11% (run T7) | runs/backend.rst |
-| Detailed route, GDS and a whole `signoff run` on each level | not reached: the partition's detailed route of P4 stopped at 14,182 violations, P5 and the top's T7 still in their first pass | runs/backend.rst |
+| Global route without overflow | partition 0 (run P6, also at 0.1 on M3 and M5); top 0, M6 at 11% (run T7) | runs/backend.rst |
+| Detailed route, GDS and a whole `signoff run` on each level | not reached: the partition's detailed routes of P4 and P5 did not converge, P6's and the top's (T7) were running at this landing | runs/backend.rst |
 | Static IR drop 0.5% partition, 2.0% top | not measured: no whole sign-off run yet | |
 | SLVT at most 28% per level | not measured on final databases | |
 | Rate switch in netlist simulation, no pulse under 444 ps | RTL: ten switches per port pass; partition 0 netlist of the placed partition: ten switches pass at zero delay | bench `+case=rate_switch`, doc/verification.rst |
