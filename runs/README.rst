@@ -28,7 +28,7 @@ P5     lro_port    detailed route     stopped       --          --        0     
 P6     lro_port    global placement   -7.2 pa       -7.2        --        --        --      6,751         b326fb7
 P6     lro_port    clock tree         +4.6 pa       0           --        --        --      see record    b326fb7
 P6     lro_port    global route       +0.1 core     0           -82.8     0         --      see record    b326fb7
-P6     lro_port    detailed route     running       --          --        0         --      see record    b326fb7
+P6     lro_port    detailed route     running       --          --        0         7,160   see record    b326fb7
 T1     lro_top     global placement   -607.3 core   -522,946    --        --        --      see record    e740ddd
 T2     lro_top     global placement   -503.6 core   -414,695    --        --        --      see record    62349d5
 T3     lro_top     global placement   -244.6 core   -4,456      --        --        --      see record    dd905b5
@@ -43,7 +43,8 @@ T7     lro_top     detailed route     running       --          --        0     
 
 ``pa`` is port_a and ``core`` the core clock; the other clocks of these runs
 are in their records. Hold is the worst hold slack over all clocks. Overflow
-is the global route's total, and DRC the detailed router's violation count.
+is the global route's total, and DRC the detailed router's violation count
+after its last finished pass.
 Area is the synthesized standard-cell area; the register files (702 um2 for
 three) and the SRAMs come on top. A run's later stages keep its number when
 they start from its saved database; the commit is that of the scripts that

@@ -124,8 +124,21 @@ not converge on P5, routed with no overflow after 14 extra iterations (M3
 flow's two-corner check of the forwarded clock (``mac_clk`` against the
 mean arrival of the port tree, which now has its context pipeline at the
 far end); a side session on the same database also shows 5.7 ps of hold
-missed between two record queue entries at FF. Detailed routing of P6
-started at 20:19 and was not finished when this record was written.
+missed between two record queue entries at FF.
+
+Detailed routing of P6 started at 20:19. Its passes, against P4's:
+
+=====  ===============  ===============
+Pass   P4 violations    P6 violations
+=====  ===============  ===============
+1      35,469           27,936
+2      14,182           7,160
+=====  ===============  ===============
+
+P6 halves its violations in the second pass where P4 kept 40% of them, and
+each pass took about 40 minutes beside the top's detailed route. The third
+pass was running when this record was written, so P6 has no final
+database yet.
 
 Top, runs T6 and T7
 -------------------
@@ -176,7 +189,7 @@ the placed partition.
 
 Detailed routing of T7 was stopped once, 35 minutes in, with the partition's
 run, and restarted from its saved global route. The second start stood at
-26,142 violations at 50% of its first pass, 85 minutes in, when this
-record was written. It is left running, and its result is not part of this
+26,142 violations at 50% of its first pass from 85 minutes in until at least
+210 minutes in, when this record was written. It is left running, and its result is not part of this
 record. No final database, GDS or whole sign-off run of either level is
 made yet.
