@@ -6,7 +6,7 @@ Starfruit-LRO is the large receive offload engine of a storage-target DPU, in AS
 
 The partition's placement is in runs/pictures/lro_port_place.png.
 
-The design is **not signed off**. The RTL is frozen at commit 3f0b617 (see the specification, RTL freeze), with outlines of 43.2 um by 344.0 um for the partition and 432.0 um by 946.1 um for the top (L of 307,603 um2). Both levels are placed and have their clock trees and global routes without overflow. The top meets every clock at placement (run T7). The partition's detailed route did not converge with its register files at mid-height (runs P4 and P5); with the stack at the north end (run P6) it meets every clock at placement, after its tree and at global route, without overflow, and its detailed route was running at this landing. The state of detailed routing, GDS and the whole `signoff run` of each level is given in the table below and in runs/backend.rst. Every open item stands in signoff/pending.
+The design is **not signed off**. The RTL is frozen at commit 3f0b617 (see the specification, RTL freeze), with outlines of 43.2 um by 344.0 um for the partition and 432.0 um by 946.1 um for the top (L of 307,603 um2). Both levels are placed and have their clock trees and global routes without overflow. The top meets every clock at placement (run T7). The partition's detailed route did not converge with its register files at mid-height (runs P4 and P5); with the stack at the north end (run P6) it meets every clock at placement, after its tree and at global route, without overflow, and its detailed route was running at this landing (7,160 violations after two passes, against 14,182 for P4). The top of run T7 was placed on the partition's earlier views, whose side pins have since moved, so the top is to be placed again on the views of P6. The state of detailed routing, GDS and the whole `signoff run` of each level is given in the table below and in runs/backend.rst. Every open item stands in signoff/pending.
 
 ## Targets and results
 
