@@ -37,7 +37,7 @@ bench:
 
 # constraints and taps before routing; the top's floorplan, on early views
 # of the placed partition, has its chains stitched
-EARLY_VIEWS = VIEW_STAGE=3_place PORT_VIEW_MODES=func_fast PORT_VIEW_CORNERS="SS FF"
+EARLY_VIEWS = VIEW_STAGE=3_place PORT_VIEW_MODES=func_fast PORT_VIEW_CORNERS="SS TT FF"
 
 early:
 	$(MAKE) $(EARLY_VIEWS) port-place top-floorplan
