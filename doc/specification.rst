@@ -790,9 +790,13 @@ and turn north at the inner corner into the arm.
 The arm holds the payload masters and the ring at its west edge, the lane
 buffers, the two header SRAMs and ``ring_wr``. The MAC pins of port p lie on
 the south edge under partition p, and the port clock pins between partitions 3
-and 4. The arm's west edge carries the AXI masters, the core clock and the
-ring. The top routes on M1 to M7, and the core trunk that crosses the inner
-corner is built by hand.
+and 4. The arm's west edge carries the core, ring and scan clocks at its south
+end by the inner corner, then the ring, the test pins and the AXI masters;
+from there the partitions' clock pins and the arm's farthest registers are
+about equally far. The top routes on M1 to M7. The core trunk that crosses
+the inner corner is to be built by hand; the flow still leaves it to the tree
+builder, with a delay chain that brings the registers it clocks directly to
+the mean latency of those behind clock gates (an open item).
 
 As planned, 5.4 + 172.8 + 10.8 + 84.0 = 273.0 um of lower band leaves a
 12.12 um strip under the digest engine, above the 12 um channel limit, so the

@@ -181,6 +181,82 @@ if {[$block findBTerm mac_clk] ne "NULL"} {
     puts "cts: mac_clk forwarded from [$leaf getName]"
 }
 
+# registers against clock gates
+# The tree builder gives the registers that a clock drives directly a net
+# of their own (CTS-0011, "<clock>_regs") and balances it apart from the
+# branches behind the clock gates, which come one gate and a subtree later:
+# on the top's core tree (run T7) the free registers were clocked about
+# 100 ps before the gated ones at FF, and hold repair added 9,011 buffers.
+# Where the settings name a clock in balance_gated, a chain of the smallest
+# tree buffer goes in front of that net's root buffer until the mean late
+# latency of its registers reaches that of the gated ones.
+if {[info exists balance_gated] && [llength $balance_gated]} {
+    source $project/scripts/clock_figures.tcl
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set chain_master [[ord::get_db] findMaster [lindex $cts_buffers 0]]
+    foreach {clock root regs_net} $balance_gated {
+        set net [$block findNet $regs_net]
+        if {$net eq "NULL"} {
+            error "no register net $regs_net on the tree of $clock"
+        }
+        set regs_root [[$net getFirstOutput] getInst]
+        set free [dict create]
+        foreach pin [tree_leaves [get_pins [$regs_root getName]/Y]] {
+            dict set free [get_full_name $pin] 1
+        }
+        set root_pins [get_pins $root/Y]
+        proc mean_latencies {root_pins free clock} {
+            set sums {0 0 0 0}
+            foreach pin [tree_leaves $root_pins] {
+                if {[get_property [get_cells -of_objects $pin] ref_name] eq "lro_port"} continue
+                set latency [transition_latency $pin rise max $clock]
+                if {$latency eq ""} continue
+                set index [expr {[dict exists $free [get_full_name $pin]] ? 0 : 2}]
+                lset sums $index [expr {[lindex $sums $index] + $latency}]
+                lset sums [expr {$index + 1}] [expr {[lindex $sums [expr {$index + 1}]] + 1}]
+            }
+            lassign $sums free_sum free_count gated_sum gated_count
+            if {!$free_count || !$gated_count} {
+                error "clock $clock has [expr {$free_count}] free and $gated_count gated registers"
+            }
+            return [list [expr {$free_sum / $free_count}] [expr {$gated_sum / $gated_count}] $free_count $gated_count]
+        }
+        lassign [mean_latencies $root_pins $free $clock] free_mean gated_mean free_count gated_count
+        puts [format "cts: %s before balancing: %d free registers at %.1f ps, %d gated at %.1f ps" \
+            $clock $free_count $free_mean $gated_count $gated_mean]
+        set added 0
+        set last_mean $free_mean
+        while {$gated_mean - $free_mean > 10} {
+            set input [$regs_root findITerm A]
+            set feed [$input getNet]
+            set buffer [odb::dbInst_create $block $chain_master [$regs_root getName]_delay$added]
+            set net [odb::dbNet_create $block [$buffer getName]_y]
+            $net setSigType CLOCK
+            $input disconnect
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $net
+            $input connect $net
+            $buffer setLocation {*}[$regs_root getLocation]
+            $buffer setPlacementStatus PLACED
+            incr added
+            estimate_parasitics -placement
+            lassign [mean_latencies $root_pins $free $clock] free_mean gated_mean
+            set step [expr {$free_mean - $last_mean}]
+            set last_mean $free_mean
+            # Stop at the buffer that comes nearest: one more would overshoot
+            # by more than this one leaves.
+            if {$step <= 0 || $added >= 40} {
+                error "the delay chain of $clock does not converge ($added buffers, step $step ps)"
+            }
+            if {$gated_mean - $free_mean < $step / 2} break
+        }
+        puts [format "cts: %s after %d delay buffers: free registers at %.1f ps, gated at %.1f ps" \
+            $clock $added $free_mean $gated_mean]
+    }
+}
+
 # legal placement
 estimate_parasitics -placement
 detailed_placement -max_displacement $max_displacement

@@ -189,8 +189,14 @@ set clock_x [expr {$strip + 4 * $pitch - ($pitch - $partition_width) / 2}]
 place_pin_at port_a_clk south M5 [expr {$clock_x - 0.576}]
 place_pin_at port_b_clk south M5 [expr {$clock_x + 0.576}]
 
-# masters, core clock, ring, resets and test on the arm's west edge, in
-# this order from the south, alternating between M4 and M6
+# core clock, ring, resets, test and masters on the arm's west edge, in
+# this order from the south, alternating between M4 and M6. The clocks
+# come first, at the arm's south end by the inner corner: from there the
+# partitions' clock pins on the band's north edge and the farthest registers
+# of the arm are about equally far. At the arm's north end, after the
+# masters, the partitions' core clock came 838 ps after the pin against
+# 487 ps for the top's registers at FF (run T7's tree with run P6's early
+# views), and hold repair at the tree added 9,011 buffers.
 proc bus_of {pattern} {
     set names {}
     foreach term [[ord::get_db_block] getBTerms] {
@@ -201,11 +207,11 @@ proc bus_of {pattern} {
     return [lsort -dictionary $names]
 }
 set west {}
+lappend west core_clk core_rst_n ring_clk ring_rst_n {*}[bus_of ring_in_*] {*}[bus_of ring_out_*] \
+    scan_clk scan_mode scan_en {*}[bus_of scan_in*] {*}[bus_of scan_out*]
 foreach master {pm0 pm1 hm} {
     lappend west {*}[bus_of ${master}_*]
 }
-lappend west core_clk core_rst_n ring_clk ring_rst_n {*}[bus_of ring_in_*] {*}[bus_of ring_out_*] \
-    scan_clk scan_mode scan_en {*}[bus_of scan_in*] {*}[bus_of scan_out*]
 set west_step [expr {0.096 * floor(($height - $digest_y - 2 * $grid) / [llength $west] / 0.096)}]
 set position [expr {$digest_y + $grid + 0.012}]
 set layer_index 0

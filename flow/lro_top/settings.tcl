@@ -33,3 +33,7 @@ set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # 65535) while repairing the top, so the top keeps the repair of the tree
 # stage and routes without another.
 set global_route_repair 0
+
+# The free registers' tree of each clock, named by clock, root buffer and
+# register net, is delayed to the mean latency of the gated branches.
+set balance_gated {core u_core_scan.u_out.u_cell_root clk_core_regs ring u_ring_scan.u_out.u_cell_root clk_ring_regs}
