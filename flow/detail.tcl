@@ -16,7 +16,14 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_iterations 100 -congestion_report_file $::env(STAGE_DIR)/congestion_detail.rpt -verbose
 
 # detailed route
-detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -save_guide_updates -verbose 1
+# A level's make rule may bound the router's passes (DETAIL_ROUTE_PASSES);
+# the violations left after the last pass are then in route_drc.rpt.
+set passes {}
+if {[info exists ::env(DETAIL_ROUTE_PASSES)] && $::env(DETAIL_ROUTE_PASSES) ne ""} {
+    set passes [list -droute_end_iter $::env(DETAIL_ROUTE_PASSES)]
+    puts "detail: at most $::env(DETAIL_ROUTE_PASSES) passes"
+}
+detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -save_guide_updates -verbose 1 {*}$passes
 # antennas
 # The kit's LEFs carry no antenna rules and no diode cell, so the check
 # runs on the routed wires and the repair has nothing to insert.

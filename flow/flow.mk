@@ -214,11 +214,15 @@ $(TOP_DIR)/route.hash: $(TOP_DIR)/4_cts.odb FORCE
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/route.hash
 	$(call flow_stage,$(PROJECT)/flow/route.tcl,route,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR))
 
+# The top's detailed route is bounded to three passes, which a session can
+# finish; what they leave is in its route_drc.rpt. Empty lets it converge.
+TOP_DETAIL_PASSES ?= 3
+
 $(TOP_DIR)/detail.hash: $(TOP_DIR)/5_1_grt.odb FORCE
-	$(call flow_hash,$@,$(TOP_DIR)/5_1_grt.odb $(PROJECT)/flow/detail.tcl $(PROJECT)/flow/lro_top/settings.tcl $(BACKEND_SCRIPTS) $(TOP_SDC),)
+	$(call flow_hash,$@,$(TOP_DIR)/5_1_grt.odb $(PROJECT)/flow/detail.tcl $(PROJECT)/flow/lro_top/settings.tcl $(BACKEND_SCRIPTS) $(TOP_SDC),$(TOP_DETAIL_PASSES))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/detail.hash
-	$(call flow_stage,$(PROJECT)/flow/detail.tcl,detail,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR))
+	$(call flow_stage,$(PROJECT)/flow/detail.tcl,detail,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR) DETAIL_ROUTE_PASSES=$(TOP_DETAIL_PASSES))
 
 $(TOP_DIR)/final.hash: $(TOP_DIR)/5_route.odb FORCE
 	$(call flow_hash,$@,$(TOP_DIR)/5_route.odb $(PROJECT)/flow/finish.tcl $(PROJECT)/flow/lro_top/settings.tcl $(BACKEND_SCRIPTS) $(TOP_SDC),)
