@@ -145,6 +145,48 @@ foreach item $macro_clocks {
     $driver setPlacementStatus PLACED
 }
 
+# partition clock pins
+# A partition's clock pin loads its tree like 45 fF. The tree builder left
+# up to three of them with their wire on one buffer, so the slew reached
+# 917 ps at a partition's core_clk pin (run T8's first tree) and the
+# partition's views gave 830 ps of clock-to-output at that slew. Each pin
+# gets a driver of its own beside it, outside the partition.
+set pin_drivers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lro_port"} continue
+    foreach term [$inst getITerms] {
+        if {[$term getNet] eq "NULL" || [$term isOutputSignal]} continue
+        if {![string match *_clk [[$term getMTerm] getName]]} continue
+        set box [$term getBBox]
+        set outline [$inst getBBox]
+        set step [ord::microns_to_dbu 1.0]
+        set x [$box xCenter]
+        set y [$box yCenter]
+        if {$y >= [$outline yMax] - $step} {
+            set y [expr {[$outline yMax] + $step}]
+        } elseif {$y <= [$outline yMin] + $step} {
+            set y [expr {[$outline yMin] - 2 * $step}]
+        } elseif {$x <= [$outline xMin] + $step} {
+            set x [expr {[$outline xMin] - 2 * $step}]
+        } else {
+            set x [expr {[$outline xMax] + $step}]
+        }
+        set feed [$term getNet]
+        set driver [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cts_buffers end]] \
+            [$inst getName]_[[$term getMTerm] getName]_driver]
+        set net [odb::dbNet_create $block [$driver getName]_y]
+        $net setSigType CLOCK
+        $term disconnect
+        [$driver findITerm A] connect $feed
+        [$driver findITerm Y] connect $net
+        $term connect $net
+        $driver setLocation $x $y
+        $driver setPlacementStatus PLACED
+        incr pin_drivers
+    }
+}
+puts "cts: $pin_drivers partition clock pins with a driver of their own"
+
 # forwarded clock
 # mac_clk leaves from the leaf that clocks the MAC input register, so that
 # the forwarded clock and the registers that take the MAC's stream are
@@ -179,6 +221,22 @@ if {[$block findBTerm mac_clk] ne "NULL"} {
     [$forward findITerm A] disconnect
     [$forward findITerm A] connect $leaf
     puts "cts: mac_clk forwarded from [$leaf getName]"
+}
+
+# A delay buffer of the given master in front of a tree buffer's input,
+# beside it.
+proc add_delay {block master root_inst name} {
+    set input [$root_inst findITerm A]
+    set feed [$input getNet]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block [$buffer getName]_y]
+    $net setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    $buffer setLocation {*}[$root_inst getLocation]
+    $buffer setPlacementStatus PLACED
 }
 
 # registers against clock gates
@@ -229,17 +287,7 @@ if {[info exists balance_gated] && [llength $balance_gated]} {
         set added 0
         set last_mean $free_mean
         while {$gated_mean - $free_mean > 10} {
-            set input [$regs_root findITerm A]
-            set feed [$input getNet]
-            set buffer [odb::dbInst_create $block $chain_master [$regs_root getName]_delay$added]
-            set net [odb::dbNet_create $block [$buffer getName]_y]
-            $net setSigType CLOCK
-            $input disconnect
-            [$buffer findITerm A] connect $feed
-            [$buffer findITerm Y] connect $net
-            $input connect $net
-            $buffer setLocation {*}[$regs_root getLocation]
-            $buffer setPlacementStatus PLACED
+            add_delay $block $chain_master $regs_root [$regs_root getName]_delay$added
             incr added
             estimate_parasitics -placement
             lassign [mean_latencies $root_pins $free $clock] free_mean gated_mean
@@ -254,6 +302,96 @@ if {[info exists balance_gated] && [llength $balance_gated]} {
         }
         puts [format "cts: %s after %d delay buffers: free registers at %.1f ps, gated at %.1f ps" \
             $clock $added $free_mean $gated_mean]
+    }
+}
+
+# top registers against the partitions' registers
+# A partition's view gives the insertion delay of its own tree from its clock
+# pin (min and max_clock_tree_path, 488 and 616 ps at SS on run P6's early
+# views), so its registers are clocked that much after its pin, and a top
+# register tree balanced to the pins alone clocks the partitions' outputs
+# late (run T8's first tree: core at -597 ps, every worst path from a
+# partition's up_ output). Where the settings name a clock in
+# balance_partitions, a chain of the smallest tree buffer goes in front of
+# the top's root buffer until the top's registers reach the mean of the
+# partitions' pin arrival plus the mean of the view's two insertion delays.
+if {[info exists balance_partitions] && [llength $balance_partitions]} {
+    source $project/scripts/clock_figures.tcl
+    set view [lindex $macro_libs [lsearch -glob $macro_libs *lro_port_*.lib]]
+    set channel [open $view]
+    set text [read $channel]
+    close $channel
+    set chain_master [[ord::get_db] findMaster [lindex $cts_buffers 0]]
+    foreach {clock root pin_name} $balance_partitions {
+        set start [string first "pin(\"$pin_name\")" $text]
+        if {$start < 0} {
+            error "no pin $pin_name in $view"
+        }
+        set insertion {}
+        foreach kind {min_clock_tree_path max_clock_tree_path} {
+            set at [string first "timing_type : $kind" $text $start]
+            if {$at < 0 || ![regexp -start $at {cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+                error "no $kind rise value for $pin_name in $view"
+            }
+            lappend insertion $value
+        }
+        set internal [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
+        proc partition_and_top {root pin_name clock internal} {
+            set sum 0
+            set count 0
+            foreach inst [get_cells -filter "ref_name == lro_port"] {
+                set latency [transition_latency [get_pins [get_full_name $inst]/$pin_name] rise max $clock]
+                if {$latency eq ""} {
+                    error "$clock does not reach [get_full_name $inst]/$pin_name"
+                }
+                set sum [expr {$sum + $latency + $internal}]
+                incr count
+            }
+            set top_sum 0
+            set top_count 0
+            foreach pin [tree_leaves [get_pins $root/Y]] {
+                if {[get_property [get_cells -of_objects $pin] ref_name] eq "lro_port"} continue
+                set latency [transition_latency $pin rise max $clock]
+                if {$latency eq ""} continue
+                set top_sum [expr {$top_sum + $latency}]
+                incr top_count
+            }
+            if {!$count || !$top_count} {
+                error "clock $clock: $count partitions and $top_count top registers"
+            }
+            return [list [expr {$sum / $count}] [expr {$top_sum / $top_count}]]
+        }
+        estimate_parasitics -placement
+        lassign [partition_and_top $root $pin_name $clock $internal] partition_mean top_mean
+        puts [format "cts: %s before balancing: partitions' registers at %.1f ps (%.1f inside), top's at %.1f ps" \
+            $clock $partition_mean $internal $top_mean]
+        set root_inst [$block findInst $root]
+        # One buffer gives the step; the rest of the chain follows from it,
+        # and one more measurement checks the result.
+        set added 0
+        if {$partition_mean - $top_mean > 10} {
+            add_delay $block $chain_master $root_inst ${root}_delay$added
+            incr added
+            estimate_parasitics -placement
+            set last_mean $top_mean
+            lassign [partition_and_top $root $pin_name $clock $internal] partition_mean top_mean
+            set step [expr {$top_mean - $last_mean}]
+            if {$step <= 0} {
+                error "a delay buffer on $clock moved its registers by $step ps"
+            }
+            set more [expr {round(($partition_mean - $top_mean) / $step)}]
+            if {$more > 40} {
+                error "$clock would need [expr {$more + 1}] delay buffers of $step ps"
+            }
+            for {set i 0} {$i < $more} {incr i} {
+                add_delay $block $chain_master $root_inst ${root}_delay$added
+                incr added
+            }
+            estimate_parasitics -placement
+            lassign [partition_and_top $root $pin_name $clock $internal] partition_mean top_mean
+        }
+        puts [format "cts: %s after %d delay buffers: partitions' registers at %.1f ps, top's at %.1f ps" \
+            $clock $added $partition_mean $top_mean]
     }
 }
 

@@ -37,3 +37,6 @@ set global_route_repair 0
 # The free registers' tree of each clock, named by clock, root buffer and
 # register net, is delayed to the mean latency of the gated branches.
 set balance_gated {core u_core_scan.u_out.u_cell_root clk_core_regs ring u_ring_scan.u_out.u_cell_root clk_ring_regs}
+# The top's register tree of the core clock, by its root buffer, is delayed
+# to the partitions' registers, behind their core_clk pins.
+set balance_partitions {core u_core_scan.u_out.u_cell_root core_clk}
