@@ -102,11 +102,18 @@ $(PORT_DIR)/route.hash: $(PORT_DIR)/4_cts.odb FORCE
 $(PORT_DIR)/5_1_grt.odb: $(PORT_DIR)/route.hash
 	$(call flow_stage,$(PROJECT)/flow/route.tcl,route,LEVEL=lro_port)
 
+# The partition's detailed route is bounded to two passes: run P6's went
+# from 27,936 to 7,160 violations in its first two and kept 6,543 after the
+# third, about 40 minutes a pass, so a converged route does not fit in a
+# session. What the passes leave is in its route_drc.rpt. Empty lets it run
+# to the router's own limit.
+PORT_DETAIL_PASSES ?= 2
+
 $(PORT_DIR)/detail.hash: $(PORT_DIR)/5_1_grt.odb FORCE
-	$(call flow_hash,$@,$(PORT_DIR)/5_1_grt.odb $(PROJECT)/flow/detail.tcl $(PROJECT)/flow/lro_port/settings.tcl $(BACKEND_SCRIPTS) $(PORT_SDC),)
+	$(call flow_hash,$@,$(PORT_DIR)/5_1_grt.odb $(PROJECT)/flow/detail.tcl $(PROJECT)/flow/lro_port/settings.tcl $(BACKEND_SCRIPTS) $(PORT_SDC),$(PORT_DETAIL_PASSES))
 
 $(PORT_DIR)/5_route.odb: $(PORT_DIR)/detail.hash
-	$(call flow_stage,$(PROJECT)/flow/detail.tcl,detail,LEVEL=lro_port)
+	$(call flow_stage,$(PROJECT)/flow/detail.tcl,detail,LEVEL=lro_port DETAIL_ROUTE_PASSES=$(PORT_DETAIL_PASSES))
 
 $(PORT_DIR)/final.hash: $(PORT_DIR)/5_route.odb FORCE
 	$(call flow_hash,$@,$(PORT_DIR)/5_route.odb $(PROJECT)/flow/finish.tcl $(PROJECT)/flow/lro_port/settings.tcl $(BACKEND_SCRIPTS) $(PORT_SDC),)
@@ -214,9 +221,11 @@ $(TOP_DIR)/route.hash: $(TOP_DIR)/4_cts.odb FORCE
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/route.hash
 	$(call flow_stage,$(PROJECT)/flow/route.tcl,route,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR))
 
-# The top's detailed route is bounded to three passes, which a session can
-# finish; what they leave is in its route_drc.rpt. Empty lets it converge.
-TOP_DETAIL_PASSES ?= 3
+# The top's detailed route is bounded to one pass, which a session can
+# finish beside the partition's (run T7's first pass stood at 50% for over
+# two hours); what it leaves is in its route_drc.rpt. Empty lets it run to
+# the router's own limit.
+TOP_DETAIL_PASSES ?= 1
 
 $(TOP_DIR)/detail.hash: $(TOP_DIR)/5_1_grt.odb FORCE
 	$(call flow_hash,$@,$(TOP_DIR)/5_1_grt.odb $(PROJECT)/flow/detail.tcl $(PROJECT)/flow/lro_top/settings.tcl $(BACKEND_SCRIPTS) $(TOP_SDC),$(TOP_DETAIL_PASSES))
