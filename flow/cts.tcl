@@ -407,6 +407,19 @@ set ::clock_tree_built 1
 read_constraints func_fast $constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# Cells that the floorplan fixed keep their size where the settings say so:
+# the legalizer does not move them, and at the top, repair sized MAC port
+# buffers in their strip up over their neighbours (DPL-0033, run T8).
+if {[info exists keep_fixed_cells] && $keep_fixed_cells} {
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            lappend fixed [$inst getName]
+        }
+    }
+    set_dont_touch [get_cells $fixed]
+    puts "cts: [llength $fixed] fixed cells kept as placed"
+}
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin

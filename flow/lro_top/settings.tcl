@@ -40,3 +40,5 @@ set balance_gated {core u_core_scan.u_out.u_cell_root clk_core_regs ring u_ring_
 # The top's register tree of the core clock, by its root buffer, is delayed
 # to the partitions' registers, behind their core_clk pins.
 set balance_partitions {core u_core_scan.u_out.u_cell_root core_clk}
+# The MAC port buffers fixed in their strip keep their size in repair.
+set keep_fixed_cells 1
