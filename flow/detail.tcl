@@ -20,7 +20,8 @@ global_route -congestion_iterations 100 -congestion_report_file $::env(STAGE_DIR
 # the violations left after the last pass are then in route_drc.rpt.
 set passes {}
 if {[info exists ::env(DETAIL_ROUTE_PASSES)] && $::env(DETAIL_ROUTE_PASSES) ne ""} {
-    set passes [list -droute_end_iter $::env(DETAIL_ROUTE_PASSES)]
+    # The router counts its passes from 0 and runs the last one named.
+    set passes [list -droute_end_iter [expr {$::env(DETAIL_ROUTE_PASSES) - 1}]]
     puts "detail: at most $::env(DETAIL_ROUTE_PASSES) passes"
 }
 detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -save_guide_updates -verbose 1 {*}$passes
