@@ -102,12 +102,12 @@ $(PORT_DIR)/route.hash: $(PORT_DIR)/4_cts.odb FORCE
 $(PORT_DIR)/5_1_grt.odb: $(PORT_DIR)/route.hash
 	$(call flow_stage,$(PROJECT)/flow/route.tcl,route,LEVEL=lro_port)
 
-# The partition's detailed route is bounded to three passes: run P6's went
+# The partition's detailed route is bounded to two passes: run P6's went
 # from 27,936 to 7,160 violations in its first two and kept 6,543 after the
 # third, about 40 minutes a pass, so a converged route does not fit in a
 # session. What the passes leave is in its route_drc.rpt. Empty lets it run
 # to the router's own limit.
-PORT_DETAIL_PASSES ?= 3
+PORT_DETAIL_PASSES ?= 2
 
 $(PORT_DIR)/detail.hash: $(PORT_DIR)/5_1_grt.odb FORCE
 	$(call flow_hash,$@,$(PORT_DIR)/5_1_grt.odb $(PROJECT)/flow/detail.tcl $(PROJECT)/flow/lro_port/settings.tcl $(BACKEND_SCRIPTS) $(PORT_SDC),$(PORT_DETAIL_PASSES))
