@@ -28,7 +28,8 @@ P5     lro_port    detailed route     stopped       --          --        0     
 P6     lro_port    global placement   -7.2 pa       -7.2        --        --        --      6,751         b326fb7
 P6     lro_port    clock tree         +4.6 pa       0           --        --        --      see record    b326fb7
 P6     lro_port    global route       +0.1 core     0           -82.8     0         --      see record    b326fb7
-P6     lro_port    detailed route     running       --          --        0         7,160   see record    b326fb7
+P6     lro_port    detailed route     stopped       --          --        0         6,543   see record    b326fb7
+P6     lro_port    detailed route     running       --          --        0         --      see record    a5dc031
 T1     lro_top     global placement   -607.3 core   -522,946    --        --        --      see record    e740ddd
 T2     lro_top     global placement   -503.6 core   -414,695    --        --        --      see record    62349d5
 T3     lro_top     global placement   -244.6 core   -4,456      --        --        --      see record    dd905b5
@@ -38,7 +39,12 @@ T6     lro_top     global placement   -178.6 core   -19,740     --        --    
 T7     lro_top     global placement   +20.7 core    0           --        --        --      see record    3f0b617
 T7     lro_top     clock tree         -83.0 core    -325.1      +7.9      --        --      see record    3f0b617
 T7     lro_top     global route       -227.0 core   -1,894.8    -179.2    0         --      see record    3f0b617
-T7     lro_top     detailed route     running       --          --        0         --      see record    3f0b617
+T7     lro_top     detailed route     stopped       --          --        0         --      see record    3f0b617
+T8     lro_top     global placement   -106.9 core   -2,181.0    --        --        --      see record    29a00a4
+T8     lro_top     clock tree         -597.1 core   -127,507.8  -73.2     --        --      see record    29a00a4
+T8     lro_top     clock tree         -15.5 core    -50.2       +9.3      --        --      see record    3b1233b
+T8     lro_top     global route       -123.5 core   -5,017.1    -139.5    0         --      see record    3b1233b
+T8     lro_top     detailed route     running       --          --        0         --      see record    18f0986
 =====  ==========  =================  ============  ==========  ========  ========  ======  ============  =======
 
 ``pa`` is port_a and ``core`` the core clock; the other clocks of these runs

@@ -136,9 +136,32 @@ Pass   P4 violations    P6 violations
 =====  ===============  ===============
 
 P6 halves its violations in the second pass where P4 kept 40% of them, and
-each pass took about 40 minutes beside the top's detailed route. The third
-pass was running when this record was written, so P6 has no final
-database yet.
+each pass took about 40 minutes beside the top's detailed route. That route
+was lost with the end of its session. Started again from the same global
+route (commit 3c39e36), it repeated the first two passes exactly and went
+on::
+
+    [INFO DRT-0199]   Number of violations = 27936.
+    [INFO DRT-0199]   Number of violations = 7160.
+    [INFO DRT-0199]   Number of violations = 6543.
+        Completing 40% with 4897 violations.                    (fourth pass)
+
+The third pass removed only 9%, in 39 minutes, and the violations are
+spread over every layer from M1 (194 metal spacing after the second pass,
+which routing cannot mend where cells' pins stand too close) to M5, most
+of them M2 and M3 end-of-line keep-outs and spacing. A route that converges
+does not fit in a session at that rate, so the route was stopped in its
+fourth pass and the partition's detailed route is now bounded to two
+passes (``PORT_DETAIL_PASSES``; the router runs the last pass index that it
+is given, commit 18f0986). A bounded route of three passes reached its end
+(6,645 violations at 80% of its third pass) and was lost when detail.tcl,
+which the router reads as it goes, was edited under it; the route was
+started again with two. The violations they leave stand
+in the sign-off run's drc item and in signoff/pending. A partition with
+fewer violations likely needs a lower cell density in its 43.2 um width (51.6% at the
+floorplan, before the tree, repair and hold buffers; the density after them
+was not measured), which the floorplan and the specification's width fix
+for now.
 
 Top, runs T6 and T7
 -------------------
@@ -193,3 +216,97 @@ run, and restarted from its saved global route. The second start stood at
 210 minutes in, when this record was written. It is left running, and its result is not part of this
 record. No final database, GDS or whole sign-off run of either level is
 made yet.
+
+Top, run T8
+-----------
+
+T8 places the top again on early views of P6's placed partition (side pins
+at a quarter of its height; views at SS, TT and FF from
+``VIEW_STAGE=3_place``) and moves the core, ring and scan clock pins to the
+south end of the arm's west edge, by the inner corner (commit 29a00a4).
+
+Two probes on T7's saved tree, read at FF with P6's early views, gave the
+reasons. At the arm's north end the partitions' core_clk pins were clocked
+838 ps after the pin against 487 ps for the top's registers; and the tree
+builder balances the registers that a clock drives directly (its
+``clk_core_regs`` net) apart from the branches behind clock gates, so the
+free registers came about 100 ps before the gated ones. Of the hold misses
+at the tree, most ran from free registers into gated ones (drain lane to
+lane buffer slot, 472 endpoints; lane buffer to master data slice; lane to
+ring writer), and hold repair had added 9,011 buffers.
+
+T8's placement, with the pins moved::
+
+    timing: core WNS -106.9 ps TNS -2181.0 ps, 52 failing endpoints
+    -106.9 ps   20 levels  u_port5/up_valid -> port_stage[5].u_stage.payload_used[7]$_SDFF_PP0_/D
+     -96.7 ps    9 levels  u_pm1.source$_SDFFE_PP0P_/QN -> u_pm1.u_data_slice.u_main.value_q[467]$_DFF_P_/D
+
+P6's early view puts 219 ps of clock-to-output on ``up_valid`` with ideal
+clocks, where P4's view had less, so the stage writers' used-count paths
+came back; T7 had met every clock at placement.
+
+The first tree (commit 29a00a4) added a delay chain in front of the free
+registers' tree::
+
+    cts: core before balancing: 5421 free registers at 546.8 ps, 22512 gated at 629.7 ps
+    cts: core after 3 delay buffers: free registers at 623.5 ps, gated at 628.1 ps
+    cts: ring after 1 delay buffers: free registers at 299.2 ps, gated at 295.0 ps
+    [INFO RSZ-0032] Inserted 7551 hold buffers.
+    timing: core WNS -597.1 ps TNS -127507.8 ps, 1112 failing endpoints
+    timing: core hold WHS -73.2 ps, 3 failing endpoints
+
+Every worst path started at a partition's ``up_valid`` or ``up_kind``. The
+tree builder had left up to three partition clock pins (45 fF each in the
+view) with their wire on one buffer: 917 ps of slew at u_port0/core_clk and
+882 ps at u_port7's. And the view's clock-to-output on ``up_valid`` is
+836 ps at SS, since the partition's own tree puts its registers 488 to
+616 ps behind its pin (the view's min and max_clock_tree_path), while the
+top's registers were balanced to the pins. Commit b5124ee gives each of the
+40 partition clock pins a BUFx12 of its own beside it (slew 63 ps on the
+same tree) and delays the top's core tree at its root until its registers
+reach the partitions' mean (pin arrival plus the mean of the two insertion
+delays). On T8's first tree that took 13 buffers, from 628 to 955 ps at SS.
+The top's insertion delay so exceeds 595 ps by far; it follows from the
+partition's own 488 to 616 ps, listed under clock_tree_targets.
+
+The second tree stopped in legalization (DPL-0033): repair had sized 40 of
+the MAC port buffers, fixed in their strip, over their neighbours. Commit
+3b1233b keeps the fixed cells' size in repair.
+
+The third tree (commit 3b1233b) placed the same chains, with 16 buffers at
+the root where one buffer's step had predicted 13; the top's registers came
+72 ps past the partitions' mean::
+
+    cts: core after 16 delay buffers: partitions' registers at 958.3 ps, top's at 1030.2 ps
+    cts: 1568 fixed cells kept as placed
+    [INFO RSZ-0046] Found 3985 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 9234 hold buffers.
+    timing: core WNS -15.5 ps TNS -50.2 ps, 6 failing endpoints
+    timing: mac0_clk WNS -136.4 ps TNS -136.4 ps, 1 failing endpoints
+    timing: port_a WNS -22.7 ps TNS -889.7 ps, 129 failing endpoints
+    timing: core hold WHS 9.3 ps, 0 failing endpoints
+    timing: ring hold WHS 10.6 ps, 0 failing endpoints
+     -15.5 ps    8 levels  port_stage[7].u_stage.ready_q$_SDFF_PP0_/QN -> u_port7/up_ready
+     -13.2 ps    2 levels  hm_awready -> u_ring.u_address_slice.u_skid.u_gate.u_cell/ENA
+
+Core went from -597.1 ps on the first tree to -15.5 ps, and its worst paths
+are now the ready into the partitions and the header master's ready into
+clock gate enables. Hold repair still added 9,234 buffers (T7: 9,011), so
+the free and gated branches' means were not the cause of most of them; the
+spread inside each branch and the paths into the partitions remain to be
+read.
+
+T8's global route, without repair (as T7)::
+
+    Total         24705621       3737206           15.13%             0 /  0 /  0
+    timing: core WNS -123.5 ps TNS -5017.1 ps, 177 failing endpoints
+    timing: mac0_clk WNS -140.4 ps TNS -140.4 ps, 1 failing endpoints
+    timing: port_a WNS -27.4 ps TNS -1734.9 ps, 245 failing endpoints
+    timing: core hold WHS -60.3 ps, 1165 failing endpoints
+    timing: ring hold WHS -139.5 ps, 4 failing endpoints
+    -123.5 ps    8 levels  unit[3].u_lane.stage2_port$_DFF_P_/QN -> unit[3].u_lane.out_data[99]$_DFF_P_/D
+    -112.9 ps    3 levels  port_stage[4].u_stage.ready_q$_SDFF_PP0_/QN -> u_port4/up_ready
+
+It needed extra iterations to clear its overflow and ended with none, M7 at
+3%. The misses are of the kind that repair on the global routes or an ECO
+stage on the routed top would take, neither of which the top runs yet.

@@ -2,11 +2,11 @@
 
 Starfruit-LRO is the large receive offload engine of a storage-target DPU, in ASAP7. It takes TCP segments from the classifier on eight 100GbE/50GbE ports, splits each header from its payload, places the payload in the flow's 64 KB host window, tracks the holes that out-of-order arrival leaves, and releases an aggregate to the host when its holes close and it reaches the end of its window half, or on timeout. Every header and a record of each segment and release are posted to per-port host rings. The design has two levels: the port partition `lro_port` (three 64x64 register files), hardened once and placed eight times, and the L-shaped top `lro_top` (eight 256x256 payload staging SRAMs, two 256x128 header SRAMs, two 512-bit payload masters and a 256-bit header and completion master).
 
-![lro_top after global placement (run T7): eight partitions along the south edge, the payload SRAM row above them, the arm to the west of the digest engine (grey); cells coloured by unit](runs/pictures/lro_top_place.png)
+![lro_top after global placement (run T7, the picture of the last landing): eight partitions along the south edge, the payload SRAM row above them, the arm to the west of the digest engine (grey); cells coloured by unit](runs/pictures/lro_top_place.png)
 
 The partition's placement is in runs/pictures/lro_port_place.png.
 
-The design is **not signed off**. The RTL is frozen at commit 3f0b617 (see the specification, RTL freeze), with outlines of 43.2 um by 344.0 um for the partition and 432.0 um by 946.1 um for the top (L of 307,603 um2). Both levels are placed and have their clock trees and global routes without overflow. The top meets every clock at placement (run T7). The partition's detailed route did not converge with its register files at mid-height (runs P4 and P5); with the stack at the north end (run P6) it meets every clock at placement, after its tree and at global route, without overflow, and its detailed route was running at this landing (7,160 violations after two passes, against 14,182 for P4). The top of run T7 was placed on the partition's earlier views, whose side pins have since moved, so the top is to be placed again on the views of P6. The state of detailed routing, GDS and the whole `signoff run` of each level is given in the table below and in runs/backend.rst. Every open item stands in signoff/pending.
+The design is **not signed off**. The RTL is frozen at commit 3f0b617 (see the specification, RTL freeze), with outlines of 43.2 um by 344.0 um for the partition and 432.0 um by 946.1 um for the top (L of 307,603 um2). Both levels are placed and have their clock trees and global routes without overflow. The partition (run P6, register files at the north end) meets every clock at placement, after its tree and at global route; its detailed route does not converge in a session (27,936, 7,160 and 6,543 violations in three passes of about 40 minutes), so it is bounded to two passes and was running at this landing. The top (run T8) is placed again on P6's early views with its clock pins at the arm's south end; its tree gives each partition clock pin a driver and delays the top's registers to the partitions' own insertion delay, which took core from -597.1 ps to -15.5 ps after the tree; at global route it misses core by 123.5 ps and hold by 60.3 ps, and its detailed route, bounded to one pass, was running at this landing. No level has a final database, GDS or whole `signoff run` yet. runs/backend.rst gives the records, and every open item stands in signoff/pending.
 
 ## Targets and results
 
@@ -23,13 +23,13 @@ Figures are from the runs named, on the commits named in runs/. Figures that res
 | Top cells (specification 18,000; locked 36,000, at most 54,000) | 84,226 in the flow's synthesis: over, listed open | `make top-synth`, run T7 |
 | port_a WNS at placement, SS, at least -44 ps | -7.2 ps in `lro_port` (run P6; +44.4 ps in P4, -66.5 ps in P5) | runs P4 to P6 |
 | port_b WNS at placement, at least -78 ps | +617.8 ps in `lro_port` | run P6 |
-| core WNS at placement, at least -50 ps | +149.1 ps in `lro_port`; +20.7 ps in `lro_top` | runs P6 and T7 |
+| core WNS at placement, at least -50 ps | +149.1 ps in `lro_port`; +20.7 ps in `lro_top` on P4's views, -106.9 ps on P6's early views | runs P6, T7 and T8 |
 | Utilization 52%, channels at most 12 um | partition 51.6% at floorplan; top 52.2% of the L | runs P4 and T7 |
-| Insertion delay at most 595 ps | partition core 327.7 ps, ring 212.8 ps; port_a 717.4 ps, port_b 714.8 ps, scan 930.5 ps: missed | clock report on P4's global route database, placement parasitics |
+| Insertion delay at most 595 ps | partition core 327.7 ps, ring 212.8 ps; port_a 717.4 ps, port_b 714.8 ps, scan 930.5 ps: missed; top core about 1,030 ps at SS, delayed to the partitions' 488 to 616 ps inside: missed | clock report on P4's global route database, placement parasitics; run T8's tree stage |
 | Skew at most 80 ps per port tree, 100 ps over core | port tree 161.7 ps, core 120.0 ps: missed | same run |
 | Shortest port_a pulse at least 444 ps (finding R10) | 438.5 ps at the mux output at SS, 401.9 ps at the registers: missed | dcd on P4's global route database |
-| Global route without overflow | partition 0 (run P6, also at 0.1 on M3 and M5); top 0, M6 at 11% (run T7) | runs/backend.rst |
-| Detailed route, GDS and a whole `signoff run` on each level | not reached: the partition's detailed routes of P4 and P5 did not converge, P6's and the top's (T7) were running at this landing | runs/backend.rst |
+| Global route without overflow | partition 0 (run P6, also at 0.1 on M3 and M5); top 0, M6 at 11% (run T8; T7 alike) | runs/backend.rst |
+| Detailed route, GDS and a whole `signoff run` on each level | not reached: no detailed route of the partition converged (P6: 6,543 violations after three passes); the bounded routes of P6 (two passes) and T8 (one pass) were running at this landing | runs/backend.rst |
 | Static IR drop 0.5% partition, 2.0% top | not measured: no whole sign-off run yet | |
 | SLVT at most 28% per level | not measured on final databases | |
 | Rate switch in netlist simulation, no pulse under 444 ps | RTL: ten switches per port pass; partition 0 netlist of the placed partition: ten switches pass at zero delay | bench `+case=rate_switch`, doc/verification.rst |
