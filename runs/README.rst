@@ -44,7 +44,7 @@ T8     lro_top     global placement   -106.9 core   -2,181.0    --        --    
 T8     lro_top     clock tree         -597.1 core   -127,507.8  -73.2     --        --      see record    29a00a4
 T8     lro_top     clock tree         -15.5 core    -50.2       +9.3      --        --      see record    3b1233b
 T8     lro_top     global route       -123.5 core   -5,017.1    -139.5    0         --      see record    3b1233b
-T8     lro_top     detailed route     running       --          --        0         --      see record    18f0986
+T8     lro_top     detailed route     stopped       --          --        0         --      see record    18f0986
 =====  ==========  =================  ============  ==========  ========  ========  ======  ============  =======
 
 ``pa`` is port_a and ``core`` the core clock; the other clocks of these runs

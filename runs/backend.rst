@@ -310,3 +310,11 @@ T8's global route, without repair (as T7)::
 It needed extra iterations to clear its overflow and ended with none, M7 at
 3%. The misses are of the kind that repair on the global routes or an ECO
 stage on the routed top would take, neither of which the top runs yet.
+
+T8's detailed route, bounded to one pass and started on four threads beside
+the partition's, spent 16 minutes in pin access and about 35 in its own
+global route, and reached its first pass 55 minutes in. By then it held
+27.2 GB, with the partition's route at 19.9 GB on a machine of 47 GB, so
+it was stopped to keep the partition's route from the memory limit. The
+top's detailed route needs the machine to itself (T7 peaked at 29.5 GB on
+eight threads); it has no routed database yet.
