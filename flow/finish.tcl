@@ -9,7 +9,7 @@ open_built 5_route
 # fill
 # Decaps first, then fillers in the gaps that remain.
 set fill_cells {}
-foreach vt {R} {
+foreach vt $vts {
     foreach name {DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill_cells ${name}_ASAP7_75t_$vt
     }

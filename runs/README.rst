@@ -29,7 +29,7 @@ P6     lro_port    global placement   -7.2 pa       -7.2        --        --    
 P6     lro_port    clock tree         +4.6 pa       0           --        --        --      see record    b326fb7
 P6     lro_port    global route       +0.1 core     0           -82.8     0         --      see record    b326fb7
 P6     lro_port    detailed route     stopped       --          --        0         6,543   see record    b326fb7
-P6     lro_port    detailed route     running       --          --        0         --      see record    a5dc031
+P6     lro_port    detailed route     2 passes      --          --        0         7,160   see record    a5dc031
 T1     lro_top     global placement   -607.3 core   -522,946    --        --        --      see record    e740ddd
 T2     lro_top     global placement   -503.6 core   -414,695    --        --        --      see record    62349d5
 T3     lro_top     global placement   -244.6 core   -4,456      --        --        --      see record    dd905b5

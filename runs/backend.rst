@@ -156,7 +156,17 @@ passes (``PORT_DETAIL_PASSES``; the router runs the last pass index that it
 is given, commit 18f0986). A bounded route of three passes reached its end
 (6,645 violations at 80% of its third pass) and was lost when detail.tcl,
 which the router reads as it goes, was edited under it; the route was
-started again with two. The violations they leave stand
+started again with two. It wrote the partition's first routed database
+(5_route) at 04:07, after an antenna check without findings::
+
+    [INFO DRT-0199]   Number of violations = 7160.
+    [INFO ANT-0002] Found 0 net violations.
+
+The kit's LEFs carry no antenna rules, so that check shows little. Its
+final stage then stopped in fill (DPL-0050, no filler for the LVT rows),
+since it named only the RVT fillers; it now fills with each Vt's decaps and
+fillers and was running again at this landing. The violations they leave
+stand
 in the sign-off run's drc item and in signoff/pending. A partition with
 fewer violations likely needs a lower cell density in its 43.2 um width (51.6% at the
 floorplan, before the tree, repair and hold buffers; the density after them

@@ -6,7 +6,7 @@ Starfruit-LRO is the large receive offload engine of a storage-target DPU, in AS
 
 The partition's placement is in runs/pictures/lro_port_place.png.
 
-The design is **not signed off**. The RTL is frozen at commit 3f0b617 (see the specification, RTL freeze), with outlines of 43.2 um by 344.0 um for the partition and 432.0 um by 946.1 um for the top (L of 307,603 um2). Both levels are placed and have their clock trees and global routes without overflow. The partition (run P6, register files at the north end) meets every clock at placement, after its tree and at global route; its detailed route does not converge in a session (27,936, 7,160 and 6,543 violations in three passes of about 40 minutes), so it is bounded to two passes and was running at this landing. The top (run T8) is placed again on P6's early views with its clock pins at the arm's south end; its tree gives each partition clock pin a driver and delays the top's registers to the partitions' own insertion delay, which took core from -597.1 ps to -15.5 ps after the tree; at global route it misses core by 123.5 ps and hold by 60.3 ps, and its detailed route, bounded to one pass, was stopped at the start of that pass, since beside the partition's route it would have exceeded the machine's memory. No level has a final database, GDS or whole `signoff run` yet. runs/backend.rst gives the records, and every open item stands in signoff/pending.
+The design is **not signed off**. The RTL is frozen at commit 3f0b617 (see the specification, RTL freeze), with outlines of 43.2 um by 344.0 um for the partition and 432.0 um by 946.1 um for the top (L of 307,603 um2). Both levels are placed and have their clock trees and global routes without overflow. The partition (run P6, register files at the north end) meets every clock at placement, after its tree and at global route; its detailed route does not converge in a session (27,936, 7,160 and 6,543 violations in three passes of about 40 minutes), so it is bounded to two passes, which gave its first routed database with 7,160 violations left; its final stage stopped in fill (no LVT filler named), was mended and was running again at this landing. The top (run T8) is placed again on P6's early views with its clock pins at the arm's south end; its tree gives each partition clock pin a driver and delays the top's registers to the partitions' own insertion delay, which took core from -597.1 ps to -15.5 ps after the tree; at global route it misses core by 123.5 ps and hold by 60.3 ps, and its detailed route, bounded to one pass, was stopped at the start of that pass, since beside the partition's route it would have exceeded the machine's memory. No level has a final database, GDS or whole `signoff run` yet. runs/backend.rst gives the records, and every open item stands in signoff/pending.
 
 ## Targets and results
 
@@ -29,7 +29,7 @@ Figures are from the runs named, on the commits named in runs/. Figures that res
 | Skew at most 80 ps per port tree, 100 ps over core | port tree 161.7 ps, core 120.0 ps: missed | same run |
 | Shortest port_a pulse at least 444 ps (finding R10) | 438.5 ps at the mux output at SS, 401.9 ps at the registers: missed | dcd on P4's global route database |
 | Global route without overflow | partition 0 (run P6, also at 0.1 on M3 and M5); top 0, M6 at 11% (run T8; T7 alike) | runs/backend.rst |
-| Detailed route, GDS and a whole `signoff run` on each level | not reached: no detailed route of the partition converged (P6: 6,543 violations after three passes); the bounded route of P6 (two passes) was running at this landing, T8's was stopped for memory | runs/backend.rst |
+| Detailed route, GDS and a whole `signoff run` on each level | not reached: no detailed route of the partition converged (P6: 6,543 violations after three passes); P6's route, bounded to two passes, leaves 7,160 violations and its final stage was running at this landing; T8's was stopped for memory | runs/backend.rst |
 | Static IR drop 0.5% partition, 2.0% top | not measured: no whole sign-off run yet | |
 | SLVT at most 28% per level | not measured on final databases | |
 | Rate switch in netlist simulation, no pulse under 444 ps | RTL: ten switches per port pass; partition 0 netlist of the placed partition: ten switches pass at zero delay | bench `+case=rate_switch`, doc/verification.rst |
