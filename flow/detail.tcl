@@ -12,8 +12,33 @@ foreach {layer adjustment} $layer_adjustments {
 
 # guides
 # The repaired placement is routed globally once more in this session, for
-# the detailed router's guides.
-global_route -congestion_iterations 100 -congestion_report_file $::env(STAGE_DIR)/congestion_detail.rpt -verbose
+# the detailed router's guides. A level whose global route stage changes
+# nothing after routing (DETAIL_GUIDES = database; the top, where repair
+# after global route is off) takes the guides stored in that stage's
+# database instead, if every net with two pins or more has them: at the top
+# the second global route took about 35 minutes.
+proc nets_without_guides {} {
+    set missing 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {![llength [$net getGuides]]} {
+            incr missing
+        }
+    }
+    return $missing
+}
+set guides_from_database 0
+if {[info exists ::env(DETAIL_GUIDES)] && $::env(DETAIL_GUIDES) eq "database"} {
+    set missing [nets_without_guides]
+    puts "guides: $missing nets without a guide in the database"
+    set guides_from_database [expr {$missing == 0}]
+}
+if {$guides_from_database} {
+    puts "guides: taken from the global route stage's database"
+} else {
+    global_route -congestion_iterations 100 -congestion_report_file $::env(STAGE_DIR)/congestion_detail.rpt -verbose
+}
 
 # detailed route
 # A level's make rule may bound the router's passes (DETAIL_ROUTE_PASSES);

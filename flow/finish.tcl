@@ -6,6 +6,43 @@ source $project/flow/$level/settings.tcl
 # design
 open_built 5_route
 
+# dead cells
+# A buffer or inverter with an unconnected input and no load is removed: the
+# timing-driven placement of run P6 left one (place6965, on the partition's
+# tied-low scan outputs that the chains replace), whose floating input fails
+# sign-off's undriven check. Any other cell so found stops the stage.
+set dead 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set open_input 0
+    set loaded 0
+    set outputs {}
+    foreach term [$inst getITerms] {
+        if {[$term isSpecial] || [[$term getMTerm] getSigType] ne "SIGNAL"} continue
+        set net [$term getNet]
+        if {[$term isInputSignal] && $net eq "NULL"} {
+            set open_input 1
+        }
+        if {[$term isOutputSignal] && $net ne "NULL"} {
+            lappend outputs $net
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+                set loaded 1
+            }
+        }
+    }
+    if {!$open_input || $loaded} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+        error "dead cells: [$inst getName] ($master) has an unconnected input"
+    }
+    puts "dead cells: removing [$inst getName] ($master)"
+    odb::dbInst_destroy $inst
+    foreach net $outputs {
+        odb::dbNet_destroy $net
+    }
+    incr dead
+}
+puts "dead cells: $dead removed"
+
 # fill
 # Decaps first, then fillers in the gaps that remain.
 set fill_cells {}

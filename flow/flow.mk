@@ -226,12 +226,15 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/route.hash
 # two hours); what it leaves is in its route_drc.rpt. Empty lets it run to
 # the router's own limit.
 TOP_DETAIL_PASSES ?= 1
+# The top changes nothing after its global route, so its detailed route
+# takes that stage's guides from the database.
+TOP_DETAIL_GUIDES ?= database
 
 $(TOP_DIR)/detail.hash: $(TOP_DIR)/5_1_grt.odb FORCE
-	$(call flow_hash,$@,$(TOP_DIR)/5_1_grt.odb $(PROJECT)/flow/detail.tcl $(PROJECT)/flow/lro_top/settings.tcl $(BACKEND_SCRIPTS) $(TOP_SDC),$(TOP_DETAIL_PASSES))
+	$(call flow_hash,$@,$(TOP_DIR)/5_1_grt.odb $(PROJECT)/flow/detail.tcl $(PROJECT)/flow/lro_top/settings.tcl $(BACKEND_SCRIPTS) $(TOP_SDC),$(TOP_DETAIL_PASSES) $(TOP_DETAIL_GUIDES))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/detail.hash
-	$(call flow_stage,$(PROJECT)/flow/detail.tcl,detail,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR) DETAIL_ROUTE_PASSES=$(TOP_DETAIL_PASSES))
+	$(call flow_stage,$(PROJECT)/flow/detail.tcl,detail,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR) DETAIL_ROUTE_PASSES=$(TOP_DETAIL_PASSES) DETAIL_GUIDES=$(TOP_DETAIL_GUIDES))
 
 $(TOP_DIR)/final.hash: $(TOP_DIR)/5_route.odb FORCE
 	$(call flow_hash,$@,$(TOP_DIR)/5_route.odb $(PROJECT)/flow/finish.tcl $(PROJECT)/flow/lro_top/settings.tcl $(BACKEND_SCRIPTS) $(TOP_SDC),)

@@ -74,3 +74,10 @@ modes = ["scan_shift"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 optional = true
+
+# scan lockup latches (DLLx1) that the chain stitching puts where a chain
+# passes from one clock tree to the next
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the shifted bit for half a cycle where a scan chain crosses to another clock tree; it is transparent while its clock is low, and its output reaches only the next flop's scan input"
