@@ -52,7 +52,7 @@ pictures: port-place top-place
 # pictures of the final layouts, drawn from the GDS with the platform's colours
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 final-pictures: port-final top-final
-	$(KLAYOUT_PYTHON) scripts/gds_picture.py $(FLOW_BUILD)/lro_port/6_final.gds runs/pictures/lro_port_final.png 240
+	$(KLAYOUT_PYTHON) scripts/gds_picture.py $(FLOW_BUILD)/lro_port/6_final.gds runs/pictures/lro_port_final.png 100
 	$(KLAYOUT_PYTHON) scripts/gds_picture.py $(FLOW_BUILD)/lro_top/6_final.gds runs/pictures/lro_top_final.png 640
 
 # Every level from the committed files to GDS, the whole sign-off of the

@@ -30,6 +30,8 @@ P6     lro_port    clock tree         +4.6 pa       0           --        --    
 P6     lro_port    global route       +0.1 core     0           -82.8     0         --      see record    b326fb7
 P6     lro_port    detailed route     stopped       --          --        0         6,543   see record    b326fb7
 P6     lro_port    detailed route     2 passes      --          --        0         7,160   see record    a5dc031
+P6     lro_port    final              -55.9 pa      -909.0      -79.6     --        7,160   see record    428fb89
+P6     lro_port    sign-off           -55.9 pa      -909.0      -129.0    --        25,997  7,873         428fb89
 T1     lro_top     global placement   -607.3 core   -522,946    --        --        --      see record    e740ddd
 T2     lro_top     global placement   -503.6 core   -414,695    --        --        --      see record    62349d5
 T3     lro_top     global placement   -244.6 core   -4,456      --        --        --      see record    dd905b5
@@ -54,7 +56,10 @@ after its last finished pass.
 Area is the synthesized standard-cell area; the register files (702 um2 for
 three) and the SRAMs come on top. A run's later stages keep its number when
 they start from its saved database; the commit is that of the scripts that
-made the stage.
+made the stage. A sign-off row gives ``signoff run``'s own figures: setup at
+SS in func_fast, hold as the worst of every mode and corner, DRC as the
+markers of the router's checker run afresh on the final database, and area
+as the final cell area.
 
 Records
 -------

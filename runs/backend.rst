@@ -227,6 +227,74 @@ run, and restarted from its saved global route. The second start stood at
 record. No final database, GDS or whole sign-off run of either level is
 made yet.
 
+Partition, run P6: final database and sign-off
+-----------------------------------------------
+
+The final stage (commit 428fb89) fills P6's routed database, extracts it,
+and writes the SPEF, netlist, DEF and GDS in about five minutes. It first
+removes one dead buffer: the timing-driven placement had buffered the tie
+that drove the four scan outputs, and the chain stitching, which replaces
+those ties, left the buffer with its input unconnected and no load. The
+first sign-off run failed its structure item on that floating input
+(``undriven: place6965.A``); the stage now removes any buffer or inverter so
+left and stops on any other cell. The flow's own report of the final
+database::
+
+    dead cells: removing place6965 (BUFx3_ASAP7_75t_L)
+    [INFO DPL-0001] Placed 65114 filler instances.
+    timing: port_a WNS -55.9 ps TNS -909.0 ps, 46 failing endpoints
+    timing: core WNS 29.0 ps TNS 0.0 ps, 0 failing endpoints
+    timing: port_a hold WHS -79.6 ps, 1 failing endpoints
+
+The port_a hold miss is the flow's two-corner check of ``mac_clk``
+(mac_clk_balance); sign-off times the forwarded clock at the top.
+
+The first whole ``signoff run signoff/lro_port.toml`` on this database took
+44 minutes on six cores (05:26 to 06:11). Its pending file still held the
+rows "not run" of the landing before, so every item that passed failed on
+its stale row. What it found, with the tool's own lines:
+
+- routing: the router's checker, run afresh, finds 25,997 markers (the
+  router's last pass counted 7,160): Min_Area M2 9,202, Corner_Spacing M3
+  4,704 and M4 2,401, Lef58EolKeepOut M2 1,563, Metal_Spacing M3 987,
+  Short M3 652 and 28 more kinds.
+- drc: ``V1.M2.EN.2`` 7,214, ``M3.S.6`` 835, ``M2.S.6`` 190 and six more
+  rules with 7 to 22 each; six M2 wires of the database are not in the GDS.
+- lvs: ``390 shorts: core_rst_n to net9061, VDD to VSS to _00179_ ...``, the
+  unfinished route's.
+- slack: ``setup/func_fast/SS: -0.055897 ns ... 46 of 32825 endpoints miss``;
+  ``hold/scan_shift/SS: -0.12899 ns, u_ring_node.timeout_toggle ... to
+  u_ring_node.u_timeout_sync.first ... 69 of 21935 endpoints miss``, and
+  output hold in scan_shift on ring_out_data (-88.5 ps). The flow repairs
+  hold in func_fast alone, where those synchronizer inputs are crossings
+  and not timed; in scan shift every register is on the scan clock.
+- clocks: ``port_skew/func_fast/SS/port_a: 0.067993 ns (at most 0.044445)``
+  and ``port_skew/func_fast/SS/core: 0.091057 ns (at most 0.05)``; one
+  clock pin at 60.5 ps of slew at TT.
+- electrical: ``slew/func_fast/SS: 807 pins over; worst place5955/A 0.4406
+  ns (at most 0.32)``, 240 at TT and 259 at FF; the flow repairs slew on
+  estimated and global-route parasitics only. ``port_buffers: 4 ports meet
+  logic with no buffer``: scan_in[0] to scan_in[2] and scan_out[0], which
+  the chain stitching joins to scan flops after the ports' buffers are
+  placed.
+- ir: ``drop/VSS: 1.5011 % (at most 0.5), 9.46 mV at
+  u_ctx_pipe.u_store.word[1].u_rf.u_macro``, VDD 1.377%; an estimate, since
+  the register files' power comes from their typical-only models.
+- crossings: 4,432 crossings in each functional mode with no entry, since
+  the configuration listed none.
+- passed: placement, size, design, grid, equiv, macros, coverage, power,
+  bench (16 of 16), exceptions, constrained, sdc, mutants, gatesim, rtl,
+  corners, parasitics, structure once the lockup latches were listed.
+
+Commit 428fb89 lists the lockup latches under ``[[allow]]`` and the
+partition's crossings with their schemes (three resets, ten synchronizer
+sources, the FIFO words and the ring node's held request fields as
+qualified data, and the chains' ends at ``scan_out`` in the functional
+modes as other); a run of the crossings item alone then passed 14 of 15
+items, its last failure being the stale pending row. The pending rows now
+name each miss with its figure, and a second whole run is recorded in
+``runs/signoff.csv``.
+
 Top, run T8
 -----------
 
