@@ -292,8 +292,39 @@ sources, the FIFO words and the ring node's held request fields as
 qualified data, and the chains' ends at ``scan_out`` in the functional
 modes as other); a run of the crossings item alone then passed 14 of 15
 items, its last failure being the stale pending row. The pending rows now
-name each miss with its figure, and a second whole run is recorded in
-``runs/signoff.csv``.
+name each miss with its figure. The second whole run (07:03 to 07:57, four
+cores, beside the top's detailed route) is the partition's recorded one
+(``runs/signoff.csv``, commit 9e4f83e)::
+
+    SIGNOFF OPEN lro_port (not signed off): 20 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures equal the first run's: setup -55.9 ps, hold -129.0 ps, power
+42.4 mW (an estimate: the register files have typical-only models), cell
+area 7,873 um2, 508,131 um of wire. The project's own checks on the same
+database (SPEF at SS; ``scripts/clock_report.tcl``, ``layout_report.tcl``,
+``dcd.tcl``, ``scan_sim.py``, ``four_state.py``)::
+
+    PASS lro_port.func_fast.SS.core.insertion 407.4 595.0
+    FAIL lro_port.func_fast.SS.core.skew 137.8 100.0
+    FAIL lro_port.func_fast.SS.port_a.insertion 617.9 595.0
+    FAIL lro_port.func_fast.SS.port_a.skew 167.0 80.0
+    FAIL lro_port.scan_shift.SS.scan.insertion 682.1 595.0
+    INFO lro_port.utilization 58.4
+    PASS lro_port.slvt_area 5.1 28.0
+    FAIL lro_port.func_fast.SS.port_a.mux_output 436.5 444.0
+    FAIL lro_port.func_fast.SS.port_a.registers 405.3 444.0
+    PASS scan-sim lro_port: 4 chains, longest 2712 flops, 5489 shifts with icarus in 684 s
+    PASS four-state lro_port: 8 outputs known for 200 ns after 120 ns of reset, 400 samples, 19 s
+
+The final views (``make port-abstract``, nine sessions of one mode and
+corner each, 1.2 GB and under two minutes apiece) give the same LEF as the
+early ones, but a much faster core tree: the partition's registers stand
+227 to 394 ps behind its core_clk pin at SS, where the early views, whose
+tree was built on the placed database in the view's own session, gave 488
+to 650 ps, and ``up_valid``'s clock-to-output falls from 765 to 466 ps.
+The top of run T8 was balanced to the early figures, so its registers are
+about 260 ps late for this partition; its tree must be built again on the
+final views.
 
 Top, run T8
 -----------
@@ -396,3 +427,32 @@ global route, and reached its first pass 55 minutes in. By then it held
 it was stopped to keep the partition's route from the memory limit. The
 top's detailed route needs the machine to itself (T7 peaked at 29.5 GB on
 eight threads); it has no routed database yet.
+
+T8's detailed route, alone on the machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second start on eight threads, beside the partition's sign-off run, was
+ended by the kernel's out-of-memory killer at 25.7 GB in its first pass
+(05:14 to 05:58), when that run's routing check and a Verilator build took
+the rest. The top's detailed route now takes the guides that its global
+route stage stored in the database (commit 428fb89; every one of its
+115,923 nets has them), which saves the 35 minutes of a second global
+route. Started again at 05:59 on eight threads, with the other jobs of this
+pass set to be killed first, it finished its one pass at 08:26::
+
+    guides: 0 nets without a guide in the database
+    guides: taken from the global route stage's database
+        Completing 50% with 26120 violations.
+        Completing 100% with 41134 violations.
+    [INFO DRT-0199]   Number of violations = 54440.
+    Total wire length = 2149473 um.
+    Total number of vias = 1526075.
+    [INFO DRT-0267] cpu time = 16:28:15, elapsed time = 02:13:07, memory = 30281.02 (MB), peak = 33471.71 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+
+Pin access took 9 minutes and the pass about two hours, of which the band
+from 50 to 60% (the partitions' row and the channels beside it) took 35
+minutes. The most frequent kinds in route_drc.rpt are end-of-line keep-outs,
+shorts (8,889) and metal spacing (6,638). The top's routed database leaves
+54,440 violations.
+

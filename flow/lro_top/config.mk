@@ -17,7 +17,9 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR
   $(PORT_VIEWS)/lro_port.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
   $(PORT_VIEWS)/lro_port_func_fast_SS.lib
-export GDS_ALLOW_EMPTY = fake.* lro_port
+# The stream writer reads this as one regular expression: the kit's SRAMs and
+# register files have no layout; the partition's comes from ADDITIONAL_GDS.
+export GDS_ALLOW_EMPTY = fake.*
 
 # the final partition's layout, merged into the top's stream
 export ADDITIONAL_GDS = $(PORT_VIEWS)/6_final.gds
