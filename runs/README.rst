@@ -47,6 +47,9 @@ T8     lro_top     clock tree         -597.1 core   -127,507.8  -73.2     --    
 T8     lro_top     clock tree         -15.5 core    -50.2       +9.3      --        --      see record    3b1233b
 T8     lro_top     global route       -123.5 core   -5,017.1    -139.5    0         --      see record    3b1233b
 T8     lro_top     detailed route     stopped       --          --        0         --      see record    18f0986
+T8     lro_top     detailed route     1 pass        --          --        0         54,440  see record    428fb89
+T8     lro_top     final              -222.2 core   -15,745.3   -361.3    --        54,440  see record    d988f66
+T9     lro_top     clock tree         0.0 core      0           +9.7      --        --      see record    428fb89
 =====  ==========  =================  ============  ==========  ========  ========  ======  ============  =======
 
 ``pa`` is port_a and ``core`` the core clock; the other clocks of these runs
@@ -78,6 +81,12 @@ Pictures
 --------
 
 ``pictures/lro_port_place.png`` (run P3) and ``pictures/lro_top_place.png``
-(run T7) are made by ``make pictures``, which runs
+(run T8) are made by ``make pictures``, which runs
 ``scripts/layout_picture.py`` on the placed databases. Cells are coloured by
 the first level of their instance name, macros are dark and blockages grey.
+
+``pictures/lro_port_final.png`` (run P6) and ``pictures/lro_top_final.png``
+(run T8) are made by ``make final-pictures``, which runs
+``scripts/gds_picture.py`` on the final GDS with the platform's layer colours
+and shows the routing metals M2 to M9 alone; the kit's register files and
+SRAMs have no layout and stay dark.

@@ -456,3 +456,95 @@ minutes. The most frequent kinds in route_drc.rpt are end-of-line keep-outs,
 shorts (8,889) and metal spacing (6,638). The top's routed database leaves
 54,440 violations.
 
+
+T8's final database and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final stage ran on T8's routed database from 08:27 to 08:48 with P6's
+final views in place (``make port-abstract``), and the GDS merge followed.
+The first merge stopped: the stream writer reads ``GDS_ALLOW_EMPTY`` as one
+regular expression, and the top's ``fake.* lro_port`` matched none of the
+kit's SRAMs; commit d988f66 gives it ``fake.*`` alone, and the partition's
+layout comes in through ``ADDITIONAL_GDS``. The flow's report of the final
+top, on the final views::
+
+    timing: core WNS -222.2 ps TNS -15745.3 ps, 295 failing endpoints
+    timing: mac0_clk WNS -29.7 ps TNS -29.7 ps, 1 failing endpoints
+    timing: port_a WNS 54.5 ps TNS 0.0 ps, 0 failing endpoints
+    timing: core hold WHS -361.3 ps, 2473 failing endpoints
+    timing: ring hold WHS -11.9 ps, 3 failing endpoints
+
+These misses follow from the balance: T8's tree put the top's registers at
+about 1,030 ps for partitions that the early views placed 488 to 616 ps
+behind their pins, and the final partition's registers stand 227 to 394 ps
+behind them. Flat timing of both final netlists with their SPEFs
+(``scripts/flat_timing.tcl``, func_fast at SS and at FF, 12 minutes and
+8.3 GB a session)
+shows it across the hierarchy::
+
+    FAIL flat.func_fast.SS.core.setup.wns -860.9 0
+    FAIL flat.func_fast.SS.core.hold.wns -449.1 0
+    FAIL flat.func_fast.SS.core.insertion 1146.3 595.0
+    FAIL flat.func_fast.SS.core.skew 614.4 100.0
+    FAIL flat.func_fast.SS.ring.setup.wns -470.5 0
+    FAIL flat.func_fast.SS.port_a.setup.wns -55.9 0
+    FAIL flat.func_fast.SS.port_a.u_port0.mux_output_pulse 419.9 444.0
+    PASS flat.func_fast.SS.mac0_clk.hold.wns 142.4 0
+    FAIL flat.func_fast.FF.core.hold.wns -288.9 0
+    FAIL flat.func_fast.FF.ring.hold.wns -213.9 0
+
+The four-state simulation of the final top with the final partition
+netlist in every instance passed (``PASS four-state lro_top: 51 outputs
+known for 200 ns after 120 ns of reset, 400 samples, 226 s``).
+
+The whole ``signoff run signoff/lro_top.toml`` (eight cores) passed its
+first items and reached drc after 42 minutes::
+
+    OPEN  size         1 of 2 items passed, 54 s
+            fail cells: 78398 cells (at most 54000), buffers and ties aside; 36000 planned
+    PASS  design       14 of 14 items passed, 73 s
+    PASS  bench        16 of 16 items passed, 127 s
+    PASS  structure    7 of 7 items passed, 142 s
+    PASS  coverage     3 of 3 items passed, 349 s
+    PASS  equiv        6 of 6 items passed, 555 s
+    PASS  gatesim      18 of 18 items passed, 1034 s
+    PASS  mutants      2 of 2 items passed, 1606 s
+
+Its drc cut the top's GDS into 836 windows and finished about four a
+minute, which would have taken over three hours, so the run was stopped,
+and the items that it had not reached were run apart with ``--only`` (no
+sign-off) on twelve cores, from 09:40. By this landing (10:42) that run had
+passed::
+
+    PASS  rtl          6 of 6 items passed, 720 s
+    PASS  grid         7 of 7 items passed, 1222 s
+    PASS  placement    4 of 4 items passed, 2127 s
+    PASS  macros       15 of 15 items passed, 3063 s
+    PASS  crossings    14 of 14 items passed, 3304 s
+
+and was in its timing sessions, one mode and corner at a time. Routing,
+lvs, drc, slack, clocks, electrical, ir, power, parasitics and the rest of
+the top are not judged yet; signoff/pending says so item by item. A whole
+run of the top needs the machine to itself for about four hours.
+
+Top, run T9: the tree on the final views
+----------------------------------------
+
+T9 takes T8's placement (the final LEF equals the early one, so synthesis,
+floorplan and placement are unchanged) and builds the tree again on P6's
+final views (commit 428fb89's scripts, in a build folder of its own while
+T8's sign-off ran). The root chain now needs three buffers, not sixteen::
+
+    cts: core before balancing: partitions' registers at 680.3 ps (301.8 inside), top's at 625.7 ps
+    cts: core after 3 delay buffers: partitions' registers at 680.3 ps, top's at 697.0 ps
+    [INFO RSZ-0032] Inserted 8344 hold buffers.
+    timing: core WNS 0.0 ps TNS 0.0 ps, 0 failing endpoints
+    timing: port_a WNS 40.7 ps TNS 0.0 ps, 0 failing endpoints
+    timing: mac0_clk WNS -42.7 ps TNS -42.7 ps, 1 failing endpoints
+    timing: core hold WHS 9.7 ps, 0 failing endpoints
+
+Core meets after the tree (T8 on the early views: -15.5 ps), the top's
+registers stand at 697 ps at SS instead of about 1,030, and the forwarded
+clocks' output paths miss by about 40 ps instead of 136. Its global route
+was stopped at its start to leave the machine's memory to T8's sign-off
+run; T9's routing is the next step for the top.

@@ -4,9 +4,9 @@ Starfruit-LRO is the large receive offload engine of a storage-target DPU, in AS
 
 ![lro_top after global placement (run T8): eight partitions along the south edge, the payload SRAM row above them, the arm to the west of the digest engine (grey); cells coloured by unit](runs/pictures/lro_top_place.png)
 
-The partition's placement is in runs/pictures/lro_port_place.png.
+The partition's placement is in runs/pictures/lro_port_place.png; the final layouts of run P6 and run T8, drawn from their GDS with the routing metals alone (make final-pictures), are runs/pictures/lro_port_final.png and runs/pictures/lro_top_final.png.
 
-The design is **not signed off**. The RTL is frozen at commit 3f0b617 (see the specification, RTL freeze), with outlines of 43.2 um by 344.0 um for the partition and 432.0 um by 946.1 um for the top (L of 307,603 um2). Both levels are placed and have their clock trees and global routes without overflow. The partition (run P6, register files at the north end) meets every clock at placement, after its tree and at global route; its detailed route does not converge in a session (27,936, 7,160 and 6,543 violations in three passes of about 40 minutes), so it is bounded to two passes, which gave its first routed database with 7,160 violations left; its final stage stopped in fill (no LVT filler named), was mended and was running again at this landing. The top (run T8) is placed again on P6's early views with its clock pins at the arm's south end; its tree gives each partition clock pin a driver and delays the top's registers to the partitions' own insertion delay, which took core from -597.1 ps to -15.5 ps after the tree; at global route it misses core by 123.5 ps and hold by 60.3 ps, and its detailed route, bounded to one pass, was stopped at the start of that pass, since beside the partition's route it would have exceeded the machine's memory. No level has a final database, GDS or whole `signoff run` yet. runs/backend.rst gives the records, and every open item stands in signoff/pending.
+The design is **not signed off**. The RTL is frozen at commit 3f0b617 (see the specification, RTL freeze), with outlines of 43.2 um by 344.0 um for the partition and 432.0 um by 946.1 um for the top (L of 307,603 um2). Both levels now have a routed database, a final database with SPEF and a GDS, all dirty. The partition (run P6) meets every clock up to global route; its detailed route, bounded to two passes because it does not converge in a session, leaves 7,160 violations, and its whole sign-off run is SIGNOFF OPEN with 20 items passed and routing, ir, drc, lvs, slack, clocks and electrical open (runs/signoff.csv). The top (run T8) was placed and balanced on early views of the placed partition, whose clock tree they overestimated by about 260 ps; its one-pass detailed route leaves 54,440 violations, and on the final views it misses core setup by 222.2 ps and hold by 361.3 ps; its whole sign-off run passed design, bench, structure, coverage, equiv, gatesim and mutants and was stopped in drc (836 windows at about four a minute), and of the items run apart rtl, grid, placement, macros and crossings passed by this landing, the rest not yet judged. Its tree built again on the final views (run T9) meets core with 9.7 ps of hold; routing T9 is the next step. runs/backend.rst gives the records, and every open item stands in signoff/pending.
 
 ## Targets and results
 
@@ -25,14 +25,14 @@ Figures are from the runs named, on the commits named in runs/. Figures that res
 | port_b WNS at placement, at least -78 ps | +617.8 ps in `lro_port` | run P6 |
 | core WNS at placement, at least -50 ps | +149.1 ps in `lro_port`; +20.7 ps in `lro_top` on P4's views, -106.9 ps on P6's early views | runs P6, T7 and T8 |
 | Utilization 52%, channels at most 12 um | partition 51.6% at floorplan; top 52.2% of the L | runs P4 and T7 |
-| Insertion delay at most 595 ps | partition core 327.7 ps, ring 212.8 ps; port_a 717.4 ps, port_b 714.8 ps, scan 930.5 ps: missed; top core about 1,030 ps at SS, delayed to the partitions' 488 to 616 ps inside: missed | clock report on P4's global route database, placement parasitics; run T8's tree stage |
-| Skew at most 80 ps per port tree, 100 ps over core | port tree 161.7 ps, core 120.0 ps: missed | same run |
-| Shortest port_a pulse at least 444 ps (finding R10) | 438.5 ps at the mux output at SS, 401.9 ps at the registers: missed | dcd on P4's global route database |
+| Insertion delay at most 595 ps | partition core 407.4 ps and ring 210.7 ps pass; port_a 617.9 ps, port_b 615.6 ps, scan 682.1 ps: missed; top core about 1,030 ps at SS on T8 (balanced to early views), 697 ps on T9's tree (final views): missed | clock report on P6's final database with SPEF; runs T8 and T9 tree stages |
+| Skew at most 80 ps per port tree, 100 ps over core | port tree 167.0 ps, core 137.8 ps: missed | same run |
+| Shortest port_a pulse at least 444 ps (finding R10) | 436.5 ps at the mux output at SS, 405.3 ps at the registers: missed (444.2 ps at the mux output at FF) | dcd on P6's final database with SPEF |
 | Global route without overflow | partition 0 (run P6, also at 0.1 on M3 and M5); top 0, M6 at 11% (run T8; T7 alike) | runs/backend.rst |
-| Detailed route, GDS and a whole `signoff run` on each level | not reached: no detailed route of the partition converged (P6: 6,543 violations after three passes); P6's route, bounded to two passes, leaves 7,160 violations and its final stage was running at this landing; T8's was stopped for memory | runs/backend.rst |
-| Static IR drop 0.5% partition, 2.0% top | not measured: no whole sign-off run yet | |
-| SLVT at most 28% per level | not measured on final databases | |
-| Rate switch in netlist simulation, no pulse under 444 ps | RTL: ten switches per port pass; partition 0 netlist of the placed partition: ten switches pass at zero delay | bench `+case=rate_switch`, doc/verification.rst |
+| Detailed route, GDS and a whole `signoff run` on each level | partition: routed (two bounded passes, 7,160 violations), GDS, whole run SIGNOFF OPEN with 20 items passed (runs/signoff.csv, commit 9e4f83e); top: routed (one bounded pass, 54,440 violations), GDS; its whole run passed its first items and was stopped in drc (836 windows at about four a minute), and the other items ran apart (runs/backend.rst) | runs P6 and T8 |
+| Static IR drop 0.5% partition, 2.0% top | partition 1.50% (VSS) and 1.38% (VDD): missed, an estimate (register files' typical-only models); top: see runs/backend.rst | P6 sign-off run |
+| SLVT at most 28% per level | partition 5.1% of cell area, 7.7% of cells; top not measured | layout report on P6's final database |
+| Rate switch in netlist simulation, no pulse under 444 ps | RTL: ten switches per port pass; partition 0's placed netlist: ten switches pass at zero delay; on the final netlists the build was ended by the machine's memory, not completed | bench `+case=rate_switch`, doc/verification.rst |
 
 ## Using it
 
