@@ -50,6 +50,9 @@ T8     lro_top     detailed route     stopped       --          --        0     
 T8     lro_top     detailed route     1 pass        --          --        0         54,440  see record    428fb89
 T8     lro_top     final              -222.2 core   -15,745.3   -361.3    --        54,440  see record    d988f66
 T9     lro_top     clock tree         0.0 core      0           +9.7      --        --      see record    428fb89
+T9     lro_top     global route       -186.0 core   -7,765.5    -151.8    0         --      see record    35e4d53
+T10    lro_top     global placement   -52.9 core    -629.0      --        --        --      see record    35e4d53
+T10    lro_top     clock tree         -47.6 core    -96.7       +9.9      --        --      see record    35e4d53
 =====  ==========  =================  ============  ==========  ========  ========  ======  ============  =======
 
 ``pa`` is port_a and ``core`` the core clock; the other clocks of these runs

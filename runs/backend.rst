@@ -548,3 +548,192 @@ registers stand at 697 ps at SS instead of about 1,030, and the forwarded
 clocks' output paths miss by about 40 ps instead of 136. Its global route
 was stopped at its start to leave the machine's memory to T8's sign-off
 run; T9's routing is the next step for the top.
+
+T9's global route, without repair
+---------------------------------
+
+T9's global route (commit 35e4d53's scripts, four threads, beside the top's
+sign-off run) took 25 minutes and 6.5 GB and ended without overflow (M3 at
+23.2%, the top's routing layers at 15.1%). The top repaired nothing there,
+and it lost core setup and hold from its tree stage::
+
+    timing: core WNS -186.0 ps TNS -7765.5 ps, 258 failing endpoints
+    timing: mac0_clk WNS -46.8 ps TNS -46.8 ps, 1 failing endpoints
+    timing: port_a WNS 36.2 ps TNS 0.0 ps, 0 failing endpoints
+    timing: core hold WHS -100.3 ps, 1409 failing endpoints
+    timing: ring hold WHS -151.8 ps, 6 failing endpoints
+
+The worst core paths are read-data pins of a port stage's SRAM into the far
+lane's output word (``port_stage[6].u_stage.u_sram.u_macro/rd_out[104] ->
+unit[3].u_lane.out_data[104]``, four levels, -186.0 ps) and the ring's flush
+flags into the clock-gate enables of the ring's per-port entries (twelve
+levels, -110 ps). Both are long wires that the placement's estimate did not
+see. Since the incremental global router stopped with GRT-0228 when the top
+repaired on its global routes (run T7), a third way was tried in a working
+copy of flow/route.tcl: repair on the first routes' parasitics, legalize,
+and route every net again from the start. Its first trial on T9's tree
+database had repaired setup (463 buffers, 266 cells resized; RSZ-0062, not
+every endpoint) and found 2,196 hold endpoints when the kernel's
+out-of-memory killer ended it beside the sign-off run's drc. Its second
+trial is T10's below; the change was not kept.
+
+Top, run T10: placement on the final views
+------------------------------------------
+
+T10 places the top again from T8's floorplan (same synthesis and LEF), now
+timed on P6's final views (commit 35e4d53's scripts; 37 minutes and 6.3 GB
+on four threads). Core comes within 3 ps of its bound at placement, where
+T8 on the early views stood at -106.9 ps::
+
+    timing: core WNS -52.9 ps TNS -629.0 ps, 44 failing endpoints
+    timing: mac0_clk WNS 326.3 ps TNS 0.0 ps, 0 failing endpoints
+    timing: port_a WNS 315.6 ps TNS 0.0 ps, 0 failing endpoints
+
+The worst path is a payload mux's select register into its data slice
+(``u_pm0.source -> u_pm0.u_data_slice.u_main.value_q[482]``, eight levels):
+the scan flop (SDFHx1) drives an INVx1 that carries the select's fanout
+tree, 181 ps with a 228 ps slew, which placement's repair left unsized.
+The specification's bound at placement is -50 ps; T10 misses it by 2.9 ps.
+
+After T10's tree (31 minutes, 7.8 GB) and its repair the select path is no
+longer among the worst, hold is met, and what is left at core are the AXI
+ready inputs into the clock-gate enables of the write-data slices, at the
+inputs' budget::
+
+    cts: core after 4 delay buffers: free registers at 663.6 ps, gated at 652.7 ps
+    cts: core after 1 delay buffers: partitions' registers at 680.3 ps, top's at 675.0 ps
+    [INFO RSZ-0032] Inserted 9521 hold buffers.
+    timing: core WNS -47.6 ps TNS -96.7 ps, 5 failing endpoints
+    timing: mac0_clk WNS -42.5 ps TNS -42.5 ps, 1 failing endpoints
+    timing: port_a WNS 40.9 ps TNS 0.0 ps, 0 failing endpoints
+    timing: core hold WHS 9.9 ps, 0 failing endpoints
+    timing: ring hold WHS 10.6 ps, 0 failing endpoints
+
+(``hm_wready -> u_ring.u_data_slice.u_skid.u_gate.u_cell/ENA``, -47.6 ps,
+three levels.)
+
+T10's global route, with the repair tried there (commit 35e4d53's scripts
+and the working copy above, four threads, beside the sign-off run) ended
+its first routes in about 40 minutes without overflow (15.4% of the routing
+layers). Its setup repair on those routes took the worst path from
+-271.3 ps to -78.3 ps; the worst paths are asynchronous resets and the
+ready gated by them into the far partition, within the resets' 888.9 ps
+bound::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -271.271 |    -5943.1 |    -5313.3 |    157 | u_port7/ring_rst_n
+    final |      67 |     235 |       28 |      0 |     9 |    -0.0% |  -78.328 |    -3860.7 |     -611.0 |     15 | u_port7/up_ready
+    [INFO RSZ-0046] Found 1865 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -159.901 | -29946.418 | u_port0/ring_in_valid
+
+Its hold repair on the global routes' parasitics then ran 55 minutes on
+one thread without finishing its first iteration, and the run was stopped:
+hold at the top's global route (-159.9 ps, 1,865 endpoints) is to be
+repaired by an ECO stage on the routed database instead, which is not
+written yet. flow/route.tcl is unchanged.
+
+T8's whole sign-off run
+-----------------------
+
+``signoff run signoff/lro_top.toml -j 14 --record`` ran on T8's final
+database and GDS (commit 35e4d53's configuration) from 11:43, beside the
+runs above. Its items, with the time since its start::
+
+    OPEN  size         1 of 2 items passed, 83 s
+    PASS  design       14 of 14 items passed, 93 s
+    PASS  bench        16 of 16 items passed, 159 s
+    PASS  structure    7 of 7 items passed, 189 s
+    PASS  coverage     3 of 3 items passed, 361 s
+    PASS  equiv        6 of 6 items passed, 466 s
+    PASS  gatesim      18 of 18 items passed, 846 s
+    PASS  crossings    14 of 14 items passed, 1064 s
+    PASS  placement    4 of 4 items passed, 1143 s
+    PASS  mutants      2 of 2 items passed, 1213 s
+    PASS  rtl          6 of 6 items passed, 1374 s
+    PASS  grid         7 of 7 items passed, 2150 s
+    FAIL  power        7 of 8 items passed, 4099 s
+            fail pending/*: nothing fails under the pending row lro_top:power: remove the row
+    OPEN  lvs          5 of 7 items passed, 7478 s
+            fail shorts: 3263 shorts: scan_in[0] to u_regs.access_address[0], net39354 to scan_in[32], ...
+    FAIL  parasitics   3 of 4 items passed, 7918 s
+            fail pending/*: nothing fails under the pending row lro_top:parasitics: remove the row
+    OPEN  electrical   0 of 19 items passed, 7920 s
+            fail slew/func_fast/SS: 1550 pins over; worst wire39386/A 2.045 ns (at most 0.32)
+    FAIL  corners      14 of 15 items passed, 7924 s
+            fail pending/*: nothing fails under the pending row lro_top:corners: remove the row
+    OPEN  slack        36 of 54 items passed, 7928 s
+            fail setup/func_fast/SS: -0.64434 ns (at least 0), port_rst_n[7] to u_port7/up_ready; 308 of 89066 endpoints miss
+            fail hold/func_fast/SS: -0.36128 ns (at least 0), u_port7/up_data[230] to port_stage[7].u_stage.u_sram.u_macro/wd_in[230]; 2279 of 60570 endpoints miss
+            fail output_setup/func_slow/SS: -1.5764 ns (at least 0), u_port7/mac_tready to mac7_tready; 8 of 1701 endpoints miss
+            fail hold/func_slow/SS: -0.52811 ns (at least 0), mac7_tdata[87] to u_port7/mac_tdata[87]; 3823 of 60570 endpoints miss
+    OPEN  ir           1 of 2 items passed, 8436 s
+            fail drop/VSS: 2.1175 % (at most 2), 13.3 mV at wire38925 (193.806, 520.29)
+    PASS  macros       15 of 15 items passed, 8683 s
+    OPEN  drc          2 of 27 items passed, 10717 s
+            fail gds/wires: 62 wires, vias or pins of the database are missing from the GDS
+            fail rule/M3.S.6: 11422 ..., rule/M2.S.6: 2140, rule/M4.AUX.3: 954, rule/M4.S.1: 700, rule/M4.S.2: 634, ...
+
+The run cannot end in SIGNOFF OPEN: power, parasitics and corners pass,
+and the pending rows written for them while they were not judged (the
+last landing's "not judged yet" rows) now fail as stale. Those rows are
+removed in this landing, and every other row of the top now carries the
+run's figure. Its drc ran its 836 windows on fourteen cores from about 13:29 to 14:42,
+about eleven a minute (four a minute on eight cores in the last session).
+
+The worst setup path is an asynchronous reset: port_rst_n[7] reaches
+u_port7's up_ready gate through a chain of wire buffers, one of which
+(``wire39386``, a BUFx16f) drives 83.9 fF and takes 0.98 ns, against the
+resets' 888.9 ps bound; the same wire is the worst slew (2.045 ns). Hold
+in func_fast is T8's balance to the early views (see above); in func_slow
+the MAC inputs of port 7 miss hold by 528 ps, since the top is timed with
+the partition's func_fast views in every mode (lro_top_mode_views). In
+scan_shift, setup meets (+5.156 ns at SS) and hold misses by 699.3 ps at
+SS, from u_regs.request into u_regs.u_request_sync.first, a crossing that
+the functional modes do not time (hold.rpt of the run's scan_shift
+sessions).
+
+After its drc the run was in its timing audits, one mode at a time on one
+thread: scan_shift's ran from 14:08 to 15:53, and func_slow's was under way
+when the run was stopped at 16:34, 4 h 51 min after its start, to land.
+Clocks, sdc, constrained, exceptions and routing were not judged (one tile
+of the routing check had reported 17,201 markers), the run has no verdict,
+and runs/signoff.csv has no row of the top. At this pace its three audits
+alone take over five hours.
+
+Flat timing in func_slow and scan_shift
+---------------------------------------
+
+The other four sessions of ``make flat-timing`` (``scripts/flat_timing.tcl``
+on P6's and T8's final netlists and SPEFs, propagated clocks) were run one
+at a time beside the sign-off run, with the make target's settings, 12 to
+14 minutes and 7.6 to 8.3 GB each. In func_slow the core and ring figures
+equal func_fast's (the same T8 balance), port_b passes setup and hold, and
+its tree misses the insertion and skew targets at SS::
+
+    FAIL flat.func_slow.SS.core.setup.wns -860.9 0
+    FAIL flat.func_slow.SS.core.hold.wns -449.1 0
+    FAIL flat.func_slow.SS.ring.setup.wns -470.5 0
+    PASS flat.func_slow.SS.port_b.setup.wns 581.7 0
+    PASS flat.func_slow.SS.port_b.hold.wns 17.3 0
+    FAIL flat.func_slow.SS.port_b.u_port0.insertion 767.8 595.0
+    FAIL flat.func_slow.SS.port_b.u_port0.skew 167.0 80.0
+    PASS flat.func_slow.SS.port_b.u_port0.mux_output_pulse 750.1 444.0
+    FAIL flat.func_slow.FF.core.hold.wns -288.9 0
+    PASS flat.func_slow.FF.port_b.hold.wns 2.2 0
+    FAIL flat.func_slow.FF.port_b.u_port0.skew 100.8 80.0
+
+In scan_shift setup meets and hold does not; the scan clock reaches the
+registers of both levels through the partitions' and the top's scan muxes
+with 1,373 ps of spread at SS, since no tree balances the scan clock across
+the levels (T8 balanced core alone)::
+
+    PASS flat.scan_shift.SS.scan.setup.wns 3665.9 0
+    FAIL flat.scan_shift.SS.scan.hold.wns -779.2 0
+    INFO flat.scan_shift.SS.scan.hold.failing_endpoints 827
+    FAIL flat.scan_shift.SS.scan.insertion 2212.8 595.0
+    INFO flat.scan_shift.SS.scan.skew 1373.0
+    FAIL flat.scan_shift.FF.scan.hold.wns -423.4 0
+    FAIL flat.scan_shift.FF.scan.insertion 1287.8 595.0
+
+With these, every mode of flat timing has been run at SS and FF once, on
+T8 and P6 (func_fast in the last session); the make target has not been
+run whole in one go.

@@ -194,29 +194,57 @@ def file_list(design, netlist, top, bind, clk_sel=None):
     return files
 
 
-def build_bench(files, design, objects, threads, jobs):
-    command = ["verilator", "--binary", "--timing", "--timescale", design["bench"]["timescale"],
+# Verilator joins its C++ files into as many units as build jobs by default; with
+# eight partition netlists one unit took over 16.5 GB to compile, so the files are
+# joined into more, smaller units (--groups). Verilation (over an hour with eight
+# partition netlists) and the C++ compile are separate steps: a compile that was
+# stopped resumes from the units already compiled, as long as the verilated
+# sources match the inputs (verilated.sha256).
+def build_bench(files, design, objects, threads, jobs, groups):
+    options = ["--main", "--exe", "--timing", "--timescale", design["bench"]["timescale"],
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
                "-Wno-TIMESCALEMOD", "-Wno-SPECIFYIGN", "--x-initial", "unique", "--x-assign",
-               "unique", "--threads", str(threads), "-j", str(jobs), "--top-module",
-               design["bench"]["top"], "--Mdir", objects, "-o", "bench"] + files
-    digest = hashlib.sha256(" ".join(command).encode())
+               "unique", "--threads", str(threads), "--output-groups", str(groups),
+               "--top-module", design["bench"]["top"], "--Mdir", objects, "-o", "bench"]
+    digest = hashlib.sha256(" ".join(options).encode())
     for name in files:
         with open(name, "rb") as channel:
             digest.update(channel.read())
+    digest = digest.hexdigest()
     stamp = os.path.join(objects, "inputs.sha256")
+    verilated = os.path.join(objects, "verilated.sha256")
+    makefile = os.path.join(objects, "V" + design["bench"]["top"] + ".mk")
     binary = os.path.join(objects, "bench")
-    if os.path.exists(binary) and os.path.exists(stamp):
-        with open(stamp) as channel:
-            if channel.read() == digest.hexdigest():
-                return 0.0
+
+    def matches(path):
+        if not os.path.exists(path):
+            return False
+        with open(path) as channel:
+            return channel.read() == digest
+
+    if os.path.exists(binary) and matches(stamp):
+        return 0.0
     started = time.time()
-    with open(objects + ".build.log", "w") as log:
-        result = subprocess.run(command, cwd=PROJECT, stdout=log, stderr=subprocess.STDOUT)
+    resume = os.path.exists(makefile) and matches(verilated)
+    with open(objects + ".build.log", "a" if resume else "w") as log:
+        if not resume:
+            if os.path.exists(verilated):
+                os.remove(verilated)
+            result = subprocess.run(["verilator", "-j", str(jobs)] + options + files, cwd=PROJECT,
+                                    stdout=log, stderr=subprocess.STDOUT)
+            if result.returncode != 0 or not os.path.exists(makefile):
+                raise CheckError(f"verilation failed, see {objects}.build.log")
+            with open(verilated, "w") as channel:
+                channel.write(digest)
+        else:
+            log.write("\nresuming the C++ compile of the verilated sources\n")
+            log.flush()
+        result = subprocess.run(["make", "-C", objects, "-f", os.path.basename(makefile),
+                                 "-j", str(jobs)], stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0 or not os.path.exists(binary):
-        raise CheckError(f"verilator build failed, see {objects}.build.log")
+        raise CheckError(f"the C++ compile failed, see {objects}.build.log")
     with open(stamp, "w") as channel:
-        channel.write(digest.hexdigest())
+        channel.write(digest)
     return time.time() - started
 
 
@@ -295,6 +323,7 @@ def main():
                         help="partitions taken from the netlist, the others from RTL")
     parser.add_argument("--threads", type=int, default=4, help="simulation threads")
     parser.add_argument("--jobs", type=int, default=4, help="build jobs")
+    parser.add_argument("--groups", type=int, default=64, help="C++ compile units")
     parser.add_argument("--timeout", type=int, default=7200)
     parser.add_argument("plusargs", nargs="*", help="more plusargs for the run, such as +seed=2")
     arguments = parser.parse_args()
@@ -325,7 +354,8 @@ def main():
         clk_sel = write_bad_clk_sel(build) if arguments.bad and arguments.rtl else None
         files = file_list(design, netlist, top, bind, clk_sel)
         objects = os.path.join(build, "obj")
-        seconds = build_bench(files, design, objects, arguments.threads, arguments.jobs)
+        seconds = build_bench(files, design, objects, arguments.threads, arguments.jobs,
+                              arguments.groups)
         if seconds:
             print(f"verilator build: {seconds:.0f} s")
         work = os.path.join(build, "work")

@@ -6,7 +6,7 @@ Starfruit-LRO is the large receive offload engine of a storage-target DPU, in AS
 
 The partition's placement is in runs/pictures/lro_port_place.png; the final layouts of run P6 and run T8, drawn from their GDS with the routing metals alone (make final-pictures), are runs/pictures/lro_port_final.png and runs/pictures/lro_top_final.png.
 
-The design is **not signed off**. The RTL is frozen at commit 3f0b617 (see the specification, RTL freeze), with outlines of 43.2 um by 344.0 um for the partition and 432.0 um by 946.1 um for the top (L of 307,603 um2). Both levels now have a routed database, a final database with SPEF and a GDS, all dirty. The partition (run P6) meets every clock up to global route; its detailed route, bounded to two passes because it does not converge in a session, leaves 7,160 violations, and its whole sign-off run is SIGNOFF OPEN with 20 items passed and routing, ir, drc, lvs, slack, clocks and electrical open (runs/signoff.csv). The top (run T8) was placed and balanced on early views of the placed partition, whose clock tree they overestimated by about 260 ps; its one-pass detailed route leaves 54,440 violations, and on the final views it misses core setup by 222.2 ps and hold by 361.3 ps; its whole sign-off run passed design, bench, structure, coverage, equiv, gatesim and mutants and was stopped in drc (836 windows at about four a minute), and of the items run apart rtl, grid, placement, macros and crossings passed by this landing, the rest not yet judged. Its tree built again on the final views (run T9) meets core with 9.7 ps of hold; routing T9 is the next step. runs/backend.rst gives the records, and every open item stands in signoff/pending.
+The design is **not signed off**. The RTL is frozen at commit 3f0b617 (see the specification, RTL freeze), with outlines of 43.2 um by 344.0 um for the partition and 432.0 um by 946.1 um for the top (L of 307,603 um2). Both levels have a routed database, a final database with SPEF and a GDS, all dirty. The partition (run P6) meets every clock up to global route; its detailed route, bounded to two passes because it does not converge in a session, leaves 7,160 violations, and its whole sign-off run is SIGNOFF OPEN with 20 items passed and routing, ir, drc, lvs, slack, clocks and electrical open (runs/signoff.csv). The top (run T8) was placed and balanced on early views of the placed partition, whose clock tree they overestimated by about 260 ps; its one-pass detailed route leaves 54,440 violations. Its whole sign-off run of this landing passed design, bench, structure, coverage, equiv, gatesim, crossings, placement, mutants, rtl, grid and macros; size (the cell count, listed), lvs, electrical, slack, ir and drc are open with their figures (setup -644.3 ps on an asynchronous reset's wire, hold -699.3 ps in scan_shift, 3,263 shorts, VSS drop 2.12%); power, parasitics and corners passed but failed as stale pending rows written before they were judged, so that run cannot end better than SIGNOFF FAIL, and those rows are gone now. That run was stopped 4 h 51 min after its start, in its timing audits (one at a time on one thread, 1 h 45 min for scan_shift's), so clocks, sdc, constrained, exceptions and routing are not judged and it has no verdict; at that pace its three audits alone take over five hours. The top placed again on the partition's final views (run T10) misses core by 52.9 ps at placement and 47.6 ps after its tree, with hold met; its routing is the next step, and its hold after global route needs an ECO stage that is not written yet. runs/backend.rst gives the records, and every open item stands in signoff/pending.
 
 ## Targets and results
 
@@ -23,14 +23,14 @@ Figures are from the runs named, on the commits named in runs/. Figures that res
 | Top cells (specification 18,000; locked 36,000, at most 54,000) | 84,226 in the flow's synthesis: over, listed open | `make top-synth`, run T7 |
 | port_a WNS at placement, SS, at least -44 ps | -7.2 ps in `lro_port` (run P6; +44.4 ps in P4, -66.5 ps in P5) | runs P4 to P6 |
 | port_b WNS at placement, at least -78 ps | +617.8 ps in `lro_port` | run P6 |
-| core WNS at placement, at least -50 ps | +149.1 ps in `lro_port`; +20.7 ps in `lro_top` on P4's views, -106.9 ps on P6's early views | runs P6, T7 and T8 |
+| core WNS at placement, at least -50 ps | +149.1 ps in `lro_port`; +20.7 ps in `lro_top` on P4's views, -106.9 ps on P6's early views, -52.9 ps on P6's final views (missed by 2.9 ps; -47.6 ps after its tree) | runs P6, T7, T8 and T10 |
 | Utilization 52%, channels at most 12 um | partition 51.6% at floorplan; top 52.2% of the L | runs P4 and T7 |
-| Insertion delay at most 595 ps | partition core 407.4 ps and ring 210.7 ps pass; port_a 617.9 ps, port_b 615.6 ps, scan 682.1 ps: missed; top core about 1,030 ps at SS on T8 (balanced to early views), 697 ps on T9's tree (final views): missed | clock report on P6's final database with SPEF; runs T8 and T9 tree stages |
+| Insertion delay at most 595 ps | partition core 407.4 ps and ring 210.7 ps pass; port_a 617.9 ps, port_b 615.6 ps, scan 682.1 ps: missed; top core about 1,030 ps at SS on T8 (balanced to early views), 697 ps on T9's tree and 675 ps on T10's (final views); scan across both levels 2,212.8 ps with 1,373 ps of spread (flat timing, scan_shift, SS): missed | clock report on P6's final database with SPEF; runs T8 and T9 tree stages |
 | Skew at most 80 ps per port tree, 100 ps over core | port tree 167.0 ps, core 137.8 ps: missed | same run |
 | Shortest port_a pulse at least 444 ps (finding R10) | 436.5 ps at the mux output at SS, 405.3 ps at the registers: missed (444.2 ps at the mux output at FF) | dcd on P6's final database with SPEF |
-| Global route without overflow | partition 0 (run P6, also at 0.1 on M3 and M5); top 0, M6 at 11% (run T8; T7 alike) | runs/backend.rst |
-| Detailed route, GDS and a whole `signoff run` on each level | partition: routed (two bounded passes, 7,160 violations), GDS, whole run SIGNOFF OPEN with 20 items passed (runs/signoff.csv, commit 9e4f83e); top: routed (one bounded pass, 54,440 violations), GDS; its whole run passed its first items and was stopped in drc (836 windows at about four a minute), and the other items ran apart (runs/backend.rst) | runs P6 and T8 |
-| Static IR drop 0.5% partition, 2.0% top | partition 1.50% (VSS) and 1.38% (VDD): missed, an estimate (register files' typical-only models); top: see runs/backend.rst | P6 sign-off run |
+| Global route without overflow | partition 0 (run P6, also at 0.1 on M3 and M5); top 0, M6 at 11% (run T8; T7, T9 and T10 alike) | runs/backend.rst |
+| Detailed route, GDS and a whole `signoff run` on each level | partition: routed (two bounded passes, 7,160 violations), GDS, whole run SIGNOFF OPEN with 20 items passed (runs/signoff.csv, commit 9e4f83e); top: routed (one bounded pass, 54,440 violations), GDS; its whole run judged 22 items (13 passed; size, lvs, electrical, slack, ir and drc open; power, parasitics and corners passed under stale pending rows) and was stopped in its timing audits with no verdict | runs P6 and T8, runs/backend.rst |
+| Static IR drop 0.5% partition, 2.0% top | partition 1.50% (VSS) and 1.38% (VDD): missed, an estimate (register files' typical-only models); top 2.12% (VSS, 13.3 mV): missed, an estimate | P6 and T8 sign-off runs |
 | SLVT at most 28% per level | partition 5.1% of cell area, 7.7% of cells; top not measured | layout report on P6's final database |
 | Rate switch in netlist simulation, no pulse under 444 ps | RTL: ten switches per port pass; partition 0's placed netlist: ten switches pass at zero delay; on the final netlists the build was ended by the machine's memory, not completed | bench `+case=rate_switch`, doc/verification.rst |
 
