@@ -658,9 +658,13 @@ the partition had a final netlist. The placement changed between them.
      - 33 min build, 177 s run for 2.8 us
 
 With all eight partitions from the netlist the model runs at about 14 ns of
-simulated time a second, so the full case would take about 40 minutes. That
-run has not been repeated with the 50 ps delay, so seven partitions have
-passed the rate switch only as RTL.
+simulated time a second, so the full case would take about 40 minutes. On
+run P6's final partition netlist, with the 50 ps delay, in all eight
+instances, the build took 75 minutes of verilation, and its C++ (in 128
+units, ``--groups``) twice ran out of the machine's memory beside other
+runs before it was resumed and finished; the simulation then ran 1 h 45 min
+on one thread without reaching the end of the case, and was stopped. So
+seven partitions have passed the rate switch only as RTL.
 
 Known limits
 ------------

@@ -737,3 +737,22 @@ the levels (T8 balanced core alone)::
 With these, every mode of flat timing has been run at SS and FF once, on
 T8 and P6 (func_fast in the last session); the make target has not been
 run whole in one go.
+
+T10's global route
+------------------
+
+T10's global route with the committed flow/route.tcl (no repair at the
+top; 24 minutes and 6.5 GB on four threads, after the sign-off run was
+stopped) ended without overflow (15.4%)::
+
+    timing: core WNS -173.6 ps TNS -5779.3 ps, 175 failing endpoints
+    timing: mac0_clk WNS -46.4 ps TNS -46.4 ps, 1 failing endpoints
+    timing: port_a WNS 36.5 ps TNS 0.0 ps, 0 failing endpoints
+    timing: core hold WHS -61.9 ps, 1168 failing endpoints
+    timing: ring hold WHS -159.9 ps, 10 failing endpoints
+
+As in T9, the worst core paths are port 6's stage SRAM read data into
+lane unit 3's output word (-173.6 ps, six levels) and unit 3's port
+select into the same word (-169.3 ps), wires that cross from the SRAM row
+to the far lane; then port 5's partition output into its stage SRAM
+address (-154.6 ps, 18 levels).

@@ -32,7 +32,7 @@ Figures are from the runs named, on the commits named in runs/. Figures that res
 | Detailed route, GDS and a whole `signoff run` on each level | partition: routed (two bounded passes, 7,160 violations), GDS, whole run SIGNOFF OPEN with 20 items passed (runs/signoff.csv, commit 9e4f83e); top: routed (one bounded pass, 54,440 violations), GDS; its whole run judged 22 items (13 passed; size, lvs, electrical, slack, ir and drc open; power, parasitics and corners passed under stale pending rows) and was stopped in its timing audits with no verdict | runs P6 and T8, runs/backend.rst |
 | Static IR drop 0.5% partition, 2.0% top | partition 1.50% (VSS) and 1.38% (VDD): missed, an estimate (register files' typical-only models); top 2.12% (VSS, 13.3 mV): missed, an estimate | P6 and T8 sign-off runs |
 | SLVT at most 28% per level | partition 5.1% of cell area, 7.7% of cells; top not measured | layout report on P6's final database |
-| Rate switch in netlist simulation, no pulse under 444 ps | RTL: ten switches per port pass; partition 0's placed netlist: ten switches pass at zero delay; on the final netlists the build was ended by the machine's memory, not completed | bench `+case=rate_switch`, doc/verification.rst |
+| Rate switch in netlist simulation, no pulse under 444 ps | RTL: ten switches per port pass; partition 0's placed netlist: ten switches pass at zero delay; on the final netlists in all eight instances the build was completed, and the simulation had not reached its end after 1 h 45 min: not completed | bench `+case=rate_switch`, doc/verification.rst |
 
 ## Using it
 
