@@ -34,6 +34,31 @@ estimate_parasitics -placement
 # electrical repair
 # Slew, capacitance and fanout, with buffers on long wires.
 repair_design
+
+# timing repair
+# Setup at SS on the placement's estimated wires, where a level's settings
+# ask for it. Run T10's top missed core by 2.9 ps at this stage through an
+# INVx1 that repair_design left as it was (it mends slew and load, not
+# delay): a scan flop's inverted output into a payload select that fans out
+# to 300 loads. Cells fixed by the floorplan keep their size, as in the
+# tree's stage.
+if {[info exists place_repair_timing] && $place_repair_timing} {
+    set block [ord::get_db_block]
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            lappend fixed [$inst getName]
+        }
+    }
+    if {[llength $fixed]} {
+        set_dont_touch [get_cells $fixed]
+    }
+    estimate_parasitics -placement
+    repair_timing -setup -verbose
+    if {[llength $fixed]} {
+        unset_dont_touch [get_cells $fixed]
+    }
+}
 global_connect
 
 # legal placement

@@ -14,6 +14,8 @@ set max_routing_layer M7
 
 # placement
 set place_density 0.62
+# Setup repair at placement (see flow/place.tcl).
+set place_repair_timing 1
 # Repair buffers on the nets that cross the partition band may land in its
 # channels, which hold no rows, up to half the band's 1,218 rows away.
 set max_displacement {500 1300}
