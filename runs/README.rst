@@ -54,6 +54,7 @@ T9     lro_top     global route       -186.0 core   -7,765.5    -151.8    0     
 T10    lro_top     global placement   -52.9 core    -629.0      --        --        --      see record    35e4d53
 T10    lro_top     clock tree         -47.6 core    -96.7       +9.9      --        --      see record    35e4d53
 T10    lro_top     global route       -173.6 core   -5,779.3    -159.9    0         --      see record    35e4d53
+T11    lro_top     global placement   +2.7 core     0           --        --        --      see record    06e61fa
 =====  ==========  =================  ============  ==========  ========  ========  ======  ============  =======
 
 ``pa`` is port_a and ``core`` the core clock; the other clocks of these runs

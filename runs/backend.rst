@@ -631,6 +631,44 @@ hold at the top's global route (-159.9 ps, 1,865 endpoints) is to be
 repaired by an ECO stage on the routed database instead, which is not
 written yet. flow/route.tcl is unchanged.
 
+Top, run T11: setup repair at placement
+---------------------------------------
+
+T10 missed core at placement by 2.9 ps through an INVx1 that placement's
+repair_design left unsized. Commit 06e61fa adds a setup repair at SS to the
+top's placement stage (``place_repair_timing`` in its settings; cells fixed
+by the floorplan keep their size). T11 places the top from T8's floorplan
+on P6's final views with it (43 minutes and 6.3 GB on four threads, beside
+the sign-off run below). The repair found 52 endpoints at -54.6 ps and
+ended with all of them met, for 31 cells resized (9 up, 22 to a faster Vt),
+3 buffers removed and 1 added; the timing after legal placement::
+
+    [INFO RSZ-0094] Found 52 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 31 instances: 9 up, 0 up match, 0 down, 22 VT
+    timing: core WNS 2.7 ps TNS 0.0 ps, 0 failing endpoints
+    timing: ring WNS 3699.0 ps TNS 0.0 ps, 0 failing endpoints
+    timing: mac0_clk WNS 326.3 ps TNS 0.0 ps, 0 failing endpoints
+    timing: port_a WNS 315.6 ps TNS 0.0 ps, 0 failing endpoints
+
+The worst core path is still the payload mux's select into its data slice
+(``u_pm1.source -> u_pm1.u_data_slice.u_main.value_q[49]``), now through
+an SLVT inverter at 49.5 ps. Every clock of the top meets the
+specification's bound at placement (core at least -50 ps).
+
+T8's final stage, run again
+---------------------------
+
+Commit 5eb08f8 keeps the final database lean: the extracted network (the
+SPEF holds it), the global routes' guides and congestion map, the router's
+access points and its markers are dropped before the database is written,
+and fill takes DECAPx10 first, as the platform's own list does. T8's final
+stage was run again on its unchanged routed database (about 20 minutes on eight
+threads), and its GDS merged again. Its timing report is the same line for
+line (core -222.2 ps, hold -361.3 ps); the database went from 507 MB to
+301 MB, with 469,739 fill cells in place of 646,818. Sign-off sizes the
+memory of each of its runs by the database, and at 507 MB it had run the
+top's timing sessions one at a time.
+
 T8's whole sign-off run
 -----------------------
 
