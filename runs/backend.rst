@@ -655,6 +655,37 @@ The worst core path is still the payload mux's select into its data slice
 an SLVT inverter at 49.5 ps. Every clock of the top meets the
 specification's bound at placement (core at least -50 ps).
 
+T11's tree and global route (committed flow/cts.tcl and flow/route.tcl,
+eight threads; the first tree stage was ended by the out-of-memory killer
+beside the sign-off run and was run again alone: 31 minutes, 7.8 GB) give
+the same tree stage figures as T10 to the last digit (core -47.6 ps, hold
++9.9 ps, 9,521 hold buffers), since the 31 cells that placement's repair
+touched are not on the paths that the tree stage's repair leaves. The
+global route (28 minutes, 6.5 GB) ends without overflow (15.4%), with
+setup and hold worse than T10's::
+
+    timing: core WNS -248.9 ps TNS -6500.1 ps, 188 failing endpoints
+    timing: mac0_clk WNS -46.4 ps TNS -46.4 ps, 1 failing endpoints
+    timing: port_a WNS 36.5 ps TNS 0.0 ps, 0 failing endpoints
+    timing: core hold WHS -188.3 ps, 1278 failing endpoints
+    timing: ring hold WHS -159.9 ps, 10 failing endpoints
+
+The two worst core paths end in lane unit 3's output word and end on a
+long wire that the placement's buffers no longer cover on its global
+route: port 6's stage SRAM read data (-248.9 ps; a BUFx3 drives 55 fF, and
+the flop's D pin sees a 976 ps slew and 326 ps of wire) and unit 3's port
+select (-203.0 ps; a BUFx3 drives 56 fF into the next buffer, 351 ps).
+Both slews break the 320 ps limit, which a repair on the global routes
+would mend; the top runs none there (GRT-0228, see top_hold). A
+report_checks session on T11's tree database with placement parasitics
+(a one-off, not a committed script) shows the stage SRAM's clock at
+992 ps against 654 ps at the lane flop: the SRAM's clock driver hangs on
+a leaf (``clkbuf_leaf_398``, 12 loads, 35 fF, 151 ps) of the register
+nearest to it, and the wire to the driver adds 125 ps. That 330 ps of
+late clock costs the SRAM's read paths and helps its write paths (port
+5's address into its stage SRAM was T10's third worst at -154.6 ps), so
+moving it alone trades one for the other.
+
 T8's final stage, run again
 ---------------------------
 
@@ -736,6 +767,43 @@ Clocks, sdc, constrained, exceptions and routing were not judged (one tile
 of the routing check had reported 17,201 markers), the run has no verdict,
 and runs/signoff.csv has no row of the top. At this pace its three audits
 alone take over five hours.
+
+T8's second whole sign-off run
+------------------------------
+
+``signoff run signoff/lro_top.toml -j 12 --record`` ran again on T8's lean
+final database and its new GDS (commit 5eb08f8's configuration and pending
+rows) from 19:05, beside T11's placement and tree and the rate-switch
+netlist run. At 301 MB the database let sign-off run two or three of its
+timing sessions side by side, and the items that the first run judged in
+7,928 s came in 2,752 s::
+
+    PASS  placement    4 of 4 items passed, 357 s
+    PASS  gatesim      18 of 18 items passed, 1104 s
+    PASS  mutants      2 of 2 items passed, 1925 s
+    PASS  grid         7 of 7 items passed, 1969 s
+    PASS  crossings    14 of 14 items passed, 2445 s
+    PASS  power        7 of 7 items passed, 2555 s
+    PASS  macros       15 of 15 items passed, 2576 s
+    PASS  parasitics   3 of 3 items passed, 2716 s
+    OPEN  electrical   0 of 19 items passed, 2721 s
+    PASS  corners      14 of 14 items passed, 2748 s
+    OPEN  slack        36 of 54 items passed, 2752 s
+    PASS  rtl          6 of 6 items passed, 3561 s
+
+(and lock, design, bench, structure, coverage and equiv passed, size open,
+as before). Power, parasitics and corners now pass with no stale row; the
+slack and electrical figures equal the first run's. At 20:11, with its drc
+windows started, its func_fast audit under way and its routing check
+waiting, the kernel's out-of-memory killer ended sign-off's own process at
+43.0 GB of resident memory, after it had ended T11's tree stage (6.7 GB) and
+the rate-switch run. Sign-off estimates its own process at 60 bytes for
+each byte of the database (18 GB here); at the first run it had been seen
+at about 19 GB. Ir, drc, lvs, routing, clocks, sdc, constrained and
+exceptions were not judged, and the run has no verdict. Its routing check
+reads the wires back and runs the router's checker in strips of the die,
+one session each; in the first run, one strip had taken three minutes and
+the check had not ended after three and a half hours.
 
 Flat timing in func_slow and scan_shift
 ---------------------------------------

@@ -23,7 +23,7 @@ Figures are from the runs named, on the commits named in runs/. Figures that res
 | Top cells (specification 18,000; locked 36,000, at most 54,000) | 84,226 in the flow's synthesis: over, listed open | `make top-synth`, run T7 |
 | port_a WNS at placement, SS, at least -44 ps | -7.2 ps in `lro_port` (run P6; +44.4 ps in P4, -66.5 ps in P5) | runs P4 to P6 |
 | port_b WNS at placement, at least -78 ps | +617.8 ps in `lro_port` | run P6 |
-| core WNS at placement, at least -50 ps | +149.1 ps in `lro_port`; +20.7 ps in `lro_top` on P4's views, -106.9 ps on P6's early views, -52.9 ps on P6's final views (missed by 2.9 ps; -47.6 ps after its tree) | runs P6, T7, T8 and T10 |
+| core WNS at placement, at least -50 ps | +149.1 ps in `lro_port`; +2.7 ps in `lro_top` on P6's final views with setup repair at placement (-52.9 ps without it; +20.7 ps on P4's views, -106.9 ps on P6's early views) | runs P6, T7, T8, T10 and T11 |
 | Utilization 52%, channels at most 12 um | partition 51.6% at floorplan; top 52.2% of the L | runs P4 and T7 |
 | Insertion delay at most 595 ps | partition core 407.4 ps and ring 210.7 ps pass; port_a 617.9 ps, port_b 615.6 ps, scan 682.1 ps: missed; top core about 1,030 ps at SS on T8 (balanced to early views), 697 ps on T9's tree and 675 ps on T10's (final views); scan across both levels 2,212.8 ps with 1,373 ps of spread (flat timing, scan_shift, SS): missed | clock report on P6's final database with SPEF; runs T8 and T9 tree stages |
 | Skew at most 80 ps per port tree, 100 ps over core | port tree 167.0 ps, core 137.8 ps: missed | same run |
