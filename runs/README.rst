@@ -57,6 +57,7 @@ T10    lro_top     global route       -173.6 core   -5,779.3    -159.9    0     
 T11    lro_top     global placement   +2.7 core     0           --        --        --      see record    06e61fa
 T11    lro_top     clock tree         -47.6 core    -96.7       +9.9      --        --      see record    06e61fa
 T11    lro_top     global route       -248.9 core   -6,500.1    -188.3    0         --      see record    06e61fa
+T11    lro_top     detailed route     --            --          --        --        52,753  see record    06e61fa
 =====  ==========  =================  ============  ==========  ========  ========  ======  ============  =======
 
 ``pa`` is port_a and ``core`` the core clock; the other clocks of these runs

@@ -686,6 +686,19 @@ late clock costs the SRAM's read paths and helps its write paths (port
 5's address into its stage SRAM was T10's third worst at -154.6 ps), so
 moving it alone trades one for the other.
 
+T11's detailed route (committed flow/detail.tcl, one bounded pass with the
+global route's guides from the database, as T8) ran alone on eight
+threads in 2 h 12 min with a peak of 32.7 GB, and leaves 52,753 violations
+(T8: 54,440), no antenna violation::
+
+    [INFO DRT-0199]   Number of violations = 52753.
+    [INFO DRT-0267] cpu time = 14:41:26, elapsed time = 01:59:05, memory = 29311.18 (MB), peak = 31962.18 (MB)
+
+Its markers (route_drc.rpt) are again mostly shorts (8,754), metal
+spacing (6,415) and end-of-line rules, with each of the report's first two
+kinds capped at 10,000. T11's final stage was started after it; its
+result is not recorded here.
+
 T8's final stage, run again
 ---------------------------
 
