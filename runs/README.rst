@@ -58,6 +58,7 @@ T11    lro_top     global placement   +2.7 core     0           --        --    
 T11    lro_top     clock tree         -47.6 core    -96.7       +9.9      --        --      see record    06e61fa
 T11    lro_top     global route       -248.9 core   -6,500.1    -188.3    0         --      see record    06e61fa
 T11    lro_top     detailed route     --            --          --        --        52,753  see record    06e61fa
+T11    lro_top     final (SPEF)       -185.0 core   -17,895.2   -220.1    --        52,753  see record    06e61fa
 =====  ==========  =================  ============  ==========  ========  ========  ======  ============  =======
 
 ``pa`` is port_a and ``core`` the core clock; the other clocks of these runs

@@ -696,8 +696,17 @@ threads in 2 h 12 min with a peak of 32.7 GB, and leaves 52,753 violations
 
 Its markers (route_drc.rpt) are again mostly shorts (8,754), metal
 spacing (6,415) and end-of-line rules, with each of the report's first two
-kinds capped at 10,000. T11's final stage was started after it; its
-result is not recorded here.
+kinds capped at 10,000. T11's final stage (committed flow/finish.tcl, 22
+minutes on twelve threads) extracts its parasitics and times it on them::
+
+    timing: core WNS -185.0 ps TNS -17895.2 ps, 405 failing endpoints
+    timing: mac0_clk WNS -29.7 ps TNS -29.7 ps, 1 failing endpoints
+    timing: port_a WNS 52.6 ps TNS 0.0 ps, 0 failing endpoints
+    timing: core hold WHS -220.1 ps, 1399 failing endpoints
+    timing: ring hold WHS -96.4 ps, 4 failing endpoints
+
+against T8's final -222.2 ps and -361.3 ps. Its GDS was not made before
+this landing, and no sign-off run has judged it.
 
 T8's final stage, run again
 ---------------------------
