@@ -6,7 +6,7 @@ Starfruit-LRO is the large receive offload engine of a storage-target DPU, in AS
 
 The partition's placement is in runs/pictures/lro_port_place.png; the final layouts of run P6 and run T8, drawn from their GDS with the routing metals alone (make final-pictures), are runs/pictures/lro_port_final.png and runs/pictures/lro_top_final.png.
 
-The design is **not signed off**. The RTL is frozen at commit 3f0b617 (see the specification, RTL freeze), with outlines of 43.2 um by 344.0 um for the partition and 432.0 um by 946.1 um for the top (L of 307,603 um2). Both levels have a routed database, a final database with SPEF and a GDS, all dirty. The partition (run P6) meets every clock up to global route; its detailed route, bounded to two passes because it does not converge in a session, leaves 7,160 violations, and its whole sign-off run is SIGNOFF OPEN with 20 items passed and routing, ir, drc, lvs, slack, clocks and electrical open (runs/signoff.csv). The top (run T8) was placed and balanced on early views of the placed partition, whose clock tree they overestimated by about 260 ps; its one-pass detailed route leaves 54,440 violations. No whole sign-off run of the top has reached a verdict. Two runs on T8's final database together passed lock, design, bench, structure, coverage, equiv, gatesim, crossings, placement, mutants, rtl, grid, macros, power, parasitics and corners; size (the cell count, listed), lvs, electrical, slack, ir and drc are open with their figures (setup -644.3 ps on an asynchronous reset's wire, hold -699.3 ps in scan_shift, 3,263 shorts, VSS drop 2.12%). The first was stopped after 4 h 51 min with its routing check and timing audits unfinished; the second, on the final database made lean (507 MB to 301 MB, so that sign-off ran its timing sessions side by side), judged its timing items in 46 minutes, and was then ended by the kernel's out-of-memory killer when sign-off's own process reached 43 GB of the machine's 47 (pending row lro_top_signoff_run). Clocks, sdc, constrained, exceptions and routing are not judged on a final database (sdc, constrained and exceptions pass in the early run). The top placed again on the partition's final views, with a setup repair at placement (run T11), meets every clock at placement (core +2.7 ps); after its tree core misses by 47.6 ps with hold met, and on its global routes by 248.9 ps (hold -188.3 ps), on long wires that no repair covers after global route; its one-pass detailed route leaves 52,753 violations. runs/backend.rst gives the records, and every open item stands in signoff/pending.
+The design is **not signed off**. The RTL is frozen at commit 3f0b617 (see the specification, RTL freeze), with outlines of 43.2 um by 344.0 um for the partition and 432.0 um by 946.1 um for the top (L of 307,603 um2). Both levels have a routed database, a final database with SPEF and a GDS, all dirty. The partition (run P6) meets every clock up to global route; its detailed route, bounded to two passes because it does not converge in a session, leaves 7,160 violations, and its whole sign-off run is SIGNOFF OPEN with 20 items passed and routing, ir, drc, lvs, slack, clocks and electrical open (runs/signoff.csv). The top (run T8) was placed and balanced on early views of the placed partition, whose clock tree they overestimated by about 260 ps; its one-pass detailed route leaves 54,440 violations. No whole sign-off run of the top has reached a verdict. Two runs on T8's final database together passed lock, design, bench, structure, coverage, equiv, gatesim, crossings, placement, mutants, rtl, grid, macros, power, parasitics and corners; size (the cell count, listed), lvs, electrical, slack, ir and drc are open with their figures (setup -644.3 ps on an asynchronous reset's wire, hold -699.3 ps in scan_shift, 3,263 shorts, VSS drop 2.12%). The first was stopped after 4 h 51 min with its routing check and timing audits unfinished; the second, on the final database made lean (507 MB to 301 MB, so that sign-off ran its timing sessions side by side), judged its timing items in 46 minutes, and was then ended by the kernel's out-of-memory killer when sign-off's own process reached 43 GB of the machine's 47 (pending row lro_top_signoff_run). Clocks, sdc, constrained, exceptions and routing are not judged on a final database (sdc, constrained and exceptions pass in the early run). The top placed again on the partition's final views, with a setup repair at placement (run T11), meets every clock at placement (core +2.7 ps); after its tree core misses by 47.6 ps with hold met, and on its global routes by 248.9 ps (hold -188.3 ps), on long wires that no repair covers after global route; its one-pass detailed route leaves 52,753 violations, and its final database misses core by 185.0 ps and hold by 220.1 ps (T8's: 222.2 ps and 361.3 ps); it has no GDS and no sign-off run yet. runs/backend.rst gives the records, and every open item stands in signoff/pending.
 
 ## Targets and results
 
