@@ -149,9 +149,12 @@ Limits, errors and mode changes
        duty-cycle distortion is measured at SS and FF from the first
        placement.
      - ``+case=rate_switch`` on RTL and netlists: the MAC model's pulse check
-       (no ``mac<p>_clk`` pulse under 443.5 ps) and period check. The
-       duty-cycle measurement on the placed partition and top (a clock_duty
-       script under the project's own checks) is planned.
+       (no ``mac<p>_clk`` pulse under 443.5 ps) and period check; the
+       rate-switch run on run P6's final netlist in all eight partitions
+       (cells without delay) passes with no pulse under 444 ps. The
+       duty-cycle script (``make dcd``) on P6's final database with its
+       SPEF measures 436.5 ps at the mux output at SS: missed, listed
+       open (duty_cycle_distortion).
      - open
    * - R11
      - Flow index 100 with ``FLOWS`` = 64 reads entry 36, releases flow 36's

@@ -662,9 +662,31 @@ simulated time a second, so the full case would take about 40 minutes. On
 run P6's final partition netlist, with the 50 ps delay, in all eight
 instances, the build took 75 minutes of verilation, and its C++ (in 128
 units, ``--groups``) twice ran out of the machine's memory beside other
-runs before it was resumed and finished; the simulation then ran 1 h 45 min
-on one thread without reaching the end of the case, and was stopped. So
-seven partitions have passed the rate switch only as RTL.
+runs before it was resumed and finished. A first simulation was stopped
+after 1 h 45 min on one thread; the next, alone with a time-out of 21,000 s,
+ran the whole case in 10,870 s and passed (``--timeout 21000``, log
+``rate_switch_traffic.log`` in its build folder):
+
+======  ========  ============  ==============  =====  =============  ============  ==============  ============
+Port    Switches  With traffic  Within segment  Beats  Shortest high  Shortest low  Shortest clk    Longest stop
+======  ========  ============  ==============  =====  =============  ============  ==============  ============
+0       10        10            3               6347   444 ps         445 ps        444 ps          4467 ps
+1       10        10            4               6825   444 ps         445 ps        444 ps          4846 ps
+2       10        10            8               6673   444 ps         445 ps        444 ps          4562 ps
+3       10        10            3               6608   444 ps         445 ps        444 ps          4993 ps
+4       10        10            4               6477   444 ps         445 ps        444 ps          4488 ps
+5       10        10            2               6790   444 ps         445 ps        444 ps          4670 ps
+6       10        10            4               6547   444 ps         445 ps        444 ps          4583 ps
+7       10        10            4               6277   444 ps         445 ps        444 ps          5050 ps
+======  ========  ============  ==============  =====  =============  ============  ==============  ============
+
+The netlist had 49,691 cells and 10,860 delayed register outputs; the
+monitors watched the port mux output and the scan mux output (``clk_port``)
+of every partition, and the bench printed BENCH PASS, so no payload byte
+was lost or misplaced. The cells have no delay in this run: the figures
+show that the glitch-free mux never cuts a pulse, while the pulses that
+gate delays shorten are the duty-cycle script's figures (436.5 ps at the
+mux output at SS, listed open).
 
 Known limits
 ------------

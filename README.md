@@ -32,7 +32,7 @@ Figures are from the runs named, on the commits named in runs/. Figures that res
 | Detailed route, GDS and a whole `signoff run` on each level | partition: routed (two bounded passes, 7,160 violations), GDS, whole run SIGNOFF OPEN with 20 items passed (runs/signoff.csv, commit 9e4f83e); top: routed (one bounded pass, 54,440 violations), GDS; no whole run has reached a verdict: two runs judged 22 items (16 passed; size, lvs, electrical, slack, ir and drc open), one stopped after 4 h 51 min, one ended by the out-of-memory killer at 43 GB (lro_top_signoff_run) | runs P6 and T8, runs/backend.rst |
 | Static IR drop 0.5% partition, 2.0% top | partition 1.50% (VSS) and 1.38% (VDD): missed, an estimate (register files' typical-only models); top 2.12% (VSS, 13.3 mV): missed, an estimate | P6 and T8 sign-off runs |
 | SLVT at most 28% per level | partition 5.1% of cell area, 7.7% of cells; top not measured | layout report on P6's final database |
-| Rate switch in netlist simulation, no pulse under 444 ps | RTL: ten switches per port pass; partition 0's placed netlist: ten switches pass at zero delay; on the final netlists in all eight instances the build was completed, and the simulation had not reached its end after 1 h 45 min: not completed | bench `+case=rate_switch`, doc/verification.rst |
+| Rate switch in netlist simulation, no pulse under 444 ps | ten switches per port under traffic on every port, shortest pulse 444 ps high and 445 ps low, no payload byte lost or misplaced (BENCH PASS), with run P6's final netlist in all eight partitions, cells without delay: pass | `make rate-switch-netlist`, 10,870 s, doc/verification.rst |
 
 ## Using it
 
