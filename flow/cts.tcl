@@ -106,7 +106,13 @@ foreach item $pin_fed {
 # macro clock pins on the register tree
 # Each pin joins the leaf of the nearest register behind the same gate or
 # scan mux as before, through a buffer of its own beside the pin, since a
-# macro's clock pin loads a leaf like a dozen registers.
+# macro's clock pin loads a leaf like a dozen registers. Where the settings
+# set macro_clock_tap to parent, the buffer takes the net one level up, that
+# of the leaf buffer's input. At the top's tree stage (placement parasitics,
+# M5 clock wires) the stage SRAMs stood 726 to 868 ps on the leaves (run
+# T11) and 694 to 848 ps one level up (run T12), against 653 to 665 ps for
+# the registers; the eastern four stay late either way, since no branch of
+# the free registers' tree reaches them.
 set sinks_of [dict create]
 foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
@@ -135,10 +141,17 @@ foreach item $macro_clocks {
     if {$best eq ""} {
         error "no register of tree $root for [[$term getInst] getName]"
     }
+    set tap [[$best findITerm CLK] getNet]
+    if {[info exists macro_clock_tap] && $macro_clock_tap eq "parent"} {
+        set leaf_driver [[$tap getFirstOutput] getInst]
+        if {[regexp {^BUF} [[$leaf_driver getMaster] getName]]} {
+            set tap [[$leaf_driver findITerm A] getNet]
+        }
+    }
     set driver [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cts_buffers end]] \
         [[$term getInst] getName]_[[$term getMTerm] getName]_driver]
     set net [odb::dbNet_create $block [$driver getName]_y]
-    [$driver findITerm A] connect [[$best findITerm CLK] getNet]
+    [$driver findITerm A] connect $tap
     [$driver findITerm Y] connect $net
     $term connect $net
     $driver setLocation [expr {[$box xMin] - [ord::microns_to_dbu 1.0]}] $y

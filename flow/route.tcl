@@ -12,7 +12,13 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # global route
-global_route -congestion_iterations 100 -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
+# global_route_args: the settings' further arguments (resistance-aware
+# layer assignment at the top, see its settings).
+set route_args {}
+if {[info exists global_route_args]} {
+    set route_args $global_route_args
+}
+global_route -congestion_iterations 100 -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose {*}$route_args
 estimate_parasitics -global_routing
 
 # repair on global routes

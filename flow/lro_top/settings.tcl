@@ -32,9 +32,16 @@ set hold_margin 10
 # routing
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # The incremental global router stopped with GRT-0228 (an edge usage of
-# 65535) while repairing the top, so the top keeps the repair of the tree
-# stage and routes without another.
+# 65535) while repairing the top, in run T8 and again in run T12's setup
+# repair, so the top keeps the repair of the tree stage and routes without
+# another.
 set global_route_repair 0
+# The top's ports in the strip under the partitions reach the logic north
+# of the partition band through the channels between partitions or over
+# the partitions on M7. Run T11 routed the port resets' crossings on M3 for
+# 348 um (2 ns slews at the next buffer, setup -672 ps at sign-off), so the
+# 5% of nets with the worst slack get resistance-aware layer assignment.
+set global_route_args {-resistance_aware -critical_nets_percentage 5}
 
 # The free registers' tree of each clock, named by clock, root buffer and
 # register net, is delayed to the mean latency of the gated branches.
@@ -42,5 +49,8 @@ set balance_gated {core u_core_scan.u_out.u_cell_root clk_core_regs ring u_ring_
 # The top's register tree of the core clock, by its root buffer, is delayed
 # to the partitions' registers, behind their core_clk pins.
 set balance_partitions {core u_core_scan.u_out.u_cell_root core_clk}
+# The stage and header SRAMs take their clock one level above the nearest
+# register's leaf (see cts.tcl, macro clock pins).
+set macro_clock_tap parent
 # The MAC port buffers fixed in their strip keep their size in repair.
 set keep_fixed_cells 1
