@@ -59,6 +59,8 @@ T11    lro_top     clock tree         -47.6 core    -96.7       +9.9      --    
 T11    lro_top     global route       -248.9 core   -6,500.1    -188.3    0         --      see record    06e61fa
 T11    lro_top     detailed route     --            --          --        --        52,753  see record    06e61fa
 T11    lro_top     final (SPEF)       -185.0 core   -17,895.2   -220.1    --        52,753  see record    06e61fa
+T12    lro_top     clock tree         -49.0 core    -88.3       +9.1      --        --      see record    4e8833a
+T12    lro_top     global route       -26.8 core    -173.4      -7.5      0         --      see record    4e8833a
 =====  ==========  =================  ============  ==========  ========  ========  ======  ============  =======
 
 ``pa`` is port_a and ``core`` the core clock; the other clocks of these runs
