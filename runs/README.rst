@@ -11,59 +11,60 @@ register-file and SRAM models are estimates.
 Run table
 ---------
 
-=====  ==========  =================  ============  ==========  ========  ========  ======  ============  =======
-Run    Level       Stage reached      WNS (ps)      TNS (ps)    Hold      Overflow  DRC     Area (um2)    Commit
-=====  ==========  =================  ============  ==========  ========  ========  ======  ============  =======
-P1     lro_port    global placement   -54.3 pa      --          --        --        --      6,642         e740ddd
-P2     lro_port    global placement   -85.9 pa      -23,950     --        --        --      6,520         2e501cd
-P3     lro_port    global placement   +50.1 pa      0           --        --        --      6,751         8fe87e7
-P4     lro_port    global placement   +44.4 pa      0           --        --        --      6,751         150fba3
-P4     lro_port    clock tree         +13.7 pa      0           +5.0      --        --      see record    150fba3
-P4     lro_port    global route       -6.9 pa       -10.5       -14.6     0         --      see record    e2bcdfd
-P4     lro_port    detailed route     stopped       --          --        0         14,182  see record    e2bcdfd
-P5     lro_port    global placement   -66.5 pa      -598.4      --        --        --      6,751         8964726
-P5     lro_port    clock tree         +2.8 pa       0           +9.0      --        --      see record    8964726
-P5     lro_port    global route       -71.6 pa      -1,059.4    -6.4      0         --      see record    38e0426
-P5     lro_port    detailed route     stopped       --          --        0         36,519  see record    38e0426
-P6     lro_port    global placement   -7.2 pa       -7.2        --        --        --      6,751         b326fb7
-P6     lro_port    clock tree         +4.6 pa       0           --        --        --      see record    b326fb7
-P6     lro_port    global route       +0.1 core     0           -82.8     0         --      see record    b326fb7
-P6     lro_port    detailed route     stopped       --          --        0         6,543   see record    b326fb7
-P6     lro_port    detailed route     2 passes      --          --        0         7,160   see record    a5dc031
-P6     lro_port    final              -55.9 pa      -909.0      -79.6     --        7,160   see record    428fb89
-P6     lro_port    sign-off           -55.9 pa      -909.0      -129.0    --        25,997  7,873         428fb89
-T1     lro_top     global placement   -607.3 core   -522,946    --        --        --      see record    e740ddd
-T2     lro_top     global placement   -503.6 core   -414,695    --        --        --      see record    62349d5
-T3     lro_top     global placement   -244.6 core   -4,456      --        --        --      see record    dd905b5
-T4     lro_top     global placement   -246.7 core   -5,612      --        --        --      see record    d0d6ff6
-T5     lro_top     global placement   -193.3 core   --          --        --        --      see record    1378e10
-T6     lro_top     global placement   -178.6 core   -19,740     --        --        --      see record    b2ec204
-T7     lro_top     global placement   +20.7 core    0           --        --        --      see record    3f0b617
-T7     lro_top     clock tree         -83.0 core    -325.1      +7.9      --        --      see record    3f0b617
-T7     lro_top     global route       -227.0 core   -1,894.8    -179.2    0         --      see record    3f0b617
-T7     lro_top     detailed route     stopped       --          --        0         --      see record    3f0b617
-T8     lro_top     global placement   -106.9 core   -2,181.0    --        --        --      see record    29a00a4
-T8     lro_top     clock tree         -597.1 core   -127,507.8  -73.2     --        --      see record    29a00a4
-T8     lro_top     clock tree         -15.5 core    -50.2       +9.3      --        --      see record    3b1233b
-T8     lro_top     global route       -123.5 core   -5,017.1    -139.5    0         --      see record    3b1233b
-T8     lro_top     detailed route     stopped       --          --        0         --      see record    18f0986
-T8     lro_top     detailed route     1 pass        --          --        0         54,440  see record    428fb89
-T8     lro_top     final              -222.2 core   -15,745.3   -361.3    --        54,440  see record    d988f66
-T9     lro_top     clock tree         0.0 core      0           +9.7      --        --      see record    428fb89
-T9     lro_top     global route       -186.0 core   -7,765.5    -151.8    0         --      see record    35e4d53
-T10    lro_top     global placement   -52.9 core    -629.0      --        --        --      see record    35e4d53
-T10    lro_top     clock tree         -47.6 core    -96.7       +9.9      --        --      see record    35e4d53
-T10    lro_top     global route       -173.6 core   -5,779.3    -159.9    0         --      see record    35e4d53
-T11    lro_top     global placement   +2.7 core     0           --        --        --      see record    06e61fa
-T11    lro_top     clock tree         -47.6 core    -96.7       +9.9      --        --      see record    06e61fa
-T11    lro_top     global route       -248.9 core   -6,500.1    -188.3    0         --      see record    06e61fa
-T11    lro_top     detailed route     --            --          --        --        52,753  see record    06e61fa
-T11    lro_top     final (SPEF)       -185.0 core   -17,895.2   -220.1    --        52,753  see record    06e61fa
-T12    lro_top     clock tree         -49.0 core    -88.3       +9.1      --        --      see record    4e8833a
-T12    lro_top     global route       -26.8 core    -173.4      -7.5      0         --      see record    4e8833a
-=====  ==========  =================  ============  ==========  ========  ========  ======  ============  =======
+=====  ==========  =================  ============  ==========  ========  ========  =======  ============  =======
+Run    Level       Stage reached      WNS (ps)      TNS (ps)    Hold      Overflow  DRC      Area (um2)    Commit
+=====  ==========  =================  ============  ==========  ========  ========  =======  ============  =======
+P1     lro_port    global placement   -54.3 pa      --          --        --        --       6,642         e740ddd
+P2     lro_port    global placement   -85.9 pa      -23,950     --        --        --       6,520         2e501cd
+P3     lro_port    global placement   +50.1 pa      0           --        --        --       6,751         8fe87e7
+P4     lro_port    global placement   +44.4 pa      0           --        --        --       6,751         150fba3
+P4     lro_port    clock tree         +13.7 pa      0           +5.0      --        --       see record    150fba3
+P4     lro_port    global route       -6.9 pa       -10.5       -14.6     0         --       see record    e2bcdfd
+P4     lro_port    detailed route     stopped       --          --        0         14,182   see record    e2bcdfd
+P5     lro_port    global placement   -66.5 pa      -598.4      --        --        --       6,751         8964726
+P5     lro_port    clock tree         +2.8 pa       0           +9.0      --        --       see record    8964726
+P5     lro_port    global route       -71.6 pa      -1,059.4    -6.4      0         --       see record    38e0426
+P5     lro_port    detailed route     stopped       --          --        0         36,519   see record    38e0426
+P6     lro_port    global placement   -7.2 pa       -7.2        --        --        --       6,751         b326fb7
+P6     lro_port    clock tree         +4.6 pa       0           --        --        --       see record    b326fb7
+P6     lro_port    global route       +0.1 core     0           -82.8     0         --       see record    b326fb7
+P6     lro_port    detailed route     stopped       --          --        0         6,543    see record    b326fb7
+P6     lro_port    detailed route     2 passes      --          --        0         7,160    see record    a5dc031
+P6     lro_port    final              -55.9 pa      -909.0      -79.6     --        7,160    see record    428fb89
+P6     lro_port    sign-off           -55.9 pa      -909.0      -129.0    --        25,997   7,873         428fb89
+T1     lro_top     global placement   -607.3 core   -522,946    --        --        --       see record    e740ddd
+T2     lro_top     global placement   -503.6 core   -414,695    --        --        --       see record    62349d5
+T3     lro_top     global placement   -244.6 core   -4,456      --        --        --       see record    dd905b5
+T4     lro_top     global placement   -246.7 core   -5,612      --        --        --       see record    d0d6ff6
+T5     lro_top     global placement   -193.3 core   --          --        --        --       see record    1378e10
+T6     lro_top     global placement   -178.6 core   -19,740     --        --        --       see record    b2ec204
+T7     lro_top     global placement   +20.7 core    0           --        --        --       see record    3f0b617
+T7     lro_top     clock tree         -83.0 core    -325.1      +7.9      --        --       see record    3f0b617
+T7     lro_top     global route       -227.0 core   -1,894.8    -179.2    0         --       see record    3f0b617
+T7     lro_top     detailed route     stopped       --          --        0         --       see record    3f0b617
+T8     lro_top     global placement   -106.9 core   -2,181.0    --        --        --       see record    29a00a4
+T8     lro_top     clock tree         -597.1 core   -127,507.8  -73.2     --        --       see record    29a00a4
+T8     lro_top     clock tree         -15.5 core    -50.2       +9.3      --        --       see record    3b1233b
+T8     lro_top     global route       -123.5 core   -5,017.1    -139.5    0         --       see record    3b1233b
+T8     lro_top     detailed route     stopped       --          --        0         --       see record    18f0986
+T8     lro_top     detailed route     1 pass        --          --        0         54,440   see record    428fb89
+T8     lro_top     final              -222.2 core   -15,745.3   -361.3    --        54,440   see record    d988f66
+T9     lro_top     clock tree         0.0 core      0           +9.7      --        --       see record    428fb89
+T9     lro_top     global route       -186.0 core   -7,765.5    -151.8    0         --       see record    35e4d53
+T10    lro_top     global placement   -52.9 core    -629.0      --        --        --       see record    35e4d53
+T10    lro_top     clock tree         -47.6 core    -96.7       +9.9      --        --       see record    35e4d53
+T10    lro_top     global route       -173.6 core   -5,779.3    -159.9    0         --       see record    35e4d53
+T11    lro_top     global placement   +2.7 core     0           --        --        --       see record    06e61fa
+T11    lro_top     clock tree         -47.6 core    -96.7       +9.9      --        --       see record    06e61fa
+T11    lro_top     global route       -248.9 core   -6,500.1    -188.3    0         --       see record    06e61fa
+T11    lro_top     detailed route     --            --          --        --        52,753   see record    06e61fa
+T11    lro_top     final (SPEF)       -185.0 core   -17,895.2   -220.1    --        52,753   see record    06e61fa
+T11    lro_top     sign-off           -672.0 rst    -21,310     -533.7    --        123,169  19,538        06e61fa
+T12    lro_top     clock tree         -49.0 core    -88.3       +9.1      --        --       see record    4e8833a
+T12    lro_top     global route       -26.8 core    -173.4      -7.5      0         --       see record    4e8833a
+=====  ==========  =================  ============  ==========  ========  ========  =======  ============  =======
 
-``pa`` is port_a and ``core`` the core clock; the other clocks of these runs
+``pa`` is port_a, ``core`` the core clock and ``rst`` the resets' bound; the other clocks of these runs
 are in their records. Hold is the worst hold slack over all clocks. Overflow
 is the global route's total, and DRC the detailed router's violation count
 after its last finished pass.

@@ -14,3 +14,18 @@ lro_port,setup_slack_ns,-0.055897
 lro_port,synth_cells,41354
 lro_port,timed_endpoints,88436
 lro_port,wire_length_um,508132
+lro_top,bench_line_rate_pct,100
+lro_top,bench_line_rate_slow_pct,100
+lro_top,cell_area_um2,19538
+lro_top,core_area_um2,408473
+lro_top,die_area_um2,408707
+lro_top,excepted_endpoints,121406
+lro_top,exceptions,22
+lro_top,hold_slack_ns,-0.533674
+lro_top,max_delays_ns,11.8889
+lro_top,period_ns,0.8889
+lro_top,power_mw,506.426
+lro_top,setup_slack_ns,-1.58194
+lro_top,synth_cells,84125
+lro_top,timed_endpoints,240030
+lro_top,wire_length_um,2.19201e+06

@@ -6,7 +6,7 @@ Starfruit-LRO is the large receive offload engine of a storage-target DPU, in AS
 
 The partition's placement is in runs/pictures/lro_port_place.png; the final layouts of run P6 and run T8, drawn from their GDS with the routing metals alone (make final-pictures), are runs/pictures/lro_port_final.png and runs/pictures/lro_top_final.png.
 
-The design is **not signed off**. The RTL is frozen at commit 3f0b617 (see the specification, RTL freeze), with outlines of 43.2 um by 344.0 um for the partition and 432.0 um by 946.1 um for the top (L of 307,603 um2). Both levels have a routed database, a final database with SPEF and a GDS, all dirty. The partition (run P6) meets every clock up to global route; its detailed route, bounded to two passes because it does not converge in a session, leaves 7,160 violations, and its whole sign-off run is SIGNOFF OPEN with 20 items passed and routing, ir, drc, lvs, slack, clocks and electrical open (runs/signoff.csv). The top (run T8) was placed and balanced on early views of the placed partition, whose clock tree they overestimated by about 260 ps; its one-pass detailed route leaves 54,440 violations. No whole sign-off run of the top has reached a verdict. Two runs on T8's final database together passed lock, design, bench, structure, coverage, equiv, gatesim, crossings, placement, mutants, rtl, grid, macros, power, parasitics and corners; size (the cell count, listed), lvs, electrical, slack, ir and drc are open with their figures (setup -644.3 ps on an asynchronous reset's wire, hold -699.3 ps in scan_shift, 3,263 shorts, VSS drop 2.12%). The first was stopped after 4 h 51 min with its routing check and timing audits unfinished; the second, on the final database made lean (507 MB to 301 MB, so that sign-off ran its timing sessions side by side), judged its timing items in 46 minutes, and was then ended by the kernel's out-of-memory killer when sign-off's own process reached 43 GB of the machine's 47 (pending row lro_top_signoff_run). Clocks, sdc, constrained, exceptions and routing are not judged on a final database (sdc, constrained and exceptions pass in the early run). The top placed again on the partition's final views, with a setup repair at placement (run T11), meets every clock at placement (core +2.7 ps); after its tree core misses by 47.6 ps with hold met, and on its global routes by 248.9 ps (hold -188.3 ps), on long wires that no repair covers after global route; its one-pass detailed route leaves 52,753 violations, and its final database misses core by 185.0 ps and hold by 220.1 ps (T8's: 222.2 ps and 361.3 ps); it has no GDS and no sign-off run yet. runs/backend.rst gives the records, and every open item stands in signoff/pending.
+The design is **not signed off**. The RTL is frozen at commit 3f0b617 (see the specification, RTL freeze), with outlines of 43.2 um by 344.0 um for the partition and 432.0 um by 946.1 um for the top (L of 307,603 um2). Both levels have a routed database, a final database with SPEF and a GDS, all dirty, and a whole sign-off run with its verdict. The partition (run P6) meets every clock up to global route; its detailed route, bounded to two passes because it does not converge in a session, leaves 7,160 violations, and its whole run is SIGNOFF OPEN with 20 items passed and routing, ir, drc, lvs, slack, clocks and electrical open (runs/signoff.csv). The top's whole run on run T11 (placed on the partition's final views with a setup repair at placement; one-pass detailed route, 52,753 violations) took 4 h 8 min and ended SIGNOFF FAIL with 20 items passed: its one failure is the pending row lro_top:ir, which nothing failed under any more (the drop passes at 0.67%) and which is removed; size, routing (123,169 markers), drc (113,183), lvs (3,331 shorts), slack (setup -672.0 ps on a port reset that crosses the partition band on M3, hold -533.7 ps in func_slow), clocks (core port skew 95.2 ps) and electrical are open with their figures in signoff/pending. Run T12 takes the stage SRAMs' clocks one level above their leaf and routes the worst 5% of nets resistance-aware: on its global routes core misses by 26.8 ps and hold by 7.5 ps (T11: 248.9 ps and 188.3 ps), and the reset crossing meets with 108.4 ps; T12 is not yet routed in detail. The rate-switch test on the final partition netlists passes. runs/backend.rst gives the records, and every open item stands in signoff/pending.
 
 ## Targets and results
 
@@ -28,9 +28,9 @@ Figures are from the runs named, on the commits named in runs/. Figures that res
 | Insertion delay at most 595 ps | partition core 407.4 ps and ring 210.7 ps pass; port_a 617.9 ps, port_b 615.6 ps, scan 682.1 ps: missed; top core about 1,030 ps at SS on T8 (balanced to early views), 697 ps on T9's tree and 675 ps on T10's (final views); scan across both levels 2,212.8 ps with 1,373 ps of spread (flat timing, scan_shift, SS): missed | clock report on P6's final database with SPEF; runs T8 and T9 tree stages |
 | Skew at most 80 ps per port tree, 100 ps over core | port tree 167.0 ps, core 137.8 ps: missed | same run |
 | Shortest port_a pulse at least 444 ps (finding R10) | 436.5 ps at the mux output at SS, 405.3 ps at the registers: missed (444.2 ps at the mux output at FF) | dcd on P6's final database with SPEF |
-| Global route without overflow | partition 0 (run P6, also at 0.1 on M3 and M5); top 0, M6 at 11% (run T8; T7, T9 and T10 alike) | runs/backend.rst |
-| Detailed route, GDS and a whole `signoff run` on each level | partition: routed (two bounded passes, 7,160 violations), GDS, whole run SIGNOFF OPEN with 20 items passed (runs/signoff.csv, commit 9e4f83e); top: routed (one bounded pass, 54,440 violations), GDS; no whole run has reached a verdict: two runs judged 22 items (16 passed; size, lvs, electrical, slack, ir and drc open), one stopped after 4 h 51 min, one ended by the out-of-memory killer at 43 GB (lro_top_signoff_run) | runs P6 and T8, runs/backend.rst |
-| Static IR drop 0.5% partition, 2.0% top | partition 1.50% (VSS) and 1.38% (VDD): missed, an estimate (register files' typical-only models); top 2.12% (VSS, 13.3 mV): missed, an estimate | P6 and T8 sign-off runs |
+| Global route without overflow | partition 0 (run P6, also at 0.1 on M3 and M5); top 0 on every run (T12: M7 at 6.5% with resistance-aware layer assignment) | runs/backend.rst |
+| Detailed route, GDS and a whole `signoff run` on each level | partition: routed (two bounded passes, 7,160 violations), GDS, whole run SIGNOFF OPEN with 20 items passed (runs/signoff.csv, commit 9e4f83e); top: routed (one bounded pass, 52,753 violations on run T11), GDS, whole run on T11 SIGNOFF FAIL with 20 items passed, its one failure the stale pending row lro_top:ir (removed), and size, routing, drc, lvs, slack, clocks, electrical and levels open | runs P6 and T11, runs/backend.rst |
+| Static IR drop 0.5% partition, 2.0% top | partition 1.50% (VSS) and 1.38% (VDD): missed, an estimate (register files' typical-only models); top 0.67% (VDD, 4.19 mV) and 0.61% (VSS) on run T11: passes, an estimate (SRAMs' typical-only models) | P6 and T11 sign-off runs |
 | SLVT at most 28% per level | partition 5.1% of cell area, 7.7% of cells; top not measured | layout report on P6's final database |
 | Rate switch in netlist simulation, no pulse under 444 ps | ten switches per port under traffic on every port, shortest pulse 444 ps high and 445 ps low, no payload byte lost or misplaced (BENCH PASS), with run P6's final netlist in all eight partitions, cells without delay: pass | `make rate-switch-netlist`, 10,870 s, doc/verification.rst |
 
