@@ -237,6 +237,24 @@ runs in Verilator, which has two states only, so the X check at the top
 rests on the pattern check alone, which fails if any start state reaches a
 ``scan_out``.
 
+``--check-log`` compares the ``sim.log`` that a stopped run left in the
+build folder as far as it goes, without simulating again, and prints
+INCOMPLETE with the number of shifts and pattern bits compared (or FAIL);
+it never passes. On a copy of that log with one bit of ``scan_out[4]``
+flipped in cycle 3000 it prints::
+
+    scan_out[4] shows 0 in cycle 3000, expected 1 (bit 288 of scan_in[4] after 2712 flops)
+    FAIL scan-sim lro_top: 1 chains wrong in the first 7076 of 14107 shifts of the log, 135820 pattern bits compared over 36 chains
+
+The top's run on run T11's final netlist, with run P6's final partition
+netlist in all eight instances, was made in Icarus and stopped after four
+hours at 7,076 of its 14,107 shifts. Its log compares clean as far as it
+goes: every bit of the 32 partition chains' patterns that had reached
+``scan_out`` (about 4,360 a chain) and the first bits of the four top
+chains::
+
+    INCOMPLETE scan-sim lro_top: 0 chains wrong in the first 7076 of 14107 shifts of the log, 139895 pattern bits compared over 36 chains
+
 Four-state reset
 ~~~~~~~~~~~~~~~~
 

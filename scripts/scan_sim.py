@@ -160,6 +160,45 @@ def write_dut(path, module):
         handle.write(f"{module.name} dut (\n    " + ",\n    ".join(connections) + ");\n")
 
 
+# Compares the samples of scan_out in the log with the shifted patterns.
+# partial: a log that stops early (a stopped run) is compared as far as it
+# goes; the count of bits compared is returned with the faults.
+def check_samples(log, chains, patterns, longest, length, cycles, partial):
+    samples = {}
+    with open(log) as handle:
+        for line in handle:
+            match = re.match(r"S (\d+) ([01xzXZ]+)$", line.strip())
+            if match:
+                samples[int(match.group(1))] = match.group(2).lower()[::-1]
+    if not partial and len(samples) != cycles:
+        raise NetlistError(f"the simulation gave {len(samples)} of {cycles} samples, see {log}")
+    if partial and samples:
+        # a stopped run may have cut its last line short
+        width = len(samples[min(samples)])
+        samples = {cycle: bits for cycle, bits in samples.items() if len(bits) == width}
+    available = len(samples)
+    if partial and (not available or sorted(samples) != list(range(available))):
+        raise NetlistError(f"{log} has no unbroken run of samples from cycle 0")
+    faults = []
+    compared = 0
+    for start, chain in sorted(chains.items(), key=lambda item: int(item[0][8:-1])):
+        source = int(start[8:-1])
+        sink = int(chain.end[9:-1])
+        for cycle in range(longest, min(cycles, available)):
+            value = samples[cycle][sink]
+            if value in "xz":
+                faults.append(f"{chain.end} is {value} in cycle {cycle}, after the first flush")
+                break
+        for cycle in range(chain.flops, min(chain.flops + length, available)):
+            expected = patterns[cycle - chain.flops][source] ^ chain.parity
+            compared += 1
+            if samples[cycle][sink] != str(expected):
+                faults.append(f"{chain.end} shows {samples[cycle][sink]} in cycle {cycle}, expected {expected} "
+                              f"(bit {cycle - chain.flops} of {start} after {chain.flops} flops)")
+                break
+    return faults, (available, compared)
+
+
 def simulate(args, module, partition, chains, folder):
     longest = max(chain.flops for chain in chains.values())
     width = len(module.bits_of("scan_in"))
@@ -172,6 +211,11 @@ def simulate(args, module, partition, chains, folder):
     with open(pattern_file, "w") as handle:
         for row in patterns:
             handle.write("".join(str(bit) for bit in reversed(row)) + "\n")
+
+    if args.check_log:
+        faults, (available, compared) = check_samples(os.path.join(folder, "sim.log"), chains, patterns, longest,
+                                                      length, cycles, partial=True)
+        return faults, available, compared, cycles
 
     pins = set()
     if partition:
@@ -216,30 +260,7 @@ def simulate(args, module, partition, chains, folder):
                 raise NetlistError(f"{command[0]} exited with {result.returncode}, see {log}")
     seconds = time.time() - started
 
-    samples = {}
-    with open(log) as handle:
-        for line in handle:
-            match = re.match(r"S (\d+) ([01xzXZ]+)$", line.strip())
-            if match:
-                samples[int(match.group(1))] = match.group(2).lower()[::-1]
-    if len(samples) != cycles:
-        raise NetlistError(f"the simulation gave {len(samples)} of {cycles} samples, see {log}")
-
-    faults = []
-    for start, chain in sorted(chains.items(), key=lambda item: int(item[0][8:-1])):
-        source = int(start[8:-1])
-        sink = int(chain.end[9:-1])
-        for cycle in range(longest, cycles):
-            value = samples[cycle][sink]
-            if value in "xz":
-                faults.append(f"{chain.end} is {value} in cycle {cycle}, after the first flush")
-                break
-        for cycle in range(chain.flops, chain.flops + length):
-            expected = patterns[cycle - chain.flops][source] ^ chain.parity
-            if samples[cycle][sink] != str(expected):
-                faults.append(f"{chain.end} shows {samples[cycle][sink]} in cycle {cycle}, expected {expected} "
-                              f"(bit {cycle - chain.flops} of {start} after {chain.flops} flops)")
-                break
+    faults, _ = check_samples(log, chains, patterns, longest, length, cycles, partial=False)
     return faults, seconds, cycles
 
 
@@ -259,6 +280,9 @@ def main():
     parser.add_argument("--delay", type=float, default=0.05)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--trace-only", action="store_true")
+    # Compare the log of an earlier run in the build folder as far as it
+    # goes, without simulating: a stopped run's partial result, never a pass.
+    parser.add_argument("--check-log", action="store_true")
     args = parser.parse_args()
 
     print(f"{args.level}: netlist {args.netlist}" + (f", partitions from {args.partition_netlist}" if args.partition_netlist else ""))
@@ -305,6 +329,14 @@ def main():
             print(f"TRACED scan-sim {args.level}: {len(chains)} chains, not simulated")
             return
         os.makedirs(args.build, exist_ok=True)
+        if args.check_log:
+            faults, available, compared, cycles = simulate(args, module, partition, chains, args.build)
+            for fault in faults[:40]:
+                print(f"  {fault}")
+            verdict = "FAIL" if faults else "INCOMPLETE"
+            print(f"{verdict} scan-sim {args.level}: {len(faults)} chains wrong in the first {available} of "
+                  f"{cycles} shifts of the log, {compared} pattern bits compared over {len(chains)} chains")
+            sys.exit(1)
         faults, seconds, cycles = simulate(args, module, partition, chains, args.build)
     except NetlistError as error:
         print(f"FAIL scan-sim {args.level}: {error}")
