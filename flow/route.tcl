@@ -22,11 +22,15 @@ global_route -congestion_iterations 100 -congestion_report_file $::env(STAGE_DIR
 estimate_parasitics -global_routing
 
 # repair on global routes
-if {$global_route_repair} {
+# global_route_repair: 0 none, 1 design rules, setup and hold, design the
+# design rules alone (slew and capacitance on the routes' parasitics).
+if {$global_route_repair ne "0"} {
     global_route -start_incremental
     repair_design
-    repair_timing -setup -repair_tns 100 -setup_margin 0
-    repair_timing -hold -hold_margin $hold_margin
+    if {$global_route_repair ne "design"} {
+        repair_timing -setup -repair_tns 100 -setup_margin 0
+        repair_timing -hold -hold_margin $hold_margin
+    }
     detailed_placement -max_displacement $max_displacement
     global_connect
     global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt

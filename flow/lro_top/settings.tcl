@@ -32,10 +32,10 @@ set hold_margin 10
 # routing
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # The incremental global router stopped with GRT-0228 (an edge usage of
-# 65535) while repairing the top, in run T8 and again in run T12's setup
-# repair, so the top keeps the repair of the tree stage and routes without
-# another.
-set global_route_repair 0
+# 65535) in the top's setup repair, in run T8 and again in run T12, so the
+# top repairs design rules alone on its global routes (run T12r) and keeps
+# the timing repair of the tree stage.
+set global_route_repair design
 # The top's ports in the strip under the partitions reach the logic north
 # of the partition band through the channels between partitions or over
 # the partitions on M7. Run T11 routed the port resets' crossings on M3 for
