@@ -62,6 +62,7 @@ T11    lro_top     final (SPEF)       -185.0 core   -17,895.2   -220.1    --    
 T11    lro_top     sign-off           -672.0 rst    -21,310     -533.7    --        123,169  19,538        06e61fa
 T12    lro_top     clock tree         -49.0 core    -88.3       +9.1      --        --       see record    4e8833a
 T12    lro_top     global route       -26.8 core    -173.4      -7.5      0         --       see record    4e8833a
+T12r   lro_top     global route       -26.8 core    -169.3      -7.5      0         --       see record    31f0aef
 =====  ==========  =================  ============  ==========  ========  ========  =======  ============  =======
 
 ``pa`` is port_a, ``core`` the core clock and ``rst`` the resets' bound; the other clocks of these runs
