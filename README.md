@@ -6,7 +6,7 @@ Starfruit-LRO is the large receive offload engine of a storage-target DPU, in AS
 
 The partition's placement is in runs/pictures/lro_port_place.png; the final layouts of run P6 and run T11, drawn from their GDS with the routing metals alone (make final-pictures; the top's by its script, scripts/gds_picture.py, from run T11's GDS), are runs/pictures/lro_port_final.png and runs/pictures/lro_top_final.png.
 
-The design is **not signed off**. The RTL is frozen at commit 3f0b617 (see the specification, RTL freeze), with outlines of 43.2 um by 344.0 um for the partition and 432.0 um by 946.1 um for the top (L of 307,603 um2). Both levels have a routed database, a final database with SPEF and a GDS, all dirty, and a whole sign-off run with its verdict. The partition (run P6) meets every clock up to global route; its detailed route, bounded to two passes because it does not converge in a session, leaves 7,160 violations, and its whole run is SIGNOFF OPEN with 20 items passed and routing, ir, drc, lvs, slack, clocks and electrical open (runs/signoff.csv). The top's whole run on run T11 (placed on the partition's final views with a setup repair at placement; one-pass detailed route, 52,753 violations) took 4 h 8 min and ended SIGNOFF FAIL with 20 items passed: its one failure is the pending row lro_top:ir, which nothing failed under any more (the drop passes at 0.67%) and which is removed; size, routing (123,169 markers), drc (113,183), lvs (3,331 shorts), slack (setup -672.0 ps on a port reset that crosses the partition band on M3, hold -533.7 ps in func_slow), clocks (core port skew 95.2 ps) and electrical are open with their figures in signoff/pending. Run T12 takes the stage SRAMs' clocks one level above their leaf and routes the worst 5% of nets resistance-aware: on its global routes core misses by 26.8 ps and hold by 7.5 ps (T11: 248.9 ps and 188.3 ps), and the reset crossing meets with 108.4 ps; a repair of design rules on those routes (run T12r) leaves 53 pins over the slew limit (1,339 before). T12's detailed route was started this session; it has no final database yet. The rate-switch test on the final partition netlists passes. runs/backend.rst gives the records, and every open item stands in signoff/pending.
+The design is **not signed off**. The RTL is frozen at commit 3f0b617 (see the specification, RTL freeze), with outlines of 43.2 um by 344.0 um for the partition and 432.0 um by 946.1 um for the top (L of 307,603 um2). Both levels have a routed database, a final database with SPEF and a GDS, all dirty, and a whole sign-off run with its verdict. The partition (run P6) meets every clock up to global route; its detailed route, bounded to two passes because it does not converge in a session, leaves 7,160 violations, and its whole run is SIGNOFF OPEN with 20 items passed and routing, ir, drc, lvs, slack, clocks and electrical open (runs/signoff.csv). The top's whole run on run T11 (placed on the partition's final views with a setup repair at placement; one-pass detailed route, 52,753 violations) took 4 h 8 min and ended SIGNOFF FAIL with 20 items passed: its one failure is the pending row lro_top:ir, which nothing failed under any more (the drop passes at 0.67%) and which is removed; size, routing (123,169 markers), drc (113,183), lvs (3,331 shorts), slack (setup -672.0 ps on a port reset that crosses the partition band on M3, hold -533.7 ps in func_slow), clocks (core port skew 95.2 ps) and electrical are open with their figures in signoff/pending. Run T12 takes the stage SRAMs' clocks one level above their leaf and routes the worst 5% of nets resistance-aware: on its global routes core misses by 26.8 ps and hold by 7.5 ps (T11: 248.9 ps and 188.3 ps), and the reset crossing meets with 108.4 ps; a repair of design rules on those routes (run T12r) leaves 53 pins over the slew limit (1,339 before). T12's one-pass detailed route (eight threads, from 05:16) stood at 50% of its pass with 25,268 violations at 06:30 and ends with this landing; T12 has no routed database. The rate-switch test on the final partition netlists passes. runs/backend.rst gives the records, and every open item stands in signoff/pending.
 
 ## Targets and results
 
