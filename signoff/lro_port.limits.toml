@@ -3,7 +3,8 @@ kit = "asap7"
 cells = 52000
 
 [limits]
-ir_drop_pct = 0.5
+# the partition's share of the 2.5% static drop per rail; the top has the rest
+ir_drop_pct = 1.3
 
 [routing]
 top_layer = "M6"
@@ -41,3 +42,8 @@ name = "scan"
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# outline at 52% utilization of the cells and register files counted at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 15000.0

@@ -1,9 +1,11 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+# twice the cells counted at RTL freeze (84,125), the corrected estimate
+cells = 168000
 
 [limits]
-ir_drop_pct = 2.0
+# the top's share of the 2.5% static drop per rail; the partition has the rest
+ir_drop_pct = 1.2
 
 [routing]
 top_layer = "M7"
@@ -84,3 +86,8 @@ min = 100.0
 [[goal]]
 figure = "bench_line_rate_slow_pct"
 min = 100.0
+
+# bounding box of the L at 52% utilization, partitions, SRAMs and cells counted at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 412000.0
