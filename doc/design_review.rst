@@ -328,3 +328,108 @@ Second review
      - ``+case=review_a`` scenario timeouts on port 2: scoreboard header check
        for every segment before the timeout release. Scenario acks likewise.
      - in place
+
+Floorplan at four to one
+------------------------
+
+The partition was re-floorplanned from 43.2 um by 344.0 um (8.0:1) to
+60.48 um by 244.62 um (4.04:1), and the top's outline re-derived from it. The
+new floorplan section of the specification was reviewed against the
+implementation specification in the same way, before any run on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 24 28 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - The west pins were spread over the logic region under the SRAM row and
+       over the arm. The requirements put the masters, core clock and ring on
+       the arm's west edge, whose 354 um hold only 1,531 pins at the steps
+       first written (0.48 um on M4, 0.448 um on M6) against 1,771.
+     - serious
+     - All west pins stand on the arm (y 436.32 to 784.08 um), M4 and M6 at
+       0.384 um each, 1,810 places, spread evenly in bus order. The SRAM row
+       moved down beside the partitions, so the region south of the arm is
+       a logic region open to it.
+     - The top's floorplan check (pin sides: every pin that is not a MAC,
+       reset, scan chain end or port clock pin on the arm's west edge), run
+       T13's floorplan.
+     - in place
+   * - F2
+     - With the core clock at y 250 um, the farthest core register (the arm's
+       northeast corner) is 769 um away: about 510 ps on M7 and 855 ps with
+       the flow's clock wire estimate, against 595 ps of insertion.
+     - serious
+     - The core clock is the first pin at the arm's south end (y 436.3 um),
+       676 um from the farthest register. The hand-built trunk on M6 and M7,
+       with a written split of the 595 ps, is not built.
+     - ``make clock-report`` and ``make flat-timing`` on run T13.
+     - open
+   * - F3
+     - The scan clock enters the partition on its north edge, while the
+       port tree's scan mux stands in the clock select fence at the south
+       edge: 598 ps to partition 7's farthest port register, 628 ps with
+       the derate, against 595 ps.
+     - serious
+     - None yet; the scan insertion is measured on run P8 and the top's next
+       run before the mux moves.
+     - ``make clock-report`` on run P8 (scan insertion) and
+       ``make flat-timing`` in ``scan_shift``.
+     - open
+   * - F4
+     - The port tree's last scan-mux gate drives the tree root (about 10 fF)
+       while its partner drives about 1.4 fF. At SS a NAND2x1's rise and fall
+       differ by 13.6 ps at the root's load and 4.7 ps at the partner's, so
+       the pairs do not cancel and the low pulse of port_a is about 435 ps
+       against 444 ps.
+     - serious
+     - Equal loads on the two stages of each pair, with an inverter pair of
+       matched loads ahead of the root (finding R10). Not yet built.
+     - ``make dcd`` at SS and FF on the partition and the top.
+     - open
+   * - F5
+     - The top's port clock pins stand between partitions 3 and 4, 226.8 um
+       from partitions 0 and 7, so the top's distribution needs repeaters,
+       and a buffer's rise and fall differ by 1 to 2 ps against the 0.4 ps
+       that port_a's half period leaves.
+     - serious
+     - Identical inverter pairs with loads matched within 2 fF. Not yet
+       built.
+     - ``make dcd`` on the top, from each pin to each partition's mux output.
+     - open
+   * - F6
+     - ``mac<p>_clk`` passes a BUFx4 in the top's strip, whose rise and fall
+       differ by 4 to 8 ps at SS. The rate-switch test reads its pulses at
+       the MAC clock in a netlist simulation without delays, so it neither
+       sees that nor the mux output that the requirement names.
+     - moderate
+     - The pulse limit is measured by timing at the mux output (``make
+       dcd``); the simulation checks switches and payload. An annotated
+       simulation is not built.
+     - ``make dcd`` and ``make rate-switch-netlist``.
+     - open
+   * - F7
+     - Partition-to-partition ring pins each have a 45% budget, so two
+       partitions that each meet their budget leave 10.4 ns for a 9.7 ns
+       hop.
+     - minor
+     - None in the budgets: the hop is timed as built in the top's sign-off
+       with the partitions' views, and whole in flat timing.
+     - ``signoff run`` of ``lro_top`` (slack) and ``make flat-timing``.
+     - in place
+   * - F8
+     - Stated figures disagreed with the geometry: the channel under the
+       digest engine, the scan chain ends counted as four pins, and the SRAM
+       row's power density taken from the 432 um row.
+     - minor
+     - The text was corrected: the SRAM row now stands beside the
+       partitions, the chain ends are eight pins per partition, and the row
+       draws about 2.2 W/mm2.
+     - The specification's floorplan section.
+     - in place

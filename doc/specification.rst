@@ -693,7 +693,7 @@ skew                                      80 ps in each port tree, 100 ps over a
                                           core registers of top and partitions
 derates                                   5% early and late on cells and nets,
                                           10% on the typical-only macros
-static IR drop                            0.5% in the partition and 2.0% in the
+static IR drop                            1.3% in the partition and 1.2% in the
                                           top, 2.5% in all per rail, at SS with
                                           12, 8 and 4 mW per macro
 SLVT                                      at most 28% of the cells of each level
@@ -701,106 +701,131 @@ utilization                               52% in the partition and in the top
 channels                                  at most 12 um
 ========================================  ======================================
 
-The IR drop is shared out because the two levels' drops add. The payload SRAM
-row draws about 2.65 W/mm2, so the top takes the larger share and carries a
-dense upper mesh over the row.
+The IR drop is shared out because the two levels' drops add, from the measured
+drops (partition run P6 1.50%, top run T11 0.67%). The payload SRAM row draws
+about 2.65 W/mm2, so the top carries a dense upper mesh over the row.
 
 Floorplan
 ---------
 
-Outlines are re-derived from the counted cells at 52% before the floorplan is
-frozen, with every channel at most 12 um. The counted figures below come from
-the flow's synthesis and floorplan runs recorded in runs/ (partition run P4,
-top run T6), and they correct the estimates of the implementation
-specification (26,000 and 18,000 cells) and of the plan (35,000 for the top).
+Outlines are derived by the floorplan scripts from the counted cells at 52%,
+with every channel at most 12 um. The counted figures below come from the
+flow's synthesis and floorplan runs recorded in runs/ (partition runs P6 and
+P8, top run T11), and they correct the estimates of the implementation
+specification (26,000 and 18,000 cells): the top's estimate is 84,125 cells,
+the count at RTL freeze.
 
 =========================================  ==========================================
 Item                                       Value
 =========================================  ==========================================
 ``lro_port`` cells, counted                41,357 (``FLOWS`` = 64)
-``lro_port`` cell and macro area           6,946.9 um2 of cells after the scan swap,
-                                           702.2 um2 of register files
-``lro_port`` outline at 52%                43.2 um by 344.0 um (1,272 rows),
-                                           14,861 um2, 51.6% at floorplan
-``lro_top`` cells, counted                 84,226 (flow synthesis, lro_port as a
-                                           black box)
-``lro_top`` content                        159,838 um2 of cells, SRAMs and
-                                           partitions at 52%
-``lro_top`` outline at 52%                 432.0 um by 946.1 um, 408,715 um2 of
-                                           bounding box, L of 307,603 um2
-strip under the digest engine              2.40 um
+``lro_port`` cell and macro area           about 6,933 um2 of cells after the scan
+                                           swap, 702.2 um2 of register files
+``lro_port`` outline at 52%                60.48 um by 244.62 um (1,120 sites by
+                                           904 rows and two free rows), 14,795 um2,
+                                           4.04:1, 51.7% at floorplan (run P8)
+``lro_top`` cells, counted                 84,125 at RTL freeze (flow synthesis,
+                                           ``lro_port`` as a black box)
+``lro_top`` outline at 52%                 518.4 um by 786.24 um, 407,588 um2 of
+                                           bounding box (derived by
+                                           ``flow/lro_top/floorplan.tcl`` from the
+                                           content of run T11 and the partition of
+                                           run P8; the top's next run confirms it)
 =========================================  ==========================================
 
 The partition count is 1.6 times the estimate. ``FLOWS`` stays at its planned
 64, since a smaller value would cut function and saves few cells: the FIFO,
-the record queue and the pipeline registers dominate. The partition keeps the
-43.2 um width of the top's row, so it is 8.0 times as tall as wide rather than
-the specification's four; this stands as an open item. The top count is over
-the planned 36,000 because line rate needs six lower and six upper words of
-buffer in each lane and the measured queue depths in ``ring_wr``. The skid
-entries of the masters' register slices add about 1,600 flip-flops, and the
-lane buffers' head copies (one for each 64-bit slice) about 200.
+the record queue and the pipeline registers dominate. The top count is over the
+planned 36,000 because line rate needs six lower and six upper words of buffer
+in each lane and the measured queue depths in ``ring_wr``. The skid entries of
+the masters' register slices add about 1,600 flip-flops, and the lane buffers'
+head copies (one for each 64-bit slice) about 200.
 
 Partition
 ~~~~~~~~~
 
-The partition is planned at 43.2 um by 172.8 um (800 sites by 640 rows,
-7,465 um2), which puts its estimated cells, scan and three register files at
-52%. The width stays at 800 sites, the partition pitch of the top's row. The
-floorplan script sizes the height from the cells it counts, in steps of eight
-rows (2.16 um, the common grid of rows and M4 tracks), plus one free row at the
-top and bottom because follow-pin rails at the die edge lose their vias.
+The partition is 1,120 sites (60.48 um) wide, which at the counted content
+makes it about four times as tall as wide, as the implementation specification
+asks. Runs P1 to P7 kept 800 sites (43.2 um) for a 54 um pitch under 108 um
+SRAM units and stood at 8:1: global route fitted only with M3 and M5 at 95% of
+their tracks, the detailed route stalled near 6,500 violations and the port
+tree missed its skew and insertion targets. The floorplan script sizes the
+height from the cells it counts, in steps of eight rows (2.16 um, the common
+grid of rows and M4 tracks), plus one free row at the top and bottom because
+follow-pin rails at the die edge lose their vias.
 
-Data flows north. The MAC stream, ``port_rst_n`` and the port clock pins are on
-the south edge on M5, with the clock pins in the middle. The ``up_`` bus,
-``core_clk`` and ``core_rst_n`` are on the north edge on M5. ``ring_in_``, the
-ring clock and reset and the scan inputs are on the west edge, and
-``ring_out_`` and the scan outputs on the east edge, both on M4 at a quarter
-of the height, clear of the register files. The three register files are
-stacked at the north end of the east edge, 2 um below the last row, at a
-pitch of 28.08 um, which keeps every pin on an M4 track and the stack on the
-row grid, with their pins facing west to the context pipeline. The stack
-first stood at mid-height, where every wire between the partition's halves
-passed it and detailed routing did not converge; at the north end it stands
-beside the record queue, where the data flow ends.
+Data flows north. The MAC stream, ``port_rst_n``, the port clock pins (in the
+middle) and the four scan chain ends (``scan_in`` at the west end of the row,
+``scan_out`` at the east end, eight pins) are on the south edge on M5 at
+0.192 um, above
+the top's strip of port buffers. The ``up_`` bus, ``core_clk``,
+``core_rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_clk``, ``scan_mode`` and
+``scan_en`` are on the north edge on M5 at 0.192 um, with the clocks and
+controls between the bus halves: the partition band of the top has no rows, so
+the top's trees reach the partition's clock pins from the logic rows north of
+the band (runs P1 to P7 had the ring and scan clocks 134 and 141 um up the west
+edge, where no top driver could stand). ``ring_in_`` enters on the west edge
+and ``ring_out_`` leaves on the east edge on M4, at one height, so the ring
+passes straight across the 4.32 um channel to the next partition. The three
+register files are stacked at the north end of the east edge, 2 um below the
+last row, at a pitch of 28.08 um, which keeps every pin on an M4 track and the
+stack on the row grid, with their pins facing west to the context pipeline.
 No cell stands within 2 um of a register file, and no row segment beside them
 is shorter than 14 um, so every row has its taps. The clock select cells stand
 in their fence beside the port clock pins.
+
 The grid has rails on M1 and M2 and straps on M5 and M6 at 5.4 um, with M6 pins
-for the top's M7 straps. Signals use M1 to M6.
+for the top's M7 straps. Over the register files the M5 straps stand at
+1.35 um (run P6 dropped 1.50% there at 2.7 um, against the partition's 1.3%
+share). Signals use M1 to M6, with the stock share of tracks on every layer.
 
 Top
 ~~~
 
-The top's bounding box is 432.0 um by 518.4 um. The digest engine, placed
-earlier, takes x above 194.4 um and y above 285.1 um, the northeast 55% of the
-width over the upper 45% of the height, which leaves an L of 168,500 um2.
+The top's row holds the eight partitions at a pitch of the partition's width
+plus a 4.32 um channel (64.8 um), with half a channel to each die edge, and the
+four SRAM units each stand over a pair of partitions (129.6 um), so the width is
+518.4 um. The height gives the counted cells, SRAMs and partitions 52% of the
+L. The digest engine, placed earlier, takes x above 233.28 um and y above
+434.16 um, the northeast 55% of the width over the upper 45% of the height.
 
-The lower band holds, from south to north, a 5.4 um strip of MAC port buffers,
-the eight partitions at a 54.0 um pitch with 10.8 um channels, a 10.8 um
-channel, and the payload SRAM row. The row is four units of 108 um. In unit k,
-SRAM 2k (mirrored, pins east) and SRAM 2k+1 (pins west) face a 41.5 um logic
-region that stands over the channel between partitions 2k and 2k+1 and holds
-both ports' ``stage_wr`` and the lane's SRAM end. SRAMs of neighbouring units
-stand back to back, and the outer ones are flush with the die edge. Units 0
-and 1 lie under the arm, so their lanes go straight north. The lanes of units
-2 and 3 run west on M6 over the SRAM row and in the channel, about 540 wires,
-and turn north at the inner corner into the arm.
+The lower band holds, from south to north, a 5.376 um strip of port buffers
+(one under each MAC pin, port reset and partition scan chain end), the eight
+partitions (y 5.38 to 250.0 um, no rows), a 10.8 um channel with rows, the
+payload SRAM row (y 261.36 to 345.36 um) and a logic region of 88.8 um under
+the digest engine, open to the arm. Run T11 had the SRAM row under the digest
+engine and an 84.7 um region between it and the partitions, which its
+placement left almost empty (1 to 6% of cell area in 24 um bins) while the
+arm's logic stood at 40 to 60% and held 88% of its first detailed route pass's
+violations. The row is four units of 129.6 um. In unit k, SRAM 2k (mirrored,
+pins east) and SRAM 2k+1 (pins west) face a 63.1 um logic region that stands
+over the channel between partitions 2k and 2k+1 and holds both ports'
+``stage_wr`` and the lane's SRAM end. SRAMs of neighbouring units stand back to
+back, and the outer ones are flush with the die edge. Units 0 and 1 lie under
+the arm, so their lanes go straight north; the lanes of units 2 and 3 run west
+in the logic region above the SRAM row and turn north at the inner corner into
+the arm. The SRAM row draws about 2.2 W/mm2 at 12 mW per SRAM.
 
 The arm holds the payload masters and the ring at its west edge, the lane
-buffers, the two header SRAMs and ``ring_wr``. The MAC pins of port p lie on
-the south edge under partition p, and the port clock pins between partitions 3
-and 4. The arm's west edge carries the core, ring and scan clocks at its south
-end by the inner corner, then the ring, the test pins and the AXI masters;
-from there the partitions' clock pins and the arm's farthest registers are
-about equally far. The top routes on M1 to M7. The core trunk that crosses
-the inner corner is to be built by hand; the flow still leaves it to the tree
-builder, with a delay chain that brings the registers it clocks directly to
-the mean latency of those behind clock gates (an open item).
-
-As planned, 5.4 + 172.8 + 10.8 + 84.0 = 273.0 um of lower band leaves a
-12.12 um strip under the digest engine, above the 12 um channel limit, so the
-outline is re-derived from the counted cells.
+buffers, the two header SRAMs (stacked against the digest engine from its
+south edge, pins west) and ``ring_wr``. The MAC pins, the reset and the two
+ends of each of the four scan chains of port p lie on the south edge under
+partition p, and the port clock pins in the channel between partitions 3 and
+4. The arm's west edge (y 436.32 to 784.08 um) carries, from the south, the
+core, ring and scan clocks, their resets, the ring, the ends of the top's own
+four scan chains and the three AXI masters: 1,771 pins. M4 and M6 each take
+the widest step in whole tracks whose places on the arm hold them all
+(0.384 um on both, 1,810 places), and the pins are spread evenly over the
+places of both layers in y, so every bus stays in bit order. Run T11 put
+1,835 pins on its 425 um arm at 0.192 um, M4 and M6 by turns; the shorter arm
+of the wider outline leaves the same step on each layer, with the 64
+partition scan chain ends moved to the south edge. Its first pass's
+violations in the arm stood over the whole logic (x 18 to 168 um), fewer in
+the 12 um beside the pins than further in, so the cells beside the pins get
+no blockage of their own. The top routes on M1 to M7. The core trunk that
+crosses the inner corner is to be built by hand; the flow still leaves it to
+the tree builder, with a delay chain that brings the registers it clocks
+directly to the mean latency of those behind clock gates (an open item).
 
 RTL freeze
 ----------

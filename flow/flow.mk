@@ -75,7 +75,8 @@ $(PORT_DIR)/place.hash: $(PORT_DIR)/2_floorplan.odb FORCE
 	$(call flow_hash,$@,$(PORT_PLACE_INPUTS),)
 
 $(PORT_DIR)/3_place.odb: $(PORT_DIR)/place.hash
-	$(call flow_stage,$(PROJECT)/flow/place.tcl,place,LEVEL=lro_port)
+	$(call flow_stage,$(PROJECT)/flow/place.tcl,place_global,LEVEL=lro_port PLACE_PART=global)
+	$(call flow_stage,$(PROJECT)/flow/place.tcl,place,LEVEL=lro_port PLACE_PART=legal)
 	python3 $(PROJECT)/flow/path_units.py $(PORT_DIR)/timing_place_*.json > $(PORT_DIR)/paths_place.txt
 
 port-place: $(PORT_DIR)/3_place.odb
@@ -203,7 +204,8 @@ $(TOP_DIR)/place.hash: $(TOP_DIR)/2_floorplan.odb FORCE
 	$(call flow_hash,$@,$(TOP_PLACE_INPUTS),)
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.hash
-	$(call flow_stage,$(PROJECT)/flow/place.tcl,place,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR))
+	$(call flow_stage,$(PROJECT)/flow/place.tcl,place_global,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR) PLACE_PART=global)
+	$(call flow_stage,$(PROJECT)/flow/place.tcl,place,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR) PLACE_PART=legal)
 	python3 $(PROJECT)/flow/path_units.py $(TOP_DIR)/timing_place_*.json > $(TOP_DIR)/paths_place.txt
 
 top-place: $(TOP_DIR)/3_place.odb

@@ -3,12 +3,25 @@ source $::env(PROJECT)/flow/scan_swap.tcl
 set level $::env(LEVEL)
 source $project/flow/$level/settings.tcl
 
+# The stage runs in two sessions: global placement, saved as 3_1_gpl, and
+# then the scan stitch, repair and legalization from that database. In one
+# session, repair_design after the stitch stopped with signal 11 in
+# dbNetwork::findFlatDbNet (run P8), on the network that timing-driven
+# placement's trial repairs had left; read back from the database it runs.
+set part $::env(PLACE_PART)
+
 # design
 read_kit SS $macro_lefs $macro_libs
-read_db $::env(STAGE_DIR)/2_floorplan.odb
+if {$part eq "global"} {
+    read_db $::env(STAGE_DIR)/2_floorplan.odb
+} else {
+    read_db $::env(STAGE_DIR)/3_1_gpl.odb
+}
 read_constraints func_fast $constraints
 source $platform/setRC.tcl
-check_constraints $::env(STAGE_DIR)/check_setup.rpt
+if {$part eq "global"} {
+    check_constraints $::env(STAGE_DIR)/check_setup.rpt
+}
 check_macros
 
 # global placement
@@ -16,14 +29,18 @@ check_macros
 # room for. A level that asks for it is placed routability-driven too, on
 # the layer adjustments of its global route.
 set_dont_use $dont_use
-if {[info exists place_routability] && $place_routability} {
-    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-    foreach {layer adjustment} $layer_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
+if {$part eq "global"} {
+    if {[info exists place_routability] && $place_routability} {
+        set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+        foreach {layer adjustment} $layer_adjustments {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+        global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+    } else {
+        global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
     }
-    global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
-} else {
-    global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+    write_stage 3_1_gpl
+    exit
 }
 
 # scan chains by location

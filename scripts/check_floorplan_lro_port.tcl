@@ -1,9 +1,9 @@
 # pin sides of the partition
 set sides {
-    south {mac_* port_a_clk port_b_clk port_rst_n}
-    north {up_* core_clk core_rst_n}
-    west {ring_in_* ring_clk ring_rst_n scan_clk scan_mode scan_en scan_in*}
-    east {ring_out_* scan_out*}
+    south {mac_* port_a_clk port_b_clk port_rst_n scan_in* scan_out*}
+    north {up_* core_clk core_rst_n ring_clk ring_rst_n scan_clk scan_mode scan_en}
+    west {ring_in_*}
+    east {ring_out_*}
 }
 set faults {}
 foreach term [$block getBTerms] {

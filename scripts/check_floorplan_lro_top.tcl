@@ -17,7 +17,8 @@ set payload [lsort -command by_x $payload]
 set digest [lindex [$block getBlockages] 0]
 
 # partitions
-# Eight at a 54 um pitch in a row, port p from the west.
+# Eight at one pitch in a row, port p from the west, with channels of at
+# most 12 um between them.
 set faults {}
 if {[llength $partitions] != 8} {
     lappend faults "[llength $partitions] partitions"
@@ -27,8 +28,16 @@ for {set p 0} {$p < [llength $partitions]} {incr p} {
     if {![string match "u_port$p" [$inst getName]]} {
         lappend faults "partition $p from the west is [$inst getName]"
     }
-    if {$p && abs([microns [expr {[[$inst getBBox] xMin] - [[[lindex $partitions [expr {$p - 1}]] getBBox] xMin]}]] - 54.0) > 0.001} {
-        lappend faults "[$inst getName] is not at the 54 um pitch"
+    if {$p} {
+        set step [microns [expr {[[$inst getBBox] xMin] - [[[lindex $partitions [expr {$p - 1}]] getBBox] xMin]}]]
+        set first_step [microns [expr {[[[lindex $partitions 1] getBBox] xMin] - [[[lindex $partitions 0] getBBox] xMin]}]]
+        set gap [microns [expr {[[$inst getBBox] xMin] - [[[lindex $partitions [expr {$p - 1}]] getBBox] xMax]}]]
+        if {abs($step - $first_step) > 0.001} {
+            lappend faults "[$inst getName] is not at the row's pitch of $first_step um"
+        }
+        if {$gap < 0 || $gap > 12.0} {
+            lappend faults "[$inst getName] stands $gap um from its neighbour, 0 to 12 um wanted"
+        }
     }
     if {[[$inst getBBox] yMin] != [[[lindex $partitions 0] getBBox] yMin]} {
         lappend faults "[$inst getName] is out of the row"
@@ -65,7 +74,7 @@ if {[llength $payload] == 8 && [llength $partitions] == 8} {
         set centre [microns [expr {([$right xMin] + [$left xMax]) / 2}]]
         set channel [microns [expr {([[[lindex $partitions [expr {2 * $k}]] getBBox] xMax] + \
             [[[lindex $partitions [expr {2 * $k + 1}]] getBBox] xMin]) / 2}]]
-        if {abs($region - 41.5) > 0.01 || abs($centre - $channel) > 1.0} {
+        if {$region <= 0 || abs($centre - $channel) > 1.0} {
             lappend faults "unit $k has a [format %.2f $region] um region centred [format %.2f [expr {$centre - $channel}]] um off its channel"
         }
         if {$k < 3 && [$right xMax] != [[[lindex $payload [expr {2 * $k + 2}]] getBBox] xMin]} {
@@ -150,9 +159,9 @@ foreach first $objects {
 verdict channels $faults
 
 # pin sides
-# MAC pins and the reset of port p under partition p, port clocks in the
-# channel between partitions 3 and 4, masters, core clock, ring and test on
-# the arm's west edge.
+# MAC pins, the reset and the scan chain ends of port p under partition p,
+# port clocks in the channel between partitions 3 and 4, masters, core
+# clock, ring and the top's own test pins on the arm's west edge.
 set faults {}
 set arm_low [expr {$digest eq "" ? [$die yMin] : [[$digest getBBox] yMin]}]
 foreach term [$block getBTerms] {
@@ -162,7 +171,9 @@ foreach term [$block getBTerms] {
     set box [[lindex [$term getBPins] 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[regexp {^mac(\d)_} $name -> p] || [regexp {^port_rst_n\\?\[(\d)\\?\]} $name -> p]} {
+    set chain -1
+    regexp {^scan_(?:in|out)\\?\[(\d+)\\?\]} $name -> chain
+    if {[regexp {^mac(\d)_} $name -> p] || [regexp {^port_rst_n\\?\[(\d)\\?\]} $name -> p] || ($chain >= 4 && [set p [expr {($chain - 4) / 4}]] >= 0)} {
         set under [[lindex $partitions $p] getBBox]
         if {$side ne "south" || $x < [$under xMin] || $x > [$under xMax]} {
             lappend faults "$name is not on the south edge under partition $p"

@@ -17,28 +17,30 @@ lassign [stitch_by_location $scan_root_order] flops lockups lengths
 puts "scan: $flops flops in chains of [join $lengths {, }], $lockups lockup latches"
 
 # outline
-# The width stays at 800 sites, the partition pitch of the top's row. The
+# The width is set in sites by the settings, for a partition about four
+# times as tall as wide (Starfruit-LRO implementation specification,
+# Floorplan); the top's row of partitions takes its pitch from it. The
 # height holds the counted cells, scan flops and register files at 52%, in
 # whole units of eight rows (2.16 um, the common grid of rows and M4
 # tracks), plus one free row height at the top and at the bottom, because
 # follow-pin rails on the die edge lose their vias. Each row also carries
-# two end taps and about one tap at the 25 um distance.
+# two end taps and about one tap at each 25 um of its length.
 set block [ord::get_db_block]
 set site_width 0.054
 set row_height 0.27
-set sites 800
+set sites $partition_sites
 set width [expr {$sites * $site_width}]
 set content_area 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set content_area [expr {$content_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set tap_area_per_row [expr {3 * 0.108 * $row_height}]
+set tap_area_per_row [expr {(2 + floor($width / 25.0)) * 0.108 * $row_height}]
 set row_capacity [expr {$utilization_target * $width * $row_height - $tap_area_per_row}]
 set rows [expr {8 * int(ceil($content_area / $row_capacity / 8.0))}]
 set height [expr {($rows + 2) * $row_height}]
-puts [format "floorplan: content %.1f um2 at %.0f%% needs %d rows, outline %.2f x %.2f um" \
-    $content_area [expr {100 * $utilization_target}] $rows $width $height]
+puts [format "floorplan: content %.1f um2 at %.0f%% needs %d rows, outline %.2f x %.2f um, %.2f:1" \
+    $content_area [expr {100 * $utilization_target}] $rows $width $height [expr {$height / $width}]]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
     -core_area [list 0 $row_height $width [expr {$height - $row_height}]]
 source $platform/openRoad/make_tracks.tcl
@@ -76,8 +78,14 @@ set stack_top [expr {$stack_base + 2 * $pitch + 28.0}]
 check_macros
 
 # pins
-# Data flows north: MAC and port clocks south, up_ and core north, the ring
-# in on the west and out on the east, clear of the register files.
+# Data flows north. The MAC stream, the port reset, the port clocks and the
+# scan chains' ends are on the south edge, where the top's strip of port
+# buffers and its south pins stand below them. The up_ bus, the core, ring
+# and scan clocks, their resets and the test controls are on the north
+# edge, which faces the top's logic rows, so that the top's trees reach
+# every clock pin from its own rows (the partition band has no rows). The
+# ring enters on the west and leaves on the east at one height, straight
+# across the channel to the next partition.
 proc bus {name low high} {
     set bits {}
     for {set bit $low} {$bit <= $high} {incr bit} {
@@ -102,17 +110,23 @@ proc place_row {pins edge layer first step} {
     }
 }
 
-set south [concat [bus mac_tuser 0 46] mac_tlast mac_tvalid mac_tready [bus mac_tkeep 0 15] \
-    [bus mac_tdata 0 63] port_rst_n port_a_clk mac_clk port_b_clk [bus mac_tdata 64 127]]
-set north [concat [bus up_data 0 127] up_valid up_ready [bus up_kind 0 1] up_last core_clk core_rst_n \
-    [bus up_data 128 255]]
-set west [concat ring_clk ring_rst_n ring_in_valid [bus ring_in_data 0 15] scan_clk scan_mode scan_en \
-    [bus scan_in 0 3]]
-set east [concat ring_out_valid [bus ring_out_data 0 15] [bus scan_out 0 3]]
+set south [concat [bus scan_in 0 3] [bus mac_tuser 0 46] mac_tlast mac_tvalid mac_tready [bus mac_tkeep 0 15] \
+    [bus mac_tdata 0 63] port_rst_n port_a_clk mac_clk port_b_clk [bus mac_tdata 64 127] [bus scan_out 0 3]]
+set north [concat [bus up_data 0 127] up_valid up_ready [bus up_kind 0 1] up_last \
+    core_clk core_rst_n ring_clk ring_rst_n scan_clk scan_mode scan_en [bus up_data 128 255]]
+set west [concat ring_in_valid [bus ring_in_data 0 15]]
+set east [concat ring_out_valid [bus ring_out_data 0 15]]
 
+# Steps of four M5 tracks on the south and north edges, and eight M4
+# tracks on the sides.
 set south_step 0.192
-set north_step 0.144
+set north_step 0.192
 set side_step 0.384
+foreach {edge pins step} [list south $south $south_step north $north $north_step] {
+    if {[llength $pins] * $step > $width - 2.0} {
+        error "[llength $pins] pins at $step um do not fit the $edge edge of $width um"
+    }
+}
 place_row $south south M5 [expr {0.012 + 0.048 * round(($width - [llength $south] * $south_step) / 2 / 0.048)}] $south_step
 place_row $north north M5 [expr {0.012 + 0.048 * round(($width - [llength $north] * $north_step) / 2 / 0.048)}] $north_step
 if {$file_stack eq "north"} {

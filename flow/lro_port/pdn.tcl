@@ -18,9 +18,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # register files
 # Their supply pins are M4 rails, joined by the M5 straps that cross them.
+# Run P6 dropped 1.50% (VSS) at the register files against the partition's
+# 1.3% share, the most of the partition, with straps at 2.7 um: the straps
+# over the stack stand at 1.35 um, twice as many paths from the rails to M6.
 define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_64x64 \
     -halo {2 2 2 2}
-add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.5
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
 

@@ -7,6 +7,11 @@ set constraints [list $project/constraints/lro_port.sdc $project/constraints/lro
 
 # floorplan
 set utilization_target 0.52
+# 1,120 sites (60.48 um): at the counted content the partition is then
+# about 245 um tall, 4.1 times its width (Starfruit-LRO implementation
+# specification, Floorplan). Runs P1 to P7 kept 800 sites (43.2 um) and
+# stood at 8:1.
+set partition_sites 1120
 set min_routing_layer M2
 set max_routing_layer M6
 
@@ -24,11 +29,10 @@ set root_driver BUFx24_ASAP7_75t_L
 set hold_margin 10
 
 # routing
-# The partition is eight times as tall as wide, so its wiring runs mostly
-# north and south: the vertical layers keep more of their tracks for global
-# routing. On the routability-driven placement, 0.1 did not converge after
-# 60 extra iterations, and 0.05 routed with no overflow (M3 73%, M5 54%).
-set layer_adjustments {M2 0.25 M3 0.05 M4 0.25 M5 0.05 M6 0.25}
+# At 8:1 (runs P4 to P7) the wiring ran mostly north and south, and global
+# route fitted only with M3 and M5 at 95% of their tracks (0.05). At about
+# 4:1 the vertical layers keep the stock share of the horizontal ones.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 set global_route_repair 1
 
 # Every wire between the south and north halves passes the register file

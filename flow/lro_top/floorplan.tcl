@@ -53,19 +53,29 @@ lassign [size_of [lindex $payload 0]] sram_width sram_height
 lassign [size_of [lindex $headers 0]] header_width header_height
 
 # outline
-# The width is the SRAM row's four 108 um units, and the partitions stand
-# at half a unit's pitch. The digest engine takes the northeast 55% of the
+# The partitions stand in a row at the partition's width plus one channel
+# of 4.32 um, and the SRAM row's four units each stand over a pair of them,
+# so the width is eight partition pitches. The digest engine takes the northeast 55% of the
 # width over the upper 45% of the height, so the L holds 75.25% of the
 # bounding box. The height gives the counted cells, scan flops, SRAMs and
 # partitions 52% of the L, and at least holds the lower band: the strip of
 # MAC port buffers, the partitions, a 10.8 um channel, the SRAM row and a
 # 2.16 um channel under the digest engine. Sizes are kept on the 2.16 um
 # grid of rows and M4 tracks, and x offsets on the 0.048 um M5 track pitch.
+#
+# The SRAM row stands one channel above the partitions, and the height
+# that the content adds over the lower band becomes a logic region between
+# the SRAM row and the digest engine, open to the arm. Run T11 had the row
+# under the digest engine and an 84.7 um region between it and the
+# partitions, which its placement left almost empty (1 to 6% of cell area
+# in 24 um bins), while the arm's logic stood at 40 to 60% and held 88% of
+# the first detailed route pass's violations.
 set grid 2.16
-set unit 108.0
 set site_width 0.054
+set partition_channel 4.32
+set pitch [expr {$partition_width + $partition_channel}]
+set unit [expr {2 * $pitch}]
 set width [expr {4 * $unit}]
-set pitch [expr {$unit / 2}]
 set strip 5.376
 set channel 10.8
 set digest_channel 2.16
@@ -81,12 +91,12 @@ set height_band [expr {$band_minimum / 0.55}]
 set height [expr {$grid * ceil(max($height_area, $height_band) / $grid)}]
 set digest_x [expr {$grid * round(0.45 * $width / $grid)}]
 set digest_y [expr {$grid * ceil(0.55 * $height / $grid)}]
-set sram_y [expr {$grid * floor(($digest_y - $digest_channel - $sram_height) / $grid)}]
-set logic_band [expr {$sram_y - $strip - $partition_height}]
+set sram_y [expr {$grid * ceil(($strip + $partition_height + $channel) / $grid)}]
+set logic_band [expr {$digest_y - $sram_y - $sram_height}]
 set l_area [expr {$width * $height - ($width - $digest_x) * ($height - $digest_y)}]
 puts [format "floorplan: content %.0f um2, outline %.1f x %.1f um, digest engine above x %.1f and y %.1f, L %.0f um2" \
     $content_area $width $height $digest_x $digest_y $l_area]
-puts [format "floorplan: band between partitions and SRAM row %.2f um%s" $logic_band \
+puts [format "floorplan: SRAM row at y %.2f um, band between the SRAM row and the digest engine %.2f um%s" $sram_y $logic_band \
     [expr {$logic_band > 12.0 ? ", a logic region" : ", a channel"}]]
 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
@@ -121,11 +131,12 @@ foreach row [$block getRows] {
 }
 
 # partitions
-# Eight at the 54 um pitch over the strip of MAC port buffers, port p from
-# the west.
+# Eight at the partition pitch over the strip of MAC port buffers, port p
+# from the west, half a channel from the die edges.
+set partition_x0 [expr {$partition_channel / 2}]
 set index 0
 foreach inst $partitions {
-    set x [expr {$strip + $index * $pitch}]
+    set x [expr {$partition_x0 + $index * $pitch}]
     place_macro -macro_name [$inst getName] -location [list $x $strip] -orientation R0
     incr index
 }
@@ -144,7 +155,7 @@ for {set k 0} {$k < 4} {incr k} {
 
 # header SRAMs
 # Stacked in the arm against the digest engine, pins west toward ring_wr,
-# one channel above the SRAM row.
+# from one grid step above the digest engine's south edge.
 set header_x [expr {$digest_x - $header_width}]
 set header_y [expr {$digest_y + $grid}]
 foreach inst $headers {
@@ -165,17 +176,20 @@ proc place_pin_at {pin edge layer position} {
 }
 
 # MAC pins of port p under partition p, each straight below the partition
-# pin that it feeds
+# pin that it feeds, and so are the ends of the partition's four scan
+# chains (scan_in and scan_out bits 4p+4 to 4p+7 of the top).
 set index 0
 foreach inst $partitions {
-    set x_origin [expr {$strip + $index * $pitch}]
+    set x_origin [expr {$partition_x0 + $index * $pitch}]
     foreach term [[$inst getMaster] getMTerms] {
         set name [$term getName]
-        if {![regexp {^(mac_\w+|port_rst_n)(\[\d+\])?$} $name -> base bit]} continue
+        if {![regexp {^(mac_\w+|port_rst_n|scan_in|scan_out)(\[(\d+)\])?$} $name -> base bit number]} continue
         set box [[lindex [$term getMPins] 0] getBBox]
         set x [expr {$x_origin + [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
         if {$base eq "port_rst_n"} {
             set top_name "port_rst_n\[$index\]"
+        } elseif {$base in {scan_in scan_out}} {
+            set top_name "$base\[[expr {4 * $index + 4 + $number}]\]"
         } else {
             set top_name "mac${index}[string range $base 3 end]$bit"
         }
@@ -185,18 +199,26 @@ foreach inst $partitions {
 }
 
 # port clocks in the channel between partitions 3 and 4
-set clock_x [expr {$strip + 4 * $pitch - ($pitch - $partition_width) / 2}]
+set clock_x [expr {$partition_x0 + 4 * $pitch - $partition_channel / 2}]
 place_pin_at port_a_clk south M5 [expr {$clock_x - 0.576}]
 place_pin_at port_b_clk south M5 [expr {$clock_x + 0.576}]
 
 # core clock, ring, resets, test and masters on the arm's west edge, in
-# this order from the south, alternating between M4 and M6. The clocks
-# come first, at the arm's south end by the inner corner: from there the
-# partitions' clock pins on the band's north edge and the farthest registers
-# of the arm are about equally far. At the arm's north end, after the
-# masters, the partitions' core clock came 838 ps after the pin against
+# this order from the south, with the top's own four scan chains' ends. The
+# clocks come first, at the arm's south end by the inner corner: from there
+# the partitions' clock pins on the band's north edge and the farthest
+# registers of the arm are about equally far. At the arm's north end, after
+# the masters, the partitions' core clock came 838 ps after the pin against
 # 487 ps for the top's registers at FF (run T7's tree with run P6's early
 # views), and hold repair at the tree added 9,011 buffers.
+#
+# Each of M4 and M6 takes its own step, the widest in whole tracks of the
+# layer whose places on the arm hold all the pins, and the pins are spread
+# evenly over the places of both layers in y, so every bus stays in bit
+# order. Run T11 put 1,835 pins on a 425 um arm at 0.192 um, M4 and M6 by
+# turns, and most of its detailed route's violations lay among them and
+# the masters' cells beside them. The partitions' scan chain ends now leave
+# on the south edge, under their partitions.
 proc bus_of {pattern} {
     set names {}
     foreach term [[ord::get_db_block] getBTerms] {
@@ -208,22 +230,51 @@ proc bus_of {pattern} {
 }
 set west {}
 lappend west core_clk core_rst_n ring_clk ring_rst_n {*}[bus_of ring_in_*] {*}[bus_of ring_out_*] \
-    scan_clk scan_mode scan_en {*}[bus_of scan_in*] {*}[bus_of scan_out*]
+    scan_clk scan_mode scan_en {*}[bus_of {scan_in\[[0-3]\]}] {*}[bus_of {scan_out\[[0-3]\]}]
 foreach master {pm0 pm1 hm} {
     lappend west {*}[bus_of ${master}_*]
 }
-set west_step [expr {0.096 * floor(($height - $digest_y - 2 * $grid) / [llength $west] / 0.096)}]
-set position [expr {$digest_y + $grid + 0.012}]
-set layer_index 0
-foreach pin $west {
-    place_pin_at $pin west [lindex {M4 M6} [expr {$layer_index % 2}]] $position
-    set position [expr {$position + $west_step}]
-    incr layer_index
+set arm_low [expr {$digest_y + $grid}]
+set arm_high [expr {$height - $grid}]
+set tracks [dict create M4 0.048 M6 0.064]
+set offsets [dict create M4 0.024 M6 0.032]
+proc west_places {steps} {
+    global arm_low arm_high offsets
+    set places {}
+    dict for {layer step} $steps {
+        set offset [dict get $offsets $layer]
+        set position [expr {$offset + $step * ceil(($arm_low - $offset) / $step)}]
+        while {$position <= $arm_high} {
+            lappend places [list $position $layer]
+            set position [expr {$position + $step}]
+        }
+    }
+    return [lsort -real -index 0 $places]
 }
-puts [format "floorplan: %d pins on the arm's west edge at %.3f um" [llength $west] $west_step]
+set even_step [expr {2 * ($arm_high - $arm_low) / [llength $west]}]
+set steps [dict create]
+dict for {layer track} $tracks {
+    dict set steps $layer [expr {$track * floor($even_step / $track)}]
+}
+set places [west_places $steps]
+while {[llength $places] < [llength $west]} {
+    set wider [expr {[dict get $steps M4] >= [dict get $steps M6] ? "M4" : "M6"}]
+    dict set steps $wider [expr {[dict get $steps $wider] - [dict get $tracks $wider]}]
+    set places [west_places $steps]
+}
+set ratio [expr {double([llength $places]) / [llength $west]}]
+set index 0
+foreach pin $west {
+    lassign [lindex $places [expr {int(floor($index * $ratio))}]] position layer
+    place_pin_at $pin west $layer $position
+    incr index
+}
+puts [format "floorplan: %d pins on the arm's west edge over %.1f um, M4 at %.3f um and M6 at %.3f um, %d places" \
+    [llength $west] [expr {$arm_high - $arm_low}] [dict get $steps M4] [dict get $steps M6] [llength $places]]
 
 # MAC port buffers
-# One buffer at each MAC port and port reset, in the strip under the
+# One buffer at each south port (MAC ports, port resets and the
+# partitions' scan chain ends, not the port clocks), in the strip under the
 # partitions: each stands straight below its pin, in one of the four rows
 # under the partitions' 2 um keep-out, by the pin's order. They are placed
 # after the taps and step east past any tap. The other port buffers are
@@ -236,8 +287,8 @@ foreach port [$block getBTerms] {
         set inst [$term getInst]
         if {![string match BUF* [[$inst getMaster] getName]]} continue
         $inst setPlacementStatus NONE
-        if {[regexp {^(mac\d_\w+|port_rst_n)} [$port getName]]} {
-            set pin_box [[lindex [$port getBPins] 0] getBBox]
+        set pin_box [[lindex [$port getBPins] 0] getBBox]
+        if {[$pin_box yMin] == 0 && ![string match *_clk [$port getName]]} {
             lappend strip_buffers [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $inst]
         }
     }
