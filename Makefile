@@ -9,8 +9,17 @@ LEVELS := lro_port lro_top
 
 all: test
 
-# the test command of every landing
-test ci: cases-check unit bench port-place port-check early
+# The test command of every landing. The function checks read only the RTL, so they run
+# beside the flow items, which share the flow folder and run in order. The flow items take
+# longer, so the function checks run at a lower priority.
+test ci:
+	mkdir -p $(BUILD)
+	nice -n 10 $(MAKE) cases-check unit bench > $(BUILD)/test_function.log 2>&1 & function=$$!; \
+	$(MAKE) port-place port-check early; flow=$$?; \
+	wait $$function; status=$$?; \
+	cat $(BUILD)/test_function.log; \
+	echo "function checks exit $$status, flow checks exit $$flow"; \
+	exit $$(( status || flow ))
 
 # generated bench inputs
 cases:
@@ -29,20 +38,34 @@ unit:
 model:
 	$(MAKE) -C proto BUILD=$(PROJECT)/$(BUILD)/proto
 
-# function checks of both levels; the partition is tested where it stands
+# function checks of both levels, side by side; the partition is tested where it stands
 bench:
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$$level.function || exit 1; \
-	done
+	mkdir -p $(BUILD)/signoff
+	pids=; for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$$level.function \
+	    > $(BUILD)/signoff/$$level.function.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do cat $(BUILD)/signoff/$$level.function.log; done; \
+	exit $$status
 
 # constraints and taps before routing; the top's floorplan, on early views
 # of the placed partition, has its chains stitched
 EARLY_VIEWS = VIEW_STAGE=3_place PORT_VIEW_MODES=func_fast PORT_VIEW_CORNERS="SS TT FF"
 
+# The partition's run starts once it is placed and goes on beside the top's views,
+# synthesis and floorplan.
 early:
-	$(MAKE) $(EARLY_VIEWS) port-place top-floorplan
-	$(SIGNOFF) run signoff/lro_port.toml --early $(FLOW_BUILD)/lro_port/3_place.odb --out $(BUILD)/signoff/lro_port.early
-	$(SIGNOFF) run signoff/lro_top.toml --early $(FLOW_BUILD)/lro_top/2_floorplan.odb --out $(BUILD)/signoff/lro_top.early
+	$(MAKE) $(EARLY_VIEWS) port-place
+	mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run signoff/lro_port.toml --early $(FLOW_BUILD)/lro_port/3_place.odb --out $(BUILD)/signoff/lro_port.early \
+	  > $(BUILD)/signoff/lro_port.early.log 2>&1 & port=$$!; \
+	$(MAKE) $(EARLY_VIEWS) top-floorplan \
+	  && $(SIGNOFF) run signoff/lro_top.toml --early $(FLOW_BUILD)/lro_top/2_floorplan.odb --out $(BUILD)/signoff/lro_top.early; \
+	top=$$?; \
+	wait $$port; status=$$?; \
+	cat $(BUILD)/signoff/lro_port.early.log; \
+	exit $$(( status || top ))
 
 # layout pictures of the placed levels for runs/
 pictures: port-place top-place
@@ -55,9 +78,12 @@ final-pictures: port-final top-final
 	$(KLAYOUT_PYTHON) scripts/gds_picture.py $(FLOW_BUILD)/lro_port/6_final.gds runs/pictures/lro_port_final.png 100
 	$(KLAYOUT_PYTHON) scripts/gds_picture.py $(FLOW_BUILD)/lro_top/6_final.gds runs/pictures/lro_top_final.png 640
 
-# Every level from the committed files to GDS, the whole sign-off of the
-# partition and then of the top, and the project's own checks. Outside CI.
+# Every level from the committed files to GDS, the hand-off views, the whole
+# sign-off of the partition and then of the top, and the project's own
+# checks. Outside CI. The hand-off sessions run two at a time (about 3 GB
+# each at the top).
 signoff: port-final port-abstract top-final
+	$(MAKE) -j2 handoff
 	$(SIGNOFF) run signoff/lro_port.toml
 	$(SIGNOFF) run signoff/lro_top.toml
 	$(MAKE) -k own-checks scan-sim four-state rate-switch-netlist
@@ -66,6 +92,7 @@ clean:
 	rm -rf $(BUILD)/*
 
 include flow/flow.mk
+include flow/handoff.mk
 include scripts/own_checks.mk
 include scripts/netlist_sims.mk
 include scripts/rate_switch.mk

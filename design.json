@@ -105,6 +105,7 @@
       "+case=slow",
       "+case=resets +verilator+rand+reset+2 +verilator+seed+5",
       "+case=reset_sweep",
+      "+case=reset_cycles +verilator+rand+reset+2 +verilator+seed+7",
       "+case=rate_switch",
       "+case=review_a",
       "+case=review_b",

@@ -6,21 +6,132 @@ places beside the DPU's digest engine. Inside it, the port partition
 ``lro_port`` is hardened once and placed eight times (``u_port0`` to
 ``u_port7``) with no parameter override. The chip instantiates ``lro_top``
 alone. Its ports, formats and registers are given in Starfruit-LRO interface,
-and its design, floorplan and clocking in Starfruit-LRO specification.
+and its design, floorplan and clocking in Starfruit-LRO specification. Neither
+level is signed off, and what the integrator inherits is listed under Open
+items.
+
+Every figure below names the run that made it. Figures marked as derived come
+from the floorplan scripts on the counted content and are not yet measured
+on a routed layout. Figures that rest on the typical-only SRAM and register
+file models are estimates.
 
 Placement
 ---------
 
-``lro_top`` is an L-shaped block whose bounding box shares its northeast
-corner with the digest engine, which takes the northeast 55% of the width over
-the upper 45% of the height. The planned box is 432.0 um by 518.4 um, and the
-outline is re-derived from the first synthesis. The MAC pins of port p are on
-the south edge under partition p, and the port clock pins lie between
-partitions 3 and 4. The AXI masters, the core clock and the register ring are
-on the west edge of the arm. The block routes on M1 to M7.
+``lro_top`` is an L-shaped block. Its bounding box shares its northeast
+corner with the digest engine, which takes the northeast 55% of the width
+over the upper 45% of the height. The partitions stand in a row along the
+south edge, and the arm to the west of the digest engine carries the AXI
+masters, the core clock and the register ring.
 
-Clocks
-------
+================================  ==========================================  ==================================
+Item                              Value                                       Source
+================================  ==========================================  ==================================
+``lro_port`` outline              60.48 um by 244.62 um (1,120 sites by 904   run P8, floorplan
+                                  rows and two free rows), 4.04:1
+``lro_top`` bounding box          518.4 um by 786.24 um                       derived by
+                                                                              ``flow/lro_top/floorplan.tcl``
+                                                                              (content of run T11, partition of
+                                                                              run P8)
+digest engine keep-out            x above 233.28 um and y above 434.16 um     derived, as above
+partition row                     pitch 64.8 um (4.32 um channels, 2.16 um    derived, as above
+                                  to each die edge), y 5.376 to 250.0 um
+================================  ==========================================  ==================================
+
+The hand-off views built so far are run T11's, whose outline was 432.0 um by
+946.08 um with the keep-out above x 194.4 um and y 520.56 um, on partitions of
+43.2 um by 344.0 um (run P6). The outline above replaces it with the top's
+next run.
+
+Inside ``lro_top`` the keep-out is an obstruction on every routing and cut
+layer, with no rows under it, so no shape of the top lies in it. The top
+keeps no halo of its own along the keep-out. The two header SRAMs stand
+against its west edge, and the payload SRAM row stands at least 2.16 um below
+its south edge, so the digest engine must keep its own spacing to its
+boundary.
+
+The LEF abstract gives the bounding box as the block's size. Its obstructions
+cover the L alone, on every layer that the top occupies (M1 to M7 and the
+implant layers), and leave the keep-out free on every layer. The chip places
+the digest engine inside ``lro_top``'s bounding box, so its placer must allow
+that one overlap. The top has no shape on M8 or M9, and the chip may route
+over the whole L on those layers.
+
+Pins
+~~~~
+
+The top's pins are placed by ``flow/lro_top/floorplan.tcl`` from the
+partitions' own pins, so their positions follow the outline above (derived;
+run T11 had the earlier one).
+
+=============  =====  ==============================================================
+Edge           Layer  Pins, in order from the west or from the south
+=============  =====  ==============================================================
+south          M5     under partition p, its ``mac<p>_`` stream, ``mac<p>_clk``,
+                      ``port_rst_n[p]`` and ``scan_in`` and ``scan_out`` bits 4p+4
+                      to 4p+7, each straight below the partition pin that it feeds,
+                      so in the partition's order at its 0.192 um step
+south          M5     ``port_a_clk`` and ``port_b_clk`` in the channel between
+                      partitions 3 and 4, 0.576 um each side of its centre
+west           M4,    ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``,
+               M6     ``ring_in_*``, ``ring_out_*``, ``scan_clk``, ``scan_mode``,
+                      ``scan_en``, ``scan_in`` and ``scan_out`` bits 0 to 3, then
+                      the ``pm0_``, ``pm1_`` and ``hm_`` masters, each bus in bit
+                      order (1,771 pins)
+=============  =====  ==============================================================
+
+The west pins take the edge above the partition band's channel, over the
+logic region under the SRAM row and over the arm, but not beside SRAM 0,
+which is flush with the die edge. Each of M4 and M6 keeps its own step in
+whole tracks (0.48 um and 0.448 um for the derived outline), and the pins
+follow the list in y over both layers. The partition's pins lie inside the top
+and concern the chip only through the top's views. Its south edge carries, on
+M5 at 0.192 um from the west, ``scan_in``, the MAC stream with
+``port_rst_n``, ``port_a_clk``, ``mac_clk`` and ``port_b_clk`` in the middle,
+and ``scan_out``. Its north edge carries the ``up_`` bus with ``core_clk``,
+``core_rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_clk``, ``scan_mode`` and
+``scan_en`` between the bus halves. ``ring_in_`` is on the west edge and
+``ring_out_`` on the east edge, on M4 at one height.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+================  ============  ==================================================
+Level             Signals       Supply
+================  ============  ==================================================
+``lro_port``      M1 to M6      rails on M1 and M2, straps on M5 and M6 at 5.4 um,
+                                pins on the M6 straps
+``lro_top``       M1 to M7      rails on M1 and M2, straps on M5, M6 and M7 at
+                                5.4 um, pins on the M7 straps
+================  ============  ==================================================
+
+Power grid
+----------
+
+``VDD`` and ``VSS`` are the only supplies. Their pins are the top's M7
+straps, 0.544 um wide in pairs 0.128 um apart at a 5.4 um pitch, which run
+north and south over the whole L. The chip's grid connects to them from M8
+with vias wherever it crosses them. Inside the top, the M7 straps feed each
+partition's M6 straps through M6 to M7 vias, and the SRAMs through M5 straps
+over them.
+
+The specification's static IR drop is 2.5% per rail from the block's M7 pins
+to every cell at SS, with 12, 8 and 4 mW for each 256x256 SRAM, 256x128 SRAM
+and 64x64 register file. Because the two levels' drops add, it is shared out
+as follows. The chip's own drop down to the M7 pins comes on top of it.
+
+============  ======  ================================================  ==========
+Level         Share   Measured (estimate, typical-only macro models)    Run
+============  ======  ================================================  ==========
+``lro_top``   1.2%    0.67% on VDD (4.19 mV), 0.61% on VSS               T11
+``lro_port``  1.3%    1.50% on VSS, 1.38% on VDD: missed                P6
+============  ======  ================================================  ==========
+
+Run P6's drop lay at the register files. From run P8 the M5 straps over them
+stand at 1.35 um instead of 2.7 um, and that grid is not yet measured.
+
+Clocks and modes
+----------------
 
 ==============  ===================  ===========  ========================================
 Pin             Source               Period       Notes
@@ -35,12 +146,54 @@ Pin             Source               Period       Notes
 All five clocks are asynchronous to each other, and the block synchronizes
 every crossing itself. Both port clocks must run whenever the block runs,
 because a partition's clock mux completes a switch only when each side has
-seen the other. Each partition returns its selected clock on ``mac<p>_clk``,
-and the MAC of port p drives and samples its stream on that clock. A switch
-stops ``mac<p>_clk`` for up to about 7 ns and never gives a pulse shorter than
-444 ps. The MAC stream budget is 40% of the port period at the block's pins.
-The AXI ports are timed at 50% of the core period and the ring at 45% of its
-period.
+seen the other. Each partition selects its port clock with ``CTRL.clk_sel``
+and returns it on ``mac<p>_clk``, and the MAC of port p drives and samples its
+stream on that clock. A switch stops ``mac<p>_clk`` for up to about 7.3 ns and
+never gives a pulse shorter than 444 ps by design (the measured pulse misses
+it, see Open items).
+
+The block is timed in three modes on one layout. Since each partition runs on
+one of the two port clocks, the two functional modes cover any mix of port
+rates, port by port.
+
+==============  ===============================================  =============================
+Mode            Case analysis at the top's pins                  ``mac<p>_clk`` generated from
+==============  ===============================================  =============================
+``func_fast``   ``scan_mode`` 0, every partition on port_a       ``port_a_clk``
+``func_slow``   ``scan_mode`` 0, every partition on port_b       ``port_b_clk``
+``scan_shift``  ``scan_mode`` 1, ``scan_en`` 1, ``port_a_clk``,  ``scan_clk``
+                ``port_b_clk``, ``core_clk`` and ``ring_clk``
+                held at 0
+==============  ===============================================  =============================
+
+The partition's clock mux is inside its views, so the mode is fixed by the
+view that is read, not by case analysis at the top. The Liberty views carry
+each clock pin's insertion delay as its minimum and maximum clock tree path,
+which the chip uses to balance its own registers on the interfaces.
+
+Port budgets
+------------
+
+Each budget is the share of the period left to the outside of the block. It
+counts from the mean arrival of the clock at the block's registers on that
+interface, except on the MAC stream, which counts from ``mac<p>_clk`` at the
+pin. Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every
+output with a 3 fF load, and every hold budget (the minimum delay) is 0.
+
+===============================  ===========  ===========  ===========  ============
+Ports                            Clock        func_fast    func_slow    scan_shift
+===============================  ===========  ===========  ===========  ============
+``mac<p>_t*``, in and out        mac<p>_clk   355.6 ps     620.6 ps     4.5 ns
+                                              (40%)        (40%)        (45% of scan)
+``pm0_*``, ``pm1_*``, ``hm_*``   core         500 ps       500 ps       4.5 ns (scan)
+``ring_in_*``, ``ring_out_*``    ring         4.5 ns       4.5 ns       4.5 ns (scan)
+``scan_in``, ``scan_en``,        scan         4.5 ns       4.5 ns       4.5 ns
+``scan_out``
+===============================  ===========  ===========  ===========  ============
+
+The reset pins are asynchronous. Each is bounded by ``set_max_delay`` of
+888.9 ps from the pin, without clock latency (10 ns in ``scan_shift``), and
+has no hold check. ``scan_mode`` is static.
 
 Resets
 ------
@@ -48,7 +201,9 @@ Resets
 ``port_rst_n[7:0]``, ``core_rst_n`` and ``ring_rst_n`` are active low and may
 be asserted and released at any time with respect to every clock. Each must be
 held low for at least 60 ns, and no order between them is needed. They may be
-asserted alone or together.
+asserted alone or together. The first ring reset after power-up must last at
+least 120 ns (twelve ring cycles) with ``ring_in_valid`` low, so that every
+frame left in a ring stop at power-up leaves the ring.
 
 - A port reset clears one partition, its configuration, contexts and counters,
   and flushes that port's staging. The partition returns to ``port_a_clk``.
@@ -111,54 +266,115 @@ Host obligations
 Hand-off views
 --------------
 
-The views are built by ``make`` from a clean checkout with the installed tools.
-Only the partition's front of the flow exists so far.
+``make handoff`` writes the views of both levels from their final databases
+into ``build/handoff/lro_port/`` and ``build/handoff/lro_top/``, and first runs
+whatever flow stages they need. The rules are in ``flow/handoff.mk`` and the
+timer sessions in ``flow/handoff.tcl``. Each
+timing view and each constraints file is written in a session of its own with
+one corner loaded, because with several corners loaded a fast view takes the
+slow corner's clock-to-output and hides hold misses. ``LEVEL`` stands for
+``lro_port`` or ``lro_top``, ``MODE`` for ``func_fast``, ``func_slow`` or
+``scan_shift``, and ``CORNER`` for ``SS``, ``TT`` or ``FF``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
+===============================  =======================================================
+File                             Content and use
+===============================  =======================================================
+``LEVEL.gds``                    the final layout (``6_final.gds``), the top's with the
+                                 partition's in it. The kit's SRAMs and register files
+                                 have no layout, so their cells are empty
+``LEVEL.lef``                    abstract: outline, pins with their layers, supply pins,
+                                 obstructions on every occupied layer (the top's cut to
+                                 the L)
+``LEVEL.v``                      final netlist, without filler, decap and tap cells. The
+                                 top's instantiates ``lro_port``, whose netlist is the
+                                 partition's ``lro_port.v``
+``LEVEL_pg.v``                   the same netlist with supply pins, for layout versus
+                                 schematic
+``LEVEL_MODE_CORNER.lib``        timing view of that mode at that corner: setup at SS,
+                                 hold at FF and SS, typical at TT
+``LEVEL_MODE_CORNER.sdc``        the level's constraints of that mode as the timer reads
+                                 them, for timing the level with its netlist and SPEF
+``LEVEL_CORNER.spef``            the final extraction. The kit has one set of extraction
+                                 rules, so the three files are the same
+===============================  =======================================================
 
-   * - View
-     - Target
-     - State
-   * - ``lro_port`` synthesized netlist
-     - ``make port-synth``
-     - in place
-   * - ``lro_port`` floorplan database
-     - ``make port-floorplan``
-     - in place
-   * - ``lro_port`` placed database and timing reports
-     - ``make port-place``
-     - in place
-   * - ``lro_port`` floorplan and scan checks
-     - ``make port-check``
-     - in place
-   * - ``lro_port`` LEF, and Liberty for ``func_fast``, ``func_slow`` and
-       ``scan_shift`` at SS and FF, from the placed partition
-     - ``make port-abstract``
-     - in place
-   * - ``lro_top`` netlist, floorplan and placement
-     - ``make top-synth``, ``make top-floorplan``, ``make top-place``
-     - declared, no recipe yet
-   * - clock tree, routing, GDS, SPEF and final netlists of both levels
-     - none yet
-     - not built
-   * - Liberty of ``lro_top`` for each mode and corner
-     - none yet
-     - not built
-   * - hand-off SDC of ``lro_top`` for each mode
-     - none yet
-     - not written
-   * - sign-off of both levels
-     - ``make signoff``
-     - declared, no recipe yet
+A timing view is written from the constraints without input drivers, because
+the model writer would otherwise count the clock port's driver into every arc.
+The forwarded clock (``mac_clk``, ``mac<p>_clk``) is an output with one
+positive-unate arc from the mode's clock pin, so the chip generates it
+through the view. The constraints files are written per corner because each
+port budget refers to the register nearest the mean clock arrival at that
+corner. They state their units (ps, fF) for the reader to check.
 
-The constraints of both levels cover ``func_fast``, ``func_slow`` and
-``scan_shift``, selected by ``SIGNOFF_MODE``, and the partition's also the
-``mux_gating`` timing run of its clock mux. The top is timed with the
-partition's Liberty view of the same mode. ``make test`` runs the
-checks of every landing, and ``make bench`` and ``make early`` run the
-function and early sign-off checks of both levels.
+The partition's LEF and Liberty views are the files that the top's flow and
+sign-off read (``make port-abstract``). The top's sign-off reads the
+partition's ``func_fast`` views in every mode, while the top's own views of
+``func_slow`` and ``scan_shift`` are written over the partition's views of the
+same mode (open item ``lro_top_mode_views``). The top's views are not read by
+any sign-off run. The constraints files of the functional modes match those
+that sign-off writes for the same database line for line (run P6 and run
+T11), and so do both levels' netlists with supply pins and the top's final
+netlist. Read back with the partition's netlist and
+SPEF, its ``func_fast`` SS file gives sign-off's worst setup slack and total,
+-55.9 ps and -909.0 ps (run P6).
+
+In ``scan_shift`` the constraints files refer the scan budgets to another
+register than sign-off's do. There the timer, reading the kit's clock-gate cells with their
+``when`` conditions as the flow does, carries the scan clock to only 5,529 of
+the top's 28,100 clock pins of registers and macros (run T11), and the
+register that sign-off picks is one that it leaves without a clock. Sign-off
+reads those cells without the conditions. The ``scan_shift`` timing views of
+both levels are therefore likely to lack the shift checks of registers
+behind clock gates. The cause is not yet traced.
+
+On run T11's database each view of the top takes one session of about 160,000
+cells on one thread: 35 s for the abstract, about 4 minutes and 2.6 GB for a
+constraints file, and from 3.3 minutes (``scan_shift``) to 6.6 minutes
+(``func_fast``) and 3.2 GB for a timing view, on a loaded machine. The top's
+whole hand-off took 40 minutes with two sessions at a time (``make -j2``).
+Each constraints file of the partition takes about one minute, and its whole
+hand-off 7 minutes with two sessions at a time (run P6).
+
+Open items
+----------
+
+The integrator inherits these items of ``signoff/pending``. The rows hold
+their figures and causes.
+
+=============================  ==============================================================
+Row                            What it means for integration
+=============================  ==============================================================
+``lro_port:routing``,          both detailed routes are bounded passes that leave violations
+``lro_top:routing``,           and shorts (run P6 and run T11), so neither GDS is clean for
+``lro_port:drc``,              DRC or layout versus schematic, and some database shapes are
+``lro_top:drc``,               missing from the GDS; see also ``partition_detailed_route``
+``lro_port:lvs``,              and ``top_detailed_route``
+``lro_top:lvs``
+``lro_port:slack``,            setup and hold misses in the final databases, among them the
+``lro_top:slack``,             port reset crossing of the top (-672.0 ps, run T11), the
+``top_hold``,                  func_slow MAC inputs and the scan shift hold paths, and the
+``flat_timing``                misses of flat timing across both levels
+``lro_top_mode_views``         the top's sign-off times every mode with the partition's
+                               ``func_fast`` views; the ``func_slow`` and ``scan_shift``
+                               views of the top are not signed off
+``clock_tree_targets``,        insertion delay over 595 ps and skew over 80 ps (port trees)
+``lro_port:clocks``,           and 100 ps (core); the core trunk across the inner corner is
+``lro_top:clocks``,            not built by hand; ``mac_clk`` leaves ahead of the port
+``core_trunk_by_hand``,        tree's mean at FF
+``mac_clk_balance``
+``duty_cycle_distortion``      port_a's shortest pulse at ``mac_clk`` is 412.6 ps at SS
+                               against 444 ps (run P6), so the MAC sees a shorter high or
+                               low phase than the specification allows
+``lro_port:electrical``,       pins over the slew limit, and one over its capacitance limit
+``lro_top:electrical``         at the top
+``lro_port:ir``                the partition's drop misses its 1.3% share (run P6)
+``lro_port_aspect``            the partition of the views is 8:1; the 4.04:1 outline (run
+                               P8) has no routed run yet
+``lro_top_cells``,             the top counts 84,226 cells, over the locked size; the
+``lro_top:size``,              partition's view is SIGNOFF OPEN, not PASS
+``lro_top:levels``
+``scan_shift_simulation``      the scan shift simulation of the top is unfinished
+=============================  ==============================================================
 
 Known limits
 ------------
@@ -181,4 +397,3 @@ Known limits
   low.
 - Figures that rest on the typical-only views of the SRAMs and register files
   (macro timing, power and IR drop) are estimates.
-- Neither level is signed off yet.

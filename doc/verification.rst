@@ -42,7 +42,10 @@ number of records of its port, sets or waits for a flag, asks the host for a
 ring access, pulses a reset, or holds a master's ``awready`` and ``wready``
 low for a time. A reset may be released on a falling edge of
 the script's own clock so that the next operation presents its transfer in
-the first cycle after the release. Payload byte ``q`` of flow ``f`` on port
+the first cycle after the release. A ring write may carry a reset of any
+lines, started a given number of picoseconds after its first flit, and the
+host then starts its next access in the first ring cycle after the
+release. Payload byte ``q`` of flow ``f`` on port
 ``p`` and header byte ``i`` of the ``k``-th segment of a port are fixed
 functions of these numbers, so the case files carry no data. Lanes outside
 ``mac_tkeep``, ``mac_tuser`` after the first beat and every idle cycle carry
@@ -87,9 +90,10 @@ The scoreboard makes these checks as the writes happen.
 * Addresses and write data hold while they wait for ``awready`` and
   ``wready``. During core reset ``awvalid``, ``wvalid`` and ``bready`` are
   low from the second core cycle on, because the masters drop them with the
-  pin itself (Starfruit-LRO specification, Resets). During port or core reset
-  ``mac_tready`` is low, and during ring reset ``ring_out_valid`` is low, each
-  after a settling time of a few cycles.
+  pin itself (Starfruit-LRO specification, Resets). ``mac_tready`` is low
+  from the eighth port cycle of a port or core reset, and ``ring_out_valid``
+  from the second ring cycle of a ring reset (Starfruit-LRO interface, Clocks
+  and resets).
 * ``ring_out`` carries only the four-flit responses of the host's requests.
   Each response keeps the tag and address, has bit 14 of the request, hops
   15, the expected error bit and the expected data. A request whose hops run
@@ -135,6 +139,22 @@ Run                What it covers                                            Fin
 ``reset_sweep``    port reset and core reset started at each 3 ns step of     R8, R9
                    a segment's FIFO crossing, and a ring reset started in
                    each ring cycle of a command's handshake
+``reset_cycles``   random start state with the first ring reset at 120 ns,   R8, R9
+                   then every reset at 60 ns started in each cycle of a
+                   transfer between clocks, in steps of 0.8 ns (shorter
+                   than every clock period) or of one ring cycle: port
+                   reset, core reset and all resets together across a
+                   segment's FIFO crossing, a port reset in each cycle of a
+                   core reset's FIFO reset handshake and the reverse, a
+                   port reset across a command's handshake from ring to
+                   port clock and across a write of ``CTRL.clk_sel``, and
+                   core reset, ring reset and all resets across a top
+                   register access from ring to core clock. Whether the
+                   command takes effect is checked where the interface
+                   manual decides it. A port reset from the host cuts a
+                   segment in mid-transfer, and a register write and a
+                   command reach the node in the first ring cycles after
+                   it.
 ``rate_switch``    ten switches of ``CTRL.clk_sel`` on every port under       R10, rate switch
                    traffic, with no beat lost or misplaced and no short
                    clock pulse
@@ -186,8 +206,80 @@ Run                What it covers                                            Fin
 =================  ========================================================  ====================
 
 Every run also starts from all resets together, and every run checks all
-the rules above. The ``resets`` run is meant to be given
-``+verilator+rand+reset+2`` so that its RTL start state is random as well.
+the rules above. The ``resets`` and ``reset_cycles`` runs are given
+``+verilator+rand+reset+2`` so that their RTL start state is random as well.
+``resets`` holds every reset for 60 ns from that state, the ring reset
+too, and ``reset_cycles`` holds the ring reset for the 120 ns that the ring
+stops need after power-up (Starfruit-LRO specification, Resets).
+
+Reset tests
+~~~~~~~~~~~
+
+The implementation specification asks for these reset tests. The table
+names the runs that make each one and what is not tested.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - Test
+     - Runs
+     - Not tested
+   * - each reset alone in mid-traffic
+     - ``resets``: port reset of port 2 with port 3 running through it, core
+       reset with traffic on ports 4 and 5, ring reset with traffic on ports
+       6 and 7 and an access lost in flight. ``reset_cycles``: a port reset
+       that cuts a segment of port 0 in mid-transfer
+     -
+   * - an access in the first cycle after each reset ends
+     - ``resets``: a beat after a port reset and after a core reset, a ring
+       access after a ring reset and after a core reset. ``reset_cycles``: a
+       register write and a command to node 1 after a port reset, and after
+       every reset of its ring accesses
+     - the masters' first cycle after a core reset is taken as the slaves'
+       random stalls give it
+   * - every reset at its minimum length, alone and together
+     - every reset of ``resets``, ``reset_sweep`` and ``reset_cycles`` lasts
+       60 ns, or up to the first falling edge of a MAC script's clock after
+       60 ns where that script releases it. Together: all ten lines in
+       ``resets`` and ``reset_cycles``, and port and core resets started
+       apart in ``reset_cycles``
+     -
+   * - from a random start state
+     - ``resets`` (seed 5) and ``reset_cycles`` (seed 7), both with
+       ``+verilator+rand+reset+2``. The sign-off's gate-level runs start every
+       run from three random states and from all ones
+     - the RTL runs draw one start state each
+   * - in each cycle of a transfer between clocks
+     - ``reset_cycles``: FIFO crossing (port, core, all), FIFO reset
+       handshake (port and core in either order), command handshake (port),
+       clock select (port), top register handshake (core, ring, all).
+       ``reset_sweep``: command handshake (ring)
+     - a counter read, which shares the command's handshake, and the copy
+       of ``TIMEOUT`` into the port clock
+
+The sweeps are timed from the bench's clocks. The ring period is ten core
+periods and 11.25 port_a periods, so the core clock meets each ring edge at
+one phase and port_a at four, while a sweep in 0.8 ns steps still starts a
+reset in each of their cycles.
+
+``reset_sweep`` fails since ``ring_out_valid`` is held to the interface
+manual: a ring reset started 17 ring cycles after the first flit of a
+command to node 4 lets the first flit of its response leave the ring in the
+second ring cycle of the reset. The bench run of this landing (``signoff run
+signoff/lro_top.toml --only design,bench``) prints ``BENCH FAIL at
+22639.723 ns: ring_out_valid high 3 ring cycles into a ring reset``, the
+count starting at the falling edge at which the reset fell. Starfruit-LRO interface, Clocks and resets,
+has ``ring_out_valid`` idle from at most the second ring cycle and no part
+of a lost access leaving the ring. The RTL is frozen, so the run stays as a
+miss, listed in signoff/pending (``ring_reset_output``). The other nine
+runs pass.
+
+The checks that ``reset_cycles`` adds were seen to fail on bad inputs. With
+the command's outcome expected from 40 ns instead of 50 ns, a record comes
+where none is expected, and with it expected up to 50 ns, a segment is
+dropped where a record is expected. A reset write to node 12, whose request
+comes back unanswered, fails on its response.
 
 Netlist simulations
 -------------------
@@ -204,12 +296,18 @@ netlists. The partition's netlist stands in each of the eight instances of
 Cells are simulated with the kit's RVT behavioural models, read where they
 lie, and the L and SL cells take the RVT model of the same name in the
 simulation copy of the netlist. The register files and SRAMs use the
-project's own models. The cells carry no delay, and a clock reaches its
-registers through different numbers of gates (scan muxes, clock gates and
-tree buffers), so every register and latch output is delayed by 50 ps in the
-simulation copy. Without it a register on a deeper clock path takes its
-neighbour's new value in the same edge, and in a Verilator trial on the
-placed partition every chain came out short.
+project's own models. In Icarus the cells carry no delay, and a clock
+reaches its registers through different numbers of gates (scan muxes, clock
+gates and tree buffers), so every register and latch output is delayed by
+50 ps in the simulation copy. In Verilator the kit's table-based register
+models become assignments that take effect at once: with no delay the
+partition's chains 0 and 1 came out 22 and 10 flops short, since some
+registers took a neighbour's new value on the same edge. The Verilator runs
+therefore take the kit's sequential cells from ``tb/netlist/scan_seq_cells.v``,
+two-state models that update registers through nonblocking assignments, with
+level-sensitive latches and clock gates; a copy of those models with plain
+assignments fails all four partition chains, so the simulation catches that
+race. The kit's combinational models are used as they are.
 
 Scan shift
 ~~~~~~~~~~
@@ -247,13 +345,23 @@ flipped in cycle 3000 it prints::
     FAIL scan-sim lro_top: 1 chains wrong in the first 7076 of 14107 shifts of the log, 135820 pattern bits compared over 36 chains
 
 The top's run on run T11's final netlist, with run P6's final partition
-netlist in all eight instances, was made in Icarus and stopped after four
-hours at 7,076 of its 14,107 shifts. Its log compares clean as far as it
-goes: every bit of the 32 partition chains' patterns that had reached
-``scan_out`` (about 4,360 a chain) and the first bits of the four top
-chains::
+netlist in all eight instances, first ran in Icarus and was stopped after four
+hours at 7,076 of its 14,107 shifts (about 24 shifts a minute, so about nine
+hours in all). In Verilator a fresh ``make scan-sim`` took 27 min 13 s with
+three jobs under load: the partition in Icarus in 756 s, the top's
+verilation in 597 s (4.95 GB at its peak), its C++ compile in 239 s and its
+14,107 shifts in 9.8 s::
 
-    INCOMPLETE scan-sim lro_top: 0 chains wrong in the first 7076 of 14107 shifts of the log, 139895 pattern bits compared over 36 chains
+    PASS scan-sim lro_port: 4 chains, longest 2712 flops, 5489 shifts with icarus in 756.1 s
+    PASS scan-sim lro_top: 36 chains, longest 7021 flops, 14107 shifts with verilator in 9.8 s
+
+``--check-log`` on the full log compares 255,060 pattern bits (36 chains of
+7,085 bits), and the Verilator log agrees with all 139,895 bits of the
+stopped Icarus run. A log cut at 12,000 shifts prints INCOMPLETE, one flipped
+bit prints FAIL, and a run with a two-second time-out fails as timed out.
+The simulation has no delays, so it checks the chains' connection and order,
+not their timing, and clock gate enables are exercised with scan enable high
+only.
 
 Four-state reset
 ~~~~~~~~~~~~~~~~

@@ -4,7 +4,8 @@ from lro_model import COUNTER_ADDRESS, MASK32, OPEN, PORTS, Model, top_address
 
 OPCODES = {"end": 0, "seg": 1, "wait": 2, "wait_ns": 3, "wait_cpl": 4, "flag_set": 5,
            "flag_wait": 6, "wr": 7, "rd": 8, "reset": 9, "pace": 10, "mark": 11,
-           "clk_check": 12, "ring_reset_wr": 13, "burst_check": 14, "stall": 15}
+           "clk_check": 12, "ring_reset_wr": 13, "burst_check": 14, "stall": 15,
+           "reset_wr": 16}
 
 SEG_PACED = 1
 SEG_GAPS = 2
@@ -25,13 +26,15 @@ HEADER = 32
 class Case:
     """Scripts of one bench run, written through helpers that keep them well ordered."""
 
-    def __init__(self, name, seed, time_limit_us, figure=FIGURE_NONE, initial_reset_ns=100):
+    def __init__(self, name, seed, time_limit_us, figure=FIGURE_NONE, initial_reset_ns=100,
+                 ring_reset_ns=0):
         self.name = name
         self.seed = seed
         self.random = random.Random(seed)
         self.time_limit_us = time_limit_us
         self.figure = figure
         self.initial_reset_ns = initial_reset_ns
+        self.ring_reset_ns = ring_reset_ns
         self.scripts = {script: [] for script in range(PORTS + 1)}
         self.slaves = [(5, 5, 2, 12)] * 3
         self.errors = []
@@ -93,6 +96,15 @@ class Case:
     def reset(self, script, mask, length_ns=60, sync=True, delay_ps=0):
         self.op(script, "reset", mask, int(length_ns * 1000), int(sync), delay_ps)
 
+    def reset_wr(self, script, mask, delay_ps, node, address, data, applied=None, length_ns=60):
+        """A write with the reset lines of the mask pulsed delay_ps after its first flit.
+
+        applied says whether the write must take effect, with None where either outcome is
+        allowed and the case makes both agree.
+        """
+        self.op(script, "reset_wr", node, address, data & MASK32, mask, length_ns, delay_ps,
+                applied)
+
     def stall(self, port, masters, length_ns, flag=0, lead_ns=0):
         """Hold the masters not ready for length_ns; the flag is set lead_ns before the end."""
         mask = sum(1 << master for master in masters)
@@ -133,6 +145,10 @@ def encode(op):
     if name == "ring_reset_wr":
         _, node, address, data, delay, length_ps = op
         return code | node << 112 | address << 104 | data << 64 | delay << 32 | length_ps
+    if name == "reset_wr":
+        _, node, address, data, mask, length_ns, delay_ps = op
+        return (code | node << 112 | address << 104 | mask << 94 | length_ns << 80 | data << 32
+                | delay_ps)
     if name == "stall":
         _, mask, flag, lead_ns, length_ns = op
         return code | mask << 112 | flag << 104 | lead_ns << 64 | length_ns << 32
@@ -183,7 +199,7 @@ def write_case(case, expected, path, generator):
         start += 1
 
     head = [words(0x4C524F31, start, case.time_limit_us, case.figure),
-            words(case.seed, 0, case.initial_reset_ns, 0)]
+            words(case.seed, 0, case.initial_reset_ns, case.ring_reset_ns)]
     head.extend(directory)
     head.extend(ports)
     head.extend(words(*slave) for slave in case.slaves)

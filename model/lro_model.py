@@ -534,6 +534,13 @@ class Model:
             _, mask, length_ps, mode, delay_ps = op
             self.apply_reset(mask)
             self.emit(script, "reset", mask, length_ps, mode, delay_ps)
+        elif name == "reset_wr":
+            # the write lands after the reset unless the case has it discarded
+            _, node, address, data, mask, length_ns, delay_ps, applied = op
+            self.apply_reset(mask)
+            if applied is not False:
+                self.write_register(node, address, data)
+            self.emit(script, *op[:-1])
         elif name == "flag_set":
             self.flags.add(op[1])
             self.emit(script, *op)

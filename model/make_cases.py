@@ -849,6 +849,179 @@ def reset_sweep():
     return case
 
 
+# Every reset at its 60 ns minimum, alone and together, started in each cycle of a transfer
+# between clocks, from a random start state with the first ring reset at the 120 ns that the
+# ring stops need after power-up. A step of 0.8 ns is shorter than every clock period, so a
+# sweep over a window starts a reset in each cycle of every clock in it.
+STEP_PS = 800
+
+
+def fine_steps(first_ns, last_ns):
+    return list(range(int(first_ns * 1000), int(last_ns * 1000) + 1, STEP_PS))
+
+
+def ring_steps(first, last):
+    return [cycle * 10000 for cycle in range(first, last + 1)]
+
+
+def fifo_sweep(case, port, flow, mask, seq):
+    """Resets started in each cycle of a segment's words crossing the FIFO, port to core.
+
+    After the first reset the flow is closed, and a dropped segment still sends its words and
+    its SEG across the FIFO.
+    """
+    for delay_ps in fine_steps(0, 24):
+        case.seg(port, flow, seq, 300, uncertain=UNCERTAIN)
+        case.reset(port, mask, sync=False, delay_ps=delay_ps)
+        case.wait_ns(port, delay_ps // 1000 + 62)
+    if mask & (1 << LINE_CORE):
+        case.top_wr(port, port, "CPL_LO", CPL_BASE)
+    case.open_flow(port, port, flow)
+    case.seg(port, flow, seq + 1000, 200)
+    case.idle(port)
+
+
+def handshake_sweep(case, port, flow, first, second, seq):
+    """A second reset started in each cycle of the FIFO reset handshake that the first began."""
+    for offset_ps in fine_steps(0, 10):
+        case.seg(port, flow, seq, 300, uncertain=UNCERTAIN)
+        case.reset(port, first, sync=False, delay_ps=2000)
+        case.reset(port, second, sync=False, delay_ps=2000 + offset_ps)
+        case.wait_ns(port, offset_ps // 1000 + 64)
+    case.top_wr(port, port, "CPL_LO", CPL_BASE)
+    case.open_flow(port, port, flow)
+    case.seg(port, flow, seq + 1000, 200)
+    case.idle(port)
+
+
+def reset_cycles():
+    case = Case("reset_cycles", 37, 100, initial_reset_ns=60, ring_reset_ns=120)
+    configure(case, (0, 3))
+    case.flag_set(MAIN, START)
+    commands_done = case.flag()
+    switches_done = case.flag()
+
+    # port 3: port reset alone in each cycle of a FIFO crossing, beside port 0's commands,
+    # then core reset alone beside port 0's clock switches, then all resets together, then
+    # port and core resets started apart
+    port = 3
+    begin(case, port)
+    case.open_flow(port, port, 4)
+    fifo_sweep(case, port, 4, 1 << port, 0)
+    case.counters(port, port, ["SEGMENTS", "DROPS"])
+    case.flag_wait(port, commands_done)
+    case.open_flow(port, port, 4)
+    fifo_sweep(case, port, 4, 1 << LINE_CORE, 3000)
+    case.flag_wait(port, switches_done)
+    case.open_flow(port, port, 4)
+    fifo_sweep(case, port, 4, 0x3FF, 6000)
+
+    # a port reset in each cycle of the FIFO reset handshake of a core reset, and the reverse
+    case.open_flow(port, port, 4)
+    handshake_sweep(case, port, 4, 1 << LINE_CORE, 1 << port, 9000)
+    case.open_flow(port, port, 4)
+    handshake_sweep(case, port, 4, 1 << port, 1 << LINE_CORE, 12000)
+    case.command(port, port, FLUSH, 4)
+    case.idle(port)
+    finish(case, port)
+
+    # port 0: port reset in each cycle of a command's handshake from ring to port clock,
+    # each followed by a segment of the flow that the command opens
+    port = 0
+    node = port + 1
+    begin(case, port)
+    for index, delay_ps in enumerate(COMMAND_STEPS):
+        if delay_ps <= COMMAND_WAITS_PS:
+            applied = True
+        elif delay_ps >= COMMAND_DISCARDED_PS:
+            applied = False
+        else:
+            applied = None
+        case.reset_wr(port, 1 << port, delay_ps, node, REG_CMD, OPEN << 8 | 7, applied)
+        case.seg(port, 7, 5000 + 64 * index, 64, hdr=20,
+                 uncertain=UNCERTAIN if applied is None else 0)
+        case.wait_ns(port, 80)
+    case.open_flow(port, port, 7)
+    case.seg(port, 7, 2000, 100)
+    case.idle(port)
+    case.command(port, port, FLUSH, 7)
+    case.idle(port)
+    case.flag_set(port, commands_done)
+
+    # port reset in each ring cycle of a clock switch to port_b, then back to port_a
+    for delay_ps in SWITCH_STEPS:
+        case.reset_wr(port, 1 << port, delay_ps, node, REG_CTRL, 1)
+        case.wr(port, node, REG_CTRL, 0)
+        case.wait_ns(port, 30)
+        case.op(port, "clk_check", 0)
+    case.flag_set(port, switches_done)
+
+    # a port reset from the host cuts a long segment, and a write and a command reach the
+    # node in the first ring cycles after it; both must take effect
+    cut = case.flag()
+    after = case.flag()
+    configured = case.flag()
+    case.flag_wait(port, configured)
+    case.open_flow(port, port, 9)
+    case.seg(port, 9, 0, 400)
+    case.idle(port)
+    case.flag_set(port, cut)
+    case.seg(port, 9, 400, 1400, uncertain=UNCERTAIN)
+    case.flag_wait(port, after)
+    case.seg(port, 9, 4000, 200)
+    case.idle(port)
+    case.rd(port, node, REG_TIMEOUT)
+    case.command(port, port, FLUSH, 9)
+    case.idle(port)
+    finish(case, port)
+    case.flag_wait(MAIN, done_flag(3))
+    case.top_wr(MAIN, port, "CPL_LO", CPL_BASE)
+    case.flag_set(MAIN, configured)
+    case.flag_wait(MAIN, cut)
+    case.reset(MAIN, 1 << port)
+    case.wr(MAIN, node, REG_TIMEOUT, 55)
+    case.open_flow(MAIN, port, 9)
+    case.flag_set(MAIN, after)
+
+    # node 0: core reset in each cycle of a top register access from ring to core clock, and
+    # ring reset and all resets in each of its ring cycles; the write sets the register's
+    # own value, so either outcome leaves it unchanged
+    case.flag_wait(MAIN, done_flag(0))
+    address = 0x20 + 16 * 7
+    for mask, steps in (((1 << LINE_CORE), TOP_CORE_STEPS), ((1 << LINE_RING), TOP_RING_STEPS),
+                        (0x3FF, TOP_RING_STEPS)):
+        for delay_ps in steps:
+            case.reset_wr(MAIN, mask, delay_ps, 0, address, 0)
+    case.rd(MAIN, 0, address)
+    for other in (1, 2, 4, 5, 6, 7):
+        begin(case, other)
+        finish(case, other)
+    return case
+
+
+# Times after the first flit of an access, from the bench's clocks. Node 1 raises its
+# request to the port clock at 65 ns and drops it at 95 ns, and the port answers within
+# 3 ns; node 0 does the same to the core clock at 55 ns and 85 ns. A reset pin reaches the
+# logic two or three cycles of its clock later (the core's with its reset copy), so the fine
+# steps run from 3.2 ns before each edge to 2.4 ns after it, 4 ns before on the core.
+#
+# The command reaches node 1 about 45 ns after its first flit. A port reset started by 30 ns
+# finds it written during the reset, where it waits for the end and takes effect, and one
+# started from 50 ns finds it written but not taken, or taken and then cleared, so that it
+# is discarded. The port reset reaches the ring clock two or three ring cycles late, which
+# leaves 40 ns open.
+#
+# The clock select is written about 55 ns after the first flit, and the port reset clears it
+# on a ring clock edge, so ring steps give every order of the two. Node 0's response leaves
+# it by 110 ns, and the ring beyond is swept by reset_sweep.
+COMMAND_WAITS_PS = 30000
+COMMAND_DISCARDED_PS = 50000
+COMMAND_STEPS = sorted(set(ring_steps(0, 11) + fine_steps(61.8, 67.4) + fine_steps(91.8, 97.4)))
+SWITCH_STEPS = ring_steps(0, 6)
+TOP_CORE_STEPS = sorted(set([0] + ring_steps(5, 11) + fine_steps(51, 57.4) + fine_steps(81, 87.4)))
+TOP_RING_STEPS = ring_steps(0, 11)
+
+
 def rate_switch():
     case = Case("rate_switch", 31, 200)
     configure(case)
@@ -1111,6 +1284,7 @@ def build_cases():
                host=lambda c: host_commands(c, 4, 250, 251)),
         reset_run(),
         reset_sweep(),
+        reset_cycles(),
         rate_switch(),
         random_run("random", 57, 30),
         flows_run(),

@@ -25,15 +25,23 @@ $(NETLIST_SIM)/%/3_place.v: netlist-sim-always
 	    || { tail -5 $@.log; rm -f $@; exit 1; }; \
 	fi
 
+PORT_CHAINS ?= $(FLOW_BUILD)/lro_port/scan_chains.txt
+TOP_CHAINS ?= $(FLOW_BUILD)/lro_top/scan_chains.txt
+# build jobs of the top's Verilator build, and its time limit (verilation and
+# C++ compile); SCAN_TIMEOUT bounds each simulation run
+SCAN_JOBS ?= 3
+SCAN_BUILD_TIMEOUT ?= 14400
+
 # scan shift through every chain; the top with the partition's netlist in
-# each of its eight instances
+# each of its eight instances, built once in Verilator and reused while its
+# inputs are unchanged
 scan-sim: $(filter $(NETLIST_SIM)/%,$(PORT_NETLIST) $(TOP_NETLIST))
 	status=0; \
-	$(PYTHON) scripts/scan_sim.py --level lro_port --netlist $(PORT_NETLIST) --chains $(FLOW_BUILD)/lro_port/scan_chains.txt \
+	$(PYTHON) scripts/scan_sim.py --level lro_port --netlist $(PORT_NETLIST) --chains $(PORT_CHAINS) \
 	  --build $(NETLIST_SIM)/scan/lro_port --simulator icarus --timeout $(SCAN_TIMEOUT) || status=1; \
 	$(PYTHON) scripts/scan_sim.py --level lro_top --netlist $(TOP_NETLIST) --partition-netlist $(PORT_NETLIST) \
-	  --chains $(FLOW_BUILD)/lro_top/scan_chains.txt --partition-chains $(FLOW_BUILD)/lro_port/scan_chains.txt --build $(NETLIST_SIM)/scan/lro_top --simulator verilator \
-	  --threads 4 --timeout $(SCAN_TIMEOUT) || status=1; \
+	  --chains $(TOP_CHAINS) --partition-chains $(PORT_CHAINS) --build $(NETLIST_SIM)/scan/lro_top --simulator verilator \
+	  --threads $(SCAN_JOBS) --build-timeout $(SCAN_BUILD_TIMEOUT) --timeout $(SCAN_TIMEOUT) || status=1; \
 	exit $$status
 
 # control outputs known after the resets, in Icarus

@@ -1,7 +1,9 @@
 import argparse
+import hashlib
 import os
 import random
 import re
+import signal
 import subprocess
 import sys
 import time
@@ -199,6 +201,95 @@ def check_samples(log, chains, patterns, longest, length, cycles, partial):
     return faults, (available, compared)
 
 
+# Runs one command in its own process group, so that a time-out ends the
+# command with all its children (make's compiler jobs among them).
+def run_bounded(command, handle, seconds, log):
+    try:
+        process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
+    except FileNotFoundError:
+        raise NetlistError(f"{command[0]} is not installed")
+    try:
+        code = process.wait(timeout=max(seconds, 1))
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.wait()
+        raise NetlistError(f"{os.path.basename(command[0])} timed out after {max(seconds, 1):.0f} s, see {log}")
+    if code:
+        raise NetlistError(f"{os.path.basename(command[0])} exited with {code}, see {log}")
+
+
+# Verilation and the C++ compile are separate steps. A build whose inputs
+# (options and the contents of every source) match the stamp in the object
+# folder is reused; a C++ compile that was stopped resumes from the units it
+# had compiled, as long as the verilated sources match (verilated.sha256).
+# Verilator joins its C++ files into at most --output-groups files, so
+# that no one compile unit needs many gigabytes.
+def build_verilator(args, sources, folder, width, depth, partition):
+    objects = os.path.join(folder, "obj")
+    # the partition's netlist is compiled once for its eight instances, not
+    # inlined into the top
+    control = os.path.join(folder, "scan_sim.vlt")
+    with open(control, "w") as handle:
+        handle.write("`verilator_config\n")
+        if partition:
+            handle.write(f'no_inline -module "{partition.name}"\n')
+    sources = [control] + sources
+    options = ["--main", "--exe", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
+               "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-SPECIFYIGN", "--x-initial", "unique", "--x-assign", "unique",
+               "--top-module", "scan_shift_tb", f"-GCHAINS={width}", f"-GDEPTH={depth}",
+               "--output-groups", str(args.groups), "-o", "scan_bench"]
+    compile_options = [f"OPT_FAST={args.cxx_opt}", "OPT_SLOW=-O0", f"OPT_GLOBAL={args.cxx_opt}"]
+    # the folder's own paths are left out of the stamp, which lives in the folder
+    digest = hashlib.sha256(" ".join(options + compile_options).encode())
+    for name in sources:
+        with open(name, "rb") as handle:
+            digest.update(handle.read())
+    digest = digest.hexdigest()
+    binary = os.path.join(objects, "scan_bench")
+    stamp = os.path.join(objects, "inputs.sha256")
+    verilated = os.path.join(objects, "verilated.sha256")
+    makefile = os.path.join(objects, "Vscan_shift_tb.mk")
+    log = os.path.join(folder, "build.log")
+
+    def matches(path):
+        if not os.path.exists(path):
+            return False
+        with open(path) as handle:
+            return handle.read() == digest
+
+    if os.path.exists(binary) and matches(stamp):
+        return binary, None
+    started = time.time()
+    resume = os.path.exists(makefile) and matches(verilated)
+    with open(log, "a" if resume else "w") as handle:
+        if not resume:
+            for path in (stamp, verilated):
+                if os.path.exists(path):
+                    os.remove(path)
+            command = ["verilator", "-j", str(args.threads), "-I" + folder, "--Mdir", objects] + options + sources
+            handle.write(" ".join(command) + "\n")
+            handle.flush()
+            run_bounded(command, handle, args.build_timeout, log)
+            if not os.path.exists(makefile):
+                raise NetlistError(f"verilation wrote no {makefile}, see {log}")
+            with open(verilated, "w") as channel:
+                channel.write(digest)
+            handle.write(f"verilation took {time.time() - started:.0f} s\n")
+        else:
+            handle.write("\nresuming the C++ compile of the verilated sources\n")
+        compiled = time.time()
+        command = ["make", "-C", objects, "-f", os.path.basename(makefile), "-j", str(args.threads)] + compile_options
+        handle.write(" ".join(command) + "\n")
+        handle.flush()
+        run_bounded(command, handle, args.build_timeout - (time.time() - started), log)
+        handle.write(f"the C++ compile took {time.time() - compiled:.0f} s\n")
+    if not os.path.exists(binary):
+        raise NetlistError(f"the C++ compile wrote no {binary}, see {log}")
+    with open(stamp, "w") as handle:
+        handle.write(digest)
+    return binary, time.time() - started
+
+
 def simulate(args, module, partition, chains, folder):
     longest = max(chain.flops for chain in chains.values())
     width = len(module.bits_of("scan_in"))
@@ -220,45 +311,63 @@ def simulate(args, module, partition, chains, folder):
     pins = set()
     if partition:
         pins.add(partition.name)
+    # Icarus runs the kit's cell models, whose registers are primitives that
+    # change their outputs at once, so every register and latch output is
+    # delayed in the simulation copy (netlist.write_simulation_copy). Verilator
+    # runs the kit's combinational models with two-state models of its
+    # sequential cells (tb/netlist/scan_seq_cells.v) that update through
+    # nonblocking assignments, and needs no delay. With the kit's register
+    # models (--kit-registers) Verilator needs the delay as well: without it
+    # the partition's chains 0 and 1 came out 22 and 10 flops short; with it
+    # every register output is a timed process, and the top's verilation
+    # passed 9.6 GB before the kernel ended it for want of memory.
+    delay = args.delay if args.delay is not None else (0.05 if args.simulator == "icarus" else 0.0)
     simulation = os.path.join(folder, "netlist_sim.v")
     with open(simulation, "w") as handle:
         handle.write("`timescale 1ns/1ps\n")
         for each in [module] + ([partition] if partition else []):
             netlist.write_simulation_copy(each, set(netlist.model_pins(netlist.project_models(args.project))) | pins,
-                                          handle, args.delay)
+                                          handle, delay)
     write_dut(os.path.join(folder, "scan_dut.vh"), module)
     harness = os.path.join(args.project, "tb", "netlist", "scan_shift_tb.sv")
-    sources = [harness, simulation] + netlist.project_models(args.project) + netlist.kit_models(args.flow_home)
+    kit = netlist.kit_models(args.flow_home)
+    if args.simulator == "verilator" and not args.kit_registers:
+        sequential = [path for path in kit if "_SEQ_" in os.path.basename(path)]
+        if len(sequential) != 1:
+            raise NetlistError(f"expected one sequential cell model file among {len(kit)} kit model files")
+        kit = [path for path in kit if path not in sequential]
+        kit.append(os.path.join(args.project, "tb", "netlist", "scan_seq_cells.v"))
+    sources = [harness, simulation] + netlist.project_models(args.project) + kit
     depth = 1 << max(10, (cycles - 1).bit_length())
     log = os.path.join(folder, "sim.log")
-    started = time.time()
     if args.simulator == "icarus":
+        started = time.time()
         binary = os.path.join(folder, "scan.vvp")
         build = ["iverilog", "-g2012", "-o", binary, "-s", "scan_shift_tb", "-I", folder,
                  f"-Pscan_shift_tb.CHAINS={width}", f"-Pscan_shift_tb.DEPTH={depth}"] + sources
         run = ["vvp", "-n", binary, f"+patterns={pattern_file}", f"+cycles={cycles}"]
+        with open(log, "w") as handle:
+            for command in (build, run):
+                handle.write(" ".join(command) + "\n")
+                handle.flush()
+                run_bounded(command, handle, args.timeout - (time.time() - started), log)
     else:
-        objects = os.path.join(folder, "obj")
-        build = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique",
-                 "--top-module", "scan_shift_tb", "-I" + folder, f"-GCHAINS={width}", f"-GDEPTH={depth}", "--Mdir", objects,
-                 "-j", str(args.threads), "--build-jobs", str(args.threads), "-O1",
-                 "-CFLAGS", "-O1"] + sources
-        run = [os.path.join(objects, "Vscan_shift_tb"), f"+patterns={pattern_file}", f"+cycles={cycles}",
+        binary, build_seconds = build_verilator(args, sources, folder, width, depth, partition)
+        if build_seconds is None:
+            print(f"{module.name}: Verilator build of the same inputs found in {folder}/obj, not rebuilt")
+        else:
+            print(f"{module.name}: Verilator build {build_seconds:.0f} s, log {folder}/build.log")
+        started = time.time()
+        run = [binary, f"+patterns={pattern_file}", f"+cycles={cycles}",
                "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"]
-    with open(log, "w") as handle:
-        for command in (build, run):
-            handle.write(" ".join(command) + "\n")
+        with open(log, "w") as handle:
+            handle.write(" ".join(run) + "\n")
             handle.flush()
-            remaining = args.timeout - (time.time() - started)
-            try:
-                result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=max(remaining, 1))
-            except subprocess.TimeoutExpired:
-                raise NetlistError(f"{command[0]} timed out after {args.timeout} s, see {log}")
-            except FileNotFoundError:
-                raise NetlistError(f"{command[0]} is not installed")
-            if result.returncode:
-                raise NetlistError(f"{command[0]} exited with {result.returncode}, see {log}")
+            run_bounded(run, handle, args.timeout, log)
     seconds = time.time() - started
+    with open(log) as handle:
+        if not any(line.strip() == "BENCH DONE" for line in handle):
+            raise NetlistError(f"the bench did not print BENCH DONE, see {log}")
 
     faults, _ = check_samples(log, chains, patterns, longest, length, cycles, partial=False)
     return faults, seconds, cycles
@@ -276,8 +385,17 @@ def main():
     parser.add_argument("--project", default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--timeout", type=float, default=1800)
-    parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--delay", type=float, default=0.05)
+    # build jobs for Verilator (verilation and the C++ compile); the model itself
+    # runs in one thread
+    parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--build-timeout", type=float, default=14400)
+    parser.add_argument("--groups", type=int, default=64, help="C++ compile units of the Verilator build")
+    parser.add_argument("--cxx-opt", default="-O1", help="C++ optimization of the Verilator build")
+    # register and latch output delay in ns; 0.05 in Icarus and none in
+    # Verilator when not given
+    parser.add_argument("--delay", type=float)
+    # Verilator with the kit's own sequential cell models
+    parser.add_argument("--kit-registers", action="store_true")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--trace-only", action="store_true")
     # Compare the log of an earlier run in the build folder as far as it
@@ -347,7 +465,7 @@ def main():
         print(f"FAIL scan-sim {args.level}: {len(faults)} chains wrong, {cycles} shifts in {seconds:.0f} s")
         sys.exit(1)
     print(f"PASS scan-sim {args.level}: {len(chains)} chains, longest {max(c.flops for c in chains.values())} flops, "
-          f"{cycles} shifts with {args.simulator} in {seconds:.0f} s")
+          f"{cycles} shifts with {args.simulator} in {seconds:.1f} s")
 
 
 if __name__ == "__main__":

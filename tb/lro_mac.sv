@@ -226,7 +226,7 @@ module lro_mac #(
         end
         OP_FLAG_SET: flags[op[7:0]] = 1;
         OP_FLAG_WAIT: while (!flags[op[7:0]]) idle_cycle();
-        OP_WR, OP_RING_RESET_WR: ring_access(op);
+        OP_WR, OP_RING_RESET_WR, OP_RESET_WR: ring_access(op);
         OP_RD: ring_access(op);
         OP_RESET: reset_op(op);
         OP_PACE: begin
@@ -289,7 +289,9 @@ module lro_mac #(
       fail($sformatf("mac%0d_clk rose at %0.3f ns with neither port clock", PORT, last_rise));
     port_reset_cycles = in_reset(PORT) ? port_reset_cycles + 1 : 0;
     core_reset_cycles = in_reset(LINE_CORE) ? core_reset_cycles + 1 : 0;
-    if (started && tready && (port_reset_cycles > 8 || core_reset_cycles > 24))
+    // idle from the eighth port cycle after either reset falls (Starfruit-LRO interface,
+    // Clocks and resets)
+    if (started && tready && (port_reset_cycles > 8 || core_reset_cycles > 8))
       fail($sformatf("mac%0d_tready high during reset", PORT));
   end
 

@@ -70,7 +70,8 @@ module lro_ring_host (
     address = int'(op[111:104]);
     options = int'(op[103:96]);
     write = kind != OP_RD;
-    data = kind == OP_WR ? op[31:0] : kind == OP_RING_RESET_WR ? op[95:64] : 32'h0;
+    data = kind == OP_WR ? op[31:0] : kind == OP_RING_RESET_WR ? op[95:64] :
+           kind == OP_RESET_WR ? op[63:32] : 32'h0;
     tag = (tag + 1) & 255;
     first = {1'b1, write, 4'(node), 10'h0};
     second = {8'(tag), 8'(address)};
@@ -78,6 +79,10 @@ module lro_ring_host (
 
     if (kind == OP_RING_RESET_WR) begin
       ring_reset_access(op, first, second, data);
+      return;
+    end
+    if (kind == OP_RESET_WR) begin
+      reset_access(op, node, address, first, second, data);
       return;
     end
 
@@ -154,6 +159,50 @@ module lro_ring_host (
     frame_ready = 0;
   endtask
 
+  // The reset lines in the mask are pulsed from a time in picoseconds after the first flit,
+  // so that a sweep can start them in every cycle of the access's handshake. The write may
+  // or may not take effect. Unless the ring is reset before it leaves, the response must
+  // come. The next access starts in the first ring cycle after the release.
+  task automatic reset_access(logic [127:0] op, int node, int address, logic [15:0] first,
+                              logic [15:0] second, logic [31:0] data);
+    int mask;
+    real length_ns;
+    real delay_ns;
+    realtime start;
+    realtime released;
+    mask = int'(op[103:94]);
+    length_ns = real'(op[93:80]);
+    delay_ns = real'(op[31:0]) / 1000.0;
+    start = $realtime;
+    released = start + delay_ns + length_ns;
+    if (trace)
+      $display("%0.3f ns reset %b %0.3f ns after the first flit of %h %h", $realtime, mask,
+               delay_ns, first, second);
+    pulse_reset(mask, delay_ns, length_ns);
+    frame_ready = 0;
+    expecting = 1;
+    send_frame(first, second, data);
+    while (!frame_ready && !(mask[LINE_RING] && $realtime > released)) begin
+      if ($realtime - start > 20000.0) begin
+        fail($sformatf("%s: no response after a reset %0.3f ns into it", describe(node, address),
+                       delay_ns));
+        return;
+      end
+      idle_cycle();
+    end
+    if (frame_ready) begin
+      if (answer[0] != {1'b0, 1'b1, 4'hF, 10'h0} || answer[1] != second
+          || {answer[2], answer[3]} != data)
+        fail($sformatf("%s: response %h %h %h %h after a reset %0.3f ns into it",
+                       describe(node, address), answer[0], answer[1], answer[2], answer[3],
+                       delay_ns));
+      if (node >= 1 && node <= 8 && address == 4) board.command_done(node - 1, data);
+    end
+    while ($realtime <= released) idle_cycle();
+    expecting = 0;
+    frame_ready = 0;
+  endtask
+
   task automatic serve_ports();
     for (int port = 0; port < PORTS; port++)
       if (ring_request[port]) begin
@@ -213,7 +262,7 @@ module lro_ring_host (
         end
         OP_FLAG_SET: flags[op[7:0]] = 1;
         OP_FLAG_WAIT: while (!flags[op[7:0]]) wait_cycle();
-        OP_WR, OP_RD, OP_RING_RESET_WR: begin
+        OP_WR, OP_RD, OP_RING_RESET_WR, OP_RESET_WR: begin
           serve_ports();
           access(op);
         end
@@ -242,7 +291,9 @@ module lro_ring_host (
     if (in_reset(LINE_RING)) begin
       ring_reset_cycles++;
       flits = 0;
-      if (started && ring_reset_cycles > 5 && out_valid)
+      // idle from the second ring cycle after the reset falls (Starfruit-LRO interface,
+      // Clocks and resets); the count starts at the first falling edge at or after the fall
+      if (started && ring_reset_cycles > 2 && out_valid)
         fail($sformatf("ring_out_valid high %0d ring cycles into a ring reset", ring_reset_cycles));
     end
     else begin

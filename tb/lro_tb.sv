@@ -321,6 +321,7 @@ module lro_tb;
   real scan_ns;
   int seed;
   int initial_reset_ns;
+  int ring_reset_ns;
 
   initial begin
     if (!$value$plusargs("case=%s", case_name)) case_name = "workload";
@@ -339,6 +340,7 @@ module lro_tb;
     time_limit_us = line_field(0, 1);
     figure_kind = line_field(0, 0);
     initial_reset_ns = line_field(1, 1);
+    ring_reset_ns = line_field(1, 0);
     board.load();
     loaded = 1;
     fork
@@ -349,7 +351,10 @@ module lro_tb;
       run_clock(scan_clk, scan_ns);
     join_none
     #(real'(initial_reset_ns));
-    for (int line = 0; line < LINES; line++) hold_reset(line, 0);
+    for (int line = 0; line < LINE_RING; line++) hold_reset(line, 0);
+    // a case may hold the first ring reset longer, as the ring stops need after power-up
+    if (ring_reset_ns > initial_reset_ns) #(real'(ring_reset_ns - initial_reset_ns));
+    hold_reset(LINE_RING, 0);
     #100;
     started = 1;
   end

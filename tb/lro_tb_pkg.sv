@@ -30,6 +30,7 @@ package lro_tb_pkg;
   localparam int OP_RING_RESET_WR = 13;
   localparam int OP_BURST_CHECK = 14;
   localparam int OP_STALL = 15;
+  localparam int OP_RESET_WR = 16;
 
   // segment flags
   localparam int SEG_PACED = 1;
