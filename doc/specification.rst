@@ -888,9 +888,13 @@ Run                      Content
 ``+case=resets``         each reset alone in mid-traffic at 60 ns with an access in the
                          first cycle after it, a port reset during a clock switch, and all
                          resets together
-``+case=reset_sweep``    port and core resets started at 2 ns steps across a FIFO
+``+case=reset_sweep``    port and core resets started at 3 ns steps across a FIFO
                          crossing, and a ring reset in each ring cycle of a command
                          handshake
+``+case=reset_cycles``   from a random start, 60 ns resets started at 0.8 ns steps or in
+                         each ring cycle across every crossing: the FIFO, its reset
+                         handshake, the command handshake, a clock select write, a top
+                         register access, and a port reset that cuts a segment
 ``+case=rate_switch``    ten clock switches per port under traffic, with the pulse-width
                          check on every ``mac<p>_clk``
 ``+case=random``         random segments, holes, duplicates, acknowledgements, flushes and

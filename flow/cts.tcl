@@ -236,6 +236,19 @@ if {[$block findBTerm mac_clk] ne "NULL"} {
     puts "cts: mac_clk forwarded from [$leaf getName]"
 }
 
+# port clock path
+# Where a level's settings ask for it, the path from each port clock pin to
+# the registers is made of inverting stages of matched effort, so that the
+# shortest pulse keeps the 444 ps of the specification (see
+# flow/lro_port/clock_select.tcl).
+if {[info exists clock_select_matching] && $clock_select_matching} {
+    source $project/flow/lro_port/clock_select.tcl
+    estimate_parasitics -placement
+    clock_select_unbuffer
+    clock_tree_invert u_clk_sel.u_port_scan.u_out.u_cell $clock_tree_inverters $clock_tree_vt
+    clock_select_size {port_a_clk port_b_clk} $clock_select_masters
+}
+
 # A delay buffer of the given master in front of a tree buffer's input,
 # beside it.
 proc add_delay {block master root_inst name} {

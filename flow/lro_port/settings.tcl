@@ -28,6 +28,16 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set root_driver BUFx24_ASAP7_75t_L
 set hold_margin 10
 
+# port clock path of matched inverting stages (flow/lro_port/clock_select.tcl):
+# on run P8's tree database with placement parasitics, port_a's shortest
+# pulse went from 440.3 to 443.84 ps at the mux output and from 405.2 to
+# 426.5 ps at the registers at SS, and port_a setup at the tree stage from
+# 82.1 to 19.1 ps; first used in run P9
+set clock_select_matching 1
+set clock_select_masters {INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_R NAND2x2_ASAP7_75t_L NAND2x2_ASAP7_75t_R}
+set clock_tree_inverters {1 2 3 4 5 6 8 11 13}
+set clock_tree_vt L
+
 # routing
 # At 8:1 (runs P4 to P7) the wiring ran mostly north and south, and global
 # route fitted only with M3 and M5 at 95% of their tracks (0.05). At about
