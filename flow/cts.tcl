@@ -2,9 +2,16 @@ source $::env(PROJECT)/flow/common.tcl
 source $::env(PROJECT)/flow/scan_swap.tcl
 set level $::env(LEVEL)
 source $project/flow/$level/settings.tcl
+source $project/flow/modes.tcl
 
 # design
-read_kit {SS FF} $macro_lefs $macro_libs
+# A level whose settings name further modes (repair_modes) is repaired for
+# hold in each of them too, in scenes of their own (flow/modes.tcl).
+if {[info exists repair_modes]} {
+    read_kit_modes [concat func_fast $repair_modes] {SS FF} $macro_lefs $macro_libs
+} else {
+    read_kit {SS FF} $macro_lefs $macro_libs
+}
 read_db $::env(STAGE_DIR)/3_place.odb
 read_constraints func_fast $constraints
 source $platform/setRC.tcl
@@ -432,6 +439,9 @@ write_stage 4_1_tree
 set ::clock_tree_built 1
 read_constraints func_fast $constraints
 set_propagated_clock [all_clocks]
+if {[info exists repair_modes]} {
+    read_mode_constraints $repair_modes $constraints
+}
 estimate_parasitics -placement
 # Cells that the floorplan fixed keep their size where the settings say so:
 # the legalizer does not move them, and at the top, repair sized MAC port
@@ -448,7 +458,11 @@ if {[info exists keep_fixed_cells] && $keep_fixed_cells} {
 }
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+if {[info exists repair_modes]} {
+    repair_hold_all_modes $hold_margin $::env(STAGE_DIR)/modes_cts.rpt
+} else {
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 global_connect

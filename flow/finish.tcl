@@ -4,7 +4,12 @@ set level $::env(LEVEL)
 source $project/flow/$level/settings.tcl
 
 # design
-open_built 5_route
+# The routed database, or the post-route ECO's (FINISH_INPUT = 5_2_eco).
+set finish_input 5_route
+if {[info exists ::env(FINISH_INPUT)] && $::env(FINISH_INPUT) ne ""} {
+    set finish_input $::env(FINISH_INPUT)
+}
+open_built $finish_input
 
 # dead cells
 # A buffer or inverter with an unconnected input and no load is removed: the

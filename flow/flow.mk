@@ -89,7 +89,7 @@ port-check: $(PORT_DIR)/3_place.odb
 	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan)|Error' check_floorplan.log; exit $$status
 
 # clock trees, routing and the final database of each level
-BACKEND_SCRIPTS = $(PROJECT)/flow/common.tcl $(PROJECT)/flow/scan_swap.tcl $(PROJECT)/flow/report_timing.tcl
+BACKEND_SCRIPTS = $(PROJECT)/flow/common.tcl $(PROJECT)/flow/scan_swap.tcl $(PROJECT)/flow/report_timing.tcl $(PROJECT)/flow/modes.tcl
 
 $(PORT_DIR)/cts.hash: $(PORT_DIR)/3_place.odb FORCE
 	$(call flow_hash,$@,$(PORT_DIR)/3_place.odb $(PROJECT)/flow/cts.tcl $(PROJECT)/flow/lro_port/settings.tcl $(BACKEND_SCRIPTS) $(PORT_SDC),)
@@ -270,3 +270,6 @@ port-gating: $(PORT_DIR)/3_place.odb
 	    $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/scripts/check_clock_gating.tcl > clock_gating_$$corner.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|check_clock_gating)|Error' clock_gating_$$corner.log; \
 	  [ $$status -eq 0 ] || exit 1; done
+
+# post-route ECO stages (port-eco, top-eco)
+include $(PROJECT)/flow/eco.mk

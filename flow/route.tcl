@@ -1,9 +1,14 @@
 source $::env(PROJECT)/flow/common.tcl
 set level $::env(LEVEL)
 source $project/flow/$level/settings.tcl
+source $project/flow/modes.tcl
 
 # design
-open_built 4_cts
+if {[info exists repair_modes]} {
+    open_built_modes 4_cts [concat func_fast $repair_modes]
+} else {
+    open_built 4_cts
+}
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
@@ -29,7 +34,11 @@ if {$global_route_repair ne "0"} {
     repair_design
     if {$global_route_repair ne "design"} {
         repair_timing -setup -repair_tns 100 -setup_margin 0
-        repair_timing -hold -hold_margin $hold_margin
+        if {[info exists repair_modes]} {
+            repair_hold_all_modes $hold_margin $::env(STAGE_DIR)/modes_grt.rpt
+        } else {
+            repair_timing -hold -hold_margin $hold_margin
+        }
     }
     detailed_placement -max_displacement $max_displacement
     global_connect

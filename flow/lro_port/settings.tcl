@@ -27,6 +27,12 @@ set scan_root_order {*u_ring_scan* *u_core_scan* *u_port_scan*}
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set root_driver BUFx24_ASAP7_75t_L
 set hold_margin 10
+# Hold is repaired in scan_shift and func_slow too, in scenes of their own
+# (flow/modes.tcl): run P6 repaired func_fast alone and missed scan_shift
+# hold by 129 ps at sign-off on crossings that the functional modes do not
+# time; on P6's tree stage in three modes (probe P6m) scan hold met with
+# 4,264 hold buffers against 3,009. First used in run P9.
+set repair_modes {scan_shift func_slow}
 
 # port clock path of matched inverting stages (flow/lro_port/clock_select.tcl):
 # on run P8's tree database with placement parasitics, port_a's shortest

@@ -1,0 +1,317 @@
+# Post-route repair of a level (ECO stage).
+#
+# Nothing repairs after detailed routing: the partition's final database of
+# run P6 missed hold in scan_shift, which no stage timed, and 807 pins broke
+# the 0.32 ns slew limit once extracted. This stage reads a routed database
+# (ECO_INPUT: 5_route, or 6_final), extracts it as finish.tcl does, repairs
+# design rules (slew, capacitance), setup and hold in every mode
+# (flow/modes.tcl) on the extracted parasitics, places the new and resized
+# cells with all others locked, and routes again only the nets whose pins
+# changed. The result (ECO_OUTPUT, 5_2_eco by default) is a stage database
+# like 5_route, which finish.tcl takes.
+#
+# ECO_ROUTE_PASSES bounds the detailed router's passes, as
+# DETAIL_ROUTE_PASSES does in detail.tcl; empty lets it run to its own
+# limit. The router reworks every region that holds a violation, so on a
+# database that detailed routing left with violations it works on those too.
+#
+# The stage runs in two sessions, ECO_PART = repair and then route, so
+# that the detailed router does not share its session with six scenes of
+# timing data: the repair session took 4.4 GB on run P6's partition, and
+# the router reached 7.3 GB in one session with it before its first pass.
+# The repair session writes ECO_OUTPUT_repaired.odb, with the nets to route
+# again unrouted and their global routes as guides; the route session reads
+# it and writes ECO_OUTPUT.odb. ECO_PART = report only reads a database,
+# extracts it and reports each scene (hold, setup, slew and capacitance)
+# into ECO_OUTPUT.rpt.
+source $::env(PROJECT)/flow/common.tcl
+source $::env(PROJECT)/flow/modes.tcl
+set level $::env(LEVEL)
+source $project/flow/$level/settings.tcl
+
+set input 5_route
+if {[info exists ::env(ECO_INPUT)] && $::env(ECO_INPUT) ne ""} {
+    set input $::env(ECO_INPUT)
+}
+set output 5_2_eco
+if {[info exists ::env(ECO_OUTPUT)] && $::env(ECO_OUTPUT) ne ""} {
+    set output $::env(ECO_OUTPUT)
+}
+set part repair
+if {[info exists ::env(ECO_PART)] && $::env(ECO_PART) ne ""} {
+    set part $::env(ECO_PART)
+}
+if {$part ni {repair route report}} {
+    error "eco: unknown ECO_PART $part"
+}
+
+# detailed route
+# The router can stop with DRT-1231 (a pin without an access point) on nets
+# that the repair did not touch; those nets are unrouted too and the router
+# runs again, up to three times.
+proc eco_detailed_route {block output} {
+    set passes {}
+    if {[info exists ::env(ECO_ROUTE_PASSES)] && $::env(ECO_ROUTE_PASSES) ne ""} {
+        set passes [list -droute_end_iter [expr {$::env(ECO_ROUTE_PASSES) - 1}]]
+        puts "eco: at most $::env(ECO_ROUTE_PASSES) passes"
+    }
+    for {set attempt 1} {1} {incr attempt} {
+        set failed [catch {
+            detailed_route -output_drc $::env(STAGE_DIR)/${output}_drc.rpt -save_guide_updates -verbose 1 {*}$passes
+        } result]
+        if {!$failed} break
+        if {$attempt >= 3 || ![string match *DRT-1231* $result$::errorInfo]} {
+            error "eco: detailed route: $result"
+        }
+        set nets {}
+        foreach word [regexp -all -inline {[^\s']+} $result] {
+            set net [$block findNet $word]
+            if {$net eq "NULL" && [regexp {^(.*)/([^/]+)$} $word -> inst_name term_name]} {
+                set inst [$block findInst $inst_name]
+                if {$inst ne "NULL" && [$inst findITerm $term_name] ne "NULL"} {
+                    set net [[$inst findITerm $term_name] getNet]
+                }
+            }
+            if {$net ne "NULL" && $net ne ""} {
+                lappend nets $net
+            }
+        }
+        if {![llength $nets]} {
+            error "eco: detailed route stopped with DRT-1231 on no net found in: $result"
+        }
+        foreach net $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        puts "eco: DRT-1231, [llength $nets] more nets routed again: [lmap net $nets {$net getName}]"
+    }
+}
+
+if {$part eq "route"} {
+    read_db $::env(STAGE_DIR)/${output}_repaired.odb
+    set block [ord::get_db_block]
+    set unrouted 0
+    set unguided 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            incr unrouted
+            if {![llength [$net getGuides]]} {
+                incr unguided
+            }
+        }
+    }
+    puts "eco: $unrouted nets to route, $unguided of them without a guide"
+    if {$unguided} {
+        error "eco: $unguided nets to route have no global route"
+    }
+    set start [clock seconds]
+    eco_detailed_route $block $output
+    puts "eco: detailed route in [expr {[clock seconds] - $start}] s"
+    # antennas, as in detail.tcl
+    check_antennas -report_file $::env(STAGE_DIR)/antenna_eco.rpt
+    write_stage $output
+    return
+}
+
+set report $::env(STAGE_DIR)/$output.rpt
+file delete $report
+
+# design, in every mode
+open_built_modes $input {func_fast scan_shift func_slow}
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+# fill
+# A final database holds fill, which would keep the new cells out; finish
+# places it again.
+set fill 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER" || [string match DECAP* [[$inst getMaster] getName]]} {
+        incr fill
+    }
+}
+if {$fill} {
+    remove_fillers
+    foreach inst [$block getInsts] {
+        if {[string match DECAP* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    puts "eco: $fill fill and decap cells removed"
+}
+
+# parasitics
+# Extracted as finish.tcl does, and read into every scene; ECO_SPEF names a
+# SPEF of the same database to read instead (finish.tcl's 6_final.spef for
+# ECO_INPUT = 6_final).
+proc extract_to_scenes {spef} {
+    global platform
+    set start [clock seconds]
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_to_scenes $spef
+    puts "eco: extracted and read in [expr {[clock seconds] - $start}] s"
+}
+proc read_to_scenes {spef} {
+    foreach scene [get_scenes] {
+        read_spef -corner $scene $spef
+    }
+}
+define_process_corner -ext_model_index 0 X
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+    read_to_scenes $::env(ECO_SPEF)
+    puts "eco: parasitics from $::env(ECO_SPEF)"
+} else {
+    extract_to_scenes $::env(STAGE_DIR)/${output}_input.spef
+}
+report_scenes input $report
+
+if {$part eq "report"} {
+    return
+}
+
+# the database before repair
+# Each cell's master and place, and each net's pins.
+proc cell_states {block} {
+    set states [dict create]
+    foreach inst [$block getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+proc net_pins {net} {
+    set pins {}
+    foreach term [$net getITerms] {
+        lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+    }
+    foreach term [$net getBTerms] {
+        lappend pins [$term getName]
+    }
+    return [lsort $pins]
+}
+set cells_before [cell_states $block]
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+# repair
+# On a routed database the resizer takes the extracted parasitics, and for
+# each net that it changes the net's global route. The session routes
+# globally first: -start_incremental alone leaves the router without
+# routes, and the first net that repair changed stopped it (RSZ-0074).
+set route_args {}
+if {[info exists global_route_args]} {
+    set route_args $global_route_args
+}
+set start [clock seconds]
+global_route -congestion_iterations 100 -congestion_report_file $::env(STAGE_DIR)/congestion_eco_input.rpt {*}$route_args
+puts "eco: global route in [expr {[clock seconds] - $start}] s"
+global_route -start_incremental
+if {[info exists keep_fixed_cells] && $keep_fixed_cells} {
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            lappend fixed [$inst getName]
+        }
+    }
+    set_dont_touch [get_cells $fixed]
+    puts "eco: [llength $fixed] fixed cells kept as placed"
+}
+set start [clock seconds]
+# repair_design warns that no parasitics were estimated (EST-0027) and
+# works on the extracted ones; repair_timing estimates the changed nets on
+# their global routes.
+repair_design
+report_scenes design $report
+repair_timing -setup -repair_tns 100 -setup_margin 0
+report_scenes setup $report
+repair_hold_all_modes $hold_margin $report
+puts "eco: repair in [expr {[clock seconds] - $start}] s"
+
+# placement of the new and resized cells
+# Every cell that kept its master and place is locked while the legalizer
+# runs, and placed again after it.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {$state ne [dict get $cells_before $name]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement $max_displacement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# nets to route again
+# A net is routed again if its pins changed, or if a cell on it is new,
+# resized or moved. Its old wires go.
+set changed_cells [dict create]
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $cells_before $name]} {
+        incr added
+    } elseif {[lindex $state 0] ne [lindex [dict get $cells_before $name] 0]} {
+        incr resized
+    } elseif {$state ne [dict get $cells_before $name]} {
+        incr moved
+    } else {
+        continue
+    }
+    dict set changed_cells $name 1
+}
+set removed 0
+dict for {name state} $cells_before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+puts "eco: cells $added added, $resized resized, $moved moved, $removed removed"
+proc reroute_net {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$changed} {
+        foreach term [$net getITerms] {
+            if {[dict exists $changed_cells [[$term getInst] getName]]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {$changed} {
+        reroute_net $net
+        incr rerouted
+    }
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_eco.rpt
+write_db $::env(STAGE_DIR)/${output}_repaired.odb
