@@ -103,18 +103,19 @@ $(PORT_DIR)/route.hash: $(PORT_DIR)/4_cts.odb FORCE
 $(PORT_DIR)/5_1_grt.odb: $(PORT_DIR)/route.hash
 	$(call flow_stage,$(PROJECT)/flow/route.tcl,route,LEVEL=lro_port)
 
-# The partition's detailed route is bounded to two passes: run P6's went
-# from 27,936 to 7,160 violations in its first two and kept 6,543 after the
-# third, about 40 minutes a pass, so a converged route does not fit in a
-# session. What the passes leave is in its route_drc.rpt. Empty lets it run
-# to the router's own limit.
-PORT_DETAIL_PASSES ?= 2
+# The partition routes to the router's own convergence (PORT_DETAIL_PASSES
+# empty; a number bounds the passes). At 4:1 (run P8) it took six passes,
+# 20,144, 3,381, 2,805, 137, 28 and 0 violations, in 2 h 33 min on 14
+# threads beside other runs; at 8:1 (run P6) it stalled near 6,500. The
+# detailed routes run on DETAIL_THREADS, pinned, so that they repeat.
+PORT_DETAIL_PASSES ?=
+DETAIL_THREADS ?= 14
 
 $(PORT_DIR)/detail.hash: $(PORT_DIR)/5_1_grt.odb FORCE
 	$(call flow_hash,$@,$(PORT_DIR)/5_1_grt.odb $(PROJECT)/flow/detail.tcl $(PROJECT)/flow/lro_port/settings.tcl $(BACKEND_SCRIPTS) $(PORT_SDC),$(PORT_DETAIL_PASSES))
 
 $(PORT_DIR)/5_route.odb: $(PORT_DIR)/detail.hash
-	$(call flow_stage,$(PROJECT)/flow/detail.tcl,detail,LEVEL=lro_port DETAIL_ROUTE_PASSES=$(PORT_DETAIL_PASSES))
+	$(call flow_stage,$(PROJECT)/flow/detail.tcl,detail,LEVEL=lro_port DETAIL_ROUTE_PASSES=$(PORT_DETAIL_PASSES) FLOW_THREADS=$(DETAIL_THREADS))
 
 $(PORT_DIR)/final.hash: $(PORT_DIR)/5_route.odb FORCE
 	$(call flow_hash,$@,$(PORT_DIR)/5_route.odb $(PROJECT)/flow/finish.tcl $(PROJECT)/flow/lro_port/settings.tcl $(BACKEND_SCRIPTS) $(PORT_SDC),)
@@ -223,11 +224,12 @@ $(TOP_DIR)/route.hash: $(TOP_DIR)/4_cts.odb FORCE
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/route.hash
 	$(call flow_stage,$(PROJECT)/flow/route.tcl,route,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR))
 
-# The top's detailed route is bounded to one pass, which a session can
-# finish beside the partition's (run T7's first pass stood at 50% for over
-# two hours); what it leaves is in its route_drc.rpt. Empty lets it run to
-# the router's own limit.
-TOP_DETAIL_PASSES ?= 1
+# The top routes to the router's own convergence too (a number bounds the
+# passes). Runs T8 and T11 were bounded to one pass (about 2 h 12 min on
+# eight threads, 33 GB) and left 54,440 and 52,753 violations; the
+# partition's first pass left 20,144 and its sixth none, so the top's route
+# needs the machine to itself for several passes.
+TOP_DETAIL_PASSES ?=
 # The top changes nothing after its global route, so its detailed route
 # takes that stage's guides from the database.
 TOP_DETAIL_GUIDES ?= database
@@ -236,7 +238,7 @@ $(TOP_DIR)/detail.hash: $(TOP_DIR)/5_1_grt.odb FORCE
 	$(call flow_hash,$@,$(TOP_DIR)/5_1_grt.odb $(PROJECT)/flow/detail.tcl $(PROJECT)/flow/lro_top/settings.tcl $(BACKEND_SCRIPTS) $(TOP_SDC),$(TOP_DETAIL_PASSES) $(TOP_DETAIL_GUIDES))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/detail.hash
-	$(call flow_stage,$(PROJECT)/flow/detail.tcl,detail,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR) DETAIL_ROUTE_PASSES=$(TOP_DETAIL_PASSES) DETAIL_GUIDES=$(TOP_DETAIL_GUIDES))
+	$(call flow_stage,$(PROJECT)/flow/detail.tcl,detail,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR) DETAIL_ROUTE_PASSES=$(TOP_DETAIL_PASSES) DETAIL_GUIDES=$(TOP_DETAIL_GUIDES) FLOW_THREADS=$(DETAIL_THREADS))
 
 $(TOP_DIR)/final.hash: $(TOP_DIR)/5_route.odb FORCE
 	$(call flow_hash,$@,$(TOP_DIR)/5_route.odb $(PROJECT)/flow/finish.tcl $(PROJECT)/flow/lro_top/settings.tcl $(BACKEND_SCRIPTS) $(TOP_SDC),)

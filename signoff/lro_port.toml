@@ -2,10 +2,13 @@ include = "signoff/lro_port.limits.toml"
 design = "designs/lro_port.json"
 patience = 3
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/lro_port/1_synth.v"
-odb = "build/flow/lro_port/6_final.odb"
-gds = "build/flow/lro_port/6_final.gds"
+synth = "$flow/lro_port/1_synth.v"
+odb = "$flow/lro_port/6_final.odb"
+gds = "$flow/lro_port/6_final.gds"
 
 [[mode]]
 name = "func_fast"
