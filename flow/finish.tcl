@@ -62,21 +62,14 @@ global_connect
 check_placement -verbose
 check_supplies
 
-# parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(STAGE_DIR)/6_final.spef
-
 # lean database
-# The final database keeps what is built: cells, wires and pins. The
-# extracted network (now in the SPEF), the global routes' guides and
-# congestion map, the router's pin access points and its markers (its
-# reports keep them) are of no use past routing, and made up a fifth of the
-# top's final database (run T8: 507 MB, 341 MB without them). Sign-off sizes
-# its runs' memory by the database.
+# The final database keeps what is built: cells, wires and pins. The global
+# routes' guides and congestion map, the router's pin access points and its
+# markers (its reports keep them) are of no use past routing, and made up a
+# fifth of the top's final database (run T8: 507 MB, 341 MB without them).
+# Sign-off sizes its runs' memory by the database.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
-    $net destroyParasitics
     $net clearGuides
 }
 foreach point [$block getAccessPoints] {
@@ -89,17 +82,31 @@ if {$grid ne "NULL"} {
 foreach category [$block getMarkerCategories] {
     odb::dbMarkerCategory_destroy $category
 }
+
+# results
+# Written before extraction: extract_parasitics drops the wires' patches,
+# the short M2 and M3 pieces with which the detailed router meets minimum
+# area and via enclosure. Run P8's final database, written after it, had no
+# patch left, and sign-off's deck found 7,599 V1.M2.EN.2 (enclosure of V1
+# by M2) and the router's checker 3,941 M3 corner spacings on a route that
+# the router had left with no violation.
+write_stage 6_final
+write_def $::env(STAGE_DIR)/6_final.def
+write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_L] $::env(STAGE_DIR)/6_final.v
+write_scan_chains $::env(STAGE_DIR)/scan_chains.txt
+
+# parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(STAGE_DIR)/6_final.spef
+foreach net [$block getNets] {
+    $net destroyParasitics
+}
 # The session has both corners; the parasitics go to each by name, since one
 # read_spef without a corner leaves the fast corner's hold off.
 foreach corner {SS FF} {
     read_spef -corner $corner $::env(STAGE_DIR)/6_final.spef
 }
-
-# results
-write_stage 6_final
-write_def $::env(STAGE_DIR)/6_final.def
-write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_L] $::env(STAGE_DIR)/6_final.v
-write_scan_chains $::env(STAGE_DIR)/scan_chains.txt
 
 # timing
 source $project/flow/report_timing.tcl

@@ -174,6 +174,12 @@ proc snake_order {registers} {
 # the launching register's clock holds the data for the half period that
 # the two trees may differ by in shift. A run that would end on the first
 # stage of a synchronizer ends one register earlier.
+# The first stage of a two-stage synchronizer, of data or of a reset
+# (u_timeout_sync.first, u_ring_reset_ring.first and the like).
+proc first_stage {inst} {
+    return [regexp {\.first(\$|$)} [$inst getName]]
+}
+
 proc stitch_by_location {root_order} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -198,9 +204,20 @@ proc stitch_by_location {root_order} {
                 foreach inst [dict get $groups $root] {
                     dict lappend gated [clock_gate $inst] $inst
                 }
+                set tree {}
                 foreach gate [lsort [dict keys $gated]] {
-                    lappend sequence {*}[snake_order [dict get $gated $gate]]
+                    lappend tree {*}[snake_order [dict get $gated $gate]]
                 }
+                # A tree's run ends where the chain passes to the next tree
+                # through a lockup latch, which a synchronizer's first stage
+                # must not feed (run P8: u_ring_reset_ring.first fed
+                # scan_lockup_0, and sign-off's reset crossing failed): such
+                # a last register changes place with the one before it.
+                set last [expr {[llength $tree] - 1}]
+                if {$last > 0 && [first_stage [lindex $tree $last]]} {
+                    set tree [lreplace $tree [expr {$last - 1}] $last [lindex $tree $last] [lindex $tree [expr {$last - 1}]]]
+                }
+                lappend sequence {*}$tree
             }
         }
     }
@@ -221,7 +238,7 @@ proc stitch_by_location {root_order} {
     for {set chain 0} {$chain < $chains} {incr chain} {
         set end [expr {min($start + $length, [llength $sequence]) - 1}]
         if {$chain < $chains - 1} {
-            while {[string match *sync*.first* [[lindex $sequence $end] getName]]} {
+            while {[first_stage [lindex $sequence $end]]} {
                 incr end -1
             }
         }
@@ -237,7 +254,7 @@ proc stitch_by_location {root_order} {
     set lockups 0
     set chain 0
     foreach run $runs {
-        if {[string match *sync*.first* [[lindex $run end] getName]]} {
+        if {[first_stage [lindex $run end]]} {
             error "chain $chain ends on the synchronizer stage [[lindex $run end] getName]"
         }
         set source [[$block findBTerm "scan_in\[$chain\]"] getNet]

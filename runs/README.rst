@@ -63,6 +63,14 @@ T11    lro_top     sign-off           -672.0 rst    -21,310     -533.7    --    
 T12    lro_top     clock tree         -49.0 core    -88.3       +9.1      --        --       see record    4e8833a
 T12    lro_top     global route       -26.8 core    -173.4      -7.5      0         --       see record    4e8833a
 T12r   lro_top     global route       -26.8 core    -169.3      -7.5      0         --       see record    31f0aef
+P8     lro_port    global placement   +106.3 pa     0           --        --        --       6,933         46cff1f
+P8     lro_port    clock tree         +46.6 core    0           -11.7     --        --       see record    46cff1f
+P8     lro_port    global route       +41.0 core    0           -41.7     0         --       see record    46cff1f
+P8     lro_port    detailed route     6 passes      --          --        0         0        see record    46cff1f
+P8     lro_port    final (SPEF)       +55.1 core    0           -33.7     --        0        see record    46cff1f
+P8     lro_port    sign-off           +55.9 pa      0           -158.6    --        18,010   7,602         263a3d2
+T13    lro_top     global placement   -15.9 core    -33.9       --        --        --       see record    46cff1f
+T13    lro_top     clock tree         -92.1 core    -649.7      +9.4      --        --       see record    7a16365
 =====  ==========  =================  ============  ==========  ========  ========  =======  ============  =======
 
 ``pa`` is port_a, ``core`` the core clock and ``rst`` the resets' bound; the other clocks of these runs
@@ -88,18 +96,20 @@ Records
   inputs.
 - ``function.rst``: the bench, coverage and mutant runs of both levels.
 - ``backend.rst``: clock trees, routing and final databases, runs P4, T6
-  and T7 and later.
+  and T7 to T12.
+- ``floorplan.rst``: the partition at four to one and the top re-derived
+  from it, runs P8 and T13.
 
 Pictures
 --------
 
-``pictures/lro_port_place.png`` (run P3) and ``pictures/lro_top_place.png``
-(run T8) are made by ``make pictures``, which runs
+``pictures/lro_port_place.png`` (run P8) and ``pictures/lro_top_place.png``
+(run T13) are made by ``make pictures``, which runs
 ``scripts/layout_picture.py`` on the placed databases. Cells are coloured by
 the first level of their instance name, macros are dark and blockages grey.
 
-``pictures/lro_port_final.png`` (run P6) and ``pictures/lro_top_final.png``
-(run T8) are made by ``make final-pictures``, which runs
+``pictures/lro_port_final.png`` (run P8) and ``pictures/lro_top_final.png``
+(run T11) are made by ``make final-pictures``, which runs
 ``scripts/gds_picture.py`` on the final GDS with the platform's layer colours
 and shows the routing metals M2 to M9 alone; the kit's register files and
 SRAMs have no layout and stay dark.

@@ -67,4 +67,32 @@ Pass   P6 violations    P8 violations
 =====  ===============  ===============
 1      27,936           20,144
 2      7,160            3,381
+3      6,543            2,805
+4      --               137
+5      --               28
+6      --               0
 =====  ===============  ===============
+
+::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    [INFO DRT-0267] cpu time = 16:15:14, elapsed time = 02:33:02, memory = 19728.07 (MB), peak = 24080.97 (MB)
+
+The partition routes clean in six passes, where P6 at 8:1 stalled near
+6,500 violations from its third pass. The first pass took about 75 minutes
+of the 2 h 33 min, with up to 26 runnable threads on the 15 cores at the
+time (the top's placement at a lower priority and side sessions).
+
+Final stage, GDS and views (run by hand with the flow's commands, since the
+stages' input hashes had changed with later commits to the tree stage)::
+
+    dead cells: removing place4402 (BUFx3_ASAP7_75t_L)
+    timing: port_a WNS 56.1 ps TNS 0.0 ps, 0 failing endpoints
+    timing: core WNS 55.1 ps TNS 0.0 ps, 0 failing endpoints
+    timing: port_a hold WHS -33.7 ps, 1 failing endpoints
+
+Extracted, every clock meets setup with 55 ps or more (P6: port_a
+-55.9 ps); the hold miss is again the forwarded clock's two-corner check.
+The nine views (three modes at SS, TT and FF) were written one session
+each.
