@@ -51,7 +51,7 @@ bench:
 
 # constraints and taps before routing; the top's floorplan, on early views
 # of the placed partition, has its chains stitched
-EARLY_VIEWS = VIEW_STAGE=3_place PORT_VIEW_MODES=func_fast PORT_VIEW_CORNERS="SS TT FF"
+EARLY_VIEWS = VIEW_STAGE=3_place PORT_VIEW_MODES="func_fast all_modes" PORT_VIEW_CORNERS="SS TT FF"
 
 # The partition's run starts once it is placed and goes on beside the top's views,
 # synthesis and floorplan.

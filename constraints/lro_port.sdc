@@ -1,5 +1,5 @@
 set mode $::env(SIGNOFF_MODE)
-if {$mode ni {func_fast func_slow scan_shift mux_gating}} {
+if {$mode ni {func_fast func_slow scan_shift mux_gating all_modes}} {
     error "lro_port.sdc: unknown mode $mode"
 }
 set select u_clk_sel
@@ -96,6 +96,26 @@ switch $mode {
         # The glitch-free mux enables one input at a time.
         set_clock_groups -physically_exclusive -group port_a_mux -group port_b_mux
         set mac_master port_a_mux
+        set mac_source port_a_clk
+        set mac_uncertainty 26.7
+        set mac_budget 355.6
+    }
+    all_modes {
+        # One timing view for every mode of the top: the port mux and the
+        # scan muxes are left free, so that the view carries the arcs of
+        # port_a_clk, port_b_clk and scan_clk, and the top's mode chooses
+        # which of those clocks runs. Only a view is written in this mode.
+        if {![info exists ::env(TIMING_VIEW)] || !$::env(TIMING_VIEW)} {
+            error "lro_port.sdc: mode all_modes is for timing views only"
+        }
+        # The gate enables are registered on the falling edge of their own
+        # port clock. Free, their path into the mux would stand in the view
+        # as the forwarded clock's falling arc, so the view takes the clock
+        # path alone, as case analysis does in the functional modes.
+        set_disable_timing [get_pins $select.u_a_gate.u_cell/B]
+        # Second enable, for port_b.
+        set_disable_timing [get_pins $select.u_b_gate.u_cell/B]
+        set mac_master port_a
         set mac_source port_a_clk
         set mac_uncertainty 26.7
         set mac_budget 355.6

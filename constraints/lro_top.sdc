@@ -50,6 +50,10 @@ switch $mode {
     func_fast {
         # Functional modes: the scan muxes pass the functional clocks.
         set_case_analysis 0 [get_ports scan_mode]
+        # Fast functional mode: every partition's mux passes port_a, and the
+        # partitions' views carry the arcs of both port clocks, so port_b is
+        # held at the partitions' pins.
+        set_case_analysis 0 [get_ports port_b_clk]
         set mac_master port_a
         set mac_source port_a_clk
         set mac_uncertainty 26.7
@@ -58,6 +62,10 @@ switch $mode {
     func_slow {
         # Functional modes: the scan muxes pass the functional clocks.
         set_case_analysis 0 [get_ports scan_mode]
+        # Slow functional mode: every partition's mux passes port_b, and the
+        # partitions' views carry the arcs of both port clocks, so port_a is
+        # held at the partitions' pins.
+        set_case_analysis 0 [get_ports port_a_clk]
         set mac_master port_b
         set mac_source port_b_clk
         set mac_uncertainty 46.6

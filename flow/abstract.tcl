@@ -78,6 +78,12 @@ while {[set start [string first "timing()" $pin $position]] >= 0} {
     set position $end
 }
 set new "pin(\"mac_clk\") \{\n      direction : output;\n      capacitance : 0.0000;\n"
+# In mode all_modes the scan mux's select reaches mac_clk too: that arc is
+# data, written as combinational already, and is kept as it is.
+if {$mode eq "all_modes" && [dict exists $arcs scan_mode combinational]} {
+    append new "      [dict get $arcs scan_mode combinational]\n"
+    dict unset arcs scan_mode
+}
 dict for {related edges} $arcs {
     if {![dict exists $edges rising_edge] || ![dict exists $edges falling_edge]} {
         error "mac_clk has no arc pair from $related"
@@ -93,3 +99,25 @@ append new "    \}"
 set channel [open $file w]
 puts -nonewline $channel [string replace $text $pin_start $pin_end $new]
 close $channel
+
+# scan mux conditions
+# In mode all_modes the view holds the arcs of the functional clocks and
+# those of scan_clk side by side. Each holds on one side of the scan muxes
+# alone, so each arc is conditioned on scan_mode, which the top holds by case
+# analysis in every mode.
+if {$mode eq "all_modes"} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set conditions {scan_clk scan_mode port_a_clk !scan_mode port_b_clk !scan_mode core_clk !scan_mode ring_clk !scan_mode}
+    dict for {clock condition} $conditions {
+        set count [regsub -all "related_pin : \"$clock\";" $text \
+            "related_pin : \"$clock\";\n        when : \"$condition\";" text]
+        if {$count == 0} {
+            error "the view has no arc from $clock"
+        }
+    }
+    set channel [open $file w]
+    puts -nonewline $channel $text
+    close $channel
+}

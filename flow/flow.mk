@@ -137,7 +137,8 @@ port-route: $(PORT_DIR)/5_route.odb
 port-final: $(PORT_DIR)/6_final.gds
 
 # lro_port views for the top, one corner and mode a session
-PORT_VIEW_MODES = func_fast func_slow scan_shift
+# all_modes: the view that the top's sign-off takes in every mode
+PORT_VIEW_MODES = func_fast func_slow scan_shift all_modes
 PORT_VIEW_CORNERS = SS TT FF
 PORT_VIEWS = $(foreach mode,$(PORT_VIEW_MODES),$(foreach corner,$(PORT_VIEW_CORNERS),$(PORT_DIR)/lro_port_$(mode)_$(corner).lib))
 

@@ -38,7 +38,11 @@ model = ["models/fakeram_256x128.v"]
 name = "lro_port"
 lef = "$flow/lro_port/lro_port.lef"
 gds = "$flow/lro_port/6_final.gds"
-lib = { slow = "$flow/lro_port/lro_port_func_fast_SS.lib", typical = "$flow/lro_port/lro_port_func_fast_TT.lib", fast = "$flow/lro_port/lro_port_func_fast_FF.lib" }
+# one view per corner for every mode (mode all_modes of the partition's
+# constraints): the arcs of both port clocks and of the scan clock, each
+# scan or functional arc conditioned on scan_mode; the top's mode holds the
+# port clock that it does not run at 0
+lib = { slow = "$flow/lro_port/lro_port_all_modes_SS.lib", typical = "$flow/lro_port/lro_port_all_modes_TT.lib", fast = "$flow/lro_port/lro_port_all_modes_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
