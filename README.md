@@ -41,7 +41,7 @@ The checks of every landing are one command, which CI runs:
 
     make test
 
-It regenerates the bench's cases and compares them with tests/cases, runs the context pipeline's unit bench, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, places `lro_port` through global placement, holds the placed partition to its floorplan and scan targets (scripts/check_floorplan.tcl), and runs `signoff run --early` on both levels; the function checks run beside the flow items. It fails while the bench's listed miss ring_reset_output stands: the failing run also leaves coverage and mutants unjudged. Other targets:
+It regenerates the bench's cases and compares them with tests/cases, runs the context pipeline's unit bench, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, places `lro_port` through global placement, holds the placed partition to its floorplan and scan targets (scripts/check_floorplan.tcl), and runs `signoff run --early` on both levels; the function checks run beside the flow items. While the bench's listed miss ring_reset_output stands, sign-off reports bench, coverage and mutants OPEN under their pending rows, and coverage and mutants are not judged: the failing run stops them before they measure. Other targets:
 
 | Target | Does |
 |---|---|
