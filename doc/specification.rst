@@ -480,6 +480,31 @@ balances it with the MAC-facing registers (the ingress input register and
 ``mac_tready``). In every mode the MAC stream is timed against a generated
 clock on ``mac_clk``.
 
+Clock trees as built
+~~~~~~~~~~~~~~~~~~~~
+
+Each level's trees are built by the flow's tree stage (``flow/cts.tcl``) from
+the scan mux outputs, on M4 to the level's top layer with clock wires
+estimated on M5, and the tree builder's buffers are BUFx4, BUFx8 and BUFx12
+in LVT with a BUFx24 root driver. In the partition the port clock pins and
+the clock select fence stand at the middle of the south edge, and the core,
+ring and scan clock pins at the middle of the north edge, which faces the
+top's logic rows. The register files' clock pins are held off the tree and
+hung on the register tree's nearest leaf after it. From run P9 the port
+clock path is made of inverting stages of matched effort from each pin to
+the registers (``flow/lro_port/clock_select.tcl``), for the 444 ps pulse.
+
+At the top, each partition clock pin gets a driver of its own; the free
+registers' tree of each clock is delayed to the mean latency of the gated
+branches, and the top's core registers to the partitions' registers behind
+their ``core_clk`` pins. The stage and header SRAMs take their clock one
+level above the nearest register's leaf. The specification's hand-built
+core trunk across the inner corner is not built (an open item). Run P8's
+sign-off reads the partition's clock latency at 548.1 ps at SS (port_a in
+func_slow), with means of 463.4 ps for port_a and 528.1 ps for the scan
+clock; run T13's tree stage puts the partitions' core registers at
+628.7 ps (221.6 ps inside the partition) and the top's at 667.3 ps.
+
 Modes
 ~~~~~
 

@@ -28,10 +28,10 @@ Figures are from the runs named, on the commits named in runs/. Figures that res
 | Insertion delay at most 595 ps | partition: sign-off's clock latency 548.1 ps at SS (port_a in func_slow), port_a mean 463.4 ps, scan mean 528.1 ps, passes; top core registers 667.3 ps at the tree stage (T13, partitions' 628.7 ps): missed | P8 sign-off run, T13 tree stage |
 | Skew at most 80 ps per port tree, 100 ps over core | sign-off's port skew on P8: port_a 58.3 ps (its limit 44.4 ps), core 109.6 ps (50 ps); `make clock-report` not yet run on P8 | P8 sign-off run |
 | Shortest port_a pulse at least 444 ps (finding R10) | P8's tree stage with placement parasitics: 440.3 ps at the mux output, 405.2 ps at the registers at SS; with the matched inverting path of commit e1e098c (first in run P9) 443.84 ps and 426.5 ps: missed, estimates | side runs on P8's tree database |
-| Global route without overflow | partition 0 at the stock layer adjustments (P8); top 0 on every run so far (T13 pending) | runs P8, T11 and T12 |
+| Global route without overflow | partition 0 at the stock layer adjustments (P8); top 0 on every run (T13: core -72.9 ps, hold -13.3 ps on its global routes) | runs P8, T11, T12 and T13 |
 | Detailed route, GDS and a whole `signoff run` on each level | partition: routed clean in six passes, GDS, whole run SIGNOFF FAIL with 16 items passed (P8); top: one bounded pass on T11 (52,753 violations), GDS, whole run on T11 with 20 items passed | runs P8 and T11, runs/floorplan.rst and runs/backend.rst |
 | Static IR drop 1.3% partition, 1.2% top, 2.5% per rail | partition 0.92% (P8), top 0.67% (T11): pass, estimates (typical-only SRAM and register-file models) | P8 and T11 sign-off runs |
-| SLVT at most 28% per level | partition 5.1% of cell area, 7.7% of cells (P6); top not measured | layout report on P6's final database |
+| SLVT at most 28% per level | partition 5.4% of cell area, 8.3% of cells (P8's tree stage); top 3.0% of cell area, 4.8% of cells (T13's tree stage) | `make layout-report OWN_STAGE=4_cts` on P8 and T13 |
 | Rate switch in netlist simulation, no pulse under 444 ps | ten switches per port under traffic on every port, shortest pulse 444 ps high and 445 ps low, no payload byte lost or misplaced, with run P6's final netlist in all eight partitions, cells without delay: pass (not yet run on P8) | `make rate-switch-netlist`, 10,870 s |
 | Scan shift through every chain | partition (P6) in Icarus in 756 s and the top (T11 with P6 in all eight) in Verilator: every bit of 36 chains, PASS, 27 min for both | `make scan-sim` |
 
