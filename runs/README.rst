@@ -71,6 +71,7 @@ P8     lro_port    final (SPEF)       +55.1 core    0           -33.7     --    
 P8     lro_port    sign-off           +55.9 pa      0           -158.6    --        18,010   7,602         263a3d2
 T13    lro_top     global placement   -15.9 core    -33.9       --        --        --       see record    46cff1f
 T13    lro_top     clock tree         -92.1 core    -649.7      +9.4      --        --       see record    7a16365
+T13    lro_top     global route       -72.9 core    -862.4      -13.3     0         --       see record    7a16365
 =====  ==========  =================  ============  ==========  ========  ========  =======  ============  =======
 
 ``pa`` is port_a, ``core`` the core clock and ``rst`` the resets' bound; the other clocks of these runs

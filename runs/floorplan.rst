@@ -231,3 +231,25 @@ every check passes; on P6's and T11's it fails, as it should::
 
 The partitions' pitch check now asks for one pitch along the row with
 channels of 0 to 12 um, in place of the fixed 54 um.
+
+Global route of T13 (resistance-aware for the worst 5% of nets, design
+rules repaired on the routes; eight threads, 22.5 minutes of routing)::
+
+    M2             4373639       1084751           24.80%             0 /  0 /  0
+    M3             5667500       1560826           27.54%             0 /  0 /  0
+    M4             4347385        962976           22.15%             0 /  0 /  0
+    M7             2726243        126409            4.64%             0 /  0 /  0
+    [INFO RSZ-0034] Found 188 slew violations.
+    [INFO RSZ-0038] Inserted 269 buffers in 188 nets.
+    timing: core WNS -72.9 ps TNS -862.4 ps, 49 failing endpoints
+    timing: port_a WNS -7.0 ps TNS -34.3 ps, 9 failing endpoints
+    timing: core hold WHS -13.3 ps, 392 failing endpoints
+
+No overflow. The worst core paths are clock-gate enables: the header and
+payload masters' ready inputs into their register slices' gates (-72.9 ps,
+two or three levels after the 500 ps input budget) and the ring writer's
+queue into its target gates (11 levels); partition 5's ``up_kind`` into its
+stage stands at -29.0 ps. T12 on T11's placement reached -26.8 ps and
+-7.5 ps at the same stage. The routed database, its post-route ECO and the
+top's sign-off come next; the top's detailed route needs the machine to
+itself for several passes.
