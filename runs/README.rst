@@ -69,6 +69,7 @@ P8     lro_port    global route       +41.0 core    0           -41.7     0     
 P8     lro_port    detailed route     6 passes      --          --        0         0        see record    46cff1f
 P8     lro_port    final (SPEF)       +55.1 core    0           -33.7     --        0        see record    46cff1f
 P8     lro_port    sign-off           +55.9 pa      0           -158.6    --        18,010   7,602         263a3d2
+P8     lro_port    sign-off           +55.9 pa      0           -158.6    --        0        7,602         91fc611
 T13    lro_top     global placement   -15.9 core    -33.9       --        --        --       see record    46cff1f
 T13    lro_top     clock tree         -92.1 core    -649.7      +9.4      --        --       see record    7a16365
 T13    lro_top     global route       -72.9 core    -862.4      -13.3     0         --       see record    7a16365

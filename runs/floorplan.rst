@@ -124,7 +124,20 @@ items on it (``--only routing,drc,lvs``)::
             fail pending/*: nothing fails under the pending row lro_port:drc: remove the row
 
 The partition's layout is clean in routing, DRC and LVS; only the stale
-pending rows failed, and they are removed.
+pending rows failed, and they are removed. The whole run on the final
+database with its patches (commit 91fc611, -j 6, 29 minutes)::
+
+    PASS  lvs          7 of 7 items passed, 239 s
+    PASS  ir           2 of 2 items passed, 1327 s
+    PASS  routing      5 of 5 items passed, 1470 s
+    PASS  drc          3 of 3 items passed, 1740 s
+    SIGNOFF OPEN lro_port (not signed off): 20 passed; open: bench, coverage, mutants, gatesim, crossings, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every item that fails is on the pending list: the bench's listed miss
+(which also leaves coverage and mutants unjudged and fails gatesim), the
+lockup latch after the ring reset's first stage (crossings), scan_shift
+hold (slack), the port skew of port_a and core (clocks) and 82 slew
+violators behind the port tree's scan mux (electrical).
 
 The first whole run also passed ir (0.92% against the partition's 1.3%
 share, with the register files' straps at 1.35 um; P6 had 1.50%), insertion
