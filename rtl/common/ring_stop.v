@@ -180,7 +180,12 @@ always @(posedge clk) begin
     end
 end
 
-assign out_valid = out_valid_q;
+// The output register clears one cycle after the synchronized reset rises;
+// gating it with the flush keeps the ring output idle from the second ring
+// cycle after the reset input falls (Starfruit-LRO interface, Clocks and
+// resets). The flush comes from the synchronizer's second stage, in the
+// ring domain, so the gate adds no crossing.
+assign out_valid = out_valid_q & ~flush;
 assign out_data = out_data_q;
 assign acc_valid = access_pulse;
 assign acc_write = request_write;
