@@ -327,8 +327,8 @@ Returning halves
     bytes duplicates, so its holes can never be filled and the flow hangs.
 
 The partition takes one segment end, command or timeout per port cycle, in
-order of arrival at its context pipeline. Segment ends have priority; a
-command or timeout waits for a cycle with no segment end. Each event sees
+order of arrival at its context pipeline. When more than one is waiting, the
+segment end goes first, then the command, then the timeout. Each event sees
 the context left by every earlier event of its flow.
 
 Words on the ``up_`` bus
@@ -487,39 +487,150 @@ AXI bursts
 Where requests meet
 -------------------
 
-======================================  ================================================
-Requests                                Outcome
-======================================  ================================================
-two drain lanes on one payload SRAM     cannot happen: each SRAM has one lane
-lane read and staging write, one SRAM   the read goes first; the staging write waits a
-                                        cycle and ``up_ready`` may fall
-header words of eight ports on the      the lanes write in a fixed rotation, one lane a
-header SRAM pair                        cycle; header reads by the master take cycles
-                                        with no write; each port's words keep their
-                                        order
-a completion against its payload        the completion waits for the responses of every
-                                        earlier write of its port (ordering above)
-a ring write to a register in use       a written configuration register is carried
-                                        to the domain that uses it and takes effect
-                                        there a few cycles after the response; a
-                                        command waits in the node until the port logic
-                                        takes it, and the response leaves only then
-CTRL.clk_sel written during traffic     the port clock stops for a few cycles and
-                                        restarts on the new input; no pulse is shorter
-                                        than 444 ps and no beat is lost
-RETURN against a segment of that flow   events are taken in order at E0: a segment ahead
-                                        of the command sees the old ownership and one
-                                        after it the new
-timeout against a segment of that flow  same: the order at E0 decides; a segment that
-                                        comes first resets nothing and is merged, then
-                                        the timeout releases it with the rest
-OPEN against a segment of that flow     same; a segment ahead of OPEN on a closed flow
-                                        is dropped with reason 3
-a consumer index written while the      the top reads the new value from the next cycle
-ring is full
-two ring requests                       the host sends one request and waits for its
-                                        response; requests that overlap are undefined
-======================================  ================================================
+Each row gives the outcome when two requests meet in one cycle, or while the
+first is still in flight. The last column names the unit that decides it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 56 14
+
+   * - Requests
+     - Outcome
+     - Decided in
+   * - two drain lanes on one payload SRAM
+     - This cannot happen, because each SRAM has one lane.
+     - ``drain_lane``
+   * - a lane read and a staging write on one SRAM
+     - The read goes first. The staging write waits a cycle, and ``up_ready``
+       may fall.
+     - ``stage_wr``
+   * - header words of eight ports on the header SRAM pair
+     - The lanes write in a fixed rotation, one lane a cycle. Header reads by
+       the master take cycles with no write. Each port's words keep their
+       order.
+     - ``drain_lane``, ``ring_wr``
+   * - a completion against its payload
+     - The completion waits for the responses of every earlier write of its
+       port (Ordering above).
+     - ``ring_wr``
+   * - an error response and a write of 1 to the top's ``STATUS`` of its
+       port, in one core cycle
+     - The bit stays set, because the set has priority over the clear. A
+       response other than OKAY sets the bit two core cycles after the
+       response is taken, before the record that reports it is written.
+     - ``top_regs``
+   * - a counter read while the counter steps
+     - The read returns the exact value of one port cycle, taken when the
+       read reaches the port clock, and never a value torn between its
+       halves. An event counted in that cycle appears in the next read. The
+       read is not ordered against the records on ``hm_`` and can count
+       segments whose records are not yet written.
+     - ``port_stats``
+   * - a read of ``HDR_PROD`` or ``CPL_PROD`` while it advances
+     - The read returns the index of one core cycle. An index counts an entry
+       as soon as the entry is allotted, before its write is issued. A read
+       can therefore run ahead of the entries in host memory, and new records
+       are found by their phase bit.
+     - ``ring_wr``
+   * - a consumer index written while the ring is full
+     - The top reads the new value from the next cycle.
+     - ``ring_wr``
+   * - a ring write to a register in use
+     - A written configuration register is carried to the domain that uses
+       it and takes effect there a few cycles after the response. A command
+       waits in the node until the port logic takes it, and the response
+       leaves only then.
+     - ``ring_node``, ``top_regs``
+   * - ``WIN_LO``, ``WIN_HI``, ``HDR_LO``, ``HDR_HI``, ``HDR_SIZE``,
+       ``CPL_LO``, ``CPL_HI`` or ``CPL_SIZE`` written while a write of that
+       port is pending
+     - The outcome is undefined. A payload burst reads the window base when
+       its master forms the address. A header or record write takes its entry
+       and phase bit from the ring size when the write engine takes it, and
+       reads the ring base then and again when its address is formed. A write
+       in flight can use the old value, the new value or part of each, and a
+       base that is written in two accesses can also be used half written.
+       These registers must therefore be set while the port has no write
+       pending, for example after a core reset and before its flows are
+       opened.
+     - ``axi_wr``, ``ring_wr``
+   * - ``TIMEOUT`` written while aggregates are open
+     - The new value reaches the port clock a few port cycles after the write
+       and applies from then on to the ages already counted, which it does
+       not restart. A lower value can therefore release aggregates at the next
+       sweep. While ``TIMEOUT`` is 0 the ages stop, and they go on from there
+       when timeouts are turned on again.
+     - ``ring_node``, ``ctx_timer``
+   * - ``CTRL.clk_sel`` written during traffic
+     - The port clock stops for a few cycles and restarts on the new input.
+       No pulse is shorter than 444 ps and no beat is lost.
+     - ``clk_sel``
+   * - ``CTRL.clk_sel`` written while a switch is in progress (bit 1 of the
+       partition's ``STATUS`` set)
+     - The switch in progress completes, and the multiplexer then switches to
+       the value written last. The select changes at most once a ring cycle
+       (10 ns) and a switch takes at most 7.3 ns, so two switches never
+       overlap and the 444 ps limit holds.
+     - ``clk_sel``
+   * - RETURN against a segment of that flow
+     - Events are taken in order at E0. A segment ahead of the command sees
+       the old ownership and one after it the new.
+     - ``ctx_pipe``
+   * - a timeout against a segment of that flow
+     - The order at E0 decides. A segment that comes first resets nothing and
+       is merged, and the timeout then releases it with the rest.
+     - ``ctx_pipe``
+   * - OPEN against a segment of that flow
+     - The order at E0 decides. A segment ahead of OPEN on a closed flow is
+       dropped with reason 3. One ahead of OPEN on an open flow is merged and
+       posted, and OPEN then discards the aggregate without a record.
+     - ``ctx_pipe``
+   * - CLOSE against a segment of that flow
+     - The order at E0 decides, and a segment end in the same cycle goes
+       first. A segment ahead of CLOSE is posted and its payload written, and
+       CLOSE then discards the aggregate without a record. A segment whose end
+       comes after CLOSE is dropped with reason 3.
+     - ``ctx_pipe``
+   * - FLUSH against a segment of that flow
+     - The order at E0 decides, and a segment end in the same cycle goes
+       first. FLUSH then releases the aggregate that the segment leaves, with
+       reason 3, and does nothing when the segment released the aggregate and
+       left it empty (reason 0). A segment after FLUSH is merged above the new
+       base.
+     - ``ctx_pipe``
+   * - a ring command and a timeout of the same flow, in one cycle
+     - The command goes first and the timeout follows in a later cycle. After
+       CLOSE, FLUSH or OPEN the timeout does nothing, and ``TIMEOUTS`` does
+       not count it. After RETURN the timeout releases the aggregate with
+       reason 2.
+     - ``ctx_pipe``
+   * - two ring requests
+     - The host sends one request and waits for its response. Requests that
+       overlap are undefined. A request that reaches its node while the node
+       is still busy with an earlier access is discarded without a response.
+     - ``ring_stop``
+   * - a ring write to ``CTRL``, ``TIMEOUT`` or ``CMD_SEQ`` during the
+       partition's port reset
+     - The write is answered and has no effect. The registers hold their
+       defaults until the port reset's ring-clock synchronizer releases them,
+       at most three ring cycles after ``port_rst_n`` rises.
+     - ``ring_node``
+   * - a ring access to a top register during a core reset
+     - A write and the reset take effect in their order at the core clock.
+       An access whose acknowledge has not reached the ring clock when the
+       reset starts is performed after the reset ends, and its response
+       follows then.
+     - ``top_regs``
+   * - writes of a port in flight when its port reset flushes the top (three
+       core cycles after ``port_rst_n`` falls)
+     - Payload bursts that the lane has begun, and headers and records that
+       the write engine has taken, are completed on the masters. No other
+       write of the port's earlier segments follows. The first record after
+       the reset waits for the responses of those writes like any record, and
+       an error among them sets ``STATUS`` and that record's error bit.
+       ``HDR_PROD``, ``CPL_PROD`` and the phase bit carry on across a port
+       reset, and only a core reset restarts them.
+     - ``drain_lane``, ``ring_wr``
 
 Register ring
 -------------
@@ -557,7 +668,8 @@ flits for other nodes and drops requests addressed to it without a
 response. A command that a ring reset cuts may or may not take effect in
 the port logic, and its response never leaves the ring. A command not yet taken when a
 port reset starts is answered and discarded, and one written during the port
-reset waits for its end.
+reset waits for its end. A counter read that a port reset cuts is answered
+with 0, and one issued during the port reset waits for its end.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
