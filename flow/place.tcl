@@ -35,10 +35,15 @@ if {$part eq "global"} {
         foreach {layer adjustment} $layer_adjustments {
             set_global_routing_layer_adjustment $layer $adjustment
         }
-        global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+        set place_args [list -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1]
     } else {
-        global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+        set place_args [list -timing_driven -density $place_density -pad_left 1 -pad_right 1]
     }
+
+    if {[info exists place_max_phi_coef]} {
+        lappend place_args -max_phi_coef $place_max_phi_coef
+    }
+    global_placement {*}$place_args
     write_stage 3_1_gpl
     exit
 }

@@ -17,6 +17,13 @@ set max_routing_layer M6
 
 # placement
 set place_density 0.66
+
+# The clock select fence holds 21 small cells at 13%, and its overflow can
+# stall just above the placer's target while the rest spreads. The placer
+# then stops with GPL-0307 (run P9 at the default step bound of 1.05:
+# 0.10 at iteration 10, 0.15 to 0.18 after it), and the message asks for a
+# smaller bound.
+set place_max_phi_coef 1.02
 set max_displacement {500 100}
 set report_clocks {port_a port_b core ring scan mac_clk}
 
