@@ -1,22 +1,26 @@
 # Post-route repair (flow/eco.tcl) of each level, included from flow.mk
 # after its own rules: it uses their folders, hashes and stage call.
 #
-# The stage reads the routed database (5_route.odb), repairs design rules,
-# setup and hold in every mode on extracted parasitics (one session, which
-# writes 5_2_eco_repaired.odb), and routes the changed nets again into
-# 5_2_eco.odb (a second session, without the timing data), which
+# The stage reads the routed database (5_route.odb), extracts it in a
+# session that writes only the SPEF (extraction cuts the wires of the
+# database in its session), repairs design rules, setup and hold in every
+# mode on those parasitics (a second session, which writes
+# 5_2_eco_repaired.odb), and routes the changed nets again into
+# 5_2_eco.odb (a third session, without the timing data), which
 # finish.tcl then takes.
 .PHONY: port-eco top-eco
 
-ECO_SCRIPTS = $(PROJECT)/flow/eco.tcl $(PROJECT)/flow/modes.tcl
+ECO_SCRIPTS = $(PROJECT)/flow/eco.tcl $(PROJECT)/flow/modes.tcl $(PROJECT)/flow/port_balance.tcl
 
 # Passes of the detailed router in the stage, as for the detailed route
-# stage; empty lets it run to the router's own limit. On run P6's routed
+# stage; empty lets it run to the router's own limit. The router works
+# where the changed nets and any violation lie; on run P6's routed
 # partition, which its two passes left with about 7,000 violations, the
-# first pass of the stage reworked the whole block (probe run P6e: 10% in
-# 6 minutes at 4 threads, 9.7 GB; see flow/eco.tcl).
-PORT_ECO_PASSES ?= 1
-TOP_ECO_PASSES ?= 1
+# first pass reworked the whole block (probe run P6e), and run P8e's
+# (with the wires cut by extraction in its repair session) found 898,563
+# violations 30% into its first pass.
+PORT_ECO_PASSES ?=
+TOP_ECO_PASSES ?=
 
 # the partition's views in every mode, which the top's repair reads
 TOP_PORT_MODE_VIEWS = $(foreach mode,func_fast func_slow scan_shift,$(foreach corner,SS FF,$(PORT_DIR)/lro_port_$(mode)_$(corner).lib))
@@ -26,9 +30,10 @@ $(PORT_DIR)/eco.hash: $(PORT_DIR)/5_route.odb FORCE
 	$(call flow_hash,$@,$(PORT_DIR)/5_route.odb $(ECO_SCRIPTS) $(PROJECT)/flow/lro_port/settings.tcl $(BACKEND_SCRIPTS) $(PORT_SDC),$(PORT_ECO_PASSES))
 
 $(PORT_DIR)/5_2_eco.odb: $(PORT_DIR)/eco.hash
+	$(call flow_stage,$(PROJECT)/flow/eco.tcl,eco_extract,LEVEL=lro_port ECO_PART=extract ECO_INPUT=5_route ECO_OUTPUT=5_2_eco)
 	$(call flow_stage,$(PROJECT)/flow/eco.tcl,eco_repair,LEVEL=lro_port ECO_PART=repair ECO_INPUT=5_route ECO_OUTPUT=5_2_eco)
 	@grep -E '^(eco|modes):' $(PORT_DIR)/eco_repair.log || true
-	$(call flow_stage,$(PROJECT)/flow/eco.tcl,eco_route,LEVEL=lro_port ECO_PART=route ECO_OUTPUT=5_2_eco ECO_ROUTE_PASSES=$(PORT_ECO_PASSES))
+	$(call flow_stage,$(PROJECT)/flow/eco.tcl,eco_route,LEVEL=lro_port ECO_PART=route ECO_OUTPUT=5_2_eco ECO_ROUTE_PASSES=$(PORT_ECO_PASSES) FLOW_THREADS=$(DETAIL_THREADS))
 	@grep -E '^eco:' $(PORT_DIR)/eco_route.log || true
 
 port-eco: $(PORT_DIR)/5_2_eco.odb
@@ -38,9 +43,10 @@ $(TOP_DIR)/eco.hash: $(TOP_DIR)/5_route.odb FORCE
 	$(call flow_hash,$@,$(TOP_DIR)/5_route.odb $(ECO_SCRIPTS) $(PROJECT)/flow/lro_top/settings.tcl $(BACKEND_SCRIPTS) $(TOP_SDC) $(TOP_PORT_VIEWS) $(TOP_PORT_MODE_VIEWS),$(TOP_ECO_PASSES))
 
 $(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/eco.hash
+	$(call flow_stage,$(PROJECT)/flow/eco.tcl,eco_extract,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR) ECO_PART=extract ECO_INPUT=5_route ECO_OUTPUT=5_2_eco)
 	$(call flow_stage,$(PROJECT)/flow/eco.tcl,eco_repair,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR) ECO_PART=repair ECO_INPUT=5_route ECO_OUTPUT=5_2_eco)
 	@grep -E '^(eco|modes):' $(TOP_DIR)/eco_repair.log || true
-	$(call flow_stage,$(PROJECT)/flow/eco.tcl,eco_route,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR) ECO_PART=route ECO_OUTPUT=5_2_eco ECO_ROUTE_PASSES=$(TOP_ECO_PASSES))
+	$(call flow_stage,$(PROJECT)/flow/eco.tcl,eco_route,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR) ECO_PART=route ECO_OUTPUT=5_2_eco ECO_ROUTE_PASSES=$(TOP_ECO_PASSES) FLOW_THREADS=$(DETAIL_THREADS))
 	@grep -E '^eco:' $(TOP_DIR)/eco_route.log || true
 
 top-eco: $(TOP_DIR)/5_2_eco.odb

@@ -15,15 +15,26 @@
 # limit. The router reworks every region that holds a violation, so on a
 # database that detailed routing left with violations it works on those too.
 #
-# The stage runs in two sessions, ECO_PART = repair and then route, so
-# that the detailed router does not share its session with six scenes of
-# timing data: the repair session took 4.4 GB on run P6's partition, and
-# the router reached 7.3 GB in one session with it before its first pass.
-# The repair session writes ECO_OUTPUT_repaired.odb, with the nets to route
-# again unrouted and their global routes as guides; the route session reads
-# it and writes ECO_OUTPUT.odb. ECO_PART = report only reads a database,
-# extracts it and reports each scene (hold, setup, slew and capacitance)
-# into ECO_OUTPUT.rpt.
+# The stage runs in three sessions, ECO_PART = extract, repair and then
+# route. Extraction shortens the wires of the database in its session:
+# on run P8's routed partition extract_parasitics took the wires' length
+# from 5,891,624 to 2,647,564 database units and their data from 2,673,636
+# to 504,493 entries (build probe of this stage), so a database written
+# after it has lost most of its routing, and run P8e's route session found
+# 898,563 violations 30% into its first pass. The extract session writes
+# only ECO_OUTPUT_input.spef; the repair session reads that (or ECO_SPEF)
+# and never extracts. Before it writes, the repair session checks that
+# every net it did not route again keeps its wire unchanged, and stops
+# otherwise (ECO_EXTRACT = session extracts in the repair session, as
+# before, to show that check failing). The detailed router does not share
+# its session with six scenes of timing data: the repair session took
+# 4.4 GB on run P6's partition, and the router reached 7.3 GB in one
+# session with it before its first pass. The repair session writes
+# ECO_OUTPUT_repaired.odb, with the nets to route again unrouted and their
+# global routes as guides; the route session reads it and writes
+# ECO_OUTPUT.odb. ECO_PART = report only reads a database, reads its SPEF
+# and reports each scene (hold, setup, slew and capacitance) into
+# ECO_OUTPUT.rpt.
 source $::env(PROJECT)/flow/common.tcl
 source $::env(PROJECT)/flow/modes.tcl
 set level $::env(LEVEL)
@@ -41,7 +52,7 @@ set part repair
 if {[info exists ::env(ECO_PART)] && $::env(ECO_PART) ne ""} {
     set part $::env(ECO_PART)
 }
-if {$part ni {repair route report}} {
+if {$part ni {extract repair route report}} {
     error "eco: unknown ECO_PART $part"
 }
 
@@ -89,6 +100,19 @@ proc eco_detailed_route {block output} {
     }
 }
 
+# extraction, in a session of its own that writes no database
+if {$part eq "extract"} {
+    read_kit SS $macro_lefs $macro_libs
+    read_db $::env(STAGE_DIR)/$input.odb
+    source $platform/setRC.tcl
+    define_process_corner -ext_model_index 0 X
+    set start [clock seconds]
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(STAGE_DIR)/${output}_input.spef
+    puts "eco: extracted $input into ${output}_input.spef in [expr {[clock seconds] - $start}] s"
+    exit
+}
+
 if {$part eq "route"} {
     read_db $::env(STAGE_DIR)/${output}_repaired.odb
     set block [ord::get_db_block]
@@ -114,7 +138,7 @@ if {$part eq "route"} {
     # antennas, as in detail.tcl
     check_antennas -report_file $::env(STAGE_DIR)/antenna_eco.rpt
     write_stage $output
-    return
+    exit
 }
 
 set report $::env(STAGE_DIR)/$output.rpt
@@ -166,17 +190,35 @@ proc read_to_scenes {spef} {
         read_spef -corner $scene $spef
     }
 }
+proc wire_states {block} {
+    set states [dict create]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            dict set states [$net getName] [list [$wire length] [$wire count]]
+        }
+    }
+    return $states
+}
+set wires_before [wire_states $block]
 define_process_corner -ext_model_index 0 X
-if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
-    read_to_scenes $::env(ECO_SPEF)
-    puts "eco: parasitics from $::env(ECO_SPEF)"
-} else {
+if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT) eq "session"} {
     extract_to_scenes $::env(STAGE_DIR)/${output}_input.spef
+} else {
+    set spef $::env(STAGE_DIR)/${output}_input.spef
+    if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+        set spef $::env(ECO_SPEF)
+    }
+    if {![file exists $spef]} {
+        error "eco: no parasitics: $spef is missing (run ECO_PART=extract first)"
+    }
+    read_to_scenes $spef
+    puts "eco: parasitics from $spef"
 }
 report_scenes input $report
 
 if {$part eq "report"} {
-    return
+    exit
 }
 
 # the database before repair
@@ -228,6 +270,17 @@ if {[info exists keep_fixed_cells] && $keep_fixed_cells} {
     set_dont_touch [get_cells $fixed]
     puts "eco: [llength $fixed] fixed cells kept as placed"
 }
+# port registers
+# A level's settings can name the clocks whose early port registers get
+# buffers ahead of their clock pins (flow/port_balance.tcl).
+if {[info exists port_balance_clocks] && [llength $port_balance_clocks]} {
+    source $project/flow/port_balance.tcl
+    use_mode func_fast
+    set balance_buffers [balance_port_registers $port_balance_clocks $port_balance_buffer]
+    puts "eco: $balance_buffers buffers ahead of early port registers"
+    report_scenes balance $report
+}
+
 set start [clock seconds]
 # repair_design warns that no parasitics were estimated (EST-0027) and
 # works on the extracted ones; repair_timing estimates the changed nets on
@@ -314,4 +367,18 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_eco.rpt
+
+# wires kept
+# Every net that still has a wire must have the one it came with.
+set wires_after [wire_states $block]
+set changed_wires 0
+dict for {name state} $wires_after {
+    if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $state} {
+        incr changed_wires
+    }
+}
+if {$changed_wires} {
+    error "eco: $changed_wires nets that are not routed again lost or changed their wires"
+}
+puts "eco: [dict size $wires_after] wires kept unchanged"
 write_db $::env(STAGE_DIR)/${output}_repaired.odb
