@@ -184,8 +184,11 @@ Run                What it covers                                            Fin
                    new hole, a hole filled in two parts, holes that move
                    down), an over-length segment between segments of an
                    open flow, R6 stated bursts from an idle port under
-                   heavy stalls, and several review scenarios again on
-                   other ports and masters
+                   heavy stalls, an aggregate held for 3 us while
+                   ``TIMEOUT`` is 0, which must then wait the full
+                   ``TIMEOUT`` after the write that turns timeouts on
+                   again, and several review scenarios again on other
+                   ports and masters
 ``random``         random segments, holes, duplicates, ACKs, flushes and      all of the above
                    returns on every port, with stalls, then segments that
                    cover holes in part with a flush after each round
@@ -817,11 +820,14 @@ mux output at SS, listed open).
 Known limits
 ------------
 
-* A timeout release is checked to come no earlier than ``TIMEOUT`` after
-  the segment that opened its aggregate, and no later than a bound that
-  allows for the sweep and for the masters' latency. Releases of several
-  flows at once are compared as a group, since their order is not
-  specified.
+* A timeout release is checked to come no earlier than ``TIMEOUT`` after the
+  segment that opened its aggregate, and no later than a bound that allows
+  for the sweep and for the masters' latency. Where the ages stood still
+  while ``TIMEOUT`` was 0, the release must come no earlier than ``TIMEOUT``
+  less 0.5 us after the response of the write that turned timeouts on again,
+  because the write takes effect about 0.13 us before its response has
+  passed the rest of the ring. Releases of several flows at once are
+  compared as a group, since their order is not specified.
 * Cases are made so that no outcome depends on timing. The order of records
   between ports and the interleaving of bursts on a master are free and are
   not compared.

@@ -202,6 +202,24 @@ def timeouts(case, port):
     case.counters(port, port, ["TIMEOUTS"])
 
 
+def paused_ages(case, port):
+    """TIMEOUT 0 stops the ages, and they go on from where they stood when it is set again."""
+    node = port + 1
+    flow = 2
+    start = 0x00B00000 + 300
+    case.wr(port, node, REG_TIMEOUT, 0)
+    case.open_flow(port, port, flow, start)
+    case.seg(port, flow, start, 600)
+    case.idle(port)
+    case.wait_ns(port, 3000)
+    # the opening merge cleared the age and it has not counted since, so the release is due
+    # TIMEOUT after the write takes effect, about 0.13 us before the response is back. The
+    # lower bound leaves 0.5 us for that.
+    case.wr(port, node, REG_TIMEOUT, 3)
+    case.op(port, "mark")
+    case.op(port, "timeout", 2500, 7000)
+
+
 def reuse(case, port):
     """OPEN of a reused flow at a new sequence, drops on a closed flow, five holes, own bits."""
     flow = 7
@@ -1270,7 +1288,7 @@ def build_cases():
         review("review_b", 43,
                {0: [lambda c, p: error_responses(c, p, "payload"), wrap, ahead_growth],
                 1: [ring_full],
-                2: [lambda c, p: straddle(c, p, cut=True)],
+                2: [lambda c, p: straddle(c, p, cut=True), paused_ages],
                 3: [lambda c, p: error_responses(c, p, "header"), limits],
                 4: [short_burst, lambda c, p: commands_in_stream(c, p, 250, 251)],
                 5: [acks, stated_bursts],

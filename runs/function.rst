@@ -122,7 +122,7 @@ At the top (``tb_work.top``, ``mutants/mutants.csv``):
   the response's last flit leaves the node, before the host has it, and a
   ring reset clears it, so no defined request meets it.
 
-At the partition (``tb_work.port``), six survive, as many as on 9f24999.
+At the partition (``tb_work.port``), six survived, as many as on 9f24999.
 The partition's RTL has not changed since, so its draw is the same.
 
 - A carry into bit 16 of the segment counter needs 65,536 segments.
@@ -130,10 +130,60 @@ The partition's RTL has not changed since, so its draw is the same.
   does not use, so no top port shows it.
 - A clock gate's clock inverted on one ingress slot writes the slot half a
   cycle early in zero-delay simulation, before it is read.
-- Three were not analysed in this round. They force bit 3 of hole 0's
-  start to 1 where ``ctx_pipe`` carries the hole into the merged list,
-  force ``sweep_age_inc`` on for flow 2's age, and force ``request_seen``
-  on in the ring node's counter read.
+- Mutant 21 forces bit 3 of hole 0's start to 1 in the AND gate that
+  makes hole 0 the start of the fifth output hole of a merge (``s`` 4 and
+  ``j`` 0 in ``ctx_pipe``). That gate is selected only when all four holes
+  keep a part below the segment (``keep_low[3]``) while hole 0 lies wholly
+  above it (``keep_high[0]`` and ``start_above[0]``). Holes are kept in
+  ascending order, so hole 0 would have to start below the segment's start
+  and at or above its end at once. The flags of E3 compare the hole starts
+  with the segment's bounds in that same order when the context comes from
+  the register files or from E4, and also when they are picked from the
+  merge one event ahead, whose output holes are in order as well. After a
+  release one event ahead at most hole 0 is valid, and the flags then give
+  no part of hole 3 below the segment. That source is never selected, so
+  no input shows the mutant. signoff's proof did not finish in its time.
+- Mutant 91 steps flow 2's age in every cycle while flow 2 is the last flow
+  that the sweep has read, also while the flow is not counting. The ages
+  stand still while ``TIMEOUT`` is 0 (Starfruit-LRO interface, Where
+  requests meet), so the mutant shows once timeouts are turned on again.
+  ``review_b`` now opens flow 2 of port 2 with ``TIMEOUT`` 0, keeps its
+  aggregate open for 3 us, writes ``TIMEOUT`` 3 and expects the release no
+  earlier than 2.5 us after the response to that write (``paused_ages`` in
+  ``model/make_cases.py``). The RTL releases it 3.2 us after the response.
+  With the mutant in a copy of the RTL, built into a bench of its own, the
+  release comes at the next sweep and the run fails with ``port 2 record 9
+  came 204.5 ns after the mark, before 2500 ns``.
+- Mutant 97 loads the ring node's counter snapshot in every port cycle in
+  which the acknowledge is low and the last remote access was a read, and
+  not only while the port sees the request. The ring clock copies the
+  snapshot into a response only once it sees the read's acknowledge. The
+  acknowledge rises in the cycle in which the port sees the request and
+  loads the snapshot, as in the RTL, and it stays high until the port sees
+  the request fall, which comes after the ring has copied the value. A port
+  reset in between clears the acknowledge while the request is still seen,
+  so both versions load the snapshot in each cycle of the reset and again
+  when the acknowledge rises. An acknowledge that the ring sees always
+  belongs to the read in progress, because a new read starts only after the
+  ring has seen the acknowledge fall. The port sees a request fall within
+  two port cycles, with its clock stopped for at most one switch (7.3 ns),
+  so a port reset, which lasts at least 60 ns, cannot let the acknowledge
+  rise again for an old request. Every value that reaches the ring was
+  therefore loaded while the port saw the request, and the extra loads are
+  never read. signoff's proof found no difference in its eight cycles from
+  reset and stopped there.
+
+With the new step in ``review_b``, the partition's mutant run (``signoff run
+signoff/lro_port.toml --only lock,design,bench,mutants``) catches 26 of 30
+over all modules and 19 of 20 in control logic, against 26 and 18 before.
+Mutant 91 now fails ``review_b`` with the line above, and mutants 3, 5, 15,
+21 and 97 survive. The step costs 0.34 us of simulated time. Port 2 has
+finished its other scenario by then, but its four ring accesses delay the
+commands of port 4, which end the run, so ``review_b`` now ends at 29.74 us
+instead of 29.40 us and all ten runs simulate 258.2 us. The ten runs took
+32.6 s of RTL simulation in that mutant run (``review_b`` 4.1 s), against
+46.5 s in the run before this change. The two runs were made under different
+machine load, which moves the figure far more than the change does.
 
 Coverage leaves the default branch of ``dist_below`` in ``ctx_pipe``
 unreached (it is called with bounds -2 to 2 only), two timing-dependent
