@@ -117,11 +117,12 @@ $(PORT_DIR)/detail.hash: $(PORT_DIR)/5_1_grt.odb FORCE
 $(PORT_DIR)/5_route.odb: $(PORT_DIR)/detail.hash
 	$(call flow_stage,$(PROJECT)/flow/detail.tcl,detail,LEVEL=lro_port DETAIL_ROUTE_PASSES=$(PORT_DETAIL_PASSES) FLOW_THREADS=$(DETAIL_THREADS))
 
-$(PORT_DIR)/final.hash: $(PORT_DIR)/5_route.odb FORCE
-	$(call flow_hash,$@,$(PORT_DIR)/5_route.odb $(PROJECT)/flow/finish.tcl $(PROJECT)/flow/lro_port/settings.tcl $(BACKEND_SCRIPTS) $(PORT_SDC),)
+# The final stage takes the post-route ECO's database (flow/eco.mk).
+$(PORT_DIR)/final.hash: $(PORT_DIR)/5_2_eco.odb FORCE
+	$(call flow_hash,$@,$(PORT_DIR)/5_2_eco.odb $(PROJECT)/flow/finish.tcl $(PROJECT)/flow/lro_port/settings.tcl $(BACKEND_SCRIPTS) $(PORT_SDC),)
 
 $(PORT_DIR)/6_final.odb: $(PORT_DIR)/final.hash
-	$(call flow_stage,$(PROJECT)/flow/finish.tcl,final,LEVEL=lro_port)
+	$(call flow_stage,$(PROJECT)/flow/finish.tcl,final,LEVEL=lro_port FINISH_INPUT=5_2_eco)
 
 # The kit's layer map and cell GDS are merged by the stock flow's stream
 # step, from the final DEF placed where it looks for it.
@@ -241,11 +242,11 @@ $(TOP_DIR)/detail.hash: $(TOP_DIR)/5_1_grt.odb FORCE
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/detail.hash
 	$(call flow_stage,$(PROJECT)/flow/detail.tcl,detail,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR) DETAIL_ROUTE_PASSES=$(TOP_DETAIL_PASSES) DETAIL_GUIDES=$(TOP_DETAIL_GUIDES) FLOW_THREADS=$(DETAIL_THREADS))
 
-$(TOP_DIR)/final.hash: $(TOP_DIR)/5_route.odb FORCE
-	$(call flow_hash,$@,$(TOP_DIR)/5_route.odb $(PROJECT)/flow/finish.tcl $(PROJECT)/flow/lro_top/settings.tcl $(BACKEND_SCRIPTS) $(TOP_SDC),)
+$(TOP_DIR)/final.hash: $(TOP_DIR)/5_2_eco.odb FORCE
+	$(call flow_hash,$@,$(TOP_DIR)/5_2_eco.odb $(PROJECT)/flow/finish.tcl $(PROJECT)/flow/lro_top/settings.tcl $(BACKEND_SCRIPTS) $(TOP_SDC),)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.hash
-	$(call flow_stage,$(PROJECT)/flow/finish.tcl,final,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR))
+	$(call flow_stage,$(PROJECT)/flow/finish.tcl,final,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR) FINISH_INPUT=5_2_eco)
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(PORT_DIR)/6_final.gds
 	mkdir -p $(TOP_ORFS_RESULTS)

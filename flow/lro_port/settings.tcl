@@ -69,3 +69,9 @@ set place_routability 1
 # north-south wire passes it; run P6 puts it at the north end, beside the
 # record queue, so that no wire between the halves runs through its band.
 set file_stack north
+
+# post-route ECO
+# Port registers that stand early on their clock get buffers ahead of their
+# clock pins (flow/port_balance.tcl).
+set port_balance_clocks {core port_a port_b}
+set port_balance_buffer BUFx4_ASAP7_75t_L
