@@ -44,33 +44,19 @@ write_timing_model -library_name lro_port_${mode}_$corner -cell_name lro_port \
 # clock through the partition and traces it over combinational arcs only,
 # so each pair becomes one positive-unate arc: the rise from the rising
 # edge's arc and the fall from the falling edge's.
-proc group_text {text start} {
-    set depth 0
-    for {set i [string first "\{" $text $start]} {$i < [string length $text]} {incr i} {
-        switch -- [string index $text $i] {
-            "\{" { incr depth }
-            "\}" { if {[incr depth -1] == 0} { return $i } }
-        }
-    }
-    error "unbalanced group"
-}
-
-proc table {group name} {
-    set start [string first "$name\(" $group]
-    return [string range $group $start [group_text $group $start]]
-}
+source $::env(PROJECT)/flow/liberty_text.tcl
 
 set file $::env(STAGE_DIR)/lro_port_${mode}_$corner.lib
 set channel [open $file]
 set text [read $channel]
 close $channel
 set pin_start [string first {pin("mac_clk")} $text]
-set pin_end [group_text $text $pin_start]
+set pin_end [liberty_group_end $text $pin_start]
 set pin [string range $text $pin_start $pin_end]
 set arcs {}
 set position 0
 while {[set start [string first "timing()" $pin $position]] >= 0} {
-    set end [group_text $pin $start]
+    set end [liberty_group_end $pin $start]
     set group [string range $pin $start $end]
     regexp {related_pin : "([^"]+)"} $group -> related
     regexp {timing_type : (\w+)} $group -> edge
@@ -92,8 +78,8 @@ dict for {related edges} $arcs {
     set falling [dict get $edges falling_edge]
     append new "      timing() \{\n        related_pin : \"$related\";\n        timing_sense : positive_unate;\n"
     append new "        timing_type : combinational;\n"
-    append new "        [table $rising cell_rise]\n        [table $rising rise_transition]\n"
-    append new "        [table $falling cell_fall]\n        [table $falling fall_transition]\n      \}\n"
+    append new "        [liberty_table $rising cell_rise]\n        [liberty_table $rising rise_transition]\n"
+    append new "        [liberty_table $falling cell_fall]\n        [liberty_table $falling fall_transition]\n      \}\n"
 }
 append new "    \}"
 set channel [open $file w]

@@ -54,21 +54,7 @@ if {$view eq "liberty"} {
 # arc and the fall from the falling edge's, so that the chip generates the
 # forwarded clock through the view (as the partition's view does for its
 # mac_clk).
-proc group_end {text start} {
-    set depth 0
-    for {set i [string first "\{" $text $start]} {$i < [string length $text]} {incr i} {
-        switch -- [string index $text $i] {
-            "\{" { incr depth }
-            "\}" { if {[incr depth -1] == 0} { return $i } }
-        }
-    }
-    error "unbalanced group"
-}
-
-proc table {group name} {
-    set start [string first "$name\(" $group]
-    return [string range $group $start [group_end $group $start]]
-}
+source $::env(PROJECT)/flow/liberty_text.tcl
 
 if {$view eq "liberty"} {
     set clocks $out/${level}_${mode}_$corner.clocks.sdc
@@ -93,12 +79,12 @@ if {$view eq "liberty"} {
         if {$pin_start < 0} {
             error "handoff: $port is not in the view"
         }
-        set pin_end [group_end $text $pin_start]
+        set pin_end [liberty_group_end $text $pin_start]
         set pin [string range $text $pin_start $pin_end]
         set arcs {}
         set position 0
         while {[set start [string first "timing()" $pin $position]] >= 0} {
-            set end [group_end $pin $start]
+            set end [liberty_group_end $pin $start]
             set group [string range $pin $start $end]
             regexp {related_pin : "([^"]+)"} $group -> related
             regexp {timing_type : (\w+)} $group -> edge
@@ -116,8 +102,8 @@ if {$view eq "liberty"} {
         set new [string range $pin 0 [expr {[string first "timing()" $pin] - 1}]]
         append new "timing() \{\n        related_pin : \"$source\";\n        timing_sense : positive_unate;\n"
         append new "        timing_type : combinational;\n"
-        append new "        [table $rising cell_rise]\n        [table $rising rise_transition]\n"
-        append new "        [table $falling cell_fall]\n        [table $falling fall_transition]\n      \}\n    \}"
+        append new "        [liberty_table $rising cell_rise]\n        [liberty_table $rising rise_transition]\n"
+        append new "        [liberty_table $falling cell_fall]\n        [liberty_table $falling fall_transition]\n      \}\n    \}"
         set text [string replace $text $pin_start $pin_end $new]
         puts "handoff: $port forwarded from $source"
     }
