@@ -72,8 +72,15 @@ switch $mode {
     scan_shift {
         # Shift mode: the scan muxes pass scan_clk to every tree.
         set_case_analysis 1 [get_ports scan_mode]
-        # Shift mode: every scan flop takes its scan input.
-        set_case_analysis 1 [get_ports scan_en]
+        # Shift mode: every scan flop takes its scan input. The flow's own
+        # sessions leave scan_en free, because OpenSTA passes no rising edge
+        # through a clock gate whose SE is held at 1 and would leave the
+        # registers behind it untimed (run P9: scan_in[2] into
+        # u_split.s1_seq[2] behind u_split.u_take_gate, -124.3 ps of hold
+        # at sign-off that the flow did not see).
+        if {![info exists ::flow_scan_en_free]} {
+            set_case_analysis 1 [get_ports scan_en]
+        }
         # Shift mode: the port clocks are held.
         set_case_analysis 0 [get_ports {port_a_clk port_b_clk}]
         set mac_master scan

@@ -53,6 +53,11 @@ proc open_built {stage} {
     set_propagated_clock [all_clocks]
 }
 
+# The constraints hold scan_en at 1 in scan_shift for sign-off only; in the
+# flow's sessions it stays free, so that the scan clock passes the clock
+# gates and the registers behind them are timed and repaired.
+set ::flow_scan_en_free 1
+
 # Read the constraints of one mode. A name that matches nothing is an error,
 # not the timer's warning.
 proc read_constraints {mode files} {

@@ -271,12 +271,16 @@ if {[info exists keep_fixed_cells] && $keep_fixed_cells} {
     puts "eco: [llength $fixed] fixed cells kept as placed"
 }
 # port registers
-# A level's settings can name the clocks whose early port registers get
-# buffers ahead of their clock pins (flow/port_balance.tcl).
+# A level's settings can name, for each mode, the clocks whose early port
+# registers get buffers ahead of their clock pins (flow/port_balance.tcl).
 if {[info exists port_balance_clocks] && [llength $port_balance_clocks]} {
     source $project/flow/port_balance.tcl
+    set balance_buffers 0
+    dict for {mode clocks} $port_balance_clocks {
+        use_mode $mode
+        incr balance_buffers [balance_port_registers $clocks ${mode}_SS $port_balance_buffer]
+    }
     use_mode func_fast
-    set balance_buffers [balance_port_registers $port_balance_clocks $port_balance_buffer]
     puts "eco: $balance_buffers buffers ahead of early port registers"
     report_scenes balance $report
 }

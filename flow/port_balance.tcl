@@ -45,11 +45,20 @@ proc port_register_clock_pins {clock} {
     return $pins
 }
 
-proc clock_arrival {pin} {
-    return [get_property $pin arrival_max_rise]
+# The pin's arrival property is the latest over every scene of the session,
+# so the clock network delay is read from a path of the scene instead.
+proc clock_arrival {pin scene} {
+    set cell [get_cells -of_objects $pin]
+    sta::redirect_string_begin
+    report_checks -from $cell -path_delay max -scenes $scene -format full -digits 3
+    set text [sta::redirect_string_end]
+    if {![regexp {([-0-9.]+)\s+[-0-9.]+\s+clock network delay} $text -> delay]} {
+        error "port balance: no launch clock delay of [get_full_name $cell] in $scene"
+    }
+    return $delay
 }
 
-proc balance_port_registers {clocks buffer {max_stages 10}} {
+proc balance_port_registers {clocks scene buffer {max_stages 10}} {
     set added 0
     foreach clock $clocks {
         set window [expr {0.05 * [get_property [get_clocks $clock] period]}]
@@ -57,18 +66,18 @@ proc balance_port_registers {clocks buffer {max_stages 10}} {
         if {![llength $pins]} {
             error "port balance: no port register on $clock"
         }
-        set sum 0.0
+        set arrivals [dict create]
         foreach pin $pins {
-            set sum [expr {$sum + [clock_arrival $pin]}]
+            dict set arrivals $pin [clock_arrival $pin $scene]
         }
-        set mean [expr {$sum / [llength $pins]}]
+        set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [llength $pins]}]
         set early [dict create]
         set others {}
-        foreach pin $pins {
-            if {[clock_arrival $pin] < $mean - $window / 2} {
+        dict for {pin arrival} $arrivals {
+            if {$arrival < $mean - $window / 2} {
                 dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
             } else {
-                lappend others [clock_arrival $pin]
+                lappend others $arrival
             }
         }
         if {![dict size $early]} {
@@ -77,9 +86,9 @@ proc balance_port_registers {clocks buffer {max_stages 10}} {
         }
         set target [expr {[tcl::mathop::+ {*}$others] / [llength $others] - $window / 4}]
         dict for {net group} $early {
-            set before [tcl::mathfunc::min {*}[lmap pin $group {clock_arrival $pin}]]
+            set before [tcl::mathfunc::min {*}[lmap pin $group {clock_arrival $pin $scene}]]
             set stages 0
-            while {[tcl::mathfunc::min {*}[lmap pin $group {clock_arrival $pin}]] < $target} {
+            while {[tcl::mathfunc::min {*}[lmap pin $group {clock_arrival $pin $scene}]] < $target} {
                 if {$stages >= $max_stages} {
                     error "port balance: $net still early after $max_stages buffers"
                 }
@@ -90,7 +99,7 @@ proc balance_port_registers {clocks buffer {max_stages 10}} {
             }
             puts [format "port balance: %s %d registers on %s from %.1f to %.1f ps with %d buffers (target %.1f ps)" \
                 $clock [llength $group] $net $before \
-                [tcl::mathfunc::min {*}[lmap pin $group {clock_arrival $pin}]] $stages $target]
+                [tcl::mathfunc::min {*}[lmap pin $group {clock_arrival $pin $scene}]] $stages $target]
         }
     }
     return $added

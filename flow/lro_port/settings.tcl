@@ -73,5 +73,5 @@ set file_stack north
 # post-route ECO
 # Port registers that stand early on their clock get buffers ahead of their
 # clock pins (flow/port_balance.tcl).
-set port_balance_clocks {core port_a port_b}
+set port_balance_clocks {func_fast {core port_a} func_slow {port_b}}
 set port_balance_buffer BUFx4_ASAP7_75t_L
