@@ -198,6 +198,14 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 source $project/flow/lro_port/pdn.tcl
 check_supplies
 
+# input buffers
+# Sign-off wants a buffer at every port that switches. Repair gave most
+# inputs one, but nine met logic directly in run P9 (core_rst_n and
+# ring_in_data among them). Clock inputs and inputs under case analysis
+# are skipped, and outputs keep their drivers, so that the forwarded clock
+# stays on its matched inverters.
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
+
 # utilization
 set cell_area 0
 set macro_area 0
