@@ -3,9 +3,13 @@
 # registers beside it. On run P8, ten core port registers of u_up_pack
 # (read pointer, Gray count and out_valid) took the clock 130 ps ahead of
 # the 259 behind the output word's gate, and sign-off holds the port
-# registers of a clock within 5% of its period of their mean. Each early
-# group on one clock net gets buffers in series ahead of its clock pins
-# until it stands within a quarter of that window of the others' mean.
+# registers of a clock within 5% of its period of the mean arrival of the
+# clock's registers, the point that the port budgets count from
+# (at_mean_arrival). Each early group on one clock net gets buffers in
+# series ahead of its clock pins until it stands within a quarter of that
+# window of the mean. Run P9's ingress registers stood 50 ps early on
+# port_a at sign-off, against the mean of the port registers themselves,
+# which the first version of this step used.
 
 proc port_register_clock_pins {clock} {
     set inputs {}
@@ -70,21 +74,19 @@ proc balance_port_registers {clocks scene buffer {max_stages 10}} {
         foreach pin $pins {
             dict set arrivals $pin [clock_arrival $pin $scene]
         }
-        set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [llength $pins]}]
+        set reference [lindex [at_mean_arrival $clock] end]
+        set mean [clock_arrival $reference $scene]
         set early [dict create]
-        set others {}
         dict for {pin arrival} $arrivals {
             if {$arrival < $mean - $window / 2} {
                 dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
-            } else {
-                lappend others $arrival
             }
         }
         if {![dict size $early]} {
-            puts [format "port balance: %s %d port registers, mean %.1f ps, none early" $clock [llength $pins] $mean]
+            puts [format "port balance: %s %d port registers, tree mean %.1f ps, none early" $clock [llength $pins] $mean]
             continue
         }
-        set target [expr {[tcl::mathop::+ {*}$others] / [llength $others] - $window / 4}]
+        set target [expr {$mean - $window / 4}]
         dict for {net group} $early {
             set before [tcl::mathfunc::min {*}[lmap pin $group {clock_arrival $pin $scene}]]
             set stages 0
