@@ -73,6 +73,16 @@ P8     lro_port    sign-off           +55.9 pa      0           -158.6    --    
 T13    lro_top     global placement   -15.9 core    -33.9       --        --        --       see record    46cff1f
 T13    lro_top     clock tree         -92.1 core    -649.7      +9.4      --        --       see record    7a16365
 T13    lro_top     global route       -72.9 core    -862.4      -13.3     0         --       see record    7a16365
+P9     lro_port    global placement   +119.4 pa     0           --        --        --       6,723         573404e
+P9     lro_port    clock tree         -62.1 pa      -1,654.7    -5.7      --        --       see record    573404e
+P9     lro_port    global route       -1.2 pa       -1.8        -27.1     0         --       see record    573404e
+P9     lro_port    detailed route     8 passes      --          --        0         0        see record    573404e
+P9     lro_port    final (SPEF)       +10.8 pa      0           -20.3     --        0        see record    573404e
+P9     lro_port    sign-off           +30.2 pa      0           -124.3    --        0        7,782         8f6b078
+P9     lro_port    ECO                +10.8 pa      0           -20.3     --        0        see record    8f6b078
+P9     lro_port    final (SPEF)       +11.5 pa      0           -19.5     --        0        see record    8f6b078
+P9     lro_port    sign-off           +38.9 pa      0           +3.4      --        0        7,807         8f6b078
+T14    lro_top     global placement   -1.1 core     -8.6        --        --        --       see record    573404e
 =====  ==========  =================  ============  ==========  ========  ========  =======  ============  =======
 
 ``pa`` is port_a, ``core`` the core clock and ``rst`` the resets' bound; the other clocks of these runs
@@ -101,6 +111,8 @@ Records
   and T7 to T12.
 - ``floorplan.rst``: the partition at four to one and the top re-derived
   from it, runs P8 and T13.
+- ``closure.rst``: the ring output's gate, the ECO stage's lost wires and
+  the partition's run P9 with its ECO; the top's run T14.
 
 Pictures
 --------

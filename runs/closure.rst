@@ -1,0 +1,270 @@
+Closure of the partition and the post-route ECO
+===============================================
+
+These runs follow the records of runs P8 and T13 (``floorplan.rst``). The
+partition's run P9 carries the scripts that P8 pointed to: hold repair in
+every mode, the matched inverting port clock path, the stitch that keeps a
+synchronizer's first stage off a chain's tree change, and the ring output's
+gate. The ECO stage is now in the final chain of both levels.
+
+Ring output in a ring reset
+---------------------------
+
+The bench run ``reset_sweep`` failed on the frozen RTL with
+``ring_out_valid high 3 ring cycles into a ring reset``. The ring stop's
+output register is cleared by the synchronized reset one ring cycle after
+the synchronizer's second stage rises, so the output idled from the third
+ring cycle, where the interface (Clocks and resets) gives the second. The
+output is now gated by the flush (commit b60490d), which comes from the
+synchronizer's second stage in the ring domain, so no crossing is added.
+Both levels' function checks on that commit::
+
+    PASS  bench        17 of 17 items passed, 107 s
+    lro_port  lines 99.873 %, branches 99.087 %, mutants 26 of 30 and 18 of 20
+    lro_top   lines 99.81 %, branches 99.36 %, mutants 29 of 30 and 16 of 20
+
+The survivors are the ones listed in ``function.rst``. The bench case for
+paused ages (commit 7bb2443) then takes the partition's control mutants to
+19 of 20.
+
+Extraction and the ECO's wires
+------------------------------
+
+Run P8e's route session found 898,563 violations 30% into its first pass.
+A probe on P8's routed database (``build/eco_probe2``) read the wires
+before and after each step of the ECO's repair session::
+
+    probe: read           nets_with_wire 45787 wire_length 5891624 data 2673636
+    probe: after_grt      nets_with_wire 45787 wire_length 5891624
+    probe: after_extract  nets_with_wire 45787 wire_length 2647564 data 504493
+    probe: reread         nets_with_wire 45787 wire_length 2647564
+
+Global routing, incremental or not, keeps the wires. ``extract_parasitics``
+shortens them in its own session, and a database written after it has lost
+most of its routing, which the router then took up again from the start.
+The stage now extracts in a session of its own that writes only the SPEF
+(commit 99d4417). The repair session reads that SPEF, and before it writes
+its database it compares the wire of every net that it does not route again
+with the one it read. On a copy of P8's routed database (P8g) with
+extraction moved back into the repair session, the check stops it::
+
+    Error: eco.tcl, 371 eco: 44428 nets that are not routed again lost or changed their wires
+
+With the extraction apart (P8f, four threads)::
+
+    eco: extracted 5_route into 5_2_eco_input.spef in 25 s
+    modes: after_hold   scan_shift_SS  hold WHS     28.6 ps      0 failing, setup WNS    676.2 ps      0 failing
+    modes: after_hold   slew violations 8, capacitance violations 0
+    eco: cells 845 added, 0 resized, 0 moved, 0 removed
+    eco: 1598 nets to route again
+    eco: 44428 wires kept unchanged
+
+Its route session's first pass left 5,303 violations over the 2,204 nets
+to route.
+
+Partition, run P9
+-----------------
+
+Placement at the default step bound stopped twice with GPL-0307. The clock
+select fence holds 21 cells at 13% of its area; its overflow stood at 0.10
+at iteration 10 (P8's finished at iteration 7) and then between 0.15 and
+0.18 while the block spread, and the placer took that for divergence. A
+second attempt in the same session failed at once (ODB-0359 on a cell that
+the first attempt left locked). With the step bound at 1.02, as the message
+asks (commit 573404e), the fence finishes at iteration 10 and the block at
+iteration 3,707 in four routability rounds::
+
+    scan: 10845 flops in chains of 2712, 2712, 2712, 2709, 2 lockup latches
+    timing: port_a WNS 119.4 ps TNS 0.0 ps, 0 failing endpoints
+    timing: core WNS 186.7 ps TNS 0.0 ps, 0 failing endpoints
+
+Clock tree, with hold repaired in three modes and the matched port clock
+path::
+
+    clock select: 32 tree buffers removed behind the pin inverters
+    modes: before_hold  func_fast_SS   hold WHS   -114.4 ps   1216 failing, setup WNS     14.1 ps      0 failing
+    modes: before_hold  scan_shift_SS  hold WHS   -174.6 ps    336 failing, setup WNS    711.7 ps      0 failing
+    [INFO RSZ-0046] Found 3697 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 7109 hold buffers.
+    timing: port_a WNS -62.1 ps TNS -1654.7 ps, 93 failing endpoints
+
+P8 needed 2,096 hold buffers at this stage for 1,451 endpoints in
+func_fast. P9's repair put up to nine buffers (about 330 ps at SS) on each
+MAC input, and those paths then miss setup. After repair the tightest of
+them holds by 41 ps (scan_shift at FF) and 101 ps (func_fast at FF), so
+the repair overshot; the cause is not yet found. Global route, with repair
+on its routes::
+
+    M3              484954        278975           57.53%             0 /  0 /  0
+    modes: hold repair in 3 modes added 335 cells
+    timing: port_a WNS -1.2 ps TNS -1.8 ps, 3 failing endpoints
+    timing: core WNS 13.2 ps TNS 0.0 ps, 0 failing endpoints
+    timing: scan hold WHS -27.1 ps, 67 failing endpoints
+
+No overflow, with M3 at 57.5% (P8: 65%). Detailed route, unbounded on 14
+threads::
+
+    [INFO DRT-0199]   Number of violations = 18776.
+    [INFO DRT-0199]   Number of violations = 3195.
+    [INFO DRT-0199]   Number of violations = 2136.
+    [INFO DRT-0199]   Number of violations = 83.
+    [INFO DRT-0199]   Number of violations = 17.
+    [INFO DRT-0199]   Number of violations = 16.
+    [INFO DRT-0199]   Number of violations = 16.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 15:35:01, elapsed time = 01:40:03, memory = 19522.38 (MB), peak = 23828.17 (MB)
+
+The route converged in eight passes and 1 h 40 min (P8: six passes, 2 h
+33 min beside the top's placement). The final stage on the routed database
+(before the ECO, kept as ``final_noeco``)::
+
+    timing: port_a WNS 10.8 ps TNS 0.0 ps, 0 failing endpoints
+    timing: core WNS 26.0 ps TNS 0.0 ps, 0 failing endpoints
+    timing: port_a hold WHS -20.3 ps, 4 failing endpoints
+
+Sign-off's timing items on this final database (``--only
+slack,clocks,electrical,crossings``, folder ``p9n_timing``)::
+
+    fail hold/scan_shift/SS: -0.12427 ns (at least 0), scan_in[2] to u_split.s1_seq[2]$_DFFE_PP_/SI; 2 of 21935 endpoints miss
+    fail hold/func_fast/FF: -0.004027 ns (at least 0), u_up_pack.write_bank0[57]$_DFF_P_/QN to u_up_pack.entries[8].value[57]$_DFF_P_/D; 3 of 21920 endpoints miss
+    fail port_skew/func_fast/SS/port_a: 0.057569 ns (at most 0.044445), u_ingress.in_keep[3]$_DFF_P_/CLK at 0.3471, mean 0.4046; 185 of 194 port registers over
+    fail port_skew/func_fast/SS/core: 0.117 ns (at most 0.05), u_up_pack.read_gray[1]$_SDFFE_PP0P_/CLK at 0.1749, mean 0.2919; 10 of 269 port registers over
+    fail slew/func_fast/SS: 40 pins over; worst u_clk_sel.u_port_scan.u_mode_inv.u_cell/A 0.4253 ns (at most 0.32)
+    fail port_buffers: 9 ports meet logic with no buffer or pad between: core_rst_n, ring_in_data[11], ...
+
+Setup passes in every mode. The scan_shift miss lies behind the clock gate
+``u_split.u_take_gate``: the flow's sessions held scan_en at 1, and OpenSTA
+passes no rising edge through a clock gate whose SE is held, so the flow
+never timed that register in shift. The flow's sessions now leave scan_en
+free (commit 8f6b078). Crossings fail only on P8's chain end in the
+``scan_out`` entry, which now names P9's. The port skew is measured against
+the mean arrival of all of the clock's registers: port_a's ingress
+registers stand about 50 ps early and core's ten ungated port registers
+in ``u_up_pack`` about 117 ps early. The nine unbuffered inputs get their
+buffers from the partition's floorplan from the next run (commit
+e28385c).
+
+The whole run on this database (``p9n_whole``, -j 6) passes routing, drc,
+lvs, ir, grid, power, equiv, bench, coverage, gatesim, crossings and the
+constraint items. Its crossings, gatesim and coverage items fail only
+because their pending rows no longer hold.
+
+ECO on P9
+---------
+
+The ECO stage on P9's routed database (commit 8f6b078, eight threads, its
+route on 14)::
+
+    modes: input        scan_shift_SS  hold WHS   -107.1 ps    180 failing, setup WNS    731.9 ps      0 failing
+    modes: input        slew violations 40, capacitance violations 0
+    port balance: core 7 registers on clknet_2_3__leaf_clk_core_regs from 193.9 to 324.1 ps with 5 buffers (target 322.0 ps)
+    port balance: core 3 registers on clknet_2_2__leaf_clk_core_regs from 191.5 to 345.1 ps with 6 buffers (target 322.0 ps)
+    modes: after_hold   func_fast_SS   hold WHS    -20.3 ps      1 failing, setup WNS     10.8 ps      0 failing
+    modes: after_hold   scan_shift_SS  hold WHS    -18.6 ps      1 failing, setup WNS    731.9 ps      0 failing
+    modes: after_hold   slew violations 8, capacitance violations 0
+    eco: cells 341 added, 0 resized, 0 moved, 0 removed
+    eco: 627 nets to route again
+    eco: 50918 wires kept unchanged
+    [INFO DRT-0199]   Number of violations = 1284.
+    [INFO DRT-0199]   Number of violations = 316.
+    [INFO DRT-0199]   Number of violations = 300.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: detailed route in 3111 s
+
+With scan_en free the flow sees the shift misses behind the clock gates
+(-107.1 ps on 180 endpoints, where it saw -20.3 ps before) and repairs
+them. The one endpoint left in each scene is the forwarded clock's output
+(row mac_clk_balance). The port balance of this run measured against the
+mean of the port registers alone, and found port_a's ingress registers
+within its window. Its first attempt read each pin's arrival property,
+which in a session of several scenes is the latest over all of them
+(scan_shift's), and moved core registers that sign-off does not see as
+early; that attempt was stopped before its route. The balance now reads
+the launch clock delay of a path in the mode's SS scene, against the
+clock's mean arrival (commit 3076bcd; on P9's final database it finds the
+ingress registers on 24 port_a leaves about 50 ps early).
+
+The route of the ECO's 627 nets converged in five passes and 52 minutes.
+P8f, the same stage on P8's routed database at four threads, converged in
+nine passes and 2 h 38 min (5,303, 1,123, 838, 257, 224, 7, 0).
+The final stage on the ECO's database::
+
+    timing: port_a WNS 11.5 ps TNS 0.0 ps, 0 failing endpoints
+    timing: core WNS 33.7 ps TNS 0.0 ps, 0 failing endpoints
+    timing: port_a hold WHS -19.5 ps, 1 failing endpoints
+
+Top, run T14
+------------
+
+T14 takes the top through synthesis, floorplan and placement on the RTL
+with the ring output's gate, on P8's final views (P9's LEF is the same
+file but for its date, which the tree stage's script checks before it
+starts). Placement, four threads at a low priority beside P9's route::
+
+    floorplan: 518.4 x 786.2 um, content 160188 um2, utilization 52.1% of the L
+    timing: core WNS -1.1 ps TNS -8.6 ps, 12 failing endpoints
+    timing: port_a WNS 268.9 ps TNS 0.0 ps, 0 failing endpoints
+
+Its tree on P9's final views::
+
+    cts: core before balancing: 5421 free registers at 607.4 ps, 22512 gated at 687.4 ps
+    cts: core after 3 delay buffers: free registers at 683.9 ps, gated at 685.8 ps
+    cts: core before balancing: partitions' registers at 647.3 ps (240.4 inside), top's at 685.4 ps
+
+The top's registers stand at 685 ps, over the 595 ps of insertion (T13:
+667 ps on P8's views, whose core latency inside the partition was 221.6
+ps). The tree stage, its global route and the top's detailed route had not
+ended when this record was written.
+
+Sign-off of P9 after the ECO
+----------------------------
+
+The whole run on the final database after the ECO (``p9_whole``, -j 8,
+commit 8f6b078, 24 minutes)::
+
+    PASS  lvs          7 of 7 items passed, 214 s
+    OPEN  electrical   9 of 19 items passed, 530 s
+            fail slew/func_fast/SS: 2 pins over; worst u_clk_sel.u_port_scan.u_mode_inv.u_cell/A 0.4255 ns (at most 0.32)
+    FAIL  slack        54 of 55 items passed, 532 s
+            fail pending/*: nothing fails under the pending row lro_port:slack: remove the row
+    PASS  routing      5 of 5 items passed, 813 s
+    OPEN  clocks       26 of 27 items passed, 1221 s
+            fail port_skew/func_fast/SS/port_a: 0.057331 ns (at most 0.044445), u_ingress.in_keep[3]$_DFF_P_/CLK at 0.3479, mean 0.4053
+    PASS  drc          3 of 3 items passed, 1234 s
+    PASS  ir           2 of 2 items passed, 1424 s
+    figures: ... cell_area_um2=7807.4 ... setup_slack_ns=0.038878 hold_slack_ns=0.003406 ...
+    SIGNOFF FAIL lro_port (not signed off): 23 passed; failed: gatesim, crossings, slack, record; open: clocks, electrical
+
+Setup and hold are met in every mode at SS, TT and FF (+38.9 ps and
++3.4 ps), so the rows for slack, crossings and gatesim are removed. IR is
+0.92% (VSS) against the partition's 1.3%. Core's port skew passes. Left
+open: port_a's port skew at SS (57.3 ps against 44.4 ps), two slew pins on
+the scan mode's net into the port clock's scan mux, and the nine
+unbuffered inputs. The record item compares with P8's figures in
+runs/signoff.csv, because this run was made without ``--record``.
+
+Run P9 before and after its ECO, from sign-off's runs:
+
+=========================  ==============  ==============
+Item                       P9 before ECO   P9 after ECO
+=========================  ==============  ==============
+setup, worst (ps)          +30.2           +38.9
+hold, worst (ps)           -124.3          +3.4
+slew pins over, SS         40              2
+port skew port_a, SS (ps)  57.6            57.3
+port skew core, SS (ps)    117.0           pass
+cell area (um2)            7,782           7,807
+=========================  ==============  ==============
+
+The project's own checks on the final database (``make dcd`` and ``make
+clock-report`` sessions for the partition, by hand): port_a's shortest
+pulse at SS is 443.7 ps at the mux output and 432.8 ps at the registers
+(P6: 436.5 and 405.3 ps), at FF 444.3 and 435.4 ps; insertion passes on
+port_a (573.4 ps), port_b, core and ring, and misses on the scan clock
+(685.5 ps); the skew over all registers of a tree is 191.1 ps on port_a and
+158.9 ps on core, against the specification's 80 and 100 ps.
+
+Not run on P9: the rate-switch netlist simulation, the scan shift
+simulation and the four-state simulation, the hand-off views of the
+partition by ``make handoff``, and flat timing, which needs the top.
