@@ -212,10 +212,18 @@ Its tree on P9's final views::
     cts: core after 3 delay buffers: free registers at 683.9 ps, gated at 685.8 ps
     cts: core before balancing: partitions' registers at 647.3 ps (240.4 inside), top's at 685.4 ps
 
+    timing: core WNS -209.1 ps TNS -3054.9 ps, 111 failing endpoints
+    timing: port_a WNS -39.9 ps TNS -24116.8 ps, 1269 failing endpoints
+    timing: core hold WHS 9.7 ps, 0 failing endpoints
+
 The top's registers stand at 685 ps, over the 595 ps of insertion (T13:
 667 ps on P8's views, whose core latency inside the partition was 221.6
-ps). The tree stage, its global route and the top's detailed route had not
-ended when this record was written.
+ps). Setup is worse than T13's at the same stage (core -92.1 ps, port_a
+-8.8 ps on 22 endpoints). The 1,269 port_a misses were not yet read; P9's
+hold buffers on the MAC inputs (up to nine, about 330 ps at SS) lengthen
+the partition's input setup arcs, and are the first suspect. The global
+route and the top's detailed route had not ended when this record was
+written.
 
 Sign-off of P9 after the ECO
 ----------------------------
