@@ -273,6 +273,11 @@ port_a (573.4 ps), port_b, core and ring, and misses on the scan clock
 (685.5 ps); the skew over all registers of a tree is 191.1 ps on port_a and
 158.9 ps on core, against the specification's 80 and 100 ps.
 
+The floorplan's input buffers (commit e28385c) were placed once on P9's
+netlist (``build/flow_p10t``, eight threads): 219 buffers, utilization
+51.7%, port_a +117.4 ps and core +148.6 ps at placement, every floorplan
+check and the early sign-off run pass. They enter the next partition run.
+
 Not run on P9: the rate-switch netlist simulation, the scan shift
 simulation and the four-state simulation, the hand-off views of the
 partition by ``make handoff``, and flat timing, which needs the top.
