@@ -24,6 +24,111 @@ if {$part eq "global"} {
 }
 check_macros
 
+# A fence's cells, in the order of its group, go into its rows at the
+# next free site from the west, one row after the other, clear of the
+# cells already placed there (taps). Returns what restore_fence needs.
+proc place_fence_ahead {name} {
+    set block [ord::get_db_block]
+    set region [$block findRegion $name]
+    if {$region eq "NULL"} {
+        error "place.tcl: no fence $name"
+    }
+    set group [$block findGroup $name]
+    set boxes [$region getBoundaries]
+    if {$group eq "NULL" || [llength $boxes] != 1} {
+        error "place.tcl: fence $name needs one group and one box"
+    }
+    set box [lindex $boxes 0]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    set rows {}
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        if {[$rbox yMin] >= $y0 && [$rbox yMax] <= $y1} {
+            lappend rows $row
+        }
+    }
+    if {![llength $rows]} {
+        error "place.tcl: fence $name covers no row"
+    }
+    set insts [$group getInsts]
+    # obstacles: placed cells that reach into the fence
+    set obstacles {}
+    foreach inst [$block getInsts] {
+        if {$inst in $insts || ![$inst isPlaced]} continue
+        set ibox [$inst getBBox]
+        if {[$ibox xMax] > $x0 && [$ibox xMin] < $x1 && [$ibox yMax] > $y0 && [$ibox yMin] < $y1} {
+            lappend obstacles [list [$ibox xMin] [$ibox yMin] [$ibox xMax] [$ibox yMax]]
+        }
+    }
+    set cursor {}
+    foreach row $rows {
+        lappend cursor $x0
+    }
+    set index 0
+    foreach inst $insts {
+        set width [[$inst getMaster] getWidth]
+        set placed 0
+        for {set tries 0} {$tries < [llength $rows] && !$placed} {incr tries} {
+            set r [expr {$index % [llength $rows]}]
+            incr index
+            set row [lindex $rows $r]
+            set site [[$row getSite] getWidth]
+            set ry0 [[$row getBBox] yMin]
+            set ry1 [[$row getBBox] yMax]
+            set x [lindex $cursor $r]
+            set x [expr {$x0 + $site * int(ceil(double($x - $x0) / $site))}]
+            while {$x + $width <= $x1} {
+                set clash ""
+                foreach obstacle $obstacles {
+                    lassign $obstacle ox0 oy0 ox1 oy1
+                    if {$ox1 > $x && $ox0 < $x + $width && $oy1 > $ry0 && $oy0 < $ry1} {
+                        set clash $ox1
+                        break
+                    }
+                }
+                if {$clash eq ""} break
+                set x [expr {$x0 + $site * int(ceil(double($clash - $x0) / $site))}]
+            }
+            if {$x + $width > $x1} continue
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x $ry0
+            $inst setPlacementStatus FIRM
+            lset cursor $r [expr {$x + $width + $site}]
+            set placed 1
+        }
+        if {!$placed} {
+            error "place.tcl: no room for [$inst getName] in fence $name"
+        }
+    }
+    set type [$region getRegionType]
+    set members [lmap inst $insts {$inst getName}]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+    puts "placement: [llength $members] cells of fence $name placed ahead"
+    return [list $name $type $x0 $y0 $x1 $y1 $members]
+}
+
+# The fence again, with its cells movable.
+proc restore_fence {fence} {
+    lassign $fence name type x0 y0 x1 y1 members
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    foreach member $members {
+        set inst [$block findInst $member]
+        if {$inst eq "NULL"} {
+            error "place.tcl: fence $name lost $member"
+        }
+        $group addInst $inst
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # global placement
 # Timing-driven, at the density that the floorplan's utilization leaves
 # room for. A level that asks for it is placed routability-driven too, on
@@ -43,7 +148,24 @@ if {$part eq "global"} {
     if {[info exists place_max_phi_coef]} {
         lappend place_args -max_phi_coef $place_max_phi_coef
     }
+    # Fences placed ahead: where the settings name fences in
+    # place_fences_ahead, their cells are set in the fence's rows by hand
+    # and held fixed, and the fence is taken away while the placer runs and
+    # made again afterwards, with its cells movable, for legalization. The
+    # placer's divergence check stopped run P9 twice and run P10 once
+    # (GPL-0307) on the 21-cell clock select fence, whose overflow stood
+    # near 0.17 while the rest of the block spread; a smaller step bound
+    # (1.02) served P9 and not P10.
+    set fences {}
+    if {[info exists place_fences_ahead]} {
+        foreach name $place_fences_ahead {
+            lappend fences [place_fence_ahead $name]
+        }
+    }
     global_placement {*}$place_args
+    foreach fence $fences {
+        restore_fence $fence
+    }
     write_stage 3_1_gpl
     exit
 }

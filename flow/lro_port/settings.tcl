@@ -18,12 +18,13 @@ set max_routing_layer M6
 # placement
 set place_density 0.66
 
-# The clock select fence holds 21 small cells at 13%, and its overflow can
-# stall just above the placer's target while the rest spreads. The placer
-# then stops with GPL-0307 (run P9 at the default step bound of 1.05:
-# 0.10 at iteration 10, 0.15 to 0.18 after it), and the message asks for a
-# smaller bound.
-set place_max_phi_coef 1.02
+# The clock select fence holds 21 small cells at 13%, and its overflow
+# stalled near 0.17 while the rest of the block spread, so that the
+# placer's divergence check stopped it (GPL-0307): run P9 at the default
+# step bound, run P10 at a bound of 1.02, which had served P9. Its cells
+# are placed ahead in the fence's rows and the fence is left out of the
+# global placement (flow/place.tcl, place_fence_ahead).
+set place_fences_ahead {clock_select}
 set max_displacement {500 100}
 set report_clocks {port_a port_b core ring scan mac_clk}
 
@@ -50,6 +51,16 @@ set clock_select_matching 1
 set clock_select_masters {INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_R NAND2x2_ASAP7_75t_L NAND2x2_ASAP7_75t_R}
 set clock_tree_inverters {1 2 3 4 5 6 8 11 13}
 set clock_tree_vt L
+
+# free registers against clock gates
+# The tree builder clocked the free registers well ahead of the branches
+# behind the clock gates: on run P9's tree (placement parasitics, SS) core's
+# 39 free registers at 200.5 ps and its 261 gated ones at 350.0 ps, port_a's
+# 3,141 free at 426.0 ps and 7,224 gated at 526.9 ps. Hold repair then put
+# 7,109 buffers on 3,697 endpoints (up to nine on the ingress queue's
+# inputs), and sign-off's port skew found the ingress registers 57 ps early.
+# A delay chain goes ahead of each free tree (flow/cts.tcl, balance_gated).
+set balance_gated {core u_clk_sel.u_core_scan.u_out.u_cell_root clk_core_regs port_a u_clk_sel.u_port_scan.u_out.u_cell_root clk_port_regs}
 
 # routing
 # At 8:1 (runs P4 to P7) the wiring ran mostly north and south, and global
