@@ -493,6 +493,10 @@ top's logic rows. The register files' clock pins are held off the tree and
 hung on the register tree's nearest leaf after it. From run P9 the port
 clock path is made of inverting stages of matched effort from each pin to
 the registers (``flow/lro_port/clock_select.tcl``), for the 444 ps pulse.
+From run P10 the free registers' trees of core and port_a are delayed to
+the mean latency of their gated branches, as at the top. On run P9's tree
+core's free registers stood 150 ps and port_a's 101 ps ahead of the gated
+ones, which cost 7,109 hold buffers and port_a's port skew.
 
 At the top, each partition clock pin gets a driver of its own; the free
 registers' tree of each clock is delayed to the mean latency of the gated

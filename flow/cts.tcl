@@ -300,9 +300,10 @@ if {[info exists balance_gated] && [llength $balance_gated]} {
         set root_pins [get_pins $root/Y]
         proc mean_latencies {root_pins free clock} {
             set sums {0 0 0 0}
+            sta::worst_slack_cmd max
             foreach pin [tree_leaves $root_pins] {
                 if {[get_property [get_cells -of_objects $pin] ref_name] eq "lro_port"} continue
-                set latency [transition_latency $pin rise max $clock]
+                set latency [transition_latency $pin rise max $clock 0]
                 if {$latency eq ""} continue
                 set index [expr {[dict exists $free [get_full_name $pin]] ? 0 : 2}]
                 lset sums $index [expr {[lindex $sums $index] + $latency}]
@@ -317,14 +318,25 @@ if {[info exists balance_gated] && [llength $balance_gated]} {
         lassign [mean_latencies $root_pins $free $clock] free_mean gated_mean free_count gated_count
         puts [format "cts: %s before balancing: %d free registers at %.1f ps, %d gated at %.1f ps" \
             $clock $free_count $free_mean $gated_count $gated_mean]
+        # Each measurement times the whole tree again (about five minutes
+        # a buffer on the partition's port tree in run P10), so the first
+        # buffer gives the step and the chain follows from it; further
+        # measurements only correct it by single buffers.
         set added 0
         set last_mean $free_mean
+        set step 0
         while {$gated_mean - $free_mean > 10} {
-            add_delay $block $chain_master $regs_root [$regs_root getName]_delay$added
-            incr added
+            set more 1
+            if {$step > 0} {
+                set more [expr {max(1, round(($gated_mean - $free_mean) / $step))}]
+            }
+            for {set i 0} {$i < $more} {incr i} {
+                add_delay $block $chain_master $regs_root [$regs_root getName]_delay$added
+                incr added
+            }
             estimate_parasitics -placement
             lassign [mean_latencies $root_pins $free $clock] free_mean gated_mean
-            set step [expr {$free_mean - $last_mean}]
+            set step [expr {($free_mean - $last_mean) / $more}]
             set last_mean $free_mean
             # Stop at the buffer that comes nearest: one more would overshoot
             # by more than this one leaves.
@@ -372,8 +384,9 @@ if {[info exists balance_partitions] && [llength $balance_partitions]} {
         proc partition_and_top {root pin_name clock internal} {
             set sum 0
             set count 0
+            sta::worst_slack_cmd max
             foreach inst [get_cells -filter "ref_name == lro_port"] {
-                set latency [transition_latency [get_pins [get_full_name $inst]/$pin_name] rise max $clock]
+                set latency [transition_latency [get_pins [get_full_name $inst]/$pin_name] rise max $clock 0]
                 if {$latency eq ""} {
                     error "$clock does not reach [get_full_name $inst]/$pin_name"
                 }
@@ -384,7 +397,7 @@ if {[info exists balance_partitions] && [llength $balance_partitions]} {
             set top_count 0
             foreach pin [tree_leaves [get_pins $root/Y]] {
                 if {[get_property [get_cells -of_objects $pin] ref_name] eq "lro_port"} continue
-                set latency [transition_latency $pin rise max $clock]
+                set latency [transition_latency $pin rise max $clock 0]
                 if {$latency eq ""} continue
                 set top_sum [expr {$top_sum + $latency}]
                 incr top_count

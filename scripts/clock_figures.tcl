@@ -58,9 +58,14 @@ proc ps {seconds} {
 
 # Latency in ps of the rise or fall transition at the pin, counted from
 # the source edge of the clock that causes it, on the late (max) or early
-# (min) path. Empty if the clock does not reach the pin.
-proc transition_latency {pin transition side clock} {
-    sta::worst_slack_cmd max
+# (min) path. Empty if the clock does not reach the pin. A caller that asks
+# for many pins brings the arrivals up to date once and passes update 0: in
+# a session of several scenes each update scans every vertex again (ten
+# thousand port_a registers took over a quarter of an hour, run P10's tree).
+proc transition_latency {pin transition side clock {update 1}} {
+    if {$update} {
+        sta::worst_slack_cmd max
+    }
     set vertex [lindex [$pin vertices] 0]
     set edges [dict create ^ [[sta::find_clock $clock] time rise] v [[sta::find_clock $clock] time fall]]
     set found ""
