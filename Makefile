@@ -10,12 +10,13 @@ LEVELS := lro_port lro_top
 all: test
 
 # The test command of every landing. The function checks read only the RTL, so they run
-# beside the flow items, which share the flow folder and run in order. The flow items take
+# beside the flow items. The top's synthesis reads the partition's RTL alone, so it runs
+# beside the partition's flow, and the early runs follow both. The flow items take
 # longer, so the function checks run at a lower priority.
 test ci:
 	mkdir -p $(BUILD)
 	nice -n 10 $(MAKE) cases-check unit bench > $(BUILD)/test_function.log 2>&1 & function=$$!; \
-	$(MAKE) port-place port-check early; flow=$$?; \
+	$(MAKE) -j2 --output-sync=recurse port-place top-synth && $(MAKE) -j2 --output-sync=recurse port-check early; flow=$$?; \
 	wait $$function; status=$$?; \
 	cat $(BUILD)/test_function.log; \
 	echo "function checks exit $$status, flow checks exit $$flow"; \
@@ -49,20 +50,22 @@ bench:
 	for level in $(LEVELS); do cat $(BUILD)/signoff/$$level.function.log; done; \
 	exit $$status
 
-# constraints and taps before routing; the top's floorplan, on early views
-# of the placed partition, has its chains stitched
+# constraints and taps before routing
+# The partition's run takes its placed database. CI does not place the top, so the top's
+# run takes its synthesized netlist with the scan chains that its floorplan stitches, and
+# views of the placed partition, so that paths through the partition are judged. An early
+# run judges less where a macro's view is missing, so a missing view fails here.
 EARLY_VIEWS = VIEW_STAGE=3_place PORT_VIEW_MODES="func_fast all_modes" PORT_VIEW_CORNERS="SS TT FF"
+EARLY_TOP_VIEWS = $(foreach corner,SS TT FF,$(FLOW_BUILD)/lro_port/lro_port_all_modes_$(corner).lib)
 
-# The partition's run starts once it is placed and goes on beside the top's views,
-# synthesis and floorplan.
 early:
-	$(MAKE) $(EARLY_VIEWS) port-place
+	$(MAKE) $(EARLY_VIEWS) port-abstract top-scan
+	for view in $(EARLY_TOP_VIEWS); do test -s $$view || { echo "FAIL: no view $$view"; exit 1; }; done
 	mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run signoff/lro_port.toml --early $(FLOW_BUILD)/lro_port/3_place.odb --out $(BUILD)/signoff/lro_port.early \
 	  > $(BUILD)/signoff/lro_port.early.log 2>&1 & port=$$!; \
-	$(MAKE) $(EARLY_VIEWS) top-floorplan \
-	  && $(SIGNOFF) run signoff/lro_top.toml --early $(FLOW_BUILD)/lro_top/2_floorplan.odb --out $(BUILD)/signoff/lro_top.early; \
-	top=$$?; \
+	$(SIGNOFF) run signoff/lro_top.toml --early $(FLOW_BUILD)/lro_top/1_scan.v -D flow=$(FLOW_BUILD) \
+	  --out $(BUILD)/signoff/lro_top.early; top=$$?; \
 	wait $$port; status=$$?; \
 	cat $(BUILD)/signoff/lro_port.early.log; \
 	exit $$(( status || top ))

@@ -28,7 +28,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: FORCE port-synth port-floorplan port-place port-check port-abstract port-gating port-cts port-route port-final top-synth top-floorplan top-place top-check top-cts top-route top-final
+.PHONY: FORCE port-synth port-floorplan port-place port-check port-abstract port-gating port-cts port-route port-final top-synth top-scan top-floorplan top-place top-check top-cts top-route top-final
 FORCE:
 
 # lro_port synthesis
@@ -167,32 +167,49 @@ $(PORT_VIEWS): $(PORT_DIR)/lro_port.lef
 
 port-abstract: $(PORT_DIR)/lro_port.lef
 
-# lro_top synthesis, with the partition as a macro
-# Synthesis, floorplan and placement depend on the partition's LEF alone,
-# its outline and pins; they take its timing from the view at hand. The
-# clock tree stage and all after it rerun whenever the views change.
+# lro_top synthesis, with the partition as a black box
+# The top's netlist takes only the partition's ports, so synthesis reads a
+# black box written from the partition's RTL and needs none of its views.
+# Floorplan and placement depend on the partition's LEF, its outline and
+# pins, and take its timing from the view at hand. The clock tree stage and
+# all after it rerun whenever the views change.
 TOP_PORT_LEF = $(PORT_DIR)/lro_port.lef
 TOP_PORT_VIEWS = $(PORT_DIR)/lro_port.lef $(PORT_DIR)/lro_port_func_fast_SS.lib $(PORT_DIR)/lro_port_func_fast_FF.lib
+TOP_PORT_RTL = $(PROJECT)/rtl/port/lro_port.v
+YOSYS ?= yosys
 
-$(TOP_DIR)/synth.hash: $(TOP_PORT_VIEWS) FORCE
-	$(call flow_hash,$@,$(TOP_VERILOG_FILES) $(PROJECT)/flow/lro_top/config.mk $(TOP_SDC) $(TOP_PORT_LEF),$(TOP_VERILOG_FILES) $(FLOW_DONT_USE))
+$(TOP_DIR)/synth.hash: FORCE
+	$(call flow_hash,$@,$(TOP_VERILOG_FILES) $(TOP_PORT_RTL) $(PROJECT)/flow/lro_top/config.mk $(TOP_SDC),$(TOP_VERILOG_FILES) $(FLOW_DONT_USE))
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.hash
 	rm -rf $(TOP_DIR)/orfs
+	mkdir -p $(TOP_DIR)/orfs
+	$(YOSYS) -q -p "read_verilog -sv -lib $(TOP_PORT_RTL); write_verilog -blackboxes $(TOP_DIR)/orfs/lro_port_blackbox.v"
 	SIGNOFF_MODE=func_fast PROJECT=$(PROJECT) $(MAKE) -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(PROJECT)/flow/lro_top/config.mk WORK_HOME=$(TOP_DIR)/orfs \
-	  TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" PORT_VIEWS=$(PORT_DIR) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	  NUM_CORES=$(FLOW_THREADS) synth
+	  TOP_VERILOG_FILES="$(TOP_VERILOG_FILES) $(TOP_DIR)/orfs/lro_port_blackbox.v" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	  NUM_CORES=$(FLOW_THREADS) $(TOP_ORFS_RESULTS)/1_2_yosys.v
 	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(TOP_DIR)/orfs/reports/asap7/lro_top/base/synth_stat.txt $(TOP_DIR)/synth_stat.txt
 
 top-synth: $(TOP_DIR)/1_synth.v
 
+# lro_top scan chains on the synthesized netlist, stitched as the floorplan
+# stitches them, for the early sign-off run of CI
+$(TOP_DIR)/scan.hash: $(TOP_DIR)/1_synth.v $(TOP_PORT_VIEWS) FORCE
+	$(call flow_hash,$@,$(TOP_DIR)/1_synth.v $(PROJECT)/scripts/scan_netlist.tcl $(PROJECT)/flow/lro_top/settings.tcl \
+	  $(PROJECT)/flow/scan_swap.tcl $(PROJECT)/flow/common.tcl $(TOP_PORT_LEF),)
+
+$(TOP_DIR)/1_scan.v: $(TOP_DIR)/scan.hash
+	$(call flow_stage,$(PROJECT)/scripts/scan_netlist.tcl,scan_netlist,PORT_VIEWS=$(PORT_DIR))
+
+top-scan: $(TOP_DIR)/1_scan.v
+
 # lro_top floorplan
 TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/1_synth.v $(PROJECT)/flow/lro_top/settings.tcl $(PROJECT)/flow/lro_top/floorplan.tcl \
   $(PROJECT)/flow/lro_top/pdn.tcl $(PROJECT)/flow/scan_swap.tcl $(PROJECT)/flow/common.tcl $(TOP_SDC) $(TOP_PORT_LEF)
 
-$(TOP_DIR)/floorplan.hash: $(TOP_DIR)/1_synth.v FORCE
+$(TOP_DIR)/floorplan.hash: $(TOP_DIR)/1_synth.v $(TOP_PORT_VIEWS) FORCE
 	$(call flow_hash,$@,$(TOP_FLOORPLAN_INPUTS),)
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.hash

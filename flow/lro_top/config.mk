@@ -12,11 +12,11 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL ?= 0
 
-# SRAMs of the kit, and the placed partition's abstract
+# SRAMs of the kit, and the placed partition's abstract. Synthesis reads
+# the partition as a black box from its RTL (flow/flow.mk).
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
   $(PORT_VIEWS)/lro_port.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-  $(PORT_VIEWS)/lro_port_func_fast_SS.lib
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 # The stream writer reads this as one regular expression: the kit's SRAMs and
 # register files have no layout; the partition's comes from ADDITIONAL_GDS.
 export GDS_ALLOW_EMPTY = fake.*

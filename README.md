@@ -41,7 +41,7 @@ The checks of every landing are one command, which CI runs:
 
     make test
 
-It regenerates the bench's cases and compares them with tests/cases, runs the context pipeline's unit bench, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, places `lro_port` through global placement, holds the placed partition to its floorplan and scan targets (scripts/check_floorplan.tcl), and runs `signoff run --early` on both levels; the function checks run beside the flow items. Other targets:
+It regenerates the bench's cases and compares them with tests/cases, runs the context pipeline's unit bench, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, places `lro_port` through global placement, holds the placed partition to its floorplan and scan targets (scripts/check_floorplan.tcl), and runs `signoff run --early` on both levels. The partition's early run takes its placed database. CI does not place the top, so the top's early run takes its synthesized netlist, with the scan chains stitched as its floorplan stitches them (scripts/scan_netlist.tcl) and with views of the placed partition. The top's synthesis reads the partition as a black box from its RTL, so it runs beside the partition's flow, and the function checks run beside both. Other targets:
 
 | Target | Does |
 |---|---|
