@@ -11,12 +11,13 @@ all: test
 
 # The test command of every landing. The function checks read only the RTL, so they run
 # beside the flow items. The top's synthesis reads the partition's RTL alone, so it runs
-# beside the partition's flow, and the early runs follow both. The flow items take
-# longer, so the function checks run at a lower priority.
+# beside the partition's flow, and the early runs follow both. The floorplan check and
+# the early runs go one after the other, since each make walks the partition's stage
+# hashes and two at once raced on them. The function checks run at a lower priority.
 test ci:
 	mkdir -p $(BUILD)
 	nice -n 10 $(MAKE) cases-check unit bench > $(BUILD)/test_function.log 2>&1 & function=$$!; \
-	$(MAKE) -j2 --output-sync=recurse port-place top-synth && $(MAKE) -j2 --output-sync=recurse port-check early; flow=$$?; \
+	$(MAKE) -j2 --output-sync=recurse port-place top-synth && $(MAKE) port-check && $(MAKE) early; flow=$$?; \
 	wait $$function; status=$$?; \
 	cat $(BUILD)/test_function.log; \
 	echo "function checks exit $$status, flow checks exit $$flow"; \

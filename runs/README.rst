@@ -83,6 +83,8 @@ P9     lro_port    ECO                +10.8 pa      0           -20.3     --    
 P9     lro_port    final (SPEF)       +11.5 pa      0           -19.5     --        0        see record    8f6b078
 P9     lro_port    sign-off           +38.9 pa      0           +3.4      --        0        7,807         8f6b078
 T14    lro_top     global placement   -1.1 core     -8.6        --        --        --       see record    573404e
+T14    lro_top     clock tree         -209.1 core   -3,054.9    +9.7      --        --       see record    3076bcd
+T14    lro_top     global route       -139.2 core   -1,589.4    -34.1     0         --       see record    f920636
 =====  ==========  =================  ============  ==========  ========  ========  =======  ============  =======
 
 ``pa`` is port_a, ``core`` the core clock and ``rst`` the resets' bound; the other clocks of these runs

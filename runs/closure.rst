@@ -225,6 +225,45 @@ the partition's input setup arcs, and are the first suspect. The global
 route and the top's detailed route had not ended when this record was
 written.
 
+Its global route on the tree's database (P9's views, six threads, 45
+minutes) has no overflow, and its repair of design rules on the routes
+added 348 buffers on 264 nets::
+
+    M2             4373408       1120745           25.63%             0 /  0 /  0
+    M3             5667500       1648001           29.08%             0 /  0 /  0
+    timing: core WNS -139.2 ps TNS -1589.4 ps, 57 failing endpoints
+    timing: port_a WNS -38.7 ps TNS -23805.2 ps, 1273 failing endpoints
+    timing: core hold WHS -12.3 ps, 102 failing endpoints
+    timing: ring hold WHS -34.1 ps, 2 failing endpoints
+
+The port_a misses are all MAC inputs at FF, such as ``mac0_tdata[21]`` into
+``u_port0``. In the stage's session, which loads SS and FF together,
+``mac0_clk`` reaches the inputs' delay at 713.1 ps at FF, the slow corner's
+latency through the partition's forwarded clock arc. A session with FF
+alone on the same database (``build/probe_t14ff``) puts ``mac0_clk`` at
+408.8 ps and the path at +268.0 ps, and the worst port_a setup path there
+is also +268.0 ps. The top's constraints already drop the MAC hold checks
+in such sessions; their setup checks at FF are not real either, and
+sign-off, one corner at a time, judges them. The core misses are of two
+kinds:
+
+=====================================================  ==========  =======
+Path                                                   Slack (ps)  Levels
+=====================================================  ==========  =======
+``u_port5/up_kind[1]`` to ``port_stage[5]`` payload     -139.2      17
+``hm_wready`` to a data slice's clock gate enable       -103.2      4
+``pm1_awready`` to an address slice's clock gate        -83.1       2
+``u_port7/up_kind[1]`` to ``port_stage[7]`` payload     -75.6       17
+=====================================================  ==========  =======
+
+``up_kind[1]`` leaves the partition 639 ps after its ``core_clk`` pin at SS
+in P9's view, with a 178 ps slew into 12.3 fF of the top's wire, and the
+stage register that takes it is clocked 95 ps ahead of the top's mean. The
+ready inputs arrive 500 ps after the mean register clock, as the AXI
+budget gives, and meet clock gates, whose clock comes a subtree earlier
+than the registers'. Neither kind is mended by this run. Its hold misses
+are left to the ECO stage.
+
 Sign-off of P9 after the ECO
 ----------------------------
 
@@ -281,3 +320,119 @@ check and the early sign-off run pass. They enter the next partition run.
 Not run on P9: the rate-switch netlist simulation, the scan shift
 simulation and the four-state simulation, the hand-off views of the
 partition by ``make handoff``, and flat timing, which needs the top.
+
+Partition, run P10
+------------------
+
+P10 carries the floorplan's input buffers (219 BUFx4) and the clock-mean
+port balance of the ECO. Its placement at a step bound of 1.02, which had
+served P9, stopped with GPL-0307 after 410 iterations, with the clock
+select fence's overflow again between 0.17 and 0.20::
+
+    [WARNING GPL-0323] Divergence detected between consecutive iterations
+    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened. Consider re-running with a smaller max_phi_cof value.
+
+The fence's 21 cells are now set in the fence's rows before the placer
+runs and held fixed there, and the fence comes back, with its cells
+movable, for legalization (commit e39cacf). The placer then finished at
+iteration 1,390 at the default step bound::
+
+    floorplan: 60.5 x 244.6 um, cells 6927.6 um2, macros 702.2 um2, utilization 51.7%
+    timing: port_a WNS 100.0 ps TNS 0.0 ps, 0 failing endpoints
+    timing: core WNS 170.1 ps TNS 0.0 ps, 0 failing endpoints
+
+P9's tree stage had put 7,109 hold buffers on 3,697 endpoints. A session
+like the stage's repair on P9's tree database (``build/probe_hold``, three
+modes at SS and FF) grouped the misses: before repair, 575 of func_fast's
+1,216 failing endpoints at SS were ``u_ingress`` registers into
+``u_ingress`` (-90.2 ps), 241 ``u_ctx_pipe`` into ``u_up_pack`` (-114.4 ps)
+and 109 within ``u_up_pack``. The worst paths ran from a register on the
+free tree to one behind a clock gate, for example
+``u_up_pack.core_hold`` at 167 ps into ``u_up_pack.out_word[256]`` at
+349 ps. Measured over whole trees (``build/probe_gated``, SS)::
+
+    gated: core regs root clkbuf_regs_1_scan (BUFx12_ASAP7_75t_L): 39 free at 200.5 ps, 261 gated at 350.0 ps
+    gated: port_a regs root clkbuf_regs_0_scan (INVx2_ASAP7_75t_L): 3141 free at 426.0 ps, 7224 gated at 526.9 ps
+
+The tree builder balances the gated branches against the free registers
+coarsely, as it did at the top, where a delay chain already goes ahead of
+each free tree. The partition now does the same for core and port_a
+(commit e39cacf). Its first attempt measured the latencies with an update
+of the arrivals for every register, and in the six-scene session each
+update scanned every vertex (``WorstSlack::initQueue``): port_a's first
+measurement had not ended after 15 minutes, and the stage was stopped. The
+arrivals are now brought up to date once per measurement, and the chain
+follows from the first buffer's step (commit 39567dd)::
+
+    cts: core before balancing: 39 free registers at 220.8 ps, 260 gated at 338.7 ps
+    cts: core after 5 delay buffers: free registers at 348.6 ps, gated at 337.3 ps
+    cts: port_a before balancing: 3144 free registers at 422.0 ps, 7192 gated at 537.6 ps
+    cts: port_a after 4 delay buffers: free registers at 540.4 ps, gated at 537.6 ps
+    [INFO RSZ-0046] Found 2403 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5563 hold buffers.
+    timing: port_a WNS -6.1 ps TNS -6.1 ps, 1 failing endpoints
+    timing: core WNS 8.3 ps TNS 0.0 ps, 0 failing endpoints
+
+The failing endpoints before repair, in sessions with scan_en free in
+scan_shift (P9's from the probe session on its tree database; P9's own
+stage held scan_en and saw 336 and 553 in scan_shift), and the stages'
+repair:
+
+============================  ==========  ==========
+Tree stage, before repair     P9          P10
+============================  ==========  ==========
+func_fast SS, hold failing    1,216       450
+func_fast FF, hold failing    1,841       759
+scan_shift SS, hold failing   1,546       669
+scan_shift FF, hold failing   2,197       1,078
+hold endpoints repaired       3,697       2,403
+hold buffers                  7,109       5,563
+port_a setup after repair     -62.1 ps    -6.1 ps
+============================  ==========  ==========
+
+Of P10's 450 func_fast endpoints failing hold at SS before repair
+(``build/probe_hold10``, the same session on its tree database), 191 are
+MAC inputs into ``u_ingress`` (``mac_tuser`` -122.6 ps, ``mac_tdata``
+-92.0 ps), 101 run from ``u_split`` into ``u_ctx_pipe`` and 45 from
+``u_ctx_pipe`` into ``u_up_pack``; in scan_shift at SS, 90 more run from
+``u_ring_node`` (-194.0 ps). The MAC inputs' delays count from a reference
+register that the sign-off's ``at_mean_arrival`` picks. With SS and FF in
+one session it takes the register nearest the mean at both corners at
+once, which at SS stood about 30 ps ahead of the mean (port_a's mean,
+midway between early and late, 475.3 ps at SS on this database in a
+session of SS alone, ``build/probe_ref``); the ingress registers, on the
+free tree now delayed to the gated branches' mean, stand later than the
+mean of all. Sign-off, one corner at a time, takes its own reference
+register at each corner, so part of the MAC inputs' hold buffers are the
+flow's margin and not sign-off's.
+
+Global route, with repair on its routes (eight threads)::
+
+    M3              484954        289543           59.71%             0 /  0 /  0
+    Total          1776069        697087           39.25%             0 /  0 /  0
+    modes: hold repair in 3 modes added 495 cells
+    timing: port_a WNS 0.0 ps TNS 0.0 ps, 0 failing endpoints
+    timing: core WNS 2.7 ps TNS 0.0 ps, 0 failing endpoints
+    timing: port_a hold WHS 7.6 ps, 0 failing endpoints
+
+No overflow; setup and hold are met in every mode on the global routes,
+so the detailed route started (14 threads).
+
+Detailed route, unbounded on 14 threads, converged in seven passes and
+1 h 11 min (P9: eight passes, 1 h 40 min)::
+
+    [INFO DRT-0199]   Number of violations = 18684.
+    [INFO DRT-0199]   Number of violations = 2870.
+    [INFO DRT-0199]   Number of violations = 2029.
+    [INFO DRT-0199]   Number of violations = 61.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 12:56:12, elapsed time = 01:10:52, memory = 18921.62 (MB), peak = 23160.68 (MB)
+
+The ECO stage's input report on the routed database with its own SPEF::
+
+    modes: input        func_fast_SS   hold WHS      8.2 ps      0 failing, setup WNS      3.9 ps      0 failing
+    modes: input        func_fast_FF   hold WHS     -0.3 ps      1 failing, setup WNS    220.1 ps      0 failing
+    modes: input        scan_shift_FF  hold WHS     -0.3 ps      1 failing, setup WNS    784.9 ps      0 failing
+    modes: input        slew violations 58, capacitance violations 0
