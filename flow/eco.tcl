@@ -74,8 +74,20 @@ proc eco_detailed_route {block output} {
         if {$attempt >= 3 || ![string match *DRT-1231* $result$::errorInfo]} {
             error "eco: detailed route: $result"
         }
+        # The router names the pin in its log, not in the error it raises.
+        set words [regexp -all -inline {[^\s']+} $result]
+        set log $::env(STAGE_DIR)/eco_route.log
+        if {[file exists $log]} {
+            set channel [open $log]
+            foreach line [split [read $channel] "\n"] {
+                if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+                    lappend words $pin [string map {\\ {}} $pin]
+                }
+            }
+            close $channel
+        }
         set nets {}
-        foreach word [regexp -all -inline {[^\s']+} $result] {
+        foreach word $words {
             set net [$block findNet $word]
             if {$net eq "NULL" && [regexp {^(.*)/([^/]+)$} $word -> inst_name term_name]} {
                 set inst [$block findInst $inst_name]
