@@ -285,6 +285,14 @@ proc stitch_by_location {root_order} {
         if {$old ne "NULL"} {
             remove_dead_cone $old
         }
+        # A net that keeps a port's name after the port has left it is
+        # written as that port, which then has two drivers in the netlist
+        # (run P10: timing-driven placement named the logic net behind
+        # scan_out[0] after the port, and sign-off's equivalence failed).
+        set kept [$block findNet "scan_out\[$chain\]"]
+        if {$kept ne "NULL" && ![llength [$kept getBTerms]]} {
+            $kept rename "scan_out_${chain}_logic"
+        }
         incr chain
     }
     return [list [llength $sequence] $lockups [lmap run $runs {llength $run}]]

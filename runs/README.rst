@@ -85,6 +85,13 @@ P9     lro_port    sign-off           +38.9 pa      0           +3.4      --    
 T14    lro_top     global placement   -1.1 core     -8.6        --        --        --       see record    573404e
 T14    lro_top     clock tree         -209.1 core   -3,054.9    +9.7      --        --       see record    3076bcd
 T14    lro_top     global route       -139.2 core   -1,589.4    -34.1     0         --       see record    f920636
+P10    lro_port    global placement   stopped       --          --        --        --       6,723         f920636
+P10    lro_port    global placement   +100.0 pa     0           --        --        --       6,723         e39cacf
+P10    lro_port    clock tree         -6.1 pa       -6.1        +9.6      --        --       see record    39567dd
+P10    lro_port    global route       0.0 pa        0           +7.6      0         --       see record    39567dd
+P10    lro_port    detailed route     7 passes      --          --        0         0        see record    39567dd
+P10    lro_port    ECO                +3.9 pa       0           +10.0     --        341      see record    98c5a9e
+P10    lro_port    final (SPEF)       +0.6 pa       0           +8.6      --        341      see record    98c5a9e
 =====  ==========  =================  ============  ==========  ========  ========  =======  ============  =======
 
 ``pa`` is port_a, ``core`` the core clock and ``rst`` the resets' bound; the other clocks of these runs

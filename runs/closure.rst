@@ -436,3 +436,98 @@ The ECO stage's input report on the routed database with its own SPEF::
     modes: input        func_fast_FF   hold WHS     -0.3 ps      1 failing, setup WNS    220.1 ps      0 failing
     modes: input        scan_shift_FF  hold WHS     -0.3 ps      1 failing, setup WNS    784.9 ps      0 failing
     modes: input        slew violations 58, capacitance violations 0
+
+Port balance found port_a's and port_b's port registers level with their
+trees' means (``none early``), and put one buffer ahead of one core
+register. The repair in every mode added 166 cells, and 321 nets were to
+be routed again (P9: 341 and 627)::
+
+    modes: after_hold   func_fast_SS   hold WHS     24.8 ps      0 failing, setup WNS      3.9 ps      0 failing
+    modes: after_hold   func_fast_FF   hold WHS     10.0 ps      0 failing, setup WNS    220.1 ps      0 failing
+    modes: after_hold   slew violations 2, capacitance violations 0
+
+Its route stopped after 9.5 minutes on a pin that the ECO did not
+touch::
+
+    [ERROR DRT-1231] Pin u_up_pack.entries\[14\].value\[221\]$_DFF_P_/SE does not have access point
+    Error: eco.tcl, 142 eco: detailed route stopped with DRT-1231 on no net found in: DRT-1231
+
+The stage routes such a pin's net again, but looked for the pin in the
+error that the router raises, which names only the message. It now reads
+the pin from the stage's log (commit 98c5a9e), and the stage ran
+again from its extraction.
+
+The second attempt routed the pin's net again and got past pin access,
+but the route of the changed nets did not converge::
+
+    [INFO DRT-0199]   Number of violations = 979.
+    [INFO DRT-0199]   Number of violations = 629.
+    [INFO DRT-0199]   Number of violations = 612.
+    [INFO DRT-0199]   Number of violations = 346.
+    [INFO DRT-0199]   Number of violations = 341.
+    (341 in each of the following passes, to the router's last)
+    eco: detailed route in 3351 s
+
+The report held 176 metal spacing, 96 short, 51 end-of-line keep-out and
+18 other markers (``5_2_eco_drc.rpt``). Each lies between a net that the
+ECO routes again and a neighbour's fixed wire, such as ``mac_tuser[13]``
+against ``mac_tuser[19]`` on M2 at the south edge, where the MAC inputs'
+new hold buffers sit, or a port_a leaf clock net against a new buffer's
+net. P9's ECO (627 nets) converged in five passes. The stage does not stop
+on the violations that its route leaves, so the final stage ran on this
+database. That is a fault of the stage, still to mend. The next attempt
+should route the markers' neighbouring nets again as well, or destroy
+every wire and route again from the global guides. Final stage::
+
+    timing: port_a WNS 0.6 ps TNS 0.0 ps, 0 failing endpoints
+    timing: core WNS 3.6 ps TNS 0.0 ps, 0 failing endpoints
+    timing: port_a hold WHS 8.6 ps, 0 failing endpoints
+
+The project's own checks on P10's final database with its SPEF (the
+sessions of make dcd, clock-report and layout-report, by hand at SS):
+
+==================================  ==========  ==========  ========
+Item                                P9          P10         Limit
+==================================  ==========  ==========  ========
+core insertion                      351.3 ps    346.7 ps    595 ps
+core skew over all registers        158.9 ps    27.2 ps     100 ps
+port_a insertion                    573.4 ps    626.0 ps    595 ps
+port_a skew over all registers      191.1 ps    189.2 ps    80 ps
+port_b insertion                    568.8 ps    616.7 ps    595 ps
+scan insertion                      685.5 ps    738.9 ps    595 ps
+port_a pulse at the mux output, SS  443.7 ps    443.7 ps    444 ps
+port_a pulse at the registers, SS   432.8 ps    428.8 ps    444 ps
+port_a pulse at the registers, FF   435.4 ps    439.7 ps    444 ps
+SLVT, cells                         --          6.8%        28%
+==================================  ==========  ==========  ========
+
+Core's skew is met. The delay chain ahead of port_a's free tree moved its
+registers to the gated ones' mean but lengthened the port trees' insertion
+past 595 ps. port_a's skew over all registers is unchanged, so the spread
+lies inside the gated branches.
+
+The whole sign-off run on this database (``p10_whole``, -j 8, with
+``--record``) was still running at landing. Its finished items::
+
+    PASS  slack        54 of 54 items passed, 468 s
+    PASS  lvs          7 of 7 items passed, 242 s
+    FAIL  structure    6 of 7 items passed, 66 s
+            fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0]
+    FAIL  equiv        5 of 6 items passed, 433 s
+            fail registers: 10 of 10856 registers' next states differ from the synthesised netlist: u_ctx_pipe.e1_age[0], u_ctx_pipe.u_store.flow[4].age[0], ...
+    FAIL  crossings    11 of 14 items passed, 396 s
+            fail unlisted/func_fast: 3 crossings with no [[crossing]] entry: u_ctx_pipe.e4_wr_start[26] (port_a) to scan_out[0] (scan), ...
+    OPEN  electrical   9 of 19 items passed, 466 s
+            fail slew/func_fast/SS: 2 pins over; worst u_clk_sel.u_port_scan.u_scan_gate.u_cell/B 0.5071 ns (at most 0.32)
+
+The structure, equivalence and crossing failures have one cause. In P10's
+placed database a logic net with five loads is named ``scan_out[0]``,
+without the port. Timing-driven placement had buffered the net that drove
+both the port and that logic, and named it after the port. The chain
+stitch then moved the port to the chain's end. The database is right, but
+the written netlist reads the five loads from the port, which then has two
+drivers (``place2549`` and the chain's end). The stitch now renames such a
+net (``scan_out_0_logic``; seen on P10's ``3_1_gpl.odb``: five loads, no
+port), from the next run on. Setup and hold pass in every mode and corner,
+and so does LVS. The electrical item keeps the two slew pins of the scan
+mode net, now 0.507 ns at SS.

@@ -6,7 +6,7 @@ Starfruit-LRO is the large receive offload engine of a storage-target DPU, in AS
 
 The partition's placement is in runs/pictures/lro_port_place.png (run P8); the final layouts, drawn from their GDS with the routing metals alone (make final-pictures), are runs/pictures/lro_port_final.png (run P8) and runs/pictures/lro_top_final.png (run T11, the top's last routed run).
 
-The design is **not signed off**. The RTL was frozen at commit 3f0b617 (see the specification, RTL freeze); one change since, for the failing bench run `reset_sweep`, gates the ring stop's output with the ring reset's flush (commit b60490d), so `ring_out_valid` idles from the second ring cycle of a ring reset as the interface says, and the bench, coverage and mutants pass at both levels again. The partition's run P9 (4.04:1, 60.48 um by 244.62 um) routes clean in eight passes, and the post-route ECO stage, now in the final chain of both levels, repairs it in every mode and routes its 627 changed nets clean in five passes. The ECO had lost the routed wires through extraction in its own session; it now extracts apart and checks that every net it does not route again keeps its wire. P9's whole sign-off run after the ECO passes setup and hold in every mode and corner, routing, drc, lvs, ir, crossings and the function items; it leaves open the port skew of port_a and core (clocks) and two slew pins and nine unbuffered inputs (electrical), with fixes written for the next run (signoff/pending). The top is placed on the new netlists (run T14, core -1.1 ps at placement) and its tree is being built on P9's views; its last routed database is still run T11's, so the top's layout figures are T11's. runs/closure.rst, runs/floorplan.rst and runs/backend.rst give the records, and every open item stands in signoff/pending.
+The design is **not signed off**. The RTL was frozen at commit 3f0b617 (see the specification, RTL freeze); one change since, for the failing bench run `reset_sweep`, gates the ring stop's output with the ring reset's flush (commit b60490d). The partition's run P10 (4.04:1, 60.48 um by 244.62 um, inputs buffered) delays the free registers of core and port_a to their gated branches at the tree stage (on P9's tree they stood 150 ps and 101 ps early, the cause of its 7,109 hold buffers and of port_a's port skew); it takes 5,563 hold buffers, routes clean in seven passes (1 h 11 min) and goes through the post-route ECO stage. The ECO's route of its 321 changed nets stalled at 341 violations, and its final database (setup +0.6 ps, hold met) carries them. The project's checks on it meet core's skew (27.2 ps over all registers, P9: 158.9 ps) and miss the port trees' insertion (port_a 626.0 ps). Its whole sign-off run was still running at landing; its finished items pass setup, hold and LVS, and fail equivalence, structure and crossings through one netlist naming fault, now mended in the scan stitch for the next run (runs/closure.rst). P9's whole sign-off run (setup +38.9 ps and hold +3.4 ps in every mode and corner, open: port_a port skew and two slew pins) remains the partition's best. The top's run T14 is placed and globally routed on P9's views without overflow (core -139.2 ps on 57 endpoints, hold -34.1 ps); its last detailed-routed database is still run T11's, so the top's layout figures are T11's. runs/closure.rst gives the records, and every open item stands in signoff/pending.
 
 ## Targets and results
 
@@ -22,8 +22,8 @@ Figures are from the runs named, on the commits named in runs/. Figures that res
 | Partition cells (specification 26,000; locked 52,000, at most 78,000) | 41,177 synthesized: size passes | P9 sign-off run |
 | Top cells (specification 18,000; locked 168,000, at most 252,000) | 84,125 synthesized: size passes (estimate corrected in the specification) | `signoff --only size` on T11's netlist |
 | Partition about four times as tall as wide | 60.48 um by 244.62 um, 4.04:1 (8.0:1 up to run P7) | run P8 |
-| port_a WNS at placement, SS, at least -44 ps | +119.4 ps in `lro_port` (P8: +106.3 ps) | run P9 |
-| core WNS at placement, at least -50 ps | +186.7 ps in `lro_port`; -1.1 ps in `lro_top` | runs P9 and T14 |
+| port_a WNS at placement, SS, at least -44 ps | +100.0 ps in `lro_port` (P9: +119.4 ps) | run P10 |
+| core WNS at placement, at least -50 ps | +170.1 ps in `lro_port`; -1.1 ps in `lro_top` | runs P10 and T14 |
 | Utilization 52%, channels at most 12 um | partition 51.7% at floorplan; top 52.1% of the L, channels 4.32 um between partitions and 10.8 um under the SRAM row | runs P8 and T13 floorplans |
 | Insertion delay at most 595 ps | partition: sign-off's clock latency 509.1 ps at SS (P9 after its ECO); `make clock-report` sessions: port_a 573.4 ps, core 351.3 ps, passes, scan 685.5 ps, missed; top core registers 685.4 ps at T14's tree stage (partitions' 647.3 ps): missed | P9 sign-off run, T14 tree stage |
 | Skew at most 80 ps per port tree, 100 ps over core | over all registers of a tree (`make clock-report` sessions on P9): port_a 191.1 ps, core 158.9 ps, missed; sign-off's port skew on P9: core passes, port_a 57.3 ps at SS against its 44.4 ps | P9 final database and sign-off run |
