@@ -147,6 +147,15 @@ if {$part eq "route"} {
     set start [clock seconds]
     eco_detailed_route $block $output
     puts "eco: detailed route in [expr {[clock seconds] - $start}] s"
+    # The router ends at its last pass with whatever it could not mend (run
+    # P10: 341 markers, and the final stage ran on them), so the stage
+    # stops on any marker left in its report.
+    set channel [open $::env(STAGE_DIR)/${output}_drc.rpt]
+    set left [regexp -all {violation type:} [read $channel]]
+    close $channel
+    if {$left} {
+        error "eco: detailed route left $left violations (${output}_drc.rpt)"
+    }
     # antennas, as in detail.tcl
     check_antennas -report_file $::env(STAGE_DIR)/antenna_eco.rpt
     write_stage $output
