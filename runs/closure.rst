@@ -507,7 +507,7 @@ past 595 ps. port_a's skew over all registers is unchanged, so the spread
 lies inside the gated branches.
 
 The whole sign-off run on this database (``p10_whole``, -j 8, with
-``--record``) was still running at landing. Its finished items::
+``--record``) was stopped at landing after 24 minutes. Its first items::
 
     PASS  slack        54 of 54 items passed, 468 s
     PASS  lvs          7 of 7 items passed, 242 s
@@ -519,6 +519,22 @@ The whole sign-off run on this database (``p10_whole``, -j 8, with
             fail unlisted/func_fast: 3 crossings with no [[crossing]] entry: u_ctx_pipe.e4_wr_start[26] (port_a) to scan_out[0] (scan), ...
     OPEN  electrical   9 of 19 items passed, 466 s
             fail slew/func_fast/SS: 2 pins over; worst u_clk_sel.u_port_scan.u_scan_gate.u_cell/B 0.5071 ns (at most 0.32)
+
+Items that ended later in the same run, before it was stopped at landing
+(clocks, ir and mutants had not ended)::
+
+    PASS  drc          3 of 3 items passed, 1230 s
+    PASS  routing      5 of 5 items passed, 1268 s
+    PASS  bench        17 of 17 items passed, 1249 s
+    PASS  coverage     3 of 3 items passed, 1162 s
+    PASS  power        7 of 7 items passed, 1336 s
+    FAIL  gatesim      10 of 20 items passed, 1319 s
+            fail final/case=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL at 7692.089 ns: port 1 record 0: ...
+
+Sign-off's own check of the routing and its DRC pass on this database, so
+the 341 markers of the router's ECO report do not stand as violations there.
+The final netlist's simulation fails, as expected from the netlist fault
+below: a record's field comes out wrong.
 
 The structure, equivalence and crossing failures have one cause. In P10's
 placed database a logic net with five loads is named ``scan_out[0]``,

@@ -6,7 +6,7 @@ Starfruit-LRO is the large receive offload engine of a storage-target DPU, in AS
 
 The partition's placement is in runs/pictures/lro_port_place.png (run P8); the final layouts, drawn from their GDS with the routing metals alone (make final-pictures), are runs/pictures/lro_port_final.png (run P8) and runs/pictures/lro_top_final.png (run T11, the top's last routed run).
 
-The design is **not signed off**. The RTL was frozen at commit 3f0b617 (see the specification, RTL freeze); one change since, for the failing bench run `reset_sweep`, gates the ring stop's output with the ring reset's flush (commit b60490d). The partition's run P10 (4.04:1, 60.48 um by 244.62 um, inputs buffered) delays the free registers of core and port_a to their gated branches at the tree stage (on P9's tree they stood 150 ps and 101 ps early, the cause of its 7,109 hold buffers and of port_a's port skew); it takes 5,563 hold buffers, routes clean in seven passes (1 h 11 min) and goes through the post-route ECO stage. The ECO's route of its 321 changed nets stalled at 341 violations, and its final database (setup +0.6 ps, hold met) carries them. The project's checks on it meet core's skew (27.2 ps over all registers, P9: 158.9 ps) and miss the port trees' insertion (port_a 626.0 ps). Its whole sign-off run was still running at landing; its finished items pass setup, hold and LVS, and fail equivalence, structure and crossings through one netlist naming fault, now mended in the scan stitch for the next run (runs/closure.rst). P9's whole sign-off run (setup +38.9 ps and hold +3.4 ps in every mode and corner, open: port_a port skew and two slew pins) remains the partition's best. The top's run T14 is placed and globally routed on P9's views without overflow (core -139.2 ps on 57 endpoints, hold -34.1 ps); its last detailed-routed database is still run T11's, so the top's layout figures are T11's. runs/closure.rst gives the records, and every open item stands in signoff/pending.
+The design is **not signed off**. The RTL was frozen at commit 3f0b617 (see the specification, RTL freeze); one change since, for the failing bench run `reset_sweep`, gates the ring stop's output with the ring reset's flush (commit b60490d). The partition's run P10 (4.04:1, 60.48 um by 244.62 um, inputs buffered) delays the free registers of core and port_a to their gated branches at the tree stage (on P9's tree they stood 150 ps and 101 ps early, the cause of its 7,109 hold buffers and of port_a's port skew); it takes 5,563 hold buffers, routes clean in seven passes (1 h 11 min) and goes through the post-route ECO stage. The ECO's route of its 321 changed nets stalled at 341 violations, and its final database (setup +0.6 ps, hold met) carries them. The project's checks on it meet core's skew (27.2 ps over all registers, P9: 158.9 ps) and miss the port trees' insertion (port_a 626.0 ps). Its whole sign-off run, stopped at landing before clocks and ir ended, passes setup, hold, LVS, DRC and routing, and fails equivalence, structure, crossings and the final netlist's simulation through one netlist naming fault, now mended in the scan stitch for the next run (runs/closure.rst). P9's whole sign-off run (setup +38.9 ps and hold +3.4 ps in every mode and corner, open: port_a port skew and two slew pins) remains the partition's best. The top's run T14 is placed and globally routed on P9's views without overflow (core -139.2 ps on 57 endpoints, hold -34.1 ps); its last detailed-routed database is still run T11's, so the top's layout figures are T11's. runs/closure.rst gives the records, and every open item stands in signoff/pending.
 
 ## Targets and results
 
