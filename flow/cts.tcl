@@ -256,10 +256,10 @@ if {[info exists clock_select_matching] && $clock_select_matching} {
     clock_select_size {port_a_clk port_b_clk} $clock_select_masters
 }
 
-# A delay buffer of the given master in front of a tree buffer's input,
-# beside it.
-proc add_delay {block master root_inst name} {
-    set input [$root_inst findITerm A]
+# A delay buffer of the given master in front of a tree buffer's input (or
+# a clock gate's clock pin), beside it.
+proc add_delay {block master root_inst name {pin A}} {
+    set input [$root_inst findITerm $pin]
     set feed [$input getNet]
     set buffer [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block [$buffer getName]_y]
@@ -281,6 +281,173 @@ proc add_delay {block master root_inst name} {
 # Where the settings name a clock in balance_gated, a chain of the smallest
 # tree buffer goes in front of that net's root buffer until the mean late
 # latency of its registers reaches that of the gated ones.
+#
+# The means alone left single branches apart: on run P10's final tree the
+# 74 registers behind u_split's event gate were clocked at 438 ps and those
+# behind the ingress slot gates at 466 to 469 ps, against a port_a mean of
+# 509 ps, while the three register files' read clocks, each hung on a leaf
+# through a driver of its own, came at 579 to 626 ps (own check: port_a
+# skew 189.2 ps). So each gate whose registers lie more than 15 ps before
+# the free registers then gets delay buffers ahead of its clock pin, at the
+# chain's step per buffer, and each macro's clock driver moves to the net
+# up its branch whose latency, with the driver's own delay, comes nearest
+# to the free registers'.
+
+# Where a clock pin's branch comes from: the clock gate above it (the first
+# cell up the tree that is not a buffer or an inverter), or "" for a
+# register on the free tree.
+proc branch_gate {pin} {
+    global branch_gate_of
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set seen {}
+    while {1} {
+        set name [$net getName]
+        if {[info exists branch_gate_of($name)]} {
+            set gate $branch_gate_of($name)
+            break
+        }
+        lappend seen $name
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            set gate ""
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set gate [$inst getName]
+            break
+        }
+        if {![regexp {^(BUF|INV)} $master]} {
+            set gate ""
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    foreach name $seen {
+        set branch_gate_of($name) $gate
+    }
+    return $gate
+}
+
+# the output pin that drives the net of a pin, or ""
+proc net_driver_pin {pin} {
+    foreach candidate [get_pins -of_objects [get_nets -of_objects $pin]] {
+        if {[get_property $candidate direction] eq "output"} {
+            return $candidate
+        }
+    }
+    return ""
+}
+
+# the input pin of a buffer or inverter
+proc cell_input_pin {cell} {
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+        error "[get_full_name $cell] has [llength $inputs] inputs"
+    }
+    return [lindex $inputs 0]
+}
+
+# One delay buffer of the chain's master gave 30.5 ps at SS on run P10's
+# tree (the step used where no chain was needed to measure it).
+set default_delay_step 30.0
+
+proc balance_branches {block root_pins clock target step master} {
+    # latencies of every leaf, in one update
+    set sums [dict create]
+    set counts [dict create]
+    set macro_pins {}
+    sta::worst_slack_cmd max
+    foreach pin [tree_leaves $root_pins] {
+        set inst [get_cells -of_objects $pin]
+        if {[get_property $inst ref_name] eq "lro_port"} continue
+        set latency [transition_latency $pin rise max $clock 0]
+        if {$latency eq ""} continue
+        if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+            lappend macro_pins [list $pin $latency]
+            continue
+        }
+        set gate [branch_gate $pin]
+        if {$gate eq ""} continue
+        dict incr counts $gate
+        dict set sums $gate [expr {([dict exists $sums $gate] ? [dict get $sums $gate] : 0) + $latency}]
+    }
+    # gates
+    set delayed 0
+    set buffers 0
+    dict for {gate count} $counts {
+        set mean [expr {[dict get $sums $gate] / $count}]
+        if {$target - $mean <= 15} continue
+        set more [expr {round(($target - $mean) / $step)}]
+        if {$more < 1} continue
+        set gate_inst [$block findInst $gate]
+        for {set i 0} {$i < $more} {incr i} {
+            add_delay $block $master $gate_inst ${gate}_delay$i CLK
+        }
+        puts [format "cts: %s gate %s, %d registers at %.1f ps: %d delay buffers" $clock $gate $count $mean $more]
+        incr delayed
+        incr buffers $more
+    }
+    puts "cts: $clock: $buffers delay buffers ahead of $delayed clock gates"
+    # macro clock pins: the latency of each net up the branch, in the same
+    # transition as the macro pin's rise, plus the driver's own delay
+    foreach item $macro_pins {
+        lassign $item pin latency
+        set pin_name [get_full_name $pin]
+        # the macro's own driver: one buffer, or an inverter pair
+        set input $pin
+        set first ""
+        for {set stage 0} {$stage < 2} {incr stage} {
+            set driver [net_driver_pin $input]
+            if {$driver eq ""} break
+            set cell [get_cells -of_objects $driver]
+            if {![string match *_driver* [get_full_name $cell]]} break
+            set first $cell
+            set input [cell_input_pin $cell]
+        }
+        if {$first eq ""} {
+            puts "cts: $clock: $pin_name has no driver of its own, left as it is"
+            continue
+        }
+        set tap_driver [net_driver_pin $input]
+        set tap_latency [transition_latency $tap_driver rise max $clock 0]
+        set delay [expr {$latency - $tap_latency}]
+        set best $tap_driver
+        set best_error [expr {abs($latency - $target)}]
+        set best_latency $latency
+        set inverted 0
+        set current $tap_driver
+        for {set level 0} {$level < 10} {incr level} {
+            set cell [get_cells -of_objects $current]
+            if {![regexp {^(BUF|INV)} [get_property $cell ref_name]]} break
+            if {[string match INV* [get_property $cell ref_name]]} {
+                set inverted [expr {!$inverted}]
+            }
+            set current [net_driver_pin [cell_input_pin $cell]]
+            if {$current eq ""} break
+            if {$inverted} continue
+            set candidate_latency [transition_latency $current rise max $clock 0]
+            if {$candidate_latency eq ""} break
+            set estimate [expr {$candidate_latency + $delay}]
+            if {abs($estimate - $target) < $best_error} {
+                set best $current
+                set best_error [expr {abs($estimate - $target)}]
+                set best_latency $estimate
+            }
+        }
+        set best_net [sta::sta_to_db_net [get_nets -of_objects $best]]
+        if {$best ne $tap_driver} {
+            set term [[sta::sta_to_db_inst $first] findITerm A]
+            $term disconnect
+            $term connect $best_net
+        }
+        puts [format "cts: %s macro pin %s at %.1f ps, on %s: about %.1f ps" $clock $pin_name $latency \
+            [$best_net getName] $best_latency]
+    }
+    estimate_parasitics -placement
+}
+
 if {[info exists balance_gated] && [llength $balance_gated]} {
     source $project/scripts/clock_figures.tcl
     source $platform/setRC.tcl
@@ -347,6 +514,10 @@ if {[info exists balance_gated] && [llength $balance_gated]} {
         }
         puts [format "cts: %s after %d delay buffers: free registers at %.1f ps, gated at %.1f ps" \
             $clock $added $free_mean $gated_mean]
+        if {$step <= 0} {
+            set step $default_delay_step
+        }
+        balance_branches $block $root_pins $clock $free_mean $step $chain_master
     }
 }
 

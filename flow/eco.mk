@@ -25,6 +25,22 @@ TOP_ECO_PASSES ?=
 # the partition's views in every mode, which the top's repair reads
 TOP_PORT_MODE_VIEWS = $(foreach mode,func_fast func_slow scan_shift,$(foreach corner,SS FF,$(PORT_DIR)/lro_port_$(mode)_$(corner).lib))
 
+# The route session exits with status 3 when the router stops on a pin
+# without an access point (DRT-1231), having listed that pin's net in
+# 5_2_eco_access_nets.txt; it then runs again from the repaired database
+# with those nets unrouted too, up to three sessions. Each session keeps
+# its log (eco_route_1.log and on; eco_route.log is the last).
+define eco_route_stage
+	rm -f $(dir $@)5_2_eco_access_nets.txt $(dir $@)eco_route_*.log
+	cd $(dir $@) && for session in 1 2 3; do \
+	  STAGE_DIR=$(dir $@) $(FLOW_ENV) $(1) $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/flow/eco.tcl > eco_route.log 2>&1; \
+	  status=$$?; cp eco_route.log eco_route_$$session.log; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ] || [ $$session -eq 3 ]; then tail -20 eco_route.log; exit 1; fi; \
+	done
+	@grep -hE '^eco:' $(dir $@)eco_route_*.log || true
+endef
+
 # lro_port
 $(PORT_DIR)/eco.hash: $(PORT_DIR)/5_route.odb FORCE
 	$(call flow_hash,$@,$(PORT_DIR)/5_route.odb $(ECO_SCRIPTS) $(PROJECT)/flow/lro_port/settings.tcl $(BACKEND_SCRIPTS) $(PORT_SDC),$(PORT_ECO_PASSES))
@@ -33,8 +49,7 @@ $(PORT_DIR)/5_2_eco.odb: $(PORT_DIR)/eco.hash
 	$(call flow_stage,$(PROJECT)/flow/eco.tcl,eco_extract,LEVEL=lro_port ECO_PART=extract ECO_INPUT=5_route ECO_OUTPUT=5_2_eco)
 	$(call flow_stage,$(PROJECT)/flow/eco.tcl,eco_repair,LEVEL=lro_port ECO_PART=repair ECO_INPUT=5_route ECO_OUTPUT=5_2_eco)
 	@grep -E '^(eco|modes):' $(PORT_DIR)/eco_repair.log || true
-	$(call flow_stage,$(PROJECT)/flow/eco.tcl,eco_route,LEVEL=lro_port ECO_PART=route ECO_OUTPUT=5_2_eco ECO_ROUTE_PASSES=$(PORT_ECO_PASSES) FLOW_THREADS=$(DETAIL_THREADS))
-	@grep -E '^eco:' $(PORT_DIR)/eco_route.log || true
+	$(call eco_route_stage,LEVEL=lro_port ECO_PART=route ECO_OUTPUT=5_2_eco ECO_ROUTE_PASSES=$(PORT_ECO_PASSES) FLOW_THREADS=$(DETAIL_THREADS))
 
 port-eco: $(PORT_DIR)/5_2_eco.odb
 
@@ -46,7 +61,6 @@ $(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/eco.hash
 	$(call flow_stage,$(PROJECT)/flow/eco.tcl,eco_extract,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR) ECO_PART=extract ECO_INPUT=5_route ECO_OUTPUT=5_2_eco)
 	$(call flow_stage,$(PROJECT)/flow/eco.tcl,eco_repair,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR) ECO_PART=repair ECO_INPUT=5_route ECO_OUTPUT=5_2_eco)
 	@grep -E '^(eco|modes):' $(TOP_DIR)/eco_repair.log || true
-	$(call flow_stage,$(PROJECT)/flow/eco.tcl,eco_route,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR) ECO_PART=route ECO_OUTPUT=5_2_eco ECO_ROUTE_PASSES=$(TOP_ECO_PASSES) FLOW_THREADS=$(DETAIL_THREADS))
-	@grep -E '^eco:' $(TOP_DIR)/eco_route.log || true
+	$(call eco_route_stage,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR) ECO_PART=route ECO_OUTPUT=5_2_eco ECO_ROUTE_PASSES=$(TOP_ECO_PASSES) FLOW_THREADS=$(DETAIL_THREADS))
 
 top-eco: $(TOP_DIR)/5_2_eco.odb

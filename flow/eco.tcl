@@ -58,58 +58,62 @@ if {$part ni {extract repair route report}} {
 
 # detailed route
 # The router can stop with DRT-1231 (a pin without an access point) on nets
-# that the repair did not touch; those nets are unrouted too and the router
-# runs again, up to three times.
+# that the repair did not touch. Those nets are then unrouted as well and
+# the route starts again in a fresh session from the repaired database:
+# the session writes their names to ECO_OUTPUT_access_nets.txt and exits
+# with status 3, and eco.mk runs it again, up to three times. On run P10
+# the route went on in the session that had stopped; it began again with
+# the 341 markers of the stopped pass, and passes 3 to 64 took no time at
+# all and left those same 341 in the report, which sign-off's own DRC and
+# routing checks of that database did not find.
+set access_nets_file $::env(STAGE_DIR)/${output}_access_nets.txt
 proc eco_detailed_route {block output} {
+    global access_nets_file
     set passes {}
     if {[info exists ::env(ECO_ROUTE_PASSES)] && $::env(ECO_ROUTE_PASSES) ne ""} {
         set passes [list -droute_end_iter [expr {$::env(ECO_ROUTE_PASSES) - 1}]]
         puts "eco: at most $::env(ECO_ROUTE_PASSES) passes"
     }
-    for {set attempt 1} {1} {incr attempt} {
-        set failed [catch {
-            detailed_route -output_drc $::env(STAGE_DIR)/${output}_drc.rpt -save_guide_updates -verbose 1 {*}$passes
-        } result]
-        if {!$failed} break
-        if {$attempt >= 3 || ![string match *DRT-1231* $result$::errorInfo]} {
-            error "eco: detailed route: $result"
-        }
-        # The router names the pin in its log, not in the error it raises.
-        set words [regexp -all -inline {[^\s']+} $result]
-        set log $::env(STAGE_DIR)/eco_route.log
-        if {[file exists $log]} {
-            set channel [open $log]
-            foreach line [split [read $channel] "\n"] {
-                if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-                    lappend words $pin [string map {\\ {}} $pin]
-                }
-            }
-            close $channel
-        }
-        set nets {}
-        foreach word $words {
-            set net [$block findNet $word]
-            if {$net eq "NULL" && [regexp {^(.*)/([^/]+)$} $word -> inst_name term_name]} {
-                set inst [$block findInst $inst_name]
-                if {$inst ne "NULL" && [$inst findITerm $term_name] ne "NULL"} {
-                    set net [[$inst findITerm $term_name] getNet]
-                }
-            }
-            if {$net ne "NULL" && $net ne ""} {
-                lappend nets $net
-            }
-        }
-        if {![llength $nets]} {
-            error "eco: detailed route stopped with DRT-1231 on no net found in: $result"
-        }
-        foreach net $nets {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-        puts "eco: DRT-1231, [llength $nets] more nets routed again: [lmap net $nets {$net getName}]"
+    set failed [catch {
+        detailed_route -output_drc $::env(STAGE_DIR)/${output}_drc.rpt -save_guide_updates -verbose 1 {*}$passes
+    } result]
+    if {!$failed} return
+    if {![string match *DRT-1231* $result$::errorInfo]} {
+        error "eco: detailed route: $result"
     }
+    # The router names the pin in its log, not in the error it raises.
+    set words [regexp -all -inline {[^\s']+} $result]
+    set log $::env(STAGE_DIR)/eco_route.log
+    if {[file exists $log]} {
+        set channel [open $log]
+        foreach line [split [read $channel] "\n"] {
+            if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+                lappend words $pin [string map {\\ {}} $pin]
+            }
+        }
+        close $channel
+    }
+    set nets {}
+    foreach word $words {
+        set net [$block findNet $word]
+        if {$net eq "NULL" && [regexp {^(.*)/([^/]+)$} $word -> inst_name term_name]} {
+            set inst [$block findInst $inst_name]
+            if {$inst ne "NULL" && [$inst findITerm $term_name] ne "NULL"} {
+                set net [[$inst findITerm $term_name] getNet]
+            }
+        }
+        if {$net ne "NULL" && $net ne ""} {
+            lappend nets [$net getName]
+        }
+    }
+    if {![llength $nets]} {
+        error "eco: detailed route stopped with DRT-1231 on no net found in: $result"
+    }
+    set channel [open $access_nets_file a]
+    puts $channel [join $nets "\n"]
+    close $channel
+    puts "eco: DRT-1231, [llength $nets] more nets to route again in a new session: $nets"
+    exit 3
 }
 
 # extraction, in a session of its own that writes no database
@@ -128,6 +132,22 @@ if {$part eq "extract"} {
 if {$part eq "route"} {
     read_db $::env(STAGE_DIR)/${output}_repaired.odb
     set block [ord::get_db_block]
+    # nets that an earlier session's router found without an access point
+    if {[file exists $access_nets_file]} {
+        set channel [open $access_nets_file]
+        set names [lsort -unique [split [string trim [read $channel]] "\n"]]
+        close $channel
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "eco: net $name of $access_nets_file is not in the database"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "eco: [llength $names] nets unrouted after DRT-1231 in an earlier session"
+    }
     set unrouted 0
     set unguided 0
     foreach net [$block getNets] {

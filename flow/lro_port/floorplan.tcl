@@ -206,6 +206,47 @@ check_supplies
 # stays on its matched inverters.
 buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
 
+# scan_mode repeaters
+# scan_mode enters on the north edge and also selects the port tree's scan
+# mux at the south edge, 244 um away. It is held by case analysis in every
+# mode, so neither buffer_ports nor repair_design buffers it, and run P10's
+# sign-off read 0.507 ns of slew at the mux's two pins at SS against a
+# limit of 0.320. A chain of buffers, spaced evenly from the port clock
+# pins towards the scan_mode pin, drives them; the placer then moves the
+# chain with its net.
+# On P10's tree three buffers gave 106 ps at most (placement estimate).
+proc net_driver_inst {pin} {
+    foreach candidate [get_pins -of_objects [get_nets -of_objects $pin]] {
+        if {[get_property $candidate direction] eq "output"} {
+            return [get_property [get_cells -of_objects $candidate] full_name]
+        }
+    }
+    error "floorplan: no driver on the net of [get_property $pin full_name]"
+}
+set mux_pins [get_pins {u_clk_sel.u_port_scan.u_scan_gate.u_cell/B u_clk_sel.u_port_scan.u_mode_inv.u_cell/A}]
+if {[llength $mux_pins] != 2} {
+    error "floorplan: the port scan mux's scan_mode pins were not found"
+}
+set mode_box [[$block findBTerm scan_mode] getBBox]
+set pin_x [ord::dbu_to_microns [$mode_box xMin]]
+set pin_y [ord::dbu_to_microns [$mode_box yMin]]
+# The mux is not placed yet; it stands by the port clock pins.
+set clock_box [[$block findBTerm port_a_clk] getBBox]
+set mux_x [ord::dbu_to_microns [$clock_box xMin]]
+set mux_y [ord::dbu_to_microns [$clock_box yMin]]
+set repeaters 3
+set loads $mux_pins
+for {set index 0} {$index < $repeaters} {incr index} {
+    set fraction [expr {double($index) / $repeaters}]
+    set x [expr {$mux_x + $fraction * ($pin_x - $mux_x)}]
+    set y [expr {$mux_y + 1.0 + $fraction * ($pin_y - $mux_y)}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
+        -buffer_name scan_mode_repeater -net_name scan_mode_repeated
+    set repeater [net_driver_inst [lindex $loads 0]]
+    set loads [get_pins $repeater/A]
+}
+puts "floorplan: $repeaters scan_mode repeaters to the port scan mux"
+
 # utilization
 set cell_area 0
 set macro_area 0
