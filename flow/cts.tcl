@@ -69,6 +69,82 @@ foreach inst $gates {
 }
 puts "cts: [llength $roots] root drivers, [llength $gates] clock gates sized up"
 
+# clock gate copies
+# A gate drives its registers through a subtree of its own, so its clock
+# pin stands that subtree ahead of them: at the top (run T14, global route)
+# the register slices' gates had their clock about 320 ps ahead of the
+# registers' mean, and the AXI ready inputs into their enables missed by up
+# to 103.2 ps. Where the settings set clone_gate_registers, each gate with
+# more registers than that is split: its registers are halved by location
+# (across the longer side of their box) until no group is larger, and every
+# group but the first gets a copy of the gate at its centre, on the same
+# clock, enable and test enable. Macro clock pins stay on the first group.
+proc split_by_location {terms limit} {
+    if {[llength $terms] <= $limit} {
+        return [list $terms]
+    }
+    set xs {}
+    set ys {}
+    foreach term $terms {
+        lassign [[$term getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+    set sorted [lsort -command [list apply {{axis a b} {
+        expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+    }} $axis] $terms]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_by_location [lrange $sorted $half end] $limit]]
+}
+if {[info exists clone_gate_registers]} {
+    set copies 0
+    set split 0
+    foreach inst $gates {
+        set gclk [[$inst findITerm GCLK] getNet]
+        if {$gclk eq "NULL"} continue
+        set sinks {}
+        foreach term [$gclk getITerms] {
+            if {[$term isOutputSignal]} continue
+            if {[[[$term getInst] getMaster] isBlock]} continue
+            lappend sinks $term
+        }
+        if {[llength $sinks] <= $clone_gate_registers} continue
+        set groups [split_by_location $sinks $clone_gate_registers]
+        incr split
+        set index 0
+        foreach group [lrange $groups 1 end] {
+            incr index
+            set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$index]
+            foreach pin {CLK ENA SE} {
+                set net [[$inst findITerm $pin] getNet]
+                if {$net ne "NULL"} {
+                    [$copy findITerm $pin] connect $net
+                }
+            }
+            set net [odb::dbNet_create $block [$gclk getName]_copy$index]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            set sx 0
+            set sy 0
+            foreach term $group {
+                lassign [[$term getInst] getLocation] x y
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+                $term disconnect
+                $term connect $net
+            }
+            $copy setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+            $copy setPlacementStatus PLACED
+            incr copies
+        }
+    }
+    puts "cts: $split clock gates over $clone_gate_registers registers split, $copies copies"
+}
+
 # macro clock pins
 # The tree builder would put the SRAMs and register files on a macro tree
 # of their own, clocked well ahead of the registers that they talk to. Their
