@@ -496,13 +496,24 @@ the registers (``flow/lro_port/clock_select.tcl``), for the 444 ps pulse.
 From run P10 the free registers' trees of core and port_a are delayed to
 the mean latency of their gated branches, as at the top. On run P9's tree
 core's free registers stood 150 ps and port_a's 101 ps ahead of the gated
-ones, which cost 7,109 hold buffers and port_a's port skew.
+ones, which cost 7,109 hold buffers and port_a's port skew. From run P11
+each gate whose registers still lie more than 15 ps before the free
+registers gets delay buffers ahead of its clock pin, and each register
+file's clock driver moves up its branch to the net whose latency comes
+nearest to the free registers' (on P10's final tree u_split's event branch
+stood at 438 ps and the register files at 579 to 626 ps, against a port_a
+mean of 509 ps). ``scan_mode``, which enters on the north edge and selects
+the port tree's scan mux at the south edge, is driven there through a
+chain of three buffers placed by the floorplan (P10: 0.507 ns of slew at
+the mux without them).
 
 At the top, each partition clock pin gets a driver of its own; the free
 registers' tree of each clock is delayed to the mean latency of the gated
 branches, and the top's core registers to the partitions' registers behind
 their ``core_clk`` pins. The stage and header SRAMs take their clock one
-level above the nearest register's leaf. The specification's hand-built
+level above the nearest register's leaf, and from the next run the same
+per-branch balance as in the partition moves them further up where that
+comes nearer the registers' mean. The specification's hand-built
 core trunk across the inner corner is not built (an open item). Run P8's
 sign-off reads the partition's clock latency at 548.1 ps at SS (port_a in
 func_slow), with means of 463.4 ps for port_a and 528.1 ps for the scan

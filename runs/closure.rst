@@ -547,3 +547,42 @@ net (``scan_out_0_logic``; seen on P10's ``3_1_gpl.odb``: five loads, no
 port), from the next run on. Setup and hold pass in every mode and corner,
 and so does LVS. The electrical item keeps the two slew pins of the scan
 mode net, now 0.507 ns at SS.
+
+Top, run T15: copies of the clock gates
+---------------------------------------
+
+T14's core misses at the AXI ready inputs end on clock gate enables whose
+clock pins stood about 320 ps ahead of their registers (the gate drives
+its registers through a whole subtree). T15 tried the usual remedy on
+T14's placement and P10's final views (LEF the same as T14's): the tree
+stage splits every gate with more than 24 registers into copies by
+location (``clone_gate_registers`` in the tree stage of commit eac1046,
+set for this run only in a copy of the top's settings), so that each
+copy's clock pin stands one leaf ahead of its registers. Tree stage, four
+threads::
+
+    cts: 127 clock gates over 24 registers split, 1061 copies
+    cts: core after 3 delay buffers: free registers at 707.9 ps, gated at 709.6 ps
+    cts: core: 124 delay buffers ahead of 124 clock gates
+    timing: core WNS -181.9 ps TNS -26274.6 ps, 751 failing endpoints
+
+The copies' clock pins did move: ``u_ring.u_data_slice.u_skid.u_gate``'s
+copies take their clock at 537.7 ps against 389.8 ps for the single gate
+in T14, 148 ps later. But the enable from ``hm_wready`` now fans out to
+sixteen copies spread over the slice's registers, and reaches the
+farthest 219 ps later than the single gate (1,615.4 ps against 1,395.8
+ps), through six buffers. The path got worse: -181.9 ps against -119.1 ps
+for the same enable in T14's tree stage. The core's failing endpoints grew
+from 111 to 751. The twenty worst paths of the report all end on copies'
+enables; the ``up_kind`` paths that set T14's worst (-209.1 ps) are not
+among them. The run was
+stopped before its global route, and the setting is not used. The cause
+lies in where the slice's registers are: a ready input with half the
+period has to reach every register of a wide slice, through a clock gate
+or through enables alike, so the slices' registers have to sit near the
+masters' pins (an open item of the top).
+
+The same tree stage first used the per-branch balance of commit 576b61f
+at the top: 124 gates one delay buffer later, and the stage and header
+SRAMs' clock drivers moved up their branches where that came nearer the
+registers' mean (``port_stage[7]``'s from 783.6 ps to about 697.5 ps).

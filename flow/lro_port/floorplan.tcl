@@ -211,10 +211,11 @@ buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
 # mux at the south edge, 244 um away. It is held by case analysis in every
 # mode, so neither buffer_ports nor repair_design buffers it, and run P10's
 # sign-off read 0.507 ns of slew at the mux's two pins at SS against a
-# limit of 0.320. A chain of buffers, spaced evenly from the port clock
-# pins towards the scan_mode pin, drives them; the placer then moves the
-# chain with its net.
-# On P10's tree three buffers gave 106 ps at most (placement estimate).
+# limit of 0.320. A chain of three buffers drives them, at a quarter, a half
+# and three quarters of the way from the port clock pins (where the mux
+# stands) to the scan_mode pin, each set on a row and held FIRM: in run P11
+# the placer, free to move them, put all three at the south end, and the
+# first one's input slew was 374 ps after routing.
 proc net_driver_inst {pin} {
     foreach candidate [get_pins -of_objects [get_nets -of_objects $pin]] {
         if {[get_property $candidate direction] eq "output"} {
@@ -222,6 +223,39 @@ proc net_driver_inst {pin} {
         }
     }
     error "floorplan: no driver on the net of [get_property $pin full_name]"
+}
+# the row under a point, and the site there that is free of placed cells
+proc place_on_row {block inst x y} {
+    set dbu_x [ord::microns_to_dbu $x]
+    set dbu_y [ord::microns_to_dbu $y]
+    set width [[$inst getMaster] getWidth]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$dbu_y < [$box yMin] || $dbu_y >= [$box yMax]} continue
+        set site [[$row getSite] getWidth]
+        set sx [expr {[$box xMin] + (($dbu_x - [$box xMin]) / $site) * $site}]
+        for {set step 0} {$step < 200} {incr step} {
+            set free 1
+            foreach other [$block getInsts] {
+                if {[$other getPlacementStatus] in {NONE UNPLACED} || $other eq $inst} continue
+                set obox [$other getBBox]
+                if {[$obox xMax] > $sx && [$obox xMin] < $sx + $width &&
+                    [$obox yMax] > [$box yMin] && [$obox yMin] < [$box yMax]} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free && $sx + $width <= [$box xMax]} {
+                $inst setOrient [$row getOrient]
+                $inst setLocation $sx [$box yMin]
+                $inst setPlacementStatus FIRM
+                return
+            }
+            set sx [expr {$sx + $site}]
+        }
+        error "floorplan: no free site for [$inst getName] near $x $y"
+    }
+    error "floorplan: no row under $x $y for [$inst getName]"
 }
 set mux_pins [get_pins {u_clk_sel.u_port_scan.u_scan_gate.u_cell/B u_clk_sel.u_port_scan.u_mode_inv.u_cell/A}]
 if {[llength $mux_pins] != 2} {
@@ -236,13 +270,14 @@ set mux_x [ord::dbu_to_microns [$clock_box xMin]]
 set mux_y [ord::dbu_to_microns [$clock_box yMin]]
 set repeaters 3
 set loads $mux_pins
-for {set index 0} {$index < $repeaters} {incr index} {
-    set fraction [expr {double($index) / $repeaters}]
+for {set index 1} {$index <= $repeaters} {incr index} {
+    set fraction [expr {double($index) / ($repeaters + 1)}]
     set x [expr {$mux_x + $fraction * ($pin_x - $mux_x)}]
-    set y [expr {$mux_y + 1.0 + $fraction * ($pin_y - $mux_y)}]
+    set y [expr {$mux_y + $fraction * ($pin_y - $mux_y)}]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
         -buffer_name scan_mode_repeater -net_name scan_mode_repeated
     set repeater [net_driver_inst [lindex $loads 0]]
+    place_on_row $block [$block findInst $repeater] $x $y
     set loads [get_pins $repeater/A]
 }
 puts "floorplan: $repeaters scan_mode repeaters to the port scan mux"
