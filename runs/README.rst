@@ -92,6 +92,13 @@ P10    lro_port    global route       0.0 pa        0           +7.6      0     
 P10    lro_port    detailed route     7 passes      --          --        0         0        see record    39567dd
 P10    lro_port    ECO                +3.9 pa       0           +10.0     --        341      see record    98c5a9e
 P10    lro_port    final (SPEF)       +0.6 pa       0           +8.6      --        341      see record    98c5a9e
+T15    lro_top     clock tree         -181.9 core   -26,274.6   +9.6      --        --       see record    eac1046
+P11    lro_port    global placement   +128.2 pa     0           --        --        --       6,723         576b61f
+P11    lro_port    clock tree         +4.8 pa       0           +9.1      --        --       see record    576b61f
+P11    lro_port    global route       +3.5 pa       0           +9.7      0         --       see record    576b61f
+P11    lro_port    detailed route     7 passes      --          --        0         0        see record    576b61f
+P11    lro_port    ECO                DRT-1231      --          --        --        --       see record    576b61f
+P11r   lro_port    final (SPEF)       +3.9 pa       0           +0.9      --        0        see record    576b61f
 =====  ==========  =================  ============  ==========  ========  ========  =======  ============  =======
 
 ``pa`` is port_a, ``core`` the core clock and ``rst`` the resets' bound; the other clocks of these runs
@@ -121,7 +128,8 @@ Records
 - ``floorplan.rst``: the partition at four to one and the top re-derived
   from it, runs P8 and T13.
 - ``closure.rst``: the ring output's gate, the ECO stage's lost wires and
-  the partition's run P9 with its ECO; the top's run T14.
+  the partition's runs P9 to P11 with their ECOs; the top's runs T14 and
+  T15.
 
 Pictures
 --------

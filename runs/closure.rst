@@ -586,3 +586,142 @@ The same tree stage first used the per-branch balance of commit 576b61f
 at the top: 124 gates one delay buffer later, and the stage and header
 SRAMs' clock drivers moved up their branches where that came nearer the
 registers' mean (``port_stage[7]``'s from 783.6 ps to about 697.5 ps).
+
+Partition, run P11
+------------------
+
+P11 carries the scan stitch's rename of a logic net left with a
+``scan_out`` port's name (commit f238c41), the scan_mode repeaters, the
+per-branch balance of the tree and the ECO route's fresh session after
+DRT-1231 (commit 576b61f). Synthesis is P10's (its inputs are unchanged;
+its netlist and hash were copied). Placement, eight threads::
+
+    floorplan: 3 scan_mode repeaters to the port scan mux
+    placement: 21 cells of fence clock_select placed ahead
+    timing: port_a WNS 128.2 ps TNS 0.0 ps, 0 failing endpoints
+    timing: core WNS 177.3 ps TNS 0.0 ps, 0 failing endpoints
+
+The first tree stage was lost: its script was edited while the stage ran,
+and OpenROAD reads its script file as it goes, so the session read the new
+file from the old offset and stopped at its last step (``can't read
+"pin_name"``), and make deleted its database. No flow script is now edited
+while a stage that runs it is under way. The stage ran again from the
+same placement (26 minutes)::
+
+    cts: core before balancing: 39 free registers at 213.4 ps, 260 gated at 326.7 ps
+    cts: core after 4 delay buffers: free registers at 315.4 ps, gated at 325.5 ps
+    cts: port_a before balancing: 3144 free registers at 417.3 ps, 7192 gated at 531.8 ps
+    cts: port_a after 4 delay buffers: free registers at 535.7 ps, gated at 531.8 ps
+    cts: port_a gate u_split.u_event_gate.u_cell, 74 registers at 454.9 ps: 3 delay buffers
+    cts: port_a: 8 delay buffers ahead of 6 clock gates
+    cts: port_a macro pin u_ctx_pipe.u_store.word[2].u_rf.u_macro/rclk at 598.2 ps, on clknet_5_23_0_clk_port_regs: about 549.6 ps
+
+The four ingress slot gates (501 to 506 ps) and the bank gate of
+``u_up_pack`` (493 ps) took one buffer each, and the three register files
+moved one level up. Hold before repair (func_fast at SS) failed on 419
+endpoints (P10: 450), and on 944 in scan_shift; the stage added 6,150 hold
+buffers (P10: 5,563). After repair::
+
+    modes: after_hold   func_fast_SS   hold WHS     20.4 ps      0 failing, setup WNS     28.4 ps      0 failing
+    timing: port_a WNS 4.8 ps TNS 0.0 ps, 0 failing endpoints
+    timing: core WNS 31.8 ps TNS 0.0 ps, 0 failing endpoints
+
+The project's clock report on the tree stage's database with placement
+parasitics (func_fast, SS) gives port_a 650.3 ps at the latest register
+(``u_up_pack.entries[13]``) and 538.6 ps at the earliest (111.7 ps), core
+369.3 ps with 20.6 ps; placement estimates of P10's tree stood about 30
+ps over its final figures.
+
+Global route: no overflow (M3 at 61.2%), 516 hold buffers on the routes,
+port_a +3.5 ps, core +20.8 ps, hold met. Detailed route, unbounded on 14
+threads: 18,547, 2,757, 1,874, 55, 6, 6 and 0 violations in seven passes,
+1 h 27 min (P10: seven passes, 1 h 11 min, with a probe of the ECO route
+beside it for its first half hour).
+
+The routed database with the ECO's extraction: setup +3.9 ps (func_fast
+SS), hold +0.9 ps at FF, 13 slew violations. One of them is the first
+scan_mode repeater's input, 373.5 ps (scan_shift SS, a session on the
+routed database with the ECO's SPEF): the placer had moved all three
+repeaters to the south end, where the mux is, and the first one took the
+whole 244 um of the pin's wire. repair_design leaves that net alone, as
+before. The floorplan now sets the repeaters on rows, FIRM, at a quarter,
+a half and three quarters of the way (commit c153803, from the next run).
+The ECO added 116 cells (115 hold buffers in three modes, one slew
+buffer), left two slew violations, and routed 230 nets again.
+
+The ECO's route stopped on DRT-1231 in its third pass in each of its
+first two sessions, on pins that the repair had not touched, each time
+after the same counts (486 after the first pass, 259 after the second)::
+
+    [ERROR DRT-1231] Pin u_ctx_pipe.u_store.flow\[26\].open$_SDFFE_PP0P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_up_pack.queue_has_seg$_DFF_P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_split.s1_seq\[6\]$_DFFE_PP_/D does not have access point
+
+The stage listed the pins' nets and started again from the repaired
+database, as commit 576b61f has it (one net, then two more). Each session
+takes about 20 minutes to reach that pass, so the third session could not
+end before the landing; it was left at the lowest priority.
+
+Final database without the ECO (P11r)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed database already meets setup and hold in every mode at SS and
+FF in the flow's sessions, so the final stage ran on it by hand
+(``FINISH_INPUT=5_route``, ``build/flow_p11r``), for a whole sign-off run
+within this landing::
+
+    timing: port_a WNS 3.9 ps TNS 0.0 ps, 0 failing endpoints
+    timing: core WNS 27.1 ps TNS 0.0 ps, 0 failing endpoints
+    timing: port_a hold WHS 0.9 ps, 0 failing endpoints
+    timing: core hold WHS 3.2 ps, 0 failing endpoints
+
+Its 13 slew violations (the first scan_mode repeater's input among them)
+are the ECO's work, so sign-off's electrical item is expected to fail on
+this database.
+
+The project's own checks on P11r's final database with its SPEF (the
+sessions of make dcd, clock-report and layout-report, by hand):
+
+==================================  ==========  ==========  ========
+Item                                P10         P11r        Limit
+==================================  ==========  ==========  ========
+core insertion                      346.7 ps    327.3 ps    595 ps
+core skew over all registers        27.2 ps     21.3 ps     100 ps
+port_a insertion                    626.0 ps    558.4 ps    595 ps
+port_a skew over all registers      189.2 ps    93.4 ps     80 ps
+port_b insertion                    616.7 ps    554.2 ps    595 ps
+scan insertion                      738.9 ps    659.3 ps    595 ps
+port_a pulse at the mux output, SS  443.7 ps    442.6 ps    444 ps
+port_a pulse at the registers, SS   428.8 ps    420.1 ps    444 ps
+port_a pulse at the registers, FF   439.7 ps    436.5 ps    444 ps
+SLVT, cells                         6.8%        6.7%        28%
+==================================  ==========  ==========  ========
+
+The per-branch balance took port_a's skew over all registers from 189.2
+to 93.4 ps and its insertion under 595 ps. The earliest registers are
+still the ingress slots' (465.0 ps; one delay buffer each moved them
+about 30 ps), the latest ``u_up_pack.entries[13]`` (558.4 ps). The pulse
+at the registers is shorter than P10's.
+
+Whole sign-off run on P11r (``p11r_whole``, -j 12, with ``--record``),
+items ended by the landing::
+
+    PASS  slack        54 of 54 items passed, 386 s
+    PASS  equiv        6 of 6 items passed, 260 s
+    PASS  structure    7 of 7 items passed, 47 s
+    PASS  lvs          7 of 7 items passed, 414 s
+    PASS  coverage     3 of 3 items passed, 590 s
+    OPEN  electrical   9 of 19 items passed, 372 s
+            fail slew/func_fast/SS: 13 pins over; worst scan_mode_repeater222/A 0.3735 ns (at most 0.32), _46646_/A2 0.3327 ns (at most 0.32)
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[1]
+    FAIL  crossings    11 of 14 items passed, 384 s
+            fail unlisted/func_fast: 2 crossings with no [[crossing]] entry: u_ctx_pipe.e3_ctx[36] (port_a) to scan_out[0] (scan), u_split.s1_offset[4] (port_a) to scan_out[1] (scan)
+
+The naming fault of P10 is gone: equivalence and structure pass, and
+setup and hold pass in every mode and corner. The crossing failure is the
+sign-off configuration's: its entry for the scan chains' last flops named
+P9's chain ends, and the stitch by location ends P11's chains on other
+registers. With the entry naming P11's chain ends, the item passes
+(``--only crossings``, 14 of 14). The chains' ends follow placement, so
+the entry has to follow each run until the stitch ends its chains on
+registers of its own choosing (an open item).
