@@ -704,7 +704,7 @@ about 30 ps), the latest ``u_up_pack.entries[13]`` (558.4 ps). The pulse
 at the registers is shorter than P10's.
 
 Whole sign-off run on P11r (``p11r_whole``, -j 12, with ``--record``),
-items ended by the landing::
+its first items::
 
     PASS  slack        54 of 54 items passed, 386 s
     PASS  equiv        6 of 6 items passed, 260 s
@@ -716,6 +716,28 @@ items ended by the landing::
             fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[1]
     FAIL  crossings    11 of 14 items passed, 384 s
             fail unlisted/func_fast: 2 crossings with no [[crossing]] entry: u_ctx_pipe.e3_ctx[36] (port_a) to scan_out[0] (scan), u_split.s1_offset[4] (port_a) to scan_out[1] (scan)
+
+Items that ended later in the same run (the whole run took 29 minutes)::
+
+    FAIL  clocks       27 of 28 items passed, 1540 s
+            fail pending/*: nothing fails under the pending row lro_port:clocks: remove the row
+    PASS  drc          3 of 3 items passed, 1544 s
+    PASS  routing      5 of 5 items passed, 1574 s
+    PASS  bench        17 of 17 items passed, 1453 s
+    PASS  gatesim      20 of 20 items passed, 1592 s
+    PASS  power        7 of 7 items passed, 1515 s
+    PASS  ir           2 of 2 items passed, 1680 s
+    PASS  mutants      2 of 2 items passed, 1758 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row lro_port:record: remove the row
+    SIGNOFF FAIL lro_port (not signed off): 25 passed; failed: crossings, clocks, record; open: electrical
+
+The clocks and record items failed only on their pending rows, which
+covered nothing any more (port skew now passes at every corner), and the
+rows are removed. The record wrote P11r's figures to runs/signoff.csv
+(setup +3.9 ps, hold +0.9 ps, cell area 7,734.7 um2, wire length 412,180
+um, 41.5 mW). The partition is left with electrical alone: the ECO's slew
+repairs and a buffer on scan_out[1].
 
 The naming fault of P10 is gone: equivalence and structure pass, and
 setup and hold pass in every mode and corner. The crossing failure is the

@@ -6,7 +6,7 @@ Starfruit-LRO is the large receive offload engine of a storage-target DPU, in AS
 
 The partition's placement is in runs/pictures/lro_port_place.png (run P8); the final layouts, drawn from their GDS with the routing metals alone (make final-pictures), are runs/pictures/lro_port_final.png (run P8) and runs/pictures/lro_top_final.png (run T11, the top's last routed run).
 
-The design is **not signed off**. The RTL was frozen at commit 3f0b617 (see the specification, RTL freeze); one change since, for the failing bench run `reset_sweep`, gates the ring stop's output with the ring reset's flush (commit b60490d). The partition's run P11 (4.04:1, 60.48 um by 244.62 um) delays each early gated branch of its trees and moves the register files' clock drivers up their branches at the tree stage, which takes port_a's skew over all registers from 189.2 ps (P10) to 93.4 ps and its insertion to 558.4 ps. It routes clean in seven passes (1 h 27 min). Its post-route ECO stopped twice on router pins without access points and had not ended at landing, so its whole sign-off run took the routed database without the ECO (P11r): setup and hold pass in every mode and corner, and so do equivalence, structure, LVS and coverage; crossings pass once sign-off's entry names P11's scan chain ends; electrical stays open on 13 slew pins and one unbuffered scan output (runs/closure.rst). The top's run T14 is placed and globally routed on P9's views without overflow (core -139.2 ps on 57 endpoints, hold -34.1 ps); T15 tried copies of its clock gates against the AXI ready misses, which made them worse. Its last detailed-routed database is still run T11's, so the top's layout figures are T11's. runs/closure.rst gives the records, and every open item stands in signoff/pending.
+The design is **not signed off**. The RTL was frozen at commit 3f0b617 (see the specification, RTL freeze); one change since, for the failing bench run `reset_sweep`, gates the ring stop's output with the ring reset's flush (commit b60490d). The partition's run P11 (4.04:1, 60.48 um by 244.62 um) delays each early gated branch of its trees and moves the register files' clock drivers up their branches at the tree stage, which takes port_a's skew over all registers from 189.2 ps (P10) to 93.4 ps and its insertion to 558.4 ps. It routes clean in seven passes (1 h 27 min). Its post-route ECO stopped twice on router pins without access points and had not ended at landing, so its whole sign-off run took the routed database without the ECO (P11r): setup and hold pass in every mode and corner, and so do clocks (port skew), equivalence, structure, LVS, DRC, routing, IR drop, gatesim, bench, coverage and mutants; crossings pass once sign-off's entry names P11's scan chain ends; electrical stays open on 13 slew pins, the ECO's work, and one unbuffered scan output (runs/closure.rst). The top's run T14 is placed and globally routed on P9's views without overflow (core -139.2 ps on 57 endpoints, hold -34.1 ps); T15 tried copies of its clock gates against the AXI ready misses, which made them worse. Its last detailed-routed database is still run T11's, so the top's layout figures are T11's. runs/closure.rst gives the records, and every open item stands in signoff/pending.
 
 ## Targets and results
 
@@ -29,7 +29,7 @@ Figures are from the runs named, on the commits named in runs/. Figures that res
 | Skew at most 80 ps per port tree, 100 ps over core | over all registers of a tree (`make clock-report` sessions on P11r): port_a 93.4 ps, missed (P10: 189.2 ps), core 21.3 ps, passes; sign-off's port skew on P9: core passes, port_a 57.3 ps at SS against its 44.4 ps | P11r final database, P9 sign-off run |
 | Shortest port_a pulse at least 444 ps (finding R10) | P11r's final database with its SPEF, matched inverting path: 442.6 ps at the mux output and 420.1 ps at the registers at SS, 443.4 and 436.5 ps at FF: missed (P9: 443.7 and 432.8 ps at SS), estimates | `make dcd` sessions on P11r |
 | Global route without overflow | partition 0 at the stock layer adjustments (P8); top 0 on every run (T13: core -72.9 ps, hold -13.3 ps on its global routes) | runs P8, T11, T12 and T13 |
-| Detailed route, GDS and a whole `signoff run` on each level | partition: routed clean in eight passes, ECO routed clean in five, GDS, whole run with 23 items passed, setup +38.9 ps and hold +3.4 ps in every mode and corner, open: clocks and electrical (P9); top: one bounded pass on T11 (52,753 violations), GDS, whole run on T11 with 20 items passed | runs P9 and T11, runs/closure.rst and runs/backend.rst |
+| Detailed route, GDS and a whole `signoff run` on each level | partition: P11 routed clean in seven passes; its ECO did not end (DRT-1231); whole run on the routed database (P11r): 25 items passed, setup +3.9 ps and hold +0.9 ps in every mode and corner, open: electrical (13 slew pins, scan_out[1] unbuffered), crossings pass with P11's chain ends; top: one bounded pass on T11 (52,753 violations), GDS, whole run on T11 with 20 items passed | runs P11r and T11, runs/closure.rst and runs/backend.rst |
 | Static IR drop 1.3% partition, 1.2% top, 2.5% per rail | partition 0.92% (P9), top 0.67% (T11): pass, estimates (typical-only SRAM and register-file models) | P9 and T11 sign-off runs |
 | SLVT at most 28% per level | partition 4.7% of cell area, 6.7% of cells (P11r final); top 3.0% of cell area, 4.8% of cells (T13's tree stage) | `make layout-report` sessions on P11r, `OWN_STAGE=4_cts` on T13 |
 | Rate switch in netlist simulation, no pulse under 444 ps | ten switches per port under traffic on every port, shortest pulse 444 ps high and 445 ps low, no payload byte lost or misplaced, with run P6's final netlist in all eight partitions, cells without delay: pass (not yet run on P8) | `make rate-switch-netlist`, 10,870 s |
