@@ -660,7 +660,8 @@ after the same counts (486 after the first pass, 259 after the second)::
 The stage listed the pins' nets and started again from the repaired
 database, as commit 576b61f has it (one net, then two more). Each session
 takes about 20 minutes to reach that pass, so the third session could not
-end before the landing; it was left at the lowest priority.
+end before the landing; it ran at the lowest priority and was stopped at
+landing in its second pass.
 
 Final database without the ECO (P11r)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
