@@ -748,3 +748,11 @@ registers. With the entry naming P11's chain ends, the item passes
 (``--only crossings``, 14 of 14). The chains' ends follow placement, so
 the entry has to follow each run until the stitch ends its chains on
 registers of its own choosing (an open item).
+
+Placement check of the FIRM repeaters (P12c)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make port-place port-check`` on commit c153803 (P11's synthesis, 14
+threads): the floorplan check passes every item, the three repeaters stay
+FIRM at y 61.0, 122.0 and 183.3 um, and placement gives port_a +86.6 ps
+and core +170.1 ps.
