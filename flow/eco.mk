@@ -28,12 +28,14 @@ TOP_PORT_MODE_VIEWS = $(foreach mode,func_fast func_slow scan_shift,$(foreach co
 # The route session exits with status 3 when the router stops on a pin
 # without an access point (DRT-1231), having listed that pin's net in
 # 5_2_eco_access_nets.txt; it then runs again from the repaired database
-# with those nets unrouted too, up to three sessions. Each session keeps
-# its log (eco_route_1.log and on; eco_route.log is the last).
+# with those nets unrouted too, up to three sessions; the third routes
+# every signal net again from its global route (ECO_ROUTE_ALL), which the
+# detailed route stage did without DRT-1231 on every run. Each session
+# keeps its log (eco_route_1.log and on; eco_route.log is the last).
 define eco_route_stage
 	rm -f $(dir $@)5_2_eco_access_nets.txt $(dir $@)eco_route_*.log
 	cd $(dir $@) && for session in 1 2 3; do \
-	  STAGE_DIR=$(dir $@) $(FLOW_ENV) $(1) $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/flow/eco.tcl > eco_route.log 2>&1; \
+	  STAGE_DIR=$(dir $@) $(FLOW_ENV) $(1) ECO_ROUTE_ALL=$$([ $$session -eq 3 ] && echo 1 || echo 0) $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/flow/eco.tcl > eco_route.log 2>&1; \
 	  status=$$?; cp eco_route.log eco_route_$$session.log; \
 	  if [ $$status -eq 0 ]; then break; fi; \
 	  if [ $$status -ne 3 ] || [ $$session -eq 3 ]; then tail -20 eco_route.log; exit 1; fi; \

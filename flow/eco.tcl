@@ -148,6 +148,19 @@ if {$part eq "route"} {
         }
         puts "eco: [llength $names] nets unrouted after DRT-1231 in an earlier session"
     }
+    # The last session (eco.mk's third) routes every signal net again from
+    # its global route, clock nets too, as the detailed route stage does.
+    if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL) eq "1"} {
+        set all 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr all
+            }
+        }
+        puts "eco: every signal net's wire removed ($all), to be routed again from its global route"
+    }
     set unrouted 0
     set unguided 0
     foreach net [$block getNets] {
@@ -411,6 +424,54 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $rerouted nets to route again"
+
+# neighbours of the changed cells
+# On run P11 the router stopped in its third pass with DRT-1231 on flops
+# 1.6 to 3.8 um from new hold buffers, on pins of nets that it had kept,
+# twice in two sessions. The signal nets of every cell within
+# eco_unroute_radius (a level's settings, um) of a changed cell are routed
+# again as well, from their global routes; clock nets keep their wires.
+if {[info exists eco_unroute_radius] && $eco_unroute_radius > 0 && [dict size $changed_cells]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set radius [expr {int($eco_unroute_radius * $dbu)}]
+    set bins [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set key [expr {[$box xMin] / $radius}],[expr {[$box yMin] / $radius}]
+        dict lappend bins $key $inst
+    }
+    set near [dict create]
+    foreach name [dict keys $changed_cells] {
+        set box [[$block findInst $name] getBBox]
+        set bx [expr {[$box xMin] / $radius}]
+        set by [expr {[$box yMin] / $radius}]
+        for {set i [expr {$bx - 2}]} {$i <= $bx + 2} {incr i} {
+            for {set j [expr {$by - 2}]} {$j <= $by + 2} {incr j} {
+                if {![dict exists $bins $i,$j]} continue
+                foreach inst [dict get $bins $i,$j] {
+                    set other [$inst getBBox]
+                    set dx [expr {max(0, max([$other xMin] - [$box xMax], [$box xMin] - [$other xMax]))}]
+                    set dy [expr {max(0, max([$other yMin] - [$box yMax], [$box yMin] - [$other yMax]))}]
+                    if {$dx <= $radius && $dy <= $radius} {
+                        dict set near [$inst getName] 1
+                    }
+                }
+            }
+        }
+    }
+    set neighbour_nets 0
+    foreach name [dict keys $near] {
+        foreach term [[$block findInst $name] getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            if {[$net getWire] eq "NULL"} continue
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+            reroute_net $net
+            incr neighbour_nets
+        }
+    }
+    puts "eco: $neighbour_nets more nets of [dict size $near] cells within $eco_unroute_radius um of a changed cell to route again"
+}
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_eco.rpt
 
 # wires kept

@@ -31,7 +31,13 @@ estimate_parasitics -global_routing
 # design rules alone (slew and capacitance on the routes' parasitics).
 if {$global_route_repair ne "0"} {
     global_route -start_incremental
-    repair_design
+    # global_route_slew_margin: percent under the slew limit to repair to,
+    # for the difference between these estimates and extraction
+    if {[info exists global_route_slew_margin]} {
+        repair_design -slew_margin $global_route_slew_margin
+    } else {
+        repair_design
+    }
     if {$global_route_repair ne "design"} {
         repair_timing -setup -repair_tns 100 -setup_margin 0
         if {[info exists repair_modes]} {

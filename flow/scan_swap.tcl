@@ -281,7 +281,6 @@ proc stitch_by_location {root_order} {
         set output [$block findBTerm "scan_out\[$chain\]"]
         set old [$output getNet]
         $output disconnect
-        $output connect $source
         if {$old ne "NULL"} {
             remove_dead_cone $old
         }
@@ -292,6 +291,27 @@ proc stitch_by_location {root_order} {
         set kept [$block findNet "scan_out\[$chain\]"]
         if {$kept ne "NULL" && ![llength [$kept getBTerms]]} {
             $kept rename "scan_out_${chain}_logic"
+        }
+        # A buffer of its own between the chain's last register and the
+        # port: that register's output also feeds its logic, and a port
+        # must meet a buffer, not logic (run P11: sign-off's port_buffers
+        # check failed on scan_out[1], the one port that repair had left
+        # on its chain end's net). It is not marked do-not-touch, since
+        # global_connect then leaves its supply pins unconnected (ODB-0383
+        # in a trial of this floorplan).
+        set name scan_out_buffer_$chain
+        if {[$block findInst $name] ne "NULL"} {
+            error "stitch: $name is already in the design"
+        }
+        regexp {_ASAP7_75t_(\w+)$} [[$previous getMaster] getName] -> vt
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_$vt] $name]
+        set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $port_net
+        $output connect $port_net
+        if {[$previous isPlaced]} {
+            $buffer setLocation {*}[$previous getLocation]
+            $buffer setPlacementStatus PLACED
         }
         incr chain
     }

@@ -68,6 +68,20 @@ set balance_gated {core u_clk_sel.u_core_scan.u_out.u_cell_root clk_core_regs po
 # 4:1 the vertical layers keep the stock share of the horizontal ones.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 set global_route_repair 1
+# Slew is repaired on the global routes to 15% under the limit: on run
+# P11's routed database, extracted, 12 logic pins stood over the 0.32 ns
+# limit by up to 8% (0.345 ns at FF) that the global routes' estimate had
+# left under it (flow/route.tcl).
+set global_route_slew_margin 15
+# The post-route ECO routes again, besides the nets it changed, the signal
+# nets of every cell within this distance (um) of a cell it added or
+# resized: on run P11 the router stopped in its third pass on flops 1.6 to
+# 3.8 um from new hold buffers, on pins whose nets it had kept
+# (DRT-1231; flow/eco.tcl). All three lie within 2 um of one, box to box;
+# on P11's ECO that takes in 7,636 cells and 10,102 nets beside the
+# changed ones, against 24,913 cells and 26,257 nets within 5 um (a probe
+# of the stage's code on P11's repaired database).
+set eco_unroute_radius 2
 
 # Every wire between the south and north halves passes the register file
 # stack, beside the context pipeline's register file wiring. Global route
