@@ -179,7 +179,7 @@ reason = "the counter snapshot is held in the port domain until the ring clock h
 
 [[crossing]]
 scheme = "other"
-from = ["u_ctx_pipe.e3_ctx*", "u_split.s1_offset*", "u_up_pack.entries*", "u_up_pack.queue_rel*"]
+from = ["u_ctx_pipe.e4_wr_start*", "u_split.s1_flow*", "u_up_pack.entries*", "u_up_pack.queue_rel*"]
 to = ["scan_out"]
 modes = ["func_fast", "func_slow"]
-reason = "the last flop of each scan chain drives its scan_out port, which only the tester strobes, in scan shift on the scan clock; in the functional modes the port is not read; the chains end where the stitch by location ends them, so this list follows the run that it signs (run P11: e3_ctx, s1_offset, entries and queue_rel registers; run P9: e4_late and s1_seq in place of the first two)"
+reason = "the last flop of each scan chain drives its scan_out port, which only the tester strobes, in scan shift on the scan clock; in the functional modes the port is not read; the chains end where the stitch by location ends them, so this list follows the run that it signs (run P12: e4_wr_start, s1_flow, entries and queue_rel registers; run P11: e3_ctx and s1_offset in place of the first two; run P9: e4_late and s1_seq)"

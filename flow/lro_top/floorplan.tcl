@@ -228,11 +228,28 @@ proc bus_of {pattern} {
     }
     return [lsort -dictionary $names]
 }
+
+# Each master's ready inputs stand in the middle of their channel's pins.
+# In run T14 the ready pins came near the end of their channel in name
+# order (hm_wready at y 777.2 um, 146 um from its slice's clock gates), and
+# the input took 260 ps at SS to reach a gate's enable, 99 ps of it in the
+# port's own wire (T14's global route database, placement parasitics). Each slice is fenced beside its channel's pins
+# (placement regions, below), so from the middle no register of the slice
+# is more than half the channel away.
+proc ready_in_middle {pins ready} {
+    set others [lsearch -all -inline -exact -not $pins $ready]
+    set middle [expr {[llength $others] / 2}]
+    return [linsert $others $middle $ready]
+}
 set west {}
 lappend west core_clk core_rst_n ring_clk ring_rst_n {*}[bus_of ring_in_*] {*}[bus_of ring_out_*] \
     scan_clk scan_mode scan_en {*}[bus_of {scan_in\[[0-3]\]}] {*}[bus_of {scan_out\[[0-3]\]}]
 foreach master {pm0 pm1 hm} {
-    lappend west {*}[bus_of ${master}_*]
+    lappend west {*}[ready_in_middle [bus_of ${master}_aw*] ${master}_awready] {*}[bus_of ${master}_b*] \
+        {*}[ready_in_middle [bus_of ${master}_w*] ${master}_wready]
+    if {[llength [bus_of ${master}_*]] != [llength [bus_of ${master}_aw*]] + [llength [bus_of ${master}_b*]] + [llength [bus_of ${master}_w*]]} {
+        error "floorplan: ${master}_ pins outside its aw, b and w channels"
+    }
 }
 set arm_low [expr {$digest_y + $grid}]
 set arm_high [expr {$height - $grid}]
@@ -374,6 +391,169 @@ foreach entry [lsort -integer -index 0 $strip_buffers] {
     incr index
 }
 puts "floorplan: [llength $strip_buffers] MAC port buffers in the strip"
+
+# placement regions
+# Run T14 missed core setup on two kinds of path that placement had pulled
+# apart (its global route database, read again with P10's views). Each
+# unit's drain lane and both ports' stage_wr stood about one unit west of
+# their SRAMs, drawn toward the arm by the lane's buses: port 5's stage logic
+# at x 181 to 207 um in unit 1, 150 um west and 70 um north of its up_kind
+# pin, so up_kind[1] passed three buffers (142 ps at SS) before 17 levels
+# into payload_used (-139.2 ps at global route). The AXI slices stood away
+# from their channel's pins, pulled toward ring_wr and the drain buffers
+# (hm's address slice 120 to 200 um south of its pins), each with its clock
+# gates at one end of its registers: hm's data slice spread over 161 um, its
+# gates' clock about 250 ps of subtree ahead of its registers, and hm_wready
+# missed its gate enable by 103.2 ps. Fences hold each group where the data
+# flow puts it: a unit's lane and stage writers between the unit's two
+# SRAMs, over the partitions' up_ pins, and each slice beside its own
+# channel's pins, so that its gates have a short subtree and its ready pin
+# a short wire.
+
+# A group's members by query: the cells named by the patterns (macros
+# aside), the port buffers of the given ports, and the logic that feeds
+# their inputs (and the inputs of the given macros) back to the next
+# register, macro or port, up to depth levels, or enable_depth levels ahead
+# of a clock gate's enable. Cells that are fixed or already in a group stay
+# out.
+proc name_pattern {text} {
+    return [string map {[ {\\\[} ] {\\\]}} $text]
+}
+proc is_sequential {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]}]
+}
+proc is_free {inst} {
+    return [expr {[$inst getPlacementStatus] ne "FIRM" && [$inst getGroup] eq "NULL"}]
+}
+proc group_members {patterns ports macros depth enable_depth} {
+    set block [ord::get_db_block]
+    set members [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![is_free $inst]} continue
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                dict set members $inst 1
+                break
+            }
+        }
+    }
+    foreach port $ports {
+        foreach term [[$port getNet] getITerms] {
+            set inst [$term getInst]
+            if {[string match BUF* [[$inst getMaster] getName]] && [is_free $inst]} {
+                dict set members $inst 1
+            }
+        }
+    }
+    set front {}
+    foreach inst [concat [dict keys $members] $macros] {
+        set levels [expr {[string match ICG* [[$inst getMaster] getName]] ? $enable_depth : $depth}]
+        lappend front [list $inst $levels]
+    }
+    while {[llength $front]} {
+        set next {}
+        foreach item $front {
+            lassign $item inst levels
+            if {$levels <= 0} continue
+            foreach term [$inst getITerms] {
+                if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+                if {[[$term getMTerm] getName] in {CLK SE SI clk}} continue
+                set driver [[$term getNet] getFirstOutput]
+                if {$driver eq "NULL"} continue
+                set cell [$driver getInst]
+                if {[dict exists $members $cell] || [is_sequential $cell] || ![is_free $cell]} continue
+                dict set members $cell 1
+                lappend next [list $cell [expr {$levels - 1}]]
+            }
+        }
+        set front $next
+    }
+    return [dict keys $members]
+}
+
+# A fence over the rows from y0 to y1 (um), as wide as the members' area
+# needs at fence_density, centred on x or starting at x, at most limit wide.
+proc fence {name members box} {
+    global fence_density site_width
+    set block [ord::get_db_block]
+    set area 0
+    foreach inst $members {
+        lassign [size_of $inst] x y
+        set area [expr {$area + $x * $y}]
+    }
+    lassign $box kind x y0 y1 limit
+    set row 0.27
+    set y0 [expr {$row * ceil($y0 / $row)}]
+    set y1 [expr {$row * floor($y1 / $row)}]
+    set width [expr {$site_width * ceil($area / $fence_density / ($y1 - $y0) / $site_width)}]
+    if {$width > $limit} {
+        error "floorplan: fence $name needs [format %.1f $width] um, at most [format %.1f $limit]"
+    }
+    if {$kind eq "centre"} {
+        set x0 [expr {$site_width * round(($x - $width / 2) / $site_width)}]
+    } else {
+        set x0 $x
+    }
+    set x1 [expr {$x0 + $width}]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts [format "floorplan: fence %s, %d cells, %.0f um2 in (%.2f, %.2f) to (%.2f, %.2f)" \
+        $name [llength $members] $area $x0 $y0 $x1 $y1]
+}
+
+# AXI slices, beside their channel's pins from the die edge, the data
+# slice over the w pins and the address slice over the aw pins
+proc pin_span {pattern} {
+    set ys {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {![string match $pattern [$port getName]]} continue
+        set box [[lindex [$port getBPins] 0] getBBox]
+        lappend ys [ord::dbu_to_microns [$box yCenter]]
+    }
+    if {![llength $ys]} {
+        error "floorplan: no pin $pattern"
+    }
+    set ys [lsort -real $ys]
+    return [list [lindex $ys 0] [lindex $ys end]]
+}
+proc ports_of {pattern} {
+    set ports {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$port getName]] && [$port getNet] ne "NULL"} {
+            lappend ports $port
+        }
+    }
+    return $ports
+}
+foreach {master instance} {pm0 u_pm0 pm1 u_pm1 hm u_ring} {
+    foreach {slice channel} {address_slice aw data_slice w} {
+        set members [group_members [list [name_pattern $instance.u_$slice.*]] [ports_of ${master}_$channel*] {} \
+            $slice_data_depth $slice_enable_depth]
+        lassign [pin_span ${master}_$channel*] low high
+        fence ${master}_$slice $members [list edge 0 $low $high $slice_fence_width]
+    }
+}
+
+# drain lanes and stage writers, between each unit's SRAMs
+for {set k 0} {$k < 4} {incr k} {
+    set patterns {}
+    foreach name [list "unit\[$k\].u_lane.*" "port_stage\[[expr {2 * $k}]\].u_stage.*" "port_stage\[[expr {2 * $k + 1}]\].u_stage.*"] {
+        lappend patterns [name_pattern $name]
+    }
+    set macros [list [lindex $payload [expr {2 * $k}]] [lindex $payload [expr {2 * $k + 1}]]]
+    set members [group_members $patterns {} $macros $unit_fence_depth $unit_fence_depth]
+    set gap_low [expr {$k * $unit + $sram_width}]
+    set gap_high [expr {($k + 1) * $unit - $sram_width}]
+    fence unit$k $members [list centre [expr {($gap_low + $gap_high) / 2}] $sram_y [expr {$sram_y + $sram_height}] \
+        [expr {$gap_high - $gap_low - 2 * $sram_pin_margin}]]
+}
 
 # power grid
 source $project/flow/lro_top/pdn.tcl

@@ -12,6 +12,20 @@ set utilization_target 0.52
 set min_routing_layer M2
 set max_routing_layer M7
 
+# placement regions (see floorplan.tcl): a fence is sized to hold its cells
+# at 45%, under the L's 52%, because the repair, tree and hold buffers on
+# its nets are placed outside it. A slice takes the cells that feed its
+# registers (the skid muxes) and the four levels ahead of its clock gates'
+# enables (the ready input's logic), a unit the whole next-state logic of
+# its lane and stage writers. A unit's fence comes no nearer than 4.32 um to
+# either SRAM's pin edge, which keeps room for the buffers on the SRAM pins.
+set fence_density 0.45
+set slice_data_depth 1
+set slice_enable_depth 4
+set slice_fence_width 30.0
+set unit_fence_depth 32
+set sram_pin_margin 4.32
+
 # placement
 set place_density 0.62
 # Setup repair at placement (see flow/place.tcl).
