@@ -233,7 +233,7 @@ proc stitch_by_location {root_order} {
     }
     set chains 4
     set length [expr {int(ceil([llength $sequence] / double($chains)))}]
-    set runs {}
+    set bounds {}
     set start 0
     for {set chain 0} {$chain < $chains} {incr chain} {
         set end [expr {min($start + $length, [llength $sequence]) - 1}]
@@ -242,8 +242,51 @@ proc stitch_by_location {root_order} {
                 incr end -1
             }
         }
-        lappend runs [lrange $sequence $start $end]
+        lappend bounds [list $start $end]
         set start [expr {$end + 1}]
+    }
+    # Chain ends that do not follow the placement. A chain's last register
+    # drives its scan_out port, and sign-off's crossing entry for those
+    # ports names it. The cuts fall at fixed places of the sequence, so each
+    # in a fixed group of registers (a tree and a clock gate), but which of
+    # the group's registers lies at the cut followed the snake through the
+    # group: u_ctx_pipe.e3_ctx[36] and u_split.s1_offset[4] in run P11,
+    # u_ctx_pipe.e4_wr_start[22] and u_split.s1_flow[0] in run P12 on the
+    # same netlist. The register at each cut now changes place with the
+    # first, by name, of its group's registers that no other chain ends on
+    # and that is no synchronizer's first stage. On the global placements
+    # of P11 and P12 alike the chains then end on u_ctx_pipe.e0_end[0],
+    # u_split.s1_bad[0], u_up_pack.entries[2].value[0] and
+    # u_up_pack.queue_has_seg (a probe of this procedure on both).
+    set group_of [dict create]
+    set position [dict create]
+    set index 0
+    foreach inst $sequence {
+        dict set group_of $inst [dict get $root_of $inst]/[clock_gate $inst]
+        dict set position $inst $index
+        incr index
+    }
+    set ends {}
+    foreach bound $bounds {
+        set end [lindex $bound 1]
+        set at_cut [lindex $sequence $end]
+        set group [dict get $group_of $at_cut]
+        set candidates {}
+        foreach inst $sequence {
+            if {[dict get $group_of $inst] ne $group || [first_stage $inst] || $inst in $ends} continue
+            lappend candidates [list [$inst getName] $inst]
+        }
+        set chosen [lindex [lsort -dictionary -index 0 $candidates] 0 1]
+        set from [dict get $position $chosen]
+        lset sequence $end $chosen
+        lset sequence $from $at_cut
+        dict set position $chosen $end
+        dict set position $at_cut $from
+        lappend ends $chosen
+    }
+    set runs {}
+    foreach bound $bounds {
+        lappend runs [lrange $sequence {*}$bound]
     }
     foreach inst $sequence {
         set term [$inst findITerm SI]

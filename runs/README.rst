@@ -99,6 +99,11 @@ P11    lro_port    global route       +3.5 pa       0           +9.7      0     
 P11    lro_port    detailed route     7 passes      --          --        0         0        see record    576b61f
 P11    lro_port    ECO                DRT-1231      --          --        --        --       see record    576b61f
 P11r   lro_port    final (SPEF)       +3.9 pa       0           +0.9      --        0        see record    576b61f
+P12    lro_port    global placement   +88.9 pa      0           --        --        --       6,723         b5dff4f
+P12    lro_port    clock tree         +24.1 pa      0           +7.8      --        --       see record    b5dff4f
+P12    lro_port    global route       +1.9 pa       0           +9.7      0         --       see record    b5dff4f
+P12    lro_port    detailed route     8 passes      --          --        0         0        see record    b5dff4f
+T16    lro_top     global placement   GPL-0304      --          --        --        --       see record    31f2741
 =====  ==========  =================  ============  ==========  ========  ========  =======  ============  =======
 
 ``pa`` is port_a, ``core`` the core clock and ``rst`` the resets' bound; the other clocks of these runs
@@ -128,8 +133,8 @@ Records
 - ``floorplan.rst``: the partition at four to one and the top re-derived
   from it, runs P8 and T13.
 - ``closure.rst``: the ring output's gate, the ECO stage's lost wires and
-  the partition's runs P9 to P11 with their ECOs; the top's runs T14 and
-  T15.
+  the partition's runs P9 to P12 with their ECOs; the top's runs T14 to
+  T16.
 
 Pictures
 --------

@@ -756,3 +756,115 @@ Placement check of the FIRM repeaters (P12c)
 threads): the floorplan check passes every item, the three repeaters stay
 FIRM at y 61.0, 122.0 and 183.3 um, and placement gives port_a +86.6 ps
 and core +170.1 ps.
+
+Partition, run P12
+------------------
+
+P12 carries the FIRM scan_mode repeaters (commit c153803) and, from commit
+b5dff4f, a buffer between each scan chain's last register and its
+``scan_out`` port, slew repair on the global routes to 15% under the limit,
+and an ECO that routes again, beside the nets it changed, the signal nets
+of every cell within 2 um of a changed cell. Synthesis is P11's (inputs
+unchanged; netlist and hash copied). Every stage ran on 14 threads::
+
+    floorplan: content 7528.6 um2 at 52% needs 904 rows, outline 60.48 x 244.62 um, 4.04:1
+    scan: 10845 flops in chains of 2712, 2712, 2712, 2709, 2 lockup latches
+    timing: port_a WNS 88.9 ps TNS 0.0 ps, 0 failing endpoints
+    timing: core WNS 179.6 ps TNS 0.0 ps, 0 failing endpoints
+
+The chains ended on ``u_ctx_pipe.e4_wr_start[22]``, ``u_split.s1_flow[0]``,
+``u_up_pack.entries[2].value[204]`` and ``u_up_pack.queue_rel[221]``, on the
+same netlist on which P11's had ended on ``e3_ctx[36]`` and
+``s1_offset[4]``: the cuts fall in the same groups of registers (a tree and
+a clock gate), and the snake through the group picks the register. Sign-off's
+crossing entry was changed to P12's ends before its run.
+
+Tree stage (18 minutes)::
+
+    cts: core before balancing: 39 free registers at 218.5 ps, 260 gated at 335.5 ps
+    cts: core after 5 delay buffers: free registers at 346.0 ps, gated at 334.2 ps
+    cts: port_a before balancing: 3144 free registers at 406.3 ps, 7192 gated at 516.8 ps
+    cts: port_a after 4 delay buffers: free registers at 524.6 ps, gated at 516.8 ps
+    cts: port_a: 7 delay buffers ahead of 6 clock gates
+    modes: after_hold   func_fast_SS   hold WHS     22.1 ps      0 failing, setup WNS     16.4 ps      0 failing
+    timing: port_a WNS 24.1 ps TNS 0.0 ps, 0 failing endpoints
+
+Hold repair put 5,375 buffers on 3,135 endpoints (P11: 6,150). Global
+route: no overflow (39.4% of all tracks), 145 hold buffers on the routes
+(P11: 516), port_a +1.9 ps, core +11.1 ps, hold met. Detailed route,
+unbounded: 19,318, 2,970, 2,276, 58, 8, 6, 6 and 0 violations in eight
+passes, 1 h 28 min.
+
+The routed database with the ECO's extraction::
+
+    modes: input        func_fast_SS   hold WHS     18.4 ps      0 failing, setup WNS     -7.5 ps      4 failing
+    modes: input        func_fast_FF   hold WHS    -12.0 ps      8 failing, setup WNS    225.3 ps      0 failing
+    modes: input        scan_shift_FF  hold WHS    -15.5 ps      9 failing, setup WNS    803.6 ps      0 failing
+    modes: input        slew violations 0, capacitance violations 0
+
+No pin is over the slew limit any more (P11: 13): the repeaters held their
+rows, and the margin on the global routes covered the twelve logic pins'
+difference. The ECO (532 s) mended setup by resizing four cells (+1.1 ps)
+and put 243 hold buffers on 242 endpoints (hold at least 10.0 ps at FF in
+every mode). It routes 489 nets again for its 248 cells, and 16,509 more of
+13,417 cells within 2 um of them; 33,249 wires were kept.
+
+That neighbourhood did not keep the router off DRT-1231, and it made the
+route as large as a first one: the first session's passes left 20,786 and
+1,611 violations (P11's ECO: 486 and 259), and its third pass stopped::
+
+    [ERROR DRT-1231] Pin u_ctx_pipe.e2_end\[5\]$_DFF_P_/SE does not have access point
+
+The pin access step at the session's start had found access points for
+every pin (no warning), so the pin lost them while the router worked, in
+the third pass, as on P11. The second session started from the repaired
+database with that pin's net (the scan enable's ``net3236``) unrouted too.
+
+Top, run T16: fences for the AXI slices and the units
+-----------------------------------------------------
+
+T14's core setup misses were read again on its global route database with
+P10's views (SS, placement parasitics; probes, not runs). ``up_kind[1]``
+of port 5 reached its stage logic, which the placer had drawn about one
+unit west toward the arm (x 181 to 207 um, inside unit 1), 150 um from the
+partition's pin, through three buffers (142 ps in T14's report, 178 ps in
+the probe). ``hm_wready`` took 260.4 ps from its pin (y 777.2 um, near the
+end of its channel's pins in name order) to its slice's clock gate, whose
+290 registers spread over 161 um with the gate at their south end. With
+the pin moved next to the gate in the probe, the skid enable went from
+-149.0 to +8.2 ps. The probe also showed that the stage register is not
+early against the top's mean (682.7 ps against 687.7 ps, late); T14's
+record compared early capture with late launch latency. Inside the
+partition, ``up_kind[1]`` leaves 545.8 ps after ``core_clk`` in P10's view:
+146 ps of tree to ``u_up_pack.u_out_gate``, 163 ps of gated subtree, 63.5
+ps clock to output, and 173 ps in four hold buffers, an inverter and the
+driving buffer, which scan_shift's output hold check (``-min 0`` from the
+scan clock's mean) put there.
+
+Commit 31f2741 puts each master's ``awready`` and ``wready`` pin in the
+middle of its channel's pins and fences (exclusive regions, members found
+by query from the slices' and lanes' cells back through their input logic)
+six AXI slices at the west edge over their pins and each unit's drain lane
+and stage writers between its two SRAMs. T16 (P10's views, four threads at
+the lowest priority, synthesis again from the same RTL)::
+
+    floorplan: fence hm_data_slice, 1756 cells, 299 um2 in (0.00, 727.11) to (11.77, 783.54)
+    floorplan: fence unit2, 4192 cells, 637 um2 in (315.58, 261.36) to (332.48, 345.33)
+    floorplan: 518.4 x 786.2 um, content 160188 um2, utilization 52.1% of the L
+
+Global placement stopped at once::
+
+    [INFO GPL-0014] Region name: pm0_address_slice.
+    [INFO GPL-0017] Fixed instances area:       100308.067 um^2
+    [INFO GPL-0018] Movable instances area:         80.095 um^2
+    [INFO GPL-0019] Utilization:                    -0.080 %
+    [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+The placer counts the same 100,308 um2 of fixed cells into every one of
+the ten regions, whatever their size (70 to 640 um2 of members in 155 to
+1,424 um2), so each region's free area comes out negative. The partition's
+one fence is placed ahead by hand and left out of the global placement
+(``place_fences_ahead``), which serves 21 cells but would leave 4,000
+cells of a unit unplaced by the placer. The remedy is not yet run: the
+next attempt takes the pin order alone, or places the fenced groups after a
+global placement without regions.

@@ -532,6 +532,9 @@ proc ports_of {pattern} {
     }
     return $ports
 }
+# placement_fences (the top's settings) turns the fences on; with them the
+# global placement of run T16 stopped at once (GPL-0304), see the settings.
+if {$placement_fences} {
 foreach {master instance} {pm0 u_pm0 pm1 u_pm1 hm u_ring} {
     foreach {slice channel} {address_slice aw data_slice w} {
         set members [group_members [list [name_pattern $instance.u_$slice.*]] [ports_of ${master}_$channel*] {} \
@@ -553,6 +556,7 @@ for {set k 0} {$k < 4} {incr k} {
     set gap_high [expr {($k + 1) * $unit - $sram_width}]
     fence unit$k $members [list centre [expr {($gap_low + $gap_high) / 2}] $sram_y [expr {$sram_y + $sram_height}] \
         [expr {$gap_high - $gap_low - 2 * $sram_pin_margin}]]
+}
 }
 
 # power grid

@@ -19,6 +19,12 @@ set max_routing_layer M7
 # enables (the ready input's logic), a unit the whole next-state logic of
 # its lane and stage writers. A unit's fence comes no nearer than 4.32 um to
 # either SRAM's pin edge, which keeps room for the buffers on the SRAM pins.
+# Run T16 made the ten fences, and its global placement stopped at once:
+# the placer counted the same 100,308 um2 of fixed cells into every region,
+# so that each region's utilization came out negative (-0.080% to -0.856%)
+# and its first step was not a number (GPL-0304). The fences stay off until
+# they are placed another way; the ready pins' order below stays.
+set placement_fences 0
 set fence_density 0.45
 set slice_data_depth 1
 set slice_enable_depth 4
