@@ -818,7 +818,22 @@ route as large as a first one: the first session's passes left 20,786 and
 The pin access step at the session's start had found access points for
 every pin (no warning), so the pin lost them while the router worked, in
 the third pass, as on P11. The second session started from the repaired
-database with that pin's net (the scan enable's ``net3236``) unrouted too.
+database with that pin's net (the scan enable's ``net3236``) unrouted too,
+went through the same first passes (20,792 and 1,618) and stopped in its
+third on another flop::
+
+    [ERROR DRT-1231] Pin u_ctx_pipe.u_store.flow\[11\].pending$_DFFE_PP_/SI does not have access point
+
+Neither flop lies within 2 um of a changed cell, and both nets had kept
+their wires (a probe of P12's repaired database): the row neighbours of
+``e2_end[5]`` are a tree load buffer and logic, those of ``flow[11].pending``
+a tap and two flops. So the pins that lose their access points are not the
+ECO's neighbours, the 2 um neighbourhood rests on a wrong cause, and it is
+off again (``eco_unroute_radius`` 0, from the next run). The third session
+removes every signal wire and routes the whole block from its global
+routes, as the detailed route stage does, which has never met DRT-1231.
+It started at 13:23 and was stopped at landing, before its third pass, so
+P12 has no final database and no sign-off run.
 
 Top, run T16: fences for the AXI slices and the units
 -----------------------------------------------------

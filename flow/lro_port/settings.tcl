@@ -80,8 +80,13 @@ set global_route_slew_margin 15
 # (DRT-1231; flow/eco.tcl). All three lie within 2 um of one, box to box;
 # on P11's ECO that takes in 7,636 cells and 10,102 nets beside the
 # changed ones, against 24,913 cells and 26,257 nets within 5 um (a probe
-# of the stage's code on P11's repaired database).
-set eco_unroute_radius 2
+# of the stage's code on P11's repaired database). Run P12 refuted it: its
+# ECO routed 16,509 nets more, as large a route as a first one, and still
+# stopped in the third pass of two sessions, on flops that lie within 2 um
+# of no changed cell and whose nets had kept their wires
+# (u_ctx_pipe.e2_end[5]/SE, u_ctx_pipe.u_store.flow[11].pending/SI; a probe
+# of P12's repaired database). It is off (0).
+set eco_unroute_radius 0
 
 # Every wire between the south and north halves passes the register file
 # stack, beside the context pipeline's register file wiring. Global route
