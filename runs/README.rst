@@ -104,6 +104,7 @@ P12    lro_port    clock tree         +24.1 pa      0           +7.8      --    
 P12    lro_port    global route       +1.9 pa       0           +9.7      0         --       see record    b5dff4f
 P12    lro_port    detailed route     8 passes      --          --        0         0        see record    b5dff4f
 T16    lro_top     global placement   GPL-0304      --          --        --        --       see record    31f2741
+T16b   lro_top     global placement   -151.7 core   -333.7      --        --        --       see record    65280f7
 =====  ==========  =================  ============  ==========  ========  ========  =======  ============  =======
 
 ``pa`` is port_a, ``core`` the core clock and ``rst`` the resets' bound; the other clocks of these runs

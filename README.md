@@ -6,7 +6,7 @@ Starfruit-LRO is the large receive offload engine of a storage-target DPU, in AS
 
 The partition's placement is in runs/pictures/lro_port_place.png (run P8); the final layouts, drawn from their GDS with the routing metals alone (make final-pictures), are runs/pictures/lro_port_final.png (run P8) and runs/pictures/lro_top_final.png (run T11, the top's last routed run).
 
-The design is **not signed off**. The RTL was frozen at commit 3f0b617 (see the specification, RTL freeze); one change since, for the failing bench run `reset_sweep`, gates the ring stop's output with the ring reset's flush (commit b60490d). The partition's last whole sign-off run is on run P11r (4.04:1, 60.48 um by 244.62 um; P11's routed database without its ECO): setup and hold pass in every mode and corner, and so do clocks (port skew), equivalence, structure, LVS, DRC, routing, IR drop, gatesim, bench, coverage and mutants; crossings pass once sign-off's entry names P11's scan chain ends; electrical stays open on 13 slew pins and one unbuffered scan output (runs/closure.rst). Run P12 mends both at their cause: its routed database has no pin over the slew limit (the scan_mode repeaters held on their rows, slew repaired 15% under the limit on the global routes), and each chain end drives its scan_out port through a buffer of its own. P12 routed clean in eight passes (1 h 28 min), but its post-route ECO (243 hold buffers, setup +1.1 ps after repair) stopped on router pins without access points (DRT-1231) in the third pass of two sessions, and its third session, which routes every net again, was stopped at landing, so P12 has no final database and no sign-off run yet. The top's run T14 is placed and globally routed on P9's views without overflow (core -139.2 ps on 57 endpoints, hold -34.1 ps); its core misses come from stage logic placed 150 um from the partitions' pins and ready inputs 260 ps from their slices' clock gates (probes on T14's database). Fences for those groups stopped the global placement at once (T16, GPL-0304); the ready pins now stand in the middle of their channels. The top's last detailed-routed database is still run T11's, so the top's layout figures are T11's. runs/closure.rst gives the records, and every open item stands in signoff/pending.
+The design is **not signed off**. The RTL was frozen at commit 3f0b617 (see the specification, RTL freeze); one change since, for the failing bench run `reset_sweep`, gates the ring stop's output with the ring reset's flush (commit b60490d). The partition's last whole sign-off run is on run P11r (4.04:1, 60.48 um by 244.62 um; P11's routed database without its ECO): setup and hold pass in every mode and corner, and so do clocks (port skew), equivalence, structure, LVS, DRC, routing, IR drop, gatesim, bench, coverage and mutants; crossings pass once sign-off's entry names P11's scan chain ends; electrical stays open on 13 slew pins and one unbuffered scan output (runs/closure.rst). Run P12 mends both at their cause: its routed database has no pin over the slew limit (the scan_mode repeaters held on their rows, slew repaired 15% under the limit on the global routes), and each chain end drives its scan_out port through a buffer of its own. P12 routed clean in eight passes (1 h 28 min), but its post-route ECO (243 hold buffers, setup +1.1 ps after repair) stopped on router pins without access points (DRT-1231) in the third pass of two sessions, and its third session, which routes every net again, went past that pass (2,333 violations after it) and was stopped at landing in its fourth, so P12 has no final database and no sign-off run yet. The top's run T14 is placed and globally routed on P9's views without overflow (core -139.2 ps on 57 endpoints, hold -34.1 ps); its core misses come from stage logic placed 150 um from the partitions' pins and ready inputs 260 ps from their slices' clock gates (probes on T14's database). Fences for those groups stopped the global placement at once (T16, GPL-0304); the ready pins now stand in the middle of their channels. The top's last detailed-routed database is still run T11's, so the top's layout figures are T11's. runs/closure.rst gives the records, and every open item stands in signoff/pending.
 
 ## Targets and results
 
@@ -29,7 +29,7 @@ Figures are from the runs named, on the commits named in runs/. Figures that res
 | Skew at most 80 ps per port tree, 100 ps over core | over all registers of a tree (`make clock-report` sessions on P11r): port_a 93.4 ps, missed (P10: 189.2 ps), core 21.3 ps, passes; sign-off's port skew on P9: core passes, port_a 57.3 ps at SS against its 44.4 ps | P11r final database, P9 sign-off run |
 | Shortest port_a pulse at least 444 ps (finding R10) | P11r's final database with its SPEF, matched inverting path: 442.6 ps at the mux output and 420.1 ps at the registers at SS, 443.4 and 436.5 ps at FF: missed (P9: 443.7 and 432.8 ps at SS), estimates | `make dcd` sessions on P11r |
 | Global route without overflow | partition 0 at the stock layer adjustments (P8); top 0 on every run (T13: core -72.9 ps, hold -13.3 ps on its global routes) | runs P8, T11, T12 and T13 |
-| Detailed route, GDS and a whole `signoff run` on each level | partition: P12 routed clean in eight passes, no slew pin over the limit, its ECO route stopped on DRT-1231 twice and its third session was stopped at landing; P11 routed clean in seven passes; its ECO did not end (DRT-1231); whole run on the routed database (P11r): 25 items passed, setup +3.9 ps and hold +0.9 ps in every mode and corner, open: electrical (13 slew pins, scan_out[1] unbuffered), crossings pass with P11's chain ends; top: one bounded pass on T11 (52,753 violations), GDS, whole run on T11 with 20 items passed | runs P12, P11r and T11, runs/closure.rst and runs/backend.rst |
+| Detailed route, GDS and a whole `signoff run` on each level | partition: P12 routed clean in eight passes, no slew pin over the limit, its ECO route stopped on DRT-1231 twice, and its third session (every net again) passed that pass and was stopped at landing; P11 routed clean in seven passes; its ECO did not end (DRT-1231); whole run on the routed database (P11r): 25 items passed, setup +3.9 ps and hold +0.9 ps in every mode and corner, open: electrical (13 slew pins, scan_out[1] unbuffered), crossings pass with P11's chain ends; top: one bounded pass on T11 (52,753 violations), GDS, whole run on T11 with 20 items passed | runs P12, P11r and T11, runs/closure.rst and runs/backend.rst |
 | Static IR drop 1.3% partition, 1.2% top, 2.5% per rail | partition 0.92% (P9), top 0.67% (T11): pass, estimates (typical-only SRAM and register-file models) | P9 and T11 sign-off runs |
 | SLVT at most 28% per level | partition 4.7% of cell area, 6.7% of cells (P11r final); top 3.0% of cell area, 4.8% of cells (T13's tree stage) | `make layout-report` sessions on P11r, `OWN_STAGE=4_cts` on T13 |
 | Rate switch in netlist simulation, no pulse under 444 ps | ten switches per port under traffic on every port, shortest pulse 444 ps high and 445 ps low, no payload byte lost or misplaced, with run P6's final netlist in all eight partitions, cells without delay: pass; not yet run on a netlist of the 4:1 partition (a run on P11r's netlist, built at the lowest priority beside P12 in 12,952 s, was stopped an hour into its simulation, which took 10,870 s on P6, since it could not end before landing) | `make rate-switch-netlist`, 10,870 s |
