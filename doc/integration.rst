@@ -209,7 +209,8 @@ frame left in a ring stop at power-up leaves the ring.
   and flushes that port's staging. The partition returns to ``port_a_clk``.
 - A core reset clears the top and every partition's flow contexts and FIFO.
   Every top register returns to its default, and the partitions keep their
-  configuration and counters.
+  configuration and counters. ``core_rst_n`` is also the ARESETn of the
+  ``pm0_``, ``pm1_`` and ``hm_`` interfaces, so their slaves are reset with it.
 - A ring reset clears only the ring transport and loses the access in flight,
   without a response.
 
@@ -231,7 +232,8 @@ cycles. After reset the block is configured in this order:
    multiple of 64 KB, with ``FLOWS`` x 64 KB = 4 MB of host memory above it),
    the header ring base and size (``HDR_LO``, ``HDR_HI``, ``HDR_SIZE``) and the
    completion ring base and size (``CPL_LO``, ``CPL_HI``, ``CPL_SIZE``). The
-   consumer indexes start at 0.
+   consumer indexes start at 0, and after a core reset the host writes both
+   again.
 2. For each partition: ``CTRL.clk_sel`` for the port's rate, then ``STATUS``
    read until the switch has ended on the selected input, and ``TIMEOUT`` if
    the default of 32 us does not suit.
@@ -246,9 +248,10 @@ before the flows that use it are opened.
 Host obligations
 ----------------
 
-- Read completion records in ring order. The phase bit of an entry is 1 on the
-  first pass round the ring after reset and inverts on each pass, which tells
-  a new entry from an old one.
+- Read completion records in ring order. The phase bit of an entry is the
+  inverse of bit ``n`` of the producer index (``2^n`` entries), so 1 on the
+  first pass round the ring after reset, which tells a new entry from an old
+  one.
 - Write ``HDR_CONS`` and ``CPL_CONS`` as entries are consumed. The block waits
   while a ring is full, so a host that stops consuming stops the port.
 - Return each half that a release passes to the host (``half_end`` set) with
@@ -308,10 +311,10 @@ corner. They state their units (ps, fF) for the reader to check.
 
 The partition's LEF and Liberty views are the files that the top's flow and
 sign-off read (``make port-abstract``). The top's sign-off reads the
-partition's ``func_fast`` views in every mode, while the top's own views of
-``func_slow`` and ``scan_shift`` are written over the partition's views of the
-same mode (open item ``lro_top_mode_views``). The top's views are not read by
-any sign-off run. The constraints files of the functional modes match those
+partition's ``all_modes`` views in every mode, which carry the arcs of both
+port clocks, while the top's own views of each mode are written over the
+partition's views of the same mode. The top's views are not read by any
+sign-off run. The constraints files of the functional modes match those
 that sign-off writes for the same database line for line (run P6 and run
 T11), and so do both levels' netlists with supply pins and the top's final
 netlist. Read back with the partition's netlist and
@@ -344,36 +347,29 @@ their figures and causes.
 =============================  ==============================================================
 Row                            What it means for integration
 =============================  ==============================================================
-``lro_port:routing``,          both detailed routes are bounded passes that leave violations
-``lro_top:routing``,           and shorts (run P6 and run T11), so neither GDS is clean for
-``lro_port:drc``,              DRC or layout versus schematic, and some database shapes are
-``lro_top:drc``,               missing from the GDS; see also ``partition_detailed_route``
-``lro_port:lvs``,              and ``top_detailed_route``
-``lro_top:lvs``
-``lro_port:slack``,            setup and hold misses in the final databases, among them the
-``lro_top:slack``,             port reset crossing of the top (-672.0 ps, run T11), the
-``top_hold``,                  func_slow MAC inputs and the scan shift hold paths, and the
-``flat_timing``                misses of flat timing across both levels
-``lro_top_mode_views``         the top's sign-off times every mode with the partition's
-                               ``func_fast`` views; the ``func_slow`` and ``scan_shift``
-                               views of the top are not signed off
-``clock_tree_targets``,        insertion delay over 595 ps and skew over 80 ps (port trees)
-``lro_port:clocks``,           and 100 ps (core); the core trunk across the inner corner is
-``lro_top:clocks``,            not built by hand; ``mac_clk`` leaves ahead of the port
-``core_trunk_by_hand``,        tree's mean at FF
-``mac_clk_balance``
-``duty_cycle_distortion``      port_a's shortest pulse at ``mac_clk`` is 412.6 ps at SS
-                               against 444 ps (run P6), so the MAC sees a shorter high or
-                               low phase than the specification allows
-``lro_port:electrical``,       pins over the slew limit, and one over its capacitance limit
-``lro_top:electrical``         at the top
-``lro_port:ir``                the partition's drop misses its 1.3% share (run P6)
-``lro_port_aspect``            the partition of the views is 8:1; the 4.04:1 outline (run
-                               P8) has no routed run yet
-``lro_top_cells``,             the top counts 84,226 cells, over the locked size; the
-``lro_top:size``,              partition's view is SIGNOFF OPEN, not PASS
-``lro_top:levels``
-``scan_shift_simulation``      the scan shift simulation of the top is unfinished
+``lro_top:routing``,           the top's detailed route is one bounded pass that leaves
+``lro_top:drc``,               violations and shorts (run T11), so the top's GDS is clean
+``lro_top:lvs``,               neither for DRC nor for layout versus schematic
+``top_detailed_route``
+``lro_top:slack``,             setup and hold misses of the top (among them the stage logic
+``top_hold``,                  behind the partitions' ``up_kind`` pins and the AXI ready
+``flat_timing``                inputs), and the misses of flat timing across both levels
+``clock_tree_targets``,        insertion delay over 595 ps and port skew over 80 ps, the
+``lro_top:clocks``,            core trunk across the inner corner not built by hand, and
+``core_trunk_by_hand``,        ``mac_clk`` ahead of the port tree's mean at FF in the flow's
+``mac_clk_balance``            sessions
+``duty_cycle_distortion``      port_a's shortest pulse at the registers is under 444 ps at
+                               SS, so the MAC sees a shorter high or low phase than the
+                               specification allows
+``lro_port:electrical``,       pins over the slew limit (the partition's on its last signed
+``lro_top:electrical``         run, the top's on run T11)
+``partition_eco_route``        the partition's post-route ECO has not yet ended on a routed
+                               database
+``lro_top:levels``,            neither level has a whole sign-off run that passes, and the
+``lro_top:gatesim``            top's netlists predate the ring output's gate
+``scan_shift_views``,          the ``scan_shift`` views and the scan chains' last flops
+``scan_chain_ends``            (``scan_out``) differ between runs
+``ci_time``, ``bench_time``    the project's own test command runs over its time aims
 =============================  ==============================================================
 
 Known limits
@@ -391,6 +387,8 @@ Known limits
 - Timeouts count whole microseconds, up to 255 us. A release is seen between
   ``TIMEOUT`` and ``TIMEOUT`` + 1 us after the merge that opened the
   aggregate, and up to 2 us later when several flows fall due at once.
+  While the port's FIFO has fewer than two credits, ticks wait, so a release
+  can come later by up to that time.
 - Producer and consumer indexes are 16 bits, and a ring holds 2^0 to 2^15
   entries.
 - Scan chains are stitched in the layout. In the RTL the scan outputs are tied

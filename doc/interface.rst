@@ -48,12 +48,17 @@ Reset              Effect when asserted alone
                    asynchronous FIFO. The top flushes port ``p``'s staging: payload,
                    headers and descriptors of port ``p`` that have not been issued to a
                    master are discarded. Bursts already issued complete normally. A
-                   segment in flight on ``mac<p>_`` is lost.
+                   segment in flight on ``mac<p>_`` is lost. After the reset the next
+                   beat taken starts a segment, so the MAC starts again at a segment
+                   boundary.
 ``core_rst_n``     Clears the top (staging, lanes, masters, tags, ring producers and
                    every top register) and the core side of every partition. Each
                    partition then drops its current segment, clears its FIFO from both
                    sides and closes every flow context. Partition configuration
-                   registers and counters keep their values.
+                   registers and counters keep their values. A segment in flight at
+                   the reset may or may not be counted. After the reset the next beat
+                   taken starts a segment, so the MAC starts again at a segment
+                   boundary.
 ``ring_rst_n``     Clears only the ring transport state of every node and the access in
                    flight, which is lost without a response; a write in flight may or
                    may not take effect. No configuration register,
@@ -64,12 +69,14 @@ No port accepts a transfer while the logic behind it is in reset:
 ``mac_tready`` is low while the partition's port logic or FIFO is in reset,
 ``up_valid`` and ``up_ready`` are low while either side of the FIFO is in
 reset, the AXI masters hold ``awvalid``, ``wvalid`` and ``bready`` low during
-core reset, and a node ignores ring flits during ring reset. After release a
+core reset, and during ring reset a node drops requests addressed to it and
+passes other flits. After release a
 port may stay not ready for a few cycles while the synchronizers settle. A
 transfer offered in the first cycle after release is taken once the port is
 ready, and is never lost. Outputs are idle from at most the eighth port
 cycle (``mac_tready``), the sixteenth core cycle (masters, ``up_valid``)
-and the second ring cycle (``ring_out_valid``) after the reset input falls.
+and the second ring cycle (``ring_out_valid``, apart from flits that the host
+sends during the reset) after the reset input falls.
 ``mac_tready`` never depends on ``mac_tvalid`` in the same cycle.
 
 ``lro_port`` ports
@@ -200,7 +207,7 @@ Condition                   Reason code
 ==========================  ====================================================
 flow at or above ``FLOWS``  1, out of range (checked at E0)
 more than 4,096 bytes       2, over-length; bytes past 4,096 are taken and
-                            discarded, so the port never waits for them
+                            discarded and need no room in the FIFO
 the flow is not open        3, closed flow
 merge needs five holes      4, hole overflow; the sender will retransmit
 fewer bytes than hdr_len    5, malformed
@@ -302,7 +309,9 @@ Timeout
     aggregate. When it reaches ``TIMEOUT`` the aggregate is released. The
     release is seen between ``TIMEOUT`` and ``TIMEOUT + 1`` us after the
     opening merge, plus at most 2 us of sweep and pipeline time when several
-    flows fall due at once. ``TIMEOUT`` = 0 turns timeouts off.
+    flows fall due at once. While the port's FIFO has fewer than two
+    credits, ticks wait, so a release can come later by up to that time.
+    ``TIMEOUT`` = 0 turns timeouts off.
 
 Headers
     Every segment that is not dropped posts its header and a SEGMENT record,
@@ -361,7 +370,8 @@ that the top can free them.
 SEG descriptors arrive in segment order, and each arrives after every word
 of its own segment. Words of later segments may come before it. A REL
 caused by a segment follows that segment's SEG directly. A REL from a
-timeout or a flush may come between any two words.
+timeout or a flush may come between any two words. SEG and REL
+descriptors keep the order of their events at E0.
 
 SEG descriptor (``up_kind`` 2):
 
@@ -439,8 +449,8 @@ Completion record, common fields:
 Bits      Field           Meaning
 ========  ==============  =========================================================
 1:0       ``kind``        1 SEGMENT, 2 RELEASE
-2         ``phase``       1 on the first pass round the ring after reset, then
-                          inverted on each pass
+2         ``phase``       the inverse of bit ``n`` of the producer index, so 1 on
+                          the first pass round the ring after reset
 3         ``error``       a write of this port that is ordered after the port's
                           previous record and before this one had a response other
                           than OKAY
@@ -469,12 +479,10 @@ others    --              zero
 RELEASE record (kind 2): the REL record with the common fields filled in.
 
 Ordering
-    A SEGMENT record is written only after every payload burst of its
-    segment and its header have had their write responses. A RELEASE record
-    is written only after every earlier write of its port, records included,
-    has had its response. Records are writes of their port, so a record's
-    own error response is reported in the port's next record. Records of one port are written in the order of
-    their descriptors, and headers of one port in the same order. The order
+    Every record is written only after every earlier write of its port, in
+    descriptor order and records included, has had its response. Records are writes of their port, so a record's
+    own error response is reported in the port's next record. Records of
+    one port are written in the order of their descriptors, and headers of one port in the same order. The order
     between ports is free.
 
 AXI bursts
@@ -657,7 +665,7 @@ Flit   Bits        Request
 The addressed node replaces the request with a response of the same layout:
 bit 15 is 0, bit 14 is kept, bits 13:10 are 15, bit 0 of flit 0 is 1 when
 the address is not a register of the node, and flits 2 and 3 carry the read
-data (the written data for a write). Responses and requests for later nodes
+data (the written data for a write). Flit 1 is returned unchanged. Responses and requests for later nodes
 pass unchanged. A request whose hops run past node 8 comes back as a request.
 The response leaves the node when the access is complete, which for a
 command or a counter read takes a few port cycles. A read of ``CMD`` returns
@@ -666,15 +674,17 @@ error bit. A ring reset empties the ring in its first two ring cycles, so that n
 part of a lost access leaves it. For the rest of the reset a node passes
 flits for other nodes and drops requests addressed to it without a
 response. A command that a ring reset cuts may or may not take effect in
-the port logic, and its response never leaves the ring. A command not yet taken when a
+the port logic, and its response never leaves the ring. The node takes the
+next request once the reset ends. A command not yet taken when a
 port reset starts is answered and discarded, and one written during the port
 reset waits for its end. A counter read that a port reset cuts is answered
-with 0, and one issued during the port reset waits for its end.
+with 0 or with its value before the reset, and one issued during the port reset waits for its end.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
 
 Nodes 1 to 8. Configuration registers reset on the partition's port reset.
+Bits outside a register's fields are ignored on writes and read as 0.
 
 =======  ===============  ======  =======  ==================================================
 Address  Name             Access  Reset    Content
@@ -712,7 +722,8 @@ Bits     Content
 Top registers
 ~~~~~~~~~~~~~
 
-Node 0. Every top register resets on the core reset.
+Node 0. Every top register resets on the core reset. Bits outside a
+register's fields are ignored on writes and read as 0.
 
 ==========================  ===============  ======  =====  ===========================================
 Address                     Name             Access  Reset  Content

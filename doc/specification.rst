@@ -207,8 +207,9 @@ pointer, two core synchronizer stages, the read, two port synchronizer stages
 and the pointer register), and at most 0.89 a port_a cycle, since the core
 reads one word a core cycle. The figures below are for back-to-back segments
 of one flow on port_a with ``up_ready`` held high. A lane read that lowers
-``up_ready`` shortens them, and on port_b, where the core reads 1.55 words a
-port cycle, they are at least as long.
+``up_ready`` shortens them, so at the ports of lro_top every row can be
+shorter, the rows marked never included. On port_b, where the core reads
+1.55 words a port cycle, they are at least as long.
 
 .. list-table::
    :header-rows: 1

@@ -84,7 +84,8 @@ The scoreboard makes these checks as the writes happen.
   ``hdr_len`` is written. Records are single beats with every strobe, written
   to the next entry with the right phase bit.
 * A record matches the next expected record of its port. Before it was
-  written, every write it covers and its header had their responses.
+  written, every earlier write of its port, records included, had its
+  response.
 * No header entry or record is written into a ring entry that the host has
   not consumed.
 * Addresses and write data hold while they wait for ``awready`` and
