@@ -5,7 +5,7 @@ from lro_model import COUNTER_ADDRESS, MASK32, OPEN, PORTS, Model, top_address
 OPCODES = {"end": 0, "seg": 1, "wait": 2, "wait_ns": 3, "wait_cpl": 4, "flag_set": 5,
            "flag_wait": 6, "wr": 7, "rd": 8, "reset": 9, "pace": 10, "mark": 11,
            "clk_check": 12, "ring_reset_wr": 13, "burst_check": 14, "stall": 15,
-           "reset_wr": 16}
+           "reset_wr": 16, "wait_record": 17}
 
 SEG_PACED = 1
 SEG_GAPS = 2
@@ -128,6 +128,9 @@ def encode(op):
         return code | flow << 112 | hdr_len << 104 | length << 88 | flags << 80 | seq << 32 | uid
     if name in ("wait", "wait_ns", "pace", "burst_check"):
         return code | op[1]
+    if name == "wait_record":
+        _, port, index = op
+        return code | port << 112 | index
     if name == "wait_cpl":
         _, port, count, minimum, maximum = op
         return code | port << 112 | count << 64 | minimum << 32 | maximum
@@ -182,8 +185,8 @@ def write_case(case, expected, path, generator):
             body.append("%032x" % (record.value >> 128))
             body.append("%032x" % (record.mask & ((1 << 128) - 1)))
             body.append("%032x" % (record.mask >> 128))
-            body.append(words(record.kind << 24 | int(record.optional) << 16 | record.group,
-                              record.uid, record.ranges_before, record.not_before))
+            meta = record.kind << 24 | record.flags << 17 | int(record.optional) << 16 | record.group
+            body.append(words(meta, record.uid, record.ranges_before, record.not_before))
             start += 5
         range_start = start
         for entry in expected.ranges[port]:

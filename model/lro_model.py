@@ -287,6 +287,7 @@ class Record:
         self.ranges_before = ranges_before
         self.group = group
         self.not_before = not_before
+        self.flags = 0
 
 
 class Range:

@@ -6,7 +6,7 @@ from lro_case import (Case, FIGURE_LINE_RATE, FIGURE_LINE_RATE_SLOW, LINE_CORE, 
                       RING_EITHER, RING_RAW_HOPS, SEG_BURST, SEG_GAPS, SEG_PACED, START,
                       write_case)
 from lro_model import (CLOSE, FLOWS, FLUSH, HALF, MAIN, MASK32, OPEN, PORTS, RETURN, UNCERTAIN,
-                       WINDOW, Partition)
+                       WINDOW, Model, Partition)
 
 HDR = 54
 PORT_A_NS = 0.8889
@@ -1273,6 +1273,109 @@ def stress(case, port, rounds):
     case.idle(port)
 
 
+# timeout ages under back-pressure
+
+RECORD_TIMED, RECORD_FLOW_ORDER = 1, 2
+
+
+class AgeModel(Model):
+    """Records keep their order only within each flow, and each timeout release carries the
+    segment that opened its aggregate and TIMEOUT, from which the bench times it."""
+
+    def __init__(self, case):
+        super().__init__(case)
+        self.opening = {}
+
+    def post(self, port, kind, value, mask, optional, uid, group=0, not_before=0):
+        super().post(port, kind, value, mask, optional, uid, group, not_before)
+        self.expected.records[port][-1].flags |= RECORD_FLOW_ORDER
+
+    def execute(self, script, op):
+        if op[0] == "seg":
+            flow = self.partitions[script].flows[op[1]]
+            empty = flow.hw == 0
+            super().execute(script, op)
+            if empty and flow.hw > 0:
+                self.opening[(script, op[1])] = self.uids[script] - 1
+        elif op[0] == "age_timeout":
+            partition = self.partitions[script]
+            release = partition.expire(op[1], 2)
+            assert release, "flow %d has nothing to time out" % op[1]
+            self.do_release(script, release, True)
+            record = self.expected.records[script][-1]
+            record.flags |= RECORD_TIMED
+            record.uid = self.opening.pop((script, op[1]))
+            record.not_before = 1000 * partition.timeout
+            self.emit(script, "wait_record", script, len(self.expected.records[script]) - 1)
+        else:
+            super().execute(script, op)
+
+
+class AgeCase(Case):
+    def run_model(self):
+        return AgeModel(self).run()
+
+
+def age_streams(case, port, timeout, openings):
+    """Eight streams with holes, each aggregate one segment that times out. Before every
+    eighth segment the port's payload master stops for 1.5 to 2.5 us, and dropped one-beat
+    segments behind it fill staging and the FIFO, so a tick comes while the FIFO is short of
+    credits and the segments after the stop open aggregates as the FIFO drains. A flow's next
+    segment waits for its release, so each aggregate holds exactly one segment, and the hole
+    it leaves is filled late after the release."""
+    rng = case.random
+    node = port + 1
+    flows = [1 + 7 * k + port for k in range(8)]
+    filler = FLOWS - 1
+    front = [0x00C00000 + 0x100000 * port + 100] * len(flows)
+    holes = [None] * len(flows)
+    case.wr(port, node, REG_TIMEOUT, timeout)
+    case.wr(port, node, REG_CMD_SEQ, front[0])
+    for flow in flows:
+        case.command(port, port, OPEN, flow)
+
+    def release(k):
+        case.op(port, "age_timeout", flows[k])
+        start, gap = holes[k]
+        if gap:
+            case.seg(port, flows[k], start, gap)
+        holes[k] = None
+
+    for index in range(openings):
+        k = index % len(flows)
+        if holes[k]:
+            release(k)
+        if k == len(flows) - 2:
+            case.stall(port, [master_of(port)], rng.randrange(1500, 2500))
+            for filler_index in range(16):
+                case.seg(port, filler, 64 * filler_index, 8, hdr=0)
+        gap = rng.choice((0, 40, 300, 700))
+        size = rng.choice((64, 200, 458, 1000, 1400))
+        case.seg(port, flows[k], front[k] + gap, size,
+                 flags=SEG_GAPS if rng.random() < 0.3 else 0)
+        holes[k] = (front[k], gap)
+        front[k] += gap + size
+        if rng.random() < 0.5:
+            case.wait_ns(port, rng.randrange(20, 300))
+    for k in range(len(flows)):
+        if holes[k]:
+            release(k)
+    case.idle(port)
+
+
+def ages_run():
+    case = AgeCase("ages", 67, 60)
+    case.slaves = [(70, 70, 2, 20), (70, 70, 2, 20), (5, 5, 2, 12)]
+    configure(case, [0])
+    case.flag_set(MAIN, START)
+    for port in range(PORTS):
+        begin(case, port)
+        if port == 0:
+            age_streams(case, port, 1, 16)
+        finish(case, port)
+    return case
+
+
 def build_cases():
     light = [(5, 5, 2, 12)] * 3
     heavy = [(35, 30, 0, 60), (30, 35, 0, 50), (30, 30, 0, 70)]
@@ -1306,6 +1409,7 @@ def build_cases():
         rate_switch(),
         random_run("random", 57, 30),
         flows_run(),
+        ages_run(),
     ]
 
 

@@ -145,8 +145,12 @@ module lro_axi_slave #(
   endfunction
 
   // the master's outputs read at a falling edge are those of the coming rising edge
+  realtime last_edge = 0;
+
   always @(negedge clk) begin
     cycle++;
+    if (last_edge < stall_until[MASTER]) stalled[MASTER] += $realtime - last_edge;
+    last_edge = $realtime;
     if (!rst_n) begin
       reset_cycles++;
       flush();

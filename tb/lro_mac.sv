@@ -15,6 +15,7 @@ module lro_mac #(
 );
 
   import lro_tb_pkg::*;
+  import lro_scoreboard_pkg::*;
 
   longint cycle = 0;
   logic ready_seen = 0;
@@ -49,9 +50,12 @@ module lro_mac #(
 
   // tready depends only on the partition's state, so it is read at the falling edge
   task automatic next_cycle();
+    realtime previous;
     ready_seen = tready;
+    previous = $realtime;
     @(negedge clk);
     cycle++;
+    if (!ready_seen) ready_low[PORT] += $realtime - previous;
     accepted = tvalid && ready_seen;
     if (burst_counting) begin
       if (accepted) burst_beats++;
@@ -124,6 +128,8 @@ module lro_mac #(
       next_cycle();
       while (!accepted) next_cycle();
     end
+    segment_end[PORT][uid] = $realtime;
+    segment_waited[PORT][uid] = ready_low[PORT] + stalled[PORT % 4 < 2 ? 0 : 1];
     if (options & SEG_PACED) pace_end = cycle;
   endtask
 
@@ -223,6 +229,11 @@ module lro_mac #(
           if (op[31:0] != 0 && $realtime - mark_time[PORT] > real'(op[31:0]))
             fail($sformatf("port %0d record %0d came %0.1f ns after the mark, after %0d ns",
                            PORT, op[95:64], $realtime - mark_time[PORT], op[31:0]));
+        end
+        OP_WAIT_RECORD: begin
+          int target;
+          target = int'(op[119:112]);
+          while (!board.record_matched(target, int'(op[31:0]))) idle_cycle();
         end
         OP_FLAG_SET: flags[op[7:0]] = 1;
         OP_FLAG_WAIT: while (!flags[op[7:0]]) idle_cycle();

@@ -43,6 +43,8 @@ package lro_scoreboard_pkg;
     int group;
     int not_before;
     bit matched;
+    bit timed;
+    bit flow_order;
   endclass
 
   class header_slot;
@@ -129,6 +131,8 @@ package lro_scoreboard_pkg;
           record.ranges_before = int'(meta[63:32]);
           record.not_before = int'(meta[31:0]);
           record.matched = 0;
+          record.timed = meta[113];
+          record.flow_order = meta[114];
           records[port].push_back(record);
           line += 5;
         end
@@ -379,6 +383,10 @@ package lro_scoreboard_pkg;
       value = burst.data[0][255:0];
       if (value[2] != !((cpl_count[port] / entries) & 1))
         fail($sformatf("port %0d record %0d phase %0d", port, cpl_count[port], value[2]));
+      if (record_next[port] < records[port].size() && records[port][record_next[port]].flow_order) begin
+        flow_record(burst, port, value);
+        return;
+      end
       index = record_next[port];
       while (index < records[port].size()) begin
         record = records[port][index];
@@ -430,17 +438,82 @@ package lro_scoreboard_pkg;
       cpl_count[port]++;
     endfunction
 
-    function void check_order(int port, int limit, realtime started, int index);
-      for (int position = range_checked[port]; position < limit; position++) begin
+    // Records of a case whose timeouts fall between other flows' records keep their order
+    // within each flow only.
+    function void flow_record(write_burst burst, int port, logic [255:0] value);
+      int index;
+      expected_record record;
+      index = record_next[port];
+      while (index < records[port].size()) begin
+        if (!records[port][index].matched && records[port][index].value[14:8] == value[14:8]) break;
+        index++;
+      end
+      if (index >= records[port].size()) begin
+        fail($sformatf("port %0d unexpected record %h", port, value));
+        return;
+      end
+      record = records[port][index];
+      if (((value ^ record.value) & record.mask) != 0) begin
+        fail($sformatf("port %0d record %0d of flow %0d: %h, expected %h (mask %h)", port, index,
+                       value[14:8], value, record.value, record.mask));
+        return;
+      end
+      check_order(port, record.ranges_before, burst.started, index, value[14:8]);
+      if (record.kind == 1) check_header(port, value, record.uid, burst.started);
+      if (record.timed) check_age(port, record, burst.started);
+      record.matched = 1;
+      while (record_next[port] < records[port].size()) begin
+        if (!records[port][record_next[port]].matched) break;
+        record_next[port]++;
+      end
+      completions[port] = record_next[port];
+      cpl_count[port]++;
+    endfunction
+
+    function bit record_matched(int port, int index);
+      return index < records[port].size() && records[port][index].matched;
+    endfunction
+
+    // A timeout release is seen between TIMEOUT and TIMEOUT + 1 us after the merge that opened
+    // its aggregate, plus 2 us of sweep and pipeline time, and later still by as long as its
+    // port was not ready or its payload master stopped (Starfruit-LRO interface, Placing
+    // payload, Timeout). The merge follows the opening segment's last beat, so the lower bound
+    // holds from that beat.
+    function void check_age(int port, expected_record record, realtime seen);
+      realtime age;
+      realtime waited;
+      int master;
+      master = port % 4 < 2 ? 0 : 1;
+      if (!segment_end[port].exists(record.uid)) begin
+        fail($sformatf("port %0d timeout release of flow %0d has no opening segment %0d", port,
+                       record.value[14:8], record.uid));
+        return;
+      end
+      age = seen - segment_end[port][record.uid];
+      waited = ready_low[port] + stalled[master] - segment_waited[port][record.uid];
+      if (age < real'(record.not_before))
+        fail($sformatf("port %0d flow %0d timeout release seen %0.1f ns after its opening segment %0d, before TIMEOUT (%0d ns)",
+                       port, record.value[14:8], age, record.uid, record.not_before));
+      if (age > real'(record.not_before) + 3000.0 + waited)
+        fail($sformatf("port %0d flow %0d timeout release seen %0.1f ns after its opening segment %0d, over TIMEOUT (%0d ns) + 3 us + %0.1f ns waited",
+                       port, record.value[14:8], age, record.uid, record.not_before, waited));
+      if ($test$plusargs("trace"))
+        $display("%0.3f ns port %0d flow %0d timeout release %0.1f ns after its opening segment, %0.1f ns waited",
+                 seen, port, record.value[14:8], age, waited);
+    endfunction
+
+    // a flow-ordered record is checked against the earlier writes of its own flow
+    function void check_order(int port, int limit, realtime started, int index, int flow = -1);
+      for (int position = flow < 0 ? range_checked[port] : 0; position < limit; position++) begin
         expected_range entry = ranges[port][position];
-        if (entry.optional) continue;
+        if (entry.optional || (flow >= 0 && entry.flow != flow)) continue;
         if (entry.credited_count != entry.length || entry.acked_count != entry.length
             || entry.last_ack >= started)
           fail($sformatf("port %0d record %0d posted before the write of seq %h (%0d of %0d bytes written, %0d answered)",
                          port, index, entry.seq, entry.credited_count, entry.length,
                          entry.acked_count));
       end
-      if (limit > range_checked[port]) range_checked[port] = limit;
+      if (flow < 0 && limit > range_checked[port]) range_checked[port] = limit;
     endfunction
 
     function void check_header(int port, logic [255:0] value, int unsigned uid, realtime started);

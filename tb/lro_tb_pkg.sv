@@ -31,6 +31,7 @@ package lro_tb_pkg;
   localparam int OP_BURST_CHECK = 14;
   localparam int OP_STALL = 15;
   localparam int OP_RESET_WR = 16;
+  localparam int OP_WAIT_RECORD = 17;
 
   // segment flags
   localparam int SEG_PACED = 1;
@@ -75,6 +76,13 @@ package lro_tb_pkg;
   bit ring_request [PORTS + 1] = '{default: 0};
   bit ring_done [PORTS + 1] = '{default: 0};
   logic [127:0] ring_op [PORTS + 1] = '{default: 0};
+
+  // for the timeout rule: when each segment's last beat was taken, and how long its port had
+  // been not ready and its payload master stopped by then
+  realtime segment_end [PORTS][int];
+  realtime segment_waited [PORTS][int];
+  realtime ready_low [PORTS] = '{default: 0};
+  realtime stalled [3] = '{default: 0};
 
   real port_a_ns = 0.8889;
   real port_b_ns = 1.5515;

@@ -391,7 +391,7 @@ module ctx_pipe_tb;
                 fail($sformatf("timeout release of flow %0d with nothing to release", f));
             else if (timeout_us == 0)
                 fail("timeout release while timeouts are off");
-            else if (sl.ticks - m_opened[f] < longint'(timeout_us) - 1)
+            else if (sl.ticks - m_opened[f] < longint'(timeout_us) + 1)
                 fail($sformatf("timeout of flow %0d after %0d ticks, TIMEOUT %0d", f, sl.ticks - m_opened[f], timeout_us));
             else
                 release_high(f, 2);
