@@ -887,9 +887,11 @@ module ctx_pipe #(
     wire [5:0]   sweep_flow;
     wire         sweep_open;
     wire         sweep_pending;
+    wire         sweep_ticked;
     wire [7:0]   sweep_age;
     wire [5:0]   step_flow;
     wire         sweep_age_inc;
+    wire         sweep_taken;
 
     ctx_store #(
         .FLOWS (FLOWS)
@@ -909,12 +911,15 @@ module ctx_pipe #(
         .wr_own        (e4_own),
         .wr_pending    (e4_busy),
         .wr_age_clear  (e4_kill),
+        .tick          (tick),
         .sweep_flow    (sweep_flow),
         .sweep_open    (sweep_open),
         .sweep_pending (sweep_pending),
+        .sweep_ticked  (sweep_ticked),
         .sweep_age     (sweep_age),
         .step_flow     (step_flow),
-        .sweep_age_inc (sweep_age_inc)
+        .sweep_age_inc (sweep_age_inc),
+        .sweep_taken   (sweep_taken)
     );
 
     ctx_timer #(
@@ -927,9 +932,11 @@ module ctx_pipe #(
         .sweep_flow    (sweep_flow),
         .sweep_open    (sweep_open),
         .sweep_pending (sweep_pending),
+        .sweep_ticked  (sweep_ticked),
         .sweep_age     (sweep_age),
         .step_flow     (step_flow),
         .sweep_age_inc (sweep_age_inc),
+        .sweep_taken   (sweep_taken),
         .req_valid     (timer_req),
         .req_flow      (timer_flow),
         .req_taken     (take_timeout)

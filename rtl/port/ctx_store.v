@@ -19,12 +19,15 @@ module ctx_store #(
     input          wr_pending,
     input          wr_age_clear,
 
+    input          tick,
     input  [5:0]   sweep_flow,
     output         sweep_open,
     output         sweep_pending,
+    output         sweep_ticked,
     output [7:0]   sweep_age,
     input  [5:0]   step_flow,
-    input          sweep_age_inc
+    input          sweep_age_inc,
+    input          sweep_taken
 );
 
     // context words: base and high water, holes 0 and 1, holes 2 and 3
@@ -47,6 +50,7 @@ module ctx_store #(
     wire [FLOWS-1:0]   open_bits;
     wire [2*FLOWS-1:0] own_bits;
     wire [FLOWS-1:0]   pending_bits;
+    wire [FLOWS-1:0]   ticked_bits;
     wire [8*FLOWS-1:0] age_bits;
 
     genvar f;
@@ -56,8 +60,10 @@ module ctx_store #(
             reg [1:0] own;
             reg       pending;
             reg [7:0] age;
+            reg       ticked;
             wire      write = wr_en & (wr_flow == f);
-            wire      step = sweep_age_inc & (step_flow == f);
+            wire      visited = step_flow == f;
+            wire      step = sweep_age_inc & visited & ticked;
 
             always @(posedge clk) begin
                 if (rst)
@@ -81,9 +87,20 @@ module ctx_store #(
                     age <= age + 8'd1;
             end
 
+            // a tick since the aggregate opened and since the sweep last took one
+            always @(posedge clk) begin
+                if (write & wr_age_clear)
+                    ticked <= 1'b0;
+                else if (tick)
+                    ticked <= 1'b1;
+                else if (sweep_taken & visited)
+                    ticked <= 1'b0;
+            end
+
             assign open_bits[f] = open;
             assign own_bits[2*f +: 2] = own;
             assign pending_bits[f] = pending;
+            assign ticked_bits[f] = ticked;
             assign age_bits[8*f +: 8] = age;
         end
     endgenerate
@@ -94,6 +111,7 @@ module ctx_store #(
 
     assign sweep_open = open_bits[sweep_flow];
     assign sweep_pending = pending_bits[sweep_flow];
+    assign sweep_ticked = ticked_bits[sweep_flow];
     assign sweep_age = age_bits[8*sweep_flow +: 8];
 
 endmodule

@@ -9,9 +9,11 @@ module ctx_timer #(
     output [5:0] sweep_flow,
     input        sweep_open,
     input        sweep_pending,
+    input        sweep_ticked,
     input  [7:0] sweep_age,
     output [5:0] step_flow,
     output       sweep_age_inc,
+    output       sweep_taken,
 
     output       req_valid,
     output [5:0] req_flow,
@@ -32,9 +34,12 @@ module ctx_timer #(
     reg [7:0] sample_age;
 
     // A flow is read in one cycle and stepped or requested in the next, from
-    // the registered age. A clear by the pipeline between the two makes the
-    // step count from zero, as a visit one cycle later would, and a request
-    // on a stale age is undone by the pipeline's own age check at E0.
+    // the registered age. A flow counts only a tick that came after the merge
+    // that opened its aggregate and after its last visit, so a late or a
+    // repeated sweep never steps it twice for one tick. A clear by the
+    // pipeline between the two cycles also clears the flow's tick, so the step
+    // is dropped, and a request on a stale age is undone by the pipeline's own
+    // age check at E0.
     wire due = sample_valid & sample_live & (sample_age >= timeout_us);
     wire visit = active & ~request & ~due;
     wire last = index == LAST;
@@ -43,6 +48,7 @@ module ctx_timer #(
     assign sweep_flow = index;
     assign step_flow = sample_flow;
     assign sweep_age_inc = sample_valid & sample_live & ~due;
+    assign sweep_taken = sample_valid & sample_live;
     assign req_valid = request;
     assign req_flow = sample_flow;
 
@@ -56,7 +62,7 @@ module ctx_timer #(
     always @(posedge clk) begin
         if (visit) begin
             sample_flow <= index;
-            sample_live <= sweep_open & sweep_pending & (timeout_us != 8'd0);
+            sample_live <= sweep_open & sweep_pending & sweep_ticked & (timeout_us != 8'd0);
             sample_age <= sweep_age;
         end
     end

@@ -299,7 +299,7 @@ always @(posedge clk) begin
     end
 end
 
-// hold back commands and ticks while records have little room
+// hold back commands and timeouts while records have little room
 reg hold;
 
 always @(posedge clk) begin
@@ -384,7 +384,6 @@ reg  [9:0] core_count;
 reg        core_toggle;
 wire       toggle_seen;
 reg        toggle_last;
-reg        tick_pending;
 
 always @(posedge core_clk) begin
     if (core_reset) begin
@@ -408,16 +407,8 @@ always @(posedge clk) begin
     toggle_last <= toggle_seen;
 end
 
-always @(posedge clk) begin
-    if (logic_reset_q) begin
-        tick_pending <= 1'b0;
-    end else if (toggle_seen != toggle_last) begin
-        tick_pending <= 1'b1;
-    end else if (~hold) begin
-        tick_pending <= 1'b0;
-    end
-end
-
-assign tick = tick_pending & ~hold;
+// Ticks go to the timer as they come, also while records are held back. A tick
+// delivered late would count for flows opened after it was due.
+assign tick = toggle_seen != toggle_last;
 
 endmodule
