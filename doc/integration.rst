@@ -387,8 +387,10 @@ Known limits
 - Timeouts count whole microseconds, up to 255 us. A release is seen between
   ``TIMEOUT`` and ``TIMEOUT`` + 1 us after the merge that opened the
   aggregate, and up to 2 us later when several flows fall due at once.
-  While the port's FIFO has fewer than two credits, ticks wait, so a release
-  can come later by up to that time.
+  While the port's FIFO has fewer than two credits, the sweep waits at the
+  first flow that is due, and each flow after it counts one microsecond for
+  all ticks that come meanwhile, so its release can come later by up to that
+  time, rounded up to a whole microsecond.
 - Producer and consumer indexes are 16 bits, and a ring holds 2^0 to 2^15
   entries.
 - Scan chains are stitched in the layout. In the RTL the scan outputs are tied

@@ -310,7 +310,11 @@ Timeout
     release is seen between ``TIMEOUT`` and ``TIMEOUT + 1`` us after the
     opening merge, plus at most 2 us of sweep and pipeline time when several
     flows fall due at once. While the port's FIFO has fewer than two
-    credits, ticks wait, so a release can come later by up to that time.
+    credits, the sweep waits at the first flow that is due, and each flow
+    after it counts one microsecond for all ticks that come meanwhile, so
+    its release can come later by up to that time, rounded up to a whole
+    microsecond. A flow never counts a tick that came before the merge that
+    opened its aggregate.
     ``TIMEOUT`` = 0 turns timeouts off.
 
 Headers

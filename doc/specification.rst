@@ -91,8 +91,9 @@ Context pipeline
 
 The pipeline takes one event a port cycle and never stalls. An event is a
 segment end, a ring command or a timeout request, chosen in that order, so a
-command or a timeout waits for a cycle with no segment end. Commands and timer
-ticks are also held back while the FIFO has fewer than two credits.
+command or a timeout waits for a cycle with no segment end. Commands and
+timeout requests are also held back while the FIFO has fewer than two credits,
+but ticks are not.
 Each flow's context is a base sequence number ``B``, a high-water offset, up to
 four holes and two ownership bits. The first register file holds the base, the
 high-water offset, the hole count and two state bits. The other two hold two
@@ -141,7 +142,10 @@ is a 1,000-cycle count on the core clock, carried to the port clock by a
 toggle and a synchronizer. An open flow whose aggregate is not empty has its
 age incremented, and a flow whose age has reached ``TIMEOUT`` holds the sweep
 until its timeout request is taken. A merge that opens an aggregate clears the
-age.
+age. Each flow has a tick bit, set by every tick and cleared by the merge that
+clears its age (which wins over a tick in the same cycle) and when the sweep
+takes it. The sweep steps, or finds due, only a flow whose bit is set, so a
+flow never counts a tick twice or a tick from before its aggregate opened.
 
 Merge rules
 ~~~~~~~~~~~

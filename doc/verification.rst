@@ -207,6 +207,14 @@ Run                What it covers                                            Fin
                    take effect (the next segment of its flow is posted),
                    and the release must come within 1 us of the stall's
                    end.
+``ages``           port 0 with ``TIMEOUT`` 1, eight flows whose aggregates    timeouts
+                   are one segment each with a hole, filled after the
+                   release. Before every eighth segment ``pm0`` stops for
+                   1.5 to 2.5 us while dropped one-beat segments fill the
+                   FIFO. Each timeout release is timed from its opening
+                   segment's last beat: never before ``TIMEOUT``, and no
+                   later than ``TIMEOUT`` + 3 us plus the time
+                   ``mac_tready`` was low or the master was stopped
 =================  ========================================================  ====================
 
 Every run also starts from all resets together, and every run checks all
