@@ -169,10 +169,3 @@ from = ["u_port*.scan_out", "u_pm1.address_entry*", "u_ring.u_first*", "unit*"]
 to = ["scan_out"]
 modes = ["func_fast", "func_slow"]
 reason = "the last flop of each scan chain, or a partition's scan_out, drives a scan_out port, which only the tester strobes, in scan shift on the scan clock; in the functional modes the port is not read"
-
-[[crossing]]
-scheme = "other"
-from = ["mac*_tvalid", "mac*_tdata", "mac*_tkeep", "mac*_tlast", "mac*_tuser", "u_port*.mac_tready"]
-to = ["u_port*.mac_tvalid", "u_port*.mac_tdata", "u_port*.mac_tkeep", "u_port*.mac_tlast", "u_port*.mac_tuser", "mac*_tready"]
-modes = ["func_slow"]
-reason = "in func_slow the MAC stream runs on port_b, which the partition's clock mux selects; sign-off reads one view of the partition per corner, written in func_fast, whose MAC pins are timed against port_a (lro_top_mode_views), so the same stream shows as a crossing between the two names of the muxed clock"
