@@ -484,10 +484,11 @@ Each check was seen to fail on a bad input, on the placed partition.
 Layout and timing scripts
 -------------------------
 
-Four scripts measure the targets of the specification that the sign-off
+Five scripts measure the targets of the specification that the sign-off
 does not judge. They time the two levels flat, measure the clock targets,
-the utilization, channels and SLVT share of each level, and the
-duty-cycle distortion of the port clocks (finding R10). Each is run by a
+the utilization, channels and SLVT share of each level, the
+duty-cycle distortion of the port clocks (finding R10) and the gating
+checks of the port mux enables (finding S5). Each is run by a
 make target of ``scripts/own_checks.mk`` and reads one level's database
 through OpenROAD, or both netlists through OpenSTA. Every session writes
 its lines into ``build/reports/<target>/`` and the target joins them in
@@ -498,23 +499,26 @@ without its summary (a missing input, a crash or a time-out after 30
 minutes) leaves a FAIL line of its own, so a check that can't run never
 passes.
 
-===================  =====================  =================================================  ====================
-Target               Script                 Measures                                           Limit
-===================  =====================  =================================================  ====================
-``flat-timing``      ``flat_timing.tcl``    setup and hold WNS and TNS of every capturing      0 ps
-                                            clock, in every mode at SS and FF, and through
-                                            the hierarchy the insertion delay, skew and
-                                            port clock pulses of the partitions
-``clock-report``     ``clock_report.tcl``   insertion delay and skew of each tree of a level   595 ps, 80 ps per
-                                            at SS, and the slew at every clock-path pin        port tree, 100 ps
-                                                                                               over core registers
-``layout-report``    ``layout_report.tcl``  utilization (reported), widest channel, SLVT       12 um, 28%
-                                            share of cell area and of cell count
-``dcd``              ``dcd.tcl``            shortest pulse of port_a and port_b at the mux     444 ps
-                                            output, tree root, ``mac_clk`` and registers of
-                                            the partition, and at the top at each
-                                            partition's clock pin, at SS and FF
-===================  =====================  =================================================  ====================
+===================  ==========================  =================================================  ====================
+Target               Script                      Measures                                           Limit
+===================  ==========================  =================================================  ====================
+``flat-timing``      ``flat_timing.tcl``         setup and hold WNS and TNS of every capturing      0 ps
+                                                 clock, in every mode at SS and FF, and through
+                                                 the hierarchy the insertion delay, skew and
+                                                 port clock pulses of the partitions
+``clock-report``     ``clock_report.tcl``        insertion delay and skew of each tree of a level   595 ps, 80 ps per
+                                                 at SS, and the slew at every clock-path pin        port tree, 100 ps
+                                                                                                    over core registers
+``layout-report``    ``layout_report.tcl``       utilization (reported), widest channel, SLVT       12 um, 28%
+                                                 share of cell area and of cell count
+``dcd``              ``dcd.tcl``                 shortest pulse of port_a and port_b at the mux     444 ps
+                                                 output, tree root, ``mac_clk`` and registers of
+                                                 the partition, and at the top at each
+                                                 partition's clock pin, at SS and FF
+``mux-gating``       ``check_clock_gating.tcl``  clock gating setup and hold slack at both side     0 ps
+                                                 gates of the partition's port mux, in mode
+                                                 ``mux_gating``, at SS and FF
+===================  ==========================  =================================================  ====================
 
 The scripts share their measurements in ``scripts/clock_figures.tcl``. The
 limits are the specification's. A variable such as ``PULSE_LIMIT`` or
@@ -606,6 +610,16 @@ where rows cover at least half of it, the rule of the floorplan check.
 That check holds the placed floorplan's positions, pins and keep-outs, and
 is not repeated here.
 
+The gating check reads the partition's constraints and
+``constraints/lro_port_gating.sdc`` in mode ``mux_gating``, which leaves
+the port mux free. At each side gate it takes the worst setup and the
+worst hold path into the enable input (pin ``B`` of
+``u_clk_sel.u_a_gate.u_cell`` and ``u_clk_sel.u_b_gate.u_cell``). Each must
+be a clock gating check against the side's own port clock, launched by
+that side's enable flip-flop, and a missing or unconstrained check fails
+as a negative slack does. With parasitics from the placement, the clock
+wires are estimated on M5, as in the flow's tree stage.
+
 First runs
 ~~~~~~~~~~
 
@@ -671,6 +685,17 @@ Run                                    Figures
                                        passes everywhere, at 730.2 ps or more.
 =====================================  =====================================================
 
+The gating check was first run on the clock tree database of the
+partition run on commit 31a9e4f (``OWN_STAGE=4_cts``, parasitics from the
+placement), where it passes:
+
+==========  ==========================  ==========================
+Corner      port_a gate, setup / hold   port_b gate, setup / hold
+==========  ==========================  ==========================
+SS          316.0 ps / 65.9 ps          591.9 ps / 97.6 ps
+FF          369.1 ps / 30.7 ps          663.8 ps / 45.8 ps
+==========  ==========================  ==========================
+
 The port_a pulse at the partition's mux output is short by 1.2 ps on the
 placed partition and by 5.7 ps on its clock tree database, so the six
 inverting stages do not cancel their rise and fall differences at SS. The
@@ -701,6 +726,11 @@ Target             Bad input                                            Result
                                                                         and 438.3 ps at SS), port_b passes
 ``flat-timing``    the default inputs, before any final netlist         every session fails on the missing
                                                                         ``6_final.v``
+``mux-gating``     the tree database above read in mode ``func_fast``   no gating check at either gate, all
+                   (``GATING_MODE``), whose case analysis holds both    eight items fail; with
+                   enables; then ``SLACK_LIMIT=40`` at FF; then the     ``SLACK_LIMIT=40`` the port_a hold
+                   default inputs, before any final database            (30.7 ps) fails; without a final
+                                                                        database both sessions fail
 =================  ===================================================  ======================================
 
 Known limits of these scripts

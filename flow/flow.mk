@@ -28,7 +28,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: FORCE port-synth port-floorplan port-place port-check port-abstract port-gating port-cts port-route port-final top-synth top-scan top-floorplan top-place top-check top-cts top-route top-final
+.PHONY: FORCE port-synth port-floorplan port-place port-check port-abstract port-cts port-route port-final top-synth top-scan top-floorplan top-place top-check top-cts top-route top-final
 FORCE:
 
 # lro_port synthesis
@@ -282,15 +282,6 @@ top-check: $(TOP_DIR)/3_place.odb
 	  SETTINGS=$(PROJECT)/flow/lro_top/settings.tcl PORT_VIEWS=$(PORT_DIR) $(FLOW_ENV) \
 	  $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/scripts/check_floorplan.tcl > check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan)|Error' check_floorplan.log; exit $$status
-
-# lro_port clock-mux enable run: no case analysis on the port mux, gating
-# checks on both side gates, at SS and at FF
-port-gating: $(PORT_DIR)/3_place.odb
-	cd $(PORT_DIR) && for corner in SS FF; do \
-	  STAGE_DIR=$(PORT_DIR)/ CORNER=$$corner PLACED=$(PORT_DIR)/3_place.odb $(FLOW_ENV) \
-	    $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/scripts/check_clock_gating.tcl > clock_gating_$$corner.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|check_clock_gating)|Error' clock_gating_$$corner.log; \
-	  [ $$status -eq 0 ] || exit 1; done
 
 # post-route ECO stages (port-eco, top-eco)
 include $(PROJECT)/flow/eco.mk

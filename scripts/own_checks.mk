@@ -43,8 +43,8 @@ grep '^FAIL' $(OWN_REPORTS)/$(1).txt | head -40; \
 ! grep -q '^FAIL' $(OWN_REPORTS)/$(1).txt
 endef
 
-.PHONY: own-checks flat-timing clock-report layout-report dcd
-own-checks: flat-timing clock-report layout-report dcd
+.PHONY: own-checks flat-timing clock-report layout-report dcd mux-gating
+own-checks: flat-timing clock-report layout-report dcd mux-gating
 
 # flat timing of the top with every partition, one mode and corner a
 # session, the two corners side by side
@@ -95,3 +95,16 @@ dcd:
 	    $(OWN_OPENROAD) $(OWN_PROJECT)/scripts/dcd.tcl) \
 	done; done; done; \
 	$(call own_report,dcd)
+
+# gating setup and hold at the partition's side gates, mode mux_gating, at
+# SS and FF; GATING_MODE names another mode and SLACK_LIMIT a tighter
+# limit for a test
+mux-gating:
+	@rm -rf $(OWN_REPORTS)/mux_gating; mkdir -p $(OWN_REPORTS)/mux_gating; \
+	for corner in $(OWN_CORNERS); do \
+	  $(call own_session,$(OWN_REPORTS)/mux_gating/lro_port_$${corner},$(OWN_ENV) CORNER=$$corner \
+	    DB=$(call level_db,lro_port) PARASITICS=$(call level_parasitics,lro_port,$(PORT_PARASITICS)) \
+	    SUMMARY=$(abspath $(OWN_REPORTS))/mux_gating/lro_port_$${corner}.txt \
+	    $(OWN_OPENROAD) $(OWN_PROJECT)/scripts/check_clock_gating.tcl) \
+	done; \
+	$(call own_report,mux_gating)
