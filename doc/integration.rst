@@ -321,14 +321,32 @@ netlist. Read back with the partition's netlist and
 SPEF, its ``func_fast`` SS file gives sign-off's worst setup slack and total,
 -55.9 ps and -909.0 ps (run P6).
 
-In ``scan_shift`` the constraints files refer the scan budgets to another
-register than sign-off's do. There the timer, reading the kit's clock-gate cells with their
-``when`` conditions as the flow does, carries the scan clock to only 5,529 of
-the top's 28,100 clock pins of registers and macros (run T11), and the
-register that sign-off picks is one that it leaves without a clock. Sign-off
-reads those cells without the conditions. The ``scan_shift`` timing views of
-both levels are therefore likely to lack the shift checks of registers
-behind clock gates. The cause is not yet traced.
+In ``scan_shift`` the hand-off sessions and the partition's views hold
+``scan_en`` at 1, as sign-off does. The kit's clock gate cells give the
+rising arc from ``CLK`` to ``GCLK`` only as their default arc, beside a
+falling arc with the condition ``ENA + !ENA * SE``. Once ``SE`` is held at
+1 that condition is true, and the timer takes the conditioned arc in place
+of the default one, so no rising edge passes a gate and the registers
+behind it have no clock. Sign-off's timer reads the cells with that
+condition removed, and so do these sessions, from run-time copies of the
+kit's sequential libraries in the level's flow folder
+(``flow/kit_gates.tcl``). On the partition's clock tree database of the
+run on commit 31a9e4f, with parasitics from the placement, the scan clock
+then reaches 10,847 of the 10,860 register clock pins, against 3,396 with
+the kit's cells as they are, and the constraints file refers the scan
+budgets to the same register as with ``scan_en`` free.
+
+The flow's own stage sessions leave ``scan_en`` free instead
+(``::flow_scan_en_free`` in ``flow/common.tcl``), which also passes the
+scan clock through the gates, so that their repair sees the shift paths
+behind them. The one difference from sign-off that this leaves is
+``scan_en`` itself. Left free, it is timed as data against the scan clock
+at every scan flip-flop and clock gate (33,095 setup endpoints against
+22,222 on the same database), and a ``scan_shift`` view written so has its
+setup and hold arcs. Held at 1, as in sign-off and the hand-off, it has
+neither. The functional inputs of the
+scan flip-flops are timed in both, because the kit's scan cells check
+them with an arc that has no condition.
 
 On run T11's database each view of the top takes one session of about 160,000
 cells on one thread: 35 s for the abstract, about 4 minutes and 2.6 GB for a

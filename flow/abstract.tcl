@@ -1,12 +1,18 @@
 source $::env(PROJECT)/flow/common.tcl
+source $::env(PROJECT)/flow/kit_gates.tcl
 source $project/flow/lro_port/settings.tcl
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
 
 # design
 # One corner a session: with several loaded, a view takes the slow corner's
-# clock-to-output at the fast corner too.
-read_kit $corner $macro_lefs $macro_libs
+# clock-to-output at the fast corner too. The views are those of sign-off's
+# timing: scan_en is held at 1 in scan_shift and the clock gates pass the
+# scan clock, so the scan_shift view holds the shift paths of every
+# register and no functional path timed on the scan clock. The top's flow
+# and the hand-off read the same views.
+unset ::flow_scan_en_free
+read_kit_open_gates $::env(STAGE_DIR)/kit_gates $corner $macro_lefs $macro_libs
 set stage $::env(VIEW_STAGE)
 read_db $::env(STAGE_DIR)/$stage.odb
 if {$corner eq "SS" && $mode eq "func_fast"} {

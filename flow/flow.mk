@@ -150,7 +150,7 @@ VIEW_INPUTS_6_final = $(PORT_DIR)/6_final.gds
 VIEW_INPUTS_3_place = $(PORT_DIR)/3_place.odb
 
 $(PORT_DIR)/abstract.hash: $(VIEW_INPUTS_$(VIEW_STAGE)) FORCE
-	$(call flow_hash,$@,$(PORT_DIR)/$(VIEW_STAGE).odb $(wildcard $(PORT_DIR)/$(VIEW_STAGE).spef) $(PROJECT)/flow/abstract.tcl $(PROJECT)/flow/liberty_text.tcl $(PROJECT)/flow/lro_port/settings.tcl $(PORT_SDC),$(PORT_VIEW_MODES) $(PORT_VIEW_CORNERS))
+	$(call flow_hash,$@,$(PORT_DIR)/$(VIEW_STAGE).odb $(wildcard $(PORT_DIR)/$(VIEW_STAGE).spef) $(PROJECT)/flow/abstract.tcl $(PROJECT)/flow/kit_gates.tcl $(PROJECT)/flow/liberty_text.tcl $(PROJECT)/flow/lro_port/settings.tcl $(PORT_SDC),$(PORT_VIEW_MODES) $(PORT_VIEW_CORNERS))
 
 # The sessions run side by side, a thread each.
 $(PORT_DIR)/lro_port.lef: $(PORT_DIR)/abstract.hash

@@ -28,7 +28,7 @@ define handoff_session
 	  || { tail -20 $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log; exit 1; }
 endef
 
-HANDOFF_SCRIPTS = $(PROJECT)/flow/handoff.tcl $(PROJECT)/flow/liberty_text.tcl $(PROJECT)/flow/common.tcl
+HANDOFF_SCRIPTS = $(PROJECT)/flow/handoff.tcl $(PROJECT)/flow/kit_gates.tcl $(PROJECT)/flow/liberty_text.tcl $(PROJECT)/flow/common.tcl
 
 # lro_port
 # The LEF and Liberty views are those that the top's flow and sign-off read

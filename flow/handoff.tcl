@@ -1,4 +1,5 @@
 source $::env(PROJECT)/flow/common.tcl
+source $::env(PROJECT)/flow/kit_gates.tcl
 set level $::env(LEVEL)
 source $project/flow/$level/settings.tcl
 set mode $::env(VIEW_MODE)
@@ -26,11 +27,14 @@ foreach lib $macro_libs {
 # design
 # One corner a session, read in the order of sign-off: the cells, the final
 # database and its parasitics, then the constraints on the built tree. The
-# abstract needs the database alone.
+# abstract needs the database alone. The constraints hold scan_en at 1 in
+# scan_shift, as in sign-off, and the clock gates pass the scan clock as
+# they do there.
+unset ::flow_scan_en_free
 if {$view eq "lef"} {
     read_db $::env(STAGE_DIR)/6_final.odb
 } else {
-    read_kit $corner $macro_lefs $macro_libs
+    read_kit_open_gates $::env(STAGE_DIR)/kit_gates $corner $macro_lefs $macro_libs
     read_db $::env(STAGE_DIR)/6_final.odb
     read_spef $::env(STAGE_DIR)/6_final.spef
     set ::clock_tree_built 1
