@@ -85,12 +85,15 @@ final-pictures: port-final top-final
 # Every level from the committed files to GDS, the hand-off views, the whole
 # sign-off of the partition and then of the top, and the project's own
 # checks. Outside CI. The hand-off sessions run two at a time (about 3 GB
-# each at the top).
+# each at the top). The sign-off runs and the own checks each run even when
+# one before them fails, and the target fails if any of them did.
 signoff: port-final port-abstract top-final
 	$(MAKE) -j2 handoff
-	$(SIGNOFF) run signoff/lro_port.toml
-	$(SIGNOFF) run signoff/lro_top.toml
-	$(MAKE) -k own-checks scan-sim four-state rate-switch-netlist
+	status=0; \
+	$(SIGNOFF) run signoff/lro_port.toml || status=1; \
+	$(SIGNOFF) run signoff/lro_top.toml || status=1; \
+	$(MAKE) -k own-checks scan-sim four-state rate-switch-netlist || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
