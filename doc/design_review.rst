@@ -311,12 +311,13 @@ Second review
      - The enable flip-flops sit beside their gates, and an extra timing run
        without mux case analysis checks gating setup and hold.
      - Partition constraints, mode ``mux_gating``, with the gating checks on
-       both side gates, and the project's clock-gating check on the placed
-       partition at SS and FF, which fails when a gate lacks its setup or hold
-       check or misses it. The clock select fence of the partition's
-       floorplan. ``make port-gating`` runs it; on the placed partition it
-       passed at SS and FF with ideal clocks (hold slack 101 ps at SS, 47 ps
-       at FF). It must run again once the clock tree is built.
+       both side gates, and the project's clock-gating check on the final
+       database with its SPEF and propagated clocks at SS and FF, which fails
+       when a gate lacks its setup or hold check or misses it. The clock
+       select fence of the partition's floorplan. ``make mux-gating`` runs it
+       inside ``make signoff``; on the tree database with placement
+       parasitics it passes (port_a gate hold 65.9 ps at SS, 30.7 ps at FF).
+       It has not yet run on a final database (row ``mux_gating``).
      - partly
    * - S6
      - A timeout release carries only the opening header, so the newest
