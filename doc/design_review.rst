@@ -315,7 +315,7 @@ Second review
        database with its SPEF and propagated clocks at SS and FF, which fails
        when a gate lacks its setup or hold check or misses it. The clock
        select fence of the partition's floorplan. ``make mux-gating`` runs it
-       inside ``make signoff``; on the tree database with placement
+       inside ``make signoff``; on run P13's tree database with placement
        parasitics it passes (port_a gate hold 65.9 ps at SS, 30.7 ps at FF).
        It has not yet run on a final database (row ``mux_gating``).
      - partly
