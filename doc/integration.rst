@@ -251,6 +251,8 @@ Host obligations
   a new entry from an old one.
 - Write ``HDR_CONS`` and ``CPL_CONS`` as entries are consumed. The block waits
   while a ring is full, so a host that stops consuming stops the port.
+  Commands are still answered, and a FLUSH then releases when room comes
+  (Starfruit-LRO interface, Timeout and flush).
 - Return each half that a release passes to the host (``half_end`` set) with
   a RETURN command once its data has been taken. Bytes for a half that the host
   holds are trimmed, and the sender's retransmission brings them again after

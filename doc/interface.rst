@@ -295,7 +295,13 @@ Timeout and flush
     to late fills. A timeout or flush of an empty aggregate does nothing. A
     timeout releases the aggregate only if its age has reached ``TIMEOUT``
     when the timeout event is taken: when an earlier event released the
-    aggregate and opened a new one, the timeout does nothing.
+    aggregate and opened a new one, the timeout does nothing. A flush that
+    finds the FIFO without room for its release is owed by its flow. It is
+    released with reason 3 once the FIFO has room, by the flow's first timeout
+    or flush that finds room or else by a release event that the partition
+    issues itself, and it covers the aggregate as it stands then, so segments
+    merged in the meantime are part of it. CLOSE leaves an owed flush to be
+    released, and OPEN discards it with the aggregate.
 
 Timeout
     A flow's age counts whole microseconds from the merge that opened its
@@ -328,7 +334,8 @@ Returning halves
 
 The partition takes one segment end, command or timeout per port cycle, in
 order of arrival at its context pipeline. When more than one is waiting, the
-segment end goes first, then the command, then the timeout. Each event sees
+segment end goes first, then the command, then the timeout, then the release
+of an owed flush. Each event sees
 the context left by every earlier event of its flow.
 
 Words on the ``up_`` bus
@@ -539,7 +546,8 @@ first is still in flight. The last column names the unit that decides it.
      - A written configuration register is carried to the domain that uses
        it and takes effect there a few cycles after the response. A command
        waits in the node until the port logic takes it, and the response
-       leaves only then.
+       leaves only then. The port logic takes a command in its first cycle
+       without a segment end, whatever the FIFO and the rings hold.
      - ``ring_node``, ``top_regs``
    * - ``WIN_LO``, ``WIN_HI``, ``HDR_LO``, ``HDR_HI``, ``HDR_SIZE``,
        ``CPL_LO``, ``CPL_HI`` or ``CPL_SIZE`` written while a write of that
@@ -596,13 +604,15 @@ first is still in flight. The last column names the unit that decides it.
        first. FLUSH then releases the aggregate that the segment leaves, with
        reason 3, and does nothing when the segment released the aggregate and
        left it empty (reason 0). A segment after FLUSH is merged above the new
-       base.
+       base. An owed flush (Timeout and flush) is ordered where its release is
+       taken instead.
      - ``ctx_pipe``
    * - a ring command and a timeout of the same flow, in one cycle
      - The command goes first and the timeout follows in a later cycle. After
-       CLOSE, FLUSH or OPEN the timeout does nothing, and ``TIMEOUTS`` does
-       not count it. After RETURN the timeout releases the aggregate with
-       reason 2.
+       CLOSE, OPEN or a FLUSH that released, the timeout does nothing, and
+       ``TIMEOUTS`` does not count it. After a FLUSH that is owed the timeout
+       makes its release with reason 3. After RETURN the timeout releases the
+       aggregate with reason 2.
      - ``ctx_pipe``
    * - two ring requests
      - The host sends one request and waits for its response. Requests that

@@ -1173,8 +1173,8 @@ def master_of(port):
 
 class HeldMasters:
     """A payload master held not ready for microseconds while a port fills its FIFO. The
-    port's timeout comes due, and a command sent near the end of the stall waits in its node
-    until the FIFO drains."""
+    port's timeout comes due, and a command sent near the end of the stall is taken while the
+    FIFO is still short of credits."""
 
     STALL_NS = 3000
     LEAD_NS = 600
@@ -1196,7 +1196,7 @@ class HeldMasters:
         case.flag_wait(MAIN, self.ready)
         case.flag_set(MAIN, self.go)
         # by now the FIFO is short of credits, from the filling or from the timeout's
-        # release, so the command waits
+        # release, and the command is taken all the same
         case.flag_wait(MAIN, self.near_end)
         case.command(MAIN, self.port_number, OPEN, self.OPENED_FLOW)
         case.flag_set(MAIN, self.opened)
@@ -1273,6 +1273,74 @@ def stress(case, port, rounds):
     case.idle(port)
 
 
+# releases against a filling FIFO, commands against a full completion ring
+
+def due_together(case, port, rounds=2, fillers=600):
+    """Eight flows fall due together while dropped one-beat segments keep the FIFO filling."""
+    node = port + 1
+    flows = list(range(40, 48))
+    bases = [0x00C00000 + 0x10000 * index + 0x2A00 for index in range(len(flows))]
+    case.wr(port, node, REG_TIMEOUT, 2)
+    for flow, base in zip(flows, bases):
+        case.open_flow(port, port, flow, base)
+    for turn in range(rounds):
+        case.op(port, "mark")
+        for flow, base in zip(flows, bases):
+            case.seg(port, flow, base + 16 * turn, 16, hdr=0)
+        for index in range(fillers):
+            case.seg(port, 60, 16 * index, 16, hdr=0)
+        case.op(port, "timeout_all", 1000, 9000)
+    case.counters(port, port, ["RELEASES", "TIMEOUTS"])
+
+
+class FullRing:
+    """A completion ring of one entry that the host does not consume. The port stops, and
+    the host sends OPEN and a FLUSH that must release before it frees an entry."""
+
+    FLOW = 24
+    OPENED_FLOW = 25
+    FILLER_FLOW = 61
+    BASE = 0x00D00000 + 0x1100
+
+    def __init__(self, case, port):
+        self.port_number = port
+        self.loaded = case.flag()
+        self.flushed = case.flag()
+
+    def host(self, case):
+        port = self.port_number
+        case.top_wr(MAIN, port, "CPL_SIZE", 0)
+        case.flag_wait(MAIN, self.loaded)
+        case.wait_ns(MAIN, 3000)
+        case.wr(MAIN, port + 1, REG_CMD_SEQ, 0x00D80000)
+        case.command(MAIN, port, OPEN, self.OPENED_FLOW)
+        case.command(MAIN, port, FLUSH, self.FLOW)
+        for count in range(1, 5):
+            case.op(MAIN, "wait_records", port, count)
+            case.top_wr(MAIN, port, "CPL_CONS", count)
+        case.flag_set(MAIN, self.flushed)
+        case.op(MAIN, "wait_records", port, 5)
+        case.top_wr(MAIN, port, "CPL_CONS", 5)
+
+    def port(self, case, port):
+        case.open_flow(port, port, self.FLOW, self.BASE)
+        case.flag_set(port, self.loaded)
+        for index in range(3):
+            case.seg(port, self.FLOW, self.BASE + 300 * index, 300)
+        for index in range(400):
+            case.seg(port, self.FILLER_FLOW, 16 * index, 16, hdr=0)
+        case.flag_wait(port, self.flushed)
+        case.seg(port, self.OPENED_FLOW, 0x00D80000, 300)
+        case.idle(port)
+
+
+def credits_run():
+    case = Case("credits", 67, 40)
+    full = FullRing(case, 5)
+    return review("credits", 67, {2: [due_together], 5: [full.port]},
+                  [(5, 5, 2, 12)] * 3, case=case, host=full.host)
+
+
 def build_cases():
     light = [(5, 5, 2, 12)] * 3
     heavy = [(35, 30, 0, 60), (30, 35, 0, 50), (30, 30, 0, 70)]
@@ -1306,6 +1374,7 @@ def build_cases():
         rate_switch(),
         random_run("random", 57, 30),
         flows_run(),
+        credits_run(),
     ]
 
 

@@ -213,7 +213,12 @@ module lro_mac #(
         OP_WAIT_CPL: begin
           int target;
           target = int'(op[119:112]);
-          while (completions[target] < int'(op[95:64])) idle_cycle();
+          while (completions[target] < int'(op[95:64])) begin
+            if (op[31:0] != 0 && $realtime - mark_time[PORT] > real'(op[31:0]))
+              fail($sformatf("port %0d has %0d records %0d ns after the mark, expected %0d",
+                             PORT, completions[target], op[31:0], op[95:64]));
+            idle_cycle();
+          end
           if ($test$plusargs("trace"))
             $display("%0.3f ns port %0d has %0d records, %0.1f ns after its mark", $realtime, PORT,
                      completions[target], $realtime - mark_time[PORT]);

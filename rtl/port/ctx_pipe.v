@@ -44,6 +44,7 @@ module ctx_pipe #(
     localparam KIND_SEG = 2'd0;
     localparam KIND_CMD = 2'd1;
     localparam KIND_TIMEOUT = 2'd2;
+    localparam KIND_OWED = 2'd3;
 
     localparam OP_RETURN = 2'd0;
     localparam OP_OPEN = 2'd1;
@@ -62,7 +63,8 @@ module ctx_pipe #(
     localparam EO = 77;
     localparam EH = 79;
     localparam EC = 80;
-    localparam EW = 82;
+    localparam ER = 82;
+    localparam EW = 83;
 
     // context fields; the high water and the holes are positions within the base's 32 KB block
     localparam CB = 0;
@@ -73,7 +75,8 @@ module ctx_pipe #(
     localparam CN = 181;
     localparam CZ = 183;
     localparam CK = 184;
-    localparam CW = 185;
+    localparam CF = 185;
+    localparam CW = 186;
 
     // merged part of a segment against one candidate base
     localparam PNE = 0;
@@ -197,15 +200,36 @@ module ctx_pipe #(
 
     wire         timer_req;
     wire [5:0]   timer_flow;
-    // commands and timeouts wait while the record queue is short of room,
-    // since a release that finds no room would be lost
-    wire         take_cmd = cmd_valid & ~ev_valid & ~hold;
-    wire         take_timeout = timer_req & ~ev_valid & ~cmd_valid & ~hold;
+    reg  [FLOWS-1:0] owed;
+    reg          owed_any;
+    reg  [5:0]   owed_flow;
+
+    // a timeout, a flush or an owed release is taken only with room and while no other one
+    // is in E0 to E4 or not yet counted in hold, so its record finds the entry kept for it
+    // and credits never fall below -1; a command is taken whatever the room, and a flush
+    // that finds none is owed by its flow
+    reg  [4:0]   release_age;
+    reg          release_busy;
+    wire         release_room = ~hold & ~release_busy;
+    wire         take_cmd = cmd_valid & ~ev_valid;
+    wire         take_timeout = timer_req & ~ev_valid & ~cmd_valid & release_room;
+    wire         take_owed = owed_any & ~ev_valid & ~cmd_valid & ~timer_req & release_room;
+    wire         take_release = take_timeout | take_owed | (take_cmd & (cmd_op == OP_FLUSH) & release_room);
 
     assign cmd_ready = take_cmd;
 
-    wire [1:0]   next_kind = ev_valid ? KIND_SEG : (cmd_valid ? KIND_CMD : KIND_TIMEOUT);
-    wire [6:0]   next_flow = ev_valid ? ev_flow : (cmd_valid ? cmd_flow : {1'b0, timer_flow});
+    always @(posedge clk) begin
+        if (rst) begin
+            release_age <= 5'd0;
+            release_busy <= 1'b0;
+        end else begin
+            release_age <= {release_age[3:0], take_release};
+            release_busy <= take_release | (|release_age);
+        end
+    end
+
+    wire [1:0]   next_kind = ev_valid ? KIND_SEG : (cmd_valid ? KIND_CMD : (timer_req ? KIND_TIMEOUT : KIND_OWED));
+    wire [6:0]   next_flow = ev_valid ? ev_flow : (cmd_valid ? cmd_flow : {1'b0, timer_req ? timer_flow : owed_flow});
     wire [31:0]  next_seq = ev_valid ? ev_seq : cmd_seq;
 
     reg          e0_valid;
@@ -216,11 +240,11 @@ module ctx_pipe #(
         if (rst)
             e0_valid <= 1'b0;
         else
-            e0_valid <= ev_valid | take_cmd | take_timeout;
+            e0_valid <= ev_valid | take_cmd | take_timeout | take_owed;
     end
 
     always @(posedge clk) begin
-        e0_ev <= {cmd_own, cmd_half, cmd_op, ev_bad, ev_pay_words, ev_hdr_words, ev_hdr_len, ev_pay_len, next_seq, next_flow, next_kind};
+        e0_ev <= {release_room, cmd_own, cmd_half, cmd_op, ev_bad, ev_pay_words, ev_hdr_words, ev_hdr_len, ev_pay_len, next_seq, next_flow, next_kind};
         e0_end <= ev_seq + {19'd0, ev_pay_len};
     end
 
@@ -278,6 +302,7 @@ module ctx_pipe #(
     reg          e1_open;
     reg [1:0]    e1_own;
     reg [7:0]    e1_age;
+    reg          e1_owed;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -296,6 +321,7 @@ module ctx_pipe #(
         e1_open <= rd_open;
         e1_own <= rd_own;
         e1_age <= rd_age;
+        e1_owed <= owed[e0_flow[5:0]];
     end
 
     wire [CW-1:0] e4_post;
@@ -312,6 +338,7 @@ module ctx_pipe #(
     assign rf_ctx[CN +: 2] = e1_own;
     assign rf_ctx[CZ] = rd_word[51];
     assign rf_ctx[CK] = 1'b0;
+    assign rf_ctx[CF] = e1_owed;
 
     // the event at distance 2 is in E3 now, so its context is taken as it is registered
     wire [CW-1:0] near_ctx = e1_match[2] ? post_now : (e1_match[3] ? e4_post : (e1_match[4] ? e5_post : rf_ctx));
@@ -333,6 +360,7 @@ module ctx_pipe #(
     assign e1_ctx[CN +: 2] = ahead_open ? e2_ev[EC +: 2] : (ahead_return ? own_returned : near_own);
     assign e1_ctx[CZ] = ~ahead_open & near_ctx[CZ];
     assign e1_ctx[CK] = near_ctx[CK];
+    assign e1_ctx[CF] = ~ahead_open & near_ctx[CF];
 
     // E2: segment against three candidate bases, hole comparisons
 
@@ -631,8 +659,10 @@ module ctx_pipe #(
     wire          seg3 = e3_valid & (kind3 == KIND_SEG);
     wire          cmd3 = e3_live & (kind3 == KIND_CMD);
     wire          timeout3 = e3_live & (kind3 == KIND_TIMEOUT);
+    wire          owed3 = e3_live & (kind3 == KIND_OWED);
     wire          ctx_open = e3_ctx[CO];
     wire          ctx_busy = e3_ctx[CZ];
+    wire          ctx_owed = e3_ctx[CF];
 
     wire          seg_in = seg3 & e3_live & (bad3 == 3'd0) & ctx_open;
     wire          merge = e3_merge;
@@ -650,12 +680,16 @@ module ctx_pipe #(
     wire          do_close = cmd3 & (op3 == OP_CLOSE);
     wire          do_return = cmd3 & (op3 == OP_RETURN);
     wire          do_flush = cmd3 & (op3 == OP_FLUSH);
-    wire          rel_high = ((timeout3 & e3_aged) | do_flush) & ctx_open & ctx_busy;
+    wire          flush_room = do_flush & e3_ev[ER];
+
+    // an owed flush is released by the first event with room, also after CLOSE
+    wire          rel_owed = ctx_owed & (timeout3 | owed3 | flush_room);
+    wire          rel_high = ctx_busy & ((ctx_open & ((timeout3 & e3_aged) | flush_room)) | rel_owed);
     wire          rel = rel_seg | rel_high;
     wire          half_end = rel_seg | (rel_high & at_end);
 
     wire [2:0]    reason = ~e3_live ? 3'd1 : ((bad3 != 3'd0) ? bad3 : (~ctx_open ? 3'd3 : (overflow ? 3'd4 : 3'd0)));
-    wire [1:0]    rel_reason = rel_seg ? {1'b0, ~complete} : (timeout3 ? 2'd2 : 2'd3);
+    wire [1:0]    rel_reason = rel_seg ? {1'b0, ~complete} : ((timeout3 & ~ctx_owed) ? 2'd2 : 2'd3);
 
     // context after the event
     wire [15:0]   high_new = grow ? merge_high : high_now;
@@ -706,6 +740,7 @@ module ctx_pipe #(
     wire          busy_post = crossing | (~emptied & (do_merge | ctx_busy));
     wire          open_post = do_open | (ctx_open & ~do_close);
     wire          kill = (do_merge & ~ctx_busy) | crossing | do_open;
+    wire          owed_post = ~emptied & (ctx_owed | (do_flush & ~e3_ev[ER] & ctx_open & ctx_busy));
 
     wire [79:0]   list_start = do_merge ? out_start : {16'd0, hole_start};
     wire [79:0]   list_end = do_merge ? out_end : {16'd0, hole_end};
@@ -748,6 +783,7 @@ module ctx_pipe #(
     assign post_now[CN +: 2] = own_post;
     assign post_now[CZ] = busy_post;
     assign post_now[CK] = kill;
+    assign post_now[CF] = owed_post;
 
     // E4: records, write-back
 
@@ -777,6 +813,7 @@ module ctx_pipe #(
     reg          e4_open;
     reg          e4_busy;
     reg          e4_kill;
+    reg          e4_owed;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -817,6 +854,7 @@ module ctx_pipe #(
         e4_open <= open_post;
         e4_busy <= busy_post;
         e4_kill <= kill;
+        e4_owed <= owed_post;
     end
 
     // context after the event, as written back and as seen by later events
@@ -831,6 +869,7 @@ module ctx_pipe #(
     assign e4_post[CN +: 2] = e4_own;
     assign e4_post[CZ] = e4_busy;
     assign e4_post[CK] = e4_kill;
+    assign e4_post[CF] = e4_owed;
 
     wire [2:0]   post_count = {e4_valid_post[3], e4_valid_post[1] & ~e4_valid_post[3], (e4_valid_post[0] & ~e4_valid_post[1]) | (e4_valid_post[2] & ~e4_valid_post[3])};
     wire [191:0] wr_word = {e4_post[CH +: 128], 12'd0, e4_busy, post_count, e4_high, e4_base};
@@ -881,6 +920,35 @@ module ctx_pipe #(
     assign st_late = kept4 & (e4_late != 13'd0);
     assign st_release = e4_rel;
     assign st_timeout = e4_rel & (e4_rel_reason == 2'd2);
+
+    // flushes owed, one bit a flow beside the context store, and the lowest one to release
+    reg  [5:0]       owed_lowest;
+    integer          o;
+
+    always @(posedge clk) begin
+        if (rst)
+            owed <= {FLOWS{1'b0}};
+        else if (e4_live)
+            owed[flow4[5:0]] <= e4_owed;
+    end
+
+    always @* begin
+        owed_lowest = 6'd0;
+        for (o = FLOWS - 1; o >= 0; o = o - 1)
+            if (owed[o])
+                owed_lowest = o[5:0];
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            owed_any <= 1'b0;
+        else
+            owed_any <= |owed;
+    end
+
+    always @(posedge clk) begin
+        owed_flow <= owed_lowest;
+    end
 
     // context store and timer
 

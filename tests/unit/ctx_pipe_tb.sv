@@ -41,10 +41,44 @@ module ctx_pipe_tb;
 
     always #0.4445 clk = ~clk;
 
-    // record queue back-pressure, a few percent of cycles
+    // Record queue back-pressure: a few percent of cycles at random, or in the credit phases
+    // hold as up_pack makes it, from credits that words take down to 0 at most and that a
+    // release without its segment takes one below. Credits must never fall under -1, the
+    // entry kept for such a release, or the queued record would be overwritten.
     logic hold = 1'b0;
-    always @(posedge clk)
-        hold <= ($urandom_range(0, 99) < 4);
+    bit   credit_mode = 1'b0;
+    int   credits = 15;
+    int   lowest_credits = 15;
+    bit   queue_full = 1'b0;
+    int   n_low_credit_releases;
+
+    always @(posedge clk) begin
+        int taken;
+        if (!credit_mode) begin
+            hold <= ($urandom_range(0, 99) < 4);
+        end else begin
+            hold <= credits < 2;
+            if ((seg_valid || rel_valid) && queue_full && credits < -1)
+                fail($sformatf("record arrives at a full queue with credits %0d: the queued record is overwritten", credits));
+            if (seg_valid || rel_valid)
+                queue_full = 1'b1;
+            else if (credits >= -1)
+                queue_full = 1'b0;
+            if (rel_valid && !seg_valid) begin
+                credits--;
+                if (credits < 1)
+                    n_low_credit_releases++;
+            end
+            taken = credits > 4 ? 4 : (credits > 0 ? credits : 0);
+            credits -= ($urandom_range(0, 99) < 50) ? taken : 0;
+            if ($urandom_range(0, 99) < 30 && credits < 15)
+                credits++;
+            if (credits < lowest_credits)
+                lowest_credits = credits;
+            if (credits < -1)
+                fail($sformatf("credits %0d, below the -1 that the record queue relies on", credits));
+        end
+    end
 
     ctx_pipe #(.FLOWS(FLOWS)) dut (
         .clk(clk), .rst(rst),
@@ -78,6 +112,7 @@ module ctx_pipe_tb;
 
     // model of the flow contexts
     bit          m_open [FLOWS];
+    bit          m_owed [FLOWS];
     bit [1:0]    m_own [FLOWS];
     bit [31:0]   m_base [FLOWS];
     int          m_high [FLOWS];
@@ -98,6 +133,7 @@ module ctx_pipe_tb;
         bit [1:0]    op;
         bit          half;
         bit [1:0]    own;
+        bit          room;
         longint      ticks;
     } slot_t;
 
@@ -117,6 +153,8 @@ module ctx_pipe_tb;
     int          n_split;
     int          n_bypass [5];
     int          n_commands [4];
+    int          n_owed;
+    int          n_owed_released;
     int          n_half_end_timeout;
     int          recent_flow [4];
     bit          recent_changed [4];
@@ -201,6 +239,7 @@ module ctx_pipe_tb;
         m_high[f] = 0;
         m_hole_start[f].delete();
         m_hole_end[f].delete();
+        m_owed[f] = 1'b0;
         x_changed = 1'b1;
     endtask
 
@@ -277,6 +316,7 @@ module ctx_pipe_tb;
                     x_changed = 1'b1;
                     if (m_high[f] == room && hs.size() == 0) begin
                         expect_release(f, 0, 1'b1, m_base[f], int'(room), hs, he);
+                        m_owed[f] = 1'b0;
                         m_own[f][h] = 1'b0;
                         m_base[f] = m_base[f] + 32'(room);
                         m_high[f] = 0;
@@ -299,6 +339,7 @@ module ctx_pipe_tb;
                     he.push_back(int'(room));
                 end
                 expect_release(f, 1, 1'b1, m_base[f], int'(room), hs, he);
+                m_owed[f] = 1'b0;
                 m_own[f][h] = 1'b0;
                 m_base[f] = m_base[f] + 32'(room);
                 m_high[f] = int'(merge_high - room);
@@ -357,11 +398,17 @@ module ctx_pipe_tb;
                 m_high[f] = 0;
                 m_hole_start[f].delete();
                 m_hole_end[f].delete();
+                m_owed[f] = 1'b0;
             end
             2'd2: m_open[f] = 1'b0;
+            // a flush without room is owed by its flow, and released later with reason 3
             2'd3: begin
-                if (m_open[f] && m_high[f] > 0)
+                if (sl.room && m_high[f] > 0 && (m_open[f] || m_owed[f]))
                     release_high(f, 3);
+                else if (!sl.room && m_open[f] && m_high[f] > 0 && !m_owed[f]) begin
+                    m_owed[f] = 1'b1;
+                    n_owed++;
+                end
             end
         endcase
     endtask
@@ -383,10 +430,15 @@ module ctx_pipe_tb;
         end else if (sl.kind == 2) begin
             model_command(sl);
         end else if (rel_valid) begin
-            // a timeout is seen only by its release
+            // a timeout, or the release of a flush owed, is seen only by its release
             int f = rel_data[14:8];
-            if (rel_data[17:16] != 2'd2)
+            if (rel_data[17:16] == 2'd3 && f < FLOWS && m_owed[f] && m_high[f] > 0) begin
+                n_owed_released++;
+                release_high(f, 3);
+            end else if (rel_data[17:16] != 2'd2)
                 fail($sformatf("release of reason %0d with no event", rel_data[17:16]));
+            else if (m_owed[f])
+                fail($sformatf("timeout release of flow %0d, which owes a flush", f));
             else if (f >= FLOWS || !m_open[f] || m_high[f] == 0)
                 fail($sformatf("timeout release of flow %0d with nothing to release", f));
             else if (timeout_us == 0)
@@ -626,15 +678,18 @@ module ctx_pipe_tb;
             if (race_mode && !quiet && cycle > race_quiet_to)
                 plan_race();
             for (int f = 0; f < FLOWS; f++)
-                if (timeout_us != 0 && m_open[f] && m_high[f] > 0 && ticks - m_opened[f] >= longint'(timeout_us) + 3)
+                if (!credit_mode && timeout_us != 0 && m_open[f] && m_high[f] > 0 && ticks - m_opened[f] >= longint'(timeout_us) + 3)
                     fail($sformatf("flow %0d not released after %0d ticks, TIMEOUT %0d", f, ticks - m_opened[f], timeout_us));
         end
 
         #0.1;
-        if (cmd_ready !== (cmd_valid & !ev_valid & !hold))
+        if (cmd_ready !== (cmd_valid & !ev_valid))
             fail("cmd_ready");
+        if (hold && dut.release_room)
+            fail("room for a release while the record queue holds");
 
-        sl.kind = ev_valid ? 1 : ((cmd_valid && !hold) ? 2 : 0);
+        sl.kind = ev_valid ? 1 : (cmd_valid ? 2 : 0);
+        sl.room = dut.release_room;
         sl.flow = ev_valid ? ev_flow : cmd_flow;
         sl.seq = ev_valid ? ev_seq : cmd_seq;
         sl.len = ev_pay_len;
@@ -656,8 +711,11 @@ module ctx_pipe_tb;
         tick = 1'b0;
         repeat (10) @(negedge clk);
         in_flight.delete();
+        credits = 15;
+        queue_full = 1'b0;
         for (int f = 0; f < FLOWS; f++) begin
             m_open[f] = 1'b0;
+            m_owed[f] = 1'b0;
             m_high[f] = 0;
             m_hole_start[f].delete();
             m_hole_end[f].delete();
@@ -677,6 +735,7 @@ module ctx_pipe_tb;
         for (int phase = 0; phase < PHASES; phase++) begin
             reset_all();
             race_mode = phase >= PHASES - 3;
+            credit_mode = phase >= 1 && phase <= 3;
             timeout_us = phase == 0 ? 8'd0 : (race_mode ? 8'(2 + below(3)) : 8'(1 + below(4)));
             density = race_mode ? 3 + below(10) : 30 + below(65);
             race_fill_to = -1;
@@ -702,6 +761,8 @@ module ctx_pipe_tb;
         $display("bypass by distance %0d %0d %0d %0d, commands %0d/%0d/%0d/%0d, half-end timeouts %0d, races %0d",
                  n_bypass[1], n_bypass[2], n_bypass[3], n_bypass[4],
                  n_commands[0], n_commands[1], n_commands[2], n_commands[3], n_half_end_timeout, n_races);
+        $display("flushes owed %0d, released later %0d, releases at credits under 1 %0d, lowest credits %0d",
+                 n_owed, n_owed_released, n_low_credit_releases, lowest_credits);
 
         // the run must reach every case it claims to test
         for (int k = 0; k < 4; k++)
@@ -717,6 +778,10 @@ module ctx_pipe_tb;
             fail($sformatf("only %0d timeout races", n_races));
         if (n_five_holes == 0 || n_late == 0 || n_split == 0)
             fail("five-hole release, late fill or split not reached");
+        if (n_owed < 20 || n_owed_released < 10)
+            fail($sformatf("only %0d flushes owed and %0d released later", n_owed, n_owed_released));
+        if (n_low_credit_releases < 20)
+            fail($sformatf("only %0d releases at credits under 1", n_low_credit_releases));
 
         if (errors == 0)
             $display("BENCH PASS (%0d slots checked)", checked);
