@@ -91,13 +91,13 @@ Context pipeline
 
 The pipeline takes one event a port cycle and never stalls. An event is a
 segment end, a ring command or a timeout request, chosen in that order, so a
-command or a timeout waits for a cycle with no segment end. Timer ticks, and
-events that can release without a segment (a timeout, a flush, or the release
-of a flush owed), are also held back while the FIFO has fewer than two
-credits, and until the last such event has shown in that count, so that at
-most one such release is on its way to the entry kept for it. A command is
-taken whatever the credits. A flush that finds no room is owed by its flow,
-in a flip-flop a flow, and the pipeline releases it once there is room.
+command or a timeout waits for a cycle with no segment end. Timer ticks are
+also held back while the FIFO has fewer than two credits. A timeout or the
+release of an owed flush is taken, and a FLUSH releases, only while the FIFO
+has two credits and the last such event has shown in that count, so that at
+most one release without its segment is on its way to the entry kept for it.
+A command is taken whatever the credits, and a FLUSH without that room is
+owed by its flow, in a flip-flop a flow, until the pipeline releases it.
 Each flow's context is a base sequence number ``B``, a high-water offset, up to
 four holes and two ownership bits. The first register file holds the base, the
 high-water offset, the hole count and two state bits. The other two hold two

@@ -202,10 +202,19 @@ Run                What it covers                                            Fin
                    port 3 and the dropped one-beat segments behind it fill
                    the port's staging and FIFO. A timeout falls due and an
                    OPEN from the host reaches the node during the stall,
-                   where it must wait until the FIFO drains. The OPEN must
+                   where it is taken while the FIFO is short of credits.
+                   The OPEN must
                    take effect (the next segment of its flow is posted),
                    and the release must come within 1 us of the stall's
                    end.
+``credits``        eight flows of port 2 with ``TIMEOUT`` 2 fall due          releases, commands
+                   together twice while dropped one-beat segments keep its   on a full ring
+                   FIFO filling, and every release must come within 9 us
+                   of its round's mark. Port 5 has a completion ring of one
+                   entry that the host does not consume, and the host's
+                   OPEN and FLUSH of a busy flow must be answered before it
+                   frees an entry. The owed flush must then release, and
+                   the opened flow's next segment must be posted.
 =================  ========================================================  ====================
 
 Every run also starts from all resets together, and every run checks all
