@@ -111,7 +111,8 @@
       "+case=review_b",
       "+case=random",
       "+case=flows",
-      "+case=ages"
+      "+case=ages",
+      "+case=credits"
     ],
     "timescale": "1ns/1ps"
   },

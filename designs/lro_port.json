@@ -108,7 +108,8 @@
       "+case=review_b",
       "+case=random",
       "+case=flows",
-      "+case=ages"
+      "+case=ages",
+      "+case=credits"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_port0"
