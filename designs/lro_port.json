@@ -108,7 +108,6 @@
       "+case=review_b",
       "+case=random",
       "+case=flows",
-      "+case=ages",
       "+case=credits"
     ],
     "timescale": "1ns/1ps",

@@ -1288,7 +1288,8 @@ class AgeModel(Model):
 
     def post(self, port, kind, value, mask, optional, uid, group=0, not_before=0):
         super().post(port, kind, value, mask, optional, uid, group, not_before)
-        self.expected.records[port][-1].flags |= RECORD_FLOW_ORDER
+        if port in self.case.aged_ports:
+            self.expected.records[port][-1].flags |= RECORD_FLOW_ORDER
 
     def execute(self, script, op):
         if op[0] == "seg":
@@ -1312,6 +1313,10 @@ class AgeModel(Model):
 
 
 class AgeCase(Case):
+    def __init__(self, *arguments, **options):
+        super().__init__(*arguments, **options)
+        self.aged_ports = set()
+
     def run_model(self):
         return AgeModel(self).run()
 
@@ -1325,6 +1330,7 @@ def age_streams(case, port, timeout, openings):
     it leaves is filled late after the release."""
     rng = case.random
     node = port + 1
+    case.aged_ports.add(port)
     flows = [1 + 7 * k + port for k in range(8)]
     filler = FLOWS - 1
     front = [0x00C00000 + 0x100000 * port + 100] * len(flows)
@@ -1361,19 +1367,6 @@ def age_streams(case, port, timeout, openings):
         if holes[k]:
             release(k)
     case.idle(port)
-
-
-def ages_run():
-    case = AgeCase("ages", 67, 60)
-    case.slaves = [(70, 70, 2, 20), (70, 70, 2, 20), (5, 5, 2, 12)]
-    configure(case, [0])
-    case.flag_set(MAIN, START)
-    for port in range(PORTS):
-        begin(case, port)
-        if port == 0:
-            age_streams(case, port, 1, 16)
-        finish(case, port)
-    return case
 
 
 # releases against a filling FIFO, commands against a full completion ring
@@ -1441,10 +1434,13 @@ class FullRing:
 
 
 def credits_run():
-    case = Case("credits", 67, 40)
+    """Timeout ages on port 0 behind pm0's stops, releases of port 2 against its filling
+    FIFO, and commands to port 5 against its full completion ring."""
+    case = AgeCase("credits", 67, 60)
     full = FullRing(case, 5)
-    return review("credits", 67, {2: [due_together], 5: [full.port]},
-                  [(5, 5, 2, 12)] * 3, case=case, host=full.host)
+    return review("credits", 67,
+                  {0: [lambda c, p: age_streams(c, p, 1, 16)], 2: [due_together], 5: [full.port]},
+                  [(70, 70, 2, 20), (5, 5, 2, 12), (5, 5, 2, 12)], case=case, host=full.host)
 
 
 def build_cases():
@@ -1480,7 +1476,6 @@ def build_cases():
         rate_switch(),
         random_run("random", 57, 30),
         flows_run(),
-        ages_run(),
         credits_run(),
     ]
 
