@@ -110,7 +110,8 @@
       "+case=review_a",
       "+case=review_b",
       "+case=random",
-      "+case=flows"
+      "+case=flows",
+      "+case=records"
     ],
     "timescale": "1ns/1ps"
   },

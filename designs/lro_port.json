@@ -107,7 +107,8 @@
       "+case=review_a",
       "+case=review_b",
       "+case=random",
-      "+case=flows"
+      "+case=flows",
+      "+case=records"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_port0"

@@ -83,8 +83,10 @@ The scoreboard makes these checks as the writes happen.
   Header bursts have one to eight 32-byte beats in one entry, and no byte past
   ``hdr_len`` is written. Records are single beats with every strobe, written
   to the next entry with the right phase bit.
-* A record matches the next expected record of its port. Before it was
-  written, every write it covers and its header had their responses.
+* A record matches the next expected record of its port, and its error bit
+  reports the error response of the port's previous record. Before its
+  ``awvalid`` or first ``wvalid`` rose, every write it covers, its header and
+  the port's previous record had their responses.
 * No header entry or record is written into a ring entry that the host has
   not consumed.
 * Addresses and write data hold while they wait for ``awready`` and
@@ -206,6 +208,17 @@ Run                What it covers                                            Fin
                    take effect (the next segment of its flow is posted),
                    and the release must come within 1 us of the stall's
                    end.
+``records``        each port in its own completion ring, with ``hm_``       record ordering,
+                   taking a data beat in 40% of cycles: on port 0 the        record registers
+                   segments that fill a half, whose RELEASE must wait for
+                   the response of the SEGMENT record ahead of it, on port
+                   1 forty segments with every fifth record write answered
+                   SLVERR, reported in the next record, on ports 2 to 6
+                   back-to-back headers alone or with a few payload bytes,
+                   so that the lanes of two ports fetch records while the
+                   engine waits to push one, and on port 7 six streams
+                   with duplicates and ACKs released by ``TIMEOUT`` 3 while
+                   ``hm_`` is held for up to 2.5 us
 =================  ========================================================  ====================
 
 Every run also starts from all resets together, and every run checks all

@@ -1273,6 +1273,114 @@ def stress(case, port, rounds):
     case.idle(port)
 
 
+# record ordering and the lanes' record registers
+
+def ring_bases(case):
+    """Completion rings of their own for every port, so that a record in another port's ring
+    is seen."""
+    for port in range(PORTS):
+        case.top_wr(MAIN, port, "CPL_LO", CPL_BASE + 0x10000 * port)
+
+
+def half_fills(case, port, flows=3, total=2400):
+    """Segments in order that fill a half: its SEGMENT record, then the RELEASE behind it."""
+    rng = case.random
+    seq = 0x00300000 + HALF - total
+    case.wr(port, port + 1, REG_CMD_SEQ, seq)
+    for flow in range(flows):
+        case.command(port, port, OPEN, 40 + flow)
+    for flow in range(flows):
+        cut = sorted(rng.sample(range(200, total - 200), 2))
+        start = seq
+        for size in (cut[0], cut[1] - cut[0], total - cut[1]):
+            case.seg(port, 40 + flow, start, size)
+            start += size
+    case.idle(port)
+
+
+def record_errors(case, port, count=40, every=5):
+    """Every fifth record write answered SLVERR: the port's next record carries the error."""
+    rng = case.random
+    flow = 5
+    seq = 0
+    case.command(port, port, OPEN, flow)
+    for index in range(count):
+        size = rng.randrange(1, 801)
+        case.seg(port, flow, seq, size)
+        seq += size
+        if index % every == every - 1:
+            case.errors.append((port, "record", index, 2))
+    case.command(port, port, FLUSH, flow)
+    case.idle(port)
+
+
+def short_records(case, port, count):
+    """Back-to-back headers alone or with a few payload bytes on two flows of the port."""
+    rng = case.random
+    flows = [port * 4, port * 4 + 1]
+    front = dict((flow, 0) for flow in flows)
+    for flow in flows:
+        case.command(port, port, OPEN, flow)
+    for _ in range(count):
+        flow = rng.choice(flows)
+        if rng.random() < 0.5:
+            hdr = HDR if rng.random() < 0.5 else rng.randrange(2, 121)
+            case.seg(port, flow, front[flow], 0, hdr=hdr)
+        else:
+            size = rng.randrange(1, 101)
+            case.seg(port, flow, front[flow], size)
+            front[flow] += size
+    case.idle(port)
+
+
+def stream_timeouts(case, port, rounds, segments=8):
+    """Six streams on one port, long and short, with duplicates and ACKs, released by
+    timeout while hm_ is held not ready."""
+    rng = case.random
+    node = port + 1
+    flows = [50 + index for index in range(6)]
+    front = dict((flow, rng.randrange(0, 1000)) for flow in flows)
+    sent = dict((flow, []) for flow in flows)
+    case.wr(port, node, REG_TIMEOUT, 3)
+    for flow in flows:
+        case.open_flow(port, port, flow, front[flow])
+    for _ in range(rounds):
+        for _ in range(segments):
+            flow = rng.choice(flows)
+            longest = 1460 if flow < flows[3] else 100
+            action = rng.random()
+            if action < 0.2:
+                case.seg(port, flow, front[flow], 0)
+            elif action < 0.35 and sent[flow]:
+                seq, size = rng.choice(sent[flow])
+                case.seg(port, flow, seq, size)
+            else:
+                size = rng.randrange(1, longest + 1)
+                case.seg(port, flow, front[flow], size)
+                sent[flow].append((front[flow], size))
+                front[flow] += size
+        # merges are done once the segments are sent, so the stall moves no timeout
+        case.stall(port, [2], rng.randrange(500, 2500))
+        case.op(port, "timeout_all", 0, 0)
+    case.wr(port, node, REG_TIMEOUT, 0)
+
+
+def records_run():
+    case = Case("records", 67, 60)
+    # hm_ takes a data beat in 40% of cycles, so the engine often waits with a record
+    case.slaves = [(10, 10, 2, 16), (10, 10, 2, 16), (10, 60, 6, 24)]
+    ring_bases(case)
+    case.flag_set(MAIN, START)
+    plan = {0: [half_fills], 1: [record_errors], 7: [lambda c, p: stream_timeouts(c, p, 2)]}
+    for port in range(2, 7):
+        plan[port] = [lambda c, p: short_records(c, p, 100)]
+    for port in range(PORTS):
+        begin(case, port)
+        for part in plan.get(port, []):
+            part(case, port)
+        finish(case, port)
+    return case
+
 def build_cases():
     light = [(5, 5, 2, 12)] * 3
     heavy = [(35, 30, 0, 60), (30, 35, 0, 50), (30, 30, 0, 70)]
@@ -1306,6 +1414,7 @@ def build_cases():
         rate_switch(),
         random_run("random", 57, 30),
         flows_run(),
+        records_run(),
     ]
 
 

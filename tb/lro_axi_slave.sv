@@ -57,6 +57,10 @@ module lro_axi_slave #(
   bit injected [$];
   bit trace = 0;
 
+  // a burst starts when its awvalid or first wvalid is shown, not when it is taken
+  realtime aw_shown = -1;
+  realtime w_shown = -1;
+
   initial begin
     awready = 0;
     wready = 0;
@@ -88,6 +92,8 @@ module lro_axi_slave #(
     data.delete();
     building = null;
     answering = null;
+    aw_shown = -1;
+    w_shown = -1;
     for (int id = 0; id < 16; id++) begin
       answers[id].delete();
       answer_at[id].delete();
@@ -164,6 +170,8 @@ module lro_axi_slave #(
       reset_cycles = 0;
 
       // transfers of the edge just past
+      if (seen_awvalid && aw_shown < 0) aw_shown = $realtime;
+      if (seen_wvalid && w_shown < 0) w_shown = $realtime;
       if (seen_awvalid && awready) begin
         write_burst burst;
         burst = new();
@@ -173,15 +181,17 @@ module lro_axi_slave #(
         burst.beats = int'(seen_awlen) + 1;
         burst.size = seen_awsize;
         burst.burst = seen_awburst;
-        burst.started = $realtime;
+        burst.started = aw_shown;
+        aw_shown = -1;
         addresses.push_back(burst);
       end
       if (seen_wvalid && wready) begin
         if (building == null) begin
           building = new();
-          building.started = $realtime;
+          building.started = w_shown;
           data.push_back(building);
         end
+        w_shown = -1;
         building.data.push_back(seen_wdata);
         building.strobe.push_back(seen_wstrb);
         if (seen_wlast) building = null;
@@ -190,6 +200,7 @@ module lro_axi_slave #(
         if (trace)
           $display("%0.3f ns %s b id %0d response %0d", $realtime, name(), answering.id,
                    answering.response);
+        answering.answered = $realtime;
         board.response(answering, $realtime, answering.response);
         answering = null;
       end

@@ -14,6 +14,7 @@ package lro_scoreboard_pkg;
     logic [511:0] data [$];
     logic [63:0] strobe [$];
     realtime started;
+    realtime answered = -1;
     int response;
     int credit_range [$];
     int credit_count [$];
@@ -64,6 +65,7 @@ package lro_scoreboard_pkg;
     expected_range ranges [PORTS][$];
     expected_record records [PORTS][$];
     int record_next [PORTS];
+    write_burst record_last [PORTS];
     int range_low [PORTS];
     int range_checked [PORTS];
     int cpl_count [PORTS];
@@ -105,6 +107,7 @@ package lro_scoreboard_pkg;
         cpl_size[port] = 8;
         hdr_cons[port] = 0;
         cpl_cons[port] = 0;
+        record_last[port] = null;
         slots[port].delete();
       end
     endfunction
@@ -377,6 +380,12 @@ package lro_scoreboard_pkg;
         fail($sformatf("port %0d record %0d written into a full ring (consumer %0d)", port,
                        cpl_count[port], cpl_cons[port]));
       value = burst.data[0][255:0];
+      // a record is a write of its port, so the next record waits for its response
+      if (record_last[port] != null)
+        if (record_last[port].answered < 0 || record_last[port].answered >= burst.started)
+          fail($sformatf("port %0d record %0d started at %0.1f ns before the response of the port's previous record",
+                         port, cpl_count[port], burst.started));
+      record_last[port] = burst;
       if (value[2] != !((cpl_count[port] / entries) & 1))
         fail($sformatf("port %0d record %0d phase %0d", port, cpl_count[port], value[2]));
       index = record_next[port];
