@@ -85,6 +85,8 @@ reg  [4:0]   master_issued [0:7];
 reg  [4:0]   master_answered [0:7];
 reg  [4:0]   master_retired [0:7];
 reg  [15:0]  master_errors [0:7];
+reg          record_open [0:7];
+reg  [4:0]   record_position [0:7];
 reg          error_pending [0:7];
 reg          error_event_q [0:7];
 reg          request_ready [0:7];
@@ -92,6 +94,7 @@ reg          window_open [0:7];
 
 // record registers, one per lane
 reg  [3:0]   record_valid;
+reg  [3:0]   record_held;
 reg  [3:0]   record_fetch;
 reg  [3:0]   record_port;
 wire [1023:0] record_data;
@@ -388,14 +391,15 @@ generate
         wire        step_empty = header_pending & seg_ready & (header_words == 4'd0);
         wire        header_step = step_drop | step_rel | step_empty | header_taken[p];
         wire        pop_drop = head_done & (head_kind_here == MARK_DROP);
-        wire        head_retired = (payload_retired[p] == head_burst) & (master_retired[p] == head_master);
-        wire        lane_busy = record_valid[LANE] | record_fetch[LANE] | request_q[2 * LANE] | request_q[2 * LANE + 1];
+        wire        head_retired = (payload_retired[p] == head_burst) & (master_retired[p] == head_master) & ~record_open[p];
+        wire        lane_busy = record_valid[LANE] | record_held[LANE] | record_fetch[LANE] | request_q[2 * LANE] | request_q[2 * LANE + 1];
         wire        fetch_ready = head_done & (head_kind_here != MARK_DROP) & head_retired & completion_space & ~lane_busy;
         wire        payload_in = (payload0_valid & (payload0_port == p)) | (payload1_valid & (payload1_port == p));
         wire        payload_bad = (payload0_valid & (payload0_port == p) & payload0_error)
                                   | (payload1_valid & (payload1_port == p) & payload1_error);
         wire        master_in = answer_valid & (answer_port == p);
         wire        master_bad = master_in & answer_error;
+        wire        record_answer = master_in & record_open[p] & (master_answered[p] == record_position[p]);
         wire        step_payload = (payload_retired[p] != payload_answered[p]) & ~(head_pending & (payload_retired[p] == head_burst));
         wire        step_master = (master_retired[p] != master_answered[p]) & ~(head_done & (master_retired[p] == head_master));
         wire        step_error = (step_payload & payload_errors[p][payload_retired[p][4:0]])
@@ -589,7 +593,7 @@ generate
             end
         end
 
-        wire [15:0] master_set = {15'd0, master_bad} << master_answered[p][3:0];
+        wire [15:0] master_set = {15'd0, master_bad & ~record_answer} << master_answered[p][3:0];
         wire [15:0] master_clear = {15'd0, step_master} << master_retired[p][3:0];
 
         always @(posedge clk) begin
@@ -600,11 +604,30 @@ generate
             end
         end
 
+        // The port's last record is answered before its next record is fetched. Its
+        // error goes to error_pending at once, since the retire pointer can stand at an
+        // earlier target until then.
+        always @(posedge clk) begin
+            if (rst) begin
+                record_open[p] <= 1'b0;
+            end else if (completion_step_q[p]) begin
+                record_open[p] <= 1'b1;
+            end else if (record_answer) begin
+                record_open[p] <= 1'b0;
+            end
+        end
+
+        always @(posedge clk) begin
+            if (completion_step_q[p]) begin
+                record_position[p] <= master_issued[p];
+            end
+        end
+
         always @(posedge clk) begin
             if (rst) begin
                 error_pending[p] <= 1'b0;
             end else begin
-                error_pending[p] <= (error_pending[p] & ~record_grant) | step_error;
+                error_pending[p] <= (error_pending[p] & ~record_grant) | step_error | (record_answer & answer_error);
             end
         end
 
@@ -652,6 +675,18 @@ generate
                 record_valid[k] <= 1'b1;
             end else if ((take_record & grant_lane[k]) | flush[fetch_port]) begin
                 record_valid[k] <= 1'b0;
+            end
+        end
+
+        // The record word is built from record_q when the engine pushes it, so the lane
+        // fetches no other record until then.
+        always @(posedge clk) begin
+            if (rst) begin
+                record_held[k] <= 1'b0;
+            end else if (take_record & grant_lane[k]) begin
+                record_held[k] <= 1'b1;
+            end else if (record_push) begin
+                record_held[k] <= 1'b0;
             end
         end
 
