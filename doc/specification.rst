@@ -367,11 +367,13 @@ payload bursts started, answered and retired, and a count of ``hm_`` writes
 issued, answered and retired. At most 32 payload bursts and 15 ``hm_`` writes
 of a port are open at once. A port's payload always leaves on one master with
 one ID, so its responses arrive in order and retire in order. When the
-mark at the head of a port's queue is a segment or a release, every
-payload burst and ``hm_`` write started before it has retired, and the port's
-previous record has had its response, the ring writer asks the lane for the
-descriptor row and writes the record. The lane fetches no other record until
-the engine has pushed the record word built from its register. A response other
+mark at the head of a port's queue is a segment or a release, and every
+payload burst and ``hm_`` write started before it has retired, the ring writer
+asks the lane for the descriptor row and writes the record once the port's
+previous record has had its response. The row is asked for before that
+response only while the lane's other port has no mark waiting, and the lane
+fetches no other record until the engine has pushed the record word built
+from its register. A response other
 than OKAY sets the error bit of the port's next record and the port's
 ``STATUS`` bit.
 

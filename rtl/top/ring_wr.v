@@ -256,6 +256,8 @@ wire take_record = take & grant_record;
 wire [7:0] header_candidate;
 wire [3:0] record_candidate;
 wire [7:0] fetch_want;
+wire [7:0] marks_waiting;
+wire [7:0] record_ready;
 wire [7:0] blocked = ({8{grant_valid}} & grant_port) | taken_last;
 wire [7:0] header_choice;
 wire [3:0] lane_choice;
@@ -391,15 +393,20 @@ generate
         wire        step_empty = header_pending & seg_ready & (header_words == 4'd0);
         wire        header_step = step_drop | step_rel | step_empty | header_taken[p];
         wire        pop_drop = head_done & (head_kind_here == MARK_DROP);
-        wire        head_retired = (payload_retired[p] == head_burst) & (master_retired[p] == head_master) & ~record_open[p];
+        wire        master_in = answer_valid & (answer_port == p);
+        wire        master_bad = master_in & answer_error;
+        wire        record_answer = master_in & record_open[p] & (master_answered[p] == record_position[p]);
+        wire        record_done = ~record_open[p] | record_answer;
+        // A record is granted only once the port's previous record has had its
+        // response. While the lane's other port has no mark waiting, the record is
+        // fetched before that response, so that the fetch overlaps the round trip.
+        wire        head_retired = (payload_retired[p] == head_burst) & (master_retired[p] == head_master)
+                                   & (record_done | ~marks_waiting[p ^ 1]);
         wire        lane_busy = record_valid[LANE] | record_held[LANE] | record_fetch[LANE] | request_q[2 * LANE] | request_q[2 * LANE + 1];
         wire        fetch_ready = head_done & (head_kind_here != MARK_DROP) & head_retired & completion_space & ~lane_busy;
         wire        payload_in = (payload0_valid & (payload0_port == p)) | (payload1_valid & (payload1_port == p));
         wire        payload_bad = (payload0_valid & (payload0_port == p) & payload0_error)
                                   | (payload1_valid & (payload1_port == p) & payload1_error);
-        wire        master_in = answer_valid & (answer_port == p);
-        wire        master_bad = master_in & answer_error;
-        wire        record_answer = master_in & record_open[p] & (master_answered[p] == record_position[p]);
         wire        step_payload = (payload_retired[p] != payload_answered[p]) & ~(head_pending & (payload_retired[p] == head_burst));
         wire        step_master = (master_retired[p] != master_answered[p]) & ~(head_done & (master_retired[p] == head_master));
         wire        step_error = (step_payload & payload_errors[p][payload_retired[p][4:0]])
@@ -604,9 +611,9 @@ generate
             end
         end
 
-        // The port's last record is answered before its next record is fetched. Its
-        // error goes to error_pending at once, since the retire pointer can stand at an
-        // earlier target until then.
+        // The last record's response clears record_open, and its error goes to
+        // error_pending at once, since the retire pointer can stand at an earlier
+        // target until then.
         always @(posedge clk) begin
             if (rst) begin
                 record_open[p] <= 1'b0;
@@ -643,6 +650,8 @@ generate
         assign mark_head[4 * p +: 4] = queue_read[p];
         assign retired[6 * p +: 6] = payload_retired[p];
         assign fetch_want[p] = fetch_ready;
+        assign marks_waiting[p] = head_done;
+        assign record_ready[p] = ~record_open[p];
         assign record_request[p] = request_q[p];
         assign header_produced[16 * p +: 16] = header_index[p];
         assign completion_produced[16 * p +: 16] = completion_index[p];
@@ -704,7 +713,7 @@ generate
             end
         end
 
-        assign record_candidate[k] = record_valid[k] & window_open[fetch_port] & ~blocked[fetch_port];
+        assign record_candidate[k] = record_valid[k] & record_ready[fetch_port] & window_open[fetch_port] & ~blocked[fetch_port];
 
         wire record_clock;
         reg  [255:0] record_q;
