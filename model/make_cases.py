@@ -1321,6 +1321,12 @@ def short_records(case, port, count):
     front = dict((flow, 0) for flow in flows)
     for flow in flows:
         case.command(port, port, OPEN, flow)
+    # a drop and seven marks behind it, so that the port's queue drains with the
+    # drop's entry at its head
+    case.seg(port, port * 4 + 2, 0, 10)
+    for index in range(7):
+        case.seg(port, flows[index % 2], front[flows[index % 2]], 0)
+    case.idle(port)
     for _ in range(count):
         flow = rng.choice(flows)
         if rng.random() < 0.5:
