@@ -208,12 +208,13 @@ Run                What it covers                                            Fin
                    take effect (the next segment of its flow is posted),
                    and the release must come within 1 us of the stall's
                    end.
-``records``        each port in its own completion ring, with ``hm_``       record ordering,
-                   taking a data beat in 40% of cycles: on port 0 the        record registers
+``records``        each port in its own completion ring, with ``hm_``         record ordering,
+                   taking a data beat in 40% of cycles: on port 0 the         record registers
                    segments that fill a half, whose RELEASE must wait for
                    the response of the SEGMENT record ahead of it, on port
                    1 forty segments with every fifth record write answered
-                   SLVERR, reported in the next record, on ports 2 to 6
+                   SLVERR, reported in the next record, on ports 2 to 6 a
+                   dropped segment with seven segments behind it and then
                    back-to-back headers alone or with a few payload bytes,
                    so that the lanes of two ports fetch records while the
                    engine waits to push one, and on port 7 six streams
