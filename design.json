@@ -111,7 +111,8 @@
       "+case=review_b",
       "+case=random",
       "+case=flows",
-      "+case=credits"
+      "+case=credits",
+      "+case=records"
     ],
     "timescale": "1ns/1ps"
   },

@@ -108,7 +108,8 @@
       "+case=review_b",
       "+case=random",
       "+case=flows",
-      "+case=credits"
+      "+case=credits",
+      "+case=records"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_port0"

@@ -83,9 +83,10 @@ The scoreboard makes these checks as the writes happen.
   Header bursts have one to eight 32-byte beats in one entry, and no byte past
   ``hdr_len`` is written. Records are single beats with every strobe, written
   to the next entry with the right phase bit.
-* A record matches the next expected record of its port. Before it was
-  written, every earlier write of its port, records included, had its
-  response.
+* A record matches the next expected record of its port, and its error bit
+  reports the error response of the port's previous record. Before its
+  ``awvalid`` or first ``wvalid`` rose, every earlier write of its port,
+  records included, had its response.
 * No header entry or record is written into a ring entry that the host has
   not consumed.
 * Addresses and write data hold while they wait for ``awready`` and
@@ -208,22 +209,34 @@ Run                What it covers                                            Fin
                    take effect (the next segment of its flow is posted),
                    and the release must come within 1 us of the stall's
                    end.
-``ages``           port 0 with ``TIMEOUT`` 1, eight flows whose aggregates    timeouts
-                   are one segment each with a hole, filled after the
-                   release. Before every eighth segment ``pm0`` stops for
+``credits``        port 0 with ``TIMEOUT`` 1, eight flows whose aggregates    timeouts, releases,
+                   are one segment each with a hole, filled after the        commands on a full
+                   release. Before every eighth segment ``pm0`` stops for    ring
                    1.5 to 2.5 us while dropped one-beat segments fill the
                    FIFO. Each timeout release is timed from its opening
                    segment's last beat: never before ``TIMEOUT``, and no
                    later than ``TIMEOUT`` + 3 us plus the time
-                   ``mac_tready`` was low or the master was stopped
-``credits``        eight flows of port 2 with ``TIMEOUT`` 2 fall due          releases, commands
-                   together twice while dropped one-beat segments keep its   on a full ring
-                   FIFO filling, and every release must come within 9 us
-                   of its round's mark. Port 5 has a completion ring of one
-                   entry that the host does not consume, and the host's
-                   OPEN and FLUSH of a busy flow must be answered before it
-                   frees an entry. The owed flush must then release, and
-                   the opened flow's next segment must be posted.
+                   ``mac_tready`` was low or the master was stopped. Eight
+                   flows of port 2 with ``TIMEOUT`` 2 fall due together
+                   twice while dropped one-beat segments keep its FIFO
+                   filling, and every release must come within 9 us of its
+                   round's mark. Port 5 has a completion ring of one entry
+                   that the host does not consume, and the host's OPEN and
+                   FLUSH of a busy flow must be answered before it frees an
+                   entry. The owed flush must then release, and the opened
+                   flow's next segment must be posted.
+``records``        each port in its own completion ring, with ``hm_``         record ordering,
+                   taking a data beat in 40% of cycles: on port 0 the         record registers
+                   segments that fill a half, whose RELEASE must wait for
+                   the response of the SEGMENT record ahead of it, on port
+                   1 forty segments with every fifth record write answered
+                   SLVERR, reported in the next record, on ports 2 to 6 a
+                   dropped segment with seven segments behind it and then
+                   back-to-back headers alone or with a few payload bytes,
+                   so that the lanes of two ports fetch records while the
+                   engine waits to push one, and on port 7 six streams
+                   with duplicates and ACKs released by ``TIMEOUT`` 3 while
+                   ``hm_`` is held for up to 2.5 us
 =================  ========================================================  ====================
 
 Every run also starts from all resets together, and every run checks all
