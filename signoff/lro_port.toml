@@ -179,7 +179,7 @@ reason = "the counter snapshot is held in the port domain until the ring clock h
 
 [[crossing]]
 scheme = "other"
-from = ["u_ctx_pipe.e4_wr_start*", "u_split.s1_flow*", "u_up_pack.entries*", "u_up_pack.queue_rel*"]
+from = ["u_ctx_pipe.e0_end*", "u_split.hdr_words*", "u_up_pack.entries*", "u_up_pack.queue_has_seg"]
 to = ["scan_out"]
 modes = ["func_fast", "func_slow"]
-reason = "the last flop of each scan chain drives its scan_out port, which only the tester strobes, in scan shift on the scan clock; in the functional modes the port is not read; the chains end where the stitch by location ends them, so this list follows the run that it signs (run P12: e4_wr_start, s1_flow, entries and queue_rel registers; run P11: e3_ctx and s1_offset in place of the first two; run P9: e4_late and s1_seq)"
+reason = "the last flop of each scan chain drives its scan_out port, which only the tester strobes, in scan shift on the scan clock; in the functional modes the port is not read; the stitch ends each chain on the first register by name of the group at its cut, which run P14 gives as u_ctx_pipe.e0_end[0], u_split.hdr_words[0], u_up_pack.entries[2].value[0] and u_up_pack.queue_has_seg"
