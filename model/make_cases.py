@@ -5,8 +5,8 @@ import sys
 from lro_case import (Case, FIGURE_LINE_RATE, FIGURE_LINE_RATE_SLOW, LINE_CORE, LINE_RING,
                       RING_EITHER, RING_RAW_HOPS, SEG_BURST, SEG_GAPS, SEG_PACED, START,
                       write_case)
-from lro_model import (CLOSE, FLOWS, FLUSH, HALF, MAIN, MASK32, OPEN, PORTS, RETURN, UNCERTAIN,
-                       WINDOW, Partition)
+from lro_model import (CLOSE, COUNTER_ADDRESS, FLOWS, FLUSH, HALF, MAIN, MASK32, OPEN, PORTS,
+                       RETURN, UNCERTAIN, WINDOW, Partition)
 
 HDR = 54
 PORT_A_NS = 0.8889
@@ -1315,9 +1315,12 @@ class FullRing:
         case.wr(MAIN, port + 1, REG_CMD_SEQ, 0x00D80000)
         case.command(MAIN, port, OPEN, self.OPENED_FLOW)
         case.command(MAIN, port, FLUSH, self.FLOW)
+        # the flush is owed until the FIFO has room, so it has released nothing yet
+        case.rd_exp(MAIN, port + 1, COUNTER_ADDRESS["RELEASES"], 0)
         for count in range(1, 5):
             case.op(MAIN, "wait_records", port, count)
             case.top_wr(MAIN, port, "CPL_CONS", count)
+        case.rd_exp(MAIN, port + 1, COUNTER_ADDRESS["RELEASES"], 1)
         case.flag_set(MAIN, self.flushed)
         case.op(MAIN, "wait_records", port, 5)
         case.top_wr(MAIN, port, "CPL_CONS", 5)
