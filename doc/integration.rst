@@ -27,15 +27,15 @@ masters, the core clock and the register ring.
 ================================  ==========================================  ==================================
 Item                              Value                                       Source
 ================================  ==========================================  ==================================
-``lro_port`` outline              60.48 um by 244.62 um (1,120 sites by 904   run P8, floorplan
-                                  rows and two free rows), 4.04:1
-``lro_top`` bounding box          518.4 um by 786.24 um                       derived by
+``lro_port`` outline              60.48 um by 248.94 um (1,120 sites by 920   run P14, floorplan
+                                  rows and two free rows), 4.12:1
+``lro_top`` bounding box          518.4 um by 797.04 um                       derived by
                                                                               ``flow/lro_top/floorplan.tcl``
-                                                                              (content of run T11, partition of
-                                                                              run P8)
-digest engine keep-out            x above 233.28 um and y above 434.16 um     derived, as above
+                                                                              (content of run T17, partition of
+                                                                              run P14)
+digest engine keep-out            x above 233.28 um and y above 438.48 um     derived, as above
 partition row                     pitch 64.8 um (4.32 um channels, 2.16 um    derived, as above
-                                  to each die edge), y 5.376 to 250.0 um
+                                  to each die edge), y 5.376 to 254.316 um
 ================================  ==========================================  ==================================
 
 The hand-off views built so far are run T11's, whose outline was 432.0 um by
@@ -83,7 +83,7 @@ west           M4,    ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``
 The west pins take the edge above the partition band's channel, over the
 logic region under the SRAM row and over the arm, but not beside SRAM 0,
 which is flush with the die edge. Each of M4 and M6 keeps its own step in
-whole tracks (0.48 um and 0.448 um for the derived outline), and the pins
+whole tracks (0.384 um on both for the derived outline, run T17), and the pins
 follow the list in y over both layers. The partition's pins lie inside the top
 and concern the chip only through the top's views. Its south edge carries, on
 M5 at 0.192 um from the west, ``scan_in``, the MAC stream with

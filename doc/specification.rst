@@ -771,19 +771,19 @@ the count at RTL freeze.
 =========================================  ==========================================
 Item                                       Value
 =========================================  ==========================================
-``lro_port`` cells, counted                41,357 (``FLOWS`` = 64)
-``lro_port`` cell and macro area           about 6,933 um2 of cells after the scan
+``lro_port`` cells, counted                42,194 (``FLOWS`` = 64, run P14)
+``lro_port`` cell and macro area           about 7,063 um2 of cells after the scan
                                            swap, 702.2 um2 of register files
-``lro_port`` outline at 52%                60.48 um by 244.62 um (1,120 sites by
-                                           904 rows and two free rows), 14,795 um2,
-                                           4.04:1, 51.7% at floorplan (run P8)
-``lro_top`` cells, counted                 84,125 at RTL freeze (flow synthesis,
-                                           ``lro_port`` as a black box)
-``lro_top`` outline at 52%                 518.4 um by 786.24 um, 407,588 um2 of
+``lro_port`` outline at 52%                60.48 um by 248.94 um (1,120 sites by
+                                           920 rows and two free rows), 15,056 um2,
+                                           4.12:1, 51.7% at floorplan (run P14)
+``lro_top`` cells, counted                 84,132 (flow synthesis, ``lro_port``
+                                           as a black box, run T17)
+``lro_top`` outline at 52%                 518.4 um by 797.04 um, 413,186 um2 of
                                            bounding box (derived by
                                            ``flow/lro_top/floorplan.tcl`` from the
-                                           content of run T11 and the partition of
-                                           run P8; the top's next run confirms it)
+                                           content of run T17 and the partition of
+                                           run P14), 52.2% of the L at floorplan
 =========================================  ==========================================
 
 The partition count is 1.6 times the estimate. ``FLOWS`` stays at its planned
@@ -840,12 +840,12 @@ plus a 4.32 um channel (64.8 um), with half a channel to each die edge, and the
 four SRAM units each stand over a pair of partitions (129.6 um), so the width is
 518.4 um. The height gives the counted cells, SRAMs and partitions 52% of the
 L. The digest engine, placed earlier, takes x above 233.28 um and y above
-434.16 um, the northeast 55% of the width over the upper 45% of the height.
+438.48 um, the northeast 55% of the width over the upper 45% of the height.
 
 The lower band holds, from south to north, a 5.376 um strip of port buffers
 (one under each MAC pin, port reset and partition scan chain end), the eight
-partitions (y 5.38 to 250.0 um, no rows), a 10.8 um channel with rows, the
-payload SRAM row (y 261.36 to 345.36 um) and a logic region of 88.8 um under
+partitions (y 5.38 to 254.32 um, no rows), a 10.8 um channel with rows, the
+payload SRAM row (y 265.68 to 349.68 um) and a logic region of 88.8 um under
 the digest engine, open to the arm. Run T11 had the SRAM row under the digest
 engine and an 84.7 um region between it and the partitions, which its
 placement left almost empty (1 to 6% of cell area in 24 um bins) while the
