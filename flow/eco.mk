@@ -5,7 +5,7 @@
 # session that writes only the SPEF (extraction cuts the wires of the
 # database in its session), repairs design rules, setup and hold in every
 # mode on those parasitics (a second session, which writes
-# 5_2_eco_repaired.odb), and routes the changed nets again into
+# 5_2_eco_repaired.odb), and routes the signal nets again into
 # 5_2_eco.odb (a third session, without the timing data), which
 # finish.tcl then takes.
 .PHONY: port-eco top-eco
@@ -25,22 +25,20 @@ TOP_ECO_PASSES ?=
 # the partition's views in every mode, which the top's repair reads
 TOP_PORT_MODE_VIEWS = $(foreach mode,func_fast func_slow scan_shift,$(foreach corner,SS FF,$(PORT_DIR)/lro_port_$(mode)_$(corner).lib))
 
-# The route session exits with status 3 when the router stops on a pin
-# without an access point (DRT-1231), having listed that pin's net in
-# 5_2_eco_access_nets.txt; it then runs again from the repaired database
-# with those nets unrouted too, up to three sessions; the third routes
-# every signal net again from its global route (ECO_ROUTE_ALL), which the
-# detailed route stage did without DRT-1231 on every run. Each session
-# keeps its log (eco_route_1.log and on; eco_route.log is the last).
+# The route session routes every signal net again from its global route
+# (ECO_ROUTE_ALL), as the detailed route stage does, which has never met a
+# pin without an access point. Routing only the changed nets stopped on
+# DRT-1231 in the router's third pass in all four such sessions of runs P11
+# and P12, on pins whose nets and cells the repair had not touched, while
+# P12's session that routed every net went past that pass. eco.tcl keeps
+# its handling of DRT-1231 (the pin's net listed in 5_2_eco_access_nets.txt
+# and status 3) for a session that routes only the changed nets
+# (ECO_ROUTE_ALL=0).
 define eco_route_stage
 	rm -f $(dir $@)5_2_eco_access_nets.txt $(dir $@)eco_route_*.log
-	cd $(dir $@) && for session in 1 2 3; do \
-	  STAGE_DIR=$(dir $@) $(FLOW_ENV) $(1) ECO_ROUTE_ALL=$$([ $$session -eq 3 ] && echo 1 || echo 0) $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/flow/eco.tcl > eco_route.log 2>&1; \
-	  status=$$?; cp eco_route.log eco_route_$$session.log; \
-	  if [ $$status -eq 0 ]; then break; fi; \
-	  if [ $$status -ne 3 ] || [ $$session -eq 3 ]; then tail -20 eco_route.log; exit 1; fi; \
-	done
-	@grep -hE '^eco:' $(dir $@)eco_route_*.log || true
+	cd $(dir $@) && STAGE_DIR=$(dir $@) $(FLOW_ENV) $(1) ECO_ROUTE_ALL=1 $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/flow/eco.tcl > eco_route.log 2>&1 \
+	  || { tail -20 eco_route.log; exit 1; }
+	@grep -hE '^eco:' $(dir $@)eco_route.log || true
 endef
 
 # lro_port

@@ -61,7 +61,7 @@ if {$part ni {extract repair route report}} {
 # that the repair did not touch. Those nets are then unrouted as well and
 # the route starts again in a fresh session from the repaired database:
 # the session writes their names to ECO_OUTPUT_access_nets.txt and exits
-# with status 3, and eco.mk runs it again, up to three times. On run P10
+# with status 3, for a session of its own to run again. On run P10
 # the route went on in the session that had stopped; it began again with
 # the 341 markers of the stopped pass, and passes 3 to 64 took no time at
 # all and left those same 341 in the report, which sign-off's own DRC and
@@ -148,8 +148,8 @@ if {$part eq "route"} {
         }
         puts "eco: [llength $names] nets unrouted after DRT-1231 in an earlier session"
     }
-    # The last session (eco.mk's third) routes every signal net again from
-    # its global route, clock nets too, as the detailed route stage does.
+    # eco.mk's session routes every signal net again from its global route,
+    # clock nets too, as the detailed route stage does.
     if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL) eq "1"} {
         set all 0
         foreach net [$block getNets] {
