@@ -3,8 +3,8 @@ import os
 import sys
 
 from lro_case import (Case, FIGURE_LINE_RATE, FIGURE_LINE_RATE_SLOW, LINE_CORE, LINE_RING,
-                      RING_EITHER, RING_RAW_HOPS, SEG_BURST, SEG_GAPS, SEG_PACED, START,
-                      write_case)
+                      RING_BUSY, RING_EITHER, RING_RAW_HOPS, SEG_BURST, SEG_GAPS, SEG_PACED,
+                      START, write_case)
 from lro_model import (CLOSE, COUNTER_ADDRESS, FLOWS, FLUSH, HALF, MAIN, MASK32, OPEN, PORTS,
                        RETURN, UNCERTAIN, WINDOW, Model, Partition)
 
@@ -1541,6 +1541,12 @@ def stream_timeouts(case, port, rounds, segments=8):
     case.wr(port, node, REG_TIMEOUT, 0)
 
 
+def busy_node(case, port, node):
+    """A request that reaches a node while it is busy with a read is discarded."""
+    case.rd(port, node, 0, flags=RING_BUSY)
+    case.rd(port, node, REG_CTRL)
+
+
 def records_run():
     case = Case("records", 67, 60)
     # hm_ takes a data beat in 40% of cycles, so the engine often waits with a record
@@ -1550,6 +1556,7 @@ def records_run():
     plan = {0: [half_fills], 1: [record_errors], 7: [lambda c, p: stream_timeouts(c, p, 2)]}
     for port in range(2, 7):
         plan[port] = [lambda c, p: short_records(c, p, 100)]
+    plan[2] += [lambda c, p: busy_node(c, p, 8)]
     for port in range(PORTS):
         begin(case, port)
         for part in plan.get(port, []):

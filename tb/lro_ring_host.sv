@@ -90,6 +90,13 @@ module lro_ring_host (
     expecting = 1;
     send_frame(first, second, data);
     sent = $realtime;
+    // a write of 1 to CTRL reaches the node while it is busy with this access, and is
+    // discarded without a response (Starfruit-LRO interface, Where requests meet)
+    if (options & RING_BUSY) begin
+      idle_cycle();
+      tag = (tag + 1) & 255;
+      send_frame({1'b1, 1'b1, 4'(node), 10'h0}, {8'(tag), 8'h01}, 32'h1);
+    end
     while (!frame_ready) begin
       if ($realtime - sent > 20000.0) begin
         fail($sformatf("%s: no response", describe(node, address)));

@@ -42,6 +42,7 @@ package lro_tb_pkg;
   localparam int RING_ERROR = 1;
   localparam int RING_EITHER = 2;
   localparam int RING_RAW_HOPS = 4;
+  localparam int RING_BUSY = 8;
 
   // reset lines
   localparam int LINE_CORE = 8;
