@@ -1541,6 +1541,19 @@ def stream_timeouts(case, port, rounds, segments=8):
     case.wr(port, node, REG_TIMEOUT, 0)
 
 
+def timed_flow(case, port, flow=3):
+    """A timeout of one flow, after the aggregates left open have timed out. Port 7 holds
+    hm_ for up to 2.5 us, which the bounds allow for."""
+    node = port + 1
+    case.wr(port, node, REG_TIMEOUT, 1)
+    case.op(port, "mark")
+    case.op(port, "timeout_all", 0, 6000)
+    case.open_flow(port, port, flow, 0x00E40000)
+    case.op(port, "mark")
+    case.seg(port, flow, 0x00E40000, 100)
+    case.op(port, "timeout", 1000, 6500)
+
+
 def busy_node(case, port, node):
     """A request that reaches a node while it is busy with a read is discarded."""
     case.rd(port, node, 0, flags=RING_BUSY)
@@ -1556,7 +1569,7 @@ def records_run():
     plan = {0: [half_fills], 1: [record_errors], 7: [lambda c, p: stream_timeouts(c, p, 2)]}
     for port in range(2, 7):
         plan[port] = [lambda c, p: short_records(c, p, 100)]
-    plan[2] += [lambda c, p: busy_node(c, p, 8)]
+    plan[2] += [timed_flow, lambda c, p: busy_node(c, p, 8)]
     for port in range(PORTS):
         begin(case, port)
         for part in plan.get(port, []):
