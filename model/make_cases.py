@@ -314,6 +314,31 @@ def stated_bursts(case, port):
     case.idle(port)
 
 
+def due_in_a_row(case, port, flows):
+    """Flows next to each other in the sweep fall due in one tick. Each release keeps the next
+    request waiting for a few cycles, and every request must wait until it is taken."""
+    node = port + 1
+    base = 0x00E80000 + 0x200
+    case.wr(port, node, REG_CMD_SEQ, base)
+    for flow in [8] + list(flows):
+        case.command(port, port, OPEN, flow)
+    case.seg(port, 8, base, 16, hdr=0)
+    # flow 8 and any aggregate left open fall due at the first or second sweep after the
+    # write, so the last of their releases comes shortly after a tick
+    case.wr(port, node, REG_TIMEOUT, 1)
+    case.op(port, "mark")
+    case.op(port, "timeout_all", 0, 3000)
+    # The aggregates therefore open early in a microsecond and fall due 1.5 to 2 us later.
+    # A request dropped while an earlier release is on its way would wait for the next tick,
+    # and with six flows the last would come later than TIMEOUT + 3 us after its opening
+    # merge (Starfruit-LRO interface, Placing payload, Timeout). The merges follow the mark
+    # within 0.1 us.
+    case.op(port, "mark")
+    for flow in flows:
+        case.seg(port, flow, base, 16, hdr=0)
+    case.op(port, "timeout_all", 1000, 4100)
+
+
 def short_burst(case, port):
     """Back-to-back short segments of one flow at one beat per cycle, with and without holes."""
     flow = 12
@@ -1402,6 +1427,7 @@ class FullRing:
         self.port_number = port
         self.loaded = case.flag()
         self.flushed = case.flag()
+        self.restored = case.flag()
 
     def host(self, case):
         port = self.port_number
@@ -1420,6 +1446,9 @@ class FullRing:
         case.flag_set(MAIN, self.flushed)
         case.op(MAIN, "wait_records", port, 5)
         case.top_wr(MAIN, port, "CPL_CONS", 5)
+        # the port has no write pending, so the ring can grow again
+        case.top_wr(MAIN, port, "CPL_SIZE", 8)
+        case.flag_set(MAIN, self.restored)
 
     def port(self, case, port):
         case.open_flow(port, port, self.FLOW, self.BASE)
@@ -1431,6 +1460,7 @@ class FullRing:
         case.flag_wait(port, self.flushed)
         case.seg(port, self.OPENED_FLOW, 0x00D80000, 300)
         case.idle(port)
+        case.flag_wait(port, self.restored)
 
 
 def credits_run():
@@ -1439,7 +1469,8 @@ def credits_run():
     case = AgeCase("credits", 67, 60)
     full = FullRing(case, 5)
     return review("credits", 67,
-                  {0: [lambda c, p: age_streams(c, p, 1, 16)], 2: [due_together], 5: [full.port]},
+                  {0: [lambda c, p: age_streams(c, p, 1, 16)], 2: [due_together],
+                   5: [full.port, lambda c, p: due_in_a_row(c, p, range(10, 16))]},
                   [(70, 70, 2, 20), (5, 5, 2, 12), (5, 5, 2, 12)], case=case, host=full.host)
 
 
