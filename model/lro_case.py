@@ -56,8 +56,9 @@ class Case:
         assert 0 < length < 65536, "a segment has at least one byte"
         self.op(port, "seg", flow, seq & MASK32, hdr, length, flags, uncertain)
 
-    def idle(self, port, of=None):
-        self.op(port, "idle", port if of is None else of)
+    def idle(self, port, of=None, within_ns=0):
+        """Wait for every record of the port, within_ns after the last mark when it is given."""
+        self.op(port, "idle", port if of is None else of, within_ns)
 
     def wait(self, script, cycles):
         self.op(script, "wait", cycles)

@@ -511,8 +511,9 @@ class Model:
             self.emit(script, "seg", flow, seq & MASK32, hdr_len, length, flags, uid)
         elif name == "idle":
             target = op[1] if len(op) > 1 else port
+            within = op[2] if len(op) > 2 else 0
             self.check_rings(target)
-            self.emit(script, "wait_cpl", target, len(self.expected.records[target]), 0, 0)
+            self.emit(script, "wait_cpl", target, len(self.expected.records[target]), 0, within)
         elif name == "timeout_all":
             _, minimum_ns, maximum_ns = op
             self.groups += 1

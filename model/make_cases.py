@@ -874,6 +874,14 @@ def reset_sweep():
         case.open_flow(port, port, 4)
         case.seg(port, 4, 1000, 200)
         case.idle(port)
+    # a command that reaches the node during a core reset waits for the pipeline's reset to
+    # end and takes effect
+    case.reset_wr(port, 1 << LINE_CORE, 40000, node, REG_CMD, OPEN << 8 | 3 << 13 | 4, True,
+                  length_ns=100)
+    case.top_wr(port, port, "CPL_LO", CPL_BASE)
+    case.op(port, "mark")
+    case.seg(port, 4, 2000, 200)
+    case.idle(port, within_ns=2000)
     # ring reset in each ring cycle of a command's handshake
     for delay in range(4, 18):
         case.op(port, "ring_reset_wr", node, REG_CMD, OPEN << 8 | 5, delay, 60000)
