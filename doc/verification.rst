@@ -45,7 +45,9 @@ the script's own clock so that the next operation presents its transfer in
 the first cycle after the release. A ring write may carry a reset of any
 lines, started a given number of picoseconds after its first flit, and the
 host then starts its next access in the first ring cycle after the
-release. Payload byte ``q`` of flow ``f`` on port
+release. A ring read may be followed, one idle ring cycle after its last
+flit, by a write of ``CTRL`` to the same node, which reaches the node while
+it is busy and must be discarded. Payload byte ``q`` of flow ``f`` on port
 ``p`` and header byte ``i`` of the ``k``-th segment of a port are fixed
 functions of these numbers, so the case files carry no data. Lanes outside
 ``mac_tkeep``, ``mac_tuser`` after the first beat and every idle cycle carry
@@ -139,8 +141,11 @@ Run                What it covers                                            Fin
                    Configuration kept or cleared as the interface manual
                    states is read back.
 ``reset_sweep``    port reset and core reset started at each 3 ns step of     R8, R9
-                   a segment's FIFO crossing, and a ring reset started in
-                   each ring cycle of a command's handshake
+                   a segment's FIFO crossing, an OPEN that reaches port 3's
+                   node during a core reset and must take effect once the
+                   reset ends (the flow's next segment posted within 2 us),
+                   and a ring reset started in each ring cycle of a
+                   command's handshake
 ``reset_cycles``   random start state with the first ring reset at 120 ns,   R8, R9
                    then every reset at 60 ns started in each cycle of a
                    transfer between clocks, in steps of 0.8 ns (shorter
@@ -209,7 +214,7 @@ Run                What it covers                                            Fin
                    take effect (the next segment of its flow is posted),
                    and the release must come within 1 us of the stall's
                    end.
-``credits``        port 0 with ``TIMEOUT`` 1, eight flows whose aggregates    timeouts, releases,
+``credits``        port 0 with ``TIMEOUT`` 1, eight flows whose aggregates   timeouts, releases,
                    are one segment each with a hole, filled after the        commands on a full
                    release. Before every eighth segment ``pm0`` stops for    ring
                    1.5 to 2.5 us while dropped one-beat segments fill the
@@ -224,7 +229,12 @@ Run                What it covers                                            Fin
                    that the host does not consume, and the host's OPEN and
                    FLUSH of a busy flow must be answered before it frees an
                    entry. The owed flush must then release, and the opened
-                   flow's next segment must be posted.
+                   flow's next segment must be posted. With its ring grown
+                   again, port 5 then opens six flows next to each other in
+                   the sweep early in a microsecond, just after a timeout
+                   release, with ``TIMEOUT`` 1. They fall due in one tick,
+                   each release holds the next request back for a few
+                   cycles, and all six must be released within 4.1 us.
 ``records``        each port in its own completion ring, with ``hm_``         record ordering,
                    taking a data beat in 40% of cycles: on port 0 the         record registers
                    segments that fill a half, whose RELEASE must wait for
@@ -236,7 +246,12 @@ Run                What it covers                                            Fin
                    so that the lanes of two ports fetch records while the
                    engine waits to push one, and on port 7 six streams
                    with duplicates and ACKs released by ``TIMEOUT`` 3 while
-                   ``hm_`` is held for up to 2.5 us
+                   ``hm_`` is held for up to 2.5 us. Port 2 then times out
+                   flow 3 with ``TIMEOUT`` 1, and sends node 8 a write of
+                   ``CTRL`` one ring cycle after a read, while the node is
+                   busy with the read. The write must be discarded without
+                   a response, and the read's response must carry its own
+                   tag.
 =================  ========================================================  ====================
 
 Every run also starts from all resets together, and every run checks all
@@ -906,12 +921,11 @@ Known limits
   are stated with ``up_ready`` held high, which the drain of the port's own
   segments prevents at the ports of ``lro_top``, so the run prints them and
   does not check them.
-* A timeout request is held until the context pipeline takes it. No run
-  makes the request meet a segment end or a FIFO short of credits in its
-  first cycle, so a request dropped after one cycle, and raised again one
-  microsecond later, passes. Ticks wait while the FIFO is short of credits,
-  and the sweep reaches a flow at a cycle that the ports do not show, so a
-  case cannot place the request on a busy cycle.
+* A timeout request is held until the context pipeline takes it. The
+  ``credits`` run makes requests wait behind earlier releases of the same
+  sweep. No run makes a request meet a segment end or a FIFO short of
+  credits, because the sweep reaches a flow at a cycle that the ports do not
+  show.
 * The timeouts that are checked are at most 4 us, and no run lasts 64 us,
   so a fault in bit 6 or 7 of a flow's age, which shows only once the age
   passes 63, is not seen. A run that reaches it needs 64 us of simulated

@@ -196,3 +196,94 @@ power-up value before the lane's reset copy acts. The ``resets`` run draws
 such values with ``+verilator+rand+reset+2``, and whether a lane comes up
 in code 6 or 7 with its reset still low depends on that draw, so the arm is
 not reachable from reset.
+
+Survivors on 6f472f1
+--------------------
+
+The context pipeline now takes a command in its first cycle without a
+segment end, whatever the FIFO holds, admits one release at a time, and
+steps a flow's age only for a tick that came after its aggregate opened;
+``ring_wr`` keeps a port's records in order behind their responses. On that
+RTL (commit 6f472f1) the function run of both levels (``make bench``)
+passed, and ``lro_top`` caught 28 of 30 mutants over all modules and 15 of
+20 in control logic, ``lro_port`` 26 of 30 and 19 of 20. The flows stall no
+longer catches mutant 9, because the OPEN that it sends is taken at once.
+
+Four survivors now fail a run, with the RTL unchanged. Each was also
+applied by hand to a copy of the RTL outside the tree, in the one partition
+that the draw names, and each copy failed the same run with the same line
+as signoff's mutant.
+
+- Mutant 109 lets port 7's ring stop take a request while an earlier access
+  is still open, as mutant 108 above did. That record took such requests as
+  undefined, but the interface manual (Where requests meet, two ring
+  requests) has a request that reaches a busy node discarded without a
+  response, so the case can be tested. The ring host can now send a
+  write of ``CTRL`` one idle ring cycle after a read of the same node, and
+  in ``records`` port 2 does so to node 8 and then reads ``CTRL``. The
+  mutant answers with the second request's tag: ``ring access to node 8
+  address 00000000: response 3c00 2a01, expected error bit 0``.
+- Mutant 103 never steps the age of flow 3 on port 2, and no run timed that
+  flow out. In ``records`` port 2 now times out flow 3 with ``TIMEOUT`` 1
+  within 6.5 us of its mark (``TIMEOUT`` + 3 us, and 2.5 us while port 7
+  holds ``hm_``). The mutant fails with ``port 2 has 110 records 6500 ns
+  after the mark, expected 111``.
+- Mutant 107 holds port 5's timeout request for one cycle only, so a request
+  that the pipeline does not take at once waits for the next tick. A
+  release keeps the pipeline from taking another for six cycles, so in a
+  row of flows that fall due in one sweep every later request waits, and
+  the mutant drops them. In ``credits`` port 5 opens flows 10 to 15 just
+  after a timeout release, early in a microsecond, and all six must be
+  released within 4.1 us of the mark (``TIMEOUT`` + 3 us after the opening
+  merges). With the mutant flow 15 comes three ticks late: ``port 5 has 19
+  records 4100 ns after the mark, expected 20``. The real RTL releases all
+  six 2.1 us after the mark.
+- Mutant 9 answers a command of port 3 one ring cycle after handing it
+  over. The pipeline takes commands within that cycle unless its own reset
+  holds it, so in ``reset_sweep`` an OPEN now reaches port 3's node during
+  a 100 ns core reset. It must wait and take effect, and the flow's next
+  segment must be posted within 2 us. The mutant loses the OPEN and the
+  segment is dropped: ``port 3 has 36 records 2000 ns after the mark,
+  expected 37``.
+
+The ``ctx_pipe`` unit bench already failed on the changes of mutants 103
+and 107, on all four seeds, but signoff's mutant check runs only the bench
+of the level. The new steps add 1.3 us to the twelve runs (305.1 us before,
+306.4 us after): ``credits`` ends at 20.5 us instead of 19.8 us and
+``reset_sweep`` at 24.6 us instead of 24.0 us, while the steps in
+``records`` fall within the time that port 7 needs.
+
+The other survivors have no short test.
+
+- Mutant 97 (bit 6 of flow 61's age on port 0 stuck at 0) shows only once
+  an age passes 63, so with ``TIMEOUT`` of 64 or more and 64 us of
+  simulated time, about 15 s of simulation against the 40 s aim.
+- Mutant 92 (``words_taken`` inverted in ``offer_pair`` of port 1's split)
+  is mutant 92 above: the word that it sends differs only in ``up_last``
+  and in lanes that hold no byte of the segment.
+- Mutant 3 of ``lro_top`` (``upper_fits`` of port 0 in unit 3's lane stuck
+  at 1) is redundant, as above.
+- At ``lro_port``, mutants 3 (a carry into bit 16 of the segment counter),
+  5 (``s1_hdr_last`` inverted, seen only on ``up_last``), 15 (an ingress
+  slot's clock gate clock inverted) and 21 (a hole merge source that no
+  ordered hole list selects) are the partition's survivors above, and
+  mutant 95 (``request_seen`` stuck at 1 in ``take_read``) is that list's
+  mutant 97: the extra snapshot loads happen only while the acknowledge is
+  low, and the ring copies the snapshot only while it is high.
+
+=========  ====================  ==================  ==================  ==========  ==========  ==========
+Level      Bench                 Mutants, all        Mutants, control    Lines       Branches    Runs
+=========  ====================  ==================  ==================  ==========  ==========  ==========
+lro_top    6f472f1               28 of 30 (bar 26)   15 of 20 (bar 14)   99.81%      99.38%      12 pass
+lro_top    280bea2               29 of 30 (bar 26)   18 of 20 (bar 14)   99.81%      99.38%      12 pass
+lro_port   6f472f1               26 of 30 (bar 26)   19 of 20 (bar 14)   99.88%      99.11%      12 pass
+lro_port   280bea2               26 of 30 (bar 26)   19 of 20 (bar 14)   99.88%      99.11%      12 pass
+=========  ====================  ==================  ==================  ==========  ==========  ==========
+
+The 280bea2 rows come from ``signoff run signoff/LEVEL.toml -j 2 --only
+lock,design,bench,coverage,mutants`` at both levels side by side, which is
+``make bench`` with two cores each; the lock check was not applicable in
+that checkout. The twelve runs took 52.4 s of RTL simulation at the top and
+58.9 s at the partition, on a machine with a load average of 15 to 20 on 15
+cores, against 63.8 s and 58.3 s for the 6f472f1 rows. The new steps cost
+about 0.3 s of that.
