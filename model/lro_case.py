@@ -13,6 +13,7 @@ SEG_BURST = 4
 RING_ERROR = 1
 RING_EITHER = 2
 RING_RAW_HOPS = 4
+RING_BUSY = 8
 
 LINE_CORE = 8
 LINE_RING = 9
@@ -55,8 +56,9 @@ class Case:
         assert 0 < length < 65536, "a segment has at least one byte"
         self.op(port, "seg", flow, seq & MASK32, hdr, length, flags, uncertain)
 
-    def idle(self, port, of=None):
-        self.op(port, "idle", port if of is None else of)
+    def idle(self, port, of=None, within_ns=0):
+        """Wait for every record of the port, within_ns after the last mark when it is given."""
+        self.op(port, "idle", port if of is None else of, within_ns)
 
     def wait(self, script, cycles):
         self.op(script, "wait", cycles)

@@ -3,8 +3,8 @@ import os
 import sys
 
 from lro_case import (Case, FIGURE_LINE_RATE, FIGURE_LINE_RATE_SLOW, LINE_CORE, LINE_RING,
-                      RING_EITHER, RING_RAW_HOPS, SEG_BURST, SEG_GAPS, SEG_PACED, START,
-                      write_case)
+                      RING_BUSY, RING_EITHER, RING_RAW_HOPS, SEG_BURST, SEG_GAPS, SEG_PACED,
+                      START, write_case)
 from lro_model import (CLOSE, COUNTER_ADDRESS, FLOWS, FLUSH, HALF, MAIN, MASK32, OPEN, PORTS,
                        RETURN, UNCERTAIN, WINDOW, Model, Partition)
 
@@ -312,6 +312,31 @@ def stated_bursts(case, port):
     case.idle(port)
     case.command(port, port, FLUSH, flow)
     case.idle(port)
+
+
+def due_in_a_row(case, port, flows):
+    """Flows next to each other in the sweep fall due in one tick. Each release keeps the next
+    request waiting for a few cycles, and every request must wait until it is taken."""
+    node = port + 1
+    base = 0x00E80000 + 0x200
+    case.wr(port, node, REG_CMD_SEQ, base)
+    for flow in [8] + list(flows):
+        case.command(port, port, OPEN, flow)
+    case.seg(port, 8, base, 16, hdr=0)
+    # flow 8 and any aggregate left open fall due at the first or second sweep after the
+    # write, so the last of their releases comes shortly after a tick
+    case.wr(port, node, REG_TIMEOUT, 1)
+    case.op(port, "mark")
+    case.op(port, "timeout_all", 0, 3000)
+    # The aggregates therefore open early in a microsecond and fall due 1.5 to 2 us later.
+    # A request dropped while an earlier release is on its way would wait for the next tick,
+    # and with six flows the last would come later than TIMEOUT + 3 us after its opening
+    # merge (Starfruit-LRO interface, Placing payload, Timeout). The merges follow the mark
+    # within 0.1 us.
+    case.op(port, "mark")
+    for flow in flows:
+        case.seg(port, flow, base, 16, hdr=0)
+    case.op(port, "timeout_all", 1000, 4100)
 
 
 def short_burst(case, port):
@@ -849,6 +874,14 @@ def reset_sweep():
         case.open_flow(port, port, 4)
         case.seg(port, 4, 1000, 200)
         case.idle(port)
+    # a command that reaches the node during a core reset waits for the pipeline's reset to
+    # end and takes effect
+    case.reset_wr(port, 1 << LINE_CORE, 40000, node, REG_CMD, OPEN << 8 | 3 << 13 | 4, True,
+                  length_ns=100)
+    case.top_wr(port, port, "CPL_LO", CPL_BASE)
+    case.op(port, "mark")
+    case.seg(port, 4, 2000, 200)
+    case.idle(port, within_ns=2000)
     # ring reset in each ring cycle of a command's handshake
     for delay in range(4, 18):
         case.op(port, "ring_reset_wr", node, REG_CMD, OPEN << 8 | 5, delay, 60000)
@@ -1402,6 +1435,7 @@ class FullRing:
         self.port_number = port
         self.loaded = case.flag()
         self.flushed = case.flag()
+        self.restored = case.flag()
 
     def host(self, case):
         port = self.port_number
@@ -1420,6 +1454,9 @@ class FullRing:
         case.flag_set(MAIN, self.flushed)
         case.op(MAIN, "wait_records", port, 5)
         case.top_wr(MAIN, port, "CPL_CONS", 5)
+        # the port has no write pending, so the ring can grow again
+        case.top_wr(MAIN, port, "CPL_SIZE", 8)
+        case.flag_set(MAIN, self.restored)
 
     def port(self, case, port):
         case.open_flow(port, port, self.FLOW, self.BASE)
@@ -1431,6 +1468,7 @@ class FullRing:
         case.flag_wait(port, self.flushed)
         case.seg(port, self.OPENED_FLOW, 0x00D80000, 300)
         case.idle(port)
+        case.flag_wait(port, self.restored)
 
 
 def credits_run():
@@ -1439,7 +1477,8 @@ def credits_run():
     case = AgeCase("credits", 67, 60)
     full = FullRing(case, 5)
     return review("credits", 67,
-                  {0: [lambda c, p: age_streams(c, p, 1, 16)], 2: [due_together], 5: [full.port]},
+                  {0: [lambda c, p: age_streams(c, p, 1, 16)], 2: [due_together],
+                   5: [full.port, lambda c, p: due_in_a_row(c, p, range(10, 16))]},
                   [(70, 70, 2, 20), (5, 5, 2, 12), (5, 5, 2, 12)], case=case, host=full.host)
 
 
@@ -1541,6 +1580,25 @@ def stream_timeouts(case, port, rounds, segments=8):
     case.wr(port, node, REG_TIMEOUT, 0)
 
 
+def timed_flow(case, port, flow=3):
+    """A timeout of one flow, after the aggregates left open have timed out. Port 7 holds
+    hm_ for up to 2.5 us, which the bounds allow for."""
+    node = port + 1
+    case.wr(port, node, REG_TIMEOUT, 1)
+    case.op(port, "mark")
+    case.op(port, "timeout_all", 0, 6000)
+    case.open_flow(port, port, flow, 0x00E40000)
+    case.op(port, "mark")
+    case.seg(port, flow, 0x00E40000, 100)
+    case.op(port, "timeout", 1000, 6500)
+
+
+def busy_node(case, port, node):
+    """A request that reaches a node while it is busy with a read is discarded."""
+    case.rd(port, node, 0, flags=RING_BUSY)
+    case.rd(port, node, REG_CTRL)
+
+
 def records_run():
     case = Case("records", 67, 60)
     # hm_ takes a data beat in 40% of cycles, so the engine often waits with a record
@@ -1550,6 +1608,7 @@ def records_run():
     plan = {0: [half_fills], 1: [record_errors], 7: [lambda c, p: stream_timeouts(c, p, 2)]}
     for port in range(2, 7):
         plan[port] = [lambda c, p: short_records(c, p, 100)]
+    plan[2] += [timed_flow, lambda c, p: busy_node(c, p, 8)]
     for port in range(PORTS):
         begin(case, port)
         for part in plan.get(port, []):
