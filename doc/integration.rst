@@ -332,8 +332,8 @@ of the default one, so no rising edge passes a gate and the registers
 behind it have no clock. Sign-off's timer reads the cells with that
 condition removed, and so do these sessions, from run-time copies of the
 kit's sequential libraries in the level's flow folder
-(``flow/kit_gates.tcl``). On the partition's clock tree database of the
-run on commit 31a9e4f, with parasitics from the placement, the scan clock
+(``flow/kit_gates.tcl``). On the partition's clock tree database of
+run P13, with parasitics from the placement, the scan clock
 then reaches 10,847 of the 10,860 register clock pins, against 3,396 with
 the kit's cells as they are, and the constraints file refers the scan
 budgets to the same register as with ``scan_en`` free.

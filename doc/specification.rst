@@ -897,7 +897,10 @@ Level         Width       Height       Area
 ============  ==========  ===========  ===========================================
 
 A later RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit.
+failing test, named in its commit. The changes since the freeze, each for
+a bench case that failed: commit b60490d (``reset_sweep``), commits
+1b28e1d and a080d51 (``records``, ``flows``), commit f789232 and commit
+29f3850 (``credits``).
 
 Protocol models
 ---------------

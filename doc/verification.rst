@@ -730,8 +730,8 @@ Run                                    Figures
                                        passes everywhere, at 730.2 ps or more.
 =====================================  =====================================================
 
-The gating check was first run on the clock tree database of the
-partition run on commit 31a9e4f (``OWN_STAGE=4_cts``, parasitics from the
+The gating check was first run on the clock tree database of
+run P13 (``OWN_STAGE=4_cts``, parasitics from the
 placement), where it passes:
 
 ==========  ==========================  ==========================

@@ -105,6 +105,16 @@ P12    lro_port    global route       +1.9 pa       0           +9.7      0     
 P12    lro_port    detailed route     8 passes      --          --        0         0        see record    b5dff4f
 T16    lro_top     global placement   GPL-0304      --          --        --        --       see record    31f2741
 T16b   lro_top     global placement   -151.7 core   -333.7      --        --        --       see record    65280f7
+P13    lro_port    global placement   +114.7 pa     0           --        --        --       --            31a9e4f
+P13    lro_port    clock tree         +37.6 pa      0           --        --        --       see record    31a9e4f
+P14    lro_port    global placement   +111.8 pa     0           --        --        --       6,846         44411da
+P14    lro_port    clock tree         +24.4 pa      0           --        --        --       see record    44411da
+P14    lro_port    global route       -8.8 pa       --          met       0         --       see record    44411da
+P14    lro_port    detailed route     stopped       --          --        0         13,698   see record    44411da
+T17    lro_top     global placement   -35.2 core    -60.4       --        --        --       see record    042b8d7
+P15    lro_port    global placement   +95.4 pa      0           --        --        --       6,846         645ced1
+P15    lro_port    clock tree         +3.5 pa       0           +9.4      --        --       see record    645ced1
+P15    lro_port    global route       +4.5 pa       0           +7.1      0         --       see record    645ced1
 =====  ==========  =================  ============  ==========  ========  ========  =======  ============  =======
 
 ``pa`` is port_a, ``core`` the core clock and ``rst`` the resets' bound; the other clocks of these runs
@@ -136,6 +146,10 @@ Records
 - ``closure.rst``: the ring output's gate, the ECO stage's lost wires and
   the partition's runs P9 to P12 with their ECOs; the top's runs T14 to
   T16.
+- ``mends.rst``: the mends of record order, record fields, release
+  credits, commands and ticks with the bench cases that show them, the
+  checks mended beside them, and the runs on the mended RTL, P13 to P15,
+  T17 and T18.
 
 Pictures
 --------
