@@ -115,6 +115,13 @@ T17    lro_top     global placement   -35.2 core    -60.4       --        --    
 P15    lro_port    global placement   +95.4 pa      0           --        --        --       6,846         645ced1
 P15    lro_port    clock tree         +3.5 pa       0           +9.4      --        --       see record    645ced1
 P15    lro_port    global route       +4.5 pa       0           +7.1      0         --       see record    645ced1
+P15    lro_port    detailed route     7 passes      --          --        0         0        see record    645ced1
+P15    lro_port    ECO                +0.7 pa       0           +10.0     --        0        see record    645ced1
+P15    lro_port    final (SPEF)       +1.7 pa       0           +8.2      --        0        see record    645ced1
+P15    lro_port    sign-off           +1.7 pa       0           +8.2      --        0        7,905         645ced1
+T18    lro_top     global placement   -1.8 core     -4.7        --        --        --       see record    645ced1
+T18    lro_top     clock tree         -107.3 core   -297.2      +9.5      --        --       see record    645ced1
+T18    lro_top     global route       -43.5 core    -387.4      -21.9     0         --       see record    645ced1
 =====  ==========  =================  ============  ==========  ========  ========  =======  ============  =======
 
 ``pa`` is port_a, ``core`` the core clock and ``rst`` the resets' bound; the other clocks of these runs

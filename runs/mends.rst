@@ -113,3 +113,92 @@ endpoints, all of them ``u_port5/up_kind[1]`` into
 ``port_stage[5].u_stage.payload_used[7]`` through 21 levels; the ring
 writer's paths have 1.1 ps to spare. Its tree stage was running when the
 machine was replaced.
+
+Partition, run P15 (commit 645ced1, eight threads, routes on 14)
+----------------------------------------------------------------
+
+The partition from the committed files on a new machine, on the mended
+RTL::
+
+    synthesis       42,194 cells, 6,846 um2 (as P14)
+    scan            10,994 flops, chains of 2,749, 2,749, 2,749 and 2,747
+    floorplan       60.48 x 248.94 um, 920 rows, 51.7%
+    placement       port_a +95.4 ps, core +142.2 ps
+    clock tree      port_a +3.5 ps, core +14.7 ps, hold +9.4 ps,
+                    6,434 hold buffers (3,483 endpoints)
+    global route    no overflow (M3 61.7%), 522 hold buffers,
+                    port_a +4.5 ps, core +6.6 ps, hold +7.1 ps
+    detailed route  19,332, 2,793, 1,987, 48, 5, 5, 0 violations,
+                    seven passes, 43 min 44 s
+
+The ECO stage extracted the routed database in its own session and
+repaired it in every mode (``5_2_eco.rpt``)::
+
+    input    func_fast SS setup -38.0 ps (50 endpoints), scan_shift FF hold -6.4 ps
+             (1), 28 slew pins
+    design   no slew pin
+    setup    func_fast SS +0.7 ps
+    hold     10.0 ps or more in every mode at FF
+    eco: cells 169 added, 2 resized, 0 moved, 0 removed
+
+Its route session routed every signal net again from its global route
+(commit e10407c): 19,059, 2,995, 2,183, 53, 6, 6, 2, 2, 0 violations, nine
+passes, 53 min 46 s. DRT-1231 did not occur. The final stage then wrote the
+database, SPEF and GDS (flow's final report: port_a +1.7 ps, core +17.5 ps,
+hold +8.2 ps).
+
+Whole sign-off run on that final database (``signoff run
+signoff/lro_port.toml -j 10 --record``)::
+
+    SIGNOFF FAIL lro_port (not signed off): 26 passed; failed: goals;
+      open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    OPEN  electrical   16 of 19 items passed
+          fail slew/func_fast/SS: 2 pins over; worst u_ctx_pipe.e4_rel_start[2]$_DFF_P_/SE
+          0.3306 ns (at most 0.32), place3652/A 0.3262 ns (at most 0.32)
+    FAIL  goals        0 of 1 items passed
+          fail die_area_um2: 15056 (at most 15000)
+
+Setup +1.7 ps (func_fast SS) and hold +8.2 ps (FF) in every mode and
+corner; crossings pass with the chain ends of P14's names; LVS, DRC,
+routing, equivalence, gatesim, clocks, IR drop (0.96%, an estimate on the
+typical-only register-file views), bench, coverage and mutants pass. The
+gating check on the same database and SPEF (``make mux-gating``) passes 8
+of 8:
+
+==========  ==========================  ==========================
+Corner      port_a gate, setup / hold   port_b gate, setup / hold
+==========  ==========================  ==========================
+SS          257.6 / 111.7 ps            590.2 / 99.0 ps
+FF          341.6 / 53.2 ps             663.0 / 46.6 ps
+==========  ==========================  ==========================
+
+The two slew pins lie on nets that the ECO's own extraction had left under
+the limit, so the ECO's ``repair_design`` now repairs 10% under it, as the
+global route stage repairs 15% under it; the ECO stage ran again from the
+routed database (P15s below). The outline misses the die-area goal by
+56 um2: the mended RTL needs 920 rows at 52% where the RTL before the
+mends needed 904 (row ``lro_port:goals``).
+
+Top, run T18 (commit 645ced1, six threads, P15's placed views)
+--------------------------------------------------------------
+
+Floorplan as T17 (518.4 x 797.04 um, 52.2% of the L, 413,186 um2 of
+bounding box, over the 412,000 um2 goal), 28,133 scan flops in four chains
+of 7,031 to 7,034. Placement: core -1.8 ps on four endpoints
+(``u_port5/up_valid`` into ``port_stage[5].u_stage.payload_used[7]``
+through 20 levels, then three paths into ``u_pm1``'s data slice). Tree
+stage's report: core -107.3 ps on 21 endpoints, port_a -18.0 ps on
+463, the three MAC clocks timed at the top -43.2 to -64.2 ps on one
+endpoint each, hold +9.5 ps, 9,415 hold buffers (3,613 endpoints). Global
+route without overflow (M3 28.0%), no repair (the top's repair after
+global route stays off, row ``top_hold``)::
+
+    core     -43.5 ps, 45 endpoints: hm_wready -> u_ring.u_data_slice.u_skid.u_gate ENA
+             (3 levels), then lane and ring writer paths of 13 levels at -17 ps or less
+    port_a   -16.2 ps, 420 endpoints: mac1_tvalid -> u_port1/mac_tvalid and the other
+             MAC inputs, no cell between, against the placed views' setup arcs
+    hold     core -19.9 ps (43 endpoints), ring -21.9 ps (4)
+
+The top takes the placed partition's views here; its floorplan, tree and
+routes must be made again from the final views (P15s) before its detailed
+route.

@@ -2,11 +2,13 @@
 
 Starfruit-LRO is the large receive offload engine of a storage-target DPU, in ASAP7. It takes TCP segments from the classifier on eight 100GbE/50GbE ports, splits each header from its payload, places the payload in the flow's 64 KB host window, tracks the holes that out-of-order arrival leaves, and releases an aggregate to the host when its holes close and it reaches the end of its window half, or on timeout. Every header and a record of each segment and release are posted to per-port host rings. The design has two levels: the port partition `lro_port` (three 64x64 register files), hardened once and placed eight times, and the L-shaped top `lro_top` (eight 256x256 payload staging SRAMs, two 256x128 header SRAMs, two 512-bit payload masters and a 256-bit header and completion master).
 
-![lro_top after global placement (run T13): eight partitions along the south edge, the payload SRAM row above them, the logic region and the arm to the west of the digest engine (grey); cells coloured by unit](runs/pictures/lro_top_place.png)
+![lro_top after global placement (run T18): eight partitions along the south edge, the payload SRAM row above them, the logic region and the arm to the west of the digest engine (grey); cells coloured by unit](runs/pictures/lro_top_place.png)
 
-The partition's placement is in runs/pictures/lro_port_place.png (run P8); the final layouts, drawn from their GDS with the routing metals alone (make final-pictures), are runs/pictures/lro_port_final.png (run P8) and runs/pictures/lro_top_final.png (run T11, the top's last routed run).
+The partition's placement is in runs/pictures/lro_port_place.png (run P15); the final layouts, drawn from their GDS with the routing metals alone (make final-pictures), are runs/pictures/lro_port_final.png (run P15) and runs/pictures/lro_top_final.png (run T11, the top's last routed run).
 
-The design is **not signed off**. The RTL was frozen at commit 3f0b617 (see the specification, RTL freeze); one change since, for the failing bench run `reset_sweep`, gates the ring stop's output with the ring reset's flush (commit b60490d). The partition's last whole sign-off run is on run P11r (4.04:1, 60.48 um by 244.62 um; P11's routed database without its ECO): setup and hold pass in every mode and corner, and so do clocks (port skew), equivalence, structure, LVS, DRC, routing, IR drop, gatesim, bench, coverage and mutants; crossings pass once sign-off's entry names P11's scan chain ends; electrical stays open on 13 slew pins and one unbuffered scan output (runs/closure.rst). Run P12 mends both at their cause: its routed database has no pin over the slew limit (the scan_mode repeaters held on their rows, slew repaired 15% under the limit on the global routes), and each chain end drives its scan_out port through a buffer of its own. P12 routed clean in eight passes (1 h 28 min), but its post-route ECO (243 hold buffers, setup +1.1 ps after repair) stopped on router pins without access points (DRT-1231) in the third pass of two sessions, and its third session, which routes every net again, went past that pass (2,333 violations after it) and was stopped at landing in its fourth, so P12 has no final database and no sign-off run yet. The top's run T14 is placed and globally routed on P9's views without overflow (core -139.2 ps on 57 endpoints, hold -34.1 ps); its core misses come from stage logic placed 150 um from the partitions' pins and ready inputs 260 ps from their slices' clock gates (probes on T14's database). Fences for those groups stopped the global placement at once (T16, GPL-0304); the ready pins now stand in the middle of their channels. The top's last detailed-routed database is still run T11's, so the top's layout figures are T11's. runs/closure.rst gives the records, and every open item stands in signoff/pending.
+The design is **not signed off**. The RTL was frozen at commit 3f0b617 (see the specification, RTL freeze); each change since came from a bench case that failed: the ring stop's output gate (commit b60490d, run `reset_sweep`) and five mends of rules of the interface (commits 1b28e1d, a080d51, f789232 and 29f3850, runs `records` and `credits`). A record now waits for the responses of its port's earlier records and carries their errors, a lane keeps a record's fields until the record is written, a release is admitted only with room kept for its record, a command is answered whatever the rings hold (a FLUSH without room is owed by its flow), and a flow's age counts only ticks after its aggregate opened. The gating check of the port mux enables runs on the final database in `make signoff` (`make mux-gating`), the top's func_slow crossing entry for the MAC pins is gone, and the hand-off holds scan_en at 1 in scan_shift, as sign-off does. runs/mends.rst gives each mend's failing and passing case.
+
+The partition's run on the mended RTL, P15 (commit 645ced1; 60.48 um by 248.94 um, 4.12:1), routed clean in seven passes (44 min), and its post-route ECO, which now routes every signal net again, routed clean in nine (54 min). PENDING_P15S Its outline is 15,056 um2, over the specification's goal of 15,000 um2 (row lro_port:goals): the mended RTL needs 920 rows at 52%. The top's run T18 on P15's placed views is globally routed without overflow (core -43.5 ps, from hm_wready to the ring writer's data slice gates; port_a -16.2 ps at the MAC inputs against the placed views; hold -21.9 ps, which the top repairs only later). No top run on the mended RTL has been routed in detail, so the top's layout and sign-off figures below are run T11's, on the RTL before the mends. Every open item stands in signoff/pending.
 
 ## Targets and results
 
@@ -16,19 +18,19 @@ Figures are from the runs named, on the commits named in runs/. Figures that res
 |---|---|---|
 | Line rate, 100GbE, 512-byte segments, all eight ports | 100.0% (lowest port) | bench `+case=workload`, `FIGURE line_rate_pct` |
 | Line rate, 50GbE on port_b | 100.0% | bench `+case=slow`, `FIGURE line_rate_slow_pct` |
-| Every bench run passes, under 40 s together | 10 of 10 pass at both levels with the ring output's gate (commit b60490d); 46.5 s and 51.6 s of RTL simulation in the function runs under load (row bench_time) | function runs of this landing, P9 sign-off run |
-| Mutants: 26 of 30, 14 of 20 in control logic | lro_top 29/30 and 16/20; lro_port 26/30 and 19/20 | runs/function.rst, runs/closure.rst |
-| Coverage 90% lines and branches | lro_top 99.8% and 99.4%; lro_port 99.9% and 99.1% | runs/closure.rst |
-| Partition cells (specification 26,000; locked 52,000, at most 78,000) | 41,177 synthesized: size passes | P9 sign-off run |
-| Top cells (specification 18,000; locked 168,000, at most 252,000) | 84,125 synthesized: size passes (estimate corrected in the specification) | `signoff --only size` on T11's netlist |
-| Partition about four times as tall as wide | 60.48 um by 244.62 um, 4.04:1 (8.0:1 up to run P7) | run P8 |
-| port_a WNS at placement, SS, at least -44 ps | +100.0 ps in `lro_port` (P9: +119.4 ps) | run P10 |
-| core WNS at placement, at least -50 ps | +170.1 ps in `lro_port`; -1.1 ps in `lro_top` | runs P10 and T14 |
-| Utilization 52%, channels at most 12 um | partition 51.7% at floorplan; top 52.1% of the L, channels 4.32 um between partitions and 10.8 um under the SRAM row | runs P8 and T13 floorplans |
+| Every bench run passes, under 40 s together | 12 of 12 pass at both levels; 52.4 s (top) and 58.9 s (partition) of RTL simulation in the function runs under load, 49.2 s in the P15 sign-off run: missed (row bench_time) | function runs at commit 280bea2 (runs/function.rst), P15 sign-off run |
+| Mutants: 26 of 30, 14 of 20 in control logic | lro_top 29/30 and 18/20; lro_port 26/30 and 19/20 | runs/function.rst, P15 sign-off run |
+| Coverage 90% lines and branches | lro_top 99.81% and 99.38%; lro_port 99.88% and 99.11% | runs/function.rst, P15 sign-off run |
+| Partition cells (specification 26,000; locked 52,000, at most 78,000) | 42,191 synthesized: size passes | P15 sign-off run |
+| Top cells (specification 18,000; locked 168,000, at most 252,000) | 84,132 synthesized in the flow (estimate corrected in the specification); no sign-off run on the mended RTL | run T18 |
+| Partition about four times as tall as wide | 60.48 um by 248.94 um, 4.12:1; 15,056 um2, over the 15,000 um2 goal (row lro_port:goals) | run P15 |
+| port_a WNS at placement, SS, at least -44 ps | +95.4 ps in `lro_port` | run P15 |
+| core WNS at placement, at least -50 ps | +142.2 ps in `lro_port`; -1.8 ps in `lro_top` (on P15's placed views) | runs P15 and T18 |
+| Utilization 52%, channels at most 12 um | partition 51.7% at floorplan; top 52.2% of the L, channels 4.32 um between partitions and 10.8 um under the SRAM row; the top's bounding box, 413,186 um2, is over its 412,000 um2 goal (row lro_top:goals) | runs P15 and T18 floorplans |
 | Insertion delay at most 595 ps | partition, `make clock-report` sessions on P11r at SS: port_a 558.4 ps, port_b 554.2 ps, core 327.3 ps, passes, scan 659.3 ps, missed; top core registers 707.9 ps at T15's tree stage: missed, and the top's tree comes on top of the partition's | P11r final database, T15 tree stage |
 | Skew at most 80 ps per port tree, 100 ps over core | over all registers of a tree (`make clock-report` sessions on P11r): port_a 93.4 ps, missed (P10: 189.2 ps), core 21.3 ps, passes; sign-off's port skew on P9: core passes, port_a 57.3 ps at SS against its 44.4 ps | P11r final database, P9 sign-off run |
 | Shortest port_a pulse at least 444 ps (finding R10) | P11r's final database with its SPEF, matched inverting path: 442.6 ps at the mux output and 420.1 ps at the registers at SS, 443.4 and 436.5 ps at FF: missed (P9: 443.7 and 432.8 ps at SS), estimates | `make dcd` sessions on P11r |
-| Global route without overflow | partition 0 at the stock layer adjustments (P8); top 0 on every run (T13: core -72.9 ps, hold -13.3 ps on its global routes) | runs P8, T11, T12 and T13 |
+| Global route without overflow | partition 0 (P15: port_a +4.5 ps, core +6.6 ps, hold +7.1 ps); top 0 (T18: core -43.5 ps, hold -21.9 ps on its global routes) | runs P15 and T18 |
 | Detailed route, GDS and a whole `signoff run` on each level | partition: P12 routed clean in eight passes, no slew pin over the limit, its ECO route stopped on DRT-1231 twice, and its third session (every net again) passed that pass and was stopped at landing; P11 routed clean in seven passes; its ECO did not end (DRT-1231); whole run on the routed database (P11r): 25 items passed, setup +3.9 ps and hold +0.9 ps in every mode and corner, open: electrical (13 slew pins, scan_out[1] unbuffered), crossings pass with P11's chain ends; top: one bounded pass on T11 (52,753 violations), GDS, whole run on T11 with 20 items passed | runs P12, P11r and T11, runs/closure.rst and runs/backend.rst |
 | Static IR drop 1.3% partition, 1.2% top, 2.5% per rail | partition 0.92% (P9), top 0.67% (T11): pass, estimates (typical-only SRAM and register-file models) | P9 and T11 sign-off runs |
 | SLVT at most 28% per level | partition 4.7% of cell area, 6.7% of cells (P11r final); top 3.0% of cell area, 4.8% of cells (T13's tree stage) | `make layout-report` sessions on P11r, `OWN_STAGE=4_cts` on T13 |
