@@ -342,10 +342,8 @@ if {[info exists port_balance_clocks] && [llength $port_balance_clocks]} {
 set start [clock seconds]
 # repair_design warns that no parasitics were estimated (EST-0027) and
 # works on the extracted ones; repair_timing estimates the changed nets on
-# their global routes. Slew is repaired 10% under the limit: on run P15's
-# final database sign-off read two pins at 0.3306 and 0.3262 ns, over the
-# 0.32 ns limit, that this session's extraction had left under it.
-repair_design -slew_margin 10
+# their global routes.
+repair_design
 report_scenes design $report
 repair_timing -setup -repair_tns 100 -setup_margin 0
 report_scenes setup $report
