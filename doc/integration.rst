@@ -383,12 +383,16 @@ Row                            What it means for integration
                                specification allows
 ``lro_port:electrical``,       pins over the slew limit (the partition's on its last signed
 ``lro_top:electrical``         run, the top's on run T11)
-``partition_eco_route``        the partition's post-route ECO has not yet ended on a routed
-                               database
+``partition_eco_route``        the partition's post-route ECO routes every signal net again
+                               and has no timing check after that route
 ``lro_top:levels``,            neither level has a whole sign-off run that passes, and the
 ``lro_top:gatesim``            top's netlists predate the ring output's gate
-``scan_shift_views``,          the ``scan_shift`` views and the scan chains' last flops
-``scan_chain_ends``            (``scan_out``) differ between runs
+``lro_port:goals``,            both outlines are over their die-area goals, since the mended
+``lro_top:goals``              RTL needs 920 partition rows at 52%
+``lro_top:crossings``          the top's crossings see the partition pins on two clocks
+                               through the ``all_modes`` views
+``scan_shift_views``           the ``scan_shift`` views of earlier runs differ from
+                               sign-off's
 ``ci_time``, ``bench_time``    the project's own test command runs over its time aims
 =============================  ==============================================================
 

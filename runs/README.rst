@@ -119,6 +119,8 @@ P15    lro_port    detailed route     7 passes      --          --        0     
 P15    lro_port    ECO                +0.7 pa       0           +10.0     --        0        see record    645ced1
 P15    lro_port    final (SPEF)       +1.7 pa       0           +8.2      --        0        see record    645ced1
 P15    lro_port    sign-off           +1.7 pa       0           +8.2      --        0        7,905         645ced1
+P15s   lro_port    ECO                +0.7 pa       0           +10.0     --        0        see record    34b68ec
+P15s   lro_port    final              -56.0 pa      -2,144.8    +8.4      --        0        see record    34b68ec
 T18    lro_top     global placement   -1.8 core     -4.7        --        --        --       see record    645ced1
 T18    lro_top     clock tree         -107.3 core   -297.2      +9.5      --        --       see record    645ced1
 T18    lro_top     global route       -43.5 core    -387.4      -21.9     0         --       see record    645ced1

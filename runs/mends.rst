@@ -173,11 +173,36 @@ FF          341.6 / 53.2 ps             663.0 / 46.6 ps
 ==========  ==========================  ==========================
 
 The two slew pins lie on nets that the ECO's own extraction had left under
-the limit, so the ECO's ``repair_design`` now repairs 10% under it, as the
-global route stage repairs 15% under it; the ECO stage ran again from the
-routed database (P15s below). The outline misses the die-area goal by
-56 um2: the mended RTL needs 920 rows at 52% where the RTL before the
-mends needed 904 (row ``lro_port:goals``).
+the limit. The outline misses the die-area goal by 56 um2: the mended RTL
+needs 920 rows at 52% where the RTL before the mends needed 904 (row
+``lro_port:goals``).
+
+ECO with a slew margin, P15s (commit 34b68ec, reverted)
+-------------------------------------------------------
+
+The ECO stage ran again from P15's routed database with ``repair_design
+-slew_margin 10``. Repair: setup -15.4 ps on three endpoints after the
+slew repair, +0.7 ps after ``repair_timing``, hold 10.0 ps or more; 173
+cells added, 2 resized, 340 nets changed. Its route of every signal net
+was clean in eight passes (19,368, 2,744, 2,122, 89, 8, 7, 7, 0; 45 min
+37 s). The final report then read port_a -56.0 ps on 56 endpoints, all
+from ``u_split.offer_count[1]`` to ``u_up_pack.write_bank*`` through ten
+levels (core +11.2 ps, hold +8.4 ps). Sign-off (``--only
+slack,electrical``) agreed::
+
+    FAIL  slack        53 of 54 items passed
+          fail setup/func_fast/SS: -0.055983 ns (at least 0), u_split.offer_count[1]
+          to u_up_pack.write_bank0[110]; 56 of 33272 endpoints miss, by 2.145 ns in all
+    FAIL  electrical   19 of 20 items passed
+          fail pending/*: nothing fails under the pending row lro_port:electrical
+
+The margin mends the slew pins, but the route of every signal net from the
+global routes moves the wires of paths that the repair never saw, and this
+time port_a lost 58 ps against P15's +1.7 ps. The margin is reverted
+(commit 6592f8d) and the build holds P15's ECO and final database again,
+so the README's partition figures are P15's. A slew repair that does not
+route the port_a paths again (a margin on the slew pins' nets alone, or a
+timing check after the route with a second repair) is the next step.
 
 Top, run T18 (commit 645ced1, six threads, P15's placed views)
 --------------------------------------------------------------
@@ -200,5 +225,4 @@ global route stays off, row ``top_hold``)::
     hold     core -19.9 ps (43 endpoints), ring -21.9 ps (4)
 
 The top takes the placed partition's views here; its floorplan, tree and
-routes must be made again from the final views (P15s) before its detailed
-route.
+routes must be made again from P15's final views before its detailed route.
