@@ -27,13 +27,13 @@ Figures are from the runs named, on the commits named in runs/. Figures that res
 | port_a WNS at placement, SS, at least -44 ps | +95.4 ps in `lro_port` | run P15 |
 | core WNS at placement, at least -50 ps | +142.2 ps in `lro_port`; -1.8 ps in `lro_top` (on P15's placed views) | runs P15 and T18 |
 | Utilization 52%, channels at most 12 um | partition 51.7% at floorplan; top 52.2% of the L, channels 4.32 um between partitions and 10.8 um under the SRAM row; the top's bounding box, 413,186 um2, is over its 412,000 um2 goal (row lro_top:goals) | runs P15 and T18 floorplans |
-| Insertion delay at most 595 ps | partition, `make clock-report` sessions on P11r at SS: port_a 558.4 ps, port_b 554.2 ps, core 327.3 ps, passes, scan 659.3 ps, missed; top core registers 707.9 ps at T15's tree stage: missed, and the top's tree comes on top of the partition's | P11r final database, T15 tree stage |
-| Skew at most 80 ps per port tree, 100 ps over core | over all registers of a tree (`make clock-report` sessions on P11r): port_a 93.4 ps, missed (P10: 189.2 ps), core 21.3 ps, passes; sign-off's port skew on P9: core passes, port_a 57.3 ps at SS against its 44.4 ps | P11r final database, P9 sign-off run |
-| Shortest port_a pulse at least 444 ps (finding R10) | P11r's final database with its SPEF, matched inverting path: 442.6 ps at the mux output and 420.1 ps at the registers at SS, 443.4 and 436.5 ps at FF: missed (P9: 443.7 and 432.8 ps at SS), estimates | `make dcd` sessions on P11r |
+| Insertion delay at most 595 ps | partition at SS: port_a 550.6 ps, port_b 559.1 ps, core 309.3 ps, ring 242.8 ps, pass; scan 679.3 ps, missed; the top's tree comes on top of the partition's (row clock_tree_targets) | `make clock-report` sessions on P15's final database |
+| Skew at most 80 ps per port tree, 100 ps over core | over all registers of a tree at SS: port_a and port_b 103.8 ps, missed; core 14.7 ps, passes | `make clock-report` sessions on P15's final database |
+| Shortest port_a pulse at least 444 ps (finding R10) | P15's final database with its SPEF, matched inverting path: 439.6 ps at the mux output and 428.2 ps at the registers at SS, 442.4 and 438.8 ps at FF: missed, estimates (row duty_cycle_distortion) | `make dcd` sessions on P15's final database |
 | Global route without overflow | partition 0 (P15: port_a +4.5 ps, core +6.6 ps, hold +7.1 ps); top 0 (T18: core -43.5 ps, hold -21.9 ps on its global routes) | runs P15 and T18 |
 | Detailed route, GDS and a whole `signoff run` on each level | partition: P15 routed clean in seven passes and its ECO (every signal net again) in nine; whole run on its final database: 26 items passed, setup +1.7 ps and hold +8.2 ps in every mode and corner, open: electrical (two slew pins), failed: goals (die area 15,056 um2 against 15,000); top: not routed on the mended RTL (T18 globally routed on placed views); last top route is one bounded pass on T11 (52,753 violations), whole run on T11 with 20 items passed | runs P15 and T18 (runs/mends.rst), T11 (runs/backend.rst) |
 | Static IR drop 1.3% partition, 1.2% top, 2.5% per rail | partition 0.96% (P15), top 0.67% (T11): pass, estimates (typical-only SRAM and register-file models) | P15 and T11 sign-off runs |
-| SLVT at most 28% per level | partition 4.7% of cell area, 6.7% of cells (P11r final); top 3.0% of cell area, 4.8% of cells (T13's tree stage) | `make layout-report` sessions on P11r, `OWN_STAGE=4_cts` on T13 |
+| SLVT at most 28% per level | partition 4.7% of cell area, 6.7% of cells (P15 final); top 3.0% of cell area, 4.8% of cells (T13's tree stage) | `make layout-report` sessions on P15, `OWN_STAGE=4_cts` on T13 |
 | Rate switch in netlist simulation, no pulse under 444 ps | ten switches per port under traffic on every port, shortest pulse 444 ps high and 445 ps low, no payload byte lost or misplaced, with run P6's final netlist in all eight partitions, cells without delay: pass; not yet run on a netlist of the 4:1 partition (a run on P11r's netlist, built at the lowest priority beside P12 in 12,952 s, was stopped an hour into its simulation, which took 10,870 s on P6, since it could not end before landing) | `make rate-switch-netlist`, 10,870 s |
 | Scan shift through every chain | partition (P6) in Icarus in 756 s and the top (T11 with P6 in all eight) in Verilator: every bit of 36 chains, PASS, 27 min for both | `make scan-sim` |
 
