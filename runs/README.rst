@@ -124,6 +124,8 @@ P15s   lro_port    final              -56.0 pa      -2,144.8    +8.4      --    
 T18    lro_top     global placement   -1.8 core     -4.7        --        --        --       see record    645ced1
 T18    lro_top     clock tree         -107.3 core   -297.2      +9.5      --        --       see record    645ced1
 T18    lro_top     global route       -43.5 core    -387.4      -21.9     0         --       see record    645ced1
+T19    lro_top     clock tree         -121.4 core   -10,907.2   +10.0     --        --       see record    8f9e905
+T19    lro_top     global route       -72.6 core    -4,072.0    -17.7     0         --       see record    8f9e905
 =====  ==========  =================  ============  ==========  ========  ========  =======  ============  =======
 
 ``pa`` is port_a, ``core`` the core clock and ``rst`` the resets' bound; the other clocks of these runs

@@ -1,5 +1,5 @@
-Mends of records, credits, commands and ticks; runs P13 to P15, T17 and T18
-===========================================================================
+Mends of records, credits, commands and ticks; runs P13 to P15 and T17 to T19
+=============================================================================
 
 These runs follow ``closure.rst``. Five defects of the RTL broke rules of
 Starfruit-LRO interface with legal input; each is mended at its cause and
@@ -226,3 +226,37 @@ global route stays off, row ``top_hold``)::
 
 The top takes the placed partition's views here; its floorplan, tree and
 routes must be made again from P15's final views before its detailed route.
+
+Top, run T19 (commit 8f9e905, fourteen threads, P15's final views)
+------------------------------------------------------------------
+
+``make port-abstract`` found P15's final views current. The views' LEF is
+the same, byte for byte, as the placed partition's, so T18's floorplan and
+placement stand (their stage hashes are unchanged) and the tree stage and
+everything after it ran again on the final views.
+
+Tree stage (22 min): 5,126 hold buffers (2,927 endpoints), 37 delay
+buffers; the top's register tree of core at 722.6 ps and the partitions'
+registers at 676.7 ps; the stage and header SRAMs' clock pins at 683 to
+815 ps. Report::
+
+    core     -121.4 ps, 456 endpoints: hm_wready -> u_ring.u_data_slice.u_skid.u_gate ENA
+             (3 levels; the gate's clock at 420.9 ps against 724.4 ps for the input's
+             reference), then the ring writer's target gates and data entries
+    port_a   -87.3 ps, 1,544 endpoints at FF: the MAC inputs, no cell between
+    hold     +10.0 ps
+
+Global route (25 min) without overflow (M2 24.3%, M3 27.6%, M4 20.5%,
+M5 to M7 7 to 14%), no repair but design rules::
+
+    core     -72.6 ps, 189 endpoints: u_ring.u_engine.value_q[30] -> u_ring.data_entry[*].data_q
+             (10 levels), then the ring writer's target gates (12 levels)
+    port_a   -85.6 ps, 1,544 endpoints at FF, the MAC inputs
+    hold     core -17.7 ps (14 endpoints)
+
+The port_a figures are those of the two-corner session, in which the MAC
+clock, generated through the partition, takes the SS latency at FF too
+(776.7 ps; row ``mac_clk_balance``). A session with the FF corner alone on
+the same database (placement parasitics, read by hand) puts that clock at
+408.7 ps and the worst MAC input path at +251.7 ps. The core misses are
+left to the post-route ECO, which repairs setup and hold in every mode.
