@@ -25,20 +25,31 @@ TOP_ECO_PASSES ?=
 # the partition's views in every mode, which the top's repair reads
 TOP_PORT_MODE_VIEWS = $(foreach mode,func_fast func_slow scan_shift,$(foreach corner,SS FF,$(PORT_DIR)/lro_port_$(mode)_$(corner).lib))
 
-# The route session routes every signal net again from its global route
-# (ECO_ROUTE_ALL), as the detailed route stage does, which has never met a
-# pin without an access point. Routing only the changed nets stopped on
-# DRT-1231 in the router's third pass in all four such sessions of runs P11
-# and P12, on pins whose nets and cells the repair had not touched, while
-# P12's session that routed every net went past that pass. eco.tcl keeps
-# its handling of DRT-1231 (the pin's net listed in 5_2_eco_access_nets.txt
-# and status 3) for a session that routes only the changed nets
-# (ECO_ROUTE_ALL=0).
+# The partition's route session routes every signal net again from its
+# global route (ECO_ROUTE_ALL=1), as the detailed route stage does, which has
+# never met a pin without an access point. Routing only the changed nets
+# stopped on DRT-1231 in the router's third pass in all four such sessions
+# of runs P11 and P12, on pins whose nets and cells the repair had not
+# touched, while P12's session that routed every net went past that pass.
+# The top's detailed route takes hours, so its ECO routes only the changed
+# nets (TOP_ECO_ROUTE_ALL=0): a session that stops on DRT-1231 lists the
+# pin's net in 5_2_eco_access_nets.txt and exits with status 3, and the next
+# session unroutes those nets too and routes again, up to ECO_ROUTE_SESSIONS
+# sessions.
+PORT_ECO_ROUTE_ALL ?= 1
+TOP_ECO_ROUTE_ALL ?= 0
+ECO_ROUTE_SESSIONS ?= 6
+
 define eco_route_stage
 	rm -f $(dir $@)5_2_eco_access_nets.txt $(dir $@)eco_route_*.log
-	cd $(dir $@) && STAGE_DIR=$(dir $@) $(FLOW_ENV) $(1) ECO_ROUTE_ALL=1 $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/flow/eco.tcl > eco_route.log 2>&1 \
-	  || { tail -20 eco_route.log; exit 1; }
-	@grep -hE '^eco:' $(dir $@)eco_route.log || true
+	cd $(dir $@) && session=1; while :; do \
+	  STAGE_DIR=$(dir $@) $(FLOW_ENV) $(1) $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/flow/eco.tcl > eco_route.log 2>&1; status=$$?; \
+	  cp eco_route.log eco_route_$$session.log; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ] || [ $$session -ge $(ECO_ROUTE_SESSIONS) ]; then tail -20 eco_route.log; exit 1; fi; \
+	  session=$$((session + 1)); \
+	done
+	@grep -hE '^eco:' $(dir $@)eco_route_*.log || true
 endef
 
 # lro_port
@@ -49,7 +60,7 @@ $(PORT_DIR)/5_2_eco.odb: $(PORT_DIR)/eco.hash
 	$(call flow_stage,$(PROJECT)/flow/eco.tcl,eco_extract,LEVEL=lro_port ECO_PART=extract ECO_INPUT=5_route ECO_OUTPUT=5_2_eco)
 	$(call flow_stage,$(PROJECT)/flow/eco.tcl,eco_repair,LEVEL=lro_port ECO_PART=repair ECO_INPUT=5_route ECO_OUTPUT=5_2_eco)
 	@grep -E '^(eco|modes):' $(PORT_DIR)/eco_repair.log || true
-	$(call eco_route_stage,LEVEL=lro_port ECO_PART=route ECO_OUTPUT=5_2_eco ECO_ROUTE_PASSES=$(PORT_ECO_PASSES) FLOW_THREADS=$(DETAIL_THREADS))
+	$(call eco_route_stage,LEVEL=lro_port ECO_PART=route ECO_OUTPUT=5_2_eco ECO_ROUTE_PASSES=$(PORT_ECO_PASSES) ECO_ROUTE_ALL=$(PORT_ECO_ROUTE_ALL) FLOW_THREADS=$(DETAIL_THREADS))
 
 port-eco: $(PORT_DIR)/5_2_eco.odb
 
@@ -61,6 +72,6 @@ $(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/eco.hash
 	$(call flow_stage,$(PROJECT)/flow/eco.tcl,eco_extract,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR) ECO_PART=extract ECO_INPUT=5_route ECO_OUTPUT=5_2_eco)
 	$(call flow_stage,$(PROJECT)/flow/eco.tcl,eco_repair,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR) ECO_PART=repair ECO_INPUT=5_route ECO_OUTPUT=5_2_eco)
 	@grep -E '^(eco|modes):' $(TOP_DIR)/eco_repair.log || true
-	$(call eco_route_stage,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR) ECO_PART=route ECO_OUTPUT=5_2_eco ECO_ROUTE_PASSES=$(TOP_ECO_PASSES) FLOW_THREADS=$(DETAIL_THREADS))
+	$(call eco_route_stage,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR) ECO_PART=route ECO_OUTPUT=5_2_eco ECO_ROUTE_PASSES=$(TOP_ECO_PASSES) ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL) FLOW_THREADS=$(DETAIL_THREADS))
 
 top-eco: $(TOP_DIR)/5_2_eco.odb

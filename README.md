@@ -49,7 +49,7 @@ It regenerates the bench's cases and compares them with tests/cases, runs the co
 |---|---|
 | `make signoff` | every level from the committed files to GDS, the hand-off views, then `signoff run` on `lro_port` and on `lro_top`, then the project's own checks; outside CI |
 | `make handoff` | GDS, LEF, Liberty for each mode and corner, netlists, SPEF for each corner and SDC for each mode of both levels, from the final databases, into build/handoff |
-| `make port-eco top-eco` | the post-route ECO stage, which the final stage of each level takes: extraction in a session of its own, repair in every mode on those parasitics (and the partition's early port registers balanced), then every signal net routed again from its global route |
+| `make port-eco top-eco` | the post-route ECO stage, which the final stage of each level takes: extraction in a session of its own, repair in every mode on those parasitics (and the partition's early port registers balanced), then a detailed route: the partition routes every signal net again from its global route, the top only the nets that the repair changed (a session that stops on a pin without an access point unroutes that net too and starts again, up to six sessions) |
 | `make own-checks scan-sim four-state rate-switch-netlist` | flat timing, clock targets, layout figures, duty-cycle distortion, and the netlist simulations (doc/verification.rst) |
 | `make port-synth port-floorplan port-place port-cts port-route port-final port-abstract` | the partition's flow stages, each saving its database |
 | `make top-synth top-floorplan top-place top-cts top-route top-final` | the top's flow stages, with the partition as a macro |
