@@ -367,13 +367,13 @@ their figures and causes.
 =============================  ==============================================================
 Row                            What it means for integration
 =============================  ==============================================================
-``lro_top:routing``,           the top's detailed route is one bounded pass that leaves
-``lro_top:drc``,               violations and shorts (run T11), so the top's GDS is clean
-``lro_top:lvs``,               neither for DRC nor for layout versus schematic
-``top_detailed_route``
-``lro_top:slack``,             setup and hold misses of the top (among them the stage logic
-``top_hold``,                  behind the partitions' ``up_kind`` pins and the AXI ready
-``flat_timing``                inputs), and the misses of flat timing across both levels
+``lro_top:routing``,           the top has no detailed route on the mended RTL (run T19's
+``lro_top:drc``,               stopped after 23 passes at 240 violations), and its last
+``lro_top:lvs``,               GDS (run T11, one bounded pass) is clean neither for DRC nor
+``top_detailed_route``         for layout versus schematic
+``lro_top:slack``,             setup and hold misses of the top (among them the ring
+``top_hold``,                  writer's engine paths and the AXI ready inputs into clock
+``flat_timing``                gates), and the misses of flat timing across both levels
 ``clock_tree_targets``,        insertion delay over 595 ps and port skew over 80 ps, the
 ``lro_top:clocks``,            core trunk across the inner corner not built by hand, and
 ``core_trunk_by_hand``,        ``mac_clk`` ahead of the port tree's mean at FF in the flow's

@@ -126,6 +126,7 @@ T18    lro_top     clock tree         -107.3 core   -297.2      +9.5      --    
 T18    lro_top     global route       -43.5 core    -387.4      -21.9     0         --       see record    645ced1
 T19    lro_top     clock tree         -121.4 core   -10,907.2   +10.0     --        --       see record    8f9e905
 T19    lro_top     global route       -72.6 core    -4,072.0    -17.7     0         --       see record    8f9e905
+T19    lro_top     detailed route     stopped       --          --        --        240      see record    e8f1575
 =====  ==========  =================  ============  ==========  ========  ========  =======  ============  =======
 
 ``pa`` is port_a, ``core`` the core clock and ``rst`` the resets' bound; the other clocks of these runs

@@ -260,3 +260,21 @@ clock, generated through the partition, takes the SS latency at FF too
 the same database (placement parasitics, read by hand) puts that clock at
 408.7 ps and the worst MAC input path at +251.7 ps. The core misses are
 left to the post-route ECO, which repairs setup and hold in every mode.
+
+Detailed route (from 16:17, fourteen threads, unbounded) ran its first
+pass in 45 min (67,042 violations, 36.3 GB at its peak), its second in
+64 min (12,896) and its third in 41 min (9,716); the fourth took 18 min
+(1,065), and the passes after it 1 to 4 min each. The counts after each
+finished pass::
+
+    67,042  12,896  9,716  1,065  684  637  630  592  553  543
+       413     412    408    403  371  323  258  664  392  327
+       264     248    240
+
+The route was stopped in its 24th pass, at 3 h 54 min, so that the work
+could land; it wrote no database and no marker report, so where the
+last few hundred violations lie is not known. The router's pass reports
+(``-drc_report_iter_step``) would show them in the next run. The top's
+routed database, its ECO (which now routes only the changed nets), its
+final database and its sign-off run are still to come.
+
