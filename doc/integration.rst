@@ -415,11 +415,11 @@ Known limits
   first flow that is due, and each flow after it counts one microsecond for
   all ticks that come meanwhile, so its release can come later by up to that
   time, rounded up to a whole microsecond.
-- A port's records are written one at a time, since each waits for the
-  response of the port's previous record. At 512-byte segments a port needs
-  a record about every 43 core cycles, so line rate holds while ``hm_``
-  answers a record write within about 20 core cycles (an estimate from the
-  record writer's cycle; the bench's slaves answer within 2 to 12).
+- A port has at most 15 ``hm_`` writes open, its records and header bursts
+  together. At 512-byte segments on 100GbE that holds line rate while
+  ``hm_`` answers a write within about 215 core cycles: 100.0% at 215 and
+  99.6% at 230 in the answer-time cases of model/make_cases.py
+  (``--answer-times``), run outside the bench's twelve runs.
 - Producer and consumer indexes are 16 bits, and a ring holds 2^0 to 2^15
   entries.
 - Scan chains are stitched in the layout. In the RTL the scan outputs are tied

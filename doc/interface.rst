@@ -462,9 +462,11 @@ Bits      Field           Meaning
 1:0       ``kind``        1 SEGMENT, 2 RELEASE
 2         ``phase``       the inverse of bit ``n`` of the producer index, so 1 on
                           the first pass round the ring after reset
-3         ``error``       a write of this port that is ordered after the port's
-                          previous record and before this one had a response other
-                          than OKAY
+3         ``error``       a response other than OKAY that no earlier record of
+                          the port reported: to a payload burst or header write
+                          that this record covers, or to an earlier record write
+                          of the port answered before this record was taken for
+                          writing (see Ordering)
 6:4       ``port``        port number
 14:8      ``flow``        flow index
 ========  ==============  =========================================================
@@ -490,11 +492,16 @@ others    --              zero
 RELEASE record (kind 2): the REL record with the common fields filled in.
 
 Ordering
-    Every record is written only after every earlier write of its port, in
-    descriptor order and records included, has had its response. Records are writes of their port, so a record's
-    own error response is reported in the port's next record. Records of
-    one port are written in the order of their descriptors, and headers of one port in the same order. The order
-    between ports is free.
+    Every record is written only after every payload burst and header write
+    of its port that comes before it in descriptor order has had its
+    response, so a host never sees a record before the data that it covers.
+    The port's earlier records may still be in flight: they carry the port's
+    ID, so their responses come in order. A record's own error response is
+    reported in the error bit of the first record of the port that is taken
+    for writing after that response; records already taken then, on their
+    way through the write queues to ``hm_``, do not carry it. Records of one port are
+    written in the order of their descriptors, and headers of one port in
+    the same order. The order between ports is free.
 
 AXI bursts
     Payload is written in bursts of one or two 64-byte beats that never

@@ -378,13 +378,15 @@ of a port are open at once. A port's payload always leaves on one master with
 one ID, so its responses arrive in order and retire in order. When the
 mark at the head of a port's queue is a segment or a release, and every
 payload burst and ``hm_`` write started before it has retired, the ring writer
-asks the lane for the descriptor row and writes the record once the port's
-previous record has had its response. The row is asked for before that
-response only while the lane's other port has no mark waiting, and the lane
-fetches no other record until the engine has pushed the record word built
-from its register. A response other
-than OKAY sets the error bit of the port's next record and the port's
-``STATUS`` bit.
+asks the lane for the descriptor row and writes the record. It does not wait
+for the port's earlier records, which retire in order with the other ``hm_``
+writes, so a port has as many records in flight as its 15 open ``hm_`` writes
+allow, and the rate does not depend on the time that ``hm_`` takes to answer.
+The lane fetches no other record until the engine has pushed the record word
+built from its register. A response other than OKAY sets the port's
+``STATUS`` bit and the error bit of the port's next record taken by the
+engine: for a payload burst or header write, the record that covers it; for a
+record write, the first record taken after the response.
 
 One engine writes headers and records on ``hm_``, records first. A header burst
 is one to eight 32-byte beats at the header ring's next entry, and a record is

@@ -85,10 +85,16 @@ The scoreboard makes these checks as the writes happen.
   Header bursts have one to eight 32-byte beats in one entry, and no byte past
   ``hdr_len`` is written. Records are single beats with every strobe, written
   to the next entry with the right phase bit.
-* A record matches the next expected record of its port, and its error bit
-  reports the error response of the port's previous record. Before its
-  ``awvalid`` or first ``wvalid`` rose, every earlier write of its port,
-  records included, had its response.
+* A record matches the next expected record of its port. Before its
+  ``awvalid`` or first ``wvalid`` rose, every payload burst and header write
+  of its port before it had its response. Its error bit reports the errors of
+  the writes that it covers; an error bit beyond those needs an unreported
+  error response of an earlier record of the port that came before the
+  record started, and each such response must be reported by one of the
+  port's next five records that start after it (the records that the engine
+  had already taken may pass it). A record that shows its error bit may have
+  reported every earlier record error, so the bench does not catch a record
+  error reported twice within five records.
 * No header entry or record is written into a ring entry that the host has
   not consumed.
 * Addresses and write data hold while they wait for ``awready`` and
@@ -124,13 +130,18 @@ Run                What it covers                                            Fin
                    segments (54-byte header) paced exactly at one per
                    48.239 port cycles, two flows a port with out-of-order
                    and duplicate segments and a release by crossing, light
-                   AXI stalls, unlisted register addresses and register
-                   reads during the traffic. Prints ``line_rate_pct`` and
-                   gives the activity for power.
+                   AXI stalls, ``hm_`` answering each port's writes 24 to
+                   200 core cycles after the last beat (200, 96, 64, 48,
+                   32, 160, 128 and 24 on ports 0 to 7), unlisted register
+                   addresses and register reads during the traffic. Prints
+                   ``line_rate_pct`` and fails under 100.0%, and gives the
+                   activity for power.
 ``slow``           every partition switched to ``port_b_clk`` over the        R15, line rate
                    ring, 50GbE pacing at one segment per 55.276 port
-                   cycles. Prints ``line_rate_slow_pct``. Also requests
-                   with too many hops and register read-back.
+                   cycles, with ``hm_`` answering as in ``workload``.
+                   Prints ``line_rate_slow_pct`` and fails under 100.0%.
+                   Also requests with too many hops and register
+                   read-back.
 ``resets``         random start state, then a port reset alone with a beat    R8, R9
                    in the first cycle after it and a neighbour running
                    through it, a core reset alone from a MAC's clock and
@@ -237,10 +248,10 @@ Run                What it covers                                            Fin
                    cycles, and all six must be released within 4.1 us.
 ``records``        each port in its own completion ring, with ``hm_``         record ordering,
                    taking a data beat in 40% of cycles: on port 0 the         record registers
-                   segments that fill a half, whose RELEASE must wait for
-                   the response of the SEGMENT record ahead of it, on port
-                   1 forty segments with every fifth record write answered
-                   SLVERR, reported in the next record, on ports 2 to 6 a
+                   segments that fill a half, each followed by its
+                   RELEASE, on port 1 forty segments with every fifth
+                   record write answered SLVERR, reported in a later
+                   record, on ports 2 to 6 a
                    dropped segment with seven segments behind it and then
                    back-to-back headers alone or with a few payload bytes,
                    so that the lanes of two ports fetch records while the

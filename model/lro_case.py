@@ -38,6 +38,8 @@ class Case:
         self.ring_reset_ns = ring_reset_ns
         self.scripts = {script: [] for script in range(PORTS + 1)}
         self.slaves = [(5, 5, 2, 12)] * 3
+        # a fixed hm_ answer time for each port's writes, in core cycles (0: the slave's range)
+        self.hm_latency = [0] * PORTS
         self.errors = []
         self.next_flag = 64
 
@@ -209,6 +211,9 @@ def write_case(case, expected, path, generator):
     head.extend(ports)
     head.extend(words(*slave) for slave in case.slaves)
     head.append(words(error_start, len(expected.errors), 0, 0))
+    assert all(0 <= latency < 256 for latency in case.hm_latency)
+    latency = [sum(case.hm_latency[4 * half + id] << (8 * id) for id in range(4)) for half in (0, 1)]
+    head.append(words(latency[0], latency[1], 0, 0))
     while len(head) < HEADER:
         head.append(words(0, 0, 0, 0))
     with open(path, "w") as handle:

@@ -318,7 +318,6 @@ class Model:
         self.flags = set()
         self.uids = [0] * PORTS
         self.pending_errors = [list(error) for error in case.errors]
-        self.record_errors = [0] * PORTS
         self.groups = 0
 
     def run(self):
@@ -353,16 +352,12 @@ class Model:
         if not optional:
             top = self.tops[port]
             size = 1 << top.registers["CPL_SIZE"]
-            self.record_errors[port] |= self.take_error(
-                port, "record", lambda e: e[2] == top.cpl_prod,
-                lambda e: top.cpl_base() + 32 * (top.cpl_prod % size))
+            # A record's own error response is reported in a later record of the
+            # port, the first that the engine takes after the response. Which one
+            # that is depends on the answer time, so the bench checks it.
+            self.take_error(port, "record", lambda e: e[2] == top.cpl_prod,
+                            lambda e: top.cpl_base() + 32 * (top.cpl_prod % size))
             top.cpl_prod += 1
-
-    def carried_error(self, port):
-        """A record's own error response is reported in the port's next record."""
-        error = self.record_errors[port]
-        self.record_errors[port] = 0
-        return error
 
     def take_error(self, port, kind, key, address):
         for error in self.pending_errors:
@@ -418,14 +413,12 @@ class Model:
                 port, "header", lambda e: e[2] == top.hdr_prod,
                 lambda e: top.hdr_base() + 256 * (top.hdr_prod % size))
             top.hdr_prod += 1
-        if certain:
-            error |= self.carried_error(port)
         value, mask = segment_record(port, flow, fields, hdr_index, error)
         self.post(port, 1, value, mask, uncertain, uid)
         if release:
             if certain:
                 partition.count("RELEASES", 1, True)
-            value, mask = release_record(port, release, self.carried_error(port) if certain else 0)
+            value, mask = release_record(port, release, 0)
             self.post(port, 2, value, mask, uncertain, 0)
         return uid
 
@@ -434,7 +427,7 @@ class Model:
         partition.count("RELEASES", 1, True)
         if timeout:
             partition.count("TIMEOUTS", 1, True)
-        value, mask = release_record(port, release, self.carried_error(port))
+        value, mask = release_record(port, release, 0)
         self.post(port, 2, value, mask, False, 0, group, not_before)
 
     def read_value(self, node, address):
@@ -587,7 +580,6 @@ class Model:
             for port in range(PORTS):
                 self.partitions[port].core_reset()
                 self.tops[port].core_reset()
-                self.record_errors[port] = 0
 
 
 def memory_image(expected):

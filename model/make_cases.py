@@ -50,6 +50,9 @@ def line_rate(name, slow, segments):
     case = Case(name, 11 if slow else 7, 80,
                 FIGURE_LINE_RATE_SLOW if slow else FIGURE_LINE_RATE)
     configure(case)
+    # hm_ answers each port's writes a fixed time after the last beat, from 24 to 200
+    # core cycles, so that the rate holds while records are in flight
+    case.hm_latency = [200, 96, 64, 48, 32, 160, 128, 24]
     if slow:
         for port in range(PORTS):
             case.wr(MAIN, port + 1, REG_CTRL, 1)
@@ -98,6 +101,38 @@ def line_rate(name, slow, segments):
         if port == 0:
             case.counters(port, port, ["SEGMENTS", "BYTES", "DROPS", "TRIMMED", "DUPLICATES",
                                        "LATE", "RELEASES", "TIMEOUTS"])
+        finish(case, port)
+    return case
+
+
+def answer_time(latency):
+    """Line rate against the hm_ answer time, outside the bench's runs: every port at
+    100GbE with rings of 4,096 entries, four flows with both halves owned, and 300
+    segments of 54 + 458 bytes sent back to back round robin over the flows. The
+    payload slaves take every beat at once and answer 2 to 8 core cycles after the
+    last beat; hm_ takes every beat at once and answers exactly `latency` cycles after."""
+    case = Case("answer_%d" % latency, 73, 200, FIGURE_LINE_RATE)
+    case.slaves = [(0, 0, 2, 8), (0, 0, 2, 8), (0, 0, latency, latency)]
+    configure(case)
+    for port in range(PORTS):
+        case.top_wr(MAIN, port, "HDR_SIZE", 12)
+        case.top_wr(MAIN, port, "CPL_SIZE", 12)
+    case.flag_set(MAIN, START)
+    slot = slot_millicycles(536, 100, PORT_A_NS)
+    ready = [case.flag() for _ in range(PORTS)]
+    for port in range(PORTS):
+        begin(case, port)
+        flows = [(port * 5 + index) % FLOWS for index in range(4)]
+        for flow in flows:
+            case.open_flow(port, port, flow, 0)
+        case.flag_set(port, ready[port])
+        for flag in ready:
+            case.flag_wait(port, flag)
+        case.op(port, "pace", slot)
+        for index in range(300):
+            case.seg(port, flows[index % 4], (index // 4) * 458, 458, flags=SEG_PACED)
+        case.op(port, "pace", 0)
+        case.idle(port)
         finish(case, port)
     return case
 
@@ -1508,7 +1543,7 @@ def half_fills(case, port, flows=3, total=2400):
 
 
 def record_errors(case, port, count=40, every=5):
-    """Every fifth record write answered SLVERR: the port's next record carries the error."""
+    """Every fifth record write answered SLVERR: a later record of the port carries the error."""
     rng = case.random
     flow = 5
     seq = 0
@@ -1669,9 +1704,12 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests",
                                                       "cases"))
     parser.add_argument("--only", nargs="*")
+    parser.add_argument("--answer-times", nargs="*", type=int, default=[],
+                        help="write only the answer-time cases of these hm_ answer times")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
-    for case in build_cases():
+    cases = [answer_time(latency) for latency in arguments.answer_times] or build_cases()
+    for case in cases:
         if arguments.only and case.name not in arguments.only:
             continue
         expected = case.run_model()

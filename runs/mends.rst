@@ -55,6 +55,53 @@ the previous record's response while the lane's other port is idle
 ``line_rate_slow_pct`` stay at 100.0. Integration, Known limits, gives the
 ``hm_`` answer time that line rate needs.
 
+Records in flight (commit of the ``hm_`` answer-time mend)
+----------------------------------------------------------
+
+With one record of a port open at a time (above), line rate at 512 bytes
+held only while ``hm_`` answered a record write within about 20 core
+cycles. A record now waits only for the payload bursts and header writes
+before it; the port's earlier records stay in flight, their responses
+retire in order with the port's other ``hm_`` writes (one ID a port), and
+a record write's error goes to the first record of the port that the
+engine takes after the response (interface, Ordering, and the ``error``
+field). In ``rtl/top/ring_wr.v`` the one-bit ``record_open`` and its
+position register became a 16-bit mask by ``hm_`` write position, and the
+record ready term and the fetch's wait for the previous record went.
+
+The bench's ``hm_`` slave now answers each port's writes a fixed time after
+the last beat when the case gives one; ``workload`` and ``slow`` give 200,
+96, 64, 48, 32, 160, 128 and 24 core cycles on ports 0 to 7, and both fail
+under 100.0%. The scoreboard checks the carried error as the interface now
+states it (verification, Checks). Each run on RTL 04d0cd5 and on the
+mended RTL, Verilator, the bench of this commit::
+
+    case           04d0cd5                               mended
+    workload       line_rate_pct 23.7, BENCH FAIL        100.0, PASS
+    slow           line_rate_slow_pct 65.7, BENCH FAIL   100.0, PASS
+    records        PASS                                  PASS
+    other 9 runs   --                                    PASS
+
+The answer-time cases (``model/make_cases.py --answer-times``: every port
+at 100GbE, rings of 4,096 entries, four flows, 300 segments of 54 + 458
+bytes back to back, payload slaves answering in 2 to 8 cycles, ``hm_`` in
+exactly L), lowest port::
+
+    L (core cycles)   32     48     64     96     200    215    230    250    300
+    04d0cd5           85.8   66.7   54.3   39.2   FAIL   --     --     --     --
+    mended            100.0  100.0  100.0  100.0  100.0  100.0  99.6   98.2   89.0
+
+On 04d0cd5 the L = 200 case stops at 55,482 ns (port 3 record 163, a
+RELEASE record where the model has a SEGMENT record next). Above 215
+cycles the 15 open ``hm_`` writes of a port bound the rate (integration,
+Known limits).
+
+Two faults put into the mended RTL by hand show the carried-error check
+failing: with a record's error response dropped, ``+case=records`` fails at
+3,057 ns (port 1's record error answered at 2,842.1 ns not reported by the
+next 5 records); with every record response taken as an error, ``records``
+fails at 2,761 ns and ``workload`` at 7,757 ns on the record's error bit.
+
 Checks and constraints
 ----------------------
 

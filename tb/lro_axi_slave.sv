@@ -31,6 +31,8 @@ module lro_axi_slave #(
   int w_stall = 0;
   int latency_min = 0;
   int latency_max = 0;
+  // a fixed answer time for the writes of one ID, in cycles after the last beat (0: none)
+  int latency_of [8] = '{default: 0};
   longint cycle;
   int reset_cycles;
 
@@ -80,6 +82,9 @@ module lro_axi_slave #(
     w_stall = line_field(HEAD_SLAVES + MASTER, 2);
     latency_min = line_field(HEAD_SLAVES + MASTER, 1);
     latency_max = line_field(HEAD_SLAVES + MASTER, 0);
+    if (MASTER == 2)
+      for (int id = 0; id < 8; id++)
+        latency_of[id] = (line_field(HEAD_LATENCY, 3 - id / 4) >> (8 * (id % 4))) & 8'hFF;
     for (int index = 0; index < line_field(HEAD_ERRORS, 2); index++) injected.push_back(0);
   end
 
@@ -145,6 +150,7 @@ module lro_axi_slave #(
       address.response = injection(address);
       latency = latency_min + (latency_max > latency_min ?
                                int'($urandom % (latency_max - latency_min + 1)) : 0);
+      if (address.id < 8) if (latency_of[address.id] != 0) latency = latency_of[address.id];
       answers[address.id].push_back(address);
       answer_at[address.id].push_back(cycle + latency);
     end

@@ -20,6 +20,7 @@ package lro_scoreboard_pkg;
     int credit_count [$];
     int header_port;
     int header_slot;
+    bit record;
   endclass
 
   class expected_range;
@@ -67,7 +68,14 @@ package lro_scoreboard_pkg;
     expected_range ranges [PORTS][$];
     expected_record records [PORTS][$];
     int record_next [PORTS];
-    write_burst record_last [PORTS];
+    // Error responses of record writes that no record has reported yet, and those that
+    // a record with its error bit set may have reported. The engine reports a record's
+    // own error in the first record of the port that it takes after the response, which
+    // can be one of the few records already on their way to hm_.
+    realtime carry_open [PORTS][$];
+    int carry_passed [PORTS][$];
+    realtime carry_maybe [PORTS][$];
+    int maybe_passed [PORTS][$];
     int range_low [PORTS];
     int range_checked [PORTS];
     int cpl_count [PORTS];
@@ -109,7 +117,10 @@ package lro_scoreboard_pkg;
         cpl_size[port] = 8;
         hdr_cons[port] = 0;
         cpl_cons[port] = 0;
-        record_last[port] = null;
+        carry_open[port].delete();
+        carry_passed[port].delete();
+        carry_maybe[port].delete();
+        maybe_passed[port].delete();
         slots[port].delete();
       end
     endfunction
@@ -366,7 +377,61 @@ package lro_scoreboard_pkg;
       burst.header_slot = slot_index;
     endfunction
 
+    function automatic bit record_matches(logic [255:0] value, expected_record record, bit carried);
+      logic [255:0] mask;
+      mask = record.mask;
+      if (carried && !record.value[3]) mask[3] = 0;
+      return ((value ^ record.value) & mask) == 0;
+    endfunction
+
+    // Carried record errors: a set error bit that the model does not expect needs an
+    // unreported record error answered before the record started, and a record error
+    // must be reported by one of the port's next CARRY_RECORDS records that start after
+    // its response. A record that shows its error bit may have reported every record
+    // error answered before it started.
+    localparam int CARRY_RECORDS = 5;
+
+    function void carry_check(int port, bit seen, bit covered, realtime started, int index);
+      int position;
+      if (seen && !covered) begin
+        bit found;
+        found = 0;
+        foreach (carry_open[port][i]) if (carry_open[port][i] < started) found = 1;
+        foreach (carry_maybe[port][i]) if (carry_maybe[port][i] < started) found = 1;
+        if (!found)
+          fail($sformatf("port %0d record %0d reports an error that no write of its port had",
+                         port, index));
+      end
+      position = 0;
+      while (position < carry_maybe[port].size()) begin
+        maybe_passed[port][position]++;
+        if (maybe_passed[port][position] > CARRY_RECORDS) begin
+          carry_maybe[port].delete(position);
+          maybe_passed[port].delete(position);
+        end
+        else position++;
+      end
+      position = 0;
+      while (position < carry_open[port].size()) begin
+        if (carry_open[port][position] >= started) position++;
+        else if (seen) begin
+          carry_maybe[port].push_back(carry_open[port][position]);
+          maybe_passed[port].push_back(0);
+          carry_open[port].delete(position);
+          carry_passed[port].delete(position);
+        end
+        else begin
+          carry_passed[port][position]++;
+          if (carry_passed[port][position] > CARRY_RECORDS)
+            fail($sformatf("port %0d record error answered at %0.1f ns not reported by the next %0d records",
+                           port, carry_open[port][position], CARRY_RECORDS));
+          position++;
+        end
+      end
+    endfunction
+
     function void record_write(write_burst burst, int port);
+      bit carried;
       logic [255:0] value;
       longint unsigned slot;
       int entries;
@@ -384,16 +449,17 @@ package lro_scoreboard_pkg;
         fail($sformatf("port %0d record %0d written into a full ring (consumer %0d)", port,
                        cpl_count[port], cpl_cons[port]));
       value = burst.data[0][255:0];
-      // a record is a write of its port, so the next record waits for its response
-      if (record_last[port] != null)
-        if (record_last[port].answered < 0 || record_last[port].answered >= burst.started)
-          fail($sformatf("port %0d record %0d started at %0.1f ns before the response of the port's previous record",
-                         port, cpl_count[port], burst.started));
-      record_last[port] = burst;
+      burst.record = 1;
+      burst.header_port = port;
+      // an error bit that the model does not expect may report an earlier record's error
+      carried = 0;
+      foreach (carry_open[port][i]) if (carry_open[port][i] < burst.started) carried = 1;
+      foreach (carry_maybe[port][i]) if (carry_maybe[port][i] < burst.started) carried = 1;
+      carried = carried & value[3];
       if (value[2] != !((cpl_count[port] / entries) & 1))
         fail($sformatf("port %0d record %0d phase %0d", port, cpl_count[port], value[2]));
       if (record_next[port] < records[port].size() && records[port][record_next[port]].flow_order) begin
-        flow_record(burst, port, value);
+        flow_record(burst, port, value, carried);
         return;
       end
       index = record_next[port];
@@ -406,7 +472,7 @@ package lro_scoreboard_pkg;
           while (member < records[port].size()) begin
             if (records[port][member].group != record.group) break;
             if (!records[port][member].matched
-                && ((value ^ records[port][member].value) & records[port][member].mask) == 0)
+                && record_matches(value, records[port][member], carried))
               break;
             member++;
           end
@@ -418,7 +484,7 @@ package lro_scoreboard_pkg;
             end
           end
         end
-        else if (((value ^ record.value) & record.mask) == 0) break;
+        else if (record_matches(value, record, carried)) break;
         if (!record.optional) begin
           fail($sformatf("port %0d record %0d: %h, expected %h (mask %h)", port, index, value,
                          record.value, record.mask));
@@ -435,6 +501,7 @@ package lro_scoreboard_pkg;
                        index, burst.started - mark_time[port], record.not_before));
       check_order(port, record.ranges_before, burst.started, index);
       if (record.kind == 1) check_header(port, value, record.uid, burst.started);
+      carry_check(port, value[3], record.value[3] & record.mask[3], burst.started, index);
       record.matched = 1;
       while (record_next[port] < records[port].size()) begin
         expected_record next;
@@ -449,7 +516,7 @@ package lro_scoreboard_pkg;
 
     // Records of a case whose timeouts fall between other flows' records keep their order
     // within each flow only.
-    function void flow_record(write_burst burst, int port, logic [255:0] value);
+    function void flow_record(write_burst burst, int port, logic [255:0] value, bit carried);
       int index;
       expected_record record;
       index = record_next[port];
@@ -462,7 +529,7 @@ package lro_scoreboard_pkg;
         return;
       end
       record = records[port][index];
-      if (((value ^ record.value) & record.mask) != 0) begin
+      if (!record_matches(value, record, carried)) begin
         fail($sformatf("port %0d record %0d of flow %0d: %h, expected %h (mask %h)", port, index,
                        value[14:8], value, record.value, record.mask));
         return;
@@ -470,6 +537,7 @@ package lro_scoreboard_pkg;
       check_order(port, record.ranges_before, burst.started, index, value[14:8]);
       if (record.kind == 1) check_header(port, value, record.uid, burst.started);
       if (record.timed) check_age(port, record, burst.started);
+      carry_check(port, value[3], record.value[3] & record.mask[3], burst.started, index);
       record.matched = 1;
       while (record_next[port] < records[port].size()) begin
         if (!records[port][record_next[port]].matched) break;
@@ -568,6 +636,10 @@ package lro_scoreboard_pkg;
 
     function void response(write_burst burst, realtime at, int answer);
       if (answer != 0) error_responses++;
+      if (burst.record && answer != 0) begin
+        carry_open[burst.header_port].push_back(at);
+        carry_passed[burst.header_port].push_back(0);
+      end
       foreach (burst.credit_range[i]) begin
         expected_range entry = ranges[burst.id][burst.credit_range[i]];
         entry.acked_count += burst.credit_count[i];

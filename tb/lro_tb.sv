@@ -417,6 +417,9 @@ module lro_tb;
       if (figure_kind == 1) figure_name = "line_rate_pct";
       else figure_name = "line_rate_slow_pct";
       $display("FIGURE %s %0d.%01d", figure_name, lowest / 1000, (lowest % 1000) / 100);
+      // every port reaches line rate at 512 bytes (Starfruit-LRO requirements, Function)
+      if (lowest < 100000)
+        fail($sformatf("%s %0d.%03d%% is under line rate", figure_name, lowest / 1000, lowest % 1000));
     end
     $display("case %s: %0d payload writes and records, %0d ring accesses from ports, %0.1f us",
              case_name, board.writes, host.served, $realtime / 1000.0);

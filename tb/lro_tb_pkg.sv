@@ -12,6 +12,7 @@ package lro_tb_pkg;
   localparam int HEAD_PORTS = 11;
   localparam int HEAD_SLAVES = 19;
   localparam int HEAD_ERRORS = 22;
+  localparam int HEAD_LATENCY = 23;
 
   // script operations
   localparam int OP_END = 0;

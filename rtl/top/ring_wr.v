@@ -85,8 +85,7 @@ reg  [4:0]   master_issued [0:7];
 reg  [4:0]   master_answered [0:7];
 reg  [4:0]   master_retired [0:7];
 reg  [15:0]  master_errors [0:7];
-reg          record_open [0:7];
-reg  [4:0]   record_position [0:7];
+reg  [15:0]  record_open [0:7];
 reg          error_pending [0:7];
 reg          error_event_q [0:7];
 reg          request_ready [0:7];
@@ -256,8 +255,6 @@ wire take_record = take & grant_record;
 wire [7:0] header_candidate;
 wire [3:0] record_candidate;
 wire [7:0] fetch_want;
-wire [7:0] marks_waiting;
-wire [7:0] record_ready;
 wire [7:0] blocked = ({8{grant_valid}} & grant_port) | taken_last;
 wire [7:0] header_choice;
 wire [3:0] lane_choice;
@@ -395,13 +392,12 @@ generate
         wire        pop_drop = head_done & (head_kind_here == MARK_DROP);
         wire        master_in = answer_valid & (answer_port == p);
         wire        master_bad = master_in & answer_error;
-        wire        record_answer = master_in & record_open[p] & (master_answered[p] == record_position[p]);
-        wire        record_done = ~record_open[p] | record_answer;
-        // A record is granted only once the port's previous record has had its
-        // response. While the lane's other port has no mark waiting, the record is
-        // fetched before that response, so that the fetch overlaps the round trip.
-        wire        head_retired = (payload_retired[p] == head_burst) & (master_retired[p] == head_master)
-                                   & (record_done | ~marks_waiting[p ^ 1]);
+        wire        record_answer = master_in & record_open[p][master_answered[p][3:0]];
+        // A record waits for the payload bursts and hm_ writes started before its
+        // mark, not for the port's earlier records: responses of one port come in
+        // order, so a record's own error is reported in the first record of the
+        // port that the engine takes after it.
+        wire        head_retired = (payload_retired[p] == head_burst) & (master_retired[p] == head_master);
         wire        lane_busy = record_valid[LANE] | record_held[LANE] | record_fetch[LANE] | request_q[2 * LANE] | request_q[2 * LANE + 1];
         wire        fetch_ready = head_done & (head_kind_here != MARK_DROP) & head_retired & completion_space & ~lane_busy;
         wire        payload_in = (payload0_valid & (payload0_port == p)) | (payload1_valid & (payload1_port == p));
@@ -611,22 +607,17 @@ generate
             end
         end
 
-        // The last record's response clears record_open, and its error goes to
-        // error_pending at once, since the retire pointer can stand at an earlier
-        // target until then.
-        always @(posedge clk) begin
-            if (rst) begin
-                record_open[p] <= 1'b0;
-            end else if (completion_step_q[p]) begin
-                record_open[p] <= 1'b1;
-            end else if (record_answer) begin
-                record_open[p] <= 1'b0;
-            end
-        end
+        // Records open by position among the port's hm_ writes. A record's
+        // response clears its bit, and its error goes to error_pending at once,
+        // since the retire pointer can stand at an earlier target until then.
+        wire [15:0] record_set = {15'd0, completion_step_q[p]} << master_issued[p][3:0];
+        wire [15:0] record_clear = {15'd0, record_answer} << master_answered[p][3:0];
 
         always @(posedge clk) begin
-            if (completion_step_q[p]) begin
-                record_position[p] <= master_issued[p];
+            if (rst) begin
+                record_open[p] <= 16'd0;
+            end else begin
+                record_open[p] <= (record_open[p] & ~record_clear) | record_set;
             end
         end
 
@@ -650,8 +641,6 @@ generate
         assign mark_head[4 * p +: 4] = queue_read[p];
         assign retired[6 * p +: 6] = payload_retired[p];
         assign fetch_want[p] = fetch_ready;
-        assign marks_waiting[p] = head_done;
-        assign record_ready[p] = ~record_open[p];
         assign record_request[p] = request_q[p];
         assign header_produced[16 * p +: 16] = header_index[p];
         assign completion_produced[16 * p +: 16] = completion_index[p];
@@ -713,7 +702,7 @@ generate
             end
         end
 
-        assign record_candidate[k] = record_valid[k] & record_ready[fetch_port] & window_open[fetch_port] & ~blocked[fetch_port];
+        assign record_candidate[k] = record_valid[k] & window_open[fetch_port] & ~blocked[fetch_port];
 
         wire record_clock;
         reg  [255:0] record_q;
