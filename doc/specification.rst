@@ -902,7 +902,8 @@ A later RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit. The changes since the freeze, each for
 a bench case that failed: commit b60490d (``reset_sweep``), commits
 1b28e1d and a080d51 (``records``, ``flows``), commit f789232 and commit
-29f3850 (``credits``).
+29f3850 (``credits``), and commit 299da1c (``workload`` and ``slow`` with
+``hm_`` answering in up to 200 core cycles).
 
 Protocol models
 ---------------

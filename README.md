@@ -6,7 +6,7 @@ Starfruit-LRO is the large receive offload engine of a storage-target DPU, in AS
 
 The partition's placement is in runs/pictures/lro_port_place.png (run P15); the final layouts, drawn from their GDS with the routing metals alone (make final-pictures), are runs/pictures/lro_port_final.png (run P15) and runs/pictures/lro_top_final.png (run T11, the top's last routed run).
 
-The design is **not signed off**. The RTL was frozen at commit 3f0b617 (see the specification, RTL freeze); each change since came from a bench case that failed: the ring stop's output gate (commit b60490d, run `reset_sweep`) and five mends of rules of the interface (commits 1b28e1d, a080d51, f789232 and 29f3850, runs `records` and `credits`). A record now waits for the responses of its port's earlier records and carries their errors, a lane keeps a record's fields until the record is written, a release is admitted only with room kept for its record, a command is answered whatever the rings hold (a FLUSH without room is owed by its flow), and a flow's age counts only ticks after its aggregate opened. The gating check of the port mux enables runs on the final database in `make signoff` (`make mux-gating`), the top's func_slow crossing entry for the MAC pins is gone, and the hand-off holds scan_en at 1 in scan_shift, as sign-off does. runs/mends.rst gives each mend's failing and passing case.
+The design is **not signed off**. The RTL was frozen at commit 3f0b617 (see the specification, RTL freeze); each change since came from a bench case that failed: the ring stop's output gate (commit b60490d, run `reset_sweep`) and six mends of rules of the interface (commits 1b28e1d, a080d51, f789232, 29f3850 and 299da1c, runs `records`, `credits`, `workload` and `slow`). A record now waits for the responses of the payload bursts and header writes before it while its port's earlier records stay in flight, so line rate holds while `hm_` answers within 215 core cycles; a record write's error goes to the first record taken after its response; a lane keeps a record's fields until the record is written, a release is admitted only with room kept for its record, a command is answered whatever the rings hold (a FLUSH without room is owed by its flow), and a flow's age counts only ticks after its aggregate opened. The gating check of the port mux enables runs on the final database in `make signoff` (`make mux-gating`), the top's func_slow crossing entry for the MAC pins is gone, and the hand-off holds scan_en at 1 in scan_shift, as sign-off does. runs/mends.rst gives each mend's failing and passing case.
 
 The partition's run on the mended RTL, P15 (commit 645ced1; 60.48 um by 248.94 um, 4.12:1), routed clean in seven passes (44 min), and its post-route ECO, which now routes every signal net again, routed clean in nine (54 min). The whole sign-off run on its final database passes 26 items, setup +1.7 ps and hold +8.2 ps in every mode and corner among them, and LVS, DRC, routing, crossings, gatesim, IR drop (0.96%, an estimate) and the function items; electrical is open on two pins at 0.3306 and 0.3262 ns against the 0.32 ns slew limit, and the gating check passes 8 of 8 on the same database. An ECO that repaired slew 10% under the limit (P15s) passed electrical but lost port_a (-56.0 ps) in its route and is reverted, so the build holds P15's ECO. Its outline is 15,056 um2, over the specification's goal of 15,000 um2 (row lro_port:goals): the mended RTL needs 920 rows at 52%. The top's run T19 on P15's final views is globally routed without overflow (core -72.6 ps, the ring writer's engine into its data entries; hold -17.7 ps; both left to the post-route ECO, which at the top now routes only the nets that it changes). Its detailed route ran 23 passes in 3 h 54 min, from 67,042 violations after the first to 240 after the 23rd, and was stopped before its end with no database, so no top layout on the mended RTL exists yet, and the top's layout and sign-off figures below are run T11's, on the RTL before the mends. Every open item stands in signoff/pending.
 
@@ -16,11 +16,11 @@ Figures are from the runs named, on the commits named in runs/. Figures that res
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Line rate, 100GbE, 512-byte segments, all eight ports | 100.0% (lowest port) | bench `+case=workload`, `FIGURE line_rate_pct` |
-| Line rate, 50GbE on port_b | 100.0% | bench `+case=slow`, `FIGURE line_rate_slow_pct` |
-| Every bench run passes, under 40 s together | 12 of 12 pass at both levels; 52.4 s (top) and 58.9 s (partition) of RTL simulation in the function runs under load, 49.2 s in the P15 sign-off run: missed (row bench_time) | function runs at commit 280bea2 (runs/function.rst), P15 sign-off run |
-| Mutants: 26 of 30, 14 of 20 in control logic | lro_top 29/30 and 18/20; lro_port 26/30 and 19/20 | runs/function.rst, P15 sign-off run |
-| Coverage 90% lines and branches | lro_top 99.81% and 99.38%; lro_port 99.88% and 99.11% | runs/function.rst, P15 sign-off run |
+| Line rate, 100GbE, 512-byte segments, all eight ports | 100.0% (lowest port), with `hm_` answering ports 0 to 7 after 24 to 200 core cycles; 100.0% up to 215 cycles in the answer-time cases (runs/mends.rst) | bench `+case=workload`, `FIGURE line_rate_pct`, function runs at commit 299da1c |
+| Line rate, 50GbE on port_b | 100.0%, `hm_` as in `workload` | bench `+case=slow`, `FIGURE line_rate_slow_pct`, function runs at commit 299da1c |
+| Every bench run passes, under 40 s together | 12 of 12 pass at both levels; 44.3 s (top) and 46.5 s (partition) of RTL simulation in the function runs, side by side beside the top's synthesis: missed (row bench_time) | `make bench` at commit 299da1c |
+| Mutants: 26 of 30, 14 of 20 in control logic | lro_top 29/30 and 18/20; lro_port 26/30 and 19/20 | `make bench` at commit 299da1c |
+| Coverage 90% lines and branches | lro_top 99.81% and 99.37%; lro_port 99.88% and 99.11% | `make bench` at commit 299da1c |
 | Partition cells (specification 26,000; locked 52,000, at most 78,000) | 42,191 synthesized: size passes | P15 sign-off run |
 | Top cells (specification 18,000; locked 168,000, at most 252,000) | 84,132 synthesized in the flow (estimate corrected in the specification); no sign-off run on the mended RTL | run T18 |
 | Partition about four times as tall as wide | 60.48 um by 248.94 um, 4.12:1; 15,056 um2, over the 15,000 um2 goal (row lro_port:goals) | run P15 |
