@@ -22,8 +22,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # partitions
-# Their supply pins are M6 straps, taken up by the M7 mesh.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells lro_port -halo {0 0 0 0}
+# Their supply pins are M6 straps, taken up by the M7 mesh. Their signal pins
+# stand on M5 along the north and south edges at a 0.192 um step, so the core
+# grid's M5 straps stop 2 um short of those edges (halo: west, south, east,
+# north), where the tap halo leaves no rows: ending at the edge, a strap stood
+# within 0.2 um of 208 pins, and about 170 M5 spacing, end-of-line and short
+# violations stayed from pass to pass of run T19's detailed route.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells lro_port -halo {0 2 0 2}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMs

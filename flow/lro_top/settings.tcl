@@ -50,7 +50,11 @@ set root_driver BUFx24_ASAP7_75t_L
 set hold_margin 10
 
 # routing
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# M2 and M3 keep more room for the detailed router's pin access: in run T19
+# (0.25 on every layer) M2 held 30,586 and M3 13,200 of the 67,042
+# violations after the detailed router's first pass, while global route used
+# 24% of M2 and 28% of M3.
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # The incremental global router stopped with GRT-0228 (an edge usage of
 # 65535) in the top's setup repair, in run T8 and again in run T12, so the
 # top repairs design rules alone on its global routes (run T12r) and keeps
@@ -74,3 +78,13 @@ set balance_partitions {core u_core_scan.u_out.u_cell_root core_clk}
 set macro_clock_tap parent
 # The MAC port buffers fixed in their strip keep their size in repair.
 set keep_fixed_cells 1
+
+# The top's detailed routes write their violation markers after every pass
+# (NAME-N.rpt beside the -output_drc file), so that a route stopped before
+# its end still shows where its last violations lie.
+if {[info commands ::flow_detailed_route] eq ""} {
+    rename ::detailed_route ::flow_detailed_route
+    proc ::detailed_route {args} {
+        ::flow_detailed_route -drc_report_iter_step 1 {*}$args
+    }
+}
