@@ -127,6 +127,9 @@ T18    lro_top     global route       -43.5 core    -387.4      -21.9     0     
 T19    lro_top     clock tree         -121.4 core   -10,907.2   +10.0     --        --       see record    8f9e905
 T19    lro_top     global route       -72.6 core    -4,072.0    -17.7     0         --       see record    8f9e905
 T19    lro_top     detailed route     stopped       --          --        --        240      see record    e8f1575
+T20    lro_top     global placement   -274.3 core   -4,158.0    --        --        --       see record    c3808bb
+T20    lro_top     clock tree         -384.8 core   -14,208.3   +9.6      --        --       see record    c3808bb
+T20    lro_top     global route       -260.3 core   -6,265.0    -4.9      0         --       see record    c3808bb+
 =====  ==========  =================  ============  ==========  ========  ========  =======  ============  =======
 
 ``pa`` is port_a, ``core`` the core clock and ``rst`` the resets' bound; the other clocks of these runs

@@ -325,3 +325,62 @@ last few hundred violations lie is not known. The router's pass reports
 routed database, its ECO (which now routes only the changed nets), its
 final database and its sign-off run are still to come.
 
+
+Top, run T20 (commits 299da1c to c3808bb and the adjustments' revert, fourteen threads)
+--------------------------------------------------------------------------------------
+
+The top on the RTL with records in flight (299da1c) and P15's final views,
+from synthesis: 85,149 cells (84,132 in T18). The core grid's M5 straps now
+stop 2 um short of the partitions' north and south edges: on the floorplan,
+0 of the 3,792 partition M5 pins stand within 0.2 um of a strap, against 208
+on T19's floorplan (a session of OpenROAD reading the floorplan database).
+In T19's detailed route about 170 M5 violations (spacing, end of line,
+shorts) stayed from its 5th to its 23rd pass.
+
+Placement, with ideal clocks at the top and the partitions' final views,
+whose output arcs hold the partition's core insertion (269.5 ps inside)::
+
+    core     -274.3 ps, 37 endpoints: u_port0/up_valid -> port_stage[0].u_stage.payload_used[6] (18 levels)
+    port_a   +544.1 ps
+
+Placement's timing repair worked on 646 endpoints seen failing through that
+latency (184 buffers, 1,636 cells resized, 1,116 of them to another Vt).
+T18, placed on P15's placed views, read the same paths at -1.8 ps.
+
+Tree stage (20 min): core registers balanced to the partitions' (686.1 ps
+against 676.8 ps), 1,780 hold buffers, hold +9.6 ps::
+
+    core     -384.8 ps, 440 endpoints: the same partition outputs into port_stage[*].u_stage.payload_used
+             (the partition's arc 581.6 ps with a 315 ps slew into 20.8 fF, then 15 cells and six
+             repair buffers, 915 ps; the endpoint's clock at 589.7 ps)
+    mac clocks -29.0, -4.0 and -25.1 ps; port_a -91.3 ps at FF (two-corner session, row mac_clk_balance)
+
+This is worse than T19's tree stage (-121.4 ps) on T18's placement, where
+these paths were not the worst; the cause is not found. The first buffer
+after u_port0/up_valid stands 57 um from the pin, where port 6's stands
+2 um from it.
+
+Global route with adjustments of 0.5 on M2 and 0.4 on M3 (commit c3808bb)
+overflowed after its first pass and was still in its extra iterations
+(the 51st of 100) after three hours; it was stopped without a database,
+and the adjustments went back to 0.25. The floorplan, placement and tree
+stages do not read the adjustments (the top places without routability).
+A make that rewrote their stage hashes for the reverted settings, run
+without FLOW_THREADS=14, ran the floorplan and global placement again on
+eight threads before it was stopped in legal placement; the tree stage's
+database in the build is the one of the fourteen-thread placement, and
+the hash files name the reverted settings.
+
+Global route with 0.25 on every layer (from 02:37, fourteen threads)
+ended without overflow after 11 extra iterations, in 39 min (M2 26.2%,
+M3 28.9%, M4 23.5%, M5 to M7 8 to 18%; 3,291,005 um), no repair but
+design rules::
+
+    core     -260.3 ps, 220 endpoints, TNS -6,265.0 ps: u_port0/up_valid -> port_stage[0].u_stage.payload_used[6]
+             (20 levels), then ports 5 and 6 into the same unit
+    mac clocks -28.4, -6.7 and -24.2 ps; port_a -89.8 ps at FF (two-corner session)
+    hold     core -4.9 ps (6 endpoints)
+
+Its detailed route has not run. ``c3808bb+`` in the run table is commit
+c3808bb with the adjustments back at 0.25 (the commit that adds this
+record).

@@ -50,11 +50,11 @@ set root_driver BUFx24_ASAP7_75t_L
 set hold_margin 10
 
 # routing
-# M2 and M3 keep more room for the detailed router's pin access: in run T19
-# (0.25 on every layer) M2 held 30,586 and M3 13,200 of the 67,042
-# violations after the detailed router's first pass, while global route used
-# 24% of M2 and 28% of M3.
-set layer_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# In run T19 M2 held 30,586 and M3 13,200 of the 67,042 violations after
+# the detailed router's first pass, but adjustments of 0.5 on M2 and 0.4 on
+# M3 (run T20) left the global route in overflow after its first pass, and
+# it was stopped in its 51st extra iteration after three hours.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # The incremental global router stopped with GRT-0228 (an edge usage of
 # 65535) in the top's setup repair, in run T8 and again in run T12, so the
 # top repairs design rules alone on its global routes (run T12r) and keeps
