@@ -54,8 +54,8 @@ Ordinary operation
        because the masters answer out of order.
      - serious
      - Each port's writes are counted as started, answered and retired, and a
-       record waits until every earlier payload burst and ``hm_`` write of its
-       port has retired.
+       record waits until every payload burst and header write of its port
+       before it has retired.
      - ``+case=review_b`` (slow masters with random latency) and
        ``+case=random``: scoreboard checks that no record precedes the write
        of a byte it reports or the response to its header.

@@ -536,8 +536,8 @@ first is still in flight. The last column names the unit that decides it.
        order.
      - ``drain_lane``, ``ring_wr``
    * - a completion against its payload
-     - The completion waits for the responses of every earlier write of its
-       port (Ordering above).
+     - The completion waits for the responses of the payload bursts and
+       header writes before it (Ordering above).
      - ``ring_wr``
    * - an error response and a write of 1 to the top's ``STATUS`` of its
        port, in one core cycle
@@ -655,7 +655,7 @@ first is still in flight. The last column names the unit that decides it.
      - Payload bursts that the lane has begun, and headers and records that
        the write engine has taken, are completed on the masters. No other
        write of the port's earlier segments follows. The first record after
-       the reset waits for the responses of those writes like any record, and
+       the reset waits for the responses of those writes, and
        an error among them sets ``STATUS`` and that record's error bit.
        ``HDR_PROD``, ``CPL_PROD`` and the phase bit carry on across a port
        reset, and only a core reset restarts them.

@@ -37,8 +37,8 @@ descriptor, then reads the payload in bursts of up to two 64-byte beats, and
 sends the words to a buffer at the arm end of the lane under credit flow. Two
 lanes feed each 512-bit payload master. The lane also moves each header into
 the header SRAMs of the ring writer, which writes headers and completion
-records on ``hm_``. A record is written only after every earlier write of its
-port has had its response.
+records on ``hm_``. A record is written only after every payload burst and
+header write of its port before it has had its response.
 
 Partition ``lro_port``
 ----------------------
@@ -381,7 +381,7 @@ payload burst and ``hm_`` write started before it has retired, the ring writer
 asks the lane for the descriptor row and writes the record. It does not wait
 for the port's earlier records, which retire in order with the other ``hm_``
 writes, so a port has as many records in flight as its 15 open ``hm_`` writes
-allow, and the rate does not depend on the time that ``hm_`` takes to answer.
+allow.
 The lane fetches no other record until the engine has pushed the record word
 built from its register. A response other than OKAY sets the port's
 ``STATUS`` bit and the error bit of the port's next record taken by the
