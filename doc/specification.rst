@@ -903,7 +903,12 @@ failing test, named in its commit. The changes since the freeze, each for
 a bench case that failed: commit b60490d (``reset_sweep``), commits
 1b28e1d and a080d51 (``records``, ``flows``), commit f789232 and commit
 29f3850 (``credits``), and commit 299da1c (``workload`` and ``slow`` with
-``hm_`` answering in up to 200 core cycles).
+``hm_`` answering in up to 200 core cycles). One change since came from a
+timing report: ``stage_wr`` forms its payload count's sums ahead of the
+word's write, which selects last (the top's global route of run T20, core
+-260.3 ps from the partitions' ``up_valid`` through twelve levels of that
+adder); ``scripts/stage_wr_equiv.sh`` proves it equivalent to the unit at
+commit 299da1c.
 
 Protocol models
 ---------------

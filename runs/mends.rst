@@ -381,6 +381,44 @@ design rules::
     mac clocks -28.4, -6.7 and -24.2 ps; port_a -89.8 ps at FF (two-corner session)
     hold     core -4.9 ps (6 endpoints)
 
-Its detailed route has not run. ``c3808bb+`` in the run table is commit
-c3808bb with the adjustments back at 0.25 (the commit that adds this
-record).
+``c3808bb+`` in the run table is commit c3808bb with the adjustments back
+at 0.25.
+
+The cause of the core misses. The partition's ``up_valid`` arc is 577.8 ps
+at SS on the global routes (20.0 fF): 269.5 ps of it is the partition's
+own core tree, and the rest the launching register and the hold buffers on
+each ``up_`` output. A probe on the global route database (placement
+parasitics, one session) put a BUFx6f beside each of the 24 ``up_valid``
+and ``up_kind`` pins: the arc fell to 542.0 ps at 2.0 fF and the worst path
+moved from -490.4 to -480.9 ps, so the load on the pin is not the cause.
+The top's own part of the path is ``stage_wr``'s payload count,
+``payload_used - payload_count + write_payload`` with the word's write
+(``up_valid`` and ``up_kind``) as the adder's carry in: twelve logic levels
+and six repair buffers, 828 ps, where the clocks leave it 567 ps (1,000 ps
+less 30 ps of uncertainty and 20.9 ps of setup, plus 196.4 ps by which the
+stage register's clock follows the partition pin's, less the arc). T18,
+placed on the placed partition's views, whose output arcs have neither the
+partition's tree nor its hold buffers, read the same paths at -1.8 ps. In
+the same probe the upper count bits' launching paths had 217 to 511 ps to
+spare and the lower bits none, and moving the stage registers' clocks by
+that much would break the core clock's 100 ps skew target, so the mend is
+in the RTL (run T21).
+
+Detailed route (from 14:31, fourteen threads, guides from the global
+route's database), stopped in its third pass after 2 h 42 min with no
+database::
+
+    pass 1   48 min   97,950 violations   36.7 GB at its peak
+    pass 2   75 min   36,751              38.6 GB
+    pass 3   stopped at 50% with 35,029
+
+T19's first two passes had left 67,042 and 12,896. The per-pass markers
+after the second pass (route_drc.rpt-1.rpt) put 18,742 of their 31,059 in
+the strip from x = 160 to 200 um and y = 320 to 640 um, between stage SRAM
+2's pin edge (x = 162.85 um) and the header SRAMs' (x = 216.56 um, y = 440.6
+to 608.9 um); M2 end-of-line keep-out, M3 spacing and M2 to M4 shorts lead.
+The placement has its most cells and pins there: 25 to 41% of each 40 um
+tile's area is cells and up to 13,800 pins a tile, twice the tiles beside it
+(a session of OpenROAD reading the placed database). The route was stopped
+for run T21, since at that pace it could not end before the landing, and the
+core misses needed the RTL mend first.

@@ -34,6 +34,14 @@ set sram_pin_margin 4.32
 
 # placement
 set place_density 0.62
+# Routability-driven, on the global route's layer adjustments below. Run
+# T20's global route needed 11 extra iterations to end without overflow,
+# and 18,742 of the 31,059 markers after its detailed route's second pass
+# stood in the strip from x = 160 to 200 um, between the stage SRAMs' pin
+# edge and the header SRAMs', the strip with the most cells and pins of the
+# placement (25 to 41% of its area, up to 13,800 pins a 40 um tile, twice
+# its neighbours').
+set place_routability 1
 # Setup repair at placement (see flow/place.tcl).
 set place_repair_timing 1
 # Repair buffers on the nets that cross the partition band may land in its

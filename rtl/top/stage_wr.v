@@ -62,17 +62,21 @@ always @(posedge clk) begin
     end
 end
 
-// both sums are formed ahead of the late release select
-wire [7:0] payload_left = payload_used - payload_count + {7'd0, write_payload};
-wire [7:0] payload_kept = payload_used + {7'd0, write_payload};
+// The sums are formed from registers and the lane's count alone. The late
+// release picks one of each pair, and the word's write, which comes from
+// the partition's up_valid and up_kind behind the partition's own clock
+// tree, picks last, so that it reaches the registers through one mux.
+wire [7:0] payload_less = payload_used - payload_count;
+(* keep *) wire [7:0] payload_idle = payload_release ? payload_less : payload_used;
+(* keep *) wire [7:0] payload_step = payload_release ? payload_less + 8'd1 : payload_used + 8'd1;
 
 always @(posedge clk) begin
     if (rst | flush) begin
         payload_used <= 8'd0;
-    end else if (payload_release) begin
-        payload_used <= payload_left;
+    end else if (write_payload) begin
+        payload_used <= payload_step;
     end else begin
-        payload_used <= payload_kept;
+        payload_used <= payload_idle;
     end
 end
 
