@@ -367,11 +367,10 @@ their figures and causes.
 =============================  ==============================================================
 Row                            What it means for integration
 =============================  ==============================================================
-``lro_top:routing``,           the top has no detailed route on the mended RTL (run T19's
-``lro_top:drc``,               stopped after 23 passes at 240 violations; run T20 is
-``lro_top:lvs``,               globally routed), and its last GDS (run T11, one
-``top_detailed_route``         bounded pass) is clean neither for DRC nor for layout versus
-                               schematic
+``lro_top:routing``,           the top has no detailed route on the mended RTL (run T21 is
+``lro_top:drc``,               globally routed without overflow), and its last GDS (run
+``lro_top:lvs``,               T11, one bounded pass) is clean neither for DRC nor for
+``top_detailed_route``         layout versus schematic
 ``lro_top:slack``,             setup and hold misses of the top (among them the ring
 ``top_hold``,                  writer's engine paths and the AXI ready inputs into clock
 ``flat_timing``                gates), and the misses of flat timing across both levels

@@ -130,6 +130,10 @@ T19    lro_top     detailed route     stopped       --          --        --    
 T20    lro_top     global placement   -274.3 core   -4,158.0    --        --        --       see record    c3808bb
 T20    lro_top     clock tree         -384.8 core   -14,208.3   +9.6      --        --       see record    c3808bb
 T20    lro_top     global route       -260.3 core   -6,265.0    -4.9      0         --       see record    c3808bb+
+T20    lro_top     detailed route     stopped       --          --        --        36,751   see record    c3808bb+
+T21    lro_top     global placement   +14.8 core    0           --        --        --       see record    9593ed4
+T21    lro_top     clock tree         -63.8 core    -315.7      +10.0     --        --       see record    9593ed4
+T21    lro_top     global route       -6.8 core     -8.8        -55.7     0         --       see record    9593ed4
 =====  ==========  =================  ============  ==========  ========  ========  =======  ============  =======
 
 ``pa`` is port_a, ``core`` the core clock and ``rst`` the resets' bound; the other clocks of these runs

@@ -422,3 +422,44 @@ tile's area is cells and up to 13,800 pins a tile, twice the tiles beside it
 (a session of OpenROAD reading the placed database). The route was stopped
 for run T21, since at that pace it could not end before the landing, and the
 core misses needed the RTL mend first.
+
+Top, run T21 (commit 9593ed4, fourteen threads, P15's final views)
+-------------------------------------------------------------------
+
+The top on the RTL with ``stage_wr``'s count sums formed ahead of the
+word's write, placed routability-driven on the global route's adjustments
+(0.25 on every layer). Synthesis 85,417 cells (T20: 85,149); floorplan
+518.4 by 797.0 um, 52.2% of the L (17:24). Global placement (21 min)
+inflated cells in its congested tiles by 36.9% of their area (7,302 um2);
+the placed database's densest 40 um tiles now lie at x = 40 to 120 um (up
+to 47% cells and 14,018 pins a tile) and the strip at x = 160 to 200 um,
+T20's worst, at 1 to 24% (a session of OpenROAD reading the placed
+database). Placement, ideal clocks at the top (11 min, 242 buffers for
+slew and capacitance, no setup repair needed)::
+
+    core     +14.8 ps: hm_bresp[1] -> u_ring.answer_error (input budget)
+    port_a   +544.1 ps; mac clocks +288.8 ps or more
+
+T20 read -274.3 ps at the same stage; the partition outputs into
+``payload_used`` are no longer among the worst paths.
+
+Tree stage (17 min): core registers balanced to the partitions' (672.2 ps
+against 676.7 ps), 2,712 hold buffers (1,599 endpoints), hold +10.0 ps::
+
+    core     -63.8 ps, 11 endpoints, TNS -315.7 ps: hm_wready and pm1_wready into their data
+             slices' skid clock gates (three to four levels; the gate's clock at 402.8 ps against
+             672.1 ps for the input's reference)
+    mac clocks -30.0, -6.9 and -26.3 ps; port_a -84.9 ps at FF (two-corner session, row mac_clk_balance)
+
+T19 read -121.4 ps and T20 -384.8 ps at this stage.
+
+Global route (11 min 39 s of routing, fourteen threads) ended without
+overflow after 4 extra iterations (T20: 11), at 2,469,780 um of wire
+(T20: 3,291,005 um; M2 19.4%, M3 24.4%, M4 17.5%, M5 to M7 3 to 10%), no
+repair but design rules::
+
+    core     -6.8 ps, 2 endpoints: pm1_wready and hm_wready into their data slices' skid gates
+    mac clocks -29.5, -9.8 and -25.2 ps; port_a -83.9 ps at FF (two-corner session)
+    hold     core -1.0 ps and ring -55.7 ps, 3 endpoints each
+
+The core and hold misses are left to the post-route ECO, as in T19.
