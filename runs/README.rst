@@ -134,6 +134,7 @@ T20    lro_top     detailed route     stopped       --          --        --    
 T21    lro_top     global placement   +14.8 core    0           --        --        --       see record    9593ed4
 T21    lro_top     clock tree         -63.8 core    -315.7      +10.0     --        --       see record    9593ed4
 T21    lro_top     global route       -6.8 core     -8.8        -55.7     0         --       see record    9593ed4
+T21    lro_top     detailed route     stopped       --          --        --        61,076   see record    9593ed4
 =====  ==========  =================  ============  ==========  ========  ========  =======  ============  =======
 
 ``pa`` is port_a, ``core`` the core clock and ``rst`` the resets' bound; the other clocks of these runs

@@ -463,3 +463,10 @@ repair but design rules::
     hold     core -1.0 ps and ring -55.7 ps, 3 endpoints each
 
 The core and hold misses are left to the post-route ECO, as in T19.
+
+Detailed route (from 18:34, fourteen threads, guides from the global
+route's database): the first pass took 35.7 min (36.5 GB at its peak) and
+left 61,076 violations (T20: 97,950 in 48 min; T19: 67,042 in 45 min),
+15,330 of them M2 end-of-line keep-out, 6,605 M2 and 5,296 M3 rechecks,
+4,527 M2 shorts. The route was still running at the landing, which ends
+it; it has no database.

@@ -8,7 +8,7 @@ The partition's placement is in runs/pictures/lro_port_place.png (run P15); the 
 
 The design is **not signed off**. The RTL was frozen at commit 3f0b617 (see the specification, RTL freeze); each change since came from a bench case that failed: the ring stop's output gate (commit b60490d, run `reset_sweep`) and six mends of rules of the interface (commits 1b28e1d, a080d51, f789232, 29f3850 and 299da1c, runs `records`, `credits`, `workload` and `slow`); one came from a timing report: `stage_wr` forms its payload count's sums ahead of the word's write (commit 9593ed4, after the top's global route of run T20 missed core by 260.3 ps through that adder), proven equivalent to the unit before it by `scripts/stage_wr_equiv.sh`. A record now waits for the responses of the payload bursts and header writes before it while its port's earlier records stay in flight, so line rate holds while `hm_` answers within 215 core cycles; a record write's error goes to the first record taken after its response; a lane keeps a record's fields until the record is written, a release is admitted only with room kept for its record, a command is answered whatever the rings hold (a FLUSH without room is owed by its flow), and a flow's age counts only ticks after its aggregate opened. The gating check of the port mux enables runs on the final database in `make signoff` (`make mux-gating`), the top's func_slow crossing entry for the MAC pins is gone, and the hand-off holds scan_en at 1 in scan_shift, as sign-off does. runs/mends.rst gives each mend's failing and passing case.
 
-The partition's run on the mended RTL, P15 (commit 645ced1; 60.48 um by 248.94 um, 4.12:1), routed clean in seven passes (44 min), and its post-route ECO, which now routes every signal net again, routed clean in nine (54 min). The whole sign-off run on its final database passes 26 items, setup +1.7 ps and hold +8.2 ps in every mode and corner among them, and LVS, DRC, routing, crossings, gatesim, IR drop (0.96%, an estimate) and the function items; electrical is open on two pins at 0.3306 and 0.3262 ns against the 0.32 ns slew limit, and the gating check passes 8 of 8 on the same database. An ECO that repaired slew 10% under the limit (P15s) passed electrical but lost port_a (-56.0 ps) in its route and is reverted, so the build holds P15's ECO. Its outline is 15,056 um2, over the specification's goal of 15,000 um2 (row lro_port:goals): the mended RTL needs 920 rows at 52%. The top's run T21 (commit 9593ed4, P15's final views, placed routability-driven) is globally routed without overflow after 4 extra iterations: core -6.8 ps on two endpoints (the `pm1_wready` and `hm_wready` inputs into their data slices' clock gates), core hold -1.0 ps and ring hold -55.7 ps on three endpoints each, left to the post-route ECO; the mac clocks' -29.5 ps and port_a's -83.9 ps at FF are the two-corner sessions' latency of the forwarded clock (row mac_clk_balance). Its detailed route has only begun. Earlier top runs on the mended RTL (T19, T20) were stopped in their detailed routes, T20's after two passes with 36,751 violations in the strip before the header SRAMs' pins. So no top layout on the mended RTL exists yet, and the top's layout and sign-off figures below are run T11's, on the RTL before the mends. Every open item stands in signoff/pending.
+The partition's run on the mended RTL, P15 (commit 645ced1; 60.48 um by 248.94 um, 4.12:1), routed clean in seven passes (44 min), and its post-route ECO, which now routes every signal net again, routed clean in nine (54 min). The whole sign-off run on its final database passes 26 items, setup +1.7 ps and hold +8.2 ps in every mode and corner among them, and LVS, DRC, routing, crossings, gatesim, IR drop (0.96%, an estimate) and the function items; electrical is open on two pins at 0.3306 and 0.3262 ns against the 0.32 ns slew limit, and the gating check passes 8 of 8 on the same database. An ECO that repaired slew 10% under the limit (P15s) passed electrical but lost port_a (-56.0 ps) in its route and is reverted, so the build holds P15's ECO. Its outline is 15,056 um2, over the specification's goal of 15,000 um2 (row lro_port:goals): the mended RTL needs 920 rows at 52%. The top's run T21 (commit 9593ed4, P15's final views, placed routability-driven) is globally routed without overflow after 4 extra iterations: core -6.8 ps on two endpoints (the `pm1_wready` and `hm_wready` inputs into their data slices' clock gates), core hold -1.0 ps and ring hold -55.7 ps on three endpoints each, left to the post-route ECO; the mac clocks' -29.5 ps and port_a's -83.9 ps at FF are the two-corner sessions' latency of the forwarded clock (row mac_clk_balance). Its detailed route left 61,076 violations after its first pass (T20: 97,950, T19: 67,042) and was still running at the landing. Earlier top runs on the mended RTL (T19, T20) were stopped in their detailed routes, T20's after two passes with 36,751 violations in the strip before the header SRAMs' pins. So no top layout on the mended RTL exists yet, and the top's layout and sign-off figures below are run T11's, on the RTL before the mends. Every open item stands in signoff/pending.
 
 ## Targets and results
 
