@@ -243,12 +243,16 @@ $(TOP_DIR)/route.hash: $(TOP_DIR)/4_cts.odb FORCE
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/route.hash
 	$(call flow_stage,$(PROJECT)/flow/route.tcl,route,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR))
 
-# The top routes to the router's own convergence too (a number bounds the
-# passes). Runs T8 and T11 were bounded to one pass (about 2 h 12 min on
-# eight threads, 33 GB) and left 54,440 and 52,753 violations; the
-# partition's first pass left 20,144 and its sixth none, so the top's route
-# needs the machine to itself for several passes.
-TOP_DETAIL_PASSES ?=
+# The top's detailed route is bounded to twelve passes (empty runs to the
+# router's own limit). Runs T8 and T11 were bounded to one pass (about
+# 2 h 12 min on eight threads, 33 GB) and left 54,440 and 52,753
+# violations, far too many for the ECO. Run T19's unbounded route left
+# 67,042, 12,896, 9,716 and 1,065 after its first four passes (2 h 48 min
+# on fourteen threads) and then hovered between 240 and 690 from its fifth
+# to its 23rd pass, 1 to 4 min each, without converging; twelve passes
+# write the database after the first four's work, and the ECO stage's
+# route reworks every region that still holds a violation.
+TOP_DETAIL_PASSES ?= 12
 # The top changes nothing after its global route, so its detailed route
 # takes that stage's guides from the database.
 TOP_DETAIL_GUIDES ?= database

@@ -468,5 +468,17 @@ Detailed route (from 18:34, fourteen threads, guides from the global
 route's database): the first pass took 35.7 min (36.5 GB at its peak) and
 left 61,076 violations (T20: 97,950 in 48 min; T19: 67,042 in 45 min),
 15,330 of them M2 end-of-line keep-out, 6,605 M2 and 5,296 M3 rechecks,
-4,527 M2 shorts. The route was still running at the landing, which ends
-it; it has no database.
+4,527 M2 shorts. That route was still running at the landing, which
+ended it with no database.
+
+The same route ran again from T21's global-route database, now bounded to
+twelve passes (flow.mk, TOP_DETAIL_PASSES), and wrote its database in
+2 h 53 min (38.6 GB at its peak). The counts after each pass, with each
+pass's minutes::
+
+    61,076  11,853  8,474  453   92   68   68   5    5    5    5    5
+    39.0    60.3    38.8   23.2  5.7  0.4  0.3  5.2  0.0  0.3  0.0  0.2
+
+The five left are M4 metal spacing of one net (net38675) against
+partition u_port5's obstruction at x = 326.10 um, at five heights; the
+antenna check found none. The ECO's route reworks their regions.
