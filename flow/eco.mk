@@ -65,13 +65,17 @@ $(PORT_DIR)/5_2_eco.odb: $(PORT_DIR)/eco.hash
 port-eco: $(PORT_DIR)/5_2_eco.odb
 
 # lro_top
+# Between the repair and the route, flow/eco_guides.tcl mends the guides
+# of nets that the incremental global route left in pieces (DRT-0218).
 $(TOP_DIR)/eco.hash: $(TOP_DIR)/5_route.odb FORCE
-	$(call flow_hash,$@,$(TOP_DIR)/5_route.odb $(ECO_SCRIPTS) $(PROJECT)/flow/lro_top/settings.tcl $(BACKEND_SCRIPTS) $(TOP_SDC) $(TOP_PORT_VIEWS) $(TOP_PORT_MODE_VIEWS),$(TOP_ECO_PASSES))
+	$(call flow_hash,$@,$(TOP_DIR)/5_route.odb $(ECO_SCRIPTS) $(PROJECT)/flow/lro_top/settings.tcl $(BACKEND_SCRIPTS) $(TOP_SDC) $(TOP_PORT_VIEWS) $(TOP_PORT_MODE_VIEWS) $(PROJECT)/flow/eco_guides.tcl,$(TOP_ECO_PASSES))
 
 $(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/eco.hash
 	$(call flow_stage,$(PROJECT)/flow/eco.tcl,eco_extract,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR) ECO_PART=extract ECO_INPUT=5_route ECO_OUTPUT=5_2_eco)
 	$(call flow_stage,$(PROJECT)/flow/eco.tcl,eco_repair,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR) ECO_PART=repair ECO_INPUT=5_route ECO_OUTPUT=5_2_eco)
 	@grep -E '^(eco|modes):' $(TOP_DIR)/eco_repair.log || true
+	$(call flow_stage,$(PROJECT)/flow/eco_guides.tcl,eco_guides,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR) ECO_OUTPUT=5_2_eco)
+	@grep -E '^eco_guides:' $(TOP_DIR)/eco_guides.log
 	$(call eco_route_stage,LEVEL=lro_top PORT_VIEWS=$(PORT_DIR) ECO_PART=route ECO_OUTPUT=5_2_eco ECO_ROUTE_PASSES=$(TOP_ECO_PASSES) ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL) FLOW_THREADS=$(DETAIL_THREADS))
 
 top-eco: $(TOP_DIR)/5_2_eco.odb

@@ -135,6 +135,7 @@ T21    lro_top     global placement   +14.8 core    0           --        --    
 T21    lro_top     clock tree         -63.8 core    -315.7      +10.0     --        --       see record    9593ed4
 T21    lro_top     global route       -6.8 core     -8.8        -55.7     0         --       see record    9593ed4
 T21    lro_top     detailed route     stopped       --          --        --        61,076   see record    9593ed4
+T21    lro_top     detailed route     --            --          --        --        5        see record    b90c5c6
 =====  ==========  =================  ============  ==========  ========  ========  =======  ============  =======
 
 ``pa`` is port_a, ``core`` the core clock and ``rst`` the resets' bound; the other clocks of these runs

@@ -482,3 +482,37 @@ pass's minutes::
 The five left are M4 metal spacing of one net (net38675) against
 partition u_port5's obstruction at x = 326.10 um, at five heights; the
 antenna check found none. The ECO's route reworks their regions.
+
+Post-route ECO (flow/eco.mk, commit b90c5c6 and the guide session below).
+Extraction took under a minute; the repair session (9 min 40 s) read the
+SPEF into the six scenes::
+
+    input      func_fast  SS setup -30.1 ps (292), hold -40.5 ps (3); FF setup -73.2 ps (1,544), hold -60.0 ps (15)
+               func_slow  SS setup +26.0 ps, hold -40.5 ps (3); FF setup +144.0 ps, hold -60.0 ps (15)
+               scan_shift SS hold -339.3 ps (2,902); FF hold -212.7 ps (2,440)
+               slew 120 pins
+    after      func_fast  SS setup -66.9 ps (325), hold +28.1 ps; FF setup -73.2 ps (1,544), hold -65.4 ps (3)
+               func_slow  SS setup -66.9 ps (33), hold +28.1 ps; FF hold -65.4 ps (3)
+               scan_shift SS hold -203.0 ps (2); FF hold -149.0 ps (9)
+               slew 41 pins
+
+repair_design buffered 24 nets (35 buffers). repair_timing made no move at
+all: it works from the worst endpoints, the 1,544 MAC pins of port_a at FF,
+whose miss is the two-corner session's latency of the forwarded clock (row
+``mac_clk_balance``), and it stopped there (RSZ-0062) without touching the
+core's -30.1 ps at SS. Hold repair added 1,429 cells in three modes and took
+the core's setup from -30.1 to -66.9 ps. The worst hold left is scan_shift's
+u_regs.u_request_sync.first (-203.0 ps, RSZ-0064), the ring-domain request
+into the core's synchronizer, both on the scan clock in that mode, as in
+T11. The session placed 1,464 new cells and unrouted 2,165 nets.
+
+The route session stopped before its first pass with DRT-0218 (guide not
+connected to the design) on the new net _025252_: its M1 guide covered the
+gcell of two of its pins and its M2 guide began in the next gcell, touching
+the M1 box only at an edge. flow/eco_guides.tcl, a session between the
+repair and the route, checks every net to route for guides in one piece
+that reach each pin and gives a net that fails one gcell-aligned box over
+its pins and guides on M1 to M3; on this database it found that one net of
+2,165. The next session stopped with DRT-1231 on a pin without an access
+point (unit[1].u_buf.lower_slot[2].data_q[157]/SE, net34990), and the third
+routed 2,166 nets.
