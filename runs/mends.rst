@@ -513,6 +513,13 @@ the M1 box only at an edge. flow/eco_guides.tcl, a session between the
 repair and the route, checks every net to route for guides in one piece
 that reach each pin and gives a net that fails one gcell-aligned box over
 its pins and guides on M1 to M3; on this database it found that one net of
-2,165. The next session stopped with DRT-1231 on a pin without an access
-point (unit[1].u_buf.lower_slot[2].data_q[157]/SE, net34990), and the third
-routed 2,166 nets.
+2,165. The route sessions then stopped twice with DRT-1231 on a pin
+without an access point, each time the SE pin of a payload buffer flop on
+a scan-enable net that the repair had not changed: the first before its
+first pass (unit[1].u_buf.lower_slot[2].data_q[157]/SE, net34990), the
+second after two passes (5,955 and 2,373 violations, about 55 min) in its
+third (unit[3].u_buf.upper_slot[2].data_q[8]/SE, net35188). Each new
+session unroutes the listed nets as well and begins again from the
+repaired database; the third session (2,167 nets) was in its first pass
+at the landing, which ends it. The stage's database, the final stage and
+the GDS are still to come.

@@ -8,7 +8,7 @@ The partition's placement is in runs/pictures/lro_port_place.png (run P15); the 
 
 The design is **not signed off**. The RTL was frozen at commit 3f0b617 (see the specification, RTL freeze); each change since came from a bench case that failed: the ring stop's output gate (commit b60490d, run `reset_sweep`) and six mends of rules of the interface (commits 1b28e1d, a080d51, f789232, 29f3850 and 299da1c, runs `records`, `credits`, `workload` and `slow`); one came from a timing report: `stage_wr` forms its payload count's sums ahead of the word's write (commit 9593ed4, after the top's global route of run T20 missed core by 260.3 ps through that adder), proven equivalent to the unit before it by `scripts/stage_wr_equiv.sh`. A record now waits for the responses of the payload bursts and header writes before it while its port's earlier records stay in flight, so line rate holds while `hm_` answers within 215 core cycles; a record write's error goes to the first record taken after its response; a lane keeps a record's fields until the record is written, a release is admitted only with room kept for its record, a command is answered whatever the rings hold (a FLUSH without room is owed by its flow), and a flow's age counts only ticks after its aggregate opened. The gating check of the port mux enables runs on the final database in `make signoff` (`make mux-gating`), the top's func_slow crossing entry for the MAC pins is gone, and the hand-off holds scan_en at 1 in scan_shift, as sign-off does. runs/mends.rst gives each mend's failing and passing case.
 
-The partition's run on the mended RTL, P15 (commit 645ced1; 60.48 um by 248.94 um, 4.12:1), routed clean in seven passes (44 min), and its post-route ECO, which now routes every signal net again, routed clean in nine (54 min). The whole sign-off run on its final database passes 26 items, setup +1.7 ps and hold +8.2 ps in every mode and corner among them, and LVS, DRC, routing, crossings, gatesim, IR drop (0.96%, an estimate) and the function items; electrical is open on two pins at 0.3306 and 0.3262 ns against the 0.32 ns slew limit, and the gating check passes 8 of 8 on the same database. An ECO that repaired slew 10% under the limit (P15s) passed electrical but lost port_a (-56.0 ps) in its route and is reverted, so the build holds P15's ECO. Its outline is 15,056 um2, over the specification's goal of 15,000 um2 (row lro_port:goals): the mended RTL needs 920 rows at 52%. The top's run T21 (commit 9593ed4, P15's final views, placed routability-driven) is globally routed without overflow after 4 extra iterations: core -6.8 ps on two endpoints (the `pm1_wready` and `hm_wready` inputs into their data slices' clock gates), core hold -1.0 ps and ring hold -55.7 ps on three endpoints each, left to the post-route ECO; the mac clocks' -29.5 ps and port_a's -83.9 ps at FF are the two-corner sessions' latency of the forwarded clock (row mac_clk_balance). Its detailed route, bounded to twelve passes, wrote its database in 2 h 53 min with 5 violations left (61,076 after the first pass, 453 after the fourth), all M4 spacing of one net against u_port5's obstruction. Its post-route ECO repaired hold in three modes with 1,429 cells, which took the core's setup at SS from -30.1 to -66.9 ps (325 endpoints); setup repair made no move, stopped at port_a's MAC pins at FF (the two-corner latency of row mac_clk_balance), and scan_shift's hold into the request synchronizer stays at -203.0 ps (row top_hold). The ECO's route needed a guide session (flow/eco_guides.tcl, one net's guides in pieces, DRT-0218) and was running at the landing, 5,955 violations after its first pass. So the top has no final database, GDS or sign-off run on the mended RTL yet, and the top's layout and sign-off figures below are run T11's, on the RTL before the mends. Every open item stands in signoff/pending.
+The partition's run on the mended RTL, P15 (commit 645ced1; 60.48 um by 248.94 um, 4.12:1), routed clean in seven passes (44 min), and its post-route ECO, which now routes every signal net again, routed clean in nine (54 min). The whole sign-off run on its final database passes 26 items, setup +1.7 ps and hold +8.2 ps in every mode and corner among them, and LVS, DRC, routing, crossings, gatesim, IR drop (0.96%, an estimate) and the function items; electrical is open on two pins at 0.3306 and 0.3262 ns against the 0.32 ns slew limit, and the gating check passes 8 of 8 on the same database. An ECO that repaired slew 10% under the limit (P15s) passed electrical but lost port_a (-56.0 ps) in its route and is reverted, so the build holds P15's ECO. Its outline is 15,056 um2, over the specification's goal of 15,000 um2 (row lro_port:goals): the mended RTL needs 920 rows at 52%. The top's run T21 (commit 9593ed4, P15's final views, placed routability-driven) is globally routed without overflow after 4 extra iterations: core -6.8 ps on two endpoints (the `pm1_wready` and `hm_wready` inputs into their data slices' clock gates), core hold -1.0 ps and ring hold -55.7 ps on three endpoints each, left to the post-route ECO; the mac clocks' -29.5 ps and port_a's -83.9 ps at FF are the two-corner sessions' latency of the forwarded clock (row mac_clk_balance). Its detailed route, bounded to twelve passes, wrote its database in 2 h 53 min with 5 violations left (61,076 after the first pass, 453 after the fourth), all M4 spacing of one net against u_port5's obstruction. Its post-route ECO repaired hold in three modes with 1,429 cells, which took the core's setup at SS from -30.1 to -66.9 ps (325 endpoints); setup repair made no move, stopped at port_a's MAC pins at FF (the two-corner latency of row mac_clk_balance), and scan_shift's hold into the request synchronizer stays at -203.0 ps (row top_hold). The ECO's route needed a guide session (flow/eco_guides.tcl, one net's guides in pieces, DRT-0218), and its sessions stopped twice on scan-enable pins without an access point (DRT-1231), the second after two passes (5,955 and 2,373 violations); the third was in its first pass at the landing. So the top has no final database, GDS or sign-off run on the mended RTL yet, and the top's layout and sign-off figures below are run T11's, on the RTL before the mends. Every open item stands in signoff/pending.
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ Figures are from the runs named, on the commits named in runs/. Figures that res
 | Skew at most 80 ps per port tree, 100 ps over core | over all registers of a tree at SS: port_a and port_b 103.8 ps, missed; core 14.7 ps, passes | `make clock-report` sessions on P15's final database |
 | Shortest port_a pulse at least 444 ps (finding R10) | P15's final database with its SPEF, matched inverting path: 439.6 ps at the mux output and 428.2 ps at the registers at SS, 442.4 and 438.8 ps at FF: missed, estimates (row duty_cycle_distortion) | `make dcd` sessions on P15's final database |
 | Global route without overflow | partition 0 (P15: port_a +4.5 ps, core +6.6 ps, hold +7.1 ps); top 0 after 4 extra iterations (T21: core -6.8 ps, hold -1.0 ps core and -55.7 ps ring on three endpoints each; M2 19.4%, M3 24.4%) (runs/mends.rst) | runs P15 and T21 |
-| Detailed route, GDS and a whole `signoff run` on each level | partition: P15 routed clean in seven passes and its ECO (every signal net again) in nine; whole run on its final database: 26 items passed, setup +1.7 ps and hold +8.2 ps in every mode and corner, open: electrical (two slew pins), failed: goals (die area 15,056 um2 against 15,000); top: T21 routed to 5 violations in twelve passes, its ECO's route running at the landing, no final database or GDS on the mended RTL (row top_detailed_route); last top route is one bounded pass on T11 (52,753 violations), whole run on T11 with 20 items passed | runs P15, T19 to T21 (runs/mends.rst), T11 (runs/backend.rst) |
+| Detailed route, GDS and a whole `signoff run` on each level | partition: P15 routed clean in seven passes and its ECO (every signal net again) in nine; whole run on its final database: 26 items passed, setup +1.7 ps and hold +8.2 ps in every mode and corner, open: electrical (two slew pins), failed: goals (die area 15,056 um2 against 15,000); top: T21 routed to 5 violations in twelve passes, its ECO's route in its third session at the landing, no final database or GDS on the mended RTL (row top_detailed_route); last top route is one bounded pass on T11 (52,753 violations), whole run on T11 with 20 items passed | runs P15, T19 to T21 (runs/mends.rst), T11 (runs/backend.rst) |
 | Static IR drop 1.3% partition, 1.2% top, 2.5% per rail | partition 0.96% (P15), top 0.67% (T11): pass, estimates (typical-only SRAM and register-file models) | P15 and T11 sign-off runs |
 | SLVT at most 28% per level | partition 4.7% of cell area, 6.7% of cells (P15 final); top 3.0% of cell area, 4.8% of cells (T13's tree stage) | `make layout-report` sessions on P15, `OWN_STAGE=4_cts` on T13 |
 | Rate switch in netlist simulation, no pulse under 444 ps | ten switches per port under traffic on every port, shortest pulse 444 ps high and 445 ps low, no payload byte lost or misplaced, with run P6's final netlist in all eight partitions, cells without delay: pass; not yet run on a netlist of the 4:1 partition (a run on P11r's netlist, built at the lowest priority beside P12 in 12,952 s, was stopped an hour into its simulation, which took 10,870 s on P6, since it could not end before landing) | `make rate-switch-netlist`, 10,870 s |
