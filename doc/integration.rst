@@ -27,8 +27,8 @@ masters, the core clock and the register ring.
 ================================  ==========================================  ==================================
 Item                              Value                                       Source
 ================================  ==========================================  ==================================
-``lro_port`` outline              60.48 um by 248.94 um (1,120 sites by 920   run P14, floorplan
-                                  rows and two free rows), 4.12:1
+``lro_port`` outline              60.48 um by 246.78 um (1,120 sites by 912   run P17, floorplan
+                                  rows and two free rows), 4.08:1
 ``lro_top`` bounding box          518.4 um by 797.04 um                       derived by
                                                                               ``flow/lro_top/floorplan.tcl``
                                                                               (content of run T17, partition of

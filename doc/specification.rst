@@ -776,9 +776,11 @@ Item                                       Value
 ``lro_port`` cells, counted                42,194 (``FLOWS`` = 64, run P14)
 ``lro_port`` cell and macro area           about 7,063 um2 of cells after the scan
                                            swap, 702.2 um2 of register files
-``lro_port`` outline at 52%                60.48 um by 248.94 um (1,120 sites by
-                                           920 rows and two free rows), 15,056 um2,
-                                           4.12:1, 51.7% at floorplan (run P14)
+``lro_port`` outline at 52%                60.48 um by 246.78 um (1,120 sites by
+                                           912 rows and two free rows), 14,925 um2,
+                                           4.08:1, 52.1% at floorplan (run P17):
+                                           the fewest whole units of eight rows
+                                           at no more than 52.5%
 ``lro_top`` cells, counted                 84,132 (flow synthesis, ``lro_port``
                                            as a black box, run T17)
 ``lro_top`` outline at 52%                 518.4 um by 797.04 um, 413,186 um2 of

@@ -24,7 +24,11 @@ puts "scan: $flops flops in chains of [join $lengths {, }], $lockups lockup latc
 # whole units of eight rows (2.16 um, the common grid of rows and M4
 # tracks), plus one free row height at the top and at the bottom, because
 # follow-pin rails on the die edge lose their vias. Each row also carries
-# two end taps and about one tap at each 25 um of its length.
+# two end taps and about one tap at each 25 um of its length. The units
+# are the fewest that hold the content at no more than half a point over
+# 52%, the floorplan check's band, since rounding 52% up to a whole unit
+# gives up to eight rows (130.6 um2) to the rounding, and the mended RTL's
+# 920 rows put the outline over its 15,000 um2 goal (run P15).
 set block [ord::get_db_block]
 set site_width 0.054
 set row_height 0.27
@@ -36,11 +40,11 @@ foreach inst [$block getInsts] {
     set content_area [expr {$content_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 set tap_area_per_row [expr {(2 + floor($width / 25.0)) * 0.108 * $row_height}]
-set row_capacity [expr {$utilization_target * $width * $row_height - $tap_area_per_row}]
+set row_capacity [expr {($utilization_target + 0.005) * $width * $row_height - $tap_area_per_row}]
 set rows [expr {8 * int(ceil($content_area / $row_capacity / 8.0))}]
 set height [expr {($rows + 2) * $row_height}]
-puts [format "floorplan: content %.1f um2 at %.0f%% needs %d rows, outline %.2f x %.2f um, %.2f:1" \
-    $content_area [expr {100 * $utilization_target}] $rows $width $height [expr {$height / $width}]]
+puts [format "floorplan: content %.1f um2 at up to %.1f%% needs %d rows, outline %.2f x %.2f um, %.2f:1" \
+    $content_area [expr {100 * $utilization_target + 0.5}] $rows $width $height [expr {$height / $width}]]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
     -core_area [list 0 $row_height $width [expr {$height - $row_height}]]
 source $platform/openRoad/make_tracks.tcl
