@@ -56,6 +56,12 @@ set scan_root_order {*u_ring_scan* *u_core_scan*}
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set root_driver BUFx24_ASAP7_75t_L
 set hold_margin 10
+# Hold is repaired in scan_shift and func_slow too, in scenes of their own
+# (flow/modes.tcl), as in the partition. Without them no stage before the
+# post-route ECO timed the top's shift paths: the ECO of run T21 found
+# scan_shift hold at -339.3 ps on 2,902 endpoints at SS, and its 1,429 hold
+# cells, placed among the routed wires, left 2,165 nets to route again.
+set repair_modes {scan_shift func_slow}
 
 # routing
 # In run T19 M2 held 30,586 and M3 13,200 of the 67,042 violations after
@@ -68,6 +74,10 @@ set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # top repairs design rules alone on its global routes (run T12r) and keeps
 # the timing repair of the tree stage.
 set global_route_repair design
+# Slew is repaired on the global routes to 15% under the limit, as in the
+# partition: the post-route ECO of run T21 found 120 pins over the limit on
+# the extracted routes that the global routes' estimate had left under it.
+set global_route_slew_margin 15
 # The top's ports in the strip under the partitions reach the logic north
 # of the partition band through the channels between partitions or over
 # the partitions on M7. Run T11 routed the port resets' crossings on M3 for
@@ -86,6 +96,26 @@ set balance_partitions {core u_core_scan.u_out.u_cell_root core_clk}
 set macro_clock_tap parent
 # The MAC port buffers fixed in their strip keep their size in repair.
 set keep_fixed_cells 1
+
+# The top's timing-driven global placement keeps the resizer's trial
+# repairs virtual (-keep_resize_below_overflow 0). The OpenROAD installed
+# here keeps them from the first timing-driven iteration on, while the
+# cells are still spread (overflow 0.635): in probe run T22p (the top on
+# views of the placed partition) the placer kept 9,337 and then 2,282 such
+# buffers on long wires, placed 6,599 of the 9,729 port buffers over
+# 100 um from their pins (output1859 of hm_wdata[242] at x 477.7 um, y
+# 361.7 um, its pin on the west edge at y 785.3 um), and placement read
+# core -1,982.0 ps at hm_wdata[242]. Run T21's placement, whose trial
+# repairs were not kept, added 242 buffers and read core +14.8 ps.
+if {[info commands ::flow_global_placement] eq ""} {
+    rename ::global_placement ::flow_global_placement
+    proc ::global_placement {args} {
+        if {"-timing_driven" in $args} {
+            lappend args -keep_resize_below_overflow 0
+        }
+        ::flow_global_placement {*}$args
+    }
+}
 
 # The top's detailed routes write their violation markers after every pass
 # (NAME-N.rpt beside the -output_drc file), so that a route stopped before
