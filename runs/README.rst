@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run below was made on this machine from the commits named. Timing is
+Every run below was made on a machine of the project's kind from the
+commits named; runs P16 and after, on a new one (runs/mends.rst). Timing is
 at the SS corner in ``func_fast`` for setup and at FF for hold, with scan
 flops, 5% derates, the specification's uncertainty, ideal clocks before the
 tree and propagated clocks after it, and parasitics estimated from the
@@ -136,6 +137,18 @@ T21    lro_top     clock tree         -63.8 core    -315.7      +10.0     --    
 T21    lro_top     global route       -6.8 core     -8.8        -55.7     0         --       see record    9593ed4
 T21    lro_top     detailed route     stopped       --          --        --        61,076   see record    9593ed4
 T21    lro_top     detailed route     --            --          --        --        5        see record    b90c5c6
+P16    lro_port    global placement   +117.9 pa     0           --        --        --       6,846         5fe7075
+P16    lro_port    clock tree         +26.0 pa      0           +8.6      --        --       see record    5fe7075
+P16    lro_port    global route       -7.8 pa       -8.4        +7.4      0         --       see record    5fe7075
+P16    lro_port    detailed route     5 passes      --          --        0         0        see record    5fe7075
+P16    lro_port    ECO                +1.7 pa       0           +10.0     --        0        see record    5fe7075
+P16    lro_port    final (SPEF)       -7.7 pa       -7.7        +6.3      --        0        see record    5fe7075
+P17    lro_port    global placement   +101.6 pa     0           --        --        --       6,846         d17edba
+P17    lro_port    clock tree         +25.9 pa      0           +8.9      --        --       see record    d17edba
+P17    lro_port    global route       +1.7 pa       0           +9.0      0         --       see record    d17edba
+P17    lro_port    detailed route     7 passes      --          --        0         0        see record    d17edba
+P17    lro_port    ECO                +6.8 pa       0           +10.0     --        0        see record    d17edba
+P17    lro_port    final (SPEF)       +3.1 pa       0           +7.5      --        0        see record    d17edba
 =====  ==========  =================  ============  ==========  ========  ========  =======  ============  =======
 
 ``pa`` is port_a, ``core`` the core clock and ``rst`` the resets' bound; the other clocks of these runs

@@ -523,3 +523,65 @@ session unroutes the listed nets as well and begins again from the
 repaired database; the third session (2,167 nets) was in its first pass
 at the landing, which ends it. The stage's database, the final stage and
 the GDS are still to come.
+
+Partition, runs P16 and P17 (a machine of the same kind, from an empty build)
+------------------------------------------------------------------------------
+
+The build folder did not survive from the last runs, so both levels were
+built again from their committed files, on a machine of the same kind
+(15 cores, 47 GB). The runs below shared its cores: the partition's stages
+on eight threads and its detailed routes on fourteen (P16) or seven
+(P17's detailed route, fourteen from its ECO on), beside each other.
+
+Run P16 (commit 5fe7075, whose partition files are P15's) did not repeat
+P15: synthesis gave the same 42,194 cells and 6,846.0 um2, and placement
+already differed (port_a +117.9 ps, P15 +95.4 ps)::
+
+    placement    port_a +117.9  port_b +615.6  core +141.6  mac_clk +280.2 ps
+    tree         port_a +26.0   port_b +414.1  core +44.8   hold +8.6 ps or more
+    global route port_a -7.8 (2 endpoints)  core +14.7  hold +7.4; no overflow, 514,423 um
+    detailed     19,308, 2,834, 2,075, 56, 0 violations
+    ECO input    func_fast SS setup -43.7 ps (27); FF hold -22.6 ps (132)
+    ECO repair   setup +1.7 ps at SS; 703 hold cells in three modes, hold +10.0 ps at FF
+    ECO route    every signal net again: 19,207, 2,753, 2,211, 102, 1, 0 (2,721 s)
+    final        port_a -7.7 ps (1 endpoint), core +28.5 ps, hold +6.3 ps
+
+Its ECO's route of every net lost port_a again after the repair had met
+it, as in P15s (row ``partition_eco_route``).
+
+Run P17 (commit d17edba) sizes the outline to the fewest whole units of
+eight rows that hold the content at no more than 52.5%, the floorplan
+check's band: 912 rows and two free rows, 60.48 by 246.78 um, 14,925 um2
+(P15 and P16: 920 rows, 15,056 um2), 52.1% at floorplan::
+
+    placement    port_a +101.6  port_b +617.7  core +146.6  mac_clk +288.4 ps
+    tree         port_a +25.9   port_b +401.0  core +22.4   hold +8.9 ps or more
+    global route port_a +1.7  core +16.0  hold +9.0; no overflow, 509,957 um (39.99% of the routing capacity used)
+    detailed     19,063, 2,927, 2,145, 73, 1, 1, 0 violations (1 h 28 min on seven threads)
+    ECO input    func_fast SS setup +6.8 ps; FF hold -26.5 ps (2)
+    ECO repair   226 hold cells in three modes, hold +10.0 ps at FF, setup +6.8 ps at SS
+    ECO route    every signal net again: 19,079, 3,044, 2,297, 74, 31, 13, 13, 0 (2,569 s)
+    final        port_a +3.1 ps, port_b +613.6, core +25.3 ps; hold port_a +7.5 ps, core +10.4 ps
+
+P17 is the build's partition, and the top's run T22 takes its views.
+
+The whole sign-off run on P17's final database (``signoff run
+signoff/lro_port.toml``, four cores, 35 min) is SIGNOFF PASS with 28 items
+passed: setup +3.1 ps and hold +7.5 ps in every mode and corner, die area
+14,925 um2, electrical with no pin over a limit, IR drop, DRC, LVS,
+routing, crossings, gatesim, equivalence and the function items. Its first
+run failed only electrical and goals, each for its pending row
+(``lro_port:electrical``, ``lro_port:goals``), which nothing failed under
+any more; the rows were removed and the run repeated. The partition's
+hand-off (``make handoff-port``) was written from the same database: LEF,
+the twelve Liberty views, netlists, SPEF and an SDC for each mode and
+corner, each scan_shift SDC with ``scan_en`` held at 1.
+
+The project's own checks on P17's final database (``make clock-report
+layout-report dcd mux-gating``; their top sessions failed, for want of a
+final top database): insertion at SS port_a 567.4 ps, port_b 583.1 ps,
+core 314.3 ps, ring 244.5 ps, scan 693.1 ps (over 595); skew port_a and
+port_b 124.4 ps (over 80; P15 103.8 ps), core 10.4 ps; port_a's shortest
+pulse 442.1 ps at the mux output and 421.7 ps at the registers at SS, 443.3
+and 435.9 ps at FF (under 444); SLVT 4.8% of cell area; the port mux
+gating passes 8 of 8.

@@ -1,19 +1,19 @@
 name,figure,value
 lro_port,bench_line_rate_pct,100
 lro_port,bench_line_rate_slow_pct,100
-lro_port,cell_area_um2,7905.12
-lro_port,core_area_um2,15023.2
-lro_port,die_area_um2,15055.9
+lro_port,cell_area_um2,7893.93
+lro_port,core_area_um2,14892.6
+lro_port,die_area_um2,14925.3
 lro_port,excepted_endpoints,45770
 lro_port,exceptions,43
-lro_port,hold_slack_ns,0.008162
+lro_port,hold_slack_ns,0.007528
 lro_port,max_delays_ns,13.4404
 lro_port,period_ns,0.8889
-lro_port,power_mw,41.877
-lro_port,setup_slack_ns,0.001745
+lro_port,power_mw,41.8267
+lro_port,setup_slack_ns,0.003132
 lro_port,synth_cells,42191
 lro_port,timed_endpoints,89628
-lro_port,wire_length_um,422663
+lro_port,wire_length_um,417650
 lro_top,bench_line_rate_pct,100
 lro_top,bench_line_rate_slow_pct,100
 lro_top,cell_area_um2,19538

@@ -4,11 +4,11 @@ Starfruit-LRO is the large receive offload engine of a storage-target DPU, in AS
 
 ![lro_top after global placement (run T21): eight partitions along the south edge, the payload SRAM row above them, the logic region and the arm to the west of the digest engine (grey); cells coloured by unit](runs/pictures/lro_top_place.png)
 
-The partition's placement is in runs/pictures/lro_port_place.png (run P15); the final layouts, drawn from their GDS with the routing metals alone (make final-pictures), are runs/pictures/lro_port_final.png (run P15) and runs/pictures/lro_top_final.png (run T11, the top's last routed run).
+The partition's placement is in runs/pictures/lro_port_place.png (run P17); the final layouts, drawn from their GDS with the routing metals alone (make final-pictures), are runs/pictures/lro_port_final.png (run P17) and runs/pictures/lro_top_final.png (run T11, the top's last routed run).
 
 The design is **not signed off**. The RTL was frozen at commit 3f0b617 (see the specification, RTL freeze); each change since came from a bench case that failed: the ring stop's output gate (commit b60490d, run `reset_sweep`) and six mends of rules of the interface (commits 1b28e1d, a080d51, f789232, 29f3850 and 299da1c, runs `records`, `credits`, `workload` and `slow`); one came from a timing report: `stage_wr` forms its payload count's sums ahead of the word's write (commit 9593ed4, after the top's global route of run T20 missed core by 260.3 ps through that adder), proven equivalent to the unit before it by `scripts/stage_wr_equiv.sh`. A record now waits for the responses of the payload bursts and header writes before it while its port's earlier records stay in flight, so line rate holds while `hm_` answers within 215 core cycles; a record write's error goes to the first record taken after its response; a lane keeps a record's fields until the record is written, a release is admitted only with room kept for its record, a command is answered whatever the rings hold (a FLUSH without room is owed by its flow), and a flow's age counts only ticks after its aggregate opened. The gating check of the port mux enables runs on the final database in `make signoff` (`make mux-gating`), the top's func_slow crossing entry for the MAC pins is gone, and the hand-off holds scan_en at 1 in scan_shift, as sign-off does. runs/mends.rst gives each mend's failing and passing case.
 
-The partition's run on the mended RTL, P15 (commit 645ced1; 60.48 um by 248.94 um, 4.12:1), routed clean in seven passes (44 min), and its post-route ECO, which now routes every signal net again, routed clean in nine (54 min). The whole sign-off run on its final database passes 26 items, setup +1.7 ps and hold +8.2 ps in every mode and corner among them, and LVS, DRC, routing, crossings, gatesim, IR drop (0.96%, an estimate) and the function items; electrical is open on two pins at 0.3306 and 0.3262 ns against the 0.32 ns slew limit, and the gating check passes 8 of 8 on the same database. An ECO that repaired slew 10% under the limit (P15s) passed electrical but lost port_a (-56.0 ps) in its route and is reverted, so the build holds P15's ECO. Its outline is 15,056 um2, over the specification's goal of 15,000 um2 (row lro_port:goals): the mended RTL needs 920 rows at 52%. The top's run T21 (commit 9593ed4, P15's final views, placed routability-driven) is globally routed without overflow after 4 extra iterations: core -6.8 ps on two endpoints (the `pm1_wready` and `hm_wready` inputs into their data slices' clock gates), core hold -1.0 ps and ring hold -55.7 ps on three endpoints each, left to the post-route ECO; the mac clocks' -29.5 ps and port_a's -83.9 ps at FF are the two-corner sessions' latency of the forwarded clock (row mac_clk_balance). Its detailed route, bounded to twelve passes, wrote its database in 2 h 53 min with 5 violations left (61,076 after the first pass, 453 after the fourth), all M4 spacing of one net against u_port5's obstruction. Its post-route ECO repaired hold in three modes with 1,429 cells, which took the core's setup at SS from -30.1 to -66.9 ps (325 endpoints); setup repair made no move, stopped at port_a's MAC pins at FF (the two-corner latency of row mac_clk_balance), and scan_shift's hold into the request synchronizer stays at -203.0 ps (row top_hold). The ECO's route needed a guide session (flow/eco_guides.tcl, one net's guides in pieces, DRT-0218), and its sessions stopped twice on scan-enable pins without an access point (DRT-1231), the second after two passes (5,955 and 2,373 violations); the third was in its first pass at the landing. So the top has no final database, GDS or sign-off run on the mended RTL yet, and the top's layout and sign-off figures below are run T11's, on the RTL before the mends. Every open item stands in signoff/pending.
+The partition `lro_port` is signed off. Its run P17 (commit d17edba; 60.48 um by 246.78 um, 4.08:1, 14,925 um2) routed clean in seven passes, and its post-route ECO, which routes every signal net again, in eight; the whole `signoff run` on its final database is SIGNOFF PASS with 28 items (setup +3.1 ps and hold +7.5 ps in every mode and corner, IR drop 0.94%, an estimate), the gating check passes 8 of 8 on it, and the partition's hand-off, with `scan_en` held at 1 in scan_shift, was written from it (`make handoff-port`). The top has no final layout on the mended RTL. Its last finished layout is run T11 (commit 06e61fa), on the RTL before the mends above and with run P6's partition; the top's layout and sign-off figures below are T11's, of that RTL. The new layout, run T22 (commit 2fb61df, P17's final views), was in its tree stage at this landing (placement: core -22.8 ps on one endpoint). The run before it, T21 (commit 9593ed4, P15's views), reached a routed database with 5 violations and stopped in its post-route ECO's route on pins without an access point (runs/mends.rst). Every open item stands in signoff/pending.
 
 ## Targets and results
 
@@ -21,19 +21,19 @@ Figures are from the runs named, on the commits named in runs/. Figures that res
 | Every bench run passes, under 40 s together | 12 of 12 pass at both levels; 44.3 s (top) and 46.5 s (partition) of RTL simulation in the function runs, side by side beside the top's synthesis: missed (row bench_time) | `make bench` at commit 299da1c |
 | Mutants: 26 of 30, 14 of 20 in control logic | lro_top 29/30 and 18/20; lro_port 26/30 and 19/20 | `make bench` at commit 299da1c |
 | Coverage 90% lines and branches | lro_top 99.81% and 99.37%; lro_port 99.88% and 99.11% | `make bench` at commit 299da1c |
-| Partition cells (specification 26,000; locked 52,000, at most 78,000) | 42,191 synthesized: size passes | P15 sign-off run |
+| Partition cells (specification 26,000; locked 52,000, at most 78,000) | 42,191 synthesized: size passes | P17 sign-off run |
 | Top cells (specification 18,000; locked 168,000, at most 252,000) | 85,417 synthesized in the flow (estimate corrected in the specification); no sign-off run on the mended RTL | run T21 |
-| Partition about four times as tall as wide | 60.48 um by 248.94 um, 4.12:1; 15,056 um2, over the 15,000 um2 goal (row lro_port:goals) | run P15 |
-| port_a WNS at placement, SS, at least -44 ps | +95.4 ps in `lro_port` | run P15 |
-| core WNS at placement, at least -50 ps | +142.2 ps in `lro_port`; +14.8 ps in `lro_top` (on P15's final views) | runs P15 and T21 |
-| Utilization 52%, channels at most 12 um | partition 51.7% at floorplan; top 52.2% of the L, channels 4.32 um between partitions and 10.8 um under the SRAM row; the top's bounding box, 413,186 um2, is over its 412,000 um2 goal (row lro_top:goals) | runs P15 and T21 floorplans |
-| Insertion delay at most 595 ps | partition at SS: port_a 550.6 ps, port_b 559.1 ps, core 309.3 ps, ring 242.8 ps, pass; scan 679.3 ps, missed; the top's tree comes on top of the partition's (row clock_tree_targets) | `make clock-report` sessions on P15's final database |
-| Skew at most 80 ps per port tree, 100 ps over core | over all registers of a tree at SS: port_a and port_b 103.8 ps, missed; core 14.7 ps, passes | `make clock-report` sessions on P15's final database |
-| Shortest port_a pulse at least 444 ps (finding R10) | P15's final database with its SPEF, matched inverting path: 439.6 ps at the mux output and 428.2 ps at the registers at SS, 442.4 and 438.8 ps at FF: missed, estimates (row duty_cycle_distortion) | `make dcd` sessions on P15's final database |
-| Global route without overflow | partition 0 (P15: port_a +4.5 ps, core +6.6 ps, hold +7.1 ps); top 0 after 4 extra iterations (T21: core -6.8 ps, hold -1.0 ps core and -55.7 ps ring on three endpoints each; M2 19.4%, M3 24.4%) (runs/mends.rst) | runs P15 and T21 |
-| Detailed route, GDS and a whole `signoff run` on each level | partition: P15 routed clean in seven passes and its ECO (every signal net again) in nine; whole run on its final database: 26 items passed, setup +1.7 ps and hold +8.2 ps in every mode and corner, open: electrical (two slew pins), failed: goals (die area 15,056 um2 against 15,000); top: T21 routed to 5 violations in twelve passes, its ECO's route in its third session at the landing, no final database or GDS on the mended RTL (row top_detailed_route); last top route is one bounded pass on T11 (52,753 violations), whole run on T11 with 20 items passed | runs P15, T19 to T21 (runs/mends.rst), T11 (runs/backend.rst) |
-| Static IR drop 1.3% partition, 1.2% top, 2.5% per rail | partition 0.96% (P15), top 0.67% (T11): pass, estimates (typical-only SRAM and register-file models) | P15 and T11 sign-off runs |
-| SLVT at most 28% per level | partition 4.7% of cell area, 6.7% of cells (P15 final); top 3.0% of cell area, 4.8% of cells (T13's tree stage) | `make layout-report` sessions on P15, `OWN_STAGE=4_cts` on T13 |
+| Partition about four times as tall as wide | 60.48 um by 246.78 um, 4.08:1; 14,925 um2, under the 15,000 um2 goal | run P17 |
+| port_a WNS at placement, SS, at least -44 ps | +101.6 ps in `lro_port` | run P17 |
+| core WNS at placement, at least -50 ps | +146.6 ps in `lro_port`; -22.8 ps in `lro_top` (on P17's final views; one endpoint, `hm_bready`) | runs P17 and T22 |
+| Utilization 52%, channels at most 12 um | partition 52.1% at floorplan (912 rows, the fewest whole units of eight at no more than 52.5%); top 52.2% of the L, channels 4.32 um between partitions and 10.8 um under the SRAM row; the top's bounding box, 410,946 um2, is under its 412,000 um2 goal, not yet judged by a sign-off run (row lro_top:goals) | runs P17 and T22 floorplans |
+| Insertion delay at most 595 ps | partition at SS: port_a 567.4 ps, port_b 583.1 ps, core 314.3 ps, ring 244.5 ps, pass; scan 693.1 ps, missed; the top's tree comes on top of the partition's (row clock_tree_targets) | `make clock-report` sessions on P17's final database |
+| Skew at most 80 ps per port tree, 100 ps over core | over all registers of a tree at SS: port_a and port_b 124.4 ps, missed; core 10.4 ps, passes | `make clock-report` sessions on P17's final database |
+| Shortest port_a pulse at least 444 ps (finding R10) | P17's final database with its SPEF, matched inverting path: 442.1 ps at the mux output and 421.7 ps at the registers at SS, 443.3 and 435.9 ps at FF: missed, estimates (row duty_cycle_distortion) | `make dcd` sessions on P17's final database |
+| Global route without overflow | partition 0 (P17: port_a +1.7 ps, core +16.0 ps, hold +9.0 ps); top on the mended RTL: T21 0 after 4 extra iterations (core -6.8 ps, hold -1.0 ps core and -55.7 ps ring on three endpoints each); T22 not yet routed (runs/mends.rst) | runs P17, T21 and T22 |
+| Detailed route, GDS and a whole `signoff run` on each level | partition: P17 routed clean in seven passes and its ECO (every signal net again) in eight; whole run on its final database SIGNOFF PASS, 28 items; top: no final database, GDS or sign-off run on the mended RTL (row top_detailed_route): T21 routed to 5 violations in twelve passes and stopped in its ECO's route, T22 had not reached its detailed route; the last top route is one bounded pass on T11 (52,753 violations), whose whole run passed 20 items | runs P17, T21 and T22 (runs/mends.rst), T11 (runs/backend.rst) |
+| Static IR drop 1.3% partition, 1.2% top, 2.5% per rail | partition 0.94% (P17), top 0.67% (T11, RTL before the mends): pass, estimates (typical-only SRAM and register-file models) | P17 and T11 sign-off runs |
+| SLVT at most 28% per level | partition 4.8% of cell area, 6.7% of cells (P17 final); top 3.0% of cell area, 4.8% of cells (T13's tree stage) | `make layout-report` sessions on P17, `OWN_STAGE=4_cts` on T13 |
 | Rate switch in netlist simulation, no pulse under 444 ps | ten switches per port under traffic on every port, shortest pulse 444 ps high and 445 ps low, no payload byte lost or misplaced, with run P6's final netlist in all eight partitions, cells without delay: pass; not yet run on a netlist of the 4:1 partition (a run on P11r's netlist, built at the lowest priority beside P12 in 12,952 s, was stopped an hour into its simulation, which took 10,870 s on P6, since it could not end before landing) | `make rate-switch-netlist`, 10,870 s |
 | Scan shift through every chain | partition (P6) in Icarus in 756 s and the top (T11 with P6 in all eight) in Verilator: every bit of 36 chains, PASS, 27 min for both | `make scan-sim` |
 
