@@ -149,6 +149,11 @@ P17    lro_port    global route       +1.7 pa       0           +9.0      0     
 P17    lro_port    detailed route     7 passes      --          --        0         0        see record    d17edba
 P17    lro_port    ECO                +6.8 pa       0           +10.0     --        0        see record    d17edba
 P17    lro_port    final (SPEF)       +3.1 pa       0           +7.5      --        0        see record    d17edba
+T22p   lro_top     global placement   -1,982 core   -14,850.8   --        --        --       see record    5fe7075+
+T22    lro_top     global placement   -22.8 core    -22.8       --        --        --       see record    2fb61df
+T22    lro_top     clock tree         -42.5 core    -280.1      -187.8    --        --       see record    2fb61df
+T22    lro_top     global route       -62.6 core    -454.1      -153.5    0         --       see record    2fb61df
+T22    lro_top     detailed route     stopped       --          --        --        --       see record    2fb61df
 =====  ==========  =================  ============  ==========  ========  ========  =======  ============  =======
 
 ``pa`` is port_a, ``core`` the core clock and ``rst`` the resets' bound; the other clocks of these runs

@@ -327,7 +327,7 @@ final database and its sign-off run are still to come.
 
 
 Top, run T20 (commits 299da1c to c3808bb and the adjustments' revert, fourteen threads)
---------------------------------------------------------------------------------------
+---------------------------------------------------------------------------------------
 
 The top on the RTL with records in flight (299da1c) and P15's final views,
 from synthesis: 85,149 cells (84,132 in T18). The core grid's M5 straps now
@@ -585,3 +585,81 @@ port_b 124.4 ps (over 80; P15 103.8 ps), core 10.4 ps; port_a's shortest
 pulse 442.1 ps at the mux output and 421.7 ps at the registers at SS, 443.3
 and 435.9 ps at FF (under 444); SLVT 4.8% of cell area; the port mux
 gating passes 8 of 8.
+
+Top, probe T22p and run T22 (P17's views)
+-----------------------------------------
+
+Probe T22p (commit 5fe7075 with the top flow changes of commit 2fb61df
+but the placement wrapper, four threads, views of P16's placed partition)
+was placed and stopped in its tree stage's setup repair. Its placement read
+core -1,982.0 ps at ``hm_wdata[242]``: the output buffer ``output1859`` stood
+at x 477.7 um, y 361.7 um, its pin on the west edge at y 785.3 um, behind
+five long-wire buffers (2,452.0 ps of arrival, a 5.2 ns slew at the pin),
+and 6,599 of 9,729 port buffers stood over 100 um from their pins. The
+global placement log shows the cause: ``Timing-driven iteration 1/2,
+virtual: false`` and ``keep resizer changes at: 1`` at overflow 0.635, after
+which 9,337 and then 2,282 buffers of the placer's trial repairs stayed in
+the design while the cells were still spread. The OpenROAD installed on
+this machine keeps them by default. The top's settings now give
+``-keep_resize_below_overflow 0`` to its timing-driven placement (commit
+2fb61df); the partition, whose placement met its targets this way (P16,
+P17), is unchanged.
+
+Run T22 (commit 2fb61df, P17's final views, ten threads, detailed route on
+fourteen). Synthesis 38,674.2 um2, as T21. Floorplan 518.4 by 792.72 um, 410,946 um2 of
+bounding box (T21: 797.04 um, 413,186 um2), under the 412,000 um2 goal,
+52.2% of the L; digest engine above x 233.3 um and y 436.3 um; SRAM row at
+y 263.52 um. Global placement on the wrapper: both timing-driven
+iterations virtual, 6,003 um2 (30.3%) inflated in the first routability
+iteration. Placement (repair_design 5,365 buffers in 2,267 nets)::
+
+    core     -22.8 ps, 1 endpoint: u_ring.bready_q -> hm_bready (output budget)
+    port_a   +545.2 ps; mac clocks +349.2 ps or more
+
+Tree stage, with hold repaired in func_fast, func_slow and scan_shift at SS
+and FF (commit 2fb61df): core registers balanced to the partitions' (688.7
+ps against 683.7 ps); 3,056 hold cells::
+
+    before hold   func_fast SS setup -95.4 ps (8), hold -68.0 ps (43); FF hold -57.9 ps (415)
+                  scan_shift SS hold -334.3 ps (2,050); FF hold -240.1 ps (2,467)
+    after hold    func_fast SS setup -95.3 ps (94), hold +8.5 ps; FF hold -13.7 ps (2)
+                  scan_shift SS hold -188.0 ps (2); FF hold -167.3 ps (28)
+    per clock     core -42.5 ps, 12 endpoints, TNS -280.1 ps (hm_wready and pm0_awready into
+                  their slices' skid clock gates, as in T21); mac clocks +17.3 ps or more
+
+T21's ECO had found scan_shift hold at -339.3 ps on 2,902 endpoints after
+the detailed route; in T22 the tree stage leaves 28 at FF and 2 at SS. The
+worst is again u_regs.u_request_sync.first's D pin (the ring-domain
+``request`` into the core's synchronizer): on the scan clock the core tree
+reaches that register at 1,794.9 ps and the ring tree ``request`` at
+1,138.2 ps at SS, and repair_timing stopped after six buffers on the path
+(RSZ-0064).
+
+Probe T22h, a session on T22's tree database (``scripts/hold_mend.tcl``,
+not part of the flow): a chain of BUFx2 at each endpoint pin that hold
+repair left under its 10 ps margin, one buffer for each 10 ps missed, in
+up to four rounds, only where the endpoint's setup keeps 20 ps in every
+scene. It added 64 buffers in 274 s and took scan_shift SS hold from -187.8
+to +12.1 ps and func_fast FF hold from -13.7 to +10.0 ps; scan_shift FF
+stays at -37.4 ps on 20 endpoints, each of them a register (u_regs.read_data
+and the masters' response and slice valid registers) whose setup slack is
+under 20 ps, which the chain would take. The worst setup stayed at -97.6 ps at SS
+(119 endpoints against 114 before, in that session's estimate, which
+differs slightly from the stage's).
+
+Global route (18 min 39 s of routing) without overflow after 4 extra
+iterations, 2,442,101 um of wire (T21: 2,469,780 um; M2 19.8%, M3 22.7%,
+M4 16.7%, M5 11.4%). repair_design, 15% under the slew limit (commit
+2fb61df), found 766 slew violations and inserted 1,327 buffers in 709
+nets::
+
+    core     -62.6 ps, 18 endpoints, TNS -454.1 ps: pm0_awready and pm1_awready into their
+             address slices' skid clock gates and valid registers, pm0_wready and hm_wready
+             into their data slices' skid gates (2 to 9 levels from the input)
+    hold     core -11.7 ps (6), scan -153.5 ps (21), ring +9.7 ps
+    mac clocks +17.7 ps or more
+
+The detailed route (fourteen threads, twelve passes at most) started at
+the stage's end; it was in its first pass at the landing, which ends it,
+so T22 has no routed database.
+
