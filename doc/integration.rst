@@ -367,8 +367,8 @@ their figures and causes.
 =============================  ==============================================================
 Row                            What it means for integration
 =============================  ==============================================================
-``lro_top:routing``,           the top has no detailed route on the mended RTL (run T21 is
-``lro_top:drc``,               globally routed without overflow), and its last GDS (run
+``lro_top:routing``,           the top has no finished detailed route on the mended RTL (run
+``lro_top:drc``,               T22 is globally routed without overflow), and its last GDS (run
 ``lro_top:lvs``,               T11, one bounded pass) is clean neither for DRC nor for
 ``top_detailed_route``         layout versus schematic
 ``lro_top:slack``,             setup and hold misses of the top (among them the ring
@@ -381,14 +381,14 @@ Row                            What it means for integration
 ``duty_cycle_distortion``      port_a's shortest pulse at the registers is under 444 ps at
                                SS, so the MAC sees a shorter high or low phase than the
                                specification allows
-``lro_port:electrical``,       pins over the slew limit (the partition's on its last signed
-``lro_top:electrical``         run, the top's on run T11)
+``lro_top:electrical``         pins over the slew limit on the top's run T11
 ``partition_eco_route``        the partition's post-route ECO routes every signal net again
                                and has no timing check after that route
-``lro_top:levels``,            neither level has a whole sign-off run that passes, and the
-``lro_top:gatesim``            top's netlists predate the ring output's gate
-``lro_port:goals``,            both outlines are over their die-area goals, since the mended
-``lro_top:goals``              RTL needs 920 partition rows at 52%
+``lro_top:levels``,            the partition passes its whole sign-off run (P17); the top has
+``lro_top:gatesim``            none on the mended RTL, and its netlists predate the ring
+                               output's gate
+``lro_top:goals``              the top's outline on P17's partition is under its die-area
+                               goal (run T22's floorplan), not yet judged by a sign-off run
 ``lro_top:crossings``          the top's crossings see the partition pins on two clocks
                                through the ``all_modes`` views
 ``scan_shift_views``           the ``scan_shift`` views of earlier runs differ from
